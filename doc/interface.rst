@@ -1,0 +1,200 @@
+Willow-FAL interface
+====================
+
+Every port of ``willow_top`` and ``willow_lane``, the ring packet, the
+register maps and what happens when requests meet. Times are in cycles of the
+clock named with each port. A bit is "high" when it is 1.
+
+Top ports
+---------
+
+================== ===== ======= ============================================
+port               width dir     function
+================== ===== ======= ============================================
+``clk``            1     in      core clock, 889 ps
+``rst_n``          1     in      core reset, active low, asynchronous
+``tap_valid``      8     in      bit i: subcarrier i's tap is valid
+``tap_data``       768   in      subcarrier i at ``[96*i +: 96]``
+``dec_valid``      1     out     decision available
+``dec_ready``      1     in      deframer takes the decision
+``dec_offset``     9     out     frame start position, 0 to 511
+``dec_rotation``   16    out     subcarrier i's rotation at ``[2*i +: 2]``
+``dec_swap``       8     out     bit i: subcarrier i's polarizations swapped
+``dec_tap_zero``   8     out     bit i: subcarrier i's tap count 0 passed
+``ring_clk``       1     in      ring clock, 100 MHz
+``ring_rst_n``     1     in      ring reset, active low, asynchronous
+``ring_in_data``   8     in      ring byte in
+``ring_in_valid``  1     in      ring byte in is valid
+``ring_out_data``  8     out     ring byte out
+``ring_out_valid`` 1     out     ring byte out is valid
+``test_mode``      1     in      0 in func, 1 in shift and capture
+``scan_en``        1     in      1 in shift
+``scan_fill``      1     in      LFSR fills the chains and steps
+``scan_in``        72    in      chain heads: top ``[7:0]``, lane i
+                                 ``[8*(i+1) +: 8]``
+``scan_out``       72    out     chain tails, same order
+``scan_phase``     2     out     shift phase counter
+================== ===== ======= ============================================
+
+All ``dec_*`` outputs change only on ``clk`` and are registered.
+
+Taps
+~~~~
+
+A tap is taken at every rising edge of ``clk`` at which its ``tap_valid`` bit
+is high. Taps never stall. While the core reset is active (including the two
+synchronizer cycles after ``rst_n`` rises) taps are ignored and not counted.
+Each subcarrier's valid taps are counted modulo 128 from the end of reset, as
+the specification's Offset reference section states. ``dec_tap_zero[i]`` is
+high for one cycle, two cycles after subcarrier i's tap with count 0 was
+sampled: a tap sampled at edge ``e`` shows on the output after edge ``e + 2``.
+
+Decision
+~~~~~~~~
+
+``dec_valid`` rises once an acquisition's search is complete and stays high,
+with ``dec_offset``, ``dec_rotation`` and ``dec_swap`` constant, until a rising
+edge of ``clk`` at which ``dec_ready`` is also high. That edge takes the
+decision, and ``dec_valid`` is low after it. ``dec_ready`` without
+``dec_valid`` does nothing. The outputs hold their last values while
+``dec_valid`` is low. A decision that waits blocks the next acquisition, so
+no decision is ever dropped or overwritten. The core reset drops
+``dec_valid`` and clears the outputs.
+
+Scan
+~~~~
+
+``scan_phase`` counts 0, 1, 2, 3 on ``clk`` from the core reset and never
+stops. In shift, the top's chains shift at the ``clk`` edge that ends phase 0
+and lane i's chains at the edge that ends phase ``i mod 4``. ``scan_in`` is
+sampled, and ``scan_out`` changes, at those edges. A change of ``scan_en`` is
+taken at the end of phase 3, after which no chain is clocked for 8 cycles;
+shifting restarts with phase 0. In capture the levels get exactly two ``clk``
+pulses after that pause.
+
+Lane ports
+----------
+
+==================== ========= ==== ========================================
+port                 width     dir  function
+==================== ========= ==== ========================================
+``clk``              1         in   lane clock from the top's spine gate
+``rst_n``            1         in   core reset from the top, active low
+``tap_valid``        1         in   tap is valid
+``tap_first``        1         in   this tap has count 0
+``tap_data``         96        in   four symbols
+``seq_accum_start``  1         in   one-cycle pulse: start accumulation
+``seq_search_start`` 1         in   one-cycle pulse: start the search
+``seq_accum_done``   1         out  high in the accumulated state
+``seq_ready``        1         out  idle, enabled and no BIST pending
+``res_valid``        1         out  one-cycle pulse at the end of a batch
+``res_score``        22 x OL   out  offset lane k at ``[22*k +: 22]``
+``res_hyp``          3 x OL    out  offset lane k at ``[3*k +: 3]``
+``ring_*``           as top    --   one ring node
+``test_mode``        1         in   as at the top
+``scan_en``          1         in   the top's registered ``scan_en``
+``scan_fill``        1         in   as at the top
+``scan_in``          8         in   chain heads
+``scan_out``         8         out  chain tails
+==================== ========= ==== ========================================
+
+OL is ``OFFSET_LANES``. Every lane input and output is registered at the
+lane's edge. ``res_score`` and ``res_hyp`` hold from one ``res_valid`` to the
+next.
+
+Ring packet
+-----------
+
+A packet is three bytes on consecutive ``ring_clk`` cycles with
+``ring_in_valid`` high: header, register address, data. Packets are separated
+by at least one cycle with ``ring_in_valid`` low. The first valid byte after a
+low cycle is a header.
+
+==== ===========================================================
+bit  header field
+==== ===========================================================
+7    1 for a write, 0 for a read
+6    served: set by the node that carried out the access
+5    broadcast: every node carries out the access
+4    0
+3:0  hop count
+==== ===========================================================
+
+Node 0 is the top and nodes 1 to 8 are lanes 0 to 7. A node that receives a
+header with served and broadcast low and a hop count of 0 carries out the
+access and passes the header on with served set. With a hop count above 0 it
+passes the header on with the hop count reduced by one. A served packet passes
+every node unchanged. A broadcast packet is carried out by every node, and its
+header passes unchanged.
+
+A write changes the register when the data byte arrives, and the data byte
+passes on unchanged. A read replaces the data byte with the register's value.
+A broadcast read therefore returns lane 7's value. A packet that no node
+serves (hop count 9 or more) leaves the ring with served low. Every byte leaves
+``ring_out_*`` nine ``ring_clk`` cycles after it entered. Unmapped addresses
+read 0 and ignore writes.
+
+Lane registers
+--------------
+
+===== ============ ====== ========= =========================================
+addr  name         access reset     bits
+===== ============ ====== ========= =========================================
+0x00  CTRL         RW     0x00      [0] enable
+0x01  STAGGER_LO   RW     0x00      stagger[7:0]
+0x02  STAGGER_HI   RW     0x00      [0] stagger[8]
+0x03  BIST_CMD     W      --        writing 1 to [0] requests a BIST; reads 0
+0x04  STATUS       R      --        [1:0] sequencer state (0 idle, 1 armed
+                                    or accumulate, 2 accumulated, 3 search),
+                                    [2] seq_ready, [3] BIST pending or
+                                    running, [4] BIST done, [5] enable as
+                                    used by the core
+0x05  BIST_FAIL    R      --        [5:0] SRAM k failed, valid when done
+0x06  LFSR_LO      R      --        scan LFSR state[7:0]
+0x07  LFSR_HI      R      --        scan LFSR state[15:8]
+0x08  ID           R      0x4C      lane node
+===== ============ ====== ========= =========================================
+
+STATUS, BIST_FAIL and the LFSR are snapshots from the core domain, at most
+about 60 ns old. BIST done clears when a new BIST starts and is 0 after the
+core reset, with BIST_FAIL 0.
+
+Top registers
+-------------
+
+===== ============ ====== ========= =========================================
+addr  name         access reset     bits
+===== ============ ====== ========= =========================================
+0x00  CTRL         RW     0x00      [0] run
+0x04  STATUS       R      --        [2:0] acquisition state (0 idle, 1
+                                    accumulate, 2 search, 3 decision
+                                    waiting), [3] all lanes ready
+0x06  LFSR_LO      R      --        scan LFSR state[7:0]
+0x07  LFSR_HI      R      --        scan LFSR state[15:8]
+0x08  ID           R      0x54      top node
+===== ============ ====== ========= =========================================
+
+Collisions
+----------
+
+======================================== ===================================
+case                                     outcome
+======================================== ===================================
+decision due while ``dec_ready`` is low  held; the next acquisition waits
+BIST requested during an acquisition     waits until the lane is idle
+BIST requested while a start is in       the start wins, the BIST follows
+flight                                   the acquisition
+``seq_accum_start`` to a lane that is    ignored; the top never sends it
+not ready                                while any lane is not ready
+ring write to CTRL or STAGGER during an  taken when the lane is next idle
+acquisition
+ring read during BIST or acquisition     served; status is a snapshot
+second BIST request while one runs       one more BIST after the current one
+tap while the core reset is active       ignored, not counted
+tap while a lane's BIST runs             counted; not folded
+``run`` cleared during an acquisition    the acquisition and its decision
+                                         finish
+core reset during a ring packet          packet served normally
+ring reset during an acquisition         acquisition finishes; ``run`` is 0
+                                         afterwards
+======================================== ===================================

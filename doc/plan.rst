@@ -1,0 +1,424 @@
+Willow-FAL specification
+========================
+
+Willow-FAL finds the frame offset of the eight subcarriers of one line, and
+the quadrant rotation and polarization swap of each subcarrier. Each
+subcarrier has its own hardened lane partition, ``willow_lane``, placed eight
+times. The top, ``willow_top``, captures the taps, joins the eight lanes'
+scores and returns one decision to the deframer. The core clock ``clk`` runs
+at 1.125 GHz (889 ps) in ASAP7.
+
+Ports, registers and the outcome of every collision are in the interface
+specification (doc/interface.rst). This document gives the function, the
+arithmetic, the clocking and the floorplan.
+
+Data flow
+---------
+
+A lane receives one tap per cycle at most. A tap is four consecutive 4D
+symbols of its subcarrier, each of four 6-bit soft dimensions.
+
+- The lane scores every symbol under eight hypotheses (metric).
+- During accumulation it adds the scores into a history per frame position and
+  hypothesis, 512 positions over 64 frames (fold, six SRAMs).
+- During search it correlates the histories with the expected label schedule at
+  every one of the 512 frame offsets, ``OFFSET_LANES`` offsets at a time
+  (label generator, correlator). For each offset it reports its best hypothesis
+  and that hypothesis' correlation.
+- The top adds the eight lanes' best correlations for each offset and keeps the
+  offset with the largest sum. It returns that offset and each lane's
+  hypothesis at that offset.
+
+We build with ``OFFSET_LANES`` = 4 (2, 4 and 8 are legal, because they divide
+512 into whole batches). The choice is recorded in the run table.
+
+Symbols and hypotheses
+----------------------
+
+Tap layout
+~~~~~~~~~~
+
+Symbol ``j`` (0 to 3) of a tap occupies ``tap_data[24*j +: 24]``. Within a
+symbol the four dimensions are, from bit 0 upwards, ``xI``, ``xQ``, ``yI``
+and ``yQ``, each 6 bits in two's complement (-32 to 31). Symbol ``j`` of the
+tap with count ``c`` (see Offset reference) sits at frame position
+``p = 4*(c mod 128) + j``.
+
+A soft dimension ``v`` has a hard bit ``b(v) = v[5]`` (1 for negative) and a
+magnitude ``mag(v) = min(|v|, 31)``, so -32 has magnitude 31. Negating a soft
+dimension inverts its hard bit and keeps its magnitude.
+
+Transforms
+~~~~~~~~~~
+
+Hypothesis ``h`` (0 to 7) is ``{swap, rotation[1:0]}``, so ``h = 4*swap +
+rotation``. Its transform ``T_h`` is applied to the received symbol:
+
+1. With ``swap`` set, the polarizations change places:
+   ``(xI, xQ, yI, yQ) <- (yI, yQ, xI, xQ)``.
+2. Each polarization is then turned by ``rotation`` quarter turns, where one
+   quarter turn maps ``(I, Q)`` to ``(-Q, I)``.
+
+A subcarrier whose channel needs ``T_h`` to restore the sent symbol is
+reported with that rotation and swap.
+
+Label bit and score
+~~~~~~~~~~~~~~~~~~~
+
+For a symbol ``s`` and hypothesis ``h`` let ``(xI', xQ', yI', yQ') = T_h(s)``.
+
+- Label bit: ``L = b(xI') xor b(xQ') xor b(yI')``.
+- Reliability: ``m = min(mag(xI'), mag(xQ'), mag(yI'))``, 0 to 31.
+- Score: ``32 + m`` when ``L`` is 0 and ``32 - m`` when ``L`` is 1, a 6-bit
+  unsigned value from 1 to 63.
+
+The label is the parity of three of the four hard bits. The eight transforms
+give eight different functions of the received symbol. Rotations 0 and 1 and
+the two swaps select the four different three-dimension subsets, and rotations
+2 and 3 give the complements of rotations 0 and 1, because three hard bits are
+inverted. A parity over two or four dimensions would make rotation 0 and 2 the
+same function, so one of them could never win.
+
+Label schedule
+~~~~~~~~~~~~~~
+
+The schedule ``S[n]``, ``n`` = 0 to 511, is the output of a 9-bit Fibonacci
+LFSR for ``x^9 + x^5 + 1``, followed by one 0. The state starts at
+``9'b000000001``. Each step outputs ``state[8]`` and then shifts
+``state <= {state[7:0], state[8] ^ state[4]}``. ``S[0]`` to ``S[510]`` are
+the first 511 outputs and ``S[511]`` is 0, so the schedule holds 256 ones and
+256 zeros.
+
+Subcarrier ``i`` sends label ``S[(q + stagger_i) mod 512]`` at frame symbol
+``q``, where ``stagger_i`` is the lane's 9-bit stagger register (the
+interleave offset of its subcarrier). A frame that starts at position ``o``
+therefore carries label ``S[(p - o + stagger) mod 512]`` at position ``p``.
+
+Lane partition
+--------------
+
+Metric
+~~~~~~
+
+The metric scores four symbols under eight hypotheses, 32 scores per cycle, in
+two pipeline stages after the tap port register. Score ``(j, h)`` is for
+symbol ``j`` and hypothesis ``h``.
+
+Fold
+~~~~
+
+The fold keeps ``H[p][h]``, a 12-bit unsigned sum for each position ``p`` and
+hypothesis ``h``. One SRAM row holds four positions, so row ``a`` holds
+positions ``4a`` to ``4a + 3``. The 384-bit row word puts ``H[4a + j][h]`` at
+bits ``12*(8*j + h) +: 12``. SRAM ``k`` (0 to 5) holds word bits
+``64*k +: 64``.
+
+Each valid tap during accumulation reads row ``c mod 128``, adds the 32 scores
+and writes the row back. The tap counted in the first frame writes the score
+alone, so no clear pass is needed. A row is read again 128 valid taps later,
+which is longer than the read-to-write pipeline (at most 4 cycles), so there is
+no bypass. 64 frames of scores up to 63 reach at most 4032, below 4096.
+
+Accumulation starts with the first tap that has ``tap_first`` set after the
+lane accepted ``seq_accum_start``, and takes exactly 8,192 valid taps (64
+frames of 128 taps). Invalid cycles are skipped, so the histories never
+depend on gaps.
+
+Correlation
+~~~~~~~~~~~
+
+For offset ``o`` (0 to 511) and hypothesis ``h``:
+
+``C(o, h) = sum over p of w(p, o) * H[p][h]``, with ``w = +1`` where
+``S[(p - o + stagger) mod 512]`` is 0 and ``w = -1`` where it is 1.
+
+A sum has 512 terms of at most 4032, so ``|C| <= 2,064,384 < 2^21``, and a
+22-bit signed accumulator cannot overflow. Because the schedule is balanced,
+the constant 32 in every score cancels over a whole frame.
+
+The best hypothesis of offset ``o`` is the ``h`` with the largest ``C(o, h)``,
+the lowest ``h`` on a tie. The lane reports ``best_score(o) = C(o, h*)`` and
+``best_hyp(o) = h*``.
+
+Search
+~~~~~~
+
+A search is ``512 / OFFSET_LANES`` batches. Batch ``b`` scores offsets
+``b*OFFSET_LANES + k`` for offset lane ``k`` = 0 to ``OFFSET_LANES - 1``. A
+batch reads rows 0 to 127 in order, one per cycle, and the next batch reads its
+first row in the cycle after the last row of the batch before. Row ``a`` of
+batch ``b`` needs, for position ``4a + j`` and offset lane ``k``, the label
+``S[(4a + j - b*OFFSET_LANES - k + stagger) mod 512]``. These are the
+``OFFSET_LANES + 3`` consecutive labels that start at index
+``4a - b*OFFSET_LANES - (OFFSET_LANES - 1) + stagger``.
+
+At the end of a batch the lane presents ``res_valid`` for one cycle, with
+``res_score[22*k +: 22]`` and ``res_hyp[3*k +: 3]`` for offset lane ``k``.
+All lanes receive ``seq_search_start`` in the same cycle and have the same
+pipeline, so all lanes present batch ``b`` in the same cycle. A full search
+takes ``128 * 512 / OFFSET_LANES`` cycles of reading (16,384 at 4 lanes).
+
+Lane sequencer
+~~~~~~~~~~~~~~
+
+================ =========================================================
+state            leaves when
+================ =========================================================
+idle             ``seq_accum_start`` while ``seq_ready`` is high
+armed            a valid tap with ``tap_first`` (counts as accumulate)
+accumulate       8,192 valid taps are folded and the last write is done
+accumulated      ``seq_search_start`` (``seq_accum_done`` is high here)
+search           the last batch's ``res_valid``
+================ =========================================================
+
+``seq_ready`` is high in idle when the lane is enabled and no BIST is running
+or pending. The lane takes its enable and stagger from the ring registers only
+while idle, so a ring write during an acquisition acts on the next one.
+
+A BIST request waits until the lane is idle. The lane then drops
+``seq_ready`` and waits four more cycles before the BIST starts. A
+``seq_accum_start`` that was sent against the old ``seq_ready`` arrives inside
+these four cycles; it is accepted, and the BIST waits for the end of that
+acquisition. A ``seq_accum_start`` in any other state, or while the lane is
+disabled, is ignored.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST runs a March C- test on all six SRAMs in parallel, at the core clock,
+writing through the write port and reading through the read port:
+up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0). A mask
+element follows: up(w1 with mask ``64'h5555_5555_5555_5555``, r expecting
+``64'h5555_5555_5555_5555``). Each SRAM has its own fail flag, set by any
+mismatching read. The result is readable through the ring once ``bist_done``
+is set. The BIST leaves the SRAM contents undefined for the next acquisition,
+which needs no clear pass.
+
+Scan LFSR
+~~~~~~~~~
+
+Each level has a 16-bit Fibonacci LFSR for ``x^16 + x^14 + x^13 + x^11 + 1``.
+A step is ``state <= {state[14:0], state[15] ^ state[13] ^ state[12] ^
+state[10]}``. The core reset loads ``16'hACE1``. It steps on every edge of
+the level's clock while ``scan_fill`` is high, and holds otherwise. Chain
+``c`` of the level takes ``state[c]`` at its head in place of ``scan_in[c]``
+while ``scan_fill`` is high. The state is readable through the ring.
+
+Top
+---
+
+Offset reference
+~~~~~~~~~~~~~~~~
+
+The top counts the valid taps of each subcarrier separately, modulo 128. The
+count of subcarrier ``i`` starts at 0 with the first tap that is valid at a
+rising edge of ``clk`` no earlier than the third edge that samples ``rst_n``
+high (with ``rst_n`` high from then on). Each lane is told which tap has count
+0 by ``tap_first``, so every lane's positions and ``dec_offset`` share the
+same reference, whatever the gaps in each subcarrier's taps. The top shows
+count 0 of subcarrier ``i`` on ``dec_tap_zero[i]``, two cycles after the tap
+was sampled at the pins.
+
+Acquisition
+~~~~~~~~~~~
+
+While the top's ``run`` register bit is set, the top repeats acquisitions:
+
+1. It waits until all eight ``seq_ready`` are high and then sends
+   ``seq_accum_start`` to all lanes in one cycle.
+2. It waits until all eight ``seq_accum_done`` are high and then sends
+   ``seq_search_start`` to all lanes in one cycle.
+3. It sums the lanes' results of each batch and keeps the running best.
+4. After the last batch it presents the decision with ``dec_valid`` and holds
+   it until ``dec_ready``. The next acquisition starts only after the decision
+   is taken.
+
+Clearing ``run`` lets the current acquisition finish and its decision be
+taken. The total for offset ``o`` is ``sum over lanes of best_score_i(o)``, 25
+bits signed. The winner is the offset with the largest total, the lowest
+offset on a tie. ``dec_offset`` is the winner, ``dec_rotation[2i +: 2]`` and
+``dec_swap[i]`` are ``best_hyp_i`` at the winner.
+
+Decision latency
+~~~~~~~~~~~~~~~~
+
+The decision leaves at most 11 cycles after the last ``res_valid`` leaves the
+lanes, without back-pressure. We plan 8:
+
+===== ======================================================
+cycle stage
+===== ======================================================
+1     lane result register to the spine capture register
+2     row pair sums
+3     spine transport and sums of rows 0-1 and 2-3
+4     final sum
+5, 6  compare tree over the offset lanes, running best
+7     decision register
+8     east-strip output register
+===== ======================================================
+
+Three cycles are left for spine repeater stages.
+
+Throughput
+~~~~~~~~~~
+
+With taps valid in every cycle and ``dec_ready`` high:
+
+================================ ========== ====================
+figure                            pure rate  goal with pipeline
+================================ ========== ====================
+accumulate (lane)                 8,192      8,200
+search (lane, 4 offset lanes)     16,384     16,400
+acquisition (top)                 24,576     24,640
+================================ ========== ====================
+
+Accumulate counts from the first counted tap to ``seq_accum_done``, search
+from ``seq_search_start`` at the lane port to the last ``res_valid``, and
+acquisition from the first counted tap to ``dec_valid``.
+
+Control ring
+------------
+
+The ring is a daisy chain of 8-bit stages on ``ring_clk`` (100 MHz),
+asynchronous to ``clk``. It runs from ``ring_in_*`` through the top's node and
+lanes 0 to 7 to ``ring_out_*``. Every node registers each byte and passes it on
+one ``ring_clk`` cycle later. The packet format and the register maps are in
+doc/interface.rst.
+
+Ring registers live in the ring domain. Each node joins them to its core
+domain by a toggle handshake that runs all the time: the core side copies the
+configuration and takes a snapshot of its status when the ring side's toggle
+changes, and the ring side copies the snapshot when the core side answers. A
+status read is therefore at most about 60 ns old, and a configuration write
+reaches the core within the same time. Command bits (BIST request) cross as
+toggles, so each write acts exactly once.
+
+In ``shift`` and ``capture`` the ring registers are clocked by the level's
+clock through a test clock mux.
+
+Clocks, modes and resets
+------------------------
+
+Modes
+~~~~~
+
+========== ============= =========== ========================= ===============
+mode       ``test_mode``  ``scan_en`` lane clock                top clock
+========== ============= =========== ========================= ===============
+func       0             0           ``clk``                   ``clk``
+shift      1             1           one pulse in four, phase  phase 0
+                                     ``s mod 4`` for lane s
+capture    1             0           ``clk``, two pulses       ``clk``, two
+                                                                pulses
+========== ============= =========== ========================= ===============
+
+Shift phases
+~~~~~~~~~~~~
+
+A 2-bit phase counter runs on the free-running ``clk`` and is shown on
+``scan_phase``. Nine clock gates in the spine, one per lane and one for the
+top's own registers, give the level clocks. In shift, lane ``s`` is clocked in
+the cycle in which the counter is ``s mod 4`` and the top's registers in phase
+0, so at most a quarter of the partitions shift on one edge. Phase ``k`` is
+the generated clock ``shift_ph<k>``, period 3.556 ns, high for 444 ps, rising
+``k`` x 889 ps after phase 0.
+
+Clock control registers ``scan_en``. It acts on a change of the registered
+``scan_en`` only at the end of a phase round (after phase 3), then keeps all
+nine gates closed for 8 core cycles, so that the registered ``scan_en`` has 8
+cycles to reach every SE pin. Shifting restarts at phase 0, so every partition
+has shifted the same number of bits. In capture it then gives exactly two
+core-clock pulses to every level clock (launch and capture) and keeps the
+gates closed until ``scan_en`` rises again. The phase counter, the ``scan_en``
+register, the gate enable registers and the LFSRs run during shift, so they
+are kept out of the scan chains.
+
+Resets
+~~~~~~
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and asynchronous at
+the pins. Each level synchronizes each of them with two flops on its own clock
+and resets its registers synchronously. In test mode the synchronized resets
+are held inactive. The top drives the lanes' ``rst_n`` and ``ring_rst_n`` from
+its own synchronized resets.
+
+============== ================= ===========================================
+reset          minimum length    what it does alone
+============== ================= ===========================================
+``rst_n``      16 ``clk`` cycles Stops any acquisition, BIST and search,
+                                 drops ``dec_valid``, clears the tap counts
+                                 and the decision. Taps and ``dec_ready`` are
+                                 ignored while it is active. Ring registers
+                                 keep their values and the ring keeps working.
+``ring_rst_n`` 8 ``ring_clk``    Returns every ring register to its reset
+               cycles            value and drops ``ring_out_valid``. A packet
+                                 in flight is lost. The core side keeps
+                                 running. ``run`` reads 0 afterwards, so no
+                                 new acquisition starts, and lanes take the
+                                 cleared enable and stagger when next idle.
+============== ================= ===========================================
+
+Both clocks must run during a reset. The handshakes between the domains
+recover from a reset of either side, because each side acts only on a
+difference between the two toggles.
+
+Test
+----
+
+Full mux-D scan, eight chains per lane and eight for the top, stitched by
+placement in the layout. Chains stay inside one clock tree branch, with a
+lockup latch where they cross between branches. Clock gates use ``ICGx1``
+with the test enable on ``test_mode``. The LFSR fills every chain head in
+shift, so the shift workload toggles every flop. Each SRAM has the March BIST
+above, reached through the ring. There is no scan compression.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane is a 1:2 rectangle (width:height) at 52% utilization, routed on M1
+to M5, with its ports on the east (spine) edge and its six SRAMs on the west
+edge in two columns of three. The SRAMs are mirrored (MY) so that their pins,
+all on one 33.6 um side on M4, face the spine, and each column has a cell
+channel of at least 10 um in front of its pins. A column of six (201.6 um)
+would not fit the edge, and turning the SRAMs by 90 degrees would run their M4
+supply stripes parallel to the lane's M5 straps.
+
+Top
+~~~
+
+Two columns of four lanes on a north-south spine. Row ``r`` (0 at the north)
+holds subcarrier ``2r`` in the west column (R0) and ``2r + 1`` in the east
+column (MY, ports to the spine, SRAMs at the east edge). The spine, the
+channels between rows, the west capture strip and the east output strip are
+each at most 12 um wide. Taps and the ring enter on the west edge in
+subcarrier order from north to south, and decisions leave on the east edge.
+Top signals route up to M7, and M8 and M9 carry power, fed from bumps at a
+50 um pitch on M9.
+
+Power
+~~~~~
+
+The static IR-drop limit is 3% per rail at 1.25 times the heavier of the
+sustained acquisition and full-rate shift with LFSR fill, so 2.4% at the
+workload's own power. We give the lane 0.4% and the top 2.0%. Each SRAM counts
+1.6 mW in function and 0.2 mW in shift.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Setup is timed at SS 0.63 V 100 C and hold at SS and FF, with 27 ps of setup
+and 8 ps of hold uncertainty, 5% OCV, and 10% on the SRAMs, which have only a
+typical view (figures that rest on it are estimates).
+
+- Taps arrive 578 ps into the cycle, which leaves 889 - 578 - 27 = 284 ps for
+  the input buffer, the wire and setup, so the capture flops sit within a few
+  microns of their pins.
+- The decision port has 400 ps in and out, so ``dec_*`` registers sit in the
+  east strip.
+- Ring ports have 4 ns of the 10 ns ring period.
+- Each SRAM has 144 inputs with 50 ps of hold. Buffering each with about five
+  buffers would take about 4,300 cells and break the 8% hold-buffer cap, so
+  the SRAM clock pins are tapped about 40 ps ahead of the lane's registers.
