@@ -1,0 +1,37 @@
+# Willow-FAL build and sign-off
+
+SHELL       := /bin/bash
+PYTHON      ?= python3
+SIGNOFF     ?= signoff
+JOBS        ?= 4
+
+.PHONY: all model cases bench mutants ci signoff clean
+
+all: lane-place top-place
+
+-include flow/lane.mk
+-include flow/top.mk
+
+# MODEL AND VECTORS
+model:
+	$(PYTHON) model/selftest.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+	git diff --exit-code -- tests/cases
+
+# FUNCTION
+bench:
+	$(SIGNOFF) run signoff/willow_lane.toml --only lock,design,bench -j $(JOBS) --out build/signoff-bench/willow_lane
+	$(SIGNOFF) run signoff/willow_top.toml --only lock,design,bench -j $(JOBS) --out build/signoff-bench/willow_top
+
+mutants:
+	$(SIGNOFF) run signoff/willow_lane.toml --only mutants -j $(JOBS) --out build/signoff-mutants/willow_lane
+	$(SIGNOFF) run signoff/willow_top.toml --only mutants -j $(JOBS) --out build/signoff-mutants/willow_top
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci_steps.sh
+
+clean:
+	rm -rf build/*
