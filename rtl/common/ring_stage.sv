@@ -50,13 +50,15 @@ module ring_stage (
   end
 
   // BYTE POSITION
-  // After a reset the node waits for a gap, so the tail of a packet cut by the
-  // reset is dropped here and never read as a header further down the ring.
+  // A byte seen in reset sends the node to SKIP until the next gap, so the
+  // tail of a packet cut by the reset is dropped and never read as a header.
+  // Gaps are still seen in reset, because the nodes downstream leave reset
+  // later than node 0 and must take a header that follows right after.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      position <= SKIP;
-    end else if (!in_valid) begin
+    if (!in_valid) begin
       position <= HEADER;
+    end else if (reset) begin
+      position <= SKIP;
     end else begin
       case (position)
         HEADER:  position <= ADDRESS;
