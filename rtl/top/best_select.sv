@@ -1,0 +1,123 @@
+// Compare tree over the offset lanes of a batch and the running best over the batches.
+module best_select
+  import willow_pkg::*;
+#(
+  parameter int OFFSET_BITS = 2,
+  parameter int BATCH_W     = 7
+) (
+  input  logic                                clk,
+  input  logic                                reset,
+  input  logic                                in_valid,
+  input  logic [BATCH_W-1:0]                  in_batch,
+  input  logic [OFFSET_LANES*SUM_W-1:0]       in_total,
+  input  logic [OFFSET_LANES*LANES*HYP_W-1:0] in_hyp,
+  output logic                                decision_valid,
+  output logic [8:0]                          decision_offset,
+  output logic [LANES*HYP_W-1:0]              decision_hyp,
+  output logic                                busy
+);
+
+  localparam int                 ALL_HYP    = LANES * HYP_W;
+  localparam int                 NODES      = OFFSET_LANES;        // heap nodes 1 .. NODES-1, leaves NODES .. 2*NODES-1
+  localparam logic [BATCH_W-1:0] LAST_BATCH = '1;
+
+  // TREE NODES
+  // Node n compares its children 2n and 2n+1. The left child always covers the
+  // lower offsets, so the right one wins only when it is strictly larger.
+  logic signed [SUM_W-1:0]       node_score [NODES];
+  logic        [OFFSET_BITS-1:0] node_lane  [NODES];
+  logic        [ALL_HYP-1:0]     node_hyp   [NODES];
+
+  for (genvar n = 1; n < NODES; n++) begin : g_node
+    logic signed [SUM_W-1:0]       left_score;
+    logic signed [SUM_W-1:0]       right_score;
+    logic        [OFFSET_BITS-1:0] left_lane;
+    logic        [OFFSET_BITS-1:0] right_lane;
+    logic        [ALL_HYP-1:0]     left_hyp;
+    logic        [ALL_HYP-1:0]     right_hyp;
+
+    if (2 * n >= NODES) begin : g_leaves
+      assign left_score  = in_total[(2*n-NODES)*SUM_W +: SUM_W];
+      assign right_score = in_total[(2*n+1-NODES)*SUM_W +: SUM_W];
+      assign left_lane   = OFFSET_BITS'(2*n-NODES);
+      assign right_lane  = OFFSET_BITS'(2*n+1-NODES);
+      assign left_hyp    = in_hyp[(2*n-NODES)*ALL_HYP +: ALL_HYP];
+      assign right_hyp   = in_hyp[(2*n+1-NODES)*ALL_HYP +: ALL_HYP];
+    end else begin : g_inner
+      assign left_score  = node_score[2*n];
+      assign right_score = node_score[2*n+1];
+      assign left_lane   = node_lane[2*n];
+      assign right_lane  = node_lane[2*n+1];
+      assign left_hyp    = node_hyp[2*n];
+      assign right_hyp   = node_hyp[2*n+1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (right_score > left_score) begin
+        node_score[n] <= right_score;
+        node_lane[n]  <= right_lane;
+        node_hyp[n]   <= right_hyp;
+      end else begin
+        node_score[n] <= left_score;
+        node_lane[n]  <= left_lane;
+        node_hyp[n]   <= left_hyp;
+      end
+    end
+  end
+
+  // TREE VALID AND BATCH
+  logic [OFFSET_BITS-1:0] level_valid;
+  logic [BATCH_W-1:0]     level_batch [OFFSET_BITS];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      level_valid <= '0;
+    end else begin
+      level_valid[0] <= in_valid;
+      for (int l = 1; l < OFFSET_BITS; l++) begin
+        level_valid[l] <= level_valid[l-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    level_batch[0] <= in_batch;
+    for (int l = 1; l < OFFSET_BITS; l++) begin
+      level_batch[l] <= level_batch[l-1];
+    end
+  end
+
+  logic                   root_valid;
+  logic [BATCH_W-1:0]     root_batch;
+  logic                   root_first;
+  logic                   root_last;
+
+  assign root_valid = level_valid[OFFSET_BITS-1];
+  assign root_batch = level_batch[OFFSET_BITS-1];
+  assign root_first = (root_batch == '0);
+  assign root_last  = (root_batch == LAST_BATCH);
+
+  // RUNNING BEST
+  // Batches arrive in rising offset order, so a later batch replaces the best
+  // only when its total is strictly larger.
+  logic signed [SUM_W-1:0] best_score;
+
+  always_ff @(posedge clk) begin
+    if (root_valid && (root_first || node_score[1] > best_score)) begin
+      best_score      <= node_score[1];
+      decision_offset <= {root_batch, node_lane[1]};
+      decision_hyp    <= node_hyp[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      decision_valid <= 1'b0;
+    end else begin
+      decision_valid <= root_valid & root_last;
+    end
+  end
+
+  assign busy = |level_valid | decision_valid;
+
+endmodule
