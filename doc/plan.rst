@@ -48,6 +48,11 @@ A soft dimension ``v`` has a hard bit ``b(v) = v[5]`` (1 for negative) and a
 magnitude ``mag(v) = min(|v|, 31)``, so -32 has magnitude 31. Negating a soft
 dimension inverts its hard bit and keeps its magnitude.
 
+Note that this is not 6-bit arithmetic negation. A negated -32 has hard bit 0
+and magnitude 31, whereas a wrapped ``-v`` would stay at -32 and keep hard bit
+1. A negated 0 has hard bit 1 and magnitude 0, which leaves the score at 32
+whatever the label, so its hard bit never matters.
+
 Transforms
 ~~~~~~~~~~
 
@@ -136,6 +141,14 @@ A sum has 512 terms of at most 4032, so ``|C| <= 2,064,384 < 2^21``, and a
 22-bit signed accumulator cannot overflow. Because the schedule is balanced,
 the constant 32 in every score cancels over a whole frame.
 
+The scores of ``h`` and ``h xor 2`` add up to 64 for every symbol, because
+their labels are complements with the same reliability. With a balanced
+schedule this gives ``C(o, h xor 2) = -C(o, h)`` exactly, so ``best_score`` is
+never negative and the top's totals are never negative either. A search in
+function therefore never drives the sign bit of ``res_score``. The largest
+reachable correlation is 1,015,808 (64 frames of reliability 31 at every
+position), and the largest total is eight times that, 8,126,464.
+
 The best hypothesis of offset ``o`` is the ``h`` with the largest ``C(o, h)``,
 the lowest ``h`` on a tie. The lane reports ``best_score(o) = C(o, h*)`` and
 ``best_hyp(o) = h*``.
@@ -150,7 +163,9 @@ first row in the cycle after the last row of the batch before. Row ``a`` of
 batch ``b`` needs, for position ``4a + j`` and offset lane ``k``, the label
 ``S[(4a + j - b*OFFSET_LANES - k + stagger) mod 512]``. These are the
 ``OFFSET_LANES + 3`` consecutive labels that start at index
-``4a - b*OFFSET_LANES - (OFFSET_LANES - 1) + stagger``.
+``4a - b*OFFSET_LANES - (OFFSET_LANES - 1) + stagger``. Position ``4a + j``
+of offset lane ``k`` uses entry ``j + OFFSET_LANES - 1 - k`` of that window,
+counted from 0.
 
 At the end of a batch the lane presents ``res_valid`` for one cycle, with
 ``res_score[22*k +: 22]`` and ``res_hyp[3*k +: 3]`` for offset lane ``k``.
