@@ -1,0 +1,34 @@
+{
+  "top": "willow_top",
+  "files": [
+    "rtl/common/willow_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/lane/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "willow_top_tb",
+    "files": ["tb/top_bench_pkg.sv", "tb/top_ring_master.sv", "tb/top_tap_driver.sv", "tb/top_decision_port.sv", "tb/top_scan_monitor.sv", "tb/willow_top_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=ring +seed=1"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/willow_model.py",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/willow_top/config.mk", "sdc": ["constraints/willow_top/func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,904 @@
+module willow_top_tb;
+  import top_bench_pkg::*;
+
+  localparam int    SCAN_BITS    = 8 * (LANES + 1);
+  localparam string EXPECT_FILE  = "tests/cases/top_expect.hex";
+  localparam real   RING_HALF_NS = 5.0;
+
+  // SCENARIOS
+  localparam int TOP_MAIN     = 0;
+  localparam int TOP_NEXT     = 1;
+  localparam int TOP_EDGE     = 2;
+  localparam int TOP_TIE_NEAR = 3;
+  localparam int TOP_TIE_FAR  = 4;
+
+  // CROSSINGS
+  localparam int SETTLE_CYCLES = 160;        // a ring write reaches the core, a snapshot the ring (about 60 ns each)
+  localparam int POLL_LIMIT    = 60000;
+
+  // DUT
+  logic                    clk = 1'b0;
+  logic                    ring_clk = 1'b0;
+  logic                    rst_n = 1'b0;
+  logic [LANES-1:0]        tap_valid;
+  logic [LANES*96-1:0]     tap_data;
+  logic                    dec_valid;
+  logic                    dec_ready;
+  logic [8:0]              dec_offset;
+  logic [2*LANES-1:0]      dec_rotation;
+  logic [LANES-1:0]        dec_swap;
+  logic [LANES-1:0]        dec_tap_zero;
+  logic                    ring_rst_n;
+  logic [7:0]              ring_in_data;
+  logic                    ring_in_valid;
+  logic [7:0]              ring_out_data;
+  logic                    ring_out_valid;
+  logic                    test_mode = 1'b0;
+  logic                    scan_en = 1'b0;
+  logic                    scan_fill = 1'b0;
+  logic [SCAN_BITS-1:0]    scan_in = '0;
+  logic [SCAN_BITS-1:0]    scan_out;
+  logic [1:0]              scan_phase;
+
+  willow_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .tap_valid      (tap_valid),
+    .tap_data       (tap_data),
+    .dec_valid      (dec_valid),
+    .dec_ready      (dec_ready),
+    .dec_offset     (dec_offset),
+    .dec_rotation   (dec_rotation),
+    .dec_swap       (dec_swap),
+    .dec_tap_zero   (dec_tap_zero),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_fill      (scan_fill),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .scan_phase     (scan_phase)
+  );
+
+  // BENCH PARTS
+  top_tap_driver u_taps (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .tap_valid    (tap_valid),
+    .tap_data     (tap_data),
+    .dec_tap_zero (dec_tap_zero)
+  );
+
+  top_decision_port u_decision (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .dec_valid    (dec_valid),
+    .dec_ready    (dec_ready),
+    .dec_offset   (dec_offset),
+    .dec_rotation (dec_rotation),
+    .dec_swap     (dec_swap)
+  );
+
+  top_ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid)
+  );
+
+  top_scan_monitor u_scan (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_fill  (scan_fill),
+    .scan_phase (scan_phase)
+  );
+
+  // CLOCKS
+  // clk takes +period_ns, split into whole picoseconds; ring_clk runs at
+  // 10 ns from a start that depends on the seed.
+  real         period_ns = 0.889;
+  int unsigned seed = 1;
+  int unsigned random_state = 32'h0;
+
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+      #(period_ns - high_ns);
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    #(1.0 + real'((seed * 37) % 80) / 10.0);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_HALF_NS);
+      ring_clk = 1'b0;
+      #(RING_HALF_NS);
+    end
+  end
+
+  // EXPECTED DECISIONS
+  // One word per scenario: offset [11:0], rotation [27:12], swap [35:28],
+  // and the stagger of subcarrier i at [36 + 12*i +: 12].
+  logic [131:0] expected [SCENARIOS];
+
+  initial begin
+    int handle;
+    handle = $fopen(EXPECT_FILE, "r");
+    if (handle == 0) fail($sformatf("bench: cannot open %s", EXPECT_FILE));
+    $fclose(handle);
+    for (int s = 0; s < SCENARIOS; s++) expected[s] = '1;
+    $readmemh(EXPECT_FILE, expected);
+    for (int s = 0; s < SCENARIOS; s++) begin
+      if (expected[s] == '1) fail($sformatf("bench: %s has no scenario %0d", EXPECT_FILE, s));
+    end
+  end
+
+  function automatic logic [8:0] scenario_offset(int s);
+    return expected[s][8:0];
+  endfunction
+
+  function automatic logic [15:0] scenario_rotation(int s);
+    return expected[s][27:12];
+  endfunction
+
+  function automatic logic [7:0] scenario_swap(int s);
+    return expected[s][35:28];
+  endfunction
+
+  function automatic logic [8:0] scenario_stagger(int s, int lane);
+    return expected[s][36 + 12 * lane +: 9];
+  endfunction
+
+  function automatic logic [7:0] stagger_low(int s, int lane);
+    logic [8:0] stagger = scenario_stagger(s, lane);
+    return stagger[7:0];
+  endfunction
+
+  function automatic logic [7:0] stagger_high(int s, int lane);
+    logic [8:0] stagger = scenario_stagger(s, lane);
+    return {7'b0, stagger[8]};
+  endfunction
+
+  // RUN
+  string test = "";
+  int    watchdog_cycles = 0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) fail("bench: no +test given");
+    random_state = seed * 32'd747796405 + 32'd1;
+    u_taps.seed(seed);
+    u_decision.random_state = seed * 32'd2891336453 + 32'd7;
+    scan_in = SCAN_BITS'({next_random(random_state), next_random(random_state), next_random(random_state)});
+    $display("[%0t ps] test %s seed %0d clk period %0.3f ns", $time, test, seed, period_ns);
+
+    power_up();
+    case (test)
+      "workload":     run_workload();
+      "offset":       run_offset();
+      "backpressure": run_backpressure();
+      "core_reset":   run_core_reset();
+      "ring_reset":   run_ring_reset();
+      "resets":       run_resets();
+      "bist":         run_bist();
+      "ring":         run_ring();
+      "scan":         run_scan();
+      default:        fail($sformatf("bench: unknown test %s", test));
+    endcase
+    u_ring.drain();
+    $display("[%0t ps] %0d decisions, %0d dec_tap_zero pulses, %0d ring packets lost on purpose", $time, u_decision.decisions.size(), u_taps.zero_pulses, u_ring.packets_lost);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    int limit;
+    wait (test != "");
+    case (test)
+      "workload", "offset":   limit = 70000;
+      "backpressure":         limit = 40000;
+      "core_reset":           limit = 45000;
+      "ring_reset":           limit = 32000;
+      default:                limit = 40000;
+    endcase
+    if ($value$plusargs("watchdog=%d", watchdog_cycles)) limit = watchdog_cycles;
+    repeat (limit) @(posedge clk);
+    fail($sformatf("watchdog: test %s did not finish within %0d clk cycles", test, limit));
+  end
+
+  // RESETS
+  // Both resets start low at time zero, so the design leaves its random
+  // start state through resets of exactly the minimum lengths.
+  task automatic power_up();
+    fork
+      begin
+        rst_n = 1'b0;
+        repeat (RESET_ACT_EDGES) @(posedge clk);
+        u_decision.checking = 1'b1;
+        u_taps.checking     = 1'b1;
+        u_scan.checking     = 1'b1;
+        repeat (RESET_CYCLES - RESET_ACT_EDGES) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        u_ring.reset_checked(RING_RESET_CYCLES);
+      end
+    join
+    u_scan.clear_steps();
+    repeat (IGNORED_EDGES + 2) @(negedge clk);
+  endtask
+
+  task automatic core_reset(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    if (!test_mode) u_scan.clear_steps();
+  endtask
+
+  // CONFIGURATION
+  task automatic configure(input int s);
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [8:0] stagger = scenario_stagger(s, lane);
+      u_ring.post(lane + 1, STAGGER_LO, stagger[7:0]);
+      u_ring.post(lane + 1, STAGGER_HI, {7'b0, stagger[8]});
+      u_ring.post(lane + 1, CTRL, 8'h01);
+    end
+    u_ring.drain();
+    for (int lane = 0; lane < LANES; lane += 7) begin
+      u_ring.expect_read(lane + 1, STAGGER_LO, 8'hFF, stagger_low(s, lane), "stagger low");
+    end
+    u_taps.scenario = s;
+  endtask
+
+  task automatic set_run(input bit run);
+    u_ring.write(TOP_NODE, CTRL, {7'b0, run});
+  endtask
+
+  // STATUS
+  task automatic top_status(output int state, output bit all_ready);
+    logic [7:0] value;
+    u_ring.read(TOP_NODE, STATUS, value);
+    state     = int'(value[2:0]);
+    all_ready = value[3];
+  endtask
+
+  task automatic lane_status(input int lane, output logic [7:0] value);
+    u_ring.read(lane + 1, STATUS, value);
+  endtask
+
+  task automatic expect_top_state(input int want, input string when);
+    int state;
+    bit all_ready;
+    top_status(state, all_ready);
+    if (state != want) fail($sformatf("top STATUS: acquisition state %0d %s, expected %0d", state, when, want));
+  endtask
+
+  task automatic expect_lane_state(input int lane, input int want, input string when);
+    logic [7:0] value;
+    lane_status(lane, value);
+    if (int'(value[1:0]) != want) fail($sformatf("lane %0d STATUS: state %0d %s, expected %0d (STATUS %02h)", lane, value[1:0], when, want, value));
+  endtask
+
+  task automatic wait_top_state(input int want, input int limit, input string what);
+    int start = u_taps.edge_index;
+    int state;
+    bit all_ready;
+    forever begin
+      top_status(state, all_ready);
+      if (state == want) break;
+      if (u_taps.edge_index - start > limit) fail($sformatf("top STATUS: acquisition state stays %0d, %s expected within %0d cycles", state, what, limit));
+    end
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // DECISIONS
+  task automatic wait_decision(input int count, input int limit, input string what);
+    int start = u_taps.edge_index;
+    while (u_decision.decisions.size() < count) begin
+      @(negedge clk);
+      if (u_taps.edge_index - start > limit) fail($sformatf("decision: %s did not arrive within %0d cycles", what, limit));
+    end
+  endtask
+
+  task automatic wait_take(input int count, input int limit);
+    int start = u_taps.edge_index;
+    while (u_decision.take_edges.size() < count) begin
+      @(negedge clk);
+      if (u_taps.edge_index - start > limit) fail($sformatf("decision: not taken within %0d cycles of dec_ready", limit));
+    end
+  endtask
+
+  function automatic void check_decision(input int index, input int s, input string what);
+    logic [8:0]  offset   = u_decision.decisions[index].offset;
+    logic [15:0] rotation = u_decision.decisions[index].rotation;
+    logic [7:0]  swap     = u_decision.decisions[index].swap;
+    if (offset != scenario_offset(s) || rotation != scenario_rotation(s) || swap != scenario_swap(s)) begin
+      fail($sformatf("decision: %s gives offset %0d rotation %04h swap %02h, the model gives offset %0d rotation %04h swap %02h",
+                     what, offset, rotation, swap, scenario_offset(s), scenario_rotation(s), scenario_swap(s)));
+    end
+    $display("[%0t ps] %s matches the model: offset %0d rotation %04h swap %02h", $time, what, offset, rotation, swap);
+  endfunction
+
+  // The acquisition that gave a decision started on the count-0 tap that lies
+  // one acquisition time before it.
+  function automatic int acquisition_start(input int index, input int cycles);
+    return u_taps.zero_edge_near(0, u_decision.decisions[index].edge_index - cycles, u_decision.decisions[index].edge_index - cycles);
+  endfunction
+
+  // WORKLOAD
+  // Two back-to-back acquisitions at full rate. The first starts on the first
+  // tap after reset, which the bench holds back until the lanes are armed.
+  task automatic run_workload();
+    int first_edge;
+    int cycles;
+    int take_edge;
+    int second_start;
+    int restart;
+
+    configure(TOP_MAIN);
+    u_decision.ready_percent = 100;
+    set_run(1'b1);
+    wait_top_state(TOP_ACCUMULATE, 2000, "accumulate after run");
+    expect_lane_state(0, LANE_ACCUMULATE, "after the start");
+    expect_lane_state(7, LANE_ACCUMULATE, "after the start");
+    u_taps.set_all(100);
+    while (u_taps.first_counted_edge[0] < 0) @(negedge clk);
+    first_edge = u_taps.first_counted_edge[0];
+
+    wait_cycles(4000);
+    expect_top_state(TOP_ACCUMULATE, "4,000 cycles into accumulation");
+    expect_lane_state(3, LANE_ACCUMULATE, "4,000 cycles into accumulation");
+    wait_cycles(8192);
+    expect_top_state(TOP_SEARCH, "4,000 cycles into the search");
+    expect_lane_state(5, LANE_SEARCH, "4,000 cycles into the search");
+
+    wait_decision(1, ACQUISITION_GOAL, "first decision");
+    cycles = u_decision.decisions[0].edge_index - first_edge;
+    $display("FIGURE acquisition_cycles %0d", cycles);
+    $display("FIGURE acquisition_overhead_cycles %0d", cycles - ACQUISITION_PURE);
+    $display("[%0t ps] decision latency is not visible at the ports; the whole pipeline overhead of %0d cycles bounds it", $time, cycles - ACQUISITION_PURE);
+    if (cycles > ACQUISITION_GOAL) fail($sformatf("rate: acquisition took %0d cycles, the goal is %0d", cycles, ACQUISITION_GOAL));
+    if (cycles < ACQUISITION_PURE) fail($sformatf("rate: acquisition took %0d cycles, below the %0d cycles of the specified rate", cycles, ACQUISITION_PURE));
+    check_decision(0, TOP_MAIN, "first acquisition");
+
+    wait_take(1, 4);
+    take_edge = u_decision.take_edges[0];
+    u_taps.scenario = TOP_NEXT;
+    wait_top_state(TOP_ACCUMULATE, 2000, "accumulate after the decision was taken");
+    set_run(1'b0);
+
+    wait_decision(2, ACQUISITION_GOAL + 2 * ROWS, "second decision");
+    second_start = acquisition_start(1, cycles);
+    if (second_start < 0) begin
+      fail($sformatf("rate: second decision after edge %0d is not %0d cycles after a count-0 tap as the first was",
+                     u_decision.decisions[1].edge_index, cycles));
+    end
+    restart = second_start - take_edge;
+    $display("FIGURE restart_cycles %0d", restart);
+    if (restart < -8 || restart > ROWS + 16) fail($sformatf("rate: second acquisition started %0d cycles after the decision was taken", restart));
+    check_decision(1, TOP_NEXT, "second acquisition, run cleared during it");
+
+    wait_take(2, 4);
+    wait_cycles(600);
+    expect_top_state(TOP_IDLE, "after the last decision with run cleared");
+    expect_lane_state(2, LANE_IDLE, "after the last decision with run cleared");
+    wait_cycles(3000);
+    expect_top_state(TOP_IDLE, "3,000 cycles after the last decision");
+    if (u_decision.decisions.size() != 2) fail("decision: a third decision came with run cleared");
+  endtask
+
+  // OFFSET REFERENCE
+  // The same frames as the workload, with gaps that differ by subcarrier, a
+  // late start and dec_ready held low, must give the same decision.
+  task automatic set_gaps();
+    for (int i = 0; i < LANES; i++) u_taps.set_rate(i, 70 + int'(next_random(random_state) % 29));
+  endtask
+
+  task automatic run_offset();
+    logic [7:0] value;
+
+    configure(TOP_MAIN);
+    set_gaps();
+    u_decision.ready_percent = 50;
+    wait_cycles(200 + int'(next_random(random_state) % 2000));
+    set_run(1'b1);
+    wait_top_state(TOP_SEARCH, 16000, "search");
+    wait_cycles(8000);
+    u_decision.ready_percent = 0;
+    wait_decision(1, 12000, "decision with gaps and a late start");
+    check_decision(0, TOP_MAIN, "acquisition with gaps and a late start");
+    if (u_decision.ready_without_valid == 0) fail("bench: dec_ready was never high without dec_valid");
+
+    wait_cycles(500 + int'(next_random(random_state) % 1000));
+    expect_top_state(TOP_WAITING, "while the decision waits");
+    expect_lane_state(4, LANE_IDLE, "while the decision waits");
+    set_gaps();
+    wait_cycles(600);
+    expect_lane_state(1, LANE_IDLE, "1,000 cycles into the wait");
+    u_decision.ready_percent = 100;
+    wait_take(1, 4);
+    u_decision.ready_percent = 40;
+    wait_top_state(TOP_ACCUMULATE, 2000, "the next acquisition after the decision was taken");
+
+    wait_top_state(TOP_SEARCH, 16000, "search of the second acquisition");
+    wait_cycles(8000);
+    u_decision.ready_percent = 0;
+    wait_decision(2, 12000, "second decision with new gaps");
+    check_decision(1, TOP_MAIN, "second acquisition with new gaps and a held decision");
+
+    // CORE RESET WHILE A DECISION WAITS
+    wait_cycles(50);
+    core_reset(RESET_CYCLES);
+    wait_cycles(IGNORED_EDGES + 2);
+    u_ring.expect_read(TOP_NODE, CTRL, 8'h01, 8'h01, "run kept through the core reset");
+    u_ring.expect_read(6, STAGGER_LO, 8'hFF, stagger_low(TOP_MAIN, 5), "stagger kept through the core reset");
+    wait_top_state(TOP_ACCUMULATE, 2000, "a new acquisition after the core reset with run set");
+    if (u_decision.decisions.size() != 2) fail("decision: a decision appeared after the core reset");
+  endtask
+
+  // BACK-PRESSURE
+  // dec_ready toggles while nothing is valid, a BIST request meets the search,
+  // and the decision is held until taken.
+  task automatic run_backpressure();
+    logic [7:0] value;
+    int         hold;
+
+    configure(TOP_EDGE);
+    u_taps.set_all(100);
+    u_decision.ready_percent = 30;
+    set_run(1'b1);
+    wait_top_state(TOP_SEARCH, 12000, "search");
+    u_decision.ready_percent = 0;
+
+    u_ring.write(7, BIST_CMD, 8'h01);
+    wait_cycles(SETTLE_CYCLES);
+    lane_status(6, value);
+    if (int'(value[1:0]) != LANE_SEARCH || value[3] != 1'b1 || value[4] != 1'b0) begin
+      fail($sformatf("lane 6 STATUS: %02h with a BIST requested during the search, expected search with BIST pending and not done", value));
+    end
+
+    wait_decision(1, 20000, "decision of offset 511");
+    check_decision(0, TOP_EDGE, "acquisition of offset 511");
+    if (u_decision.ready_without_valid == 0) fail("bench: dec_ready was never high without dec_valid");
+
+    hold = 3000 + int'(next_random(random_state) % 1000);
+    wait_cycles(hold / 2);
+    expect_top_state(TOP_WAITING, "while the decision waits");
+    expect_lane_state(0, LANE_IDLE, "while the decision waits");
+    poll_bist_done(6, 8000);
+    u_ring.expect_read(7, BIST_FAIL, 8'h3F, 8'h00, "lane 6 BIST_FAIL after a BIST that waited for the search");
+    wait_cycles(hold / 2);
+    expect_top_state(TOP_WAITING, "after the BIST while the decision waits");
+
+    u_decision.ready_percent = 100;
+    wait_take(1, 4);
+    wait_top_state(TOP_ACCUMULATE, 2000, "the next acquisition after the decision was taken");
+    expect_lane_state(6, LANE_ACCUMULATE, "in the next acquisition");
+    set_run(1'b0);
+  endtask
+
+  // CORE RESET
+  // Memories left by a BIST and a reset in a gap of the taps in mid-accumulation,
+  // then a full acquisition that the model must match.
+  task automatic run_core_reset();
+    logic [7:0] value;
+    int         packet;
+    bit         lost;
+
+    configure(TOP_TIE_FAR);
+    u_ring.broadcast(1'b1, BIST_CMD, 8'h01, value);
+    for (int lane = 0; lane < LANES; lane++) poll_bist_done(lane, 8000);
+
+    u_taps.set_all(100);
+    set_run(1'b1);
+    wait_top_state(TOP_ACCUMULATE, 2000, "accumulate");
+    wait_cycles(3000);
+    expect_lane_state(2, LANE_ACCUMULATE, "before the core reset");
+
+    for (int i = 0; i < LANES / 2; i++) u_taps.set_rate(i, 0);
+    wait_cycles(5);
+    fork
+      u_ring.send(1'b0, 1'b0, 3, STAGGER_LO, 8'h00, 1'b0, packet);
+      begin
+        wait_cycles(3);
+        core_reset(RESET_CYCLES);
+        for (int i = 0; i < LANES / 2; i++) u_taps.set_rate(i, 100);
+      end
+    join
+    u_ring.expect_read(3, STAGGER_HI, 8'h01, stagger_high(TOP_TIE_FAR, 2), "stagger high in the first ring access after the core reset");
+    u_ring.wait_packet(packet, value, lost);
+    if (lost || value != stagger_low(TOP_TIE_FAR, 2)) begin
+      fail($sformatf("ring: read across the core reset returned %02h (lost %0b), expected %02h", value, lost, stagger_low(TOP_TIE_FAR, 2)));
+    end
+    if (u_taps.first_counted_edge[0] < 0) fail("bench: no tap was counted after the core reset");
+
+    wait_decision(1, ACQUISITION_GOAL + 2000, "decision after the core reset");
+    check_decision(0, TOP_TIE_FAR, "acquisition after a core reset in mid-accumulation");
+    set_run(1'b0);
+  endtask
+
+  // RING RESET
+  // A ring reset during the search loses the packet in flight and clears the
+  // ring registers, while the acquisition finishes.
+  task automatic run_ring_reset();
+    logic [7:0] value;
+    int         packet;
+    int         late_packet;
+    int         first_packet;
+    bit         lost;
+
+    configure(TOP_TIE_NEAR);
+    u_taps.set_all(100);
+    u_decision.ready_percent = 100;
+    set_run(1'b1);
+    wait_top_state(TOP_SEARCH, 12000, "search");
+    wait_cycles(2000);
+
+    fork
+      u_ring.send(1'b0, 1'b0, 8, ID, 8'h00, 1'b0, packet);
+      begin
+        repeat (4) @(negedge ring_clk);
+        u_ring.reset_then_read(RING_RESET_CYCLES, TOP_NODE, ID, first_packet);
+      end
+      begin
+        repeat (4 + RESET_ACT_EDGES + 1) @(negedge ring_clk);
+        u_ring.send(1'b0, 1'b0, 0, ID, 8'h00, 1'b0, late_packet);
+      end
+    join
+    u_ring.wait_packet(packet, value, lost);
+    if (!lost) fail("ring: the packet in flight came out after the ring reset");
+    u_ring.wait_packet(late_packet, value, lost);
+    if (!lost) fail("ring: a packet sent during the ring reset came out");
+    u_ring.wait_packet(first_packet, value, lost);
+    if (lost) $display("[%0t ps] packet sent in the first ring cycle after the reset was dropped whole", $time);
+    else if (value != TOP_ID) fail($sformatf("ring: first packet after the ring reset read ID %02h", value));
+
+    u_ring.expect_read(TOP_NODE, CTRL, 8'h01, 8'h00, "run after the ring reset");
+    u_ring.expect_read(4, CTRL, 8'h01, 8'h00, "lane 3 enable after the ring reset");
+    u_ring.expect_read(4, STAGGER_LO, 8'hFF, 8'h00, "lane 3 stagger low after the ring reset");
+    u_ring.expect_read(8, STAGGER_HI, 8'h01, 8'h00, "lane 7 stagger high after the ring reset");
+    wait_cycles(SETTLE_CYCLES);
+    lane_status(3, value);
+    if (int'(value[1:0]) != LANE_SEARCH || value[5] != 1'b1) fail($sformatf("lane 3 STATUS: %02h after a ring reset in the search, expected search with the enable still in use", value));
+
+    wait_decision(1, 20000, "decision after the ring reset");
+    check_decision(0, TOP_TIE_NEAR, "acquisition across a ring reset");
+    wait_take(1, 4);
+    wait_cycles(SETTLE_CYCLES);
+    expect_top_state(TOP_IDLE, "after the decision with run cleared by the ring reset");
+    lane_status(3, value);
+    if (int'(value[1:0]) != LANE_IDLE || value[5] != 1'b0 || value[2] != 1'b0) fail($sformatf("lane 3 STATUS: %02h once idle after the ring reset, expected idle, not ready, enable cleared", value));
+    wait_cycles(2000);
+    expect_top_state(TOP_IDLE, "2,000 cycles later");
+    if (u_decision.decisions.size() != 1) fail("decision: a new acquisition ran with run cleared by the ring reset");
+  endtask
+
+  // RESETS AT MINIMUM LENGTH
+  // Reset values after power-up from a random state, then each reset alone and
+  // both together, started on every few cycles of a ring write's crossing.
+  task automatic expect_reset_values(input string when);
+    u_ring.expect_read(TOP_NODE, ID, 8'hFF, TOP_ID, {"top ID ", when});
+    u_ring.expect_read(TOP_NODE, CTRL, 8'h01, 8'h00, {"run ", when});
+    u_ring.expect_read(TOP_NODE, STATUS, 8'h0F, 8'h00, {"top STATUS ", when});
+    u_ring.expect_read(TOP_NODE, LFSR_LO, 8'hFF, LFSR_SEED[7:0], {"top LFSR low ", when});
+    u_ring.expect_read(TOP_NODE, LFSR_HI, 8'hFF, LFSR_SEED[15:8], {"top LFSR high ", when});
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_ring.expect_read(lane + 1, ID, 8'hFF, LANE_ID, {"lane ID ", when});
+      u_ring.expect_read(lane + 1, CTRL, 8'h01, 8'h00, {"lane enable ", when});
+      u_ring.expect_read(lane + 1, STAGGER_LO, 8'hFF, 8'h00, {"stagger low ", when});
+      u_ring.expect_read(lane + 1, STAGGER_HI, 8'h01, 8'h00, {"stagger high ", when});
+      u_ring.expect_read(lane + 1, STATUS, 8'h3F, 8'h00, {"lane STATUS ", when});
+      u_ring.expect_read(lane + 1, BIST_FAIL, 8'h3F, 8'h00, {"BIST_FAIL ", when});
+    end
+    u_ring.expect_read(5, LFSR_LO, 8'hFF, LFSR_SEED[7:0], {"lane 4 LFSR low ", when});
+    u_ring.expect_read(5, LFSR_HI, 8'hFF, LFSR_SEED[15:8], {"lane 4 LFSR high ", when});
+  endtask
+
+  task automatic expect_enable_used(input int lane, input bit enable, input string when);
+    logic [7:0] value;
+    wait_cycles(SETTLE_CYCLES);
+    lane_status(lane, value);
+    if (value[5] != enable || value[2] != enable || int'(value[1:0]) != LANE_IDLE) begin
+      fail($sformatf("lane %0d STATUS: %02h %s, expected idle with enable and ready %0b", lane, value, when, enable));
+    end
+  endtask
+
+  task automatic run_resets();
+    int         packet;
+    logic [7:0] value;
+    bit         lost;
+    int         lane;
+    bit         enable;
+
+    expect_reset_values("after power-up from a random state");
+
+    // core reset alone, stepped across the crossing of an enable write
+    for (int delay = 0; delay < 100; delay += 7) begin
+      lane   = delay % LANES;
+      enable = (delay / 7) % 2 == 0;
+      fork
+        u_ring.write(lane + 1, CTRL, {7'b0, enable});
+        begin
+          wait (u_ring.sending);
+          repeat (2) @(negedge ring_clk);
+          wait_cycles(delay);
+          core_reset(RESET_CYCLES);
+        end
+      join
+      expect_enable_used(lane, enable, $sformatf("after a core reset %0d cycles into a crossing", delay));
+    end
+
+    // ring reset alone, stepped across the same crossing
+    for (int delay = 0; delay < 10; delay++) begin
+      lane = (delay * 3) % LANES;
+      u_ring.send(1'b1, 1'b0, lane + 1, CTRL, 8'h01, 1'b0, packet);
+      repeat (3 + delay) @(negedge ring_clk);
+      u_ring.reset_checked(RING_RESET_CYCLES);
+      u_ring.wait_packet(packet, value, lost);
+      u_ring.expect_read(lane + 1, CTRL, 8'h01, 8'h00, "enable after a ring reset");
+      expect_enable_used(lane, 1'b0, $sformatf("after a ring reset %0d ring cycles into a crossing", delay));
+      u_ring.write(lane + 1, CTRL, 8'h01);
+      expect_enable_used(lane, 1'b1, "after a write that follows a ring reset");
+    end
+
+    // both together, with the core reset moved against the ring reset
+    for (int delay = 0; delay < 96; delay += 16) begin
+      u_ring.write(2, CTRL, 8'h01);
+      fork
+        u_ring.reset_checked(RING_RESET_CYCLES);
+        begin
+          wait_cycles(delay);
+          core_reset(RESET_CYCLES);
+        end
+      join
+      wait_cycles(IGNORED_EDGES + 2);
+      expect_enable_used(1, 1'b0, $sformatf("after both resets %0d cycles apart", delay));
+    end
+    for (int lane = 0; lane < LANES; lane++) u_ring.post(lane + 1, CTRL, 8'h00);
+    u_ring.drain();
+    wait_cycles(SETTLE_CYCLES);
+    expect_reset_values("after resets across crossings");
+  endtask
+
+  // BIST
+  // Every SRAM of every lane, with the faulty copy named by +fault_lane and
+  // +fault_sram (the SRAM model's +sram_stuck_path selects it).
+  task automatic poll_bist_done(input int lane, input int limit);
+    logic [7:0] value;
+    int         start = u_taps.edge_index;
+    forever begin
+      lane_status(lane, value);
+      if (value[4] && !value[3]) break;
+      if (u_taps.edge_index - start > limit) fail($sformatf("lane %0d STATUS: %02h, BIST not done within %0d cycles", lane, value, limit));
+    end
+  endtask
+
+  task automatic run_bist();
+    logic [7:0] value;
+    logic [7:0] want;
+    int         fault_lane = -1;
+    int         fault_sram = -1;
+    bit         seen_running;
+
+    void'($value$plusargs("fault_lane=%d", fault_lane));
+    void'($value$plusargs("fault_sram=%d", fault_sram));
+
+    u_ring.broadcast(1'b1, BIST_CMD, 8'h01, value);
+    seen_running = 1'b0;
+    for (int poll = 0; poll < 8 && !seen_running; poll++) begin
+      lane_status(0, value);
+      if (value[4]) fail($sformatf("lane 0 STATUS: %02h, BIST done without pending or running seen", value));
+      seen_running = value[3];
+    end
+    if (!seen_running) fail("lane 0 STATUS: BIST pending or running was never seen after a request");
+    for (int lane = 0; lane < LANES; lane++) poll_bist_done(lane, 10000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      want = lane == fault_lane ? 8'(1 << fault_sram) : 8'h00;
+      u_ring.expect_read(lane + 1, BIST_FAIL, 8'h3F, want, $sformatf("lane %0d BIST_FAIL", lane));
+      u_ring.expect_read(lane + 1, BIST_CMD, 8'hFF, 8'h00, "BIST_CMD");
+    end
+
+    // one request, one BIST: done clears at the start and the result repeats
+    if (fault_lane >= 0) begin
+      u_ring.write(fault_lane + 1, BIST_CMD, 8'h01);
+      wait_cycles(SETTLE_CYCLES);
+      lane_status(fault_lane, value);
+      if (value[4] || !value[3]) fail($sformatf("lane %0d STATUS: %02h just after a second BIST request, expected running and not done", fault_lane, value));
+      poll_bist_done(fault_lane, 10000);
+      u_ring.expect_read(fault_lane + 1, BIST_FAIL, 8'h3F, 8'(1 << fault_sram), "BIST_FAIL of the repeated BIST");
+      wait_cycles(3000);
+      lane_status(fault_lane, value);
+      if (!value[4] || value[3]) fail($sformatf("lane %0d STATUS: %02h, a BIST ran again without a request", fault_lane, value));
+    end
+    u_ring.expect_read(TOP_NODE, STATUS, 8'h07, 8'h00, "top STATUS after the BIST");
+  endtask
+
+  // RING ACCESS
+  task automatic run_ring();
+    logic [7:0] value;
+    logic [7:0] pattern [LANES];
+    int         state;
+    bit         all_ready;
+
+    u_ring.expect_read(TOP_NODE, ID, 8'hFF, TOP_ID, "top ID");
+    for (int lane = 0; lane < LANES; lane++) u_ring.expect_read(lane + 1, ID, 8'hFF, LANE_ID, $sformatf("lane %0d ID", lane));
+
+    // packets that no node serves
+    u_ring.access(1'b0, 1'b0, 9, ID, 8'hA5, value);
+    u_ring.access(1'b1, 1'b0, 15, CTRL, 8'h01, value);
+    u_ring.expect_read(TOP_NODE, CTRL, 8'h01, 8'h00, "run after a write that no node served");
+
+    // registers of every lane, written back to back
+    for (int lane = 0; lane < LANES; lane++) begin
+      pattern[lane] = 8'(next_random(random_state));
+      u_ring.post(lane + 1, STAGGER_LO, pattern[lane]);
+      u_ring.post(lane + 1, STAGGER_HI, {7'b0, pattern[lane][0]});
+    end
+    u_ring.drain();
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_ring.expect_read(lane + 1, STAGGER_LO, 8'hFF, pattern[lane], $sformatf("lane %0d stagger low", lane));
+      u_ring.expect_read(lane + 1, STAGGER_HI, 8'h01, {7'b0, pattern[lane][0]}, $sformatf("lane %0d stagger high", lane));
+    end
+    u_ring.broadcast(1'b0, STAGGER_LO, 8'h00, value);
+    if (value != pattern[LANES - 1]) fail($sformatf("ring: broadcast read returned %02h, expected lane 7's %02h", value, pattern[LANES - 1]));
+
+    // broadcast write, read-only and unmapped addresses
+    u_ring.broadcast(1'b1, STAGGER_LO, 8'h5A, value);
+    for (int lane = 0; lane < LANES; lane++) u_ring.expect_read(lane + 1, STAGGER_LO, 8'hFF, 8'h5A, "stagger low after a broadcast write");
+    u_ring.expect_read(TOP_NODE, STAGGER_LO, 8'hFF, 8'h00, "top unmapped address 0x01 after a broadcast write");
+    u_ring.write(3, ID, 8'h00);
+    u_ring.expect_read(3, ID, 8'hFF, LANE_ID, "lane ID after a write");
+    u_ring.write(TOP_NODE, ID, 8'h00);
+    u_ring.expect_read(TOP_NODE, ID, 8'hFF, TOP_ID, "top ID after a write");
+    u_ring.write(5, 8'h20, 8'h77);
+    u_ring.expect_read(5, 8'h20, 8'hFF, 8'h00, "lane unmapped address 0x20");
+    u_ring.expect_read(5, 8'hFF, 8'hFF, 8'h00, "lane unmapped address 0xFF");
+    u_ring.write(TOP_NODE, 8'h09, 8'h33);
+    u_ring.expect_read(TOP_NODE, 8'h09, 8'hFF, 8'h00, "top unmapped address 0x09");
+    u_ring.expect_read(TOP_NODE, BIST_CMD, 8'hFF, 8'h00, "top unmapped address 0x03");
+    u_ring.expect_read(2, BIST_CMD, 8'hFF, 8'h00, "lane BIST_CMD");
+
+    // enables as the core sees them, and all lanes ready at the top
+    for (int lane = 0; lane < LANES; lane++) u_ring.post(lane + 1, CTRL, 8'h01);
+    u_ring.drain();
+    wait_cycles(SETTLE_CYCLES);
+    top_status(state, all_ready);
+    if (state != TOP_IDLE || !all_ready) fail($sformatf("top STATUS: state %0d all ready %0b with every lane enabled", state, all_ready));
+    u_ring.write(5, CTRL, 8'h00);
+    expect_enable_used(4, 1'b0, "after its enable was cleared");
+    top_status(state, all_ready);
+    if (all_ready) fail("top STATUS: all lanes ready with lane 4 disabled");
+    u_ring.write(5, CTRL, 8'h01);
+    expect_enable_used(4, 1'b1, "after its enable was set");
+
+    // run set and cleared with no taps; a lane keeps its enable until idle
+    set_run(1'b1);
+    wait_top_state(TOP_ACCUMULATE, 2000, "accumulate after run");
+    u_ring.expect_read(TOP_NODE, CTRL, 8'h01, 8'h01, "run");
+    expect_lane_state(6, LANE_ACCUMULATE, "armed after run");
+    u_ring.write(7, CTRL, 8'h00);
+    wait_cycles(SETTLE_CYCLES);
+    lane_status(6, value);
+    if (value[5] != 1'b1 || int'(value[1:0]) != LANE_ACCUMULATE) fail($sformatf("lane 6 STATUS: %02h, an enable write during an acquisition acted at once", value));
+    set_run(1'b0);
+    u_ring.expect_read(TOP_NODE, CTRL, 8'h01, 8'h00, "run after it was cleared");
+    wait_cycles(SETTLE_CYCLES);
+    expect_top_state(TOP_ACCUMULATE, "after run was cleared during an acquisition");
+    if (u_decision.decisions.size() != 0) fail("decision: a decision came without taps");
+  endtask
+
+  // SHIFT FILL AND CAPTURE
+  // A change of scan_en is made in phase 0, well before the end of the phase
+  // round that takes it, and scan_fill is low whenever test_mode changes.
+  task automatic wait_phase(input int phase);
+    do @(negedge clk); while (scan_phase != 2'(phase));
+  endtask
+
+  task automatic enter_shift();
+    u_ring.checking = 1'b0;
+    wait_phase(0);
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    wait_cycles(24);
+    u_scan.assume_shift();
+  endtask
+
+  task automatic leave_test();
+    wait_phase(0);
+    scan_en = 1'b0;
+    wait_cycles(24);
+    test_mode = 1'b0;
+    u_scan.forget();
+    wait_cycles(8);
+    u_ring.reset_checked(RING_RESET_CYCLES);
+  endtask
+
+  task automatic expect_lfsr(input int node, input int steps, input string what);
+    logic [7:0]  low;
+    logic [7:0]  high;
+    logic [15:0] want = lfsr_after(steps);
+    u_ring.read(node, LFSR_LO, low);
+    u_ring.read(node, LFSR_HI, high);
+    if ({high, low} != want) begin
+      fail($sformatf("scan: %s LFSR is %04h (%0d steps from the seed), expected %04h after %0d steps",
+                     what, {high, low}, lfsr_distance({high, low}, 4 * steps + 64), want, steps));
+    end
+  endtask
+
+  task automatic expect_all_lfsr(input string when);
+    expect_lfsr(TOP_NODE, u_scan.steps_top, {"top ", when});
+    for (int lane = 0; lane < LANES; lane++) expect_lfsr(lane + 1, u_scan.steps_lane[lane], $sformatf("lane %0d %s", lane, when));
+    $display("[%0t ps] LFSR steps %s: top %0d, lanes %0d %0d %0d %0d %0d %0d %0d %0d", $time, when, u_scan.steps_top,
+             u_scan.steps_lane[0], u_scan.steps_lane[1], u_scan.steps_lane[2], u_scan.steps_lane[3],
+             u_scan.steps_lane[4], u_scan.steps_lane[5], u_scan.steps_lane[6], u_scan.steps_lane[7]);
+  endtask
+
+  task automatic run_scan();
+    int top_before;
+    int lane_before [LANES];
+    int captures;
+
+    expect_all_lfsr("after reset");
+
+    // shift fill raised in phase 2 and dropped in phase 1
+    enter_shift();
+    wait_phase(2);
+    scan_fill = 1'b1;
+    wait_cycles(200 + int'(next_random(random_state) % 64));
+    wait_phase(1);
+    scan_fill = 1'b0;
+    wait_cycles(8);
+    leave_test();
+    expect_all_lfsr("after shift fill");
+    if (u_scan.steps_lane[1] == u_scan.steps_lane[2]) fail("bench: shift fill gave lanes 1 and 2 the same step count");
+
+    // capture between two shifts, with scan_fill high through both changes
+    top_before = u_scan.steps_top;
+    for (int lane = 0; lane < LANES; lane++) lane_before[lane] = u_scan.steps_lane[lane];
+    captures = u_scan.capture_edges.size();
+    enter_shift();
+    wait_phase(0);
+    scan_en = 1'b0;
+    wait_cycles(6);
+    scan_fill = 1'b1;
+    wait_cycles(30);
+    wait_phase(0);
+    scan_en = 1'b1;
+    wait_cycles(40);
+    wait_phase(2);
+    scan_fill = 1'b0;
+    wait_cycles(8);
+    leave_test();
+    if (u_scan.capture_edges.size() - captures != 4) fail("bench: the capture sequence did not model two capture pulses per change");
+    $display("[%0t ps] capture sequence: the model counts 2 capture pulses with scan_fill high, top steps %0d to %0d",
+             $time, top_before, u_scan.steps_top);
+    expect_all_lfsr("after shift, capture and shift");
+
+    // the core reset loads the seed again
+    core_reset(RESET_CYCLES);
+    wait_cycles(IGNORED_EDGES + 2);
+    expect_all_lfsr("after a core reset");
+  endtask
+
+endmodule
