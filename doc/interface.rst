@@ -134,6 +134,13 @@ serves (hop count 9 or more) leaves the ring with served low. Every byte leaves
 ``ring_out_*`` nine ``ring_clk`` cycles after it entered. Unmapped addresses
 read 0 and ignore writes.
 
+After ``ring_rst_n`` rises, the ring serves a packet whose header is sampled
+at the fourth rising edge of ``ring_clk`` that samples ``ring_rst_n`` high, or
+later. The lanes leave the ring reset two cycles after node 0, and an earlier
+packet is lost. A node that receives a byte while it is in reset drops every
+byte up to the next cycle with ``ring_in_valid`` low, so the tail of a packet
+cut by the reset is never taken for a new packet.
+
 Lane registers
 --------------
 
@@ -156,8 +163,10 @@ addr  name         access reset     bits
 ===== ============ ====== ========= =========================================
 
 STATUS, BIST_FAIL and the LFSR are snapshots from the core domain, at most
-about 60 ns old. BIST done clears when a new BIST starts and is 0 after the
-core reset, with BIST_FAIL 0.
+about 60 ns old. The same holds for the top's STATUS and LFSR. After the ring
+reset the snapshot bits read 0 until the first snapshot arrives, within the
+same time. BIST done clears when a new BIST starts and is 0 after the core
+reset, with BIST_FAIL 0.
 
 Top registers
 -------------
