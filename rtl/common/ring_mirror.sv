@@ -42,8 +42,8 @@ module ring_mirror #(
     end
   end
 
-  // The first turn after a ring reset may find a hold register that the core
-  // side has never written, so the status copy starts with the second turn.
+  // The status copy starts with the second turn after a ring reset, because the
+  // first may find a hold register that the core side has never written.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       status_ring <= '0;
@@ -69,8 +69,9 @@ module ring_mirror #(
 
   assign core_turn = (ring_toggle_synced != core_toggle);
 
-  // The core toggle follows the ring toggle even in core reset, so the loop
-  // never waits on this side and a core reset cannot move it under the ring side.
+  // The core toggle follows the ring toggle even in core reset. The loop then
+  // never waits on this side, and a core reset never moves the toggle while the
+  // ring side samples the hold register.
   always_ff @(posedge core_clk) begin
     core_toggle <= ring_toggle_synced;
   end

@@ -50,10 +50,10 @@ module ring_stage (
   end
 
   // BYTE POSITION
-  // A byte seen in reset sends the node to SKIP until the next gap, so the
-  // tail of a packet cut by the reset is dropped and never read as a header.
-  // Gaps are still seen in reset, because the nodes downstream leave reset
-  // later than node 0 and must take a header that follows right after.
+  // A byte seen in reset sends the node to SKIP until the next gap. The tail of
+  // a packet cut by the reset is then dropped and never read as a header. Gaps
+  // still count in reset, because the lanes leave reset two cycles after node 0
+  // and must take a header that follows right after.
   always_ff @(posedge clk) begin
     if (!in_valid) begin
       position <= HEADER;
@@ -110,7 +110,7 @@ module ring_stage (
     end
   end
 
-  // A write's data byte passes on unchanged, so the output register is the write data.
+  // The output register holds the write data, because a write's data byte passes on unchanged.
   assign reg_wdata = out_data;
 
 endmodule

@@ -1,4 +1,4 @@
-// Acquisition sequencer: starts the lanes together, counts the search batches and waits for the decision.
+// Acquisition sequencer that starts the lanes together, counts the search batches and waits for the decision.
 module acq_seq
   import willow_pkg::*;
 #(
@@ -97,7 +97,7 @@ module acq_seq
   end
 
   // BATCH COUNT
-  // The count wraps to 0 after the last batch, so it is ready for the next search.
+  // The count wraps to 0 after the last batch and needs no clear before the next search.
   always_ff @(posedge clk) begin
     if (reset) begin
       batch_index <= '0;

@@ -22,8 +22,8 @@ module best_select
   localparam logic [BATCH_W-1:0] LAST_BATCH = '1;
 
   // TREE NODES
-  // Node n compares its children 2n and 2n+1. The left child always covers the
-  // lower offsets, so the right one wins only when it is strictly larger.
+  // Node n compares its children 2n and 2n+1. The right child wins only when it
+  // is strictly larger, because the left child always covers the lower offsets.
   logic signed [SUM_W-1:0]       node_score [NODES];
   logic        [OFFSET_BITS-1:0] node_lane  [NODES];
   logic        [ALL_HYP-1:0]     node_hyp   [NODES];
@@ -98,8 +98,8 @@ module best_select
   assign root_last  = (root_batch == LAST_BATCH);
 
   // RUNNING BEST
-  // Batches arrive in rising offset order, so a later batch replaces the best
-  // only when its total is strictly larger.
+  // A later batch replaces the best only when its total is strictly larger,
+  // because batches arrive in rising offset order.
   logic signed [SUM_W-1:0] best_score;
 
   always_ff @(posedge clk) begin

@@ -15,8 +15,8 @@ module clock_control
   localparam logic [3:0] PAUSE_CYCLES = 4'd8;
   localparam int         TOP_GATE     = LANES;
 
-  // These registers run on the free-running clock and keep running in shift,
-  // so the scan insertion leaves them out of the chains.
+  // The scan insertion leaves these registers out of the chains, because they
+  // run on the free-running clock and must keep running in shift.
   logic [1:0]     phase;
   logic           scan_en_q;
   logic [3:0]     pause_count;              // closed cycles left, including the current one
@@ -74,7 +74,7 @@ module clock_control
   end
 
   // GATE ENABLES
-  // An enable is registered one cycle ahead, so the gate passes the edge that
+  // An enable is registered one cycle ahead. The gate then passes the edge that
   // ends the cycle in which the enable is high.
   logic [1:0]     phase_next;
   logic [LANES:0] gate_next;

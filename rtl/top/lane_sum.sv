@@ -73,7 +73,7 @@ module lane_sum
     end
   end
 
-  // SPINE HALVES: ROWS 0-1 AND 2-3
+  // SPINE SUMS OF ROWS 0-1 AND 2-3
   logic signed [HALF_W-1:0]   half_score [2][OFFSET_LANES];
   logic        [HALF_HYP-1:0] half_hyp   [2][OFFSET_LANES];
 

@@ -12,8 +12,8 @@ module tap_capture
 );
 
   // PIN CAPTURE
-  // One flop per pin in the west strip. The valid flop drops taps that arrive
-  // while the core reset is active, so they are never counted.
+  // One flop per pin in the west strip. Taps that arrive during the core reset
+  // are dropped at the valid flop and never counted.
   logic [LANES-1:0]       capture_valid;
   logic [LANES*TAP_W-1:0] capture_data;
 

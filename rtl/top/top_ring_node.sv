@@ -1,4 +1,4 @@
-// Ring node 0: the top's registers and their handshake with the core domain.
+// Ring node 0 with the top's registers and their handshake to the core domain.
 module top_ring_node (
   input  logic        ring_clk,
   input  logic        ring_reset,

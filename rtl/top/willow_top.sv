@@ -56,7 +56,7 @@ module willow_top
     .top_clk     (top_clk)
   );
 
-  // The ring registers move to the top clock in shift and capture, so they join the top's chains.
+  // The ring registers run on the top clock in shift and capture and join the top's chains.
   logic ring_clock;
 
   clock_mux u_ring_clock_mux (
@@ -119,8 +119,8 @@ module willow_top
   logic                        all_ready;
   logic                        decision_taken;
 
-  // Every lane starts its search in the same cycle and presents each batch in
-  // the same cycle, so lane 0's res_valid stands for all eight.
+  // Lane 0's res_valid stands for all eight, because every lane starts its
+  // search in the same cycle and presents each batch in the same cycle.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES-1:0]            lane_res_valid;
   /* verilator lint_on UNUSEDSIGNAL */
