@@ -8,27 +8,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "willow_top_tb",
-    "files": ["tb/top_bench_pkg.sv", "tb/top_ring_master.sv", "tb/top_tap_driver.sv", "tb/top_decision_port.sv", "tb/top_scan_monitor.sv", "tb/willow_top_tb.sv"],
+    "files": [
+      "tb/top_bench_pkg.sv",
+      "tb/top_ring_master.sv",
+      "tb/top_tap_driver.sv",
+      "tb/top_decision_port.sv",
+      "tb/top_scan_monitor.sv",
+      "tb/willow_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=ring +seed=1"
+      "+test=workload",
+      "+test=offset +seed=1",
+      "+test=offset +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=ring_reset +seed=5",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=resets +seed=7",
+      "+test=bist +seed=8 +sram_stuck_path=u_lane5.u_bank.g_sram[4]. +sram_stuck_bit=41 +fault_lane=5 +fault_sram=4",
+      "+test=ring +seed=9",
+      "+test=scan +seed=10"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/willow_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/willow_top/config.mk", "sdc": ["constraints/willow_top/func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/willow_top/config.mk",
+    "sdc": [
+      "constraints/willow_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

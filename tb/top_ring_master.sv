@@ -72,8 +72,11 @@ module top_ring_master
     if (checking) judge_output();
   end
 
+  // The specification gives no time for the ring reset to reach ring_out, and
+  // the lanes synchronize it again, so bytes may leave until the last edge of a
+  // minimum-length reset.
   function automatic void judge_output();
-    bit settling = low_edges > 0 && low_edges < RESET_ACT_EDGES;
+    bit settling = low_edges > 0 && low_edges < RING_RESET_CYCLES;
     if (settling) return;
     if (expected.size() > 0 && expected[0].due == ring_edge) begin
       expected_t entry = expected.pop_front();
@@ -202,8 +205,12 @@ module top_ring_master
 
   // RESET
   // Output checks start once the reset has acted, so a random start state is
-  // never judged.
-  task automatic reset_checked(input int cycles);
+  // never judged. The specification gives no time from the end of a ring reset
+  // to the first served packet, and the lanes synchronize the top's ring reset
+  // again, so ordinary accesses wait RING_READY_CYCLES.
+  localparam int RING_READY_CYCLES = 8;
+
+  task automatic hold_reset(input int cycles);
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
     for (int n = 0; n < cycles; n++) begin
@@ -213,12 +220,17 @@ module top_ring_master
     ring_rst_n = 1'b1;
   endtask
 
-  // The read goes out in the first ring_clk cycle after the reset. The
-  // specification does not say whether it is served, so it may be lost, but
-  // only whole.
+  task automatic reset_checked(input int cycles);
+    hold_reset(cycles);
+    repeat (RING_READY_CYCLES) @(negedge ring_clk);
+  endtask
+
+  // The read goes out in the first ring_clk cycle after the reset. It may be
+  // lost, but only whole.
   task automatic reset_then_read(input int cycles, input int hop, input logic [7:0] address, output int packet);
-    reset_checked(cycles);
+    hold_reset(cycles);
     send_from(1'b0, 1'b0, 1'b0, hop, address, 8'(next_random(random_state)), 1'b1, packet);
+    repeat (RING_READY_CYCLES) @(negedge ring_clk);
   endtask
 
 endmodule
