@@ -1,0 +1,1439 @@
+module willow_lane_tb;
+  import willow_pkg::*;
+
+  // SIZES AND RATES
+  localparam int ROWS                = 128;                // taps in one frame
+  localparam int POSITIONS           = 512;
+  localparam int HYPOTHESES          = 8;
+  localparam int BATCHES             = POSITIONS / OFFSET_LANES;
+  localparam int ACCUMULATE_TAPS     = 64 * ROWS;
+  localparam int SEARCH_CYCLES       = ROWS * BATCHES;
+  localparam int ACCUMULATE_PIPELINE = 8;
+  localparam int SEARCH_PIPELINE     = 16;
+  localparam int RESET_CYCLES        = 16;                 // rst_n minimum
+  localparam int RING_RESET_CYCLES   = 8;                  // ring_rst_n minimum
+  localparam int RESET_SETTLE        = 3;                  // edges from a sampled reset to quiet outputs
+  localparam int START_SETTLE        = 3;                  // edges from an accepted start to a low seq_ready
+  localparam int SLOTS               = 12;
+  localparam real RING_PERIOD_NS     = 10.0;
+  localparam real CROSSING_NS        = 100.0;              // a ring write reaches the core, a snapshot the ring
+
+  // REGISTER MAP
+  localparam logic [7:0] CTRL       = 8'h00;
+  localparam logic [7:0] STAGGER_LO = 8'h01;
+  localparam logic [7:0] STAGGER_HI = 8'h02;
+  localparam logic [7:0] BIST_CMD   = 8'h03;
+  localparam logic [7:0] STATUS     = 8'h04;
+  localparam logic [7:0] BIST_FAIL  = 8'h05;
+  localparam logic [7:0] LFSR_LO    = 8'h06;
+  localparam logic [7:0] LFSR_HI    = 8'h07;
+  localparam logic [7:0] ID         = 8'h08;
+  localparam logic [7:0] LANE_ID    = 8'h4C;
+  localparam logic [15:0] LFSR_SEED = 16'hACE1;
+
+  // STATUS FIELDS
+  localparam int STATE_IDLE        = 0;
+  localparam int STATE_ACCUMULATE  = 1;
+  localparam int STATE_ACCUMULATED = 2;
+  localparam int STATE_SEARCH      = 3;
+
+  // DUT
+  logic                            clk = 1'b0;
+  logic                            rst_n = 1'b0;
+  logic                            tap_valid = 1'b0;
+  logic                            tap_first = 1'b0;
+  logic [TAP_W-1:0]                tap_data = '0;
+  logic                            seq_accum_start = 1'b0;
+  logic                            seq_search_start = 1'b0;
+  logic                            seq_accum_done;
+  logic                            seq_ready;
+  logic                            res_valid;
+  logic [SCORE_W*OFFSET_LANES-1:0] res_score;
+  logic [HYP_W*OFFSET_LANES-1:0]   res_hyp;
+  logic                            ring_clk = 1'b0;
+  logic                            ring_rst_n = 1'b0;
+  logic [7:0]                      ring_in_data = '0;
+  logic                            ring_in_valid = 1'b0;
+  logic [7:0]                      ring_out_data;
+  logic                            ring_out_valid;
+  logic                            test_mode = 1'b0;
+  logic                            scan_en = 1'b0;
+  logic                            scan_fill = 1'b0;
+  logic [CHAINS-1:0]               scan_in = '0;
+  logic [CHAINS-1:0]               scan_out;
+
+  willow_lane dut (.*);
+
+  // RUN OPTIONS
+  string test_name;
+  int    seed;
+  real   period_ns;
+  bit    failed;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+  end
+
+  function automatic void fail(string message);
+    if (failed) return;
+    failed = 1'b1;
+    $display("[%0t ps] %s: %s", $time, test_name, message);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // CLOCKS
+  // In shift the lane clock keeps its 444 ps pulse and comes once in four core cycles.
+  bit  shift_clock;
+  real clk_high_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
+    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(shift_clock ? 4.0 * period_ns - clk_high_ns : period_ns - clk_high_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD_NS / 2.0);
+    end
+  end
+
+  // RANDOM NUMBERS
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic int random_between(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  // SPECIFICATION ARITHMETIC
+  bit schedule [POSITIONS];
+
+  function automatic void build_schedule();
+    logic [8:0] state = 9'b000000001;
+    for (int n = 0; n < POSITIONS - 1; n++) begin
+      schedule[n] = state[8];
+      state = {state[7:0], state[8] ^ state[4]};
+    end
+    schedule[POSITIONS - 1] = 1'b0;
+  endfunction
+
+  function automatic int symbol_score(logic [23:0] symbol, int hypothesis);
+    int hard [4];
+    int size [4];
+    int value;
+    int saved_hard;
+    int saved_size;
+    int reliability;
+
+    for (int d = 0; d < 4; d++) begin
+      value = symbol[6*d + 5] ? int'(symbol[6*d +: 6]) - 64 : int'(symbol[6*d +: 6]);
+      hard[d] = symbol[6*d + 5];
+      size[d] = value < 0 ? -value : value;
+      if (size[d] > 31) size[d] = 31;
+    end
+
+    if (hypothesis >= 4) begin
+      for (int d = 0; d < 2; d++) begin
+        saved_hard = hard[d];
+        saved_size = size[d];
+        hard[d] = hard[d + 2];
+        size[d] = size[d + 2];
+        hard[d + 2] = saved_hard;
+        size[d + 2] = saved_size;
+      end
+    end
+
+    // quarter turn (I, Q) -> (-Q, I) on both polarizations
+    for (int turn = 0; turn < hypothesis % 4; turn++) begin
+      for (int d = 0; d < 4; d += 2) begin
+        saved_hard = hard[d];
+        saved_size = size[d];
+        hard[d] = 1 - hard[d + 1];
+        size[d] = size[d + 1];
+        hard[d + 1] = saved_hard;
+        size[d + 1] = saved_size;
+      end
+    end
+
+    reliability = size[0];
+    if (size[1] < reliability) reliability = size[1];
+    if (size[2] < reliability) reliability = size[2];
+    return (hard[0] ^ hard[1] ^ hard[2]) != 0 ? 32 - reliability : 32 + reliability;
+  endfunction
+
+  // SCENARIOS
+  // Each lane scenario is one 128-tap frame, its parameters and the model's best score and
+  // hypothesis for every offset. Files are filled with ones first, so a short file shows.
+  localparam int SCENARIOS_MAX = 32;
+  localparam string CASE_FOLDER = "tests/cases";
+
+  logic [TAP_W-1:0] lane_taps      [SCENARIOS_MAX * ROWS];
+  logic [27:0]      lane_expect    [SCENARIOS_MAX * POSITIONS];
+  logic [31:0]      lane_params    [SCENARIOS_MAX];
+  string            scenario_names [SCENARIOS_MAX];
+  int               scenario_count;
+  int               correlation    [POSITIONS][HYPOTHESES];
+
+  task automatic load_scenarios();
+    string path;
+    string line;
+    string name;
+    int    file;
+    int    index;
+    bit    listing;
+
+    foreach (lane_taps[i]) lane_taps[i] = '1;
+    foreach (lane_expect[i]) lane_expect[i] = '1;
+    foreach (lane_params[i]) lane_params[i] = '1;
+    foreach (path_list[i]) begin
+      path = {CASE_FOLDER, "/", path_list[i]};
+      file = $fopen(path, "r");
+      if (file == 0) fail({"cannot read ", path});
+      $fclose(file);
+    end
+    $readmemh({CASE_FOLDER, "/lane_taps.hex"}, lane_taps);
+    $readmemh({CASE_FOLDER, "/lane_expect.hex"}, lane_expect);
+    $readmemh({CASE_FOLDER, "/lane_params.hex"}, lane_params);
+
+    // names from the scenario list
+    file = $fopen({CASE_FOLDER, "/scenarios.txt"}, "r");
+    listing = 1'b0;
+    scenario_count = 0;
+    while ($fgets(line, file) > 0) begin
+      if (line.len() >= 14 && line.substr(0, 13) == "LANE SCENARIOS") begin
+        listing = 1'b1;
+      end else if (listing && $sscanf(line, "%d %s", index, name) == 2 && index == scenario_count) begin
+        scenario_names[index] = name;
+        scenario_count++;
+      end else if (listing) begin
+        listing = 1'b0;
+      end
+    end
+    $fclose(file);
+    if (scenario_count == 0) fail("no lane scenarios listed in scenarios.txt");
+    for (int s = 0; s < scenario_count; s++) begin
+      if ((lane_params[s] & 32'hFE00_8E00) != 0) fail($sformatf("lane_params.hex has no valid word for scenario %0d", s));
+      if (lane_taps[ROWS * (s + 1) - 1] === '1 || lane_expect[POSITIONS * (s + 1) - 1][27]) begin
+        fail($sformatf("lane_taps.hex or lane_expect.hex ends before scenario %0d", s));
+      end
+    end
+  endtask
+
+  string path_list [4] = '{"lane_taps.hex", "lane_expect.hex", "lane_params.hex", "scenarios.txt"};
+
+  function automatic int scenario(string name);
+    for (int s = 0; s < scenario_count; s++) begin
+      if (scenario_names[s] == name) return s;
+    end
+    fail({"no lane scenario named ", name});
+    return 0;
+  endfunction
+
+  function automatic int scenario_stagger(int s);
+    return int'(lane_params[s][8:0]);
+  endfunction
+
+  function automatic int scenario_hypothesis(int s);
+    return int'(lane_params[s][14:12]);
+  endfunction
+
+  function automatic int scenario_offset(int s);
+    return int'(lane_params[s][24:16]);
+  endfunction
+
+  function automatic int expected_score(int s, int offset);
+    logic [21:0] field = lane_expect[POSITIONS * s + offset][21:0];
+    return field[21] ? int'(field) - (1 << 22) : int'(field);
+  endfunction
+
+  function automatic int expected_hyp(int s, int offset);
+    return int'(lane_expect[POSITIONS * s + offset][26:24]);
+  endfunction
+
+  // The model's results must agree with the arithmetic of the specification, so that a
+  // wrong vector cannot pass unnoticed.
+  task automatic check_scenario(int s);
+    int history [POSITIONS][HYPOTHESES];
+    int best;
+
+    for (int row = 0; row < ROWS; row++) begin
+      for (int j = 0; j < 4; j++) begin
+        for (int h = 0; h < HYPOTHESES; h++) begin
+          history[4*row + j][h] = 64 * symbol_score(lane_taps[ROWS * s + row][24*j +: 24], h);
+        end
+      end
+    end
+
+    for (int o = 0; o < POSITIONS; o++) begin
+      for (int h = 0; h < HYPOTHESES; h++) begin
+        correlation[o][h] = 0;
+      end
+      for (int p = 0; p < POSITIONS; p++) begin
+        if (schedule[(p - o + scenario_stagger(s) + POSITIONS) % POSITIONS]) begin
+          for (int h = 0; h < HYPOTHESES; h++) correlation[o][h] -= history[p][h];
+        end else begin
+          for (int h = 0; h < HYPOTHESES; h++) correlation[o][h] += history[p][h];
+        end
+      end
+      best = 0;
+      for (int h = 1; h < HYPOTHESES; h++) begin
+        if (correlation[o][h] > correlation[o][best]) best = h;
+      end
+      if (expected_score(s, o) != correlation[o][best] || expected_hyp(s, o) != best) begin
+        fail($sformatf("scenario %s offset %0d: the model gives score %0d hypothesis %0d, the specification %0d and %0d",
+                       scenario_names[s], o, expected_score(s, o), expected_hyp(s, o), correlation[o][best], best));
+      end
+    end
+  endtask
+
+  // TAP DRIVER
+  // Taps follow the top's count: modulo 128 from the end of the core reset, with
+  // tap_first on count 0 and random data in gaps.
+  int tap_density;            // percent of cycles with a valid tap
+  int tap_scenario;           // scenario whose frame is replayed
+  int tap_count;
+  bit tap_junk;               // core reset active: random taps that must be ignored
+  bit tap_restart;            // first cycle after the core reset: count 0 is sent
+
+  always @(negedge clk) begin
+    if (tap_junk) begin
+      tap_valid = random_word() % 2 == 0;
+      tap_first = random_word() % 2 == 0;
+      tap_data  = {random_word(), random_word(), random_word()};
+    end else if (tap_restart || (tap_density > 0 && random_below(100) < tap_density)) begin
+      if (tap_restart) tap_count = 0;
+      tap_restart = 1'b0;
+      tap_valid = 1'b1;
+      tap_first = tap_count == 0;
+      tap_data  = lane_taps[ROWS * tap_scenario + tap_count];
+      tap_count = (tap_count + 1) % ROWS;
+    end else begin
+      tap_valid = 1'b0;
+      tap_first = 1'b0;
+      tap_data  = {random_word(), random_word(), random_word()};
+    end
+  end
+
+  // CORE MONITOR
+  // Inputs are taken at the rising edge and outputs judged at the falling edge. The phase
+  // follows the specification's sequencer from the inputs that the bench drove.
+  typedef enum int {PHASE_IDLE, PHASE_ARMED, PHASE_ACCUMULATE, PHASE_FOLDING, PHASE_ACCUMULATED, PHASE_SEARCH} phase_t;
+
+  phase_t phase;
+  bit     monitor_on;
+  bit     expect_accept;          // the next seq_accum_start is one the lane must take
+  int     expected_scenario;
+  int     edge_count;
+  int     reset_edge;
+  bit     in_reset;
+  int     armed_edge;
+  int     first_tap_edge;
+  int     last_tap_edge;
+  int     search_edge;
+  int     result_edge;
+  int     taps_counted;
+  int     batch;
+  int     acquisitions;
+  bit     results_held;
+  logic [SCORE_W*OFFSET_LANES-1:0] held_score;
+  logic [HYP_W*OFFSET_LANES-1:0]   held_hyp;
+  int     result_score [POSITIONS];
+  int     result_hyp   [POSITIONS];
+  int     accumulate_figure;
+  int     search_figure;
+  bit     sampled_valid;
+  bit     sampled_first;
+  bit     sampled_accum_start;
+  bit     sampled_search_start;
+  bit     sampled_rst_n;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      edge_count++;
+      sampled_valid = tap_valid;
+      sampled_first = tap_first;
+      sampled_accum_start = seq_accum_start;
+      sampled_search_start = seq_search_start;
+      sampled_rst_n = rst_n;
+      track_inputs();
+      @(negedge clk);
+      if (monitor_on) judge_outputs();
+    end
+  end
+
+  function automatic void track_inputs();
+    if (!sampled_rst_n) begin
+      if (!in_reset) reset_edge = edge_count;
+      in_reset = 1'b1;
+      phase = PHASE_IDLE;
+      results_held = 1'b0;
+      return;
+    end
+    in_reset = 1'b0;
+    if (!monitor_on) return;
+    case (phase)
+      PHASE_IDLE: begin
+        if (sampled_accum_start && expect_accept) begin
+          phase = PHASE_ARMED;
+          armed_edge = edge_count;
+          expect_accept = 1'b0;
+        end
+      end
+      PHASE_ARMED: begin
+        if (sampled_valid && sampled_first) begin
+          phase = PHASE_ACCUMULATE;
+          first_tap_edge = edge_count;
+          taps_counted = 1;
+        end
+      end
+      PHASE_ACCUMULATE: begin
+        if (sampled_valid) begin
+          taps_counted++;
+          if (taps_counted == ACCUMULATE_TAPS) begin
+            phase = PHASE_FOLDING;
+            last_tap_edge = edge_count;
+          end
+        end
+      end
+      PHASE_ACCUMULATED: begin
+        if (sampled_search_start) begin
+          phase = PHASE_SEARCH;
+          search_edge = edge_count;
+          batch = 0;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  task automatic judge_outputs();
+    int since;
+
+    if (in_reset) begin
+      if (edge_count - reset_edge >= RESET_SETTLE && (res_valid || seq_accum_done || seq_ready)) begin
+        fail($sformatf("res_valid %b, seq_accum_done %b, seq_ready %b while the core reset is active",
+                       res_valid, seq_accum_done, seq_ready));
+      end
+      return;
+    end
+
+    // seq_accum_done
+    case (phase)
+      PHASE_FOLDING: begin
+        if (seq_accum_done) begin
+          phase = PHASE_ACCUMULATED;
+          if (last_tap_edge - first_tap_edge == ACCUMULATE_TAPS - 1) begin
+            accumulate_figure = edge_count - first_tap_edge;
+            if (accumulate_figure < ACCUMULATE_TAPS || accumulate_figure > ACCUMULATE_TAPS + ACCUMULATE_PIPELINE) begin
+              fail($sformatf("accumulation took %0d cycles with taps in every cycle, the specification allows %0d to %0d",
+                             accumulate_figure, ACCUMULATE_TAPS, ACCUMULATE_TAPS + ACCUMULATE_PIPELINE));
+            end
+          end
+        end else if (edge_count - last_tap_edge > ACCUMULATE_PIPELINE + 1) begin
+          fail($sformatf("seq_accum_done still low %0d cycles after the 8192nd counted tap", edge_count - last_tap_edge));
+        end
+      end
+      PHASE_ACCUMULATED: begin
+        if (!seq_accum_done) fail("seq_accum_done fell before seq_search_start");
+      end
+      PHASE_SEARCH: begin
+        if (seq_accum_done && edge_count - search_edge >= START_SETTLE) fail("seq_accum_done stays high in the search");
+      end
+      default: begin
+        if (seq_accum_done) fail($sformatf("seq_accum_done high in phase %s, after %0d counted taps", phase.name(), taps_counted));
+      end
+    endcase
+
+    // res_valid and the results
+    since = edge_count - (batch == 0 ? search_edge : result_edge);
+    if (res_valid) begin
+      if (phase != PHASE_SEARCH) fail($sformatf("res_valid in phase %s", phase.name()));
+      if (batch == 0 && (since < ROWS || since > ROWS + SEARCH_PIPELINE)) begin
+        fail($sformatf("first res_valid %0d cycles after seq_search_start, the specification allows %0d to %0d",
+                       since, ROWS, ROWS + SEARCH_PIPELINE));
+      end
+      if (batch > 0 && since != ROWS) fail($sformatf("res_valid of batch %0d came %0d cycles after the one before, not %0d", batch, since, ROWS));
+      check_batch();
+      results_held = 1'b1;
+      held_score = res_score;
+      held_hyp = res_hyp;
+      result_edge = edge_count;
+      batch++;
+      if (batch == BATCHES) begin
+        search_figure = edge_count - search_edge;
+        if (search_figure < SEARCH_CYCLES || search_figure > SEARCH_CYCLES + SEARCH_PIPELINE) begin
+          fail($sformatf("search took %0d cycles, the specification allows %0d to %0d",
+                         search_figure, SEARCH_CYCLES, SEARCH_CYCLES + SEARCH_PIPELINE));
+        end
+        phase = PHASE_IDLE;
+        batch = 0;
+        acquisitions++;
+      end
+    end else begin
+      if (phase == PHASE_SEARCH && since > (batch == 0 ? ROWS + SEARCH_PIPELINE : ROWS)) begin
+        fail($sformatf("res_valid of batch %0d missing %0d cycles after %s", batch, since, batch == 0 ? "seq_search_start" : "the batch before"));
+      end
+      if (results_held && (res_score !== held_score || res_hyp !== held_hyp)) begin
+        fail("res_score or res_hyp changed between res_valid pulses");
+      end
+    end
+
+    // seq_ready, which may rise with the last res_valid
+    if (seq_ready && phase != PHASE_IDLE && !(phase == PHASE_ARMED && edge_count - armed_edge < START_SETTLE)) begin
+      fail($sformatf("seq_ready high during an acquisition (phase %s)", phase.name()));
+    end
+  endtask
+
+  task automatic check_batch();
+    int offset;
+    int score;
+    int hyp;
+    logic [SCORE_W-1:0] field;
+
+    for (int lane = 0; lane < OFFSET_LANES; lane++) begin
+      offset = batch * OFFSET_LANES + lane;
+      field = res_score[SCORE_W*lane +: SCORE_W];
+      score = field[SCORE_W-1] ? int'(field) - (1 << SCORE_W) : int'(field);
+      hyp = int'(res_hyp[HYP_W*lane +: HYP_W]);
+      result_score[offset] = score;
+      result_hyp[offset] = hyp;
+      if ($isunknown(field) || score != expected_score(expected_scenario, offset) || hyp != expected_hyp(expected_scenario, offset)) begin
+        fail($sformatf("scenario %s batch %0d offset %0d: res_score %0d res_hyp %0d, the model gives %0d and %0d",
+                       scenario_names[expected_scenario], batch, offset, score, hyp,
+                       expected_score(expected_scenario, offset), expected_hyp(expected_scenario, offset)));
+      end
+    end
+  endtask
+
+  // CORE STEPS
+  // The main thread drives the core inputs 1 ps after the falling edge, after the tap driver.
+  task automatic step(int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      #0.001;
+    end
+  endtask
+
+  task automatic wait_ns(real delay);
+    #(delay);
+    step(1);
+  endtask
+
+  task automatic wait_ready(int limit, string where);
+    for (int waited = 0; !seq_ready; waited++) begin
+      if (waited == limit) fail({"seq_ready stays low ", where});
+      step(1);
+    end
+  endtask
+
+  task automatic wait_phase(phase_t target, int limit, string where);
+    for (int waited = 0; phase != target; waited++) begin
+      if (waited == limit) fail($sformatf("%s: phase %s not reached in %0d cycles", where, target.name(), limit));
+      step(1);
+    end
+  endtask
+
+  task automatic pulse_accum_start(bit accepted);
+    expect_accept = accepted;
+    seq_accum_start = 1'b1;
+    step(1);
+    seq_accum_start = 1'b0;
+  endtask
+
+  task automatic pulse_search_start();
+    seq_search_start = 1'b1;
+    step(1);
+    seq_search_start = 1'b0;
+  endtask
+
+  // Core reset asserted now, held for the given number of rising edges and released
+  // 1 ps after a falling edge. It returns one cycle later, before the first cycle after
+  // the reset, in which the tap driver sends count 0. With junk set, random taps are
+  // driven while the reset is active.
+  task automatic core_reset(int cycles, bit junk);
+    rst_n = 1'b0;
+    tap_junk = junk;
+    repeat (cycles) @(posedge clk);
+    step(1);
+    rst_n = 1'b1;
+    step(1);
+    tap_junk = 1'b0;
+    tap_restart = 1'b1;
+  endtask
+
+  task automatic begin_acquisition(int s);
+    wait_ready(200, "before an acquisition");
+    expected_scenario = s;
+    pulse_accum_start(1'b1);
+  endtask
+
+  task automatic finish_acquisition(int search_delay);
+    int previous = acquisitions;
+    wait_phase(PHASE_ACCUMULATED, 4 * ACCUMULATE_TAPS, "accumulation");
+    step(search_delay);
+    pulse_search_start();
+    for (int waited = 0; acquisitions == previous; waited++) begin
+      if (waited == SEARCH_CYCLES + 4 * SEARCH_PIPELINE) fail("search does not end");
+      step(1);
+    end
+  endtask
+
+  task automatic acquire(int s);
+    begin_acquisition(s);
+    finish_acquisition(0);
+  endtask
+
+  // The hypothesis that the frame was sent with must win alone at its offset.
+  task automatic check_winner(int s);
+    int truth = scenario_offset(s);
+    if (result_hyp[truth] != scenario_hypothesis(s)) begin
+      fail($sformatf("scenario %s: res_hyp %0d at the true offset %0d, sent with hypothesis %0d",
+                     scenario_names[s], result_hyp[truth], truth, scenario_hypothesis(s)));
+    end
+    for (int offset = 0; offset < POSITIONS; offset++) begin
+      if (offset != truth && result_score[offset] >= result_score[truth]) begin
+        fail($sformatf("scenario %s: offset %0d scores %0d, not below %0d at the true offset %0d",
+                       scenario_names[s], offset, result_score[offset], result_score[truth], truth));
+      end
+    end
+  endtask
+
+  // RING DRIVER
+  // Bytes are driven and ring outputs read at the falling edge of ring_clk. A lane is one
+  // node, so every byte leaves one ring cycle after it entered.
+  bit         ring_busy;
+  bit         ring_monitor_on;
+  bit         ring_valid_sampled;
+  logic       ring_ctrl;
+  logic [8:0] ring_stagger;
+  event       ring_last_byte;
+
+  initial begin
+    forever begin
+      @(posedge ring_clk);
+      ring_valid_sampled = ring_in_valid;
+      @(negedge ring_clk);
+      if (ring_monitor_on && ring_out_valid !== ring_valid_sampled) begin
+        fail($sformatf("ring_out_valid %b one ring cycle after ring_in_valid %b", ring_out_valid, ring_valid_sampled));
+      end
+    end
+  end
+
+  task automatic ring_packet(input logic [7:0] header, input logic [7:0] address, input logic [7:0] data,
+                             output logic [7:0] header_out, output logic [7:0] address_out, output logic [7:0] data_out);
+    while (ring_busy) @(negedge ring_clk);
+    ring_busy = 1'b1;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = header;
+    @(negedge ring_clk);
+    header_out = ring_out_data;
+    ring_in_data = address;
+    @(negedge ring_clk);
+    address_out = ring_out_data;
+    ring_in_data = data;
+    -> ring_last_byte;
+    @(negedge ring_clk);
+    data_out = ring_out_data;
+    ring_in_valid = 1'b0;
+    ring_in_data = random_word();
+    repeat (random_below(4) == 0 ? random_between(1, 3) : 0) @(negedge ring_clk);
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [7:0] value);
+    logic [7:0] header_out;
+    logic [7:0] address_out;
+    ring_packet(8'h00, address, random_word(), header_out, address_out, value);
+    if (header_out !== 8'h40 || address_out !== address) begin
+      fail($sformatf("read of 0x%02h left with header 0x%02h and address 0x%02h", address, header_out, address_out));
+    end
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [7:0] data);
+    logic [7:0] header_out;
+    logic [7:0] address_out;
+    logic [7:0] data_out;
+    ring_packet(8'h80, address, data, header_out, address_out, data_out);
+    if (header_out !== 8'hC0 || address_out !== address || data_out !== data) begin
+      fail($sformatf("write of 0x%02h to 0x%02h left as 0x%02h 0x%02h 0x%02h", data, address, header_out, address_out, data_out));
+    end
+    case (address)
+      CTRL:       ring_ctrl = data[0];
+      STAGGER_LO: ring_stagger[7:0] = data;
+      STAGGER_HI: ring_stagger[8] = data[0];
+      default: ;
+    endcase
+  endtask
+
+  task automatic expect_read(logic [7:0] address, logic [7:0] expected, logic [7:0] mask, string what);
+    logic [7:0] value;
+    ring_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register 0x%02h reads 0x%02h, expected 0x%02h under mask 0x%02h", what, address, value, expected, mask));
+    end
+  endtask
+
+  task automatic expect_settings(string what);
+    expect_read(CTRL, {7'd0, ring_ctrl}, 8'h01, what);
+    expect_read(STAGGER_LO, ring_stagger[7:0], 8'hFF, what);
+    expect_read(STAGGER_HI, {7'd0, ring_stagger[8]}, 8'h01, what);
+  endtask
+
+  // STATUS fields: state, seq_ready, BIST busy, BIST done, enable as used by the core
+  task automatic expect_status(int state, bit ready, bit bist_busy, bit bist_done, bit enable, string what);
+    expect_read(STATUS, {2'b00, enable, bist_done, bist_busy, ready, state[1:0]}, 8'h3F, what);
+  endtask
+
+  task automatic write_settings(bit enable, int stagger);
+    ring_write(STAGGER_LO, stagger[7:0]);
+    ring_write(STAGGER_HI, {7'd0, stagger[8]});
+    ring_write(CTRL, {7'd0, enable});
+  endtask
+
+  task automatic expect_lfsr(logic [15:0] expected, string what);
+    expect_read(LFSR_LO, expected[7:0], 8'hFF, what);
+    expect_read(LFSR_HI, expected[15:8], 8'hFF, what);
+  endtask
+
+  // Ring reset asserted now and released at a falling edge after the given number of
+  // rising edges. ring_out_valid must be low once the reset has passed the synchronizer.
+  task automatic ring_reset(int cycles);
+    ring_monitor_on = 1'b0;
+    ring_rst_n = 1'b0;
+    for (int edge_index = 1; edge_index <= cycles; edge_index++) begin
+      @(posedge ring_clk);
+      @(negedge ring_clk);
+      if (edge_index > RESET_SETTLE && ring_out_valid !== 1'b0) fail("ring_out_valid high in the ring reset");
+    end
+    ring_rst_n = 1'b1;
+    ring_ctrl = 1'b0;
+    ring_stagger = '0;
+    @(negedge ring_clk);
+    if (ring_out_valid !== 1'b0) fail("ring_out_valid high after the ring reset");
+    ring_monitor_on = 1'b1;
+  endtask
+
+  // Both resets at their minimum lengths, asserted together at a random point of the cycle.
+  task automatic reset_both();
+    #(period_ns * random_below(1000) / 1000.0);
+    monitor_on = 1'b1;
+    fork
+      core_reset(RESET_CYCLES, 1'b1);
+      ring_reset(RING_RESET_CYCLES);
+    join
+    step(1);
+  endtask
+
+  task automatic expect_reset_values(string what);
+    expect_read(CTRL, 8'h00, 8'h01, what);
+    expect_read(STAGGER_LO, 8'h00, 8'hFF, what);
+    expect_read(STAGGER_HI, 8'h00, 8'h01, what);
+    expect_read(BIST_CMD, 8'h00, 8'hFF, what);
+    expect_status(STATE_IDLE, 1'b0, 1'b0, 1'b0, 1'b0, what);
+    expect_read(BIST_FAIL, 8'h00, 8'h3F, what);
+    expect_lfsr(LFSR_SEED, what);
+    expect_read(ID, LANE_ID, 8'hFF, what);
+  endtask
+
+  // BIST
+  task automatic request_bist();
+    ring_write(BIST_CMD, 8'h01);
+  endtask
+
+  task automatic wait_bist_done(int limit_ns, string what);
+    logic [7:0] status;
+    realtime start = $realtime;
+    do begin
+      if ($realtime - start > limit_ns) fail({what, ": BIST done not set"});
+      ring_read(STATUS, status);
+    end while (!(status[4] && !status[3]));
+  endtask
+
+  // SHIFT FILL
+  function automatic logic [15:0] lfsr_after(int steps);
+    logic [15:0] state = LFSR_SEED;
+    repeat (steps) state = {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
+    return state;
+  endfunction
+
+  // The LFSR steps once for every shift pulse with scan_fill high. Scan shifting leaves
+  // chain data in the netlist's ring node, so the ring is reset before the LFSR is read.
+  task automatic shift_fill(int steps);
+    monitor_on = 1'b0;
+    ring_monitor_on = 1'b0;
+    tap_density = 0;
+    step(1);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    shift_clock = 1'b1;
+    repeat (4) begin
+      step(1);
+      scan_in = random_word();
+    end
+    scan_fill = 1'b1;
+    repeat (steps) begin
+      step(1);
+      scan_in = random_word();
+    end
+    scan_fill = 1'b0;
+    repeat (4) begin
+      step(1);
+      scan_in = random_word();
+    end
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    step(1);
+    shift_clock = 1'b0;
+    step(4);
+    @(negedge ring_clk);
+    ring_reset(RING_RESET_CYCLES);
+    wait_ns(CROSSING_NS);
+    expect_lfsr(lfsr_after(steps), $sformatf("LFSR after %0d shift pulses with scan_fill", steps));
+    monitor_on = 1'b1;
+  endtask
+
+  // TESTS
+  bit scenario_checked [SCENARIOS_MAX];
+
+  task automatic prepare(int s);
+    if (!scenario_checked[s]) check_scenario(s);
+    scenario_checked[s] = 1'b1;
+    write_settings(1'b1, scenario_stagger(s));
+  endtask
+
+  // Back-to-back acquisitions with taps in every cycle. The next stagger is written during
+  // each acquisition and must act only on the next one.
+  task automatic test_workload();
+    int order [3];
+    order = '{scenario("hyp_3"), scenario("full_scale"), scenario("tie_hypothesis")};
+    prepare(order[0]);
+    tap_density = 100;
+    wait_ns(CROSSING_NS);
+    for (int n = 0; n < 3; n++) begin
+      tap_scenario = order[n];
+      begin_acquisition(order[n]);
+      fork
+        finish_acquisition(0);
+        begin
+          step(random_between(100, 4000));
+          expect_status(STATE_ACCUMULATE, 1'b0, 1'b0, 1'b0, 1'b1, "during accumulation");
+          if (n < 2) prepare(order[n + 1]);
+          wait_phase(PHASE_SEARCH, 2 * ACCUMULATE_TAPS, "workload");
+          step(random_between(100, 8000));
+          expect_status(STATE_SEARCH, 1'b0, 1'b0, 1'b0, 1'b1, "during the search");
+        end
+      join
+      if (n < 2) check_winner(order[n]);
+    end
+    $display("FIGURE accumulate_cycles %0d", accumulate_figure);
+    $display("FIGURE search_cycles %0d", search_figure);
+    $display("FIGURE accumulate_latency %0d", accumulate_figure - ACCUMULATE_TAPS);
+    $display("FIGURE search_latency %0d", search_figure - SEARCH_CYCLES);
+  endtask
+
+  task automatic test_hypotheses();
+    int s;
+    tap_density = 100;
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      s = scenario($sformatf("hyp_%0d", h));
+      prepare(s);
+      tap_scenario = s;
+      wait_ns(CROSSING_NS);
+      acquire(s);
+      check_winner(s);
+    end
+  endtask
+
+  // Random tap gaps, starts that must be ignored, a wait before the search, and a start
+  // that meets a BIST request three cycles after seq_ready fell.
+  bit gaps_on;
+
+  task automatic vary_gaps();
+    int densities [6] = '{100, 80, 50, 20, 3, 0};
+    while (gaps_on) begin
+      tap_density = densities[random_below(6)];
+      step(random_between(20, 600));
+    end
+    tap_density = 100;
+  endtask
+
+  task automatic test_gaps();
+    int first = scenario("offset_511");
+    int second = scenario("offset_0");
+    prepare(first);
+    tap_scenario = first;
+    gaps_on = 1'b1;
+    fork
+      vary_gaps();
+    join_none
+    wait_ns(CROSSING_NS);
+
+    begin_acquisition(first);
+    fork
+      finish_acquisition(400);
+      begin
+        wait_phase(PHASE_ACCUMULATE, 40 * ROWS, "gaps");
+        step(random_between(10, 2000));
+        pulse_accum_start(1'b0);
+        expect_status(STATE_ACCUMULATE, 1'b0, 1'b0, 1'b0, 1'b1, "during accumulation with gaps");
+        wait_phase(PHASE_ACCUMULATED, 4 * ACCUMULATE_TAPS, "gaps");
+        step(20);
+        pulse_accum_start(1'b0);
+        wait_ns(CROSSING_NS);
+        expect_status(STATE_ACCUMULATED, 1'b0, 1'b0, 1'b0, 1'b1, "waiting for seq_search_start");
+      end
+    join
+    check_winner(first);
+
+    prepare(second);
+    tap_scenario = second;
+    wait_ns(CROSSING_NS);
+    wait_ready(200, "before the BIST request");
+    expected_scenario = second;
+    start_against_bist(3);
+    wait_ns(CROSSING_NS);
+    expect_status(STATE_ACCUMULATE, 1'b0, 1'b1, 1'b0, 1'b1, "start three cycles after the BIST request dropped seq_ready");
+    finish_acquisition(0);
+    check_winner(second);
+    step(8);
+    if (seq_ready) fail("seq_ready high after the acquisition while the BIST waits");
+    wait_bist_done(50000, "BIST after an acquisition");
+    expect_read(BIST_FAIL, 8'h00, 8'h3F, "BIST after an acquisition");
+    gaps_on = 1'b0;
+    wait_ready(200, "after the BIST");
+  endtask
+
+  // A core reset in a tap gap in the middle of accumulation, an acquisition of another
+  // frame that must not see the old sums, a core reset in the search, and core resets
+  // swept across the transfer of a CTRL write.
+  task automatic test_core_reset();
+    int stop;
+    int cut = scenario("hyp_1");
+    int after = scenario("hyp_6");
+    int searched = scenario("hyp_0");
+    prepare(cut);
+    tap_scenario = cut;
+    tap_density = 70;
+    wait_ns(CROSSING_NS);
+
+    begin_acquisition(cut);
+    stop = 37 * ROWS + random_below(ROWS);
+    while (taps_counted < stop || phase != PHASE_ACCUMULATE) step(1);
+    tap_density = 0;
+    tap_scenario = after;
+    step(random_between(2, 20));
+    fork
+      core_reset(RESET_CYCLES, 1'b0);
+      begin
+        step(2);
+        expect_settings("ring read across the core reset");
+      end
+    join
+    if (phase != PHASE_IDLE) fail("the bench lost the core reset");
+    tap_density = 100;
+    expect_settings("after the core reset");
+    wait_ns(CROSSING_NS);
+    expect_status(STATE_IDLE, 1'b1, 1'b0, 1'b0, 1'b1, "after a core reset in accumulation");
+    prepare(after);
+    wait_ns(CROSSING_NS);
+    acquire(after);
+    check_winner(after);
+
+    prepare(searched);
+    tap_scenario = searched;
+    wait_ns(CROSSING_NS);
+    begin_acquisition(searched);
+    wait_phase(PHASE_ACCUMULATED, 4 * ACCUMULATE_TAPS, "core reset in search");
+    pulse_search_start();
+    stop = random_between(20, 100);
+    while (batch < stop) step(1);
+    step(random_between(1, 120));
+    #(period_ns * random_below(1000) / 1000.0);
+    core_reset(RESET_CYCLES, 1'b1);
+    step(4 * ROWS);
+    expect_status(STATE_IDLE, 1'b1, 1'b0, 1'b0, 1'b1, "after a core reset in the search");
+    acquire(searched);
+    check_winner(searched);
+
+    tap_density = 0;
+    for (int delay = 0; delay < 64; delay++) begin
+      fork
+        ring_write(CTRL, {7'd0, delay[0]});
+        begin
+          @(ring_last_byte);
+          step(delay);
+          core_reset(RESET_CYCLES, 1'b1);
+        end
+      join
+      wait_ns(2 * CROSSING_NS);
+      if (seq_ready !== delay[0]) fail($sformatf("seq_ready %b after a core reset %0d cycles into a CTRL write of %0d", seq_ready, delay, delay[0]));
+      expect_status(STATE_IDLE, delay[0], 1'b0, 1'b0, delay[0], $sformatf("core reset %0d cycles into a CTRL write", delay));
+    end
+  endtask
+
+  // RING RESET
+  // A packet cut by the ring reset after its header.
+  task automatic ring_reset_in_packet();
+    while (ring_busy) @(negedge ring_clk);
+    ring_busy = 1'b1;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = 8'h00;
+    @(negedge ring_clk);
+    ring_in_data = STATUS;
+    fork
+      begin
+        #(RING_PERIOD_NS * random_below(100) / 100.0);
+        ring_reset(RING_RESET_CYCLES);
+      end
+      begin
+        @(negedge ring_clk);
+        ring_in_data = random_word();
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+      end
+    join
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic test_ring_reset();
+    int first = scenario("hyp_2");
+    int second = scenario("hyp_7");
+    prepare(first);
+    tap_scenario = first;
+    tap_density = 100;
+    wait_ns(CROSSING_NS);
+
+    begin_acquisition(first);
+    fork
+      finish_acquisition(0);
+      begin
+        while (taps_counted < random_between(500, 6000)) step(1);
+        expect_status(STATE_ACCUMULATE, 1'b0, 1'b0, 1'b0, 1'b1, "before the ring reset");
+        ring_reset_in_packet();
+        @(negedge ring_clk);
+        expect_read(ID, LANE_ID, 8'hFF, "first ring cycle after the ring reset");
+        expect_settings("after the ring reset");
+        wait_ns(CROSSING_NS);
+        expect_status(STATE_ACCUMULATE, 1'b0, 1'b0, 1'b0, 1'b1, "after the ring reset in accumulation");
+        wait_phase(PHASE_SEARCH, 2 * ACCUMULATE_TAPS, "ring reset");
+        step(random_between(10, 10000));
+        ring_reset_in_packet();
+        @(negedge ring_clk);
+        expect_read(CTRL, 8'h00, 8'h01, "first ring cycle after a ring reset in the search");
+      end
+    join
+    check_winner(first);
+
+    for (int waited = 0; waited < 300; waited++) begin
+      if (seq_ready) fail("seq_ready high after the ring reset cleared the enable");
+      step(1);
+    end
+    expect_status(STATE_IDLE, 1'b0, 1'b0, 1'b0, 1'b0, "idle after the ring reset");
+    pulse_accum_start(1'b0);
+    step(2 * ROWS);
+    expect_status(STATE_IDLE, 1'b0, 1'b0, 1'b0, 1'b0, "start while disabled");
+
+    tap_density = 0;
+    for (int delay = 0; delay < 48; delay++) begin
+      fork
+        ring_raw_write(CTRL, 8'h01);
+        begin
+          @(ring_last_byte);
+          step(delay);
+          ring_reset(RING_RESET_CYCLES);
+        end
+      join
+      wait_ns(2 * CROSSING_NS);
+      if (seq_ready !== 1'b0) fail($sformatf("seq_ready high after a ring reset %0d cycles into a CTRL write", delay));
+      expect_status(STATE_IDLE, 1'b0, 1'b0, 1'b0, 1'b0, $sformatf("ring reset %0d cycles into a CTRL write", delay));
+      expect_settings($sformatf("ring reset %0d cycles into a CTRL write", delay));
+    end
+
+    tap_density = 100;
+    tap_scenario = second;
+    prepare(second);
+    wait_ns(CROSSING_NS);
+    acquire(second);
+    check_winner(second);
+  endtask
+
+  // A write whose outputs are not judged, because a reset may cut it.
+  task automatic ring_raw_write(logic [7:0] address, logic [7:0] data);
+    logic [7:0] header_out;
+    logic [7:0] address_out;
+    logic [7:0] data_out;
+    ring_packet(8'h80, address, data, header_out, address_out, data_out);
+  endtask
+
+  // BOTH RESETS
+  // Random traffic with the monitor off builds a random state, then both resets at their
+  // minimum lengths must return every register and output to its reset value.
+  bit activity_on;
+  int activity_threads;
+
+  task automatic core_activity();
+    expect_accept = 1'b0;
+    while (activity_on) begin
+      tap_density = random_below(4) == 0 ? 0 : 100;
+      seq_accum_start = random_below(200) == 0;
+      seq_search_start = random_below(300) == 0;
+      step(1);
+    end
+    seq_accum_start = 1'b0;
+    seq_search_start = 1'b0;
+    activity_threads++;
+  endtask
+
+  task automatic ring_activity();
+    logic [7:0] header_out;
+    logic [7:0] address_out;
+    logic [7:0] data_out;
+    ring_monitor_on = 1'b0;
+    while (activity_on) begin
+      case (random_below(6))
+        0: ring_packet(8'h80, BIST_CMD, 8'h01, header_out, address_out, data_out);
+        1: ring_packet(8'h80, CTRL, 8'h01, header_out, address_out, data_out);
+        2: ring_packet(8'h80, STAGGER_LO, random_word(), header_out, address_out, data_out);
+        3: ring_packet(8'h80, STAGGER_HI, random_word(), header_out, address_out, data_out);
+        default: ring_packet(8'h00, random_below(9), 8'h00, header_out, address_out, data_out);
+      endcase
+    end
+    activity_threads++;
+  endtask
+
+  task automatic random_state_and_resets();
+    monitor_on = 1'b0;
+    activity_on = 1'b1;
+    activity_threads = 0;
+    fork
+      core_activity();
+      ring_activity();
+    join_none
+    step(random_between(2000, 12000));
+    activity_on = 1'b0;
+    reset_both();
+    while (activity_threads < 2) step(1);
+    tap_density = 0;
+    wait_ns(CROSSING_NS);
+    expect_reset_values("both resets from a random state");
+  endtask
+
+  task automatic test_resets();
+    int last = scenario("hyp_4");
+    tap_scenario = last;
+    repeat (3) random_state_and_resets();
+
+    for (int delay = 0; delay < 48; delay++) begin
+      write_settings(1'b1, 9'h1FF);
+      wait_ns(CROSSING_NS);
+      fork
+        ring_raw_write(STAGGER_LO, 8'h5A);
+        begin
+          @(ring_last_byte);
+          step(delay);
+          reset_both();
+        end
+      join
+      wait_ns(CROSSING_NS);
+      expect_reset_values($sformatf("both resets %0d cycles into a ring write", delay));
+    end
+
+    prepare(last);
+    tap_density = 100;
+    wait_ns(CROSSING_NS);
+    acquire(last);
+    check_winner(last);
+  endtask
+
+  // RING ACCESS
+  task automatic expect_packet(logic [7:0] header, logic [7:0] address, logic [7:0] data,
+                               logic [7:0] header_expected, logic [7:0] data_expected, string what);
+    logic [7:0] header_out;
+    logic [7:0] address_out;
+    logic [7:0] data_out;
+    ring_packet(header, address, data, header_out, address_out, data_out);
+    if (header_out !== header_expected || address_out !== address || data_out !== data_expected) begin
+      fail($sformatf("%s: packet 0x%02h 0x%02h 0x%02h left as 0x%02h 0x%02h 0x%02h, expected 0x%02h 0x%02h 0x%02h",
+                     what, header, address, data, header_out, address_out, data_out, header_expected, address, data_expected));
+    end
+  endtask
+
+  task automatic test_ring();
+    logic [7:0] value;
+    logic [7:0] other;
+    logic [7:0] data;
+    logic [7:0] header;
+
+    // every register
+    repeat (6) begin
+      ring_write(CTRL, random_word());
+      ring_write(STAGGER_LO, random_word());
+      ring_write(STAGGER_HI, random_word());
+      expect_settings("read back");
+    end
+    write_settings(1'b0, 0);
+    ring_write(BIST_CMD, 8'hFE);
+    expect_read(BIST_CMD, 8'h00, 8'hFF, "BIST_CMD");
+    foreach (value[bit_index]) ring_write(STATUS + random_below(5), random_word());
+    wait_ns(CROSSING_NS);
+    expect_reset_values("after writes to read-only registers and BIST_CMD bit 0 low");
+
+    // hop counts
+    ring_write(CTRL, 8'h01);
+    for (int hop = 1; hop < 16; hop++) begin
+      data = random_word();
+      expect_packet(8'h00 | hop, CTRL, data, 8'h00 | (hop - 1), data, $sformatf("read with hop count %0d", hop));
+      expect_packet(8'h80 | hop, CTRL, 8'h00, 8'h80 | (hop - 1), 8'h00, $sformatf("write with hop count %0d", hop));
+      expect_packet(8'h80 | hop, STAGGER_LO, data, 8'h80 | (hop - 1), data, $sformatf("write with hop count %0d", hop));
+    end
+    expect_settings("after packets for other nodes");
+
+    // served packets pass unchanged
+    for (int hop = 0; hop < 16; hop += 5) begin
+      data = random_word();
+      expect_packet(8'h40 | hop, ID, data, 8'h40 | hop, data, "served read");
+      expect_packet(8'hC0 | hop, CTRL, 8'h00, 8'hC0 | hop, 8'h00, "served write");
+      expect_packet(8'hC0 | hop, STAGGER_HI, 8'h01, 8'hC0 | hop, 8'h01, "served write");
+    end
+    expect_settings("after served packets");
+
+    // broadcast
+    for (int hop = 0; hop < 16; hop += 3) begin
+      header = 8'h20 | hop;
+      expect_packet(header, ID, random_word(), header, LANE_ID, "broadcast read");
+      data = random_word();
+      expect_packet(8'h80 | header, STAGGER_LO, data, 8'h80 | header, data, "broadcast write");
+      ring_stagger[7:0] = data;
+      expect_packet(8'h80 | header, STAGGER_HI, data, 8'h80 | header, data, "broadcast write");
+      ring_stagger[8] = data[0];
+      expect_read(STAGGER_LO, ring_stagger[7:0], 8'hFF, "after a broadcast write");
+      ring_read(STAGGER_HI, value);
+      expect_packet(header, STAGGER_HI, random_word(), header, value, "broadcast read");
+      if (value[0] !== ring_stagger[8]) fail("broadcast write of STAGGER_HI");
+    end
+
+    // unmapped addresses
+    for (int address = ID + 1; address < 256; address++) begin
+      if (address % 16 == 9) ring_write(address, random_word());
+      expect_read(address, 8'h00, 8'hFF, "unmapped address");
+    end
+    expect_settings("after writes to unmapped addresses");
+    expect_read(ID, LANE_ID, 8'hFF, "after writes to unmapped addresses");
+
+    // shift fill and the LFSR
+    wait_ns(CROSSING_NS);
+    expect_lfsr(LFSR_SEED, "before the shift fill");
+    shift_fill(random_between(300, 1200));
+    ring_read(LFSR_LO, value);
+    ring_read(LFSR_HI, other);
+    wait_ns(2 * CROSSING_NS);
+    expect_lfsr({other, value}, "LFSR must hold while scan_fill is low");
+    core_reset(RESET_CYCLES, 1'b1);
+    wait_ns(CROSSING_NS);
+    expect_lfsr(LFSR_SEED, "LFSR after the core reset");
+  endtask
+
+  // BIST
+  // The watcher runs beside the request, so the fall of seq_ready is seen in its cycle.
+  task automatic request_bist_watch(output int fall);
+    int edge_at;
+    fork
+      request_bist();
+      wait_ready_edge(1'b0, 400, "after a BIST request", edge_at);
+    join
+    fall = edge_at;
+  endtask
+
+  // A seq_accum_start that reaches the lane the given number of cycles after seq_ready fell.
+  task automatic start_against_bist(int delay);
+    int edge_at;
+    fork
+      request_bist();
+      begin
+        wait_ready_edge(1'b0, 400, "after a BIST request", edge_at);
+        step(delay - 1);
+        pulse_accum_start(1'b1);
+      end
+    join
+  endtask
+
+  task automatic wait_ready_edge(bit level, int limit, string what, output int edge_at);
+    for (int waited = 0; seq_ready != level; waited++) begin
+      if (waited == limit) fail({"seq_ready does not change ", what});
+      step(1);
+    end
+    edge_at = edge_count;
+  endtask
+
+  task automatic test_bist();
+    int fall;
+    int rise;
+    int single;
+    int twice;
+    int flat = scenario("flat");
+    int full = scenario("full_scale");
+
+    prepare(flat);
+    tap_scenario = flat;
+    tap_density = 100;
+    wait_ns(CROSSING_NS);
+    wait_ready(200, "before the BIST");
+
+    // one BIST
+    request_bist_watch(fall);
+    wait_ready_edge(1'b1, 100000, "at the end of the BIST", rise);
+    single = rise - fall;
+    wait_bist_done(2000, "single BIST");
+    expect_read(BIST_FAIL, 8'h00, 8'h3F, "single BIST");
+    expect_status(STATE_IDLE, 1'b1, 1'b0, 1'b1, 1'b1, "after the BIST");
+
+    // a second request while one runs
+    request_bist_watch(fall);
+    step(single / 3);
+    request_bist();
+    wait_ready_edge(1'b1, 100000, "at the end of two BISTs", rise);
+    twice = rise - fall;
+    if (twice < 2 * single - 16) fail($sformatf("a request during a BIST of %0d cycles kept seq_ready low for only %0d", single, twice));
+    wait_bist_done(2000, "second BIST");
+    expect_read(BIST_FAIL, 8'h00, 8'h3F, "second BIST");
+
+    // a start in flight when seq_ready falls
+    expected_scenario = flat;
+    start_against_bist(1);
+    wait_ns(CROSSING_NS);
+    expect_status(STATE_ACCUMULATE, 1'b0, 1'b1, 1'b1, 1'b1, "start one cycle after the BIST request dropped seq_ready");
+    finish_acquisition(0);
+    step(8);
+    if (seq_ready) fail("seq_ready high after the acquisition while the BIST waits");
+    wait_bist_done(50000, "BIST after an acquisition");
+    expect_read(BIST_FAIL, 8'h00, 8'h3F, "BIST after an acquisition");
+
+    // a request during an acquisition
+    prepare(full);
+    tap_scenario = full;
+    wait_ns(CROSSING_NS);
+    begin_acquisition(full);
+    wait_phase(PHASE_ACCUMULATE, 2 * ROWS, "BIST during acquisition");
+    step(random_between(10, 4000));
+    request_bist();
+    wait_ns(CROSSING_NS);
+    expect_status(STATE_ACCUMULATE, 1'b0, 1'b1, 1'b1, 1'b1, "BIST requested in accumulation");
+    finish_acquisition(0);
+    check_winner(full);
+    step(8);
+    if (seq_ready) fail("seq_ready high after the acquisition while the BIST waits");
+    wait_bist_done(50000, "BIST requested in accumulation");
+    expect_read(BIST_FAIL, 8'h00, 8'h3F, "BIST requested in accumulation");
+
+    // a start while the BIST runs is ignored
+    wait_ready(200, "after the BIST");
+    request_bist_watch(fall);
+    step(20);
+    pulse_accum_start(1'b0);
+    wait_bist_done(50000, "BIST with a start sent while it runs");
+    wait_ns(CROSSING_NS);
+    expect_status(STATE_IDLE, 1'b1, 1'b0, 1'b1, 1'b1, "start sent while the BIST runs");
+    $display("FIGURE bist_cycles %0d", single);
+  endtask
+
+  // The SRAM model holds one bit of row 5 at one in the copy named by its plusargs.
+  task automatic test_bist_fault();
+    int faulty;
+    if (!$value$plusargs("fault_sram=%d", faulty)) fail("+fault_sram=N is missing");
+    write_settings(1'b1, 0);
+    wait_ns(CROSSING_NS);
+    request_bist();
+    wait_ns(CROSSING_NS);
+    wait_bist_done(50000, "BIST with a stuck bit");
+    expect_read(BIST_FAIL, 8'h01 << faulty, 8'h3F, $sformatf("BIST with a stuck bit in SRAM %0d", faulty));
+    core_reset(RESET_CYCLES, 1'b1);
+    wait_ns(CROSSING_NS);
+    expect_status(STATE_IDLE, 1'b1, 1'b0, 1'b0, 1'b1, "core reset after a failed BIST");
+    expect_read(BIST_FAIL, 8'h00, 8'h3F, "core reset after a failed BIST");
+    request_bist();
+    wait_ns(CROSSING_NS);
+    wait_bist_done(50000, "second BIST with a stuck bit");
+    expect_read(BIST_FAIL, 8'h01 << faulty, 8'h3F, $sformatf("second BIST with a stuck bit in SRAM %0d", faulty));
+  endtask
+
+  // MAIN
+  int budget_us;
+
+  initial begin
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+    build_schedule();
+    load_scenarios();
+    step(1);
+    monitor_on = 1'b1;
+    fork
+      core_reset(RESET_CYCLES, 1'b1);
+      ring_reset(RING_RESET_CYCLES);
+    join
+    wait_ns(CROSSING_NS);
+    expect_reset_values("after the first resets");
+
+    case (test_name)
+      "workload":   budget_us = 120;
+      "hypotheses": budget_us = 260;
+      "gaps":       budget_us = 150;
+      "core_reset": budget_us = 150;
+      "ring_reset": budget_us = 150;
+      "resets":     budget_us = 120;
+      "ring":       budget_us = 60;
+      "bist":       budget_us = 150;
+      "bist_fault": budget_us = 40;
+      default:      fail({"unknown test ", test_name});
+    endcase
+    fork
+      begin
+        #(budget_us * 1000.0);
+        fail($sformatf("watchdog: the run did not end within %0d us", budget_us));
+      end
+    join_none
+
+    case (test_name)
+      "workload":   test_workload();
+      "hypotheses": test_hypotheses();
+      "gaps":       test_gaps();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "resets":     test_resets();
+      "ring":       test_ring();
+      "bist":       test_bist();
+      "bist_fault": test_bist_fault();
+      default: ;
+    endcase
+
+    step(ROWS);
+    if (!failed) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+endmodule
