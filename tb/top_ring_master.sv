@@ -20,7 +20,6 @@ module top_ring_master
     int         due;                         // ring_clk edge after which the byte is on ring_out
     logic [7:0] data;
     logic [7:0] mask;
-    bit         optional;                    // the packet may be lost whole
   } expected_t;
 
   expected_t  expected[$];
@@ -81,13 +80,7 @@ module top_ring_master
     if (expected.size() > 0 && expected[0].due == ring_edge) begin
       expected_t entry = expected.pop_front();
       if (!ring_out_valid) begin
-        if (entry.optional && entry.index == 0) begin
-          outcome[entry.packet] = LOST;
-          packets_lost++;
-          while (expected.size() > 0 && expected[0].packet == entry.packet) void'(expected.pop_front());
-        end else begin
-          fail($sformatf("ring: byte %0d of packet %0d missing on ring_out at ring edge %0d", entry.index, entry.packet, ring_edge));
-        end
+        fail($sformatf("ring: byte %0d of packet %0d missing on ring_out at ring edge %0d", entry.index, entry.packet, ring_edge));
       end else if ((ring_out_data & entry.mask) != (entry.data & entry.mask)) begin
         fail($sformatf("ring: byte %0d of packet %0d is %02h on ring_out, expected %02h (mask %02h)", entry.index, entry.packet, ring_out_data, entry.data, entry.mask));
       end else if (entry.index == 2) begin
@@ -108,20 +101,20 @@ module top_ring_master
   endfunction
 
   // SENDING
-  // A packet whose bytes all enter while the ring is in reset is expected to be lost.
   task automatic send(input bit write, input bit broadcast, input int hop, input logic [7:0] address,
-                      input logic [7:0] data, input bit optional, output int packet);
-    send_from(1'b1, write, broadcast, hop, address, data, optional, packet);
+                      input logic [7:0] data, output int packet);
+    send_from(1'b1, 1'b0, write, broadcast, hop, address, data, packet);
   endtask
 
-  // With at_negedge clear, the caller is at a negedge and the header goes out at once.
-  task automatic send_from(input bit at_negedge, input bit write, input bit broadcast, input int hop,
-                           input logic [7:0] address, input logic [7:0] data, input bit optional, output int packet);
+  // With at_negedge clear the caller is at a negedge, and the header goes out
+  // at once. A packet that enters while the ring is in reset, or one marked
+  // lost, must not leave the ring at all.
+  task automatic send_from(input bit at_negedge, input bit lost, input bit write, input bit broadcast, input int hop,
+                           input logic [7:0] address, input logic [7:0] data, output int packet);
     logic [7:0] header = {write, 1'b0, broadcast, 1'b0, 4'(hop)};
     logic [7:0] bytes [3];
     logic [7:0] masks [3];
     bit         read_back = !write && (broadcast || hop < NODES);
-    bit         in_reset;
 
     while (sending) @(negedge ring_clk);
     sending = 1'b1;
@@ -138,17 +131,17 @@ module top_ring_master
     masks[0] = 8'hFF;
     masks[1] = 8'hFF;
     masks[2] = read_back ? 8'h00 : 8'hFF;
-    in_reset = !ring_rst_n;
+    lost = lost || !ring_rst_n;
 
     for (int index = 0; index < 3; index++) begin
       ring_in_valid = 1'b1;
       ring_in_data  = index == 0 ? header : index == 1 ? address : data;
-      if (!in_reset) expected.push_back('{packet, index, ring_edge + NODES, bytes[index], masks[index], optional});
+      if (!lost) expected.push_back('{packet, index, ring_edge + NODES, bytes[index], masks[index]});
       @(negedge ring_clk);
     end
     ring_in_valid = 1'b0;
     ring_in_data  = 8'(next_random(random_state));
-    if (in_reset) begin
+    if (lost) begin
       outcome[packet] = LOST;
       packets_lost++;
     end
@@ -170,7 +163,7 @@ module top_ring_master
                         input logic [7:0] data, output logic [7:0] value);
     int packet;
     bit lost;
-    send(write, broadcast, hop, address, data, 1'b0, packet);
+    send(write, broadcast, hop, address, data, packet);
     wait_packet(packet, value, lost);
     if (lost) fail($sformatf("ring: packet %0d to hop %0d address %02h was lost", packet, hop, address));
   endtask
@@ -187,7 +180,7 @@ module top_ring_master
   // Writes that are not waited for; drain() or a later read orders them.
   task automatic post(input int node, input logic [7:0] address, input logic [7:0] data);
     int packet;
-    send(1'b1, 1'b0, node, address, data, 1'b0, packet);
+    send(1'b1, 1'b0, node, address, data, packet);
   endtask
 
   task automatic broadcast(input bit write, input logic [7:0] address, input logic [7:0] data, output logic [7:0] value);
@@ -205,10 +198,9 @@ module top_ring_master
 
   // RESET
   // Output checks start once the reset has acted, so a random start state is
-  // never judged. The specification gives no time from the end of a ring reset
-  // to the first served packet, and the lanes synchronize the top's ring reset
-  // again, so ordinary accesses wait RING_READY_CYCLES.
-  localparam int RING_READY_CYCLES = 8;
+  // never judged. The ring serves a packet whose header is sampled at the
+  // SERVED_EDGE-th edge that samples ring_rst_n high, or later.
+  localparam int SERVED_EDGE = 4;
 
   task automatic hold_reset(input int cycles);
     @(negedge ring_clk);
@@ -220,17 +212,19 @@ module top_ring_master
     ring_rst_n = 1'b1;
   endtask
 
+  // The next send() after this puts its header on the first edge that is served.
   task automatic reset_checked(input int cycles);
     hold_reset(cycles);
-    repeat (RING_READY_CYCLES) @(negedge ring_clk);
+    repeat (SERVED_EDGE - 2) @(negedge ring_clk);
   endtask
 
-  // The read goes out in the first ring_clk cycle after the reset. It may be
-  // lost, but only whole.
-  task automatic reset_then_read(input int cycles, input int hop, input logic [7:0] address, output int packet);
+  // A read whose header is sampled at the given edge after the reset; it is
+  // served from SERVED_EDGE on and lost whole before.
+  task automatic reset_then_read(input int cycles, input int header_edge, input int hop, input logic [7:0] address,
+                                 output int packet);
     hold_reset(cycles);
-    send_from(1'b0, 1'b0, 1'b0, hop, address, 8'(next_random(random_state)), 1'b1, packet);
-    repeat (RING_READY_CYCLES) @(negedge ring_clk);
+    repeat (header_edge - 1) @(negedge ring_clk);
+    send_from(1'b0, header_edge < SERVED_EDGE, 1'b0, 1'b0, hop, address, 8'(next_random(random_state)), packet);
   endtask
 
 endmodule

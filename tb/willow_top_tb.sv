@@ -211,9 +211,10 @@ module willow_top_tb;
     int limit;
     wait (test != "");
     case (test)
-      "workload", "offset":   limit = 70000;
-      "backpressure":         limit = 40000;
-      "core_reset":           limit = 45000;
+      "workload":             limit = 70000;
+      "offset":               limit = 90000;
+      "backpressure":         limit = 70000;
+      "core_reset":           limit = 60000;
       "ring_reset":           limit = 32000;
       default:                limit = 40000;
     endcase
@@ -242,7 +243,7 @@ module willow_top_tb;
       end
     join
     u_scan.clear_steps();
-    repeat (IGNORED_EDGES + 2) @(negedge clk);
+    wait_cycles(SETTLE_CYCLES);
   endtask
 
   task automatic core_reset(input int cycles);
@@ -420,10 +421,21 @@ module willow_top_tb;
 
     configure(TOP_MAIN);
     set_gaps();
+    u_taps.set_rate(LANES - 1, 45);
     u_decision.ready_percent = 50;
     wait_cycles(200 + int'(next_random(random_state) % 2000));
     set_run(1'b1);
-    wait_top_state(TOP_SEARCH, 16000, "search");
+    wait_top_state(TOP_ACCUMULATE, 2000, "accumulate after run");
+
+    // a fast lane waits in the accumulated state for the slow one
+    do begin
+      lane_status(0, value);
+      if (u_decision.decisions.size() > 0) fail("lane 0 STATUS: the accumulated state was never seen");
+    end while (int'(value[1:0]) != LANE_ACCUMULATED);
+    expect_top_state(TOP_ACCUMULATE, "while lane 0 is accumulated and lane 7 is not");
+    expect_lane_state(LANES - 1, LANE_ACCUMULATE, "while lane 0 is accumulated");
+
+    wait_top_state(TOP_SEARCH, 24000, "search");
     wait_cycles(8000);
     u_decision.ready_percent = 0;
     wait_decision(1, 12000, "decision with gaps and a late start");
@@ -458,8 +470,9 @@ module willow_top_tb;
   endtask
 
   // BACK-PRESSURE
-  // dec_ready toggles while nothing is valid, a BIST request meets the search,
-  // and the decision is held until taken.
+  // dec_ready toggles while nothing is valid, a BIST request and new staggers
+  // meet the search, and the decision is held until taken. The staggers act
+  // on the next acquisition only.
   task automatic run_backpressure();
     logic [7:0] value;
     int         hold;
@@ -472,6 +485,11 @@ module willow_top_tb;
     u_decision.ready_percent = 0;
 
     u_ring.write(7, BIST_CMD, 8'h01);
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_ring.post(lane + 1, STAGGER_LO, stagger_low(TOP_MAIN, lane));
+      u_ring.post(lane + 1, STAGGER_HI, stagger_high(TOP_MAIN, lane));
+    end
+    u_ring.drain();
     wait_cycles(SETTLE_CYCLES);
     lane_status(6, value);
     if (int'(value[1:0]) != LANE_SEARCH || value[3] != 1'b1 || value[4] != 1'b0) begin
@@ -491,16 +509,23 @@ module willow_top_tb;
     wait_cycles(hold / 2);
     expect_top_state(TOP_WAITING, "after the BIST while the decision waits");
 
+    // Take the decision 108 taps before a count-0 tap, so that every folded
+    // tap of the next acquisition comes from the new frames.
+    while (u_taps.counts[0] % ROWS != 20) @(negedge clk);
     u_decision.ready_percent = 100;
     wait_take(1, 4);
+    u_taps.scenario = TOP_MAIN;
     wait_top_state(TOP_ACCUMULATE, 2000, "the next acquisition after the decision was taken");
     expect_lane_state(6, LANE_ACCUMULATE, "in the next acquisition");
     set_run(1'b0);
+
+    wait_decision(2, ACQUISITION_GOAL + 2000, "decision with the staggers written during the acquisition before");
+    check_decision(1, TOP_MAIN, "acquisition with staggers written during the one before");
   endtask
 
   // CORE RESET
-  // Memories left by a BIST and a reset in a gap of the taps in mid-accumulation,
-  // then a full acquisition that the model must match.
+  // Memories left by a BIST, a reset in a gap of the taps in mid-accumulation
+  // and one in the search, then a full acquisition that the model must match.
   task automatic run_core_reset();
     logic [7:0] value;
     int         packet;
@@ -519,7 +544,7 @@ module willow_top_tb;
     for (int i = 0; i < LANES / 2; i++) u_taps.set_rate(i, 0);
     wait_cycles(5);
     fork
-      u_ring.send(1'b0, 1'b0, 3, STAGGER_LO, 8'h00, 1'b0, packet);
+      u_ring.send(1'b0, 1'b0, 3, STAGGER_LO, 8'h00, packet);
       begin
         wait_cycles(3);
         core_reset(RESET_CYCLES);
@@ -533,8 +558,15 @@ module willow_top_tb;
     end
     if (u_taps.first_counted_edge[0] < 0) fail("bench: no tap was counted after the core reset");
 
-    wait_decision(1, ACQUISITION_GOAL + 2000, "decision after the core reset");
-    check_decision(0, TOP_TIE_FAR, "acquisition after a core reset in mid-accumulation");
+    // the acquisition restarts with run still set, and is reset in its search
+    wait_top_state(TOP_SEARCH, 12000, "search of the restarted acquisition");
+    wait_cycles(4000);
+    expect_lane_state(4, LANE_SEARCH, "before the core reset in the search");
+    core_reset(RESET_CYCLES);
+    wait_cycles(IGNORED_EDGES + 2);
+
+    wait_decision(1, ACQUISITION_GOAL + 2000, "decision after the core resets");
+    check_decision(0, TOP_TIE_FAR, "acquisition after core resets in mid-accumulation and mid-search");
     set_run(1'b0);
   endtask
 
@@ -556,14 +588,14 @@ module willow_top_tb;
     wait_cycles(2000);
 
     fork
-      u_ring.send(1'b0, 1'b0, 8, ID, 8'h00, 1'b0, packet);
+      u_ring.send(1'b0, 1'b0, 8, ID, 8'h00, packet);
       begin
         repeat (4) @(negedge ring_clk);
-        u_ring.reset_then_read(RING_RESET_CYCLES, TOP_NODE, ID, first_packet);
+        u_ring.reset_then_read(RING_RESET_CYCLES, 4, TOP_NODE, ID, first_packet);
       end
       begin
         repeat (4 + RESET_ACT_EDGES + 1) @(negedge ring_clk);
-        u_ring.send(1'b0, 1'b0, 0, ID, 8'h00, 1'b0, late_packet);
+        u_ring.send(1'b0, 1'b0, 0, ID, 8'h00, late_packet);
       end
     join
     u_ring.wait_packet(packet, value, lost);
@@ -571,8 +603,7 @@ module willow_top_tb;
     u_ring.wait_packet(late_packet, value, lost);
     if (!lost) fail("ring: a packet sent during the ring reset came out");
     u_ring.wait_packet(first_packet, value, lost);
-    if (lost) $display("[%0t ps] packet sent in the first ring cycle after the reset was dropped whole", $time);
-    else if (value != TOP_ID) fail($sformatf("ring: first packet after the ring reset read ID %02h", value));
+    if (value != TOP_ID) fail($sformatf("ring: first served packet after the ring reset read ID %02h", value));
 
     u_ring.expect_read(TOP_NODE, CTRL, 8'h01, 8'h00, "run after the ring reset");
     u_ring.expect_read(4, CTRL, 8'h01, 8'h00, "lane 3 enable after the ring reset");
@@ -649,12 +680,16 @@ module willow_top_tb;
       expect_enable_used(lane, enable, $sformatf("after a core reset %0d cycles into a crossing", delay));
     end
 
-    // ring reset alone, stepped across the same crossing
+    // ring reset alone, stepped across the same crossing, with a read whose
+    // header lands on each of the first edges after the reset
     for (int delay = 0; delay < 10; delay++) begin
+      int probe;
       lane = (delay * 3) % LANES;
-      u_ring.send(1'b1, 1'b0, lane + 1, CTRL, 8'h01, 1'b0, packet);
+      u_ring.send(1'b1, 1'b0, lane + 1, CTRL, 8'h01, packet);
       repeat (3 + delay) @(negedge ring_clk);
-      u_ring.reset_checked(RING_RESET_CYCLES);
+      u_ring.reset_then_read(RING_RESET_CYCLES, 1 + delay % 6, 1 + delay % LANES, ID, probe);
+      u_ring.wait_packet(probe, value, lost);
+      if (!lost && value != LANE_ID) fail($sformatf("ring: read after a ring reset returned ID %02h", value));
       u_ring.wait_packet(packet, value, lost);
       u_ring.expect_read(lane + 1, CTRL, 8'h01, 8'h00, "enable after a ring reset");
       expect_enable_used(lane, 1'b0, $sformatf("after a ring reset %0d ring cycles into a crossing", delay));
@@ -700,6 +735,8 @@ module willow_top_tb;
     int         fault_lane = -1;
     int         fault_sram = -1;
     bit         seen_running;
+    int         single;
+    int         twice;
 
     void'($value$plusargs("fault_lane=%d", fault_lane));
     void'($value$plusargs("fault_sram=%d", fault_sram));
@@ -731,7 +768,40 @@ module willow_top_tb;
       lane_status(fault_lane, value);
       if (!value[4] || value[3]) fail($sformatf("lane %0d STATUS: %02h, a BIST ran again without a request", fault_lane, value));
     end
+    // the core reset stops a BIST and clears its result
+    u_ring.write(3, BIST_CMD, 8'h01);
+    wait_cycles(SETTLE_CYCLES);
+    lane_status(2, value);
+    if (!value[3]) fail($sformatf("lane 2 STATUS: %02h after a BIST request, expected pending or running", value));
+    core_reset(RESET_CYCLES);
+    wait_cycles(SETTLE_CYCLES);
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_ring.expect_read(lane + 1, STATUS, 8'h18, 8'h00, $sformatf("lane %0d BIST pending and done after the core reset", lane));
+      u_ring.expect_read(lane + 1, BIST_FAIL, 8'h3F, 8'h00, $sformatf("lane %0d BIST_FAIL after the core reset", lane));
+    end
+    wait_cycles(2000);
+    u_ring.expect_read(3, STATUS, 8'h18, 8'h00, "lane 2 BIST pending and done 2,000 cycles after the core reset");
+
+    // a request while a BIST runs gives exactly one more
+    bist_cycles(2, 1, single);
+    bist_cycles(2, 2, twice);
+    $display("[%0t ps] BIST of lane 2 seen done after %0d cycles, %0d with a second request while it ran", $time, single, twice);
+    if (twice < single + single / 2 || twice > 2 * single + single / 2) begin
+      fail($sformatf("lane 2 BIST: %0d cycles with a second request against %0d for one, expected one more BIST", twice, single));
+    end
     u_ring.expect_read(TOP_NODE, STATUS, 8'h07, 8'h00, "top STATUS after the BIST");
+  endtask
+
+  // Cycles from the first request to done, seen through STATUS polls.
+  task automatic bist_cycles(input int lane, input int requests, output int cycles);
+    int start = u_taps.edge_index;
+    u_ring.write(lane + 1, BIST_CMD, 8'h01);
+    if (requests > 1) begin
+      wait_cycles(SETTLE_CYCLES);
+      u_ring.write(lane + 1, BIST_CMD, 8'h01);
+    end
+    poll_bist_done(lane, 20000);
+    cycles = u_taps.edge_index - start;
   endtask
 
   // RING ACCESS
@@ -832,6 +902,17 @@ module willow_top_tb;
     u_scan.forget();
     wait_cycles(8);
     u_ring.reset_checked(RING_RESET_CYCLES);
+    snapshot_after_ring_reset();
+  endtask
+
+  // Snapshots read 0 after a ring reset until the first one arrives, and the
+  // true value after the crossing time.
+  task automatic snapshot_after_ring_reset();
+    logic [7:0]  value;
+    logic [15:0] want = lfsr_after(u_scan.steps_top);
+    u_ring.read(TOP_NODE, LFSR_HI, value);
+    if (value != 8'h00 && value != want[15:8]) fail($sformatf("ring: top LFSR_HI reads %02h just after a ring reset, expected 00 or %02h", value, want[15:8]));
+    wait_cycles(SETTLE_CYCLES);
   endtask
 
   task automatic expect_lfsr(input int node, input int steps, input string what);
