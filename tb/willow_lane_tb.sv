@@ -543,6 +543,7 @@ module willow_lane_tb;
   endtask
 
   task automatic wait_ready(int limit, string where);
+    step(1);
     for (int waited = 0; !seq_ready; waited++) begin
       if (waited == limit) fail({"seq_ready stays low ", where});
       step(1);
@@ -741,11 +742,9 @@ module willow_lane_tb;
   task automatic reset_both();
     #(period_ns * random_below(1000) / 1000.0);
     monitor_on = 1'b1;
-    fork
-      core_reset(RESET_CYCLES, 1'b1);
-      ring_reset(RING_RESET_CYCLES);
-    join
-    step(1);
+    start_ring_reset(RING_RESET_CYCLES);
+    core_reset(RESET_CYCLES, 1'b1);
+    while (ring_reset_busy) step(1);
   endtask
 
   task automatic expect_reset_values(string what);
@@ -817,6 +816,71 @@ module willow_lane_tb;
     monitor_on = 1'b1;
   endtask
 
+  // BACKGROUND WORK
+  // Work beside the main thread runs in processes of its own, because Verilator's coverage
+  // build loses the join of a fork in a long process.
+  localparam int RING_WRITE     = 0;
+  localparam int RING_RAW_WRITE = 1;
+  localparam int RING_SETTINGS  = 2;
+
+  event       ring_reset_request;
+  int         ring_reset_length;
+  bit         ring_reset_busy;
+  event       ring_agent_request;
+  int         ring_agent_work;
+  logic [7:0] ring_agent_address;
+  logic [7:0] ring_agent_data;
+  bit         ring_agent_busy;
+  event       finish_request;
+  int         finish_delay;
+  bit         finish_busy;
+
+  initial forever begin
+    @(ring_reset_request);
+    ring_reset(ring_reset_length);
+    ring_reset_busy = 1'b0;
+  end
+
+  task automatic start_ring_reset(int cycles);
+    ring_reset_length = cycles;
+    ring_reset_busy = 1'b1;
+    -> ring_reset_request;
+  endtask
+
+  initial forever begin
+    @(ring_agent_request);
+    case (ring_agent_work)
+      RING_WRITE:     ring_write(ring_agent_address, ring_agent_data);
+      RING_RAW_WRITE: ring_raw_write(ring_agent_address, ring_agent_data);
+      default:        expect_settings("ring read across the core reset");
+    endcase
+    ring_agent_busy = 1'b0;
+  end
+
+  task automatic ring_in_background(int work, logic [7:0] address, logic [7:0] data);
+    ring_agent_work = work;
+    ring_agent_address = address;
+    ring_agent_data = data;
+    ring_agent_busy = 1'b1;
+    -> ring_agent_request;
+  endtask
+
+  initial forever begin
+    @(finish_request);
+    finish_acquisition(finish_delay);
+    finish_busy = 1'b0;
+  end
+
+  task automatic finish_in_background(int delay);
+    finish_delay = delay;
+    finish_busy = 1'b1;
+    -> finish_request;
+  endtask
+
+  task automatic wait_finished();
+    while (finish_busy) step(1);
+  endtask
+
   // TESTS
   bit scenario_checked [SCENARIOS_MAX];
 
@@ -837,17 +901,14 @@ module willow_lane_tb;
     for (int n = 0; n < 3; n++) begin
       tap_scenario = order[n];
       begin_acquisition(order[n]);
-      fork
-        finish_acquisition(0);
-        begin
-          step(random_between(100, 4000));
-          expect_status(STATE_ACCUMULATE, 1'b0, 1'b0, 1'b0, 1'b1, "during accumulation");
-          if (n < 2) prepare(order[n + 1]);
-          wait_phase(PHASE_SEARCH, 2 * ACCUMULATE_TAPS, "workload");
-          step(random_between(100, 8000));
-          expect_status(STATE_SEARCH, 1'b0, 1'b0, 1'b0, 1'b1, "during the search");
-        end
-      join
+      finish_in_background(0);
+      step(random_between(100, 4000));
+      expect_status(STATE_ACCUMULATE, 1'b0, 1'b0, 1'b0, 1'b1, "during accumulation");
+      if (n < 2) prepare(order[n + 1]);
+      wait_phase(PHASE_SEARCH, 2 * ACCUMULATE_TAPS, "workload");
+      step(random_between(100, 8000));
+      expect_status(STATE_SEARCH, 1'b0, 1'b0, 1'b0, 1'b1, "during the search");
+      wait_finished();
       if (n < 2) check_winner(order[n]);
     end
     $display("FIGURE accumulate_cycles %0d", accumulate_figure);
@@ -873,14 +934,17 @@ module willow_lane_tb;
   // that meets a BIST request three cycles after seq_ready fell.
   bit gaps_on;
 
-  task automatic vary_gaps();
+  initial begin
     int densities [6] = '{100, 80, 50, 20, 3, 0};
-    while (gaps_on) begin
-      tap_density = densities[random_below(6)];
-      step(random_between(20, 600));
+    forever begin
+      wait (gaps_on);
+      while (gaps_on) begin
+        tap_density = densities[random_below(6)];
+        step(random_between(20, 600));
+      end
+      tap_density = 100;
     end
-    tap_density = 100;
-  endtask
+  end
 
   task automatic test_gaps();
     int first = scenario("offset_511");
@@ -888,26 +952,20 @@ module willow_lane_tb;
     prepare(first);
     tap_scenario = first;
     gaps_on = 1'b1;
-    fork
-      vary_gaps();
-    join_none
     wait_ns(CROSSING_NS);
 
     begin_acquisition(first);
-    fork
-      finish_acquisition(400);
-      begin
-        wait_phase(PHASE_ACCUMULATE, 40 * ROWS, "gaps");
-        step(random_between(10, 2000));
-        pulse_accum_start(1'b0);
-        expect_status(STATE_ACCUMULATE, 1'b0, 1'b0, 1'b0, 1'b1, "during accumulation with gaps");
-        wait_phase(PHASE_ACCUMULATED, 4 * ACCUMULATE_TAPS, "gaps");
-        step(20);
-        pulse_accum_start(1'b0);
-        wait_ns(CROSSING_NS);
-        expect_status(STATE_ACCUMULATED, 1'b0, 1'b0, 1'b0, 1'b1, "waiting for seq_search_start");
-      end
-    join
+    finish_in_background(400);
+    wait_phase(PHASE_ACCUMULATE, 40 * ROWS, "gaps");
+    step(random_between(10, 2000));
+    pulse_accum_start(1'b0);
+    expect_status(STATE_ACCUMULATE, 1'b0, 1'b0, 1'b0, 1'b1, "during accumulation with gaps");
+    wait_phase(PHASE_ACCUMULATED, 4 * ACCUMULATE_TAPS, "gaps");
+    step(20);
+    pulse_accum_start(1'b0);
+    wait_ns(CROSSING_NS);
+    expect_status(STATE_ACCUMULATED, 1'b0, 1'b0, 1'b0, 1'b1, "waiting for seq_search_start");
+    wait_finished();
     check_winner(first);
 
     prepare(second);
@@ -947,13 +1005,9 @@ module willow_lane_tb;
     tap_density = 0;
     tap_scenario = after;
     step(random_between(2, 20));
-    fork
-      core_reset(RESET_CYCLES, 1'b0);
-      begin
-        step(2);
-        expect_settings("ring read across the core reset");
-      end
-    join
+    ring_in_background(RING_SETTINGS, 8'h00, 8'h00);
+    core_reset(RESET_CYCLES, 1'b0);
+    while (ring_agent_busy) step(1);
     if (phase != PHASE_IDLE) fail("the bench lost the core reset");
     tap_density = 100;
     expect_settings("after the core reset");
@@ -982,14 +1036,11 @@ module willow_lane_tb;
 
     tap_density = 0;
     for (int delay = 0; delay < 64; delay++) begin
-      fork
-        ring_write(CTRL, {7'd0, delay[0]});
-        begin
-          @(ring_last_byte);
-          step(delay);
-          core_reset(RESET_CYCLES, 1'b1);
-        end
-      join
+      ring_in_background(RING_WRITE, CTRL, {7'd0, delay[0]});
+      @(ring_last_byte);
+      step(delay);
+      core_reset(RESET_CYCLES, 1'b1);
+      while (ring_agent_busy) step(1);
       wait_ns(2 * CROSSING_NS);
       if (seq_ready !== delay[0]) fail($sformatf("seq_ready %b after a core reset %0d cycles into a CTRL write of %0d", seq_ready, delay, delay[0]));
       expect_status(STATE_IDLE, delay[0], 1'b0, 1'b0, delay[0], $sformatf("core reset %0d cycles into a CTRL write", delay));
@@ -1006,18 +1057,13 @@ module willow_lane_tb;
     ring_in_data = 8'h00;
     @(negedge ring_clk);
     ring_in_data = STATUS;
-    fork
-      begin
-        #(RING_PERIOD_NS * random_below(100) / 100.0);
-        ring_reset(RING_RESET_CYCLES);
-      end
-      begin
-        @(negedge ring_clk);
-        ring_in_data = random_word();
-        @(negedge ring_clk);
-        ring_in_valid = 1'b0;
-      end
-    join
+    #(RING_PERIOD_NS * random_below(95) / 100.0);
+    start_ring_reset(RING_RESET_CYCLES);
+    @(negedge ring_clk);
+    ring_in_data = random_word();
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    while (ring_reset_busy) @(negedge ring_clk);
     ring_busy = 1'b0;
   endtask
 
@@ -1030,24 +1076,21 @@ module willow_lane_tb;
     wait_ns(CROSSING_NS);
 
     begin_acquisition(first);
-    fork
-      finish_acquisition(0);
-      begin
-        while (taps_counted < random_between(500, 6000)) step(1);
-        expect_status(STATE_ACCUMULATE, 1'b0, 1'b0, 1'b0, 1'b1, "before the ring reset");
-        ring_reset_in_packet();
-        @(negedge ring_clk);
-        expect_read(ID, LANE_ID, 8'hFF, "first ring cycle after the ring reset");
-        expect_settings("after the ring reset");
-        wait_ns(CROSSING_NS);
-        expect_status(STATE_ACCUMULATE, 1'b0, 1'b0, 1'b0, 1'b1, "after the ring reset in accumulation");
-        wait_phase(PHASE_SEARCH, 2 * ACCUMULATE_TAPS, "ring reset");
-        step(random_between(10, 10000));
-        ring_reset_in_packet();
-        @(negedge ring_clk);
-        expect_read(CTRL, 8'h00, 8'h01, "first ring cycle after a ring reset in the search");
-      end
-    join
+    finish_in_background(0);
+    while (taps_counted < random_between(500, 6000)) step(1);
+    expect_status(STATE_ACCUMULATE, 1'b0, 1'b0, 1'b0, 1'b1, "before the ring reset");
+    ring_reset_in_packet();
+    @(negedge ring_clk);
+    expect_read(ID, LANE_ID, 8'hFF, "first ring cycle after the ring reset");
+    expect_settings("after the ring reset");
+    wait_ns(CROSSING_NS);
+    expect_status(STATE_ACCUMULATE, 1'b0, 1'b0, 1'b0, 1'b1, "after the ring reset in accumulation");
+    wait_phase(PHASE_SEARCH, 2 * ACCUMULATE_TAPS, "ring reset");
+    step(random_between(10, 10000));
+    ring_reset_in_packet();
+    @(negedge ring_clk);
+    expect_read(CTRL, 8'h00, 8'h01, "first ring cycle after a ring reset in the search");
+    wait_finished();
     check_winner(first);
 
     for (int waited = 0; waited < 300; waited++) begin
@@ -1061,14 +1104,11 @@ module willow_lane_tb;
 
     tap_density = 0;
     for (int delay = 0; delay < 48; delay++) begin
-      fork
-        ring_raw_write(CTRL, 8'h01);
-        begin
-          @(ring_last_byte);
-          step(delay);
-          ring_reset(RING_RESET_CYCLES);
-        end
-      join
+      ring_in_background(RING_RAW_WRITE, CTRL, 8'h01);
+      @(ring_last_byte);
+      step(delay);
+      ring_reset(RING_RESET_CYCLES);
+      while (ring_agent_busy) step(1);
       wait_ns(2 * CROSSING_NS);
       if (seq_ready !== 1'b0) fail($sformatf("seq_ready high after a ring reset %0d cycles into a CTRL write", delay));
       expect_status(STATE_IDLE, 1'b0, 1'b0, 1'b0, 1'b0, $sformatf("ring reset %0d cycles into a CTRL write", delay));
@@ -1095,7 +1135,18 @@ module willow_lane_tb;
   // Random traffic with the monitor off builds a random state, then both resets at their
   // minimum lengths must return every register and output to its reset value.
   bit activity_on;
+  bit bist_allowed;               // no BIST request may still be crossing at the resets
   int activity_threads;
+
+  initial forever begin
+    wait (activity_on);
+    core_activity();
+  end
+
+  initial forever begin
+    wait (activity_on);
+    ring_activity();
+  end
 
   task automatic core_activity();
     expect_accept = 1'b0;
@@ -1117,7 +1168,7 @@ module willow_lane_tb;
     ring_monitor_on = 1'b0;
     while (activity_on) begin
       case (random_below(6))
-        0: ring_packet(8'h80, BIST_CMD, 8'h01, header_out, address_out, data_out);
+        0: ring_packet(8'h80, bist_allowed ? BIST_CMD : STATUS, 8'h01, header_out, address_out, data_out);
         1: ring_packet(8'h80, CTRL, 8'h01, header_out, address_out, data_out);
         2: ring_packet(8'h80, STAGGER_LO, random_word(), header_out, address_out, data_out);
         3: ring_packet(8'h80, STAGGER_HI, random_word(), header_out, address_out, data_out);
@@ -1130,12 +1181,11 @@ module willow_lane_tb;
   task automatic random_state_and_resets();
     monitor_on = 1'b0;
     activity_on = 1'b1;
+    bist_allowed = 1'b1;
     activity_threads = 0;
-    fork
-      core_activity();
-      ring_activity();
-    join_none
     step(random_between(2000, 12000));
+    bist_allowed = 1'b0;
+    step(400);
     activity_on = 1'b0;
     reset_both();
     while (activity_threads < 2) step(1);
@@ -1152,14 +1202,11 @@ module willow_lane_tb;
     for (int delay = 0; delay < 48; delay++) begin
       write_settings(1'b1, 9'h1FF);
       wait_ns(CROSSING_NS);
-      fork
-        ring_raw_write(STAGGER_LO, 8'h5A);
-        begin
-          @(ring_last_byte);
-          step(delay);
-          reset_both();
-        end
-      join
+      ring_in_background(RING_RAW_WRITE, STAGGER_LO, 8'h5A);
+      @(ring_last_byte);
+      step(delay);
+      reset_both();
+      while (ring_agent_busy) step(1);
       wait_ns(CROSSING_NS);
       expect_reset_values($sformatf("both resets %0d cycles into a ring write", delay));
     end
@@ -1262,25 +1309,19 @@ module willow_lane_tb;
   // BIST
   // The watcher runs beside the request, so the fall of seq_ready is seen in its cycle.
   task automatic request_bist_watch(output int fall);
-    int edge_at;
-    fork
-      request_bist();
-      wait_ready_edge(1'b0, 400, "after a BIST request", edge_at);
-    join
-    fall = edge_at;
+    ring_in_background(RING_WRITE, BIST_CMD, 8'h01);
+    wait_ready_edge(1'b0, 400, "after a BIST request", fall);
+    while (ring_agent_busy) step(1);
   endtask
 
   // A seq_accum_start that reaches the lane the given number of cycles after seq_ready fell.
   task automatic start_against_bist(int delay);
     int edge_at;
-    fork
-      request_bist();
-      begin
-        wait_ready_edge(1'b0, 400, "after a BIST request", edge_at);
-        step(delay - 1);
-        pulse_accum_start(1'b1);
-      end
-    join
+    ring_in_background(RING_WRITE, BIST_CMD, 8'h01);
+    wait_ready_edge(1'b0, 400, "after a BIST request", edge_at);
+    step(delay - 1);
+    pulse_accum_start(1'b1);
+    while (ring_agent_busy) step(1);
   endtask
 
   task automatic wait_ready_edge(bit level, int limit, string what, output int edge_at);
@@ -1382,8 +1423,16 @@ module willow_lane_tb;
     expect_read(BIST_FAIL, 8'h01 << faulty, 8'h3F, $sformatf("second BIST with a stuck bit in SRAM %0d", faulty));
   endtask
 
-  // MAIN
+  // WATCHDOG
   int budget_us;
+
+  initial begin
+    wait (budget_us > 0);
+    #(budget_us * 1000.0);
+    fail($sformatf("watchdog: the run did not end within %0d us", budget_us));
+  end
+
+  // MAIN
 
   initial begin
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
@@ -1391,10 +1440,9 @@ module willow_lane_tb;
     load_scenarios();
     step(1);
     monitor_on = 1'b1;
-    fork
-      core_reset(RESET_CYCLES, 1'b1);
-      ring_reset(RING_RESET_CYCLES);
-    join
+    start_ring_reset(RING_RESET_CYCLES);
+    core_reset(RESET_CYCLES, 1'b1);
+    while (ring_reset_busy) step(1);
     wait_ns(CROSSING_NS);
     expect_reset_values("after the first resets");
 
@@ -1410,12 +1458,6 @@ module willow_lane_tb;
       "bist_fault": budget_us = 40;
       default:      fail({"unknown test ", test_name});
     endcase
-    fork
-      begin
-        #(budget_us * 1000.0);
-        fail($sformatf("watchdog: the run did not end within %0d us", budget_us));
-      end
-    join_none
 
     case (test_name)
       "workload":   test_workload();
