@@ -78,31 +78,38 @@ module lane_seq (
   // ACQUISITION STATE
   always_comb begin
     state_next = state;
-    case (state)
-      IDLE:        if (start_accepted) state_next = ARMED;
-      ARMED:       if (tap_counted) state_next = ACCUMULATE;
-      ACCUMULATE:  if (fold_done) state_next = ACCUMULATED;
-      ACCUMULATED: if (search_go) state_next = SEARCH;
-      SEARCH:      if (search_done) state_next = IDLE;
-      default:     state_next = IDLE;
-    endcase
+    if (state == IDLE && start_accepted) begin
+      state_next = ARMED;
+    end
+    if (state == ARMED && tap_counted) begin
+      state_next = ACCUMULATE;
+    end
+    if (state == ACCUMULATE && fold_done) begin
+      state_next = ACCUMULATED;
+    end
+    if (state == ACCUMULATED && search_go) begin
+      state_next = SEARCH;
+    end
+    if (state == SEARCH && search_done) begin
+      state_next = IDLE;
+    end
   end
 
   // BIST STATE
   always_comb begin
     bist_next = bist;
-    case (bist)
-      BIST_NONE:    if (bist_request) bist_next = BIST_PENDING;
-      BIST_PENDING: if (bist_start) bist_next = BIST_RUNNING;
-      BIST_RUNNING: begin
-        if (bist_finished && (bist_again || bist_request)) begin
-          bist_next = BIST_PENDING;
-        end else if (bist_finished) begin
-          bist_next = BIST_NONE;
-        end
-      end
-      default:      bist_next = BIST_NONE;
-    endcase
+    if (bist == BIST_NONE && bist_request) begin
+      bist_next = BIST_PENDING;
+    end
+    if (bist == BIST_PENDING && bist_start) begin
+      bist_next = BIST_RUNNING;
+    end
+    if (bist == BIST_RUNNING && bist_finished) begin
+      bist_next = BIST_NONE;
+    end
+    if (bist == BIST_RUNNING && bist_finished && (bist_again || bist_request)) begin
+      bist_next = BIST_PENDING;
+    end
   end
 
   // Enable and stagger are taken only while idle, so a ring write acts on the next acquisition.
