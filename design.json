@@ -45,7 +45,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 8,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -56,7 +56,8 @@
       "+test=ring_reset +seed=5",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=resets +seed=7",
-      "+test=bist +seed=8 +sram_stuck_path=u_lane5.u_bank.g_sram[4]. +sram_stuck_bit=41 +fault_lane=5 +fault_sram=4",
+      "+test=bist +seed=8 +sram_stuck_path=u_lane5.u_bank.g_sram[4]. +sram_stuck_bit=40 +fault_lane=5 +fault_sram=4",
+      "+test=bist +seed=12 +sram_stuck_path=.g_sram[1]. +sram_stuck_bit=22 +fault_every_lane +fault_sram=1",
       "+test=ring +seed=9",
       "+test=scan +seed=10"
     ]

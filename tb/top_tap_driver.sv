@@ -27,8 +27,15 @@ module top_tap_driver
   end
 
   // PATTERN
-  // valid_percent of 100 gives a tap every cycle and 0 none.
+  // valid_percent of 100 gives a tap every cycle and 0 none. With a sparse
+  // period, only frames whose index (count / ROWS) modulo the period equals
+  // the phase carry the scenario, and the others are all-zero symbols, which
+  // score 32 under every hypothesis. Because the schedule is balanced, such a
+  // frame adds nothing to any correlation, so k scenario frames give exactly
+  // k/64 of the model's correlations and the model's decision, ties included.
   int          scenario = 0;
+  int          sparse_period = 1;
+  int          sparse_phase = 0;
   int          valid_percent [LANES];
   int unsigned random_state [LANES];
 
@@ -61,6 +68,11 @@ module top_tap_driver
 
   function automatic void set_rate(int subcarrier, int percent);
     valid_percent[subcarrier] = percent;
+  endfunction
+
+  function automatic void set_sparse(int period, int phase);
+    sparse_period = period;
+    sparse_phase  = phase;
   endfunction
 
   function automatic void set_all(int percent);
@@ -115,7 +127,9 @@ module top_tap_driver
       int unsigned draw = next_random(random_state[i]);
       bit valid = valid_percent[i] >= 100 || (valid_percent[i] > 0 && draw % 100 < valid_percent[i]);
       tap_valid[i] = valid;
-      if (high_edges >= IGNORED_EDGES) begin
+      if (high_edges >= IGNORED_EDGES && (counts[i] / ROWS) % sparse_period != sparse_phase) begin
+        tap_data[96*i +: 96] = '0;
+      end else if (high_edges >= IGNORED_EDGES) begin
         tap_data[96*i +: 96] = frames[(scenario * LANES + i) * ROWS + counts[i] % ROWS];
       end else begin
         tap_data[96*i +: 96] = {next_random(random_state[i]), next_random(random_state[i]), next_random(random_state[i])};

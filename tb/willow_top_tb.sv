@@ -214,8 +214,8 @@ module willow_top_tb;
       "workload":             limit = 70000;
       "offset":               limit = 90000;
       "backpressure":         limit = 70000;
-      "core_reset":           limit = 60000;
-      "ring_reset":           limit = 32000;
+      "core_reset":           limit = 120000;
+      "ring_reset":           limit = 90000;
       default:                limit = 40000;
     endcase
     if ($value$plusargs("watchdog=%d", watchdog_cycles)) limit = watchdog_cycles;
@@ -285,17 +285,26 @@ module willow_top_tb;
     u_ring.read(lane + 1, STATUS, value);
   endtask
 
+  // All lanes are ready only while every one of them is idle, enabled and
+  // without a BIST, which the bench arranges for the decision wait.
   task automatic expect_top_state(input int want, input string when);
     int state;
     bit all_ready;
     top_status(state, all_ready);
     if (state != want) fail($sformatf("top STATUS: acquisition state %0d %s, expected %0d", state, when, want));
+    if ((want == TOP_ACCUMULATE || want == TOP_SEARCH) && all_ready) fail($sformatf("top STATUS: all lanes ready %s", when));
   endtask
 
+  // seq_ready is high only in idle, enabled and with no BIST pending or running.
   task automatic expect_lane_state(input int lane, input int want, input string when);
     logic [7:0] value;
     lane_status(lane, value);
     if (int'(value[1:0]) != want) fail($sformatf("lane %0d STATUS: state %0d %s, expected %0d (STATUS %02h)", lane, value[1:0], when, want, value));
+    if (value[2] && (want != LANE_IDLE || value[3] || !value[5])) fail($sformatf("lane %0d STATUS: %02h shows seq_ready %s", lane, value, when));
+  endtask
+
+  task automatic expect_all_lanes(input int want, input string when);
+    for (int lane = 0; lane < LANES; lane++) expect_lane_state(lane, want, when);
   endtask
 
   task automatic wait_top_state(input int want, input int limit, input string what);
@@ -337,8 +346,9 @@ module willow_top_tb;
     if (offset != scenario_offset(s) || rotation != scenario_rotation(s) || swap != scenario_swap(s)) begin
       fail($sformatf("decision: %s gives offset %0d rotation %04h swap %02h, the model gives offset %0d rotation %04h swap %02h",
                      what, offset, rotation, swap, scenario_offset(s), scenario_rotation(s), scenario_swap(s)));
+    end else begin
+      $display("[%0t ps] %s matches the model: offset %0d rotation %04h swap %02h", $time, what, offset, rotation, swap);
     end
-    $display("[%0t ps] %s matches the model: offset %0d rotation %04h swap %02h", $time, what, offset, rotation, swap);
   endfunction
 
   // The acquisition that gave a decision started on the count-0 tap that lies
@@ -369,10 +379,10 @@ module willow_top_tb;
 
     wait_cycles(4000);
     expect_top_state(TOP_ACCUMULATE, "4,000 cycles into accumulation");
-    expect_lane_state(3, LANE_ACCUMULATE, "4,000 cycles into accumulation");
-    wait_cycles(8192);
+    expect_all_lanes(LANE_ACCUMULATE, "4,000 cycles into accumulation");
+    wait_cycles(7000);
     expect_top_state(TOP_SEARCH, "4,000 cycles into the search");
-    expect_lane_state(5, LANE_SEARCH, "4,000 cycles into the search");
+    expect_all_lanes(LANE_SEARCH, "4,000 cycles into the search");
 
     wait_decision(1, ACQUISITION_GOAL, "first decision");
     cycles = u_decision.decisions[0].edge_index - first_edge;
@@ -403,7 +413,7 @@ module willow_top_tb;
     wait_take(2, 4);
     wait_cycles(600);
     expect_top_state(TOP_IDLE, "after the last decision with run cleared");
-    expect_lane_state(2, LANE_IDLE, "after the last decision with run cleared");
+    expect_all_lanes(LANE_IDLE, "after the last decision with run cleared");
     wait_cycles(3000);
     expect_top_state(TOP_IDLE, "3,000 cycles after the last decision");
     if (u_decision.decisions.size() != 2) fail("decision: a third decision came with run cleared");
@@ -444,7 +454,7 @@ module willow_top_tb;
 
     wait_cycles(500 + int'(next_random(random_state) % 1000));
     expect_top_state(TOP_WAITING, "while the decision waits");
-    expect_lane_state(4, LANE_IDLE, "while the decision waits");
+    expect_all_lanes(LANE_IDLE, "while the decision waits");
     set_gaps();
     wait_cycles(600);
     expect_lane_state(1, LANE_IDLE, "1,000 cycles into the wait");
@@ -470,9 +480,9 @@ module willow_top_tb;
   endtask
 
   // BACK-PRESSURE
-  // dec_ready toggles while nothing is valid, a BIST request and new staggers
-  // meet the search, and the decision is held until taken. The staggers act
-  // on the next acquisition only.
+  // dec_ready toggles while nothing is valid, new staggers meet the
+  // accumulation and a BIST request the search, and the decision is held until
+  // taken. The staggers act on the next acquisition only.
   task automatic run_backpressure();
     logic [7:0] value;
     int         hold;
@@ -481,15 +491,16 @@ module willow_top_tb;
     u_taps.set_all(100);
     u_decision.ready_percent = 30;
     set_run(1'b1);
-    wait_top_state(TOP_SEARCH, 12000, "search");
-    u_decision.ready_percent = 0;
-
-    u_ring.write(7, BIST_CMD, 8'h01);
+    wait_top_state(TOP_ACCUMULATE, 2000, "accumulate");
     for (int lane = 0; lane < LANES; lane++) begin
       u_ring.post(lane + 1, STAGGER_LO, stagger_low(TOP_MAIN, lane));
       u_ring.post(lane + 1, STAGGER_HI, stagger_high(TOP_MAIN, lane));
     end
     u_ring.drain();
+    wait_top_state(TOP_SEARCH, 12000, "search");
+    u_decision.ready_percent = 0;
+
+    u_ring.write(7, BIST_CMD, 8'h01);
     wait_cycles(SETTLE_CYCLES);
     lane_status(6, value);
     if (int'(value[1:0]) != LANE_SEARCH || value[3] != 1'b1 || value[4] != 1'b0) begin
@@ -504,6 +515,7 @@ module willow_top_tb;
     wait_cycles(hold / 2);
     expect_top_state(TOP_WAITING, "while the decision waits");
     expect_lane_state(0, LANE_IDLE, "while the decision waits");
+    expect_lane_state(6, LANE_IDLE, "while its BIST runs in the decision wait");
     poll_bist_done(6, 8000);
     u_ring.expect_read(7, BIST_FAIL, 8'h3F, 8'h00, "lane 6 BIST_FAIL after a BIST that waited for the search");
     wait_cycles(hold / 2);
@@ -525,7 +537,10 @@ module willow_top_tb;
 
   // CORE RESET
   // Memories left by a BIST, a reset in a gap of the taps in mid-accumulation
-  // and one in the search, then a full acquisition that the model must match.
+  // and one in the search, then full acquisitions that the model must match.
+  // The offset ties hold exactly only if every folded tap is right, so they
+  // run with sparse frames and gaps, each as the first acquisition after a
+  // core reset.
   task automatic run_core_reset();
     logic [7:0] value;
     int         packet;
@@ -563,16 +578,29 @@ module willow_top_tb;
     wait_cycles(4000);
     expect_lane_state(4, LANE_SEARCH, "before the core reset in the search");
     core_reset(RESET_CYCLES);
+    u_taps.set_sparse(16, 15);
+    set_gaps();
     wait_cycles(IGNORED_EDGES + 2);
 
-    wait_decision(1, ACQUISITION_GOAL + 2000, "decision after the core resets");
-    check_decision(0, TOP_TIE_FAR, "acquisition after core resets in mid-accumulation and mid-search");
+    wait_decision(1, 2 * ACQUISITION_GOAL, "decision after the core resets");
+    check_decision(0, TOP_TIE_FAR, "acquisition after core resets, in gaps, with the scenario in frames 15, 31, 47 and 63 only");
+
+    // the other tie, one scenario frame in two
+    set_run(1'b0);
+    core_reset(RESET_CYCLES);
+    configure(TOP_TIE_NEAR);
+    u_taps.set_sparse(2, 0);
+    u_taps.set_all(100);
+    set_run(1'b1);
+    wait_decision(2, ACQUISITION_GOAL + 2000, "decision of the second tie");
+    check_decision(1, TOP_TIE_NEAR, "acquisition with the scenario in even frames only");
     set_run(1'b0);
   endtask
 
   // RING RESET
   // A ring reset during the search loses the packet in flight and clears the
-  // ring registers, while the acquisition finishes.
+  // ring registers, while the acquisition finishes. Both offset ties run with
+  // sparse frames.
   task automatic run_ring_reset();
     logic [7:0] value;
     int         packet;
@@ -581,6 +609,7 @@ module willow_top_tb;
     bit         lost;
 
     configure(TOP_TIE_NEAR);
+    u_taps.set_sparse(8, 7);
     u_taps.set_all(100);
     u_decision.ready_percent = 100;
     set_run(1'b1);
@@ -622,7 +651,18 @@ module willow_top_tb;
     if (int'(value[1:0]) != LANE_IDLE || value[5] != 1'b0 || value[2] != 1'b0) fail($sformatf("lane 3 STATUS: %02h once idle after the ring reset, expected idle, not ready, enable cleared", value));
     wait_cycles(2000);
     expect_top_state(TOP_IDLE, "2,000 cycles later");
+    expect_all_lanes(LANE_IDLE, "2,000 cycles later");
     if (u_decision.decisions.size() != 1) fail("decision: a new acquisition ran with run cleared by the ring reset");
+
+    // the other tie after a core reset, in gaps and with one scenario frame in four
+    core_reset(RESET_CYCLES);
+    configure(TOP_TIE_FAR);
+    u_taps.set_sparse(4, 1);
+    set_gaps();
+    set_run(1'b1);
+    wait_decision(2, 2 * ACQUISITION_GOAL, "decision of the second tie");
+    check_decision(1, TOP_TIE_FAR, "acquisition in gaps with the scenario in frames 1, 5, 9 and on");
+    set_run(1'b0);
   endtask
 
   // RESETS AT MINIMUM LENGTH
@@ -718,7 +758,8 @@ module willow_top_tb;
 
   // BIST
   // Every SRAM of every lane, with the faulty copy named by +fault_lane and
-  // +fault_sram (the SRAM model's +sram_stuck_path selects it).
+  // +fault_sram, or SRAM fault_sram of every lane with +fault_every_lane. The
+  // SRAM model's +sram_stuck_path selects the faulty copies.
   task automatic poll_bist_done(input int lane, input int limit);
     logic [7:0] value;
     int         start = u_taps.edge_index;
@@ -735,11 +776,13 @@ module willow_top_tb;
     int         fault_lane = -1;
     int         fault_sram = -1;
     bit         seen_running;
+    bit         every_lane;
     int         single;
     int         twice;
 
     void'($value$plusargs("fault_lane=%d", fault_lane));
     void'($value$plusargs("fault_sram=%d", fault_sram));
+    every_lane = $test$plusargs("fault_every_lane");
 
     u_ring.broadcast(1'b1, BIST_CMD, 8'h01, value);
     seen_running = 1'b0;
@@ -751,13 +794,13 @@ module willow_top_tb;
     if (!seen_running) fail("lane 0 STATUS: BIST pending or running was never seen after a request");
     for (int lane = 0; lane < LANES; lane++) poll_bist_done(lane, 10000);
     for (int lane = 0; lane < LANES; lane++) begin
-      want = lane == fault_lane ? 8'(1 << fault_sram) : 8'h00;
+      want = lane == fault_lane || every_lane ? 8'(1 << fault_sram) : 8'h00;
       u_ring.expect_read(lane + 1, BIST_FAIL, 8'h3F, want, $sformatf("lane %0d BIST_FAIL", lane));
       u_ring.expect_read(lane + 1, BIST_CMD, 8'hFF, 8'h00, "BIST_CMD");
     end
 
     // one request, one BIST: done clears at the start and the result repeats
-    if (fault_lane >= 0) begin
+    if (fault_lane >= 0 && !every_lane) begin
       u_ring.write(fault_lane + 1, BIST_CMD, 8'h01);
       wait_cycles(SETTLE_CYCLES);
       lane_status(fault_lane, value);
@@ -768,6 +811,20 @@ module willow_top_tb;
       lane_status(fault_lane, value);
       if (!value[4] || value[3]) fail($sformatf("lane %0d STATUS: %02h, a BIST ran again without a request", fault_lane, value));
     end
+    // each lane on its own, enabled, is busy and not ready while its BIST runs
+    for (int lane = 0; lane < LANES; lane++) u_ring.post(lane + 1, CTRL, 8'h01);
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_ring.write(lane + 1, BIST_CMD, 8'h01);
+      wait_cycles(SETTLE_CYCLES);
+      lane_status(lane, value);
+      if (value[2] || !value[3] || value[4]) fail($sformatf("lane %0d STATUS: %02h while its BIST runs, expected pending or running, not done, not ready", lane, value));
+      poll_bist_done(lane, 10000);
+      want = lane == fault_lane || every_lane ? 8'(1 << fault_sram) : 8'h00;
+      u_ring.expect_read(lane + 1, BIST_FAIL, 8'h3F, want, $sformatf("lane %0d BIST_FAIL of its own BIST", lane));
+      expect_lane_state(lane, LANE_IDLE, "after its BIST");
+    end
+    for (int lane = 0; lane < LANES; lane++) u_ring.post(lane + 1, CTRL, 8'h00);
+
     // the core reset stops a BIST and clears its result
     u_ring.write(3, BIST_CMD, 8'h01);
     wait_cycles(SETTLE_CYCLES);
