@@ -154,8 +154,9 @@ addr  name         access reset     bits
 0x04  STATUS       R      --        [1:0] sequencer state (0 idle, 1 armed
                                     or accumulate, 2 accumulated, 3 search),
                                     [2] seq_ready, [3] BIST pending or
-                                    running, [4] BIST done, [5] enable as
-                                    used by the core
+                                    running, or a BIST_CMD write still on its
+                                    way to the core, [4] BIST done, [5]
+                                    enable as used by the core
 0x05  BIST_FAIL    R      --        [5:0] SRAM k failed, valid when done
 0x06  LFSR_LO      R      --        scan LFSR state[7:0]
 0x07  LFSR_HI      R      --        scan LFSR state[15:8]
@@ -199,6 +200,9 @@ ring write to CTRL or STAGGER during an  taken when the lane is next idle
 acquisition
 ring read during BIST or acquisition     served; status is a snapshot
 second BIST request while one runs       one more BIST after the current one
+second BIST request while one waits      merged with the waiting one
+``BIST_CMD`` write while an earlier one  held on the ring side, then as above
+is crossing to the core
 tap while the core reset is active       ignored, not counted
 tap while a lane's BIST runs             counted; not folded
 ``run`` cleared during an acquisition    the acquisition and its decision

@@ -126,8 +126,9 @@ no bypass. 64 frames of scores up to 63 reach at most 4032, below 4096.
 
 Accumulation starts with the first tap that has ``tap_first`` set after the
 lane accepted ``seq_accum_start``, and takes exactly 8,192 valid taps (64
-frames of 128 taps). Invalid cycles are skipped, so the histories never
-depend on gaps.
+frames of 128 taps). "After" means sampled at the lane port at a later
+``clk`` edge than the ``seq_accum_start`` itself. Invalid cycles are skipped,
+so the histories never depend on gaps.
 
 Correlation
 ~~~~~~~~~~~
@@ -173,6 +174,18 @@ All lanes receive ``seq_search_start`` in the same cycle and have the same
 pipeline, so all lanes present batch ``b`` in the same cycle. A full search
 takes ``128 * 512 / OFFSET_LANES`` cycles of reading (16,384 at 4 lanes).
 
+The lane pipeline has fixed latencies, counted in ``clk`` edges:
+
+- ``seq_accum_done`` is high after the fourth edge that follows the edge
+  sampling the last counted tap at the port. The row write of that tap is
+  made at the same fourth edge.
+- ``res_valid`` of batch ``b`` is high after edge ``S + 128*(b + 1) + 7``,
+  where ``S`` is the edge that samples ``seq_search_start`` at the port.
+
+With taps in every cycle the lane bench therefore measures 8,196 accumulate
+cycles and ``16,384 + 8`` search cycles at 4 offset lanes, when it counts to
+the edge at which it first sees the output high.
+
 Lane sequencer
 ~~~~~~~~~~~~~~
 
@@ -196,6 +209,16 @@ A BIST request waits until the lane is idle. The lane then drops
 these four cycles; it is accepted, and the BIST waits for the end of that
 acquisition. A ``seq_accum_start`` in any other state, or while the lane is
 disabled, is ignored.
+
+Counted in edges, if ``seq_ready`` falls at edge ``D`` because of the BIST, a
+``seq_accum_start`` sampled at the port at edges ``D`` to ``D + 3`` is
+accepted, and otherwise the BIST starts at edge ``D + 4``. When the request
+waited for an acquisition, ``D`` is the edge at which the lane returns to idle,
+and ``seq_ready`` stays low from the request until the BIST ends.
+
+A second request that reaches the core while a BIST waits merges with it. One
+request that reaches the core while a BIST runs gives one more BIST after it,
+and later ones merge with that.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -305,8 +328,18 @@ domain by a toggle handshake that runs all the time: the core side copies the
 configuration and takes a snapshot of its status when the ring side's toggle
 changes, and the ring side copies the snapshot when the core side answers. A
 status read is therefore at most about 60 ns old, and a configuration write
-reaches the core within the same time. Command bits (BIST request) cross as
-toggles, so each write acts exactly once.
+reaches the core within the same time.
+
+The BIST command crosses as a request level rather than a toggle. The ring
+side sets the request on a write of ``BIST_CMD``, the core takes it once and
+returns an acknowledge in its status snapshot, and the ring side clears the
+request when it sees the acknowledge. The core clears the acknowledge when it
+sees the request low. A toggle would be returned to its reset value by a reset
+of one side alone, and the other side would take that change for a new
+command. With the request level, each side's reset clears only its own half
+and never starts a BIST. A ``BIST_CMD`` write that arrives while the handshake
+is still open is held on the ring side and sent when it closes. Further writes
+in that time merge with it.
 
 In ``shift`` and ``capture`` the ring registers are clocked by the level's
 clock through a test clock mux.
@@ -365,12 +398,17 @@ reset          minimum length    what it does alone
                                  and the decision. Taps and ``dec_ready`` are
                                  ignored while it is active. Ring registers
                                  keep their values and the ring keeps working.
+                                 A ``BIST_CMD`` write whose acknowledge has not
+                                 reached the ring side runs its BIST after the
+                                 reset.
 ``ring_rst_n`` 8 ``ring_clk``    Returns every ring register to its reset
                cycles            value and drops ``ring_out_valid``. A packet
                                  in flight is lost. The core side keeps
                                  running. ``run`` reads 0 afterwards, so no
                                  new acquisition starts, and lanes take the
                                  cleared enable and stagger when next idle.
+                                 A ``BIST_CMD`` write that the core has not
+                                 yet seen may be lost.
 ============== ================= ===========================================
 
 Both clocks must run during a reset. The handshakes between the domains
