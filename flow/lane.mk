@@ -111,4 +111,10 @@ lane-early: $(LANE_BUILD)/reports/timing.txt
 	$(SIGNOFF) run signoff/willow_lane.toml --early $(LANE_BUILD)/detail_place.odb \
 	  --out build/signoff-early/willow_lane
 
+# PICTURE
+lane-picture: $(LANE_BUILD)/reports/timing.txt
+	mkdir -p doc/images
+	LANE_BUILD=$(LANE_BUILD) LANE_PICTURE=doc/images/willow_lane_placed.png \
+	  klayout -zz -r $(LANE_FLOW)/picture.py
+
 FORCE:

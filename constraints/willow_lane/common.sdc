@@ -43,16 +43,7 @@ set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
 
 # DRIVERS AND LOADS
-# Clock ports get no driving cell, so that timing views written from this
-# file carry no driver delay in their arcs.
-set clock_ports [get_ports {clk ring_clk}]
-set data_inputs [list]
-foreach port [all_inputs] {
-  if {[lsearch -exact $clock_ports $port] < 0} {
-    lappend data_inputs $port
-  }
-}
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
 # PORT BUDGETS
@@ -96,6 +87,14 @@ if {$sdc_mode in {shift capture flow}} {
   set_input_delay {*}$core_outside -min 0 -add_delay $ring_inputs
   set_output_delay {*}$core_outside -max $half_period -add_delay $ring_outputs
   set_output_delay {*}$core_outside -min 0 -add_delay $ring_outputs
+}
+if {$sdc_mode eq "flow"} {
+  # With test_mode free the ring registers see both clocks, but a ring port
+  # is timed on ring_clk only in the mode where its register runs on
+  # ring_clk, so a ring port never meets a register on the other clock.
+  set_false_path -from [get_clocks ring_clk] -through $ring_inputs -to [get_clocks clk]
+  # The same holds for the ring outputs.
+  set_false_path -from [get_clocks clk] -through $ring_outputs -to [get_clocks ring_clk]
 }
 
 # TEST

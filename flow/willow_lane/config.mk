@@ -27,8 +27,6 @@ export SYNTH_HIERARCHICAL     = 0
 # FLOORPLAN
 export CORE_UTILIZATION   = 52
 export CORE_ASPECT_RATIO  = 2
-export ASSUMED_CELLS      = 24000
-export ASSUMED_CELL_AREA  = 0.14
 export SRAM_MASTER        = fakeregfile_128x64
 export SRAM_CHANNEL       = 10
 export MACRO_HALO         = 1.0

@@ -13,3 +13,4 @@ optimize_mirroring
 check_placement -verbose
 
 lane_save detail_place
+write_def $lane_build/detail_place.def

@@ -22,15 +22,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Until the lane's logic synthesizes, the core is sized for the planned cell
-# count and six SRAMs.
-if {$cell_count < 1000} {
-  set cell_area [expr {$::env(ASSUMED_CELLS) * $::env(ASSUMED_CELL_AREA)}]
-  set sram [[ord::get_db] findMaster $::env(SRAM_MASTER)]
-  set macro_area [expr {6 * [$sram getWidth] * [$sram getHeight] / 1e6}]
-  puts "sized for $::env(ASSUMED_CELLS) assumed cells"
-}
-
 # CORE AND DIE
 set site_width 0.054
 set row_height 0.270

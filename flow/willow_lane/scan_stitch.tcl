@@ -75,11 +75,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
   set last [expr {($chain + 1) * $total / $chains - 1}]
   set members [lrange $order $first $last]
+  set head [dict get $heads $chain]
+
+  # The chain starts at whichever end of its stretch lies nearer the head.
+  lassign [centre $head] head_x head_y
+  lassign [centre [lindex $members 0]] start_x start_y
+  lassign [centre [lindex $members end]] end_x end_y
+  if {abs($end_x - $head_x) + abs($end_y - $head_y) < abs($start_x - $head_x) + abs($start_y - $head_y)} {
+    set members [lreverse $members]
+  }
   if {[string match $::env(SYNC_FIRST_STAGE) [[lindex $members end] getName]]} {
     set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
   }
 
-  set head [dict get $heads $chain]
   set head_out [$head findITerm Y]
   set net [$head_out getNet]
   if {$net eq "NULL"} {
