@@ -14,7 +14,6 @@ module willow_lane_tb;
   localparam int RING_RESET_CYCLES   = 8;                  // ring_rst_n minimum
   localparam int RESET_SETTLE        = 3;                  // edges from a sampled reset to quiet outputs
   localparam int START_SETTLE        = 3;                  // edges from an accepted start to a low seq_ready
-  localparam int SLOTS               = 12;
   localparam real RING_PERIOD_NS     = 10.0;
   localparam real CROSSING_NS        = 100.0;              // a ring write reaches the core, a snapshot the ring
 
@@ -66,9 +65,9 @@ module willow_lane_tb;
 
   // RUN OPTIONS
   string test_name;
-  int    seed;
-  real   period_ns;
-  bit    failed;
+  int    seed = 0;
+  real   period_ns = 0.0;
+  bit    failed = 1'b0;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -85,8 +84,8 @@ module willow_lane_tb;
 
   // CLOCKS
   // In shift the lane clock keeps its 444 ps pulse and comes once in four core cycles.
-  bit  shift_clock;
-  real clk_high_ns;
+  bit  shift_clock = 1'b0;
+  real clk_high_ns = 0.0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
@@ -193,7 +192,7 @@ module willow_lane_tb;
   logic [27:0]      lane_expect    [SCENARIOS_MAX * POSITIONS];
   logic [31:0]      lane_params    [SCENARIOS_MAX];
   string            scenario_names [SCENARIOS_MAX];
-  int               scenario_count;
+  int               scenario_count = 0;
   int               correlation    [POSITIONS][HYPOTHESES];
 
   task automatic load_scenarios();
@@ -309,13 +308,12 @@ module willow_lane_tb;
   endtask
 
   // TAP DRIVER
-  // Taps follow the top's count: modulo 128 from the end of the core reset, with
-  // tap_first on count 0 and random data in gaps.
-  int tap_density;            // percent of cycles with a valid tap
-  int tap_scenario;           // scenario whose frame is replayed
-  int tap_count;
-  bit tap_junk;               // core reset active: random taps that must be ignored
-  bit tap_restart;            // first cycle after the core reset: count 0 is sent
+  // The count is the top's, modulo 128 from the end of the core reset.
+  int tap_density = 0;                // percent of cycles with a valid tap
+  int tap_scenario = 0;               // scenario whose frame is replayed
+  int tap_count = 0;
+  bit tap_junk = 1'b0;                // random taps in the core reset
+  bit tap_restart = 1'b0;             // count 0 in the first cycle after the core reset
 
   always @(negedge clk) begin
     if (tap_junk) begin
@@ -337,37 +335,36 @@ module willow_lane_tb;
   end
 
   // CORE MONITOR
-  // Inputs are taken at the rising edge and outputs judged at the falling edge. The phase
-  // follows the specification's sequencer from the inputs that the bench drove.
+  // Inputs are taken at the rising edge and outputs judged at the falling edge.
   typedef enum int {PHASE_IDLE, PHASE_ARMED, PHASE_ACCUMULATE, PHASE_FOLDING, PHASE_ACCUMULATED, PHASE_SEARCH} phase_t;
 
-  phase_t phase;
-  bit     monitor_on;
-  bit     expect_accept;          // the next seq_accum_start is one the lane must take
-  int     expected_scenario;
-  int     edge_count;
-  int     reset_edge;
-  bit     in_reset;
-  int     armed_edge;
-  int     first_tap_edge;
-  int     last_tap_edge;
-  int     search_edge;
-  int     result_edge;
-  int     taps_counted;
-  int     batch;
-  int     acquisitions;
-  bit     results_held;
-  logic [SCORE_W*OFFSET_LANES-1:0] held_score;
-  logic [HYP_W*OFFSET_LANES-1:0]   held_hyp;
+  phase_t phase = PHASE_IDLE;
+  bit     monitor_on = 1'b0;
+  bit     expect_accept = 1'b0;       // the next seq_accum_start must be taken
+  int     expected_scenario = 0;
+  int     edge_count = 0;
+  int     reset_edge = 0;
+  bit     in_reset = 1'b0;
+  int     armed_edge = 0;
+  int     first_tap_edge = 0;
+  int     last_tap_edge = 0;
+  int     search_edge = 0;
+  int     result_edge = 0;
+  int     taps_counted = 0;
+  int     batch = 0;
+  int     acquisitions = 0;
+  bit     results_held = 1'b0;
+  logic [SCORE_W*OFFSET_LANES-1:0] held_score = '0;
+  logic [HYP_W*OFFSET_LANES-1:0]   held_hyp = '0;
   int     result_score [POSITIONS];
   int     result_hyp   [POSITIONS];
-  int     accumulate_figure;
-  int     search_figure;
-  bit     sampled_valid;
-  bit     sampled_first;
-  bit     sampled_accum_start;
-  bit     sampled_search_start;
-  bit     sampled_rst_n;
+  int     accumulate_figure = 0;
+  int     search_figure = 0;
+  bit     sampled_valid = 1'b0;
+  bit     sampled_first = 1'b0;
+  bit     sampled_accum_start = 1'b0;
+  bit     sampled_search_start = 1'b0;
+  bit     sampled_rst_n = 1'b0;
 
   initial begin
     forever begin
@@ -529,7 +526,7 @@ module willow_lane_tb;
   endtask
 
   // CORE STEPS
-  // The main thread drives the core inputs 1 ps after the falling edge, after the tap driver.
+  // Core inputs change 1 ps after the falling edge, so the tap driver has run before them.
   task automatic step(int cycles);
     repeat (cycles) begin
       @(negedge clk);
@@ -570,10 +567,7 @@ module willow_lane_tb;
     seq_search_start = 1'b0;
   endtask
 
-  // Core reset asserted now, held for the given number of rising edges and released
-  // 1 ps after a falling edge. It returns one cycle later, before the first cycle after
-  // the reset, in which the tap driver sends count 0. With junk set, random taps are
-  // driven while the reset is active.
+  // The task returns before the first cycle after the reset, whose tap has count 0.
   task automatic core_reset(int cycles, bit junk);
     rst_n = 1'b0;
     tap_junk = junk;
@@ -607,7 +601,7 @@ module willow_lane_tb;
     finish_acquisition(0);
   endtask
 
-  // The hypothesis that the frame was sent with must win alone at its offset.
+  // WINNER
   task automatic check_winner(int s);
     int truth = scenario_offset(s);
     if (result_hyp[truth] != scenario_hypothesis(s)) begin
@@ -623,13 +617,12 @@ module willow_lane_tb;
   endtask
 
   // RING DRIVER
-  // Bytes are driven and ring outputs read at the falling edge of ring_clk. A lane is one
-  // node, so every byte leaves one ring cycle after it entered.
-  bit         ring_busy;
-  bit         ring_monitor_on;
-  bit         ring_valid_sampled;
-  logic       ring_ctrl;
-  logic [8:0] ring_stagger;
+  // A lane is one node, so every byte leaves one ring cycle after it entered.
+  bit         ring_busy = 1'b0;
+  bit         ring_monitor_on = 1'b0;
+  bit         ring_valid_sampled = 1'b0;
+  logic       ring_ctrl = '0;
+  logic [8:0] ring_stagger = '0;
   event       ring_last_byte;
 
   initial begin
@@ -704,7 +697,7 @@ module willow_lane_tb;
     expect_read(STAGGER_HI, {7'd0, ring_stagger[8]}, 8'h01, what);
   endtask
 
-  // STATUS fields: state, seq_ready, BIST busy, BIST done, enable as used by the core
+  // STATUS
   task automatic expect_status(int state, bit ready, bit bist_busy, bit bist_done, bit enable, string what);
     expect_read(STATUS, {2'b00, enable, bist_done, bist_busy, ready, state[1:0]}, 8'h3F, what);
   endtask
@@ -720,8 +713,7 @@ module willow_lane_tb;
     expect_read(LFSR_HI, expected[15:8], 8'hFF, what);
   endtask
 
-  // Ring reset asserted now and released at a falling edge after the given number of
-  // rising edges. ring_out_valid must be low once the reset has passed the synchronizer.
+  // RING RESET
   task automatic ring_reset(int cycles);
     ring_monitor_on = 1'b0;
     ring_rst_n = 1'b0;
@@ -738,7 +730,7 @@ module willow_lane_tb;
     ring_monitor_on = 1'b1;
   endtask
 
-  // Both resets at their minimum lengths, asserted together at a random point of the cycle.
+  // BOTH RESETS
   task automatic reset_both();
     #(period_ns * random_below(1000) / 1000.0);
     monitor_on = 1'b1;
@@ -779,8 +771,8 @@ module willow_lane_tb;
     return state;
   endfunction
 
-  // The LFSR steps once for every shift pulse with scan_fill high. Scan shifting leaves
-  // chain data in the netlist's ring node, so the ring is reset before the LFSR is read.
+  // Reset the ring before the LFSR is read, because scan shifting leaves chain data in the
+  // ring node of the netlist.
   task automatic shift_fill(int steps);
     monitor_on = 1'b0;
     ring_monitor_on = 1'b0;
@@ -824,16 +816,16 @@ module willow_lane_tb;
   localparam int RING_SETTINGS  = 2;
 
   event       ring_reset_request;
-  int         ring_reset_length;
-  bit         ring_reset_busy;
+  int         ring_reset_length = 0;
+  bit         ring_reset_busy = 1'b0;
   event       ring_agent_request;
-  int         ring_agent_work;
-  logic [7:0] ring_agent_address;
-  logic [7:0] ring_agent_data;
-  bit         ring_agent_busy;
+  int         ring_agent_work = 0;
+  logic [7:0] ring_agent_address = '0;
+  logic [7:0] ring_agent_data = '0;
+  bit         ring_agent_busy = 1'b0;
   event       finish_request;
-  int         finish_delay;
-  bit         finish_busy;
+  int         finish_delay = 0;
+  bit         finish_busy = 1'b0;
 
   initial forever begin
     @(ring_reset_request);
@@ -882,7 +874,7 @@ module willow_lane_tb;
   endtask
 
   // TESTS
-  bit scenario_checked [SCENARIOS_MAX];
+  bit scenario_checked [SCENARIOS_MAX] = '{default: 1'b0};
 
   task automatic prepare(int s);
     if (!scenario_checked[s]) check_scenario(s);
@@ -890,8 +882,7 @@ module willow_lane_tb;
     write_settings(1'b1, scenario_stagger(s));
   endtask
 
-  // Back-to-back acquisitions with taps in every cycle. The next stagger is written during
-  // each acquisition and must act only on the next one.
+  // The next stagger is written during each acquisition and must act only on the next one.
   task automatic test_workload();
     int order [3];
     order = '{scenario("hyp_3"), scenario("full_scale"), scenario("tie_hypothesis")};
@@ -930,9 +921,8 @@ module willow_lane_tb;
     end
   endtask
 
-  // Random tap gaps, starts that must be ignored, a wait before the search, and a start
-  // that meets a BIST request three cycles after seq_ready fell.
-  bit gaps_on;
+  // TAP GAPS
+  bit gaps_on = 1'b0;
 
   initial begin
     int densities [6] = '{100, 80, 50, 20, 3, 0};
@@ -986,9 +976,7 @@ module willow_lane_tb;
     wait_ready(200, "after the BIST");
   endtask
 
-  // A core reset in a tap gap in the middle of accumulation, an acquisition of another
-  // frame that must not see the old sums, a core reset in the search, and core resets
-  // swept across the transfer of a CTRL write.
+  // CORE RESET RUN
   task automatic test_core_reset();
     int stop;
     int cut = scenario("hyp_1");
@@ -1047,8 +1035,7 @@ module willow_lane_tb;
     end
   endtask
 
-  // RING RESET
-  // A packet cut by the ring reset after its header.
+  // RING RESET RUN
   task automatic ring_reset_in_packet();
     while (ring_busy) @(negedge ring_clk);
     ring_busy = 1'b1;
@@ -1068,6 +1055,7 @@ module willow_lane_tb;
   endtask
 
   task automatic test_ring_reset();
+    logic [7:0] status;
     int first = scenario("hyp_2");
     int second = scenario("hyp_7");
     prepare(first);
@@ -1076,7 +1064,7 @@ module willow_lane_tb;
     wait_ns(CROSSING_NS);
 
     begin_acquisition(first);
-    finish_in_background(0);
+    finish_in_background(300);
     while (taps_counted < random_between(500, 6000)) step(1);
     expect_status(STATE_ACCUMULATE, 1'b0, 1'b0, 1'b0, 1'b1, "before the ring reset");
     ring_reset_in_packet();
@@ -1085,6 +1073,15 @@ module willow_lane_tb;
     expect_settings("after the ring reset");
     wait_ns(CROSSING_NS);
     expect_status(STATE_ACCUMULATE, 1'b0, 1'b0, 1'b0, 1'b1, "after the ring reset in accumulation");
+
+    // A snapshot taken before the ring reset must not show after it.
+    while (taps_counted < ACCUMULATE_TAPS - 40) step(1);
+    ring_reset(RING_RESET_CYCLES);
+    @(negedge ring_clk);
+    ring_read(STATUS, status);
+    if ((status & 8'h3F) != 8'h00 && (status & 8'h3F) != 8'h22) begin
+      fail($sformatf("STATUS reads 0x%02h in the first cycle after a ring reset across the end of accumulation", status));
+    end
     wait_phase(PHASE_SEARCH, 2 * ACCUMULATE_TAPS, "ring reset");
     step(random_between(10, 10000));
     ring_reset_in_packet();
@@ -1131,12 +1128,11 @@ module willow_lane_tb;
     ring_packet(8'h80, address, data, header_out, address_out, data_out);
   endtask
 
-  // BOTH RESETS
-  // Random traffic with the monitor off builds a random state, then both resets at their
-  // minimum lengths must return every register and output to its reset value.
-  bit activity_on;
-  bit bist_allowed;               // no BIST request may still be crossing at the resets
-  int activity_threads;
+  // RANDOM STATE
+  // BIST requests stop well before the resets, because a request still crossing may act after them.
+  bit activity_on = 1'b0;
+  bit bist_allowed = 1'b0;
+  int activity_threads = 0;
 
   initial forever begin
     wait (activity_on);
@@ -1350,6 +1346,7 @@ module willow_lane_tb;
     request_bist_watch(fall);
     wait_ready_edge(1'b1, 100000, "at the end of the BIST", rise);
     single = rise - fall;
+    if (single < 7 * ROWS) fail($sformatf("BIST of %0d cycles cannot visit 128 rows in each of its seven elements", single));
     wait_bist_done(2000, "single BIST");
     expect_read(BIST_FAIL, 8'h00, 8'h3F, "single BIST");
     expect_status(STATE_IDLE, 1'b1, 1'b0, 1'b1, 1'b1, "after the BIST");
@@ -1424,7 +1421,7 @@ module willow_lane_tb;
   endtask
 
   // WATCHDOG
-  int budget_us;
+  int budget_us = 0;
 
   initial begin
     wait (budget_us > 0);
