@@ -216,6 +216,8 @@ module willow_top_tb;
       "backpressure":         limit = 70000;
       "core_reset":           limit = 120000;
       "ring_reset":           limit = 90000;
+      "resets", "bist":       limit = 60000;
+      "ring", "scan":         limit = 90000;
       default:                limit = 40000;
     endcase
     if ($value$plusargs("watchdog=%d", watchdog_cycles)) limit = watchdog_cycles;
@@ -356,6 +358,25 @@ module willow_top_tb;
   function automatic int acquisition_start(input int index, input int cycles);
     return u_taps.zero_edge_near(0, u_decision.decisions[index].edge_index - cycles, u_decision.decisions[index].edge_index - cycles);
   endfunction
+
+  // One offset tie as the first acquisition after a core reset, with one
+  // scenario frame in every period frames.
+  task automatic tie_trial(input int s, input int period, input int phase, input bit gaps);
+    int    count = u_decision.decisions.size();
+    string how = "";
+    if (gaps) how = ", in gaps";
+    set_run(1'b0);
+    core_reset(RESET_CYCLES);
+    configure(s);
+    u_taps.set_sparse(period, phase);
+    if (gaps) set_gaps();
+    else u_taps.set_all(100);
+    u_decision.ready_percent = 100;
+    set_run(1'b1);
+    wait_decision(count + 1, 2 * ACQUISITION_GOAL, "decision of an offset tie");
+    check_decision(count, s, $sformatf("offset tie with the scenario in frame %0d of every %0d%s", phase, period, how));
+    set_run(1'b0);
+  endtask
 
   // WORKLOAD
   // Two back-to-back acquisitions at full rate. The first starts on the first
@@ -862,6 +883,7 @@ module willow_top_tb;
   endtask
 
   // RING ACCESS
+  // Then two more offset ties, which any error in a sum can break.
   task automatic run_ring();
     logic [7:0] value;
     logic [7:0] pattern [LANES];
@@ -933,10 +955,13 @@ module willow_top_tb;
     wait_cycles(SETTLE_CYCLES);
     expect_top_state(TOP_ACCUMULATE, "after run was cleared during an acquisition");
     if (u_decision.decisions.size() != 0) fail("decision: a decision came without taps");
+
+    tie_trial(TOP_TIE_NEAR, 64, 63, 1'b0);
+    tie_trial(TOP_TIE_FAR, 1, 0, 1'b1);
   endtask
 
   // SHIFT FILL AND CAPTURE
-  // A change of scan_en is made in phase 0, well before the end of the phase
+  // Two more offset ties follow. A change of scan_en is made in phase 0, well before the end of the phase
   // round that takes it, and scan_fill is low whenever test_mode changes.
   task automatic wait_phase(input int phase);
     do @(negedge clk); while (scan_phase != 2'(phase));
@@ -1037,6 +1062,9 @@ module willow_top_tb;
     core_reset(RESET_CYCLES);
     wait_cycles(IGNORED_EDGES + 2);
     expect_all_lfsr("after a core reset");
+
+    tie_trial(TOP_TIE_NEAR, 32, 0, 1'b1);
+    tie_trial(TOP_TIE_FAR, 64, 0, 1'b0);
   endtask
 
 endmodule
