@@ -8,8 +8,10 @@ module willow_lane_tb;
   localparam int BATCHES             = POSITIONS / OFFSET_LANES;
   localparam int ACCUMULATE_TAPS     = 64 * ROWS;
   localparam int SEARCH_CYCLES       = ROWS * BATCHES;
-  localparam int ACCUMULATE_PIPELINE = 8;
+  localparam int ACCUMULATE_PIPELINE = 8;                  // goal over the pure rate
   localparam int SEARCH_PIPELINE     = 16;
+  localparam int ACCUMULATE_LATENCY  = 4;                  // edges from the last counted tap to seq_accum_done
+  localparam int SEARCH_LATENCY      = 7;                  // edges from the end of a batch's rows to res_valid
   localparam int RESET_CYCLES        = 16;                 // rst_n minimum
   localparam int RING_RESET_CYCLES   = 8;                  // ring_rst_n minimum
   localparam int RESET_SETTLE        = 3;                  // edges from a sampled reset to quiet outputs
@@ -442,15 +444,18 @@ module willow_lane_tb;
       PHASE_FOLDING: begin
         if (seq_accum_done) begin
           phase = PHASE_ACCUMULATED;
+          if (edge_count - last_tap_edge != ACCUMULATE_LATENCY) begin
+            fail($sformatf("seq_accum_done rose %0d edges after the last counted tap, not %0d", edge_count - last_tap_edge, ACCUMULATE_LATENCY));
+          end
           if (last_tap_edge - first_tap_edge == ACCUMULATE_TAPS - 1) begin
-            accumulate_figure = edge_count - first_tap_edge;
+            accumulate_figure = edge_count - first_tap_edge + 1;
             if (accumulate_figure < ACCUMULATE_TAPS || accumulate_figure > ACCUMULATE_TAPS + ACCUMULATE_PIPELINE) begin
-              fail($sformatf("accumulation took %0d cycles with taps in every cycle, the specification allows %0d to %0d",
+              fail($sformatf("accumulation took %0d cycles with taps in every cycle, the goal is %0d to %0d",
                              accumulate_figure, ACCUMULATE_TAPS, ACCUMULATE_TAPS + ACCUMULATE_PIPELINE));
             end
           end
-        end else if (edge_count - last_tap_edge > ACCUMULATE_PIPELINE + 1) begin
-          fail($sformatf("seq_accum_done still low %0d cycles after the 8192nd counted tap", edge_count - last_tap_edge));
+        end else if (edge_count - last_tap_edge >= ACCUMULATE_LATENCY) begin
+          fail($sformatf("seq_accum_done still low %0d edges after the last counted tap", edge_count - last_tap_edge));
         end
       end
       PHASE_ACCUMULATED: begin
@@ -468,9 +473,8 @@ module willow_lane_tb;
     since = edge_count - (batch == 0 ? search_edge : result_edge);
     if (res_valid) begin
       if (phase != PHASE_SEARCH) fail($sformatf("res_valid in phase %s", phase.name()));
-      if (batch == 0 && (since < ROWS || since > ROWS + SEARCH_PIPELINE)) begin
-        fail($sformatf("first res_valid %0d cycles after seq_search_start, the specification allows %0d to %0d",
-                       since, ROWS, ROWS + SEARCH_PIPELINE));
+      if (batch == 0 && since != ROWS + SEARCH_LATENCY) begin
+        fail($sformatf("first res_valid %0d edges after seq_search_start, not %0d", since, ROWS + SEARCH_LATENCY));
       end
       if (batch > 0 && since != ROWS) fail($sformatf("res_valid of batch %0d came %0d cycles after the one before, not %0d", batch, since, ROWS));
       check_batch();
@@ -480,9 +484,9 @@ module willow_lane_tb;
       result_edge = edge_count;
       batch++;
       if (batch == BATCHES) begin
-        search_figure = edge_count - search_edge;
+        search_figure = edge_count - search_edge + 1;
         if (search_figure < SEARCH_CYCLES || search_figure > SEARCH_CYCLES + SEARCH_PIPELINE) begin
-          fail($sformatf("search took %0d cycles, the specification allows %0d to %0d",
+          fail($sformatf("search took %0d cycles, the goal is %0d to %0d",
                          search_figure, SEARCH_CYCLES, SEARCH_CYCLES + SEARCH_PIPELINE));
         end
         phase = PHASE_IDLE;
@@ -490,7 +494,7 @@ module willow_lane_tb;
         acquisitions++;
       end
     end else begin
-      if (phase == PHASE_SEARCH && since > (batch == 0 ? ROWS + SEARCH_PIPELINE : ROWS)) begin
+      if (phase == PHASE_SEARCH && since >= (batch == 0 ? ROWS + SEARCH_LATENCY : ROWS)) begin
         fail($sformatf("res_valid of batch %0d missing %0d cycles after %s", batch, since, batch == 0 ? "seq_search_start" : "the batch before"));
       end
       if (results_held && (res_score !== held_score || res_hyp !== held_hyp)) begin
@@ -1372,7 +1376,7 @@ module willow_lane_tb;
     wait_bist_done(50000, "BIST after an acquisition");
     expect_read(BIST_FAIL, 8'h00, 8'h3F, "BIST after an acquisition");
 
-    // a request during an acquisition
+    // two requests during an acquisition merge
     prepare(full);
     tap_scenario = full;
     wait_ns(CROSSING_NS);
@@ -1382,21 +1386,23 @@ module willow_lane_tb;
     request_bist();
     wait_ns(CROSSING_NS);
     expect_status(STATE_ACCUMULATE, 1'b0, 1'b1, 1'b1, 1'b1, "BIST requested in accumulation");
+    step(random_between(10, 2000));
+    request_bist();
     finish_acquisition(0);
     check_winner(full);
-    step(8);
-    if (seq_ready) fail("seq_ready high after the acquisition while the BIST waits");
+    wait_ready_edge(1'b1, 100000, "after the BIST that followed the acquisition", rise);
+    if (rise - result_edge > single + single / 2) fail("two requests made during an acquisition gave more than one BIST");
     wait_bist_done(50000, "BIST requested in accumulation");
     expect_read(BIST_FAIL, 8'h00, 8'h3F, "BIST requested in accumulation");
 
-    // a start while the BIST runs is ignored
+    // a start four edges after seq_ready fell is ignored
     wait_ready(200, "after the BIST");
     request_bist_watch(fall);
-    step(20);
+    step(3);
     pulse_accum_start(1'b0);
     wait_bist_done(50000, "BIST with a start sent while it runs");
     wait_ns(CROSSING_NS);
-    expect_status(STATE_IDLE, 1'b1, 1'b0, 1'b1, 1'b1, "start sent while the BIST runs");
+    expect_status(STATE_IDLE, 1'b1, 1'b0, 1'b1, 1'b1, "start four edges after seq_ready fell");
     $display("FIGURE bist_cycles %0d", single);
   endtask
 
