@@ -113,7 +113,8 @@ module lane_seq (
   end
 
   // Enable and stagger are taken only while idle, so a ring write acts on the next acquisition.
-  assign enable_next = (state == IDLE) ? config_enable : enable;
+  // They are taken already on the edge that returns to idle, so seq_ready never rises on a stale enable.
+  assign enable_next = (state_next == IDLE) ? config_enable : enable;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -131,7 +132,7 @@ module lane_seq (
       bist_again <= (bist == BIST_RUNNING) & ~bist_finished & (bist_again | bist_request);
       handoff <= ((bist == BIST_PENDING) & (state == IDLE) & ~start_accepted) ? handoff + 1'b1 : 2'd0;
       enable <= enable_next;
-      if (state == IDLE) begin
+      if (state_next == IDLE) begin
         stagger <= config_stagger;
       end
       seq_ready <= (state_next == IDLE) & enable_next & (bist_next == BIST_NONE);
