@@ -182,6 +182,10 @@ The lane pipeline has fixed latencies, counted in ``clk`` edges:
 - ``res_valid`` of batch ``b`` is high after edge ``S + 128*(b + 1) + 7``,
   where ``S`` is the edge that samples ``seq_search_start`` at the port.
 
+With taps in every cycle the lane bench therefore measures 8,196 accumulate
+cycles and ``16,384 + 8`` search cycles at 4 offset lanes, when it counts to
+the edge at which it first sees the output high.
+
 Lane sequencer
 ~~~~~~~~~~~~~~
 
