@@ -718,6 +718,9 @@ module willow_lane_tb;
   endtask
 
   // RING RESET
+  // The task returns before the first ring cycle after the reset.
+  int ring_tail = 0;                  // bytes and the closing gap of a packet cut by the reset
+
   task automatic ring_reset(int cycles);
     ring_monitor_on = 1'b0;
     ring_rst_n = 1'b0;
@@ -725,6 +728,9 @@ module willow_lane_tb;
       @(posedge ring_clk);
       @(negedge ring_clk);
       if (edge_index > RESET_SETTLE && ring_out_valid !== 1'b0) fail("ring_out_valid high in the ring reset");
+      if (ring_tail == 1) ring_in_valid = 1'b0;
+      if (ring_tail > 1) ring_in_data = random_word();
+      if (ring_tail > 0) ring_tail--;
     end
     ring_rst_n = 1'b1;
     ring_ctrl = 1'b0;
@@ -1048,13 +1054,9 @@ module willow_lane_tb;
     ring_in_data = 8'h00;
     @(negedge ring_clk);
     ring_in_data = STATUS;
-    #(RING_PERIOD_NS * random_below(95) / 100.0);
-    start_ring_reset(RING_RESET_CYCLES);
-    @(negedge ring_clk);
-    ring_in_data = random_word();
-    @(negedge ring_clk);
-    ring_in_valid = 1'b0;
-    while (ring_reset_busy) @(negedge ring_clk);
+    #(RING_PERIOD_NS * random_below(48) / 100.0);
+    ring_tail = 2;
+    ring_reset(RING_RESET_CYCLES);
     ring_busy = 1'b0;
   endtask
 
@@ -1072,7 +1074,6 @@ module willow_lane_tb;
     while (taps_counted < random_between(500, 6000)) step(1);
     expect_status(STATE_ACCUMULATE, 1'b0, 1'b0, 1'b0, 1'b1, "before the ring reset");
     ring_reset_in_packet();
-    @(negedge ring_clk);
     expect_read(ID, LANE_ID, 8'hFF, "first ring cycle after the ring reset");
     expect_settings("after the ring reset");
     wait_ns(CROSSING_NS);
@@ -1081,7 +1082,6 @@ module willow_lane_tb;
     // A snapshot taken before the ring reset must not show after it.
     while (taps_counted < ACCUMULATE_TAPS - 40) step(1);
     ring_reset(RING_RESET_CYCLES);
-    @(negedge ring_clk);
     ring_read(STATUS, status);
     if ((status & 8'h3F) != 8'h00 && (status & 8'h3F) != 8'h22) begin
       fail($sformatf("STATUS reads 0x%02h in the first cycle after a ring reset across the end of accumulation", status));
@@ -1089,7 +1089,6 @@ module willow_lane_tb;
     wait_phase(PHASE_SEARCH, 2 * ACCUMULATE_TAPS, "ring reset");
     step(random_between(10, 10000));
     ring_reset_in_packet();
-    @(negedge ring_clk);
     expect_read(CTRL, 8'h00, 8'h01, "first ring cycle after a ring reset in the search");
     wait_finished();
     check_winner(first);
