@@ -846,9 +846,10 @@ module willow_top_tb;
     end
     for (int lane = 0; lane < LANES; lane++) u_ring.post(lane + 1, CTRL, 8'h00);
 
-    // the core reset stops a BIST and clears its result
+    // The core reset stops a BIST and clears its result. The reset waits for
+    // the acknowledge to reach the ring side, or the BIST would run again.
     u_ring.write(3, BIST_CMD, 8'h01);
-    wait_cycles(SETTLE_CYCLES);
+    wait_cycles(2 * SETTLE_CYCLES);
     lane_status(2, value);
     if (!value[3]) fail($sformatf("lane 2 STATUS: %02h after a BIST request, expected pending or running", value));
     core_reset(RESET_CYCLES);
