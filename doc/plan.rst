@@ -350,15 +350,14 @@ Clocks, modes and resets
 Modes
 ~~~~~
 
-========== ============= =========== ========================= ===============
-mode       ``test_mode``  ``scan_en`` lane clock                top clock
-========== ============= =========== ========================= ===============
-func       0             0           ``clk``                   ``clk``
-shift      1             1           one pulse in four, phase  phase 0
-                                     ``s mod 4`` for lane s
-capture    1             0           ``clk``, two pulses       ``clk``, two
-                                                                pulses
-========== ============= =========== ========================= ===============
+=========== ============= =========== ============================ ==============
+mode        ``test_mode`` ``scan_en`` lane clock                   top clock
+=========== ============= =========== ============================ ==============
+func        0             0           ``clk``                      ``clk``
+shift       1             1           phase ``s mod 4`` for lane s phase 0
+capture     1             0           two ``clk`` pulses           two ``clk``
+                                                                   pulses
+=========== ============= =========== ============================ ==============
 
 Shift phases
 ~~~~~~~~~~~~

@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements, each time by readers
+who had no part in it and worked concrete cases through it. The table keeps
+each fault that they could show, the fix in the specification, and the bench
+run or flow run that covers it. Bench runs are named by their plusargs
+(``test=...``) in the lane bench (L) or the top bench (T).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A parity label over all four dimensions is the same function under
+       rotations 0 and 2 and under both swaps, so every hypothesis scores
+       alike and a frame sent with rotation 1, swap 1 is reported as
+       rotation 0, swap 0.
+     - serious
+     - The label is the parity of three hard bits, which gives eight
+       different functions of the received symbol (specification, Label bit
+       and score).
+     - Model self-test (eight distinct functions, each hypothesis wins
+       alone); L ``test=hypotheses``.
+   * - 2
+     - ``dec_offset`` had no reference that the ports show. A start one
+       cycle later through the ring synchronizer moves the offset by 4.
+     - serious
+     - Each subcarrier's valid taps are counted from the end of reset,
+       modulo 128, and lanes start on count 0 (``tap_first``). The offset is
+       held while ``dec_valid`` waits.
+     - T ``test=offset_reference``.
+   * - 3
+     - A column of six SRAMs (201.6 um) does not fit the 140 um far edge, and
+       turning them by 90 degrees runs their M4 supply stripes parallel to the
+       lane's M5 straps.
+     - serious
+     - Two columns of three, mirrored so that the pins face the spine, each
+       with a cell channel of at least 10 um.
+     - Lane floorplan and global route with no overflow; sign-off
+       ``macros`` and ``grid`` of the lane; CI floorplan check.
+   * - 4
+     - Buffering the 864 SRAM inputs for 50 ps of hold takes about 4,300
+       buffers, 9 to 11% of the lane's cell area against the 8% cap.
+     - serious
+     - The SRAM clock pins are tapped about 40 ps ahead of the lane's
+       registers, and hold buffers have their own line in the size budget.
+     - Hold-buffer area on the routed lane; sign-off hold at FF (clock tree
+       stage, not run yet).
+   * - 5
+     - With VDD and VSS on one 50 um bump array each rail has half the bumps,
+       which gives 2.1 to 2.6% of drop against a 1.8% share.
+     - serious
+     - Shares of 0.4% for the lane and 2.0% for the top, checkerboard bumps,
+       wide M8-M9 straps and sources under each bump.
+     - Sign-off ``ir`` of both levels and both workloads (routed stage, not
+       run yet).
+   * - 6
+     - Swapping the phase counter and the LFSRs into the chains makes lanes
+       shift unequal counts and leaves the shift workload idle.
+     - serious
+     - The phase counter, ``scan_en`` register, gate enables and LFSRs stay
+       out of the chains, listed with their reason.
+     - CI floorplan and scan check (exclusions); scan shift simulation on the
+       final netlists (not run yet).
+   * - 7
+     - ``scan_en`` was held by case analysis in every mode and never timed, so
+       a capture edge can come before the far SE pins settle.
+     - serious
+     - Clock control registers ``scan_en``, closes every gate for 8 cycles
+       after a change, bounds the SE distribution by that time and gives
+       exactly two capture pulses.
+     - T ``test=shift_fill`` (pulse counts through the LFSRs); the bound in
+       the top's constraints; netlist simulation of shift, capture and shift
+       (not run yet).
+   * - 8
+     - ``OFFSET_LANES`` values that do not divide 512 leave offsets 510 and
+       511 unsearched.
+     - moderate
+     - ``OFFSET_LANES`` is 2, 4 or 8.
+     - L ``test=offset511``; model self-test at 2, 4 and 8.
+   * - 9
+     - The throughput figures include pipeline latency, so the pure rates can
+       never be printed, and nothing compared the rates.
+     - moderate
+     - The goals allow 8, 16 and 64 cycles of pipeline, and the benches fail
+       when the rate differs.
+     - L and T ``test=workload``.
+   * - 10
+     - The LFSR could not be seen in the RTL, so its function was unchecked
+       before layout.
+     - moderate
+     - Its state is readable through the ring.
+     - L ``test=shift_fill``.
+   * - 11
+     - With the fold's clock gated by ``tap_valid``, a reset during a tap gap
+       leaves the frame counter stale, and the next acquisition ends early.
+     - moderate
+     - Every clock gate's enable includes the synchronized reset.
+     - L ``test=reset_core``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 12
+     - With one top count for all subcarriers, one extra tap gap before the
+       start moves lane 1's frame by four symbols against lane 0's, so no
+       common offset adds both peaks.
+     - serious
+     - One modulo-128 count per subcarrier; each lane starts on its own
+       count 0 (``tap_first``).
+     - T ``test=offset_reference`` (subcarriers with different gaps); L
+       ``test=gaps``.
+   * - 13
+     - The synchronized reset can end in either of two cycles, so the tap
+       counted first moves by one and ``dec_offset`` by four, unseen at the
+       ports.
+     - serious
+     - ``dec_tap_zero`` shows each subcarrier's count 0 at a fixed latency.
+     - T ``test=offset_reference`` (marker timing).
+   * - 14
+     - Scan ports had no phase reference, and a ``scan_en`` change after
+       phase 1 left half the lanes one bit behind.
+     - serious
+     - ``scan_phase`` output; a ``scan_en`` change acts only at the end of a
+       phase round and shifting restarts at phase 0.
+     - T ``test=shift_fill``.
+   * - 15
+     - The top could not see a lane's enable or BIST, so a start to a busy
+       lane hangs the acquisition, and a BIST during accumulation overwrites
+       the histories.
+     - serious
+     - Lane output ``seq_ready``; the top starts only when all are high; a
+       BIST waits for idle and honours a start in flight.
+     - L ``test=bist_collision``.
