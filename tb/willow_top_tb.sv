@@ -884,7 +884,8 @@ module willow_top_tb;
   endtask
 
   // RING ACCESS
-  // Then two more offset ties, which any error in a sum can break.
+  // Two offset ties follow. With few scenario frames, a fault that moves the
+  // score of an all-zero symbol away from 32 builds up over the other frames.
   task automatic run_ring();
     logic [7:0] value;
     logic [7:0] pattern [LANES];
@@ -962,7 +963,7 @@ module willow_top_tb;
   endtask
 
   // SHIFT FILL AND CAPTURE
-  // Two more offset ties follow. A change of scan_en is made in phase 0, well before the end of the phase
+  // Two more offset ties follow, as after the ring checks. A change of scan_en is made in phase 0, well before the end of the phase
   // round that takes it, and scan_fill is low whenever test_mode changes.
   task automatic wait_phase(input int phase);
     do @(negedge clk); while (scan_phase != 2'(phase));
