@@ -29,6 +29,7 @@ export CORE_UTILIZATION   = 52
 export CORE_ASPECT_RATIO  = 2
 export SRAM_MASTER        = fakeregfile_128x64
 export SRAM_CHANNEL       = 10
+export SRAM_PASSAGE       = 6.21
 export MACRO_HALO         = 1.0
 export PIN_LAYER          = M4
 export TAP_DISTANCE       = 25

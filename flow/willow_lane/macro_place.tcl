@@ -22,9 +22,8 @@ if {[llength $srams] != 6} {
 
 # COLUMNS
 # The first three SRAMs form the inner column, next to the logic, and the
-# other three the outer column on the west edge. Both are centred vertically,
-# so that the outer column's wires can pass the ends of the inner column. The
-# gap between the columns is the cell channel plus a row halo on each side.
+# other three the outer column on the west edge. The gap between the columns
+# is the cell channel plus a row halo on each side.
 set master [[ord::get_db] findMaster $::env(SRAM_MASTER)]
 set sram_width [expr {[$master getWidth] / double($dbu)}]
 set sram_height [expr {[$master getHeight] / double($dbu)}]
@@ -33,15 +32,22 @@ set outer_x $core_left
 # Cut rows end on the site grid, so two sites are added to keep the channel
 # at its full width.
 set inner_x [expr {$outer_x + $sram_width + $::env(SRAM_CHANNEL) + 2 * $halo + 2 * 0.054}]
-set column_bottom [expr {$core_bottom + ($core_height - 3 * $sram_height) / 2}]
-set column_bottom [expr {$core_bottom + round(($column_bottom - $core_bottom) / 0.27) * 0.27}]
+
+# About 400 nets join the outer column to the logic east of the inner column.
+# The ends of the inner column alone overflowed at global route, so its SRAMs
+# stand apart by a passage, and both columns are centred.
+set passage $::env(SRAM_PASSAGE)
+set inner_height [expr {3 * $sram_height + 2 * $passage}]
+set outer_bottom [expr {$core_bottom + round(($core_height - 3 * $sram_height) / 2 / 0.27) * 0.27}]
+set inner_bottom [expr {$core_bottom + round(($core_height - $inner_height) / 2 / 0.27) * 0.27}]
 
 # Mirrored about the y axis, so that the pins on the macros' west edge face
 # the spine.
 for {set row 0} {$row < 3} {incr row} {
-  set y [expr {$column_bottom + (2 - $row) * $sram_height}]
-  place_macro -macro_name [lindex $srams $row] -location [list $inner_x $y] -orientation MY
-  place_macro -macro_name [lindex $srams [expr {$row + 3}]] -location [list $outer_x $y] -orientation MY
+  set inner_y [expr {$inner_bottom + (2 - $row) * ($sram_height + $passage)}]
+  set outer_y [expr {$outer_bottom + (2 - $row) * $sram_height}]
+  place_macro -macro_name [lindex $srams $row] -location [list $inner_x $inner_y] -orientation MY
+  place_macro -macro_name [lindex $srams [expr {$row + 3}]] -location [list $outer_x $outer_y] -orientation MY
 }
 
 foreach name $srams {
