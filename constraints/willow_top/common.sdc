@@ -1,0 +1,170 @@
+# Units are the kit's Liberty units: ps and fF.
+
+# MODE PINS
+# test_mode and scan_en are static within each mode, and scan_fill is low
+# outside shift, so they are held. The flow constraints leave them free, so
+# that repair sees every mode.
+switch $sdc_mode {
+  func {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_fill]
+  }
+  shift {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+  }
+  capture {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_fill]
+  }
+}
+
+# CORE CLOCK
+set core_period 889
+create_clock -name clk -period $core_period [get_ports clk]
+
+# SHIFT PHASES
+# Lane s shifts on phase s mod 4 and the top's own registers on phase 0.
+# The nine spine gates are found by their instance names in the clock control.
+if {$sdc_mode eq "shift"} {
+  set phase_pins [list [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *u_top_gate*] -filter "direction == output"] {} {} {}]
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set gate [get_cells -filter "ref_name =~ ICG*" u_clock_control.g_lane_gate?$lane?.u_gate.u_cell]
+    set phase [expr {$lane % 4}]
+    lset phase_pins $phase [concat [lindex $phase_pins $phase] [get_pins -of_objects $gate -filter "direction == output"]]
+  }
+
+  for {set phase 0} {$phase < 4} {incr phase} {
+    set rise [expr {2 * $phase + 1}]
+    # Generated on the spine gate outputs: one core pulse in four, high for half a core cycle, rising phase x 889 ps after phase 0.
+    create_generated_clock -name shift_ph$phase -source [get_ports clk] \
+      -edges [list $rise [expr {$rise + 1}] [expr {$rise + 8}]] [lindex $phase_pins $phase]
+  }
+}
+
+# RING CLOCK
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# With test_mode free, the ring clock mux passes ring_clk and clk together,
+# though only one of them reaches the ring registers in any mode. The mode
+# constraints time the ring crossings.
+if {$sdc_mode eq "flow"} {
+  set_clock_groups -logically_exclusive -group [get_clocks ring_clk] -group [get_clocks clk]
+}
+
+# UNCERTAINTY AND DERATES
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+set_timing_derate -cell_delay -early 0.95
+set_timing_derate -cell_delay -late 1.05
+set_timing_derate -net_delay -early 0.95
+set_timing_derate -net_delay -late 1.05
+
+# The SRAMs have a typical view only, and the lanes' timing models rest on
+# it, so both get twice the derate. The SRAMs appear here only when the
+# lanes are read as netlists for flat timing.
+set typical_cells [get_lib_cells -quiet {*/willow_lane */fakeregfile_128x64}]
+set_timing_derate -cell_delay -early 0.90 $typical_cells
+set_timing_derate -cell_delay -late 1.10 $typical_cells
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+# The specification budgets the taps and the decision port in func and
+# capture, and the ring ports in func. Other ports are bounded under
+# UNBUDGETED PORTS.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+set budgeted {}
+
+# TAPS
+if {$sdc_mode in {func capture flow}} {
+  set tap_ports [get_ports {tap_valid[*] tap_data[*]}]
+  set_input_delay {*}$core_outside -max 578 $tap_ports
+  set_input_delay {*}$core_outside -min 0 $tap_ports
+  lappend budgeted {*}$tap_ports
+}
+
+# DECISION PORT
+if {$sdc_mode in {func capture flow}} {
+  set_input_delay {*}$core_outside -max 400 [get_ports dec_ready]
+  set_input_delay {*}$core_outside -min 0 [get_ports dec_ready]
+  set dec_outputs [get_ports {dec_valid dec_offset[*] dec_rotation[*] dec_swap[*] dec_tap_zero[*]}]
+  set_output_delay {*}$core_outside -max 400 $dec_outputs
+  set_output_delay {*}$core_outside -min 0 $dec_outputs
+  lappend budgeted {*}[get_ports dec_ready] {*}$dec_outputs
+}
+
+# RING PORTS
+if {$sdc_mode in {func flow}} {
+  set ring_inputs [get_ports {ring_in_data[*] ring_in_valid}]
+  set ring_outputs [get_ports {ring_out_data[*] ring_out_valid}]
+  set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+  set_input_delay {*}$ring_outside -min 0 $ring_inputs
+  set_output_delay {*}$ring_outside -max 4000 $ring_outputs
+  set_output_delay {*}$ring_outside -min 0 $ring_outputs
+  lappend budgeted {*}$ring_inputs {*}$ring_outputs
+}
+
+# UNBUDGETED PORTS
+# The scan ports and scan_phase in every mode, scan_fill in shift, and the
+# ring, tap and decision ports in the modes that give them no budget are
+# quasi-static or driven by the tester. Each is bounded by one core cycle
+# between its pin and the registers behind it.
+set held [get_ports {clk ring_clk rst_n ring_rst_n}]
+if {$sdc_mode ne "flow"} {
+  lappend held {*}[get_ports {test_mode scan_en}]
+}
+if {$sdc_mode in {func capture}} {
+  lappend held {*}[get_ports scan_fill]
+}
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {$port in $budgeted || $port in $held} continue
+  if {[get_property $port direction] eq "input"} {
+    set_max_delay $core_period -from $port
+  } else {
+    set_max_delay $core_period -to $port
+  }
+}
+
+# RESET INPUTS
+# rst_n and ring_rst_n are asynchronous and enter two-flop synchronizers.
+# They are bounded by one core cycle, and their hold is not checked.
+set reset_ports [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# RING CROSSINGS
+# Ring and core words cross by a toggle handshake. A word is held while its
+# toggle passes a two-flop synchronizer, so one core cycle bounds it and its
+# hold is not checked.
+set core_clocks [get_clocks [expr {$sdc_mode eq "shift" ? {clk shift_ph*} : {clk}}]]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to $core_clocks
+set_false_path -hold -from [get_clocks ring_clk] -to $core_clocks
+set_max_delay $core_period -ignore_clock_latency -from $core_clocks -to [get_clocks ring_clk]
+set_false_path -hold -from $core_clocks -to [get_clocks ring_clk]
+
+# SCAN ENABLE DISTRIBUTION
+# The clock control closes every gate for 8 core cycles after the registered
+# scan_en changes, so its paths to the SE pins have 8 core cycles.
+set scan_enable_register [get_fanin -flat -only_cells -startpoints_only -to [get_pins u_lane0/scan_en]]
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+set scan_enable_pins [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SE"]
+set_max_delay [expr {8 * $core_period}] -from $scan_enable_register -to [concat [get_pins u_lane*/scan_en] $scan_enable_pins]
+
+# SCAN CHAINS OUTSIDE SHIFT
+# Outside shift SE is 0 at every edge that captures, so no SI input or
+# lockup latch carries data that a flop takes. They keep the relation of
+# shift, one shift in four core cycles, so that they stay constrained.
+if {$sdc_mode ne "shift"} {
+  set chain_ends [concat [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SI"] \
+    [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ DLL*" *] -filter "lib_pin_name == D"]]
+  set_multicycle_path -setup 4 -to $chain_ends
+  set_multicycle_path -hold 3 -to $chain_ends
+}
