@@ -1,0 +1,122 @@
+# TOP LEVEL FLOW
+TOP_BUILD   := build/willow_top
+TOP_FLOW    := flow/willow_top
+TOP_SDC     := constraints/willow_top
+TOP_THREADS ?= 4
+OPENROAD    ?= openroad
+TOP_OPENROAD = $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
+
+.PHONY: top-synth top-views top-floorplan top-place top-early top-picture FORCE
+
+# A stage reruns when the hash of its inputs changes, not on a newer time stamp.
+top_hash = mkdir -p $(@D) && cat $(1) | sha256sum > $@.new && \
+           { cmp -s $@.new $@ || mv $@.new $@; } && rm -f $@.new
+
+# SYNTHESIS
+TOP_RTL     = $(wildcard rtl/common/*.sv rtl/top/*.sv rtl/lane/*.sv)
+TOP_SDC_ALL = $(wildcard $(TOP_SDC)/*.sdc)
+TOP_ORFS    = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+              DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk WILLOW_ROOT=$(CURDIR) \
+              WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs NUM_CORES=$(TOP_THREADS) \
+              DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+TOP_RESULTS = $(CURDIR)/$(TOP_BUILD)/orfs/results/asap7/willow_top/base
+
+$(TOP_BUILD)/stamps/synth: FORCE
+	@$(call top_hash,$(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/canonicalize.tcl)
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth
+	rm -rf $(TOP_BUILD)/orfs
+	mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/synth.log; exit 1; }
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+top-synth: $(TOP_BUILD)/synth.v
+
+# LANE VIEWS
+# Written from the lane's furthest database that has its pins and grid, one
+# session for each mode and corner. The lane's constraints put no driving
+# cell on its clock ports.
+TOP_LANE_STAGES = detail_place global_place scan_swap pdn
+TOP_LANE_ODB  ?= $(firstword $(wildcard $(TOP_LANE_STAGES:%=build/willow_lane/%.odb)))
+TOP_LANE_SDC  ?= constraints/willow_lane
+TOP_VIEWS      = $(TOP_BUILD)/views/willow_lane.lef \
+                 $(foreach mode,func shift capture,$(foreach corner,slow fast,$(TOP_BUILD)/views/willow_lane_$(mode)_$(corner).lib))
+
+ifneq ($(TOP_LANE_ODB),)
+$(TOP_BUILD)/stamps/views: FORCE
+	@$(call top_hash,$(TOP_LANE_ODB) $(wildcard $(TOP_LANE_SDC)/*.sdc) $(TOP_FLOW)/views.tcl)
+
+$(TOP_VIEWS) &: $(TOP_BUILD)/stamps/views
+	mkdir -p $(TOP_BUILD)/views $(TOP_BUILD)/logs
+	for mode in func shift capture; do for corner in SS FF; do \
+	  LANE_MODE=$$mode LANE_CORNER=$$corner LANE_ODB=$(TOP_LANE_ODB) LANE_SDC_DIR=$(TOP_LANE_SDC) VIEWS_DIR=$(TOP_BUILD)/views \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl > $(TOP_BUILD)/logs/views_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
+endif
+
+top-views: $(TOP_VIEWS)
+
+# PHYSICAL STAGES
+# Each stage reads the database of the one before and saves its own.
+TOP_COMMON = $(TOP_FLOW)/load.tcl $(TOP_FLOW)/sizes.tcl $(TOP_SDC_ALL) $(TOP_VIEWS)
+
+define top_stage
+$(TOP_BUILD)/stamps/$(1): FORCE
+	@$$(call top_hash,$(TOP_FLOW)/$(2).tcl $(TOP_COMMON) $(3))
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1) $(3)
+	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	TOP_IN=$(3) TOP_OUT=$$@ $(TOP_OPENROAD) $(TOP_FLOW)/$(2).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 || \
+	  { tail -30 $(TOP_BUILD)/logs/$(1).log; rm -f $$@; exit 1; }
+endef
+
+$(TOP_BUILD)/stamps/1_floorplan: FORCE
+	@$(call top_hash,$(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) $(TOP_BUILD)/synth.v)
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/stamps/1_floorplan $(TOP_BUILD)/synth.v $(TOP_VIEWS)
+	mkdir -p $(TOP_BUILD)/logs
+	TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_OUT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl > $(TOP_BUILD)/logs/1_floorplan.log 2>&1 || \
+	  { tail -30 $(TOP_BUILD)/logs/1_floorplan.log; rm -f $@; exit 1; }
+
+$(eval $(call top_stage,2_macros,macros,$(TOP_BUILD)/1_floorplan.odb))
+$(eval $(call top_stage,3_pins,pins,$(TOP_BUILD)/2_macros.odb))
+$(eval $(call top_stage,4_taps,taps,$(TOP_BUILD)/3_pins.odb))
+$(eval $(call top_stage,5_pdn,pdn,$(TOP_BUILD)/4_taps.odb))
+$(eval $(call top_stage,6_scan_swap,scan_swap,$(TOP_BUILD)/5_pdn.odb))
+$(eval $(call top_stage,7_global_place,global_place,$(TOP_BUILD)/6_scan_swap.odb))
+$(eval $(call top_stage,8_scan_stitch,scan_stitch,$(TOP_BUILD)/7_global_place.odb))
+$(eval $(call top_stage,9_detail_place,detail_place,$(TOP_BUILD)/8_scan_stitch.odb))
+
+top-floorplan: $(TOP_BUILD)/6_scan_swap.odb
+
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/9_detail_place.odb
+	cp $< $@
+
+# TIMING REPORTS
+# One session for each mode at SS, on the placed database.
+TOP_MODES = func shift capture
+
+$(TOP_BUILD)/stamps/report: FORCE
+	@$(call top_hash,$(TOP_FLOW)/report.tcl $(TOP_COMMON) $(TOP_BUILD)/placed.odb)
+
+$(TOP_BUILD)/reports/timing_%.txt: $(TOP_BUILD)/stamps/report $(TOP_BUILD)/placed.odb
+	mkdir -p $(@D)
+	TOP_MODE=$* TOP_IN=$(TOP_BUILD)/placed.odb $(TOP_OPENROAD) $(TOP_FLOW)/report.tcl > $@ 2>&1 || { tail -30 $@; exit 1; }
+
+top-place: $(TOP_MODES:%=$(TOP_BUILD)/reports/timing_%.txt)
+	grep -h "^mode\|^worst slack\|^tns" $^
+
+# EARLY SIGN-OFF
+# The top's constraints and taps on the placed database, or on the netlist
+# before one exists.
+top-early: $(TOP_BUILD)/synth.v
+	signoff run signoff/willow_top.toml --early \
+	  $(firstword $(wildcard $(TOP_BUILD)/placed.odb) $(TOP_BUILD)/synth.v)
+
+# LAYOUT PICTURE
+doc/images/willow_top_placed.png: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/picture.py
+	mkdir -p $(@D)
+	TOP_IN=$< TOP_DEF=$(TOP_BUILD)/placed.def $(TOP_OPENROAD) $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+	$(PYTHON_EXE) $(TOP_FLOW)/picture.py $(TOP_BUILD)/placed.def $@
+
+top-picture: doc/images/willow_top_placed.png

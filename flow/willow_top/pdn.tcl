@@ -1,0 +1,40 @@
+source flow/willow_top/load.tcl
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# TOP GRID
+# Rails on M1 and M2, thin M5 straps over the rows, sparse M6 and M7 straps
+# that leave most tracks to signals, and a wide M8-M9 mesh. A VDD and a VSS
+# strap pair is centred on every 12.5 um on M8 and M9, so that each bump of
+# the 50 um checkerboard has straps of both nets beneath it.
+define_pdn_grid -name top -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 10.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 10.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# The default via arrays between these pairs break the cut spacing rules.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# LANES
+# The lanes' M5 straps are their supply pins. The top's M6 straps cross
+# them and drop onto them.
+define_pdn_grid -name lane -macro -cells willow_lane -halo {1.08 0.54 1.08 0.54}
+add_pdn_connect -grid lane -layers {M5 M6}
+
+pdngen
+
+write_db $::env(TOP_OUT)

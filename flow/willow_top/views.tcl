@@ -1,0 +1,31 @@
+# Lane views for the top: an abstract, and a timing model for each mode and
+# corner. Each is written in a session of its own, because with several
+# corners loaded every view gets the slow clock-to-output, and the lane's
+# case analysis differs by mode.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(LANE_CORNER)
+set mode $::env(LANE_MODE)
+
+# LIBERTY
+source $platform/liberty_suppressions.tcl
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+
+# LANE DATABASE
+read_db $::env(LANE_ODB)
+read_sdc $::env(LANE_SDC_DIR)/$mode.sdc
+source $platform/setRC.tcl
+if {[llength [[ord::get_db_block] getInsts]]} {
+  estimate_parasitics -placement
+}
+
+# VIEWS
+set view_name willow_lane_${mode}_[dict get {SS slow FF fast} $corner]
+write_timing_model -library_name $view_name -cell_name willow_lane $::env(VIEWS_DIR)/$view_name.lib
+if {$corner eq "SS" && $mode eq "func"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/willow_lane.lef
+}
