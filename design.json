@@ -49,8 +49,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=offset +seed=1",
-      "+test=offset +seed=2",
+      "+test=offset_reference +seed=1",
+      "+test=offset_reference +seed=2",
       "+test=backpressure +seed=3",
       "+test=core_reset +seed=4",
       "+test=ring_reset +seed=5",
@@ -59,7 +59,7 @@
       "+test=bist +seed=8 +sram_stuck_path=u_lane5.u_bank.g_sram[4]. +sram_stuck_bit=40 +fault_lane=5 +fault_sram=4",
       "+test=bist +seed=12 +sram_stuck_path=.g_sram[1]. +sram_stuck_bit=22 +fault_every_lane +fault_sram=1",
       "+test=ring +seed=9",
-      "+test=scan +seed=10"
+      "+test=shift_fill +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

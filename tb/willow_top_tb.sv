@@ -189,16 +189,16 @@ module willow_top_tb;
 
     power_up();
     case (test)
-      "workload":     run_workload();
-      "offset":       run_offset();
-      "backpressure": run_backpressure();
-      "core_reset":   run_core_reset();
-      "ring_reset":   run_ring_reset();
-      "resets":       run_resets();
-      "bist":         run_bist();
-      "ring":         run_ring();
-      "scan":         run_scan();
-      default:        fail($sformatf("bench: unknown test %s", test));
+      "workload":         run_workload();
+      "offset_reference": run_offset_reference();
+      "backpressure":     run_backpressure();
+      "core_reset":       run_core_reset();
+      "ring_reset":       run_ring_reset();
+      "resets":           run_resets();
+      "bist":             run_bist();
+      "ring":             run_ring();
+      "shift_fill":       run_shift_fill();
+      default:            fail($sformatf("bench: unknown test %s", test));
     endcase
     u_ring.drain();
     $display("[%0t ps] %0d decisions, %0d dec_tap_zero pulses, %0d ring packets lost on purpose", $time, u_decision.decisions.size(), u_taps.zero_pulses, u_ring.packets_lost);
@@ -212,12 +212,12 @@ module willow_top_tb;
     wait (test != "");
     case (test)
       "workload":             limit = 70000;
-      "offset":               limit = 90000;
+      "offset_reference":     limit = 90000;
       "backpressure":         limit = 70000;
       "core_reset":           limit = 120000;
       "ring_reset":           limit = 90000;
       "resets", "bist":       limit = 60000;
-      "ring", "scan":         limit = 90000;
+      "ring", "shift_fill":   limit = 90000;
       default:                limit = 40000;
     endcase
     if ($value$plusargs("watchdog=%d", watchdog_cycles)) limit = watchdog_cycles;
@@ -447,7 +447,7 @@ module willow_top_tb;
     for (int i = 0; i < LANES; i++) u_taps.set_rate(i, 70 + int'(next_random(random_state) % 29));
   endtask
 
-  task automatic run_offset();
+  task automatic run_offset_reference();
     logic [7:0] value;
 
     configure(TOP_MAIN);
@@ -1019,7 +1019,7 @@ module willow_top_tb;
              u_scan.steps_lane[4], u_scan.steps_lane[5], u_scan.steps_lane[6], u_scan.steps_lane[7]);
   endtask
 
-  task automatic run_scan();
+  task automatic run_shift_fill();
     int top_before;
     int lane_before [LANES];
     int captures;
