@@ -48,7 +48,13 @@ package top_bench_pkg;
   localparam logic [15:0] LFSR_SEED = 16'hACE1;
 
   // FAILURE
+  // $finish ends the run only at the end of the time step, so the caller
+  // keeps going until then and must not print a pass.
+  bit failed = 1'b0;
+
   function automatic void fail(string message);
+    if (failed) return;
+    failed = 1'b1;
     $display("[%0t ps] %s", $time, message);
     $display("BENCH FAIL");
     $finish;

@@ -201,9 +201,11 @@ module willow_top_tb;
       default:            fail($sformatf("bench: unknown test %s", test));
     endcase
     u_ring.drain();
-    $display("[%0t ps] %0d decisions, %0d dec_tap_zero pulses, %0d ring packets lost on purpose", $time, u_decision.decisions.size(), u_taps.zero_pulses, u_ring.packets_lost);
-    $display("BENCH PASS");
-    $finish;
+    if (!failed) begin
+      $display("[%0t ps] %0d decisions, %0d dec_tap_zero pulses, %0d ring packets lost on purpose", $time, u_decision.decisions.size(), u_taps.zero_pulses, u_ring.packets_lost);
+      $display("BENCH PASS");
+      $finish;
+    end
   end
 
   // WATCHDOG
