@@ -52,6 +52,10 @@ $(TOP_VIEWS) &: $(TOP_BUILD)/stamps/views
 	  LANE_MODE=$$mode LANE_CORNER=$$corner LANE_ODB=$(TOP_LANE_ODB) LANE_SDC_DIR=$(TOP_LANE_SDC) VIEWS_DIR=$(TOP_BUILD)/views \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl > $(TOP_BUILD)/logs/views_$${mode}_$$corner.log 2>&1 || exit 1; \
 	done; done
+else
+$(TOP_VIEWS):
+	@echo "no lane database with pins and grid under build/willow_lane: run the lane flow through its grid first"
+	@exit 1
 endif
 
 top-views: $(TOP_VIEWS)

@@ -98,6 +98,18 @@ delay that it had then, passes within that bound. The placed result:
 The tap capture flops sit 1.1 um from their pins on average and 1.2 um at
 most, the decision registers at most 2.3 um.
 
+## Own checks
+
+`pins.tcl` stops when a port has no pin. With the `scan_out` bits left out of
+its lists it failed as it should:
+
+    Error: pins_missing.tcl, 70 unplaced pins: {scan_out[0]} {scan_out[10]} ...
+
+The early sign-off run of the placed database (scratch configuration, lane
+views of func) gave `lock`, `placement`, `exceptions`, `constrained` and
+`sdc` PASS, SIGNOFF PARTIAL. It notes the chain links' multicycle outside
+shift as not proved, and 149 ports timed by `set_max_delay` alone.
+
 ## Not checked or open
 
 - Hold is not judged here. With ideal clocks the lane model subtracts its
