@@ -781,14 +781,47 @@ module willow_lane_tb;
     return state;
   endfunction
 
+  // In test mode the ring node runs on the lane clock.
+  task automatic ring_read_on_clk(logic [7:0] address, output logic [7:0] value);
+    logic [7:0] header_out;
+    logic [7:0] address_out;
+    ring_in_valid = 1'b1;
+    ring_in_data = 8'h00;
+    step(1);
+    header_out = ring_out_data;
+    ring_in_data = address;
+    step(1);
+    address_out = ring_out_data;
+    ring_in_data = random_word();
+    step(1);
+    value = ring_out_data;
+    ring_in_valid = 1'b0;
+    if (header_out !== 8'h40 || address_out !== address || ring_out_valid !== 1'b1) begin
+      fail($sformatf("test mode read of 0x%02h left with header 0x%02h and address 0x%02h", address, header_out, address_out));
+    end
+    step(1);
+    if (ring_out_valid !== 1'b0) fail("ring_out_valid stays high after a test mode read");
+  endtask
+
   // Reset the ring before the LFSR is read, because scan shifting leaves chain data in the
   // ring node of the netlist.
   task automatic shift_fill(int steps);
+    logic [7:0] low;
+    logic [7:0] high;
+
     monitor_on = 1'b0;
     ring_monitor_on = 1'b0;
     tap_density = 0;
     step(1);
+
+    // ring read on the lane clock
     test_mode = 1'b1;
+    step(100);
+    ring_read_on_clk(LFSR_LO, low);
+    ring_read_on_clk(LFSR_HI, high);
+    if ({high, low} !== LFSR_SEED) fail($sformatf("LFSR reads 0x%04h through the ring in test mode", {high, low}));
+
+    // fill
     scan_en = 1'b1;
     shift_clock = 1'b1;
     repeat (4) begin
@@ -805,6 +838,13 @@ module willow_lane_tb;
       step(1);
       scan_in = random_word();
     end
+
+    // test mode holds the synchronized core reset inactive
+    rst_n = 1'b0;
+    step(RESET_CYCLES + 4);
+    rst_n = 1'b1;
+    step(4);
+
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
@@ -953,18 +993,25 @@ module willow_lane_tb;
     tap_scenario = first;
     gaps_on = 1'b1;
     wait_ns(CROSSING_NS);
+    pulse_search_start();
+    step(ROWS + 2 * SEARCH_LATENCY);
+    expect_status(STATE_IDLE, 1'b1, 1'b0, 1'b0, 1'b1, "seq_search_start while idle");
 
     begin_acquisition(first);
     finish_in_background(400);
     wait_phase(PHASE_ACCUMULATE, 40 * ROWS, "gaps");
     step(random_between(10, 2000));
     pulse_accum_start(1'b0);
+    pulse_search_start();
     expect_status(STATE_ACCUMULATE, 1'b0, 1'b0, 1'b0, 1'b1, "during accumulation with gaps");
     wait_phase(PHASE_ACCUMULATED, 4 * ACCUMULATE_TAPS, "gaps");
     step(20);
     pulse_accum_start(1'b0);
     wait_ns(CROSSING_NS);
     expect_status(STATE_ACCUMULATED, 1'b0, 1'b0, 1'b0, 1'b1, "waiting for seq_search_start");
+    wait_phase(PHASE_SEARCH, 1000, "gaps");
+    step(random_between(200, 8000));
+    pulse_search_start();
     wait_finished();
     check_winner(first);
 
@@ -989,6 +1036,8 @@ module willow_lane_tb;
   // CORE RESET RUN
   task automatic test_core_reset();
     int stop;
+    int fall;
+    int rise;
     int cut = scenario("hyp_1");
     int after = scenario("hyp_6");
     int searched = scenario("hyp_0");
@@ -1043,6 +1092,20 @@ module willow_lane_tb;
       if (seq_ready !== delay[0]) fail($sformatf("seq_ready %b after a core reset %0d cycles into a CTRL write of %0d", seq_ready, delay, delay[0]));
       expect_status(STATE_IDLE, delay[0], 1'b0, 1'b0, delay[0], $sformatf("core reset %0d cycles into a CTRL write", delay));
     end
+
+    // core reset in a running BIST, then a whole BIST
+    wait_ready(400, "before the BIST");
+    request_bist_watch(fall);
+    step(random_between(250, 600));
+    core_reset(RESET_CYCLES, 1'b1);
+    wait_ns(CROSSING_NS);
+    expect_status(STATE_IDLE, 1'b1, 1'b0, 1'b0, 1'b1, "core reset in a running BIST");
+    expect_read(BIST_FAIL, 8'h00, 8'h3F, "core reset in a running BIST");
+    request_bist_watch(fall);
+    wait_ready_edge(1'b1, 100000, "at the end of the BIST after the core reset", rise);
+    if (rise - fall < 7 * ROWS) fail($sformatf("BIST after a core reset took only %0d cycles", rise - fall));
+    wait_bist_done(2000, "BIST after a core reset");
+    expect_read(BIST_FAIL, 8'h00, 8'h3F, "BIST after a core reset");
   endtask
 
   // RING RESET RUN
@@ -1306,7 +1369,7 @@ module willow_lane_tb;
   endtask
 
   // BIST
-  // The watcher runs beside the request, so the fall of seq_ready is seen in its cycle.
+  // The request is written in the background, so the fall of seq_ready is seen in its cycle.
   task automatic request_bist_watch(output int fall);
     ring_in_background(RING_WRITE, BIST_CMD, 8'h01);
     wait_ready_edge(1'b0, 400, "after a BIST request", fall);
