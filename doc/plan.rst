@@ -387,7 +387,9 @@ Resets
 the pins. Each level synchronizes each of them with two flops on its own clock
 and resets its registers synchronously. In test mode the synchronized resets
 are held inactive. The top drives the lanes' ``rst_n`` and ``ring_rst_n`` from
-its own synchronized resets.
+its own synchronized resets. While the ring reset is on, the core side of each
+ring handshake is held in reset and copies nothing, because the ring registers
+may still hold a random power-up state until their own reset takes effect.
 
 ============== ================= ===========================================
 reset          minimum length    what it does alone

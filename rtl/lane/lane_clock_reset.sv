@@ -7,7 +7,8 @@ module lane_clock_reset (
   input  logic test_mode,
   output logic core_reset,
   output logic ring_clock,
-  output logic ring_reset
+  output logic ring_reset,
+  output logic ring_held                // ring reset seen in the core domain
 );
 
   // RING CLOCK
@@ -32,6 +33,15 @@ module lane_clock_reset (
     .rst_n_in  (ring_rst_n),
     .test_mode (test_mode),
     .reset     (ring_reset)
+  );
+
+  // The core must not copy ring registers that are still waiting for their own
+  // reset, or a random power-up state could enable the lane or request a BIST.
+  reset_sync u_ring_held_sync (
+    .clk       (clk),
+    .rst_n_in  (ring_rst_n),
+    .test_mode (test_mode),
+    .reset     (ring_held)
   );
 
 endmodule

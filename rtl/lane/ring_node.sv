@@ -4,6 +4,7 @@ module ring_node (
   input  logic        ring_reset,
   input  logic        clk,
   input  logic        core_reset,
+  input  logic        ring_held,          // core-domain copy of the ring reset
 
   // RING
   input  logic [7:0]  ring_in_data,
@@ -108,6 +109,12 @@ module ring_node (
   assign config_ring = {bist_req, stagger_reg, enable_reg};
   assign status_core = {bist_ack, lfsr_state, bist_fail, status};
 
+  // The core side is cleared while the ring reset is on, so that it never copies
+  // ring registers that are still waiting for their own reset.
+  logic mirror_core_reset;
+
+  assign mirror_core_reset = core_reset | ring_held;
+
   ring_mirror #(
     .CONFIG_W (CONFIG_W),
     .STATUS_W (STATUS_W)
@@ -115,7 +122,7 @@ module ring_node (
     .ring_clk    (ring_clock),
     .ring_reset  (ring_reset),
     .core_clk    (clk),
-    .core_reset  (core_reset),
+    .core_reset  (mirror_core_reset),
     .config_ring (config_ring),
     .config_core (config_core),
     .status_core (status_core),

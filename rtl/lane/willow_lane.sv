@@ -45,6 +45,7 @@ module willow_lane
   logic core_reset;
   logic ring_clock;
   logic ring_reset;
+  logic ring_held;
 
   lane_clock_reset u_clock_reset (
     .clk        (clk),
@@ -54,7 +55,8 @@ module willow_lane
     .test_mode  (test_mode),
     .core_reset (core_reset),
     .ring_clock (ring_clock),
-    .ring_reset (ring_reset)
+    .ring_reset (ring_reset),
+    .ring_held  (ring_held)
   );
 
   // FOLD CLOCK
@@ -261,6 +263,7 @@ module willow_lane
     .ring_reset     (ring_reset),
     .clk            (clk),
     .core_reset     (core_reset),
+    .ring_held      (ring_held),
     .ring_in_data   (ring_in_data),
     .ring_in_valid  (ring_in_valid),
     .ring_out_data  (ring_out_data),

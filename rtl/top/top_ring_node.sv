@@ -4,6 +4,7 @@ module top_ring_node (
   input  logic        ring_reset,
   input  logic        core_clk,
   input  logic        core_reset,
+  input  logic        ring_held,     // core-domain copy of the ring reset
   input  logic [7:0]  in_data,
   input  logic        in_valid,
   output logic [7:0]  out_data,
@@ -74,6 +75,12 @@ module top_ring_node (
     endcase
   end
 
+  // The core side is cleared while the ring reset is on, so that it never copies
+  // ring registers that are still waiting for their own reset.
+  logic mirror_core_reset;
+
+  assign mirror_core_reset = core_reset | ring_held;
+
   // CORE HANDSHAKE
   ring_mirror #(
     .CONFIG_W (1),
@@ -82,7 +89,7 @@ module top_ring_node (
     .ring_clk    (ring_clk),
     .ring_reset  (ring_reset),
     .core_clk    (core_clk),
-    .core_reset  (core_reset),
+    .core_reset  (mirror_core_reset),
     .config_ring (ctrl_run),
     .config_core (run),
     .status_core ({lfsr_state, all_ready, acq_state}),

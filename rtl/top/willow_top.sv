@@ -90,6 +90,17 @@ module willow_top
   assign lane_rst_n      = ~core_reset;
   assign lane_ring_rst_n = ~ring_reset;
 
+  // The core side must not copy ring registers that are still waiting for
+  // their own reset, or a random power-up state could set run.
+  logic ring_held;
+
+  reset_sync u_ring_held_sync (
+    .clk       (clk),
+    .rst_n_in  (ring_rst_n),
+    .test_mode (test_mode),
+    .reset     (ring_held)
+  );
+
   // TAP CAPTURE
   logic [LANES-1:0]       lane_tap_valid;
   logic [LANES-1:0]       lane_tap_first;
@@ -224,6 +235,7 @@ module willow_top
     .ring_reset (ring_reset),
     .core_clk   (top_clk),
     .core_reset (core_reset),
+    .ring_held  (ring_held),
     .in_data    (ring_in_data),
     .in_valid   (ring_in_valid),
     .out_data   (ring_data[0]),
