@@ -1,6 +1,68 @@
 include = "signoff/willow_lane.limits.toml"
 design = "designs/willow_lane.json"
 
+[files]
+synth = "build/willow_lane/synth.v"
+odb = "build/willow_lane/detail_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/willow_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/willow_lane/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/willow_lane/capture.sdc"]
+
+# LANE PORT BUDGETS
+# Not locked: derived from the top's floorplan, where every lane port meets a
+# register in the spine next to the lane (see the lane constraints).
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 5.334]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.778]
+output_ns = [0.0, 1.778]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are swapped in and stitched after floorplan; the RTL ties scan_out low"
