@@ -8,7 +8,7 @@ OPENROAD      ?= openroad
 SIGNOFF       ?= signoff
 PYTHON_EXE    ?= python3
 
-.PHONY: lane-synth lane-floorplan lane-place lane-check lane-early lane-picture FORCE
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-check lane-early lane-picture FORCE
 
 # A stage reruns when the hash of its inputs changes, not on a newer time
 # stamp. Each stamp also holds the stamp of the stage before, so a change
@@ -80,6 +80,11 @@ $(eval $(call lane_stage,scan_stitch,global_place,))
 $(eval $(call lane_stage,detail_place,scan_stitch,))
 
 lane-floorplan: $(LANE_BUILD)/pdn.odb
+
+# The clock tree is the next stage's, and stays out of lane-place until then.
+$(eval $(call lane_stage,cts,detail_place,))
+
+lane-cts: $(LANE_BUILD)/cts.odb
 
 # TIMING REPORT
 LANE_MODES = func capture shift flow

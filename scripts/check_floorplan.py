@@ -223,22 +223,35 @@ def is_repeater(inst):
     return re.match(r"(BUF|INV|HB)", inst.getMaster().getName()) is not None
 
 
-def clock_branch(inst):
-    # The branch is the clock gate or port found upstream of the clock pin.
+def clock_source(inst):
+    # The clock gate, clock mux or port found upstream of the clock pin.
     net = inst.findITerm("CLK").getNet()
     for _ in range(64):
         if net is None:
             return None
         if net.getBTerms():
-            return net.getBTerms()[0].getName()
+            return net.getBTerms()[0]
         drivers = [term for term in net.getITerms() if term.isOutputSignal()]
         if not drivers:
             return None
         driver = drivers[0].getInst()
         if not is_repeater(driver):
-            return plain_name(driver.getName())
+            return driver
         net = driver.findITerm("A").getNet()
     return None
+
+
+def clock_branch(inst):
+    source = clock_source(inst)
+    return None if source is None else plain_name(source.getName())
+
+
+def core_clocked(inst):
+    # The scan ports are timed on clk, so chain ends sit on the core clock.
+    source = clock_source(inst)
+    if isinstance(source, odb.dbBTerm):
+        return source.getName() == "clk"
+    return source is not None and source.getMaster().getName().startswith("ICG")
 
 
 def scan_loads(net):
@@ -325,6 +338,9 @@ def check_scan(block, exclusions, heads_pattern, sync_first_stage):
             tail = plain_name(members[-1].getName())
             report(not fnmatch.fnmatchcase(tail, sync_first_stage), f"chain {chain} tail",
                    f"{tail} is {'a' if fnmatch.fnmatchcase(tail, sync_first_stage) else 'no'} synchronizer first stage")
+            report(core_clocked(members[0]) and core_clocked(members[-1]), f"chain {chain} ends",
+                   f"{plain_name(members[0].getName())} and {tail} on {clock_branch(members[0])} and "
+                   f"{clock_branch(members[-1])}")
     scan_flops = [inst for inst in block.getInsts() if is_scan_flop(inst)]
     missing = [plain_name(inst.getName()) for inst in scan_flops if inst.getId() not in stitched]
     report(not missing, "chains complete", f"{len(scan_flops) - len(missing)} of {len(scan_flops)} scan flops stitched {missing[:5]}")

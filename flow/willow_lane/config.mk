@@ -42,6 +42,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 
+# CLOCK TREE
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS     = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_LEAD = 40
+
 # SCAN
 export SCAN_CHAINS      = 8
 export SCAN_HEAD_CELLS  = *u_scan_head.u_cell

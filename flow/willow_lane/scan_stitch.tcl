@@ -64,10 +64,21 @@ foreach entry [lsort -integer -index 0 $ranked] {
   }
 }
 
+proc core_clocked {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # CHAINS
-# The order is cut into equal chains. A chain must not end on the first
-# stage of a synchronizer, whose output would then reach a port, so such a
-# tail changes places with the flop before it.
+# The order is cut into equal chains.
 set total [llength $order]
 set report [open $lane_build/reports/scan_chains.txt w]
 set lockups 0
@@ -84,9 +95,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {abs($end_x - $head_x) + abs($end_y - $head_y) < abs($start_x - $head_x) + abs($start_y - $head_y)} {
     set members [lreverse $members]
   }
-  if {[string match $::env(SYNC_FIRST_STAGE) [[lindex $members end] getName]]} {
-    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+
+  # The scan ports are timed on clk, so both ends of a chain are flops on the
+  # core clock, never ring registers behind the test clock mux. A chain must
+  # not end on the first stage of a synchronizer either, whose output would
+  # then reach a port.
+  set first [lsearch -exact -integer [lmap flop $members {core_clocked $flop}] 1]
+  set members [linsert [lreplace $members $first $first] 0 [lindex $members $first]]
+  for {set last [expr {[llength $members] - 1}]} {$last > 0} {incr last -1} {
+    set flop [lindex $members $last]
+    if {[core_clocked $flop] && ![string match $::env(SYNC_FIRST_STAGE) [$flop getName]]} {
+      break
+    }
   }
+  set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
   set head_out [$head findITerm Y]
   set net [$head_out getNet]

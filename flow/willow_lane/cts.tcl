@@ -1,0 +1,89 @@
+source flow/willow_lane/load.tcl
+lane_open detail_place
+
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+set sram_pins [list]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
+    lappend sram_pins [$inst findITerm rclk] [$inst findITerm wclk]
+  }
+}
+set sram_net [[lindex $sram_pins 0] getNet]
+
+# TREE
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable
+
+# SRAM BRANCH
+# The tree builder balances the SRAM gate's small tree with the register
+# trees. The gate's clock input is then moved to the ungated tree net whose
+# arrival puts the SRAM pins about 40 ps ahead of the mean register arrival,
+# which keeps the SRAM inputs' 50 ps hold out of the hold buffers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+source /opt/signoff/sdc.tcl
+
+proc rise_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+set sram_gate [[lindex [$sram_net getITerms] 0] getInst]
+foreach iterm [$sram_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set sram_gate [$iterm getInst]
+  }
+}
+set gate_clock [$sram_gate findITerm CLK]
+set first_sram [lindex $sram_pins 0]
+set sram_arrival [rise_arrival [[$first_sram getInst] getName]/[[$first_sram getMTerm] getName]]
+set gate_arrival [rise_arrival [$sram_gate getName]/CLK]
+set target [expr {$gate_arrival - ($sram_arrival - ([mean_clock_arrival clk] - $::env(SRAM_CLOCK_LEAD)))}]
+
+# Candidates are the nets of the ungated tree, from the clk port through
+# the tree's buffers only, and the latest one not after the target wins, so
+# that the SRAMs lead by at least the planned time.
+set best [[$block findBTerm clk] getNet]
+set best_error [expr {abs($target)}]
+set pending [list $best]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set out [$inst findITerm Y]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && [$out getNet] ne "NULL"} {
+      lappend pending [$out getNet]
+      set error [expr {$target - [rise_arrival [$inst getName]/Y]}]
+      if {$error >= 0 && $error < $best_error} {
+        set best [$out getNet]
+        set best_error $error
+      }
+    }
+  }
+}
+$gate_clock disconnect
+$gate_clock connect $best
+puts [format "SRAM clock gate: pins at %.1f ps, gate at %.1f ps, target %.1f ps, moved to %s, %.1f ps off" \
+  $sram_arrival $gate_arrival $target [$best getName] $best_error]
+
+# ARRIVALS
+# Port budgets count from the mean register arrival once the tree exists.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk]
+set report [open $lane_build/reports/cts_arrivals.txt w]
+puts $report [format "mean register arrival  %.1f ps" $register_mean]
+foreach iterm $sram_pins {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set arrival [get_property $pin arrival_max_rise]
+  puts $report [format "%-50s %.1f ps, %.1f ps ahead" [get_full_name $pin] $arrival [expr {$register_mean - $arrival}]]
+}
+close $report
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+lane_save cts
