@@ -14,9 +14,11 @@ was routed, so there is no DRC count yet.
 | 5 | 6b19207, channel 22 um | placement | +7.2 | 0 | +11.4 | 2841 | - | rejected |
 | 6 | 6b19207, channel at 40% density | detailed placement failed | - | - | - | - | - | rejected |
 | 7 | 6b19207, passages 6.21 um | placement | +21.9 | 0 | +11.3 | 0 | - | kept |
-| 8 | afe7079 (tree a2a52f8) | placement | +27.5 | 0 | +11.3 | 0 | 3645.7 | current |
+| 8 | afe7079 (tree a2a52f8) | placement | +27.5 | 0 | +11.3 | 0 | 3645.7 | chain 0 began on a ring register |
+| 9 | afe7079, chain ends on clk | placement | +27.5 | 0 | +11.3 | 0 | 3645.9 | current |
+| 10 | run 9 database | clock tree trial, no repair | -33.5 | -38.5 | -41.3 | - | - | not part of lane-place |
 
-WNS and hold are the func mode's. Capture and shift of run 8: setup +78.1 and +1411.1 ps, hold +30.7 and +30.9 ps.
+WNS and hold are the func mode's. Capture and shift of run 9: setup +82.6 and +1415.6 ps, hold +30.7 and +30.9 ps.
 
 ## Run 1: port-only floorplan
 
@@ -64,15 +66,15 @@ plan's wording: the wires round the ends of each inner SRAM, not only of the col
 | total overflow | 1560 | 0 |
 | func WNS | +46.1 ps | +21.9 ps |
 
-## Run 8: current RTL
+## Runs 8 and 9: current RTL
 
 | figure | value |
 |---|---|
 | synthesized cells | 26,572 (26,566 standard cells and 6 SRAMs), 3,463 flops |
 | synthesized SLVT | 20.8% of standard cells |
 | floorplan | core 70.308 x 140.670 um, die 72.468 x 142.830 um, 51.97% |
-| placed cells | 25,666, 15.9% SLVT, 3,645.7 um2, 53.9% with the SRAMs |
-| scan | 3,447 flops swapped, 16 LFSR flops kept, 8 chains of 430 or 431, 5 lockup latches |
+| placed cells | 25,667, 15.9% SLVT, 3,645.9 um2, 53.9% with the SRAMs |
+| scan | 3,447 flops swapped, 16 LFSR flops kept, 8 chains of 430 or 431, 6 lockup latches |
 | func setup | WNS +27.5 ps, TNS 0 |
 | func hold (ideal clocks) | +11.3 ps |
 | global route | `Total 962226 259193 26.94% 0 / 0 / 0` |
@@ -82,6 +84,27 @@ first flop of a chain (`scan_fill -> u_correlator.term[2][57]`, +27.5 ps). The w
 into the fold adder, `u_bank.g_sram[2].u_sram.u_macro/rdata_out[4] -> u_fold.write_data[142]`, at +121.8 ps, and
 the worst write into an SRAM (`u_bank.g_sram[3].u_sram.u_macro/wmask_in[1]`) has +188.3 ps. Moving the SRAM clocks
 40 ps early at the tree will take 40 ps from the writes and give it to the reads.
+
+In run 8 chain 0 began on `u_ring_node.u_stage.reg_write`, a ring register. In the func mode the path from scan_fill
+to its SI is a clk to ring_clk crossing under the 889 ps bound, and once the tree exists the input delay counts from
+the mean register arrival, so the trial tree of run 10 showed it at -216.3 ps. The stitch now starts and ends every
+chain on a flop of the core clock, and the floorplan check holds both ends to that
+(`FAIL chain 0 ends: u_ring_node.u_stage.reg_write$_SDFF_PP0_ ... on _48234_` on the run 8 database).
+
+## Run 10: clock tree trial
+
+`make -f flow/lane.mk lane-cts` builds the tree on the run 9 database (M5 wire, BUFx4 to BUFx12f) and then moves the
+SRAM clock gate's input to the ungated tree net that puts the SRAM pins 40 ps ahead of the mean register arrival. The
+SRAM gate's own subtree came out about 200 ps deep, so even the clk port net (the earliest) leaves the SRAMs only
+12 to 46 ps ahead of the mean of 306.4 ps:
+
+    u_bank.g_sram[0].u_sram.u_macro/rclk               293.6 ps, 12.9 ps ahead
+    u_bank.g_sram[1].u_sram.u_macro/rclk               261.2 ps, 45.2 ps ahead
+
+With its clock at the root, the gate's enable loses the tree's latency, and the clock gating check fails:
+`u_mbist.active -> (five gates) -> u_bank.u_sram_gate.u_cell/ENA  -33.5 ps`. The tap port registers miss hold by up
+to 41.3 ps against the 0 ps input minimum (`tap_data[66] -> u_tap_in.data[66]`). No timing or hold repair ran, and
+the tree's skew is not tuned. All of this is for the clock tree stage.
 
 ## Not checked yet
 
