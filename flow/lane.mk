@@ -6,7 +6,6 @@ LANE_THREADS  ?= 4
 LANE_RTL      ?= $(CURDIR)/rtl
 OPENROAD      ?= openroad
 SIGNOFF       ?= signoff
-PYTHON_EXE    ?= python3
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-check lane-early lane-picture FORCE
 

@@ -1,5 +1,3 @@
-# Units are the kit's Liberty units: ps and fF.
-
 # MODE PINS
 # The flow constraints leave test_mode and scan_en free, so that placement and
 # repair see functional and test paths together.
@@ -21,7 +19,8 @@ if {$sdc_mode eq "capture"} {
 }
 
 # CORE CLOCK
-# In shift the top passes one core pulse in four to the lane.
+# Times are in ps and loads in fF, the kit's Liberty units. In shift the top
+# passes one core pulse in four to the lane.
 set core_period [expr {$sdc_mode eq "shift" ? 3556 : 889}]
 create_clock -name clk -period $core_period [get_ports clk]
 
