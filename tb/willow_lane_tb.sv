@@ -1178,6 +1178,24 @@ module willow_lane_tb;
       expect_settings($sformatf("ring reset %0d cycles into a CTRL write", delay));
     end
 
+    // ring reset across a BIST request, then a request in the first cycle after it
+    for (int delay = 0; delay < 120; delay += 4) begin
+      realtime asked;
+      ring_in_background(RING_RAW_WRITE, BIST_CMD, 8'h01);
+      @(ring_last_byte);
+      step(delay);
+      ring_reset(RING_RESET_CYCLES);
+      ring_write(BIST_CMD, 8'h01);
+      asked = $realtime;
+      while (ring_agent_busy) step(1);
+      wait_ns(CROSSING_NS);
+      wait_bist_done(4000, $sformatf("BIST requested after a ring reset %0d cycles into a request", delay));
+      if ($realtime - asked < 7 * ROWS * period_ns) begin
+        fail($sformatf("a BIST request after a ring reset %0d cycles into another was lost", delay));
+      end
+      expect_read(BIST_FAIL, 8'h00, 8'h3F, "BIST after a ring reset");
+    end
+
     tap_density = 100;
     tap_scenario = second;
     prepare(second);
@@ -1516,7 +1534,7 @@ module willow_lane_tb;
       "hypotheses": budget_us = 260;
       "gaps":       budget_us = 150;
       "core_reset": budget_us = 150;
-      "ring_reset": budget_us = 150;
+      "ring_reset": budget_us = 200;
       "resets":     budget_us = 120;
       "ring":       budget_us = 60;
       "bist":       budget_us = 150;
