@@ -855,7 +855,6 @@ module willow_lane_tb;
     ring_reset(RING_RESET_CYCLES);
     wait_ns(CROSSING_NS);
     expect_lfsr(lfsr_after(steps), $sformatf("LFSR after %0d shift pulses with scan_fill", steps));
-    monitor_on = 1'b1;
   endtask
 
   // BACKGROUND WORK
@@ -1381,6 +1380,9 @@ module willow_lane_tb;
     ring_read(LFSR_HI, other);
     wait_ns(2 * CROSSING_NS);
     expect_lfsr({other, value}, "LFSR must hold while scan_fill is low");
+
+    // the core state after shifting is chain data in the netlist, so it is judged from the reset on
+    monitor_on = 1'b1;
     core_reset(RESET_CYCLES, 1'b1);
     wait_ns(CROSSING_NS);
     expect_lfsr(LFSR_SEED, "LFSR after the core reset");
