@@ -107,15 +107,14 @@ $(TOP_BUILD)/reports/timing_%.txt: $(TOP_BUILD)/stamps/report $(TOP_BUILD)/place
 	mkdir -p $(@D)
 	TOP_MODE=$* TOP_IN=$(TOP_BUILD)/placed.odb $(TOP_OPENROAD) $(TOP_FLOW)/report.tcl > $@ 2>&1 || { tail -30 $@; exit 1; }
 
-top-place: $(TOP_MODES:%=$(TOP_BUILD)/reports/timing_%.txt)
-	grep -h "^mode\|^worst slack\|^tns" $^
+# Global route for congestion, and func timing on its wires.
+$(TOP_BUILD)/reports/congestion.txt: $(TOP_BUILD)/stamps/report $(TOP_BUILD)/placed.odb $(TOP_FLOW)/congestion.tcl
+	mkdir -p $(@D)
+	TOP_MODE=func TOP_IN=$(TOP_BUILD)/placed.odb TOP_CONGESTION=$(TOP_BUILD)/reports/congestion_markers.rpt \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/congestion.tcl > $@ 2>&1 || { tail -30 $@; exit 1; }
 
-# EARLY SIGN-OFF
-# The top's constraints and taps on the placed database, or on the netlist
-# before one exists.
-top-early: $(TOP_BUILD)/synth.v
-	signoff run signoff/willow_top.toml --early \
-	  $(firstword $(wildcard $(TOP_BUILD)/placed.odb) $(TOP_BUILD)/synth.v)
+top-place: $(TOP_MODES:%=$(TOP_BUILD)/reports/timing_%.txt) $(TOP_BUILD)/reports/congestion.txt
+	grep -h "^mode\|^worst slack\|^tns\|^Total  " $^
 
 # LAYOUT PICTURE
 doc/images/willow_top_placed.png: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/picture.py
