@@ -845,11 +845,14 @@ module willow_lane_tb;
     rst_n = 1'b1;
     step(4);
 
+    // Leave shift through capture, so the reset synchronizers refill with ones before test
+    // mode stops holding their outputs; a chain may have left zeros in them.
     scan_en = 1'b0;
-    test_mode = 1'b0;
     scan_in = '0;
-    step(1);
+    step(4);
     shift_clock = 1'b0;
+    step(8);
+    test_mode = 1'b0;
     step(4);
     @(negedge ring_clk);
     ring_reset(RING_RESET_CYCLES);
