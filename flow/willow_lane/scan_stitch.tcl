@@ -77,6 +77,25 @@ proc core_clocked {flop} {
   return 0
 }
 
+proc nearest {flops target tail} {
+  lassign [centre $target] target_x target_y
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach flop $flops {
+    if {[core_clocked $flop] && !($tail && [string match $::env(SYNC_FIRST_STAGE) [$flop getName]])} {
+      lassign [centre $flop] x y
+      set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  return $best
+}
+
 # CHAINS
 # The order is cut into equal chains.
 set total [llength $order]
@@ -88,26 +107,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lrange $order $first $last]
   set head [dict get $heads $chain]
 
-  # The chain starts at whichever end of its stretch lies nearer the head.
-  lassign [centre $head] head_x head_y
-  lassign [centre [lindex $members 0]] start_x start_y
-  lassign [centre [lindex $members end]] end_x end_y
-  if {abs($end_x - $head_x) + abs($end_y - $head_y) < abs($start_x - $head_x) + abs($start_y - $head_y)} {
-    set members [lreverse $members]
-  }
-
-  # The scan ports are timed on clk, so both ends of a chain are flops on the
-  # core clock, never ring registers behind the test clock mux. A chain must
-  # not end on the first stage of a synchronizer either, whose output would
-  # then reach a port.
-  set first [lsearch -exact -integer [lmap flop $members {core_clocked $flop}] 1]
-  set members [linsert [lreplace $members $first $first] 0 [lindex $members $first]]
-  for {set last [expr {[llength $members] - 1}]} {$last > 0} {incr last -1} {
-    set flop [lindex $members $last]
-    if {[core_clocked $flop] && ![string match $::env(SYNC_FIRST_STAGE) [$flop getName]]} {
-      break
+  # The scan_out buffer, which the RTL ties low, will take the chain's last
+  # flop instead.
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set port_buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set port_buffer [$iterm getInst]
     }
   }
+  if {$port_buffer eq "" || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+    error "scan_out\[$chain\] has no port buffer"
+  }
+
+  # ENDS
+  # The ports leave half a cycle for the wire between a head or tail and its
+  # flop, so the flops nearest the head and the port buffer move to the ends,
+  # where the stretch would leave a long wire. Both end flops are on the core
+  # clock, because the scan ports are timed on clk, and the tail is never the
+  # first stage of a synchronizer, whose output would then reach a port.
+  set first [nearest $members $head 0]
+  set members [linsert [lreplace $members $first $first] 0 [lindex $members $first]]
+  set last [nearest [lrange $members 1 end] $port_buffer 1]
+  incr last
   set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
   set head_out [$head findITerm Y]
@@ -147,18 +169,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # TAIL
-  # The RTL ties scan_out low, so the input of the port buffer leaves that
-  # tie for the chain's last flop.
-  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set port_buffer ""
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set port_buffer [$iterm getInst]
-    }
-  }
-  if {$port_buffer eq "" || ![string match BUF* [[$port_buffer getMaster] getName]]} {
-    error "scan_out\[$chain\] has no port buffer"
-  }
   set buffer_in [$port_buffer findITerm A]
   $buffer_in disconnect
   $buffer_in connect $net
