@@ -15,10 +15,12 @@ was routed, so there is no DRC count yet.
 | 6 | 6b19207, channel at 40% density | detailed placement failed | - | - | - | - | - | rejected |
 | 7 | 6b19207, passages 6.21 um | placement | +21.9 | 0 | +11.3 | 0 | - | kept |
 | 8 | afe7079 (tree a2a52f8) | placement | +27.5 | 0 | +11.3 | 0 | 3645.7 | chain 0 began on a ring register |
-| 9 | afe7079, chain ends on clk | placement | +27.5 | 0 | +11.3 | 0 | 3645.9 | current |
+| 9 | afe7079, chain ends on clk | placement | +27.5 | 0 | +11.3 | 0 | 3645.9 | |
 | 10 | run 9 database | clock tree trial, no repair | -33.5 | -38.5 | -41.3 | - | - | not part of lane-place |
+| 11 | d652c4a, clean build | placement | +8.9 | 0 | +11.5 | 0 | 3647.6 | long head wire |
+| 12 | d652c4a, nearest flops at chain ends | placement | +11.7 | 0 | +11.5 | 0 | 3649.0 | current |
 
-WNS and hold are the func mode's. Capture and shift of run 9: setup +82.6 and +1415.6 ps, hold +30.7 and +30.9 ps.
+WNS and hold are the func mode's. Capture and shift of run 12: setup +80.1 and +1413.1 ps, hold +34.6 ps in both.
 
 ## Run 1: port-only floorplan
 
@@ -105,6 +107,27 @@ With its clock at the root, the gate's enable loses the tree's latency, and the 
 `u_mbist.active -> (five gates) -> u_bank.u_sram_gate.u_cell/ENA  -33.5 ps`. The tap port registers miss hold by up
 to 41.3 ps against the 0 ps input minimum (`tap_data[66] -> u_tap_in.data[66]`). No timing or hold repair ran, and
 the tree's skew is not tuned. All of this is for the clock tree stage.
+
+## Runs 11 and 12: clean build of the current RTL
+
+A build from an empty build folder (`make lane-place`, 8 minutes on 4 threads) of the RTL with the ring handshake
+change gave +8.9 ps. The worst endpoint was again an SI behind a chain head: scan_fill has half the period, then
+fans out to the eight head muxes, and the kept BUFx2 of the head drove 14.5 fF of wire to a first flop that the
+stretch had left far away. The stitch now takes the chain flop nearest the head as the first, and the one nearest the
+scan_out buffer as the last, and the run gave +11.7 ps. The path is still the worst, and it is a test path that
+the func mode times only because SI has setup arcs.
+
+| figure | run 12 |
+|---|---|
+| synthesized cells | 26,609 (26,603 standard cells and 6 SRAMs), 3,465 flops, 19.9% SLVT |
+| floorplan | core 70.308 x 140.670 um, die 72.468 x 142.830 um, 51.98% |
+| placed cells | 25,673, 14.9% SLVT, 3,649.0 um2, 53.9% with the SRAMs |
+| scan | 3,449 flops swapped, 16 LFSR flops kept, chains of 431 (one of 432), 11 lockup latches |
+| func setup | WNS +11.7 ps (`scan_fill -> u_scan.g_chain[5].u_scan_head.u_cell -> u_correlator.sum[1][21]/SI`), TNS 0 |
+| worst functional path | `u_correlator.pair_same[1][1] -> u_correlator.term[1][29]`, +150.6 ps |
+| flow constraints | WNS +10.7 ps, TNS 0 |
+| func hold (ideal clocks) | +11.5 ps |
+| global route | `Total 962203 252926 26.29% 0 / 0 / 0` |
 
 ## Not checked yet
 
