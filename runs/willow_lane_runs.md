@@ -135,5 +135,9 @@ the func mode times only because SI has setup arcs.
   (`u_fold.write_data[252] -> u_bank.g_sram[3]...wdata_in[60]`, +58.9 ps at SS with ideal clocks).
 - In shift and capture the clock gates' SE pin is held at 1, so OpenSTA passes no clock through them and the registers
   behind them are untimed in the flow's own reports. sign-off times them.
-- The early sign-off run passes lock, placement, constrained and exceptions. sdc fails because the lane's sign-off
-  configuration has no port budgets and only one mode yet.
+- `make lane-early` on the run 12 database gives SIGNOFF PARTIAL with lock, placement, constrained, exceptions and
+  sdc passed in all three modes. It notes that the scan_en multicycle paths rest on the project's own proof (the
+  clock control's 8-cycle pause), and that rst_n and ring_rst_n are timed by their maximum delay alone.
+- The floorplan check was seen to fail on bad inputs: a copy of the configuration at 60% and the run 12 database with
+  `u_bank.g_sram[0]` turned R0 gave six misses and exit 1 (`FAIL config utilization: CORE_UTILIZATION 60.0 against
+  52.0 +-2.0`, `FAIL sram orientation: ... is R0`, and the column, pin side, channel and keep-out misses that follow).
