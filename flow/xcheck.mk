@@ -1,0 +1,5 @@
+# FOUR-STATE RESET CHECK
+.PHONY: xcheck
+
+xcheck:
+	scripts/xcheck.sh
