@@ -120,7 +120,10 @@ if {$sdc_mode eq "flow"} {
 if {$sdc_mode in {capture flow}} {
   set_input_delay {*}$core_outside -max [expr {6 * $core_period}] [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-  # No gate passes a pulse for 8 cycles after a scan_en change.
+  # No gate passes a pulse for 8 cycles after a scan_en change. The top
+  # bench (test=shift_fill) asserts this pause: every level's LFSR, read
+  # through the ring, shows exactly the pulses that the clock control gives
+  # after the 8 closed cycles.
   set_multicycle_path -setup 8 -from [get_ports scan_en]
   # Hold stays at the launch edge of that window.
   set_multicycle_path -hold 7 -from [get_ports scan_en]
