@@ -44,7 +44,8 @@ First review
        lane's M5 straps.
      - serious
      - Two columns of three, mirrored so that the pins face the spine, each
-       with a cell channel of at least 10 um.
+       with a cell channel of at least 10 um. Placement then showed that the
+       inner column must have two 6.21 um passages between its SRAMs.
      - Lane floorplan and global route with no overflow; sign-off
        ``macros`` and ``grid`` of the lane; CI floorplan check.
    * - 4

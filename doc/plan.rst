@@ -440,6 +440,14 @@ channel of at least 10 um in front of its pins. A column of six (201.6 um)
 would not fit the edge, and turning the SRAMs by 90 degrees would run their M4
 supply stripes parallel to the lane's M5 straps.
 
+The three SRAMs of the inner column stand 6.21 um apart. With the column
+abutted, about 415 nets from the outer column's channel had to round the two
+ends of the inner column, and global routing overflowed (1,560). The two
+passages give those wires two more ways through, and the placed lane routes
+globally with no overflow (lane runs 3 to 7). The clock and reset pins sit
+between the taps and the results on the east edge, so that the clock tree
+starts at the middle of the lane's height.
+
 Top
 ~~~
 
