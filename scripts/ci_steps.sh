@@ -28,6 +28,7 @@ TOP_CHECKS=${TOP_CHECKS:-lock,design,bench,mutants}
 # MODEL
 step model python3 model/selftest.py
 step cases-current make cases
+step xcheck make xcheck
 
 # FUNCTION
 step lane-function signoff run signoff/willow_lane.toml --only "$LANE_CHECKS" -j "$JOBS" --out build/ci/lane-function
