@@ -58,7 +58,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 6,
+    "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -975,13 +975,14 @@ module willow_lane_tb;
 
   // TAP GAPS
   bit gaps_on = 1'b0;
+  bit gaps_paused = 1'b0;             // taps in every cycle while set
 
   initial begin
     int densities [6] = '{100, 80, 50, 20, 3, 0};
     forever begin
       wait (gaps_on);
       while (gaps_on) begin
-        tap_density = densities[random_below(6)];
+        tap_density = gaps_paused ? 100 : densities[random_below(6)];
         step(random_between(20, 600));
       end
       tap_density = 100;
@@ -1007,11 +1008,16 @@ module willow_lane_tb;
     pulse_search_start();
     expect_status(STATE_ACCUMULATE, 1'b0, 1'b0, 1'b0, 1'b1, "during accumulation with gaps");
     wait_phase(PHASE_ACCUMULATED, 4 * ACCUMULATE_TAPS, "gaps");
+
+    // taps after the 8192nd must not be folded
+    gaps_paused = 1'b1;
+    tap_density = 100;
     step(20);
     pulse_accum_start(1'b0);
     wait_ns(CROSSING_NS);
     expect_status(STATE_ACCUMULATED, 1'b0, 1'b0, 1'b0, 1'b1, "waiting for seq_search_start");
     wait_phase(PHASE_SEARCH, 1000, "gaps");
+    gaps_paused = 1'b0;
     step(random_between(200, 8000));
     pulse_search_start();
     wait_finished();
