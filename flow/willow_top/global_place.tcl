@@ -110,7 +110,13 @@ foreach cell [get_cells -filter "ref_name =~ SDFH*" u_acq_seq.*] {
 puts "held [llength $held] edge and sequencer registers"
 
 # GLOBAL PLACEMENT
+# The timing-driven placer's trial buffering stops on the scan enable net,
+# which reaches every SE pin (RSZ-2008, wire step options empty), so that
+# net is left to the repair after placement.
+set scan_enable_net [get_nets -of_objects [get_pins u_lane0/scan_en]]
+set_dont_touch $scan_enable_net
 global_placement -density 0.6 -timing_driven
+unset_dont_touch $scan_enable_net
 
 foreach inst $held { $inst setPlacementStatus PLACED }
 
