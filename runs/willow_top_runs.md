@@ -17,6 +17,9 @@ them are estimates.
 | 4 | detailed placement | -89.4 / -449.6 / -89.4 | -111 | -114.5 | n.r. | 0 | n.r. |
 | 5 | detailed placement | 29.6 / -387.5 / 29.6 | 0 | -114.4 | 0.098 | 0 | n.r. |
 | 6 | detailed placement | 17.2 / 0.0 / 50.8 | 0 | -118.8 | 0.098 | 0 | 2465 |
+| 7 | global placement | (stopped, RSZ-2008) | | | | | |
+| 8 | detailed placement | -48.7 / 0.0 / -48.7 | -394 | -123.0 | 0.099 | 0 | n.r. |
+| 9 | detailed placement, global route | -17.4 / -7.5 / -17.4 | -17 | -123.0 | 0.099, GR 0 | 0 | 2492 |
 
 Hold is the worst SS hold slack in func. Overflow is the final global
 placement overflow, DRC the count from `check_placement`, and the area is
@@ -86,8 +89,8 @@ that names the lane views and the three modes) failed `sdc` on ports that
 had delays in modes where the specification gives them no budget, and on
 the lanes' 5% derate. Those ports are now bounded by one core cycle with
 `set_max_delay`, and the lanes take the 10% derate of their typical-only
-SRAMs. `scan_fill` in shift, at -387.5 ps before against the 400 ps input
-delay that it had then, passes within that bound. The placed result:
+SRAMs. `scan_fill` in shift, which missed by 387.5 ps behind a 400 ps input
+delay, passes within that bound. The placed result:
 
     mode func, corner SS, placed, ideal clocks, estimated wires
     worst slack max 17.22
@@ -95,8 +98,42 @@ delay that it had then, passes within that bound. The placed result:
     mode shift ...  worst slack max 0.00     (a lockup latch that borrows)
     mode capture ... worst slack max 50.81
 
-The tap capture flops sit 1.1 um from their pins on average and 1.2 um at
-most, the decision registers at most 2.3 um.
+## Run 7 and 8: a new netlist
+
+The top's RTL and the lane's database changed under the flow, and the
+timing-driven placer stopped in its trial buffering of the scan enable net
+(3,800 SE pins):
+
+    [CRITICAL RSZ-2008] buffering pin _08954_/Y: wire step options empty
+
+That net is now kept from the placer's buffering and repaired after
+placement. Run 8 then missed by 48.7 ps in the compare tree
+(`u_best_select.node_score` to `node_hyp`: a 25-bit compare of 420 ps and a
+select that fans out to 51 registers over 430 ps of buffered wire). The
+log showed why: `repair_timing` had reached -9 ps in the flow constraints,
+and the second `repair_design` after legalization undid it, adding 149
+buffers on 138 wires that timing repair had left long.
+
+## Run 9: repair order
+
+The detailed placement stage now repairs wires, then timing, then wires
+again before legalization, and timing once more after it. The placed result
+(`make top-place`):
+
+    mode func, corner SS, placed, ideal clocks, estimated wires
+    worst slack max -17.36
+    tns max -17.36
+    mode shift ...   worst slack max -7.51
+    mode capture ... worst slack max -17.36
+    Total          6488677        482969            7.44%             0 /  0 /  0
+    mode func, corner SS, global route, ideal clocks
+    worst slack max -3.28
+
+The worst paths are the compare tree above (-17.4 ps in func and capture)
+and `scan_fill` into lanes 6 and 7 at the south end in shift (-7.5 ps against
+its 889 ps bound). Global routing on M2-M7 ends with no overflow. The tap
+capture flops sit 1.1 um from their pins on average and 1.2 um at most, the
+decision registers at most 2.3 um.
 
 ## Own checks
 
@@ -107,7 +144,7 @@ its lists it failed as it should:
 
 The early sign-off run of the placed database (scratch configuration, lane
 views of func) gave `lock`, `placement`, `exceptions`, `constrained` and
-`sdc` PASS, SIGNOFF PARTIAL. It notes the chain links' multicycle outside
+`sdc` PASS, SIGNOFF PARTIAL (run 6). It notes the chain links' multicycle outside
 shift as not proved, and 149 ports timed by `set_max_delay` alone.
 
 ## Not checked or open
@@ -126,3 +163,10 @@ shift as not proved, and 149 ports timed by `set_max_delay` alone.
   of its own (`sum_clk`) in shift and capture, which sign-off does not need.
 - `signoff/willow_top.toml` names no lane views and no modes, so
   `make top-early` stops at the lane's missing LEF.
+- RTL paths that are close: the compare tree's one-cycle compare and select
+  (-17.4 ps), and the synchronized core reset into the lanes' `rst_n` from
+  one flop across the die (+20 ps in run 6, -21 ps in run 8). A register
+  after each node's compare, or a reset stage per row, would end both.
+- The lanes take `scan_fill` with 334 ps of internal setup, not registered
+  at their edge as their other inputs are, which leaves the top 555 ps to
+  reach the south lanes in shift.
