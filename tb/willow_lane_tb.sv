@@ -331,7 +331,7 @@ module willow_lane_tb;
       tap_count = (tap_count + 1) % ROWS;
     end else begin
       tap_valid = 1'b0;
-      tap_first = 1'b0;
+      tap_first = random_word() % 2 == 0;
       tap_data  = {random_word(), random_word(), random_word()};
     end
   end
