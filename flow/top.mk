@@ -35,7 +35,8 @@ top-synth: $(TOP_BUILD)/synth.v
 # LANE VIEWS
 # Written from the lane's furthest database that has its pins and grid, one
 # session for each mode and corner. The lane's constraints put no driving
-# cell on its clock ports.
+# cell on its clock ports. The database is copied first, because the lane's
+# flow may replace it while the six sessions run.
 TOP_LANE_STAGES = detail_place global_place scan_swap pdn
 TOP_LANE_ODB  ?= $(firstword $(wildcard $(TOP_LANE_STAGES:%=build/willow_lane/%.odb)))
 TOP_LANE_SDC  ?= constraints/willow_lane
@@ -48,8 +49,9 @@ $(TOP_BUILD)/stamps/views: FORCE
 
 $(TOP_VIEWS) &: $(TOP_BUILD)/stamps/views
 	mkdir -p $(TOP_BUILD)/views $(TOP_BUILD)/logs
+	cp $(TOP_LANE_ODB) $(TOP_BUILD)/views/lane_source.odb
 	for mode in func shift capture; do for corner in SS FF; do \
-	  LANE_MODE=$$mode LANE_CORNER=$$corner LANE_ODB=$(TOP_LANE_ODB) LANE_SDC_DIR=$(TOP_LANE_SDC) VIEWS_DIR=$(TOP_BUILD)/views \
+	  LANE_MODE=$$mode LANE_CORNER=$$corner LANE_ODB=$(TOP_BUILD)/views/lane_source.odb LANE_SDC_DIR=$(TOP_LANE_SDC) VIEWS_DIR=$(TOP_BUILD)/views \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl > $(TOP_BUILD)/logs/views_$${mode}_$$corner.log 2>&1 || exit 1; \
 	done; done
 else

@@ -98,10 +98,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # The tie net that held scan_out[c] low gives up the port, which gets a
-  # buffer of its own beside its pin.
+  # buffer of its own beside its pin. The tie net carries the port's name,
+  # which must go to the port's new net, or the netlist joins them again.
   set port [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$port getNet]
   $port disconnect
-  set port_net [odb::dbNet_create $block scan_out_$chain]
+  if {[$tie_net getName] eq [$port getName]} {
+    $tie_net rename scan_out_tie
+  }
+  set port_net [odb::dbNet_create $block [$port getName]]
   $port connect $port_net
   set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
   [$port_buffer findITerm A] connect $previous_net

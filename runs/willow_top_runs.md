@@ -20,6 +20,7 @@ them are estimates.
 | 7 | global placement | (stopped, RSZ-2008) | | | | | |
 | 8 | detailed placement | -48.7 / 0.0 / -48.7 | -394 | -123.0 | 0.099 | 0 | n.r. |
 | 9 | detailed placement, global route | -17.4 / -7.5 / -17.4 | -17 | -123.0 | 0.099, GR 0 | 0 | 2492 |
+| 10 | detailed placement, global route | -7.6 / 0.0 / -7.6 | -11.5 | -123.0 | 0.098, GR 0 | 0 | 2490 |
 
 Hold is the worst SS hold slack in func. Overflow is the final global
 placement overflow, DRC the count from `check_placement`, and the area is
@@ -134,6 +135,21 @@ and `scan_fill` into lanes 6 and 7 at the south end in shift (-7.5 ps against
 its 889 ps bound). Global routing on M2-M7 ends with no overflow. The tap
 capture flops sit 1.1 um from their pins on average and 1.2 um at most, the
 decision registers at most 2.3 um.
+
+## Run 10: chain tails in the netlist
+
+The early sign-off run of run 9's database named the `scan_out` ports as
+undriven. In the netlist written from the database, the tie net that had
+held `scan_out[7:0]` low still carried the name `scan_out[0]`, so the port
+and the spine gates' SE pins were joined again and the new port net hung
+loose:
+
+    TIELOx1_ASAP7_75t_L _16020_ (.L(scan_out[0]),
+
+The stitching stage now renames the tie net before it gives the port a net
+of the port's name. The placed result is -7.6 ps in func and capture (the
+compare tree), 0.0 in shift and -0.9 ps on global-route wires, with no
+overflow.
 
 ## Own checks
 
