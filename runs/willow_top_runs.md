@@ -74,7 +74,7 @@ eight lanes (-79.5 ps in capture). Synthesis buffers are now removed before
 global placement and rebuilt by repair, placement is timing driven, and
 `repair_timing` runs before legalization.
 
-## Run 4 and 5: flow constraints and the sequencer
+## Runs 4 and 5: flow constraints and the sequencer
 
 With `test_mode` free, the ring clock mux passed both clocks in the flow
 constraints, and repair chased a -3365 ps ring path that no mode has. The
@@ -99,7 +99,7 @@ delay, passes within that bound. The placed result:
     mode shift ...  worst slack max 0.00     (a lockup latch that borrows)
     mode capture ... worst slack max 50.81
 
-## Run 7 and 8: a new netlist
+## Runs 7 and 8: a new netlist
 
 The top's RTL and the lane's database changed under the flow, and the
 timing-driven placer stopped in its trial buffering of the scan enable net
@@ -160,8 +160,10 @@ its lists it failed as it should:
 
 The early sign-off run of the placed database (scratch configuration, lane
 views of func) gave `lock`, `placement`, `exceptions`, `constrained` and
-`sdc` PASS, SIGNOFF PARTIAL (run 6). It notes the chain links' multicycle outside
-shift as not proved, and 149 ports timed by `set_max_delay` alone.
+`sdc` PASS, SIGNOFF PARTIAL, in runs 6, 9 and 10. It notes the chain links'
+multicycle outside shift as not proved, 149 ports timed by `set_max_delay`
+alone, and the 72 `scan_out` ports and `scan_phase` as having no output
+delay, which only an early run allows.
 
 ## Not checked or open
 
@@ -178,7 +180,11 @@ shift as not proved, and 149 ports timed by `set_max_delay` alone.
 - The top's own sum pipeline has the same gate; the report gives it a clock
   of its own (`sum_clk`) in shift and capture, which sign-off does not need.
 - `signoff/willow_top.toml` names no lane views and no modes, so
-  `make top-early` stops at the lane's missing LEF.
+  `make top-early` stops at the lane's missing LEF. The scan ports and
+  `scan_phase` also need a `[[timing.port]]` budget there (for example
+  0.4 ns in and out in shift), because a full run wants an output delay on
+  every scan output and the locked `*` entry gives none. The constraints
+  then time them with input and output delays against their phase.
 - RTL paths that are close: the compare tree's one-cycle compare and select
   (-17.4 ps), and the synchronized core reset into the lanes' `rst_n` from
   one flop across the die (+20 ps in run 6, -21 ps in run 8). A register
