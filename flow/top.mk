@@ -41,7 +41,7 @@ TOP_LANE_STAGES = detail_place global_place scan_swap pdn
 TOP_LANE_ODB  ?= $(firstword $(wildcard $(TOP_LANE_STAGES:%=build/willow_lane/%.odb)))
 TOP_LANE_SDC  ?= constraints/willow_lane
 TOP_VIEWS      = $(TOP_BUILD)/views/willow_lane.lef \
-                 $(foreach mode,func shift capture,$(foreach corner,slow fast,$(TOP_BUILD)/views/willow_lane_$(mode)_$(corner).lib))
+                 $(foreach mode,func shift capture,$(foreach corner,slow fast typical,$(TOP_BUILD)/views/willow_lane_$(mode)_$(corner).lib))
 
 ifneq ($(TOP_LANE_ODB),)
 $(TOP_BUILD)/stamps/views: FORCE
@@ -50,7 +50,7 @@ $(TOP_BUILD)/stamps/views: FORCE
 $(TOP_VIEWS) &: $(TOP_BUILD)/stamps/views
 	mkdir -p $(TOP_BUILD)/views $(TOP_BUILD)/logs
 	cp $(TOP_LANE_ODB) $(TOP_BUILD)/views/lane_source.odb
-	for mode in func shift capture; do for corner in SS FF; do \
+	for mode in func shift capture; do for corner in SS FF TT; do \
 	  LANE_MODE=$$mode LANE_CORNER=$$corner LANE_ODB=$(TOP_BUILD)/views/lane_source.odb LANE_SDC_DIR=$(TOP_LANE_SDC) VIEWS_DIR=$(TOP_BUILD)/views \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl > $(TOP_BUILD)/logs/views_$${mode}_$$corner.log 2>&1 || exit 1; \
 	done; done
@@ -125,3 +125,8 @@ doc/images/willow_top_placed.png: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/picture.py
 	$(PYTHON_EXE) $(TOP_FLOW)/picture.py $(TOP_BUILD)/placed.def $@
 
 top-picture: doc/images/willow_top_placed.png
+
+# EARLY SIGN-OFF
+# CI does not place the top, so the early run reads the synthesized netlist.
+top-early: $(TOP_BUILD)/synth.v $(TOP_VIEWS)
+	signoff run signoff/willow_top.toml --early $(TOP_BUILD)/synth.v -j $(TOP_THREADS) --out build/signoff-early/willow_top

@@ -24,7 +24,7 @@ if {[llength [[ord::get_db_block] getInsts]]} {
 }
 
 # VIEWS
-set view_name willow_lane_${mode}_[dict get {SS slow FF fast} $corner]
+set view_name willow_lane_${mode}_[dict get {SS slow FF fast TT typical} $corner]
 write_timing_model -library_name $view_name -cell_name willow_lane $::env(VIEWS_DIR)/$view_name.lib
 if {$corner eq "SS" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/willow_lane.lef
