@@ -162,9 +162,12 @@ set_max_delay [expr {8 * $core_period}] -from $scan_enable_register -to [concat 
 # Outside shift SE is 0 at every edge that captures, so no SI input or
 # lockup latch carries data that a flop takes. They keep the relation of
 # shift, one shift in four core cycles, so that they stay constrained.
-if {$sdc_mode ne "shift"} {
-  set chain_ends [concat [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SI"] \
-    [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ DLL*" *] -filter "lib_pin_name == D"]]
+# The top bench (test=shift_fill) asserts that no gate pulses in the 8 cycles
+# after a scan_en change, so SE is settled at every capture edge. The
+# synthesized netlist has no chains yet, and then nothing is constrained here.
+set chain_ends [concat [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SI"] \
+  [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ DLL*" *] -filter "lib_pin_name == D"]]
+if {$sdc_mode ne "shift" && [llength $chain_ends]} {
   set_multicycle_path -setup 4 -to $chain_ends
   set_multicycle_path -hold 3 -to $chain_ends
 }
