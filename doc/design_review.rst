@@ -37,7 +37,8 @@ First review
      - Each subcarrier's valid taps are counted from the end of reset,
        modulo 128, and lanes start on count 0 (``tap_first``). The offset is
        held while ``dec_valid`` waits.
-     - T ``test=offset_reference``.
+     - T ``test=offset_reference`` (late start, different gaps per
+       subcarrier, ``dec_ready`` held low, all give offset 137).
    * - 3
      - A column of six SRAMs (201.6 um) does not fit the 140 um far edge, and
        turning them by 90 degrees runs their M4 supply stripes parallel to the
@@ -87,7 +88,8 @@ First review
        511 unsearched.
      - moderate
      - ``OFFSET_LANES`` is 2, 4 or 8.
-     - L ``test=offset511``; model self-test at 2, 4 and 8.
+     - L ``test=gaps`` (frames at offsets 511 and 0); model self-test at 2,
+       4 and 8.
    * - 9
      - The throughput figures include pipeline latency, so the pure rates can
        never be printed, and nothing compared the rates.
@@ -100,13 +102,15 @@ First review
        before layout.
      - moderate
      - Its state is readable through the ring.
-     - L ``test=shift_fill``.
+     - L ``test=ring`` (shift fill of N pulses, LFSR read through the ring);
+       T ``test=shift_fill``.
    * - 11
      - With the fold's clock gated by ``tap_valid``, a reset during a tap gap
        leaves the frame counter stale, and the next acquisition ends early.
      - moderate
      - Every clock gate's enable includes the synchronized reset.
-     - L ``test=reset_core``.
+     - L ``test=core_reset`` (reset in a tap gap at frame 37, then a
+       different frame checked against the model).
 
 Second review
 -------------
@@ -135,7 +139,8 @@ Second review
        ports.
      - serious
      - ``dec_tap_zero`` shows each subcarrier's count 0 at a fixed latency.
-     - T ``test=offset_reference`` (marker timing).
+     - Every T run checks each ``dec_tap_zero`` pulse against the count-0
+       tap two edges earlier.
    * - 14
      - Scan ports had no phase reference, and a ``scan_en`` change after
        phase 1 left half the lanes one bit behind.
@@ -150,4 +155,6 @@ Second review
      - serious
      - Lane output ``seq_ready``; the top starts only when all are high; a
        BIST waits for idle and honours a start in flight.
-     - L ``test=bist_collision``.
+     - L ``test=bist`` (starts inside and after the hand-off window,
+       requests during an acquisition), L ``test=gaps``; T
+       ``test=backpressure`` (BIST requested during a search).
