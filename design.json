@@ -65,7 +65,8 @@
   "spec": "doc/plan.rst",
   "model": "model/willow_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "willow_lane"
   ],
   "platform": "asap7",
   "flow": {
