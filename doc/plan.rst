@@ -8,9 +8,9 @@ times. The top, ``willow_top``, captures the taps, joins the eight lanes'
 scores and returns one decision to the deframer. The core clock ``clk`` runs
 at 1.125 GHz (889 ps) in ASAP7.
 
-Ports, registers and the outcome of every collision are in the interface
-specification (doc/interface.rst). This document gives the function, the
-arithmetic, the clocking and the floorplan.
+Ports, registers and the outcome of every collision are in Willow-FAL
+interface. This document gives the function, the arithmetic, the clocking
+and the floorplan.
 
 Data flow
 ---------
@@ -321,7 +321,8 @@ The ring is a daisy chain of 8-bit stages on ``ring_clk`` (100 MHz),
 asynchronous to ``clk``. It runs from ``ring_in_*`` through the top's node and
 lanes 0 to 7 to ``ring_out_*``. Every node registers each byte and passes it on
 one ``ring_clk`` cycle later. The packet format and the register maps are in
-doc/interface.rst.
+Willow-FAL interface, sections Ring packet, Lane registers and Top
+registers.
 
 Ring registers live in the ring domain. Each node joins them to its core
 domain by a toggle handshake that runs all the time: the core side copies the

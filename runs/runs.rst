@@ -8,8 +8,8 @@ overflow where a global route was run, else the global placement overflow.
 No run has been routed in detail, so there is no DRC count yet; the top's
 column gives the violations of ``check_placement``. Area is the
 standard-cell area in um2, without tap cells. The records of each level's
-runs, with the tool lines, causes and fixes, are in
-willow_lane_placement.rst and willow_top_placement.rst. Every figure that
+runs, with the tool lines, causes and fixes, are in Lane runs through
+placement and Top placement runs. Every figure that
 crosses an SRAM rests on its typical-only view and is an estimate.
 
 .. list-table::
