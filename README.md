@@ -19,7 +19,7 @@ trees, routing, GDS and the whole sign-off run are the next work.
 
 ## Status
 
-Figures below come from the runs in runs/runs.rst and the benches, all on RTL
+Figures below come from the run table in runs/ and the benches, all on RTL
 commit d652c4a (the last RTL change), with flow and bench files as of the
 README's own commit.
 
