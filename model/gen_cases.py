@@ -73,6 +73,7 @@ def lane_scenarios():
 
 def check_lane(scenario, results):
     correlation = results["correlation"]
+    check_complements(correlation)
     if scenario["name"] == "tie_hypothesis":
         if not (correlation[:, 0] == correlation[:, 1]).all():
             raise AssertionError("hypotheses 0 and 1 must tie at every offset")
@@ -104,10 +105,30 @@ def top_scenarios():
          "staggers": [7, 70, 140, 210, 280, 350, 420, 490], "seed": 330},
         {"name": "top_tie_far", "offset": 96, "tie": 353, "hypotheses": [7, 6, 5, 4, 3, 2, 1, 0],
          "staggers": [500, 3, 96, 353, 11, 255, 129, 64], "seed": 340},
+        {"name": "near_tie_0", "offset": 260, "near": 139, "sides": "RWWRRWWR", "hypotheses": [3, 0, 6, 5, 1, 7, 2, 4],
+         "staggers": [33, 97, 161, 225, 289, 353, 417, 481], "seed": 350},
+        {"name": "near_tie_1", "offset": 53, "near": 52, "sides": "WRRWWRRW", "hypotheses": [6, 4, 1, 3, 7, 0, 5, 2],
+         "staggers": [410, 12, 301, 77, 188, 456, 230, 5], "seed": 360},
+        {"name": "near_tie_2", "offset": 430, "near": 429, "sides": "WWWWRRRR", "hypotheses": [2, 5, 0, 7, 4, 1, 6, 3],
+         "staggers": [128, 250, 372, 494, 104, 226, 348, 470], "seed": 370},
+        {"name": "near_tie_3", "offset": 291, "near": 178, "sides": "WWRRRRWW", "hypotheses": [1, 6, 3, 4, 2, 7, 0, 5],
+         "staggers": [60, 181, 302, 423, 32, 153, 274, 395], "seed": 380},
+        {"name": "near_tie_4", "offset": 4, "near": 3, "sides": "WRWRWRWR", "hypotheses": [5, 3, 0, 6, 2, 7, 4, 1],
+         "staggers": [7, 141, 275, 409, 31, 165, 299, 433], "seed": 390},
+        {"name": "near_tie_5", "offset": 117, "near": 2, "sides": "RRWWWWRR", "hypotheses": [0, 7, 1, 6, 2, 5, 3, 4],
+         "staggers": [99, 198, 297, 396, 495, 82, 181, 280], "seed": 400},
+        {"name": "near_tie_6", "offset": 366, "near": 305, "sides": "WRRWRWWR", "hypotheses": [4, 4, 2, 2, 6, 6, 0, 1],
+         "staggers": [11, 222, 433, 132, 343, 44, 255, 466], "seed": 410},
+        {"name": "near_tie_7", "offset": 483, "near": 480, "sides": "RWWRWRRW", "hypotheses": [7, 1, 5, 3, 6, 0, 4, 2],
+         "staggers": [300, 200, 100, 0, 411, 311, 211, 111], "seed": 420},
     ]
 
 
 def top_frames(scenario):
+    if "near" in scenario:
+        follows_winner = [side == "W" for side in scenario["sides"]]
+        return stimulus.near_tie_frames(scenario["offset"], scenario["near"], scenario["hypotheses"],
+                                        scenario["staggers"], follows_winner, scenario["seed"])
     frames = []
     for i, (hypothesis, stagger) in enumerate(zip(scenario["hypotheses"], scenario["staggers"])):
         seed = scenario["seed"] + i
@@ -121,11 +142,46 @@ def top_frames(scenario):
     return frames
 
 
+def check_near_tie(scenario, lanes):
+    # The runner-up sits one step below the winner, at a lower offset and in
+    # another offset lane, and every lane prefers the offset that its frame
+    # follows. A sum that loses or gains one bit then moves the decision.
+    winner, runner_up = scenario["offset"], scenario["near"]
+    totals = model.lane_sum(lanes)
+    if totals[winner] - totals[runner_up] != model.FRAMES:
+        raise AssertionError(f"{scenario['name']}: gap {totals[winner] - totals[runner_up]}, expected one step")
+    if runner_up >= winner or any(winner % n == runner_up % n for n in model.OFFSET_LANE_CHOICES):
+        raise AssertionError(f"{scenario['name']}: the runner-up must be lower and in another offset lane")
+    for lane, side in zip(lanes, scenario["sides"]):
+        own, other = (winner, runner_up) if side == "W" else (runner_up, winner)
+        if lane["best_score"][own] <= lane["best_score"][other]:
+            raise AssertionError(f"{scenario['name']}: a lane does not prefer the offset it follows")
+    third = max(totals[o] for o in range(model.POSITIONS) if o not in (winner, runner_up))
+    return totals[runner_up] - third
+
+
+def check_complements(correlation):
+    # C(o, h xor 2) = -C(o, h), so no best score and no total is negative.
+    if not (correlation[:, [h ^ 2 for h in range(model.HYPOTHESES)]] == -correlation).all():
+        raise AssertionError("hypotheses h and h xor 2 do not give opposite correlations")
+
+
+def winner_hypotheses(scenario, lanes):
+    # A lane that follows the runner-up reports whichever hypothesis is best at the winner.
+    if "near" in scenario:
+        return [lane["best_hyp"][scenario["offset"]] for lane in lanes]
+    return scenario["hypotheses"]
+
+
 def check_top(scenario, lanes, offset_lanes_choices=model.OFFSET_LANE_CHOICES):
-    expected = model.decision_for(scenario["offset"], scenario["hypotheses"])
+    for lane in lanes:
+        check_complements(lane["correlation"])
+    expected = model.decision_for(scenario["offset"], winner_hypotheses(scenario, lanes))
     for offset_lanes in offset_lanes_choices:
         model.check_decision(expected, model.top_decision(lanes, offset_lanes))
     totals = model.lane_sum(lanes)
+    if "near" in scenario:
+        return totals[scenario["offset"]], check_near_tie(scenario, lanes)
     others = [totals[o] for o in range(model.POSITIONS) if o not in (scenario["offset"], scenario.get("tie"))]
     margin = totals[scenario["offset"]] - max(others)
     if margin <= 0:
@@ -192,7 +248,8 @@ def generate(out):
         total, margin = check_top(scenario, lanes)
         if "follows" in scenario:
             check_contaminated(scenario, frames, frames_by_name[scenario["follows"]])
-        decision = model.decision_for(scenario["offset"], scenario["hypotheses"])
+        hypotheses = winner_hypotheses(scenario, lanes)
+        decision = model.decision_for(scenario["offset"], hypotheses)
         word = decision["offset"] | decision["rotation"] << 12 | decision["swap"] << 28
         for i, stagger in enumerate(scenario["staggers"]):
             word |= stagger << (36 + 12 * i)
@@ -201,10 +258,13 @@ def generate(out):
             top_taps.append(f"// {index} {scenario['name']} subcarrier {i}")
             top_taps.extend(hex_word(tap, 96) for tap in frame)
         tie = f", ties with offset {scenario['tie']}" if "tie" in scenario else ""
+        if "near" in scenario:
+            tie = (f", offset {scenario['near']} one step below, sides {scenario['sides']}, "
+                   f"sent with {scenario['hypotheses']}")
         follows = f", runs after {scenario['follows']}" if "follows" in scenario else ""
         summary.append(f"{index} {scenario['name']:12s} dec_offset {decision['offset']:3d} "
                        f"dec_rotation {decision['rotation']:04x} dec_swap {decision['swap']:02x} "
-                       f"hypotheses {scenario['hypotheses']} staggers {scenario['staggers']} "
+                       f"hypotheses {hypotheses} staggers {scenario['staggers']} "
                        f"total {total} margin {margin}{tie}{follows}")
 
     os.makedirs(out, exist_ok=True)

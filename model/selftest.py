@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import itertools
 import os
+import random
 import sys
 import traceback
 
@@ -8,6 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import numpy as np
 
+import gen_cases
 import stimulus
 import willow_model as model
 
@@ -145,6 +147,18 @@ def test_complement_negates():
     assert min(model.best_per_offset(correlation)[0]) >= 0
 
 
+def test_complement_check_rejects():
+    correlation = model.lane_results(stimulus.hypothesis_frame(2, 40, 9, seed=7), 9)["correlation"].copy()
+    gen_cases.check_complements(correlation)
+    correlation[40, 6] += 1
+    raised = False
+    try:
+        gen_cases.check_complements(correlation)
+    except AssertionError:
+        raised = True
+    assert raised
+
+
 def test_bounds_on_full_scale():
     frame = stimulus.hypothesis_frame(5, 300, 77, seed=1, weak=0, wrong=0, full_scale=True)
     hist = model.fold_frame(frame)
@@ -196,6 +210,35 @@ def test_offset_tie_frame():
     assert results["best_score"][201] == results["best_score"][202]
     assert results["best_hyp"][201] == results["best_hyp"][202] == 3
     assert results["best_score"][201] > max(s for o, s in enumerate(results["best_score"]) if o not in (201, 202))
+
+
+def test_reliability_edit():
+    rng = random.Random(6)
+    for _ in range(200):
+        symbol = tuple(rng.randint(-31, 31) or 1 for _ in range(4))
+        hypothesis = rng.randrange(model.HYPOTHESES)
+        weight = rng.randint(8, 31)
+        edited = stimulus.with_reliability(symbol, hypothesis, weight)
+        assert model.label(hypothesis, edited) == model.label(hypothesis, symbol)
+        assert model.reliability(hypothesis, edited) == weight
+
+
+def test_near_tie_frame():
+    staggers = [33, 97, 161, 225, 289, 353, 417, 481]
+    sides = [False, True, True, False, False, True, True, False]
+    frames = stimulus.near_tie_frames(260, 139, [3, 0, 6, 5, 1, 7, 2, 4], staggers, sides, seed=350)
+    lanes = [{"best_score": [int(v) for v in stimulus.best_scores(f, s)]} for f, s in zip(frames, staggers)]
+    full = model.lane_results(frames[1], staggers[1])
+    assert lanes[1]["best_score"] == full["best_score"]
+    scenario = {"name": "near", "offset": 260, "near": 139, "sides": "RWWRRWWR"}
+    assert gen_cases.check_near_tie(scenario, lanes) > 0
+    lanes[0]["best_score"][139] += model.FRAMES
+    raised = False
+    try:
+        gen_cases.check_near_tie(scenario, lanes)
+    except AssertionError:
+        raised = True
+    assert raised
 
 
 def test_batch_packing():

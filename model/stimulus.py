@@ -1,13 +1,22 @@
 import random
 
+import numpy as np
+
 from willow_model import (
+    FRAMES,
     POSITIONS,
     SYMBOLS_PER_TAP,
     TAP_ROWS,
     frame_label,
     inverse_transform,
+    label,
+    metric,
     pack_tap,
+    reliability,
+    split,
+    transform,
     unpack_tap,
+    weights,
 )
 
 
@@ -121,3 +130,73 @@ def shared_y_frame(offset, stagger, seed):
 
 def zero_frame():
     return [0] * TAP_ROWS
+
+
+# NEAR TIES
+
+def with_reliability(symbol, hypothesis, weight):
+    """The symbol with its label under the hypothesis kept and its reliability set to weight."""
+    dimensions = list(transform(hypothesis, split(symbol)))
+    sizes = [size for _, size in dimensions[:3]]
+    weakest = sizes.index(min(sizes))
+    for d in range(3):
+        bit, size = dimensions[d]
+        dimensions[d] = (bit, weight if d == weakest else max(size, weight))
+    return tuple(-size if bit else size for bit, size in inverse_transform(hypothesis, tuple(dimensions)))
+
+
+def best_scores(frame, stagger):
+    # Same as a full accumulation of the repeated frame, without folding 8192 taps.
+    scores = [metric(symbol) for tap in frame for symbol in unpack_tap(tap)]
+    correlation = weights(stagger) @ (FRAMES * np.array(scores, dtype=np.int64))
+    return correlation.max(axis=1)
+
+
+def near_tie_frames(winner, runner_up, hypotheses, staggers, follows_winner, seed, attempts=2000):
+    """Frames whose lane sums at winner lead those at runner_up by exactly one step.
+
+    Lanes with follows_winner set carry a frame at the winner's offset and the
+    others one at the runner-up's, so the lanes disagree while the sums almost
+    tie. One step is one unit of reliability at one position in every frame of
+    the accumulation (FRAMES). The first lane that follows the winner is
+    trimmed, one symbol at a time, until the gap is exactly one step.
+    """
+    rng = random.Random(seed)
+    frames = []
+    for i, (hypothesis, stagger) in enumerate(zip(hypotheses, staggers)):
+        offset = winner if follows_winner[i] else runner_up
+        frames.append(hypothesis_frame(hypothesis, offset, stagger, seed + i))
+    trimmed = follows_winner.index(True)
+    hypothesis = hypotheses[trimmed]
+    stagger = staggers[trimmed]
+    others = sum(best_scores(frames[i], staggers[i]) for i in range(len(frames)) if i != trimmed)
+
+    def gap():
+        totals = others + best_scores(frames[trimmed], stagger)
+        return int(totals[winner] - totals[runner_up])
+
+    current = gap()
+    positions = list(range(POSITIONS))
+    rng.shuffle(positions)
+    for attempt in range(attempts):
+        if current == FRAMES:
+            return frames
+        position = positions[attempt % POSITIONS]
+        row, j = divmod(position, SYMBOLS_PER_TAP)
+        symbols = unpack_tap(frames[trimmed][row])
+        symbol = symbols[j]
+        if label(hypothesis, symbol) != frame_label(position, winner, stagger):
+            continue
+        weight = reliability(hypothesis, symbol)
+        wanted = max(8, min(31, weight - (current - FRAMES) // FRAMES))
+        if wanted == weight:
+            continue
+        previous = frames[trimmed][row]
+        symbols[j] = with_reliability(symbol, hypothesis, wanted)
+        frames[trimmed][row] = pack_tap(symbols)
+        trial = gap()
+        if abs(trial - FRAMES) < abs(current - FRAMES):
+            current = trial
+        else:
+            frames[trimmed][row] = previous
+    raise AssertionError(f"no near tie of offsets {winner} and {runner_up} within {attempts} trims")
