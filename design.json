@@ -49,16 +49,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=offset_reference +seed=1",
-      "+test=offset_reference +seed=2",
-      "+test=backpressure +seed=3",
-      "+test=core_reset +seed=4",
-      "+test=ring_reset +seed=5",
-      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=resets +seed=7",
+      "+test=offset_reference +seed=1 +near_tie=0",
+      "+test=offset_reference +seed=2 +near_tie=1",
+      "+test=backpressure +seed=3 +near_tie=2",
+      "+test=core_reset +seed=4 +near_tie=3",
+      "+test=ring_reset +seed=5 +near_tie=4",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +near_tie=5",
+      "+test=resets +seed=7 +near_tie=6",
       "+test=bist +seed=8 +sram_stuck_path=u_lane5.u_bank.g_sram[4]. +sram_stuck_bit=40 +fault_lane=5 +fault_sram=4",
       "+test=bist +seed=12 +sram_stuck_path=.g_sram[1]. +sram_stuck_bit=22 +fault_every_lane +fault_sram=1",
-      "+test=ring +seed=9",
+      "+test=ring +seed=9 +near_tie=7",
       "+test=shift_fill +seed=10"
     ]
   },

@@ -5,7 +5,7 @@ package top_bench_pkg;
   localparam int ROWS             = 128;     // taps in one frame
   localparam int POSITIONS        = 512;
   localparam int ACCUMULATE_TAPS  = 64 * ROWS;
-  localparam int SCENARIOS        = 5;
+  localparam int SCENARIOS        = 13;
 
   // RATES
   localparam int ACQUISITION_PURE = 24576;   // 8,192 accumulate + 16,384 search

@@ -11,6 +11,8 @@ module willow_top_tb;
   localparam int TOP_EDGE     = 2;
   localparam int TOP_TIE_NEAR = 3;
   localparam int TOP_TIE_FAR  = 4;
+  localparam int NEAR_TIE     = 5;           // near_tie_0 to near_tie_7 follow in order
+  localparam int NEAR_TIES    = 8;
 
   // CROSSINGS
   localparam int SETTLE_CYCLES = 160;        // a ring write reaches the core, a snapshot the ring (about 60 ns each)
@@ -178,9 +180,13 @@ module willow_top_tb;
   // RUN
   string test = "";
   int    watchdog_cycles = 0;
+  int    near_tie = -1;
 
   initial begin
     if (!$value$plusargs("test=%s", test)) fail("bench: no +test given");
+    if ($value$plusargs("near_tie=%d", near_tie) && (near_tie < 0 || near_tie >= NEAR_TIES)) begin
+      fail($sformatf("bench: +near_tie=%0d, expected 0 to %0d", near_tie, NEAR_TIES - 1));
+    end
     random_state = seed * 32'd747796405 + 32'd1;
     u_taps.seed(seed);
     u_decision.random_state = seed * 32'd2891336453 + 32'd7;
@@ -200,6 +206,7 @@ module willow_top_tb;
       "shift_fill":       run_shift_fill();
       default:            fail($sformatf("bench: unknown test %s", test));
     endcase
+    if (near_tie >= 0) run_near_ties(near_tie);
     u_ring.drain();
     if (!failed) begin
       $display("[%0t ps] %0d decisions, %0d dec_tap_zero pulses, %0d ring packets lost on purpose", $time, u_decision.decisions.size(), u_taps.zero_pulses, u_ring.packets_lost);
@@ -222,6 +229,7 @@ module willow_top_tb;
       "ring", "shift_fill":   limit = 90000;
       default:                limit = 40000;
     endcase
+    if ($test$plusargs("near_tie=")) limit += 4 * ACQUISITION_GOAL;
     if ($value$plusargs("watchdog=%d", watchdog_cycles)) limit = watchdog_cycles;
     repeat (limit) @(posedge clk);
     fail($sformatf("watchdog: test %s did not finish within %0d clk cycles", test, limit));
@@ -361,9 +369,9 @@ module willow_top_tb;
     return u_taps.zero_edge_near(0, u_decision.decisions[index].edge_index - cycles, u_decision.decisions[index].edge_index - cycles);
   endfunction
 
-  // One offset tie as the first acquisition after a core reset, with one
-  // scenario frame in every period frames.
-  task automatic tie_trial(input int s, input int period, input int phase, input bit gaps);
+  // One offset tie or near tie as the first acquisition after a core reset,
+  // with one scenario frame in every period frames.
+  task automatic tie_trial(input int s, input int period, input int phase, input bit gaps, input string kind = "offset tie");
     int    count = u_decision.decisions.size();
     string how = "";
     if (gaps) how = ", in gaps";
@@ -375,9 +383,22 @@ module willow_top_tb;
     else u_taps.set_all(100);
     u_decision.ready_percent = 100;
     set_run(1'b1);
-    wait_decision(count + 1, 2 * ACQUISITION_GOAL, "decision of an offset tie");
-    check_decision(count, s, $sformatf("offset tie with the scenario in frame %0d of every %0d%s", phase, period, how));
+    wait_decision(count + 1, 2 * ACQUISITION_GOAL, {"decision of the ", kind});
+    check_decision(count, s, $sformatf("%s with the scenario in frame %0d of every %0d%s", kind, phase, period, how));
     set_run(1'b0);
+  endtask
+
+  // NEAR TIES
+  // The winner of a near tie leads a lower offset in another offset lane by
+  // one step, and the lanes are split between the two offsets, so clearing a
+  // sum bit that is set at the winner, or setting one that is clear at the
+  // runner-up, moves the decision. +near_tie=n runs near tie n in full frames,
+  // where one step is 64, and near tie n + 4 in one frame of every 64, where
+  // it is 1, so the low bits of every sum count too.
+  task automatic run_near_ties(input int first);
+    int single = (first + NEAR_TIES / 2) % NEAR_TIES;
+    tie_trial(NEAR_TIE + first, 1, 0, 1'b0, "near tie");
+    tie_trial(NEAR_TIE + single, 64, int'(next_random(random_state) % 64), 1'b1, "near tie");
   endtask
 
   // WORKLOAD
@@ -530,6 +551,10 @@ module willow_top_tb;
       fail($sformatf("lane 6 STATUS: %02h with a BIST requested during the search, expected search with BIST pending and not done", value));
     end
 
+    // Every lane then runs a BIST straight after an acquisition, with no core
+    // reset between. Lane 6's second request merges with its waiting one.
+    u_ring.broadcast(1'b1, BIST_CMD, 8'h01, value);
+
     wait_decision(1, 20000, "decision of offset 511");
     check_decision(0, TOP_EDGE, "acquisition of offset 511");
     if (u_decision.ready_without_valid == 0) fail("bench: dec_ready was never high without dec_valid");
@@ -541,6 +566,10 @@ module willow_top_tb;
     expect_lane_state(6, LANE_IDLE, "while its BIST runs in the decision wait");
     poll_bist_done(6, 8000);
     u_ring.expect_read(7, BIST_FAIL, 8'h3F, 8'h00, "lane 6 BIST_FAIL after a BIST that waited for the search");
+    for (int lane = 0; lane < LANES; lane++) begin
+      poll_bist_done(lane, 8000);
+      u_ring.expect_read(lane + 1, BIST_FAIL, 8'h3F, 8'h00, $sformatf("lane %0d BIST_FAIL after a BIST that followed the search", lane));
+    end
     wait_cycles(hold / 2);
     expect_top_state(TOP_WAITING, "after the BIST while the decision waits");
 
