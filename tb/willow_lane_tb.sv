@@ -88,12 +88,14 @@ module willow_lane_tb;
   // In shift the lane clock keeps its 444 ps pulse and comes once in four core cycles.
   bit  shift_clock = 1'b0;
   real clk_high_ns = 0.0;
+  real shift_period_ns = 0.0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
+    if (!$value$plusargs("shift_period_ns=%f", shift_period_ns)) shift_period_ns = 4.0 * period_ns;
     clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
     forever begin
-      #(shift_clock ? 4.0 * period_ns - clk_high_ns : period_ns - clk_high_ns);
+      #(shift_clock ? shift_period_ns - clk_high_ns : period_ns - clk_high_ns);
       clk = 1'b1;
       #(clk_high_ns);
       clk = 1'b0;
@@ -805,6 +807,9 @@ module willow_lane_tb;
 
   // Reset the ring before the LFSR is read, because scan shifting leaves chain data in the
   // ring node of the netlist.
+  realtime fill_start_ns = 0.0;
+  realtime fill_end_ns = 0.0;
+
   task automatic shift_fill(int steps);
     logic [7:0] low;
     logic [7:0] high;
@@ -829,11 +834,13 @@ module willow_lane_tb;
       scan_in = random_word();
     end
     scan_fill = 1'b1;
+    fill_start_ns = $realtime;
     repeat (steps) begin
       step(1);
       scan_in = random_word();
     end
     scan_fill = 1'b0;
+    fill_end_ns = $realtime;
     repeat (4) begin
       step(1);
       scan_in = random_word();
@@ -1517,6 +1524,30 @@ module willow_lane_tb;
     expect_read(BIST_FAIL, 8'h01 << faulty, 8'h3F, $sformatf("second BIST with a stuck bit in SRAM %0d", faulty));
   endtask
 
+  // SHIFT WORKLOAD
+  // Full-rate shift with the LFSR filling every chain, then an acquisition from a core reset,
+  // which must find its frame as if no shift had happened.
+  localparam int SHIFT_FILL_CYCLES = 2000;
+
+  task automatic test_shift_fill();
+    int s = scenario("hyp_5");
+    shift_fill(SHIFT_FILL_CYCLES);
+    $display("FIGURE shift_start_ns %0d", longint'(fill_start_ns));
+    $display("FIGURE shift_end_ns %0d", longint'(fill_end_ns));
+    $display("FIGURE shift_fill_cycles %0d", SHIFT_FILL_CYCLES);
+
+    monitor_on = 1'b1;
+    core_reset(RESET_CYCLES, 1'b1);
+    wait_ns(CROSSING_NS);
+    expect_lfsr(LFSR_SEED, "LFSR after the core reset");
+    prepare(s);
+    tap_scenario = s;
+    tap_density = 100;
+    wait_ns(CROSSING_NS);
+    acquire(s);
+    check_winner(s);
+  endtask
+
   // WATCHDOG
   int budget_us = 0;
 
@@ -1550,6 +1581,7 @@ module willow_lane_tb;
       "ring":       budget_us = 60;
       "bist":       budget_us = 150;
       "bist_fault": budget_us = 40;
+      "shift_fill": budget_us = 80;
       default:      fail({"unknown test ", test_name});
     endcase
 
@@ -1563,6 +1595,7 @@ module willow_lane_tb;
       "ring":       test_ring();
       "bist":       test_bist();
       "bist_fault": test_bist_fault();
+      "shift_fill": test_shift_fill();
       default: ;
     endcase
 
