@@ -1,0 +1,257 @@
+// Zero-delay models of the kit's sequential cells, under their RVT names.
+
+// FLOPS
+// Outputs move through nonblocking assignments, so a clock edge reaches every flop through
+// the zero-delay tree before any output changes. The kit's models change them in the same
+// step as the clock and race across tree branches.
+
+module DFFHQNx1_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+
+  always @(posedge CLK) QN <= ~D;
+endmodule
+
+module DFFHQNx2_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+
+  always @(posedge CLK) QN <= ~D;
+endmodule
+
+module DFFHQNx3_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+
+  always @(posedge CLK) QN <= ~D;
+endmodule
+
+module DFFHQx4_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+
+  always @(posedge CLK) Q <= D;
+endmodule
+
+module DFFLQNx1_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+
+  always @(negedge CLK) QN <= ~D;
+endmodule
+
+module DFFLQNx2_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+
+  always @(negedge CLK) QN <= ~D;
+endmodule
+
+module DFFLQNx3_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+
+  always @(negedge CLK) QN <= ~D;
+endmodule
+
+module DFFLQx4_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+
+  always @(negedge CLK) Q <= D;
+endmodule
+
+// SCAN FLOPS
+
+module SDFHx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFHx2_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFHx3_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFLx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+
+  always @(negedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFLx2_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+
+  always @(negedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFLx3_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+
+  always @(negedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFLx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+
+  always @(negedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+// LATCHES
+
+module DHLx1_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+
+  always @(CLK or D) if (CLK) Q <= D;
+endmodule
+
+module DHLx2_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+
+  always @(CLK or D) if (CLK) Q <= D;
+endmodule
+
+module DHLx3_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+
+  always @(CLK or D) if (CLK) Q <= D;
+endmodule
+
+module DLLx1_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+
+  always @(CLK or D) if (!CLK) Q <= D;
+endmodule
+
+module DLLx2_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+
+  always @(CLK or D) if (!CLK) Q <= D;
+endmodule
+
+module DLLx3_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+
+  always @(CLK or D) if (!CLK) Q <= D;
+endmodule
+
+// CLOCK GATES
+// The enable latch is open while CLK is low, so GCLK never cuts a pulse.
+
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enabled;
+
+  always @(CLK or ENA or SE) if (!CLK) enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
+
+module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enabled;
+
+  always @(CLK or ENA or SE) if (!CLK) enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
+
+module ICGx2p67DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enabled;
+
+  always @(CLK or ENA or SE) if (!CLK) enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
+
+module ICGx3_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enabled;
+
+  always @(CLK or ENA or SE) if (!CLK) enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
+
+module ICGx4DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enabled;
+
+  always @(CLK or ENA or SE) if (!CLK) enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
+
+module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enabled;
+
+  always @(CLK or ENA or SE) if (!CLK) enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
+
+module ICGx5_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enabled;
+
+  always @(CLK or ENA or SE) if (!CLK) enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
+
+module ICGx5p33DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enabled;
+
+  always @(CLK or ENA or SE) if (!CLK) enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
+
+module ICGx6p67DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enabled;
+
+  always @(CLK or ENA or SE) if (!CLK) enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
+
+module ICGx8DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enabled;
+
+  always @(CLK or ENA or SE) if (!CLK) enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
