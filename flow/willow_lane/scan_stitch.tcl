@@ -149,7 +149,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set latch [odb::dbInst_create $block [$db findMaster $::env(LOCKUP_CELL)] scan_lockup_${chain}_$index]
       [$latch findITerm CLK] connect $previous_clock
       [$latch findITerm D] connect $net
-      set net [odb::dbNet_create $block scan_lockup_${chain}_$index]
+      set net [odb::dbNet_create $block scan_lockup_${chain}_${index}_q]
       [$latch findITerm Q] connect $net
       lassign [centre $previous_flop] x y
       $latch setLocation $x $y

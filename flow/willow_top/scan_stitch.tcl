@@ -85,7 +85,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] scan_lockup_$lockups]
       [$latch findITerm D] connect $previous_net
       [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
-      set previous_net [odb::dbNet_create $block scan_lockup_$lockups]
+      set previous_net [odb::dbNet_create $block scan_lockup_${lockups}_q]
       [$latch findITerm Q] connect $previous_net
       $latch setLocation {*}[$inst getLocation]
       $latch setPlacementStatus PLACED
