@@ -7,7 +7,7 @@ LANE_RTL      ?= $(CURDIR)/rtl
 OPENROAD      ?= openroad
 SIGNOFF       ?= signoff
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-check lane-early lane-picture FORCE
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-check lane-early lane-picture FORCE
 
 # A stage reruns when the hash of its inputs changes, not on a newer time
 # stamp. Each stamp also holds the stamp of the stage before, so a change
@@ -80,10 +80,26 @@ $(eval $(call lane_stage,detail_place,scan_stitch,))
 
 lane-floorplan: $(LANE_BUILD)/pdn.odb
 
-# The clock tree is the next stage's, and stays out of lane-place until then.
+# CLOCK TREE AND ROUTING
 $(eval $(call lane_stage,cts,detail_place,))
+$(eval $(call lane_stage,cts_repair,cts,))
+$(eval $(call lane_stage,global_route,cts_repair,))
+$(eval $(call lane_stage,detail_route,global_route,))
+$(eval $(call lane_stage,final,detail_route,))
 
-lane-cts: $(LANE_BUILD)/cts.odb
+lane-cts: $(LANE_BUILD)/cts_repair.odb
+lane-route: $(LANE_BUILD)/final.odb
+
+# GDS
+# The platform's stream script merges the cells' layouts under the DEF.
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/stamps/final | $(LANE_BUILD)/final.odb
+	mkdir -p $(LANE_RESULTS)
+	cp $(LANE_BUILD)/final.def $(LANE_RESULTS)/6_final.def
+	$(LANE_ORFS) GDS_ALLOW_EMPTY="fake.*" do-gds > $(LANE_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -30 $(LANE_BUILD)/logs/gds.log; exit 1; }
+	cp $(LANE_RESULTS)/6_final.gds $@
+
+lane-gds: $(LANE_BUILD)/final.gds
 
 # TIMING REPORT
 LANE_MODES = func capture shift flow

@@ -42,7 +42,11 @@ set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The lane's timing views are written with no input drivers, because the
+# timing model would count the driver into every arc and the top has its own.
+if {![info exists ::sdc_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3 [all_outputs]
 
 # PORT BUDGETS
@@ -92,8 +96,10 @@ if {$sdc_mode eq "flow"} {
   # is timed on ring_clk only in the mode where its register runs on
   # ring_clk, so a ring port never meets a register on the other clock.
   set_false_path -from [get_clocks ring_clk] -through $ring_inputs -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -through $ring_inputs -to [get_clocks ring_clk]
   # The same holds for the ring outputs.
   set_false_path -from [get_clocks clk] -through $ring_outputs -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -through $ring_outputs -to [get_clocks clk]
 }
 
 # TEST

@@ -47,6 +47,14 @@ export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS     = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_LEAD = 40
 
+# REPAIR
+# Margins in ps, for both corners after the tree.
+export SETUP_MARGIN = 5
+export HOLD_MARGIN  = 10
+
+# FINISHING
+export GDS_ALLOW_EMPTY = fake.*
+
 # SCAN
 export SCAN_CHAINS      = 8
 export SCAN_HEAD_CELLS  = *u_scan_head.u_cell

@@ -13,14 +13,59 @@ foreach inst [$block getInsts] {
 set sram_net [[lindex $sram_pins 0] getNet]
 
 # TREE
+# The tree builder would balance the SRAM pins on a macro tree and delay
+# every register branch to match it. The SRAM pins are left out of the
+# register tree and get a small tree of their own behind their gate.
+foreach iterm $sram_pins {
+  $iterm disconnect
+}
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable -repair_clock_nets
+
+# SRAM TREE
+# Each SRAM's two clock pins load about 50 fF, so every SRAM gets a buffer
+# next to its pins, fed from a buffer in front of its column. The gate drives
+# both column buffers, so that the SRAM branch stays short enough to lead.
+set db [ord::get_db]
+set buffer_master [$db findMaster $::env(CTS_ROOT_BUFFER)]
+
+proc sram_clock_buffer {name x y in_net} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $::buffer_master $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $in_net
+  set out_net [odb::dbNet_create [ord::get_db_block] ${name}_out]
+  $out_net setSigType CLOCK
+  [$buffer findITerm Y] connect $out_net
+  return $out_net
+}
+
+set columns [dict create]
+foreach {read_pin write_pin} $sram_pins {
+  lassign [$read_pin getAvgXY] found read_x read_y
+  lassign [$write_pin getAvgXY] found write_x write_y
+  set column [lindex [[$read_pin getInst] getLocation] 0]
+  dict lappend columns $column [list $read_pin $write_pin [expr {max($read_x, $write_x)}] [expr {($read_y + $write_y) / 2}]]
+}
+
+set index 0
+foreach {column members} $columns {
+  set ys [lmap member $members {lindex $member 3}]
+  set column_x [expr {[tcl::mathfunc::max {*}[lmap member $members {lindex $member 2}]] + 4000}]
+  set column_net [sram_clock_buffer sram_clock_column_$index $column_x [lindex $ys 1] $sram_net]
+  foreach member $members {
+    lassign $member read_pin write_pin x y
+    set leaf_net [sram_clock_buffer sram_clock_leaf_[[$read_pin getInst] getId] [expr {$x + 1500}] $y $column_net]
+    $read_pin connect $leaf_net
+    $write_pin connect $leaf_net
+  }
+  incr index
+}
 
 # SRAM BRANCH
-# The tree builder balances the SRAM gate's small tree with the register
-# trees. The gate's clock input is then moved to the ungated tree net whose
-# arrival puts the SRAM pins about 40 ps ahead of the mean register arrival,
-# which keeps the SRAM inputs' 50 ps hold out of the hold buffers.
+# The gate's clock input is moved to the ungated tree net whose arrival puts
+# the SRAM pins about 40 ps ahead of the mean register arrival, which keeps
+# the SRAM inputs' 50 ps hold out of the hold buffers.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement

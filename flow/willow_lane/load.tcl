@@ -37,3 +37,41 @@ proc lane_connect_supplies {} {
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
 }
+
+# Repair after the tree sees both corners, SS for setup and FF for hold.
+proc lane_read_corners {} {
+  source $::env(PLATFORM_TCL)
+  define_corners slow fast
+  foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+}
+
+# The port budgets follow the tree once it is built, so the SDC is read
+# with clock_tree_built set.
+proc lane_open_routed {stage} {
+  lane_read_corners
+  read_db $::lane_build/$stage.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  source $::env(SET_RC_TCL)
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc lane_report {stage} {
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set worst 1e9
+      foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+      puts [format "%s %s %s worst slack %.1f ps" $stage $corner [dict get {max setup min hold} $side] $worst]
+    }
+  }
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}

@@ -16,10 +16,20 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
 # LANE DATABASE
+# The constraints leave the input drivers out here, since the model would
+# count them into every arc. A routed lane brings its tree and SPEF.
 read_db $::env(LANE_ODB)
+set routed [expr {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""}]
+set ::sdc_views 1
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(LANE_SDC_DIR)/$mode.sdc
 source $platform/setRC.tcl
-if {[llength [[ord::get_db_block] getInsts]]} {
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(LANE_SPEF)
+} elseif {[llength [[ord::get_db_block] getInsts]]} {
   estimate_parasitics -placement
 }
 
