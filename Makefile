@@ -12,6 +12,7 @@ all: lane-place top-place
 -include flow/lane.mk
 -include flow/top.mk
 -include flow/xcheck.mk
+-include flow/handoff.mk
 
 # MODEL AND VECTORS
 model:

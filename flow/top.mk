@@ -6,7 +6,7 @@ TOP_THREADS ?= 4
 OPENROAD    ?= openroad
 TOP_OPENROAD = $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
 
-.PHONY: top-synth top-views top-floorplan top-place top-early top-picture FORCE
+.PHONY: top-synth top-views top-floorplan top-place top-cts top-route top-gds top-bumps top-early top-picture FORCE
 
 # A stage reruns when the hash of its inputs changes, not on a newer time stamp.
 top_hash = mkdir -p $(@D) && cat $(1) | sha256sum > $@.new && \
@@ -34,25 +34,29 @@ top-synth: $(TOP_BUILD)/synth.v
 
 # LANE VIEWS
 # Written from the lane's furthest database that has its pins and grid, one
-# session for each mode and corner. The lane's constraints put no driving
-# cell on its clock ports. The database is copied first, because the lane's
-# flow may replace it while the six sessions run.
-TOP_LANE_STAGES = detail_place global_place scan_swap pdn
+# session for each mode and corner, with the routed lane's SPEF once it
+# exists. The database is copied first, because the lane's flow may replace
+# it while the nine sessions run.
+TOP_LANE_STAGES = final detail_place global_place scan_swap pdn
 TOP_LANE_ODB  ?= $(firstword $(wildcard $(TOP_LANE_STAGES:%=build/willow_lane/%.odb)))
+TOP_LANE_SPEF ?= $(if $(filter %/final.odb,$(TOP_LANE_ODB)),build/willow_lane/final.spef)
 TOP_LANE_SDC  ?= constraints/willow_lane
 TOP_VIEWS      = $(TOP_BUILD)/views/willow_lane.lef \
                  $(foreach mode,func shift capture,$(foreach corner,slow fast typical,$(TOP_BUILD)/views/willow_lane_$(mode)_$(corner).lib))
 
 ifneq ($(TOP_LANE_ODB),)
 $(TOP_BUILD)/stamps/views: FORCE
-	@$(call top_hash,$(TOP_LANE_ODB) $(wildcard $(TOP_LANE_SDC)/*.sdc) $(TOP_FLOW)/views.tcl)
+	@$(call top_hash,$(TOP_LANE_ODB) $(TOP_LANE_SPEF) $(wildcard $(TOP_LANE_SDC)/*.sdc) flow/willow_lane/views.tcl)
 
 $(TOP_VIEWS) &: $(TOP_BUILD)/stamps/views
 	mkdir -p $(TOP_BUILD)/views $(TOP_BUILD)/logs
 	cp $(TOP_LANE_ODB) $(TOP_BUILD)/views/lane_source.odb
+	$(if $(TOP_LANE_SPEF),cp $(TOP_LANE_SPEF) $(TOP_BUILD)/views/lane_source.spef)
 	for mode in func shift capture; do for corner in SS FF TT; do \
-	  LANE_MODE=$$mode LANE_CORNER=$$corner LANE_ODB=$(TOP_BUILD)/views/lane_source.odb LANE_SDC_DIR=$(TOP_LANE_SDC) VIEWS_DIR=$(TOP_BUILD)/views \
-	    $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl > $(TOP_BUILD)/logs/views_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  LANE_MODE=$$mode LANE_CORNER=$$corner LANE_ODB=$(TOP_BUILD)/views/lane_source.odb \
+	  LANE_SPEF=$(if $(TOP_LANE_SPEF),$(TOP_BUILD)/views/lane_source.spef) \
+	  LANE_SDC_DIR=$(TOP_LANE_SDC) VIEWS_DIR=$(TOP_BUILD)/views \
+	    $(TOP_OPENROAD) flow/willow_lane/views.tcl > $(TOP_BUILD)/logs/views_$${mode}_$$corner.log 2>&1 || exit 1; \
 	done; done
 else
 $(TOP_VIEWS):
@@ -72,7 +76,7 @@ $(TOP_BUILD)/stamps/$(1): FORCE
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1) $(3)
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	TOP_IN=$(3) TOP_OUT=$$@ $(TOP_OPENROAD) $(TOP_FLOW)/$(2).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 || \
+	TOP_IN=$(3) TOP_OUT=$$@ $(4) $(TOP_OPENROAD) $(TOP_FLOW)/$(2).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 || \
 	  { tail -30 $(TOP_BUILD)/logs/$(1).log; rm -f $$@; exit 1; }
 endef
 
@@ -92,6 +96,33 @@ $(eval $(call top_stage,6_scan_swap,scan_swap,$(TOP_BUILD)/5_pdn.odb))
 $(eval $(call top_stage,7_global_place,global_place,$(TOP_BUILD)/6_scan_swap.odb))
 $(eval $(call top_stage,8_scan_stitch,scan_stitch,$(TOP_BUILD)/7_global_place.odb))
 $(eval $(call top_stage,9_detail_place,detail_place,$(TOP_BUILD)/8_scan_stitch.odb))
+
+# The tree is built at SS alone, and from its repair on both corners are
+# loaded together.
+$(eval $(call top_stage,10_cts,cts,$(TOP_BUILD)/9_detail_place.odb))
+$(eval $(call top_stage,11_cts_repair,cts_repair,$(TOP_BUILD)/10_cts.odb,TOP_CORNER=both TOP_TREE=1))
+$(eval $(call top_stage,12_global_route,global_route,$(TOP_BUILD)/11_cts_repair.odb,TOP_CORNER=both TOP_TREE=1))
+$(eval $(call top_stage,13_detail_route,detail_route,$(TOP_BUILD)/12_global_route.odb,TOP_CORNER=both TOP_TREE=1))
+$(eval $(call top_stage,14_final,final,$(TOP_BUILD)/13_detail_route.odb,TOP_CORNER=both TOP_TREE=1))
+
+top-cts: $(TOP_BUILD)/11_cts_repair.odb
+top-route: $(TOP_BUILD)/14_final.odb
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/14_final.odb
+	cp $< $@
+
+# GDS
+# The platform's stream script merges the cells' and the lane's layouts
+# under the DEF.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb build/willow_lane/final.gds
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/final.def $(TOP_RESULTS)/6_final.def
+	$(TOP_ORFS) GDS_ALLOW_EMPTY="fake.*" ADDITIONAL_LEFS="$(CURDIR)/$(TOP_BUILD)/views/willow_lane.lef" \
+	  ADDITIONAL_GDS="$(CURDIR)/build/willow_lane/final.gds" do-gds > $(TOP_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+top-gds: $(TOP_BUILD)/final.gds
 
 top-floorplan: $(TOP_BUILD)/6_scan_swap.odb
 
@@ -130,3 +161,10 @@ top-picture: doc/images/willow_top_placed.png
 # CI does not place the top, so the early run reads the synthesized netlist.
 top-early: $(TOP_BUILD)/synth.v $(TOP_VIEWS)
 	signoff run signoff/willow_top.toml --early $(TOP_BUILD)/synth.v -j $(TOP_THREADS) --out build/signoff-early/willow_top
+
+# BUMP FEED POINTS
+# Sign-off's drop run is fed at the bumps. The feed points are generated from
+# the grid and committed, and the target fails when they differ.
+top-bumps: $(TOP_BUILD)/5_pdn.odb
+	$(OPENROAD) -exit -no_init -python scripts/bumps.py --odb $< --out signoff/willow_top_bumps.toml
+	git diff --exit-code -- signoff/willow_top_bumps.toml

@@ -71,7 +71,11 @@ set_timing_derate -cell_delay -early 0.90 $typical_cells
 set_timing_derate -cell_delay -late 1.10 $typical_cells
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written with no input drivers, because the
+# timing model would count the driver into every arc.
+if {![info exists ::sdc_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # PORT BUDGETS

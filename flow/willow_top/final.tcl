@@ -1,0 +1,27 @@
+source flow/willow_top/load.tcl
+
+# FILL
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $::env(TOP_OUT)
+write_def build/willow_top/final.def
+write_verilog build/willow_top/final.v
+
+# PARASITICS
+# M8 and M9 carry no resistance in the platform, which stops extraction.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/willow_top/final.spef
+read_spef build/willow_top/final.spef
+foreach sta_corner {slow fast} {
+  puts "final, corner $sta_corner"
+  report_worst_slack -max -corner $sta_corner
+  report_worst_slack -min -corner $sta_corner
+}
+report_tns
+report_clock_skew

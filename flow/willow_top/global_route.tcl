@@ -1,0 +1,28 @@
+source flow/willow_top/load.tcl
+
+# ROUTE
+# Top signals route on M2 to M7, and M8 and M9 carry only supply.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+pin_access
+global_route -verbose -congestion_report_file build/willow_top/reports/global_route_congestion.rpt
+estimate_parasitics -global_routing
+
+# REPAIR
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+global_connect
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/willow_top/reports/global_route_repair_congestion.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+foreach sta_corner {slow fast} {
+  puts "global route, corner $sta_corner"
+  report_worst_slack -max -corner $sta_corner
+  report_worst_slack -min -corner $sta_corner
+}
+report_tns
+write_db $::env(TOP_OUT)
