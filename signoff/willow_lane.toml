@@ -1,9 +1,15 @@
-include = "signoff/willow_lane.limits.toml"
+include = ["signoff/willow_lane.limits.toml", "signoff/willow_lane_$workload.toml"]
 design = "designs/willow_lane.json"
+
+# The workload picks the power and drop run: acquisition (the default) or
+# shift, with -D workload=shift.
+[vars]
+workload = "acquisition"
 
 [files]
 synth = "build/willow_lane/synth.v"
-odb = "build/willow_lane/detail_place.odb"
+odb = "build/willow_lane/final.odb"
+gds = "build/willow_lane/final.gds"
 
 [[mode]]
 name = "func"

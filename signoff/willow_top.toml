@@ -1,9 +1,15 @@
-include = "signoff/willow_top.limits.toml"
+include = ["signoff/willow_top.limits.toml", "signoff/willow_top_$workload.toml", "signoff/willow_top_bumps.toml"]
 design = "design.json"
+
+# The workload picks the power and drop run: acquisition (the default) or
+# shift, with -D workload=shift.
+[vars]
+workload = "acquisition"
 
 [files]
 synth = "build/willow_top/synth.v"
-odb = "build/willow_top/placed.odb"
+odb = "build/willow_top/final.odb"
+gds = "build/willow_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -21,10 +27,12 @@ sdc = ["constraints/willow_top/capture.sdc"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
-# The lane's views come from its placed database until the lane is routed.
+# The lane's views come from its routed database.
 [[macro]]
 name = "willow_lane"
 lef = "build/willow_top/views/willow_lane.lef"
+gds = "build/willow_lane/final.gds"
+report = "build/signoff/willow_lane/report.json"
 lib = { slow = "build/willow_top/views/willow_lane_func_slow.lib", fast = "build/willow_top/views/willow_lane_func_fast.lib", typical = "build/willow_top/views/willow_lane_func_typical.lib" }
 
 [[inserted]]
