@@ -461,6 +461,28 @@ subcarrier order from north to south, and decisions leave on the east edge.
 Top signals route up to M7, and M8 and M9 carry power, fed from bumps at a
 50 um pitch on M9.
 
+Die outline
+~~~~~~~~~~~
+
+Both outlines follow from the synthesized lane and the strip widths above.
+
+- The synthesized lane has 3,455.4 um2 of cells (26,603 cells) and six SRAMs
+  of 280.9 um2 each (1,685.4 um2). At 52% utilization the core needs
+  9,887 um2. A 1:2 core of that area, rounded to the 0.054 um site and the
+  0.270 um row, is 70.308 x 140.670 um (51.98%), and a 1.08 um margin on
+  every side gives a lane of 72.468 x 142.830 um.
+- Across the top, the west strip, the spine and the east strip are each the
+  12 um allowance rounded down so that every lane origin stays on the
+  0.432 um placement grid: 11.664 + 72.468 + 11.772 + 72.468 + 11.772 um,
+  which is 180.144 um.
+- Down the top, rows step by the lane height plus a channel, rounded down to
+  the 2.16 um grid (153.36 um, so the channels are 10.53 um). Four rows, a
+  2.16 um south strip and a north strip of at most 12 um give
+  2.16 + 3 x 153.36 + 142.83 + 12 = 617.07 um, rounded down to 615.60 um.
+
+The die is therefore 180.144 x 615.600 um (0.1109 mm2), against the 180 x
+610 um estimate of the architecture.
+
 Power
 ~~~~~
 
