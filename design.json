@@ -45,7 +45,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 10,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

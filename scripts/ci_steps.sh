@@ -22,8 +22,8 @@ step() {
 }
 
 JOBS=${JOBS:-8}
-LANE_CHECKS=${LANE_CHECKS:-lock,design,bench,mutants}
-TOP_CHECKS=${TOP_CHECKS:-lock,design,bench,mutants}
+LANE_CHECKS=${LANE_CHECKS:-lock,design,bench,coverage,mutants}
+TOP_CHECKS=${TOP_CHECKS:-lock,design,bench,coverage,mutants}
 
 # MODEL
 step model python3 model/selftest.py
