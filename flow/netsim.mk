@@ -13,7 +13,7 @@ NETSIM = NETSIM_BUILD=$(NETSIM_BUILD) NETSIM_LANE_NETLIST=$(NETSIM_LANE_NETLIST)
          NETSIM_TOP_NETLIST=$(NETSIM_TOP_NETLIST) NETSIM_THREADS=$(NETSIM_THREADS) \
          NETSIM_SEED=$(NETSIM_SEED) $(PYTHON) scripts/netlist_sim.py
 
-.PHONY: netsim-lane netsim-top netsim-standins
+.PHONY: netsim-lane netsim-top netsim-standins netsim-standin-lane netsim-standin-top
 
 # Lane scan through every chain, then the lane bench's BIST runs on the same netlist.
 netsim-lane:
@@ -32,12 +32,16 @@ netsim-top:
 NETSIM_LANE_ODB ?= build/willow_lane/detail_place.odb
 NETSIM_TOP_ODB  ?= build/willow_top/placed.odb
 
-netsim-standins:
+define netsim_standin
+netsim-standin-$(1):
 	mkdir -p $(NETSIM_BUILD)/standin
-	for level in lane top; do \
-	  odb=$$([ $$level = lane ] && echo $(NETSIM_LANE_ODB) || echo $(NETSIM_TOP_ODB)); \
-	  printf 'read_db %s\nwrite_verilog %s\n' $$odb $(NETSIM_BUILD)/standin/written_$$level.v | \
-	    $(OPENROAD) -exit -no_init -threads $(NETSIM_THREADS) > $(NETSIM_BUILD)/standin/write_$$level.log 2>&1 || exit 1; \
-	  sed -E 's/\bscan_lockup_([0-9]+(_[0-9]+)?)\b([^ ]|$$| [^(])/scan_lockup_\1_q\3/g' \
-	    $(NETSIM_BUILD)/standin/written_$$level.v > $(NETSIM_BUILD)/standin/willow_$$level.v || exit 1; \
-	done
+	printf 'read_db %s\nwrite_verilog %s\n' $(2) $(NETSIM_BUILD)/standin/written_$(1).v | \
+	  $(OPENROAD) -exit -no_init -threads $(NETSIM_THREADS) > $(NETSIM_BUILD)/standin/write_$(1).log 2>&1
+	sed -E 's/\bscan_lockup_([0-9]+(_[0-9]+)?)\b([^ ]|$$$$| [^(])/scan_lockup_\1_q\3/g' \
+	  $(NETSIM_BUILD)/standin/written_$(1).v > $(NETSIM_BUILD)/standin/willow_$(1).v
+endef
+
+$(eval $(call netsim_standin,lane,$(NETSIM_LANE_ODB)))
+$(eval $(call netsim_standin,top,$(NETSIM_TOP_ODB)))
+
+netsim-standins: netsim-standin-lane netsim-standin-top
