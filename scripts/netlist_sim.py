@@ -329,15 +329,13 @@ def trace_chains(level, name):
                 break
             found = forward(level, net, target)
             if len(found) != 1:
-                where = members[-1].name if members else heads[chain].name
+                where = "%s at position %d" % (members[-1].name, len(members) - 1) if members else heads[chain].name
                 if not found:
-                    problems.append("%s chain %d: broken after %s (position %d), no scan input or scan_out reached"
-                                    % (name, chain, where, len(members)))
+                    problems.append("%s chain %d: broken after %s, no scan input or scan_out reached" % (name, chain, where))
                 else:
                     reached = ", ".join("%s %s" % (kind, item if isinstance(item, str) else item.name)
                                         for kind, item, _ in found[:4])
-                    problems.append("%s chain %d: branches after %s (position %d) to %s"
-                                    % (name, chain, where, len(members), reached))
+                    problems.append("%s chain %d: branches after %s to %s" % (name, chain, where, reached))
                 break
             kind, item, step_parity = found[0]
             parity ^= step_parity
