@@ -619,25 +619,48 @@ def run(command, log_path, timeout, cwd=ROOT):
     return status, time.time() - started
 
 
-def compile_and_run(args, simulator, out_dir, top, sources, includes, plusargs, label):
+# Port width and connection messages on the netlist or the cell models fail a
+# run, because a simulator pads or drops such a connection and goes on. An
+# output left open (the clock tree's load cells) is the one allowed.
+def compile_messages(log_path, simulator, netlists):
+    problems = []
+    lines = open(log_path).read().splitlines()[1:]
+    if simulator == "icarus":
+        return ["compiler message: " + line for line in lines if line.strip()][:5]
+    for line in lines:
+        match = re.match(r"%(Warning|Error)-?(\w*): ([^:]+):\d+:\d+: (.*)", line)
+        if not match or match.group(3) not in netlists:
+            continue
+        missing = re.match(r"Instance has missing pin: '(\w+)'", match.group(4))
+        if match.group(2) == "PINMISSING" and missing and missing.group(1) in OUTPUT_PINS:
+            continue
+        problems.append("compiler message: " + line)
+    return problems[:5]
+
+
+def compile_and_run(args, simulator, out_dir, top, sources, includes, plusargs, label, netlists):
     threads = str(args.threads)
+    compile_log = os.path.join(out_dir, "compile.log")
     if simulator == "icarus":
         binary = os.path.join(out_dir, "sim.vvp")
         command = ["iverilog", "-g2012", "-s", top, "-o", binary] + ["-I" + path for path in includes] + sources
-        status, compile_seconds = run(command, os.path.join(out_dir, "compile.log"), args.compile_timeout)
+        status, compile_seconds = run(command, compile_log, args.compile_timeout)
         if status != 0:
-            raise Failure("%s: compile status %s, see %s" % (label, status, os.path.join(out_dir, "compile.log")))
+            raise Failure("%s: compile status %s, see %s" % (label, status, compile_log))
         simulate = ["vvp", "-n", binary] + plusargs
     else:
         folder = os.path.join(out_dir, "obj")
         command = ["verilator", "--binary", "--timing", "-j", threads, "--top-module", top, "-Mdir", folder,
-                   "-O1", "--x-assign", "unique", "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "-O1", "--x-assign", "unique", "--x-initial", "unique", "-Wno-fatal", "-Wno-style",
                    "-Wno-TIMESCALEMOD", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-Wno-LATCH", "-Wno-COMBDLY",
                    "--timescale", "1ns/1ps", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"] + ["-I" + path for path in includes] + sources
-        status, compile_seconds = run(command, os.path.join(out_dir, "compile.log"), args.compile_timeout)
+        status, compile_seconds = run(command, compile_log, args.compile_timeout)
         if status != 0:
-            raise Failure("%s: compile status %s, see %s" % (label, status, os.path.join(out_dir, "compile.log")))
+            raise Failure("%s: compile status %s, see %s" % (label, status, compile_log))
         simulate = [os.path.join(folder, "V" + top)] + plusargs
+    problems = compile_messages(compile_log, simulator, netlists)
+    if problems:
+        raise Failure("%s: %s" % (label, "; ".join(problems)))
     log_path = os.path.join(out_dir, "sim.log")
     status, run_seconds = run(simulate, log_path, args.timeout)
     if status == "timeout":
@@ -768,7 +791,7 @@ def scan_lane(args, out_dir, summary):
     sources_list = [cells, "sim/fakeregfile_128x64.sv", lane_netlist, "tb/scan/lane_scan_tb.sv"]
     log_path, status, compile_seconds, run_seconds = compile_and_run(
         args, args.simulator, out_dir, "lane_scan_tb", sources_list, [out_dir, "tb/scan"],
-        ["+seed=%d" % args.seed, "+shift_period_ns=%s" % args.shift_period], "lane scan")
+        ["+seed=%d" % args.seed, "+shift_period_ns=%s" % args.shift_period], "lane scan", [cells, lane_netlist])
     minimum = [2 * len(chain["flops"]) for chain in chains]
     problems, end = judge_harness(log_path, status, len(chains), minimum)
     summary.append("lane scan: compile %.0f s, simulation %.0f s with %s" % (compile_seconds, run_seconds, args.simulator))
@@ -891,7 +914,8 @@ def scan_top(args, out_dir, summary):
 
     sources_list = [cells, "sim/fakeregfile_128x64.sv", lane_netlist, top_netlist, "tb/scan/top_scan_tb.sv"]
     log_path, status, compile_seconds, run_seconds = compile_and_run(
-        args, args.simulator, out_dir, "top_scan_tb", sources_list, [out_dir, "tb/scan"], ["+seed=%d" % args.seed], "top scan")
+        args, args.simulator, out_dir, "top_scan_tb", sources_list, [out_dir, "tb/scan"], ["+seed=%d" % args.seed], "top scan",
+        [cells, lane_netlist, top_netlist])
     minimum = [2 * len(entry["trace"]["flops"]) for entry in entries]
     problems, end = judge_harness(log_path, status, len(entries), minimum)
     summary.append("top scan: compile %.0f s, simulation %.0f s with %s" % (compile_seconds, run_seconds, args.simulator))
@@ -935,7 +959,8 @@ def bist_lane(args, out_dir, summary):
         arguments = plusargs.split() + extra + ["+period_ns=0.889"]
         if first:
             log_path, status, compile_seconds, run_seconds = compile_and_run(
-                args, "verilator", out_dir, design["bench"]["top"], sources_list, [], arguments, "lane bench")
+                args, "verilator", out_dir, design["bench"]["top"], sources_list, [], arguments, "lane bench",
+                [cells, lane_netlist])
             shutil.move(log_path, os.path.join(run_dir, "sim.log"))
             binary = os.path.join(out_dir, "obj", "V" + design["bench"]["top"])
             summary.append("lane bench on the netlist: compile %.0f s with verilator" % compile_seconds)
