@@ -1,0 +1,131 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+
+# LIBERTY
+# One corner a session, because a generated clock's latency mixes corners
+# when several are loaded. The SRAMs have a typical view only.
+set lib_corner [dict get {slow SS fast FF} $corner]
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_*]] 0]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+
+# NETLISTS
+# The lane's netlist defines willow_lane, which the top's netlist holds as
+# eight instances.
+read_verilog $::env(FLAT_LANE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design willow_top
+
+for {set lane 0} {$lane < 8} {incr lane} {
+  set instance [get_cells u_lane$lane]
+  if {[get_property $instance ref_name] ne "willow_lane"} {
+    error "u_lane$lane is [get_property $instance ref_name], not willow_lane"
+  }
+}
+
+# PARASITICS
+# Every copy takes the lane's own extraction.
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  for {set lane 0} {$lane < 8} {incr lane} {
+    read_spef -path u_lane$lane $::env(FLAT_LANE_SPEF)
+  }
+} else {
+  puts "no parasitics read"
+}
+
+# CONSTRAINTS
+# The top's mode constraints reach into the lanes through their pins, so
+# case analysis on test_mode holds inside every copy.
+set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
+read_sdc constraints/willow_top/$mode.sdc
+
+# TEST CLOCK GATES
+# An ICG whose SE is held at 1 passes no rising edge in OpenSTA, which would
+# leave every register behind it untimed in shift and capture. Each gate's
+# output gets a combinational clock generated from the clock at its input,
+# unless the constraints already define one there (the shift phases). The
+# lanes' gates hang below the spine gates, so a gate waits until no gate
+# ahead of it is left.
+if {$mode in {shift capture}} {
+  set defined {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend defined [get_full_name $source]
+    }
+  }
+  set pending [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+  set generated 0
+  while {[llength $pending]} {
+    set pending_names [lmap gate $pending {get_full_name $gate}]
+    set waiting {}
+    foreach gate $pending {
+      set input [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+      set ahead 0
+      foreach cell [get_fanin -to $input -flat -only_cells -trace_arcs all] {
+        if {$cell ne $gate && [get_full_name $cell] in $pending_names} {
+          set ahead 1
+          break
+        }
+      }
+      if {$ahead} {
+        lappend waiting $gate
+        continue
+      }
+      set output [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+      if {[get_full_name $output] in $defined} {
+        continue
+      }
+      set masters [get_property $input clocks]
+      if {[llength $masters] != 1} {
+        error "[get_full_name $gate] sees [llength $masters] clocks at its input"
+      }
+      create_generated_clock -name gated_$generated -combinational -source $input \
+        -master_clock [get_full_name $masters] $output
+      set_clock_uncertainty -setup 27 [get_clocks gated_$generated]
+      set_clock_uncertainty -hold 8 [get_clocks gated_$generated]
+      incr generated
+    }
+    if {[llength $waiting] == [llength $pending]} {
+      error "[llength $waiting] clock gates wait on each other, first [get_full_name [lindex $waiting 0]]"
+    }
+    set pending $waiting
+  }
+  puts "clocks generated on test-mode clock gates: $generated"
+}
+
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# LANE SCAN ENABLE
+# Each lane's scan_en comes from the clock control's register, so the top's
+# case analysis on its scan_en port stops there. The lane's own constraints
+# hold its scan_en at 0 in func and 1 in shift, and that is repeated on every
+# copy's pin. In capture the top bounds the register's paths by 8 core cycles
+# up to the lane pins, which are no endpoints in a flat netlist, so the bound
+# is given again through those pins.
+set lane_scan_enable [get_pins u_lane*/scan_en]
+if {$mode eq "func"} {
+  set_case_analysis 0 $lane_scan_enable
+}
+if {$mode eq "shift"} {
+  set_case_analysis 1 $lane_scan_enable
+}
+if {$mode eq "capture"} {
+  set scan_enable_register [get_fanin -flat -only_cells -startpoints_only -to [get_pins u_lane0/scan_en]]
+  set_max_delay [expr {8 * 889}] -from $scan_enable_register -through $lane_scan_enable
+}
+
+# REPORTS
+puts "flat mode $mode corner $corner clocks $::env(FLAT_CLOCKS)"
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+report_tns -digits 2
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 2
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 2
+check_setup -verbose
