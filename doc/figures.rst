@@ -1,0 +1,230 @@
+Figures and flat timing
+=======================
+
+The sign-off command judges each level on its own. Some targets of the
+design are not measured there, and timing across the hierarchy is not judged
+there at all. We measure these with our own scripts and hold each figure to
+its limit. Every figure prints PASS, FAIL or INFO (a figure without a limit),
+and a figure that cannot be read fails.
+
+Running
+-------
+
+``make figures`` measures every figure, runs flat timing, writes every
+verdict to ``build/figures/figures.txt`` and a summary to ``runs/figures.rst``,
+and fails on any FAIL. ``make flat-timing`` runs flat timing alone. Both read
+the routed levels by default. ``FIGURES_STAGE=placed`` reads the placed
+databases instead, writes netlists from them and estimates their wires. No
+output of the flow is a prerequisite of these targets, so they never start a
+flow stage, and a missing input stops them.
+
+===================== ===================================================
+variable              default
+===================== ===================================================
+``FIGURES_STAGE``     ``final`` (or ``placed``)
+``FIGURES_LANE_ODB``  ``build/willow_lane/final.odb``
+``FIGURES_TOP_ODB``   ``build/willow_top/final.odb``
+netlists              the sign-off runs' ``layout/final.v``, else the
+                      flow's ``final.v``
+parasitics            the sign-off runs' ``parasitics/CORNER.spef``, else
+                      the flow's ``spef/CORNER.spef``
+``FIGURES_IR_RUNS``   the four whole sign-off runs under ``build/signoff``
+``FIGURES_SIGNOFF``   the two sign-off reports for the comparison
+``FIGURES_OPTIONS``   extra options to the judge, such as
+                      ``--limit slvt_pct=10``
+``FIGURES_THREADS``   4 for every tool
+===================== ===================================================
+
+On the placed stand-ins ``make -j2 figures`` took 17.5 minutes. Verilator
+needs about 10 minutes to build the netlist harness, which then runs in
+8 s. Each flat timing session takes one to three minutes at 215,000 cells,
+and the six took 5 minutes with ``-j2``.
+
+Limits
+------
+
+=============================== ============================== =====================================
+figure                          limit                          source
+=============================== ============================== =====================================
+lane utilization at floorplan   52% within 2 points            Willow-FAL specification, Floorplan
+hold-buffer area                under 8% of standard-cell      Willow-FAL specification, Timing
+                                area, each level               budgets
+SLVT share                      at most 25% of standard cells, Willow-FAL, Targets and results
+                                each level
+decision latency                at most 11 cycles              Willow-FAL specification, Decision
+                                                               latency
+static IR drop                  3% per rail at 1.25 times the  Willow-FAL specification, Power
+                                heavier workload, levels added
+skew at the lane boundary       30 ps                          our own, see below
+flat setup and hold             0 ps in every mode and corner  sign-off's slack rule
+=============================== ============================== =====================================
+
+The 2-point tolerance is the one that the CI floorplan check uses. The
+specification gives no skew limit at the lane boundary. We take 30 ps, the
+window that sign-off allows the registers on port paths in ASAP7, because
+the lane's port budgets count from the mean clock arrival on both sides.
+
+Method
+------
+
+Utilization
+  Standard cells, taps and macros over the core area, from the database.
+  Fill and decap are left out. Only the lane at floorplan has a limit. The
+  top and the later stages are reported.
+
+Hold buffers
+  ``repair_timing -hold`` names every buffer it inserts ``hold`` with a
+  number, and chains them between the driver and the loads. A hold buffer is
+  therefore a cell named ``hold<N>``, plus any delay cell (``HB*``), which
+  the flow keeps out of every other repair. A ``hold<N>`` cell that is no
+  buffer fails the figure, because the rule would then be wrong. Buffers that
+  a hand ECO inserts under other names are not counted. The area is over the
+  standard-cell area of the level, without taps, fill and macros.
+
+SLVT share
+  Cells whose master ends in ``_SL`` over all standard cells of the level,
+  without taps and fill. The top counts only its own cells.
+
+Skew and insertion at the lane boundary
+  One OpenROAD session per level and corner reads the database, the func
+  constraints with propagated clocks, and the parasitics. We take the late
+  rising arrival at the clock pin of every edge-triggered register on
+  ``clk``. The lane is read without its input drivers, as for its timing
+  views, so its insertion delay counts from its ``clk`` port. At the top we
+  also take the arrival at each ``u_laneN/clk`` pin. A copy's registers are
+  clocked at its pin arrival plus the lane's insertion. The figures are the
+  spread of the eight pin arrivals, and the largest distance of a copy's
+  mean register arrival from the mean of the top's own registers.
+
+Decision latency
+  ``tb/figures/latency_tb.sv`` instantiates ``willow_top`` with the top
+  bench's tap driver and ring master, sets up scenario 0 of the bench's
+  vectors, holds ``dec_ready`` high and runs one acquisition. It counts
+  cycles from the last ``res_valid`` of the eight lanes (probed at
+  ``u_laneN.res_valid``) to ``dec_valid``. The run fails unless the lanes
+  agree on every ``res_valid``, 128 batches arrive and the decision equals
+  the model's, so a broken netlist cannot give a count. It runs on the RTL
+  and on the netlists, whose cell models Yosys writes from the kit's Liberty
+  (the clock gate, which it cannot model, comes from the project's models).
+  The RTL has the eight register stages of the specification's budget.
+
+IR drop
+  The reader takes ``ir_drop_pct`` of each rail from the four sign-off
+  reports, acquisition and shift at each level. For each level and rail it
+  keeps the workload with the larger drop, because static drop scales with
+  current. The two levels' drops add, and the sum times 1.25 must stay
+  within 3%.
+
+Flat timing
+  ``scripts/flat_timing.tcl`` runs one ``sta`` session per mode and corner.
+  It reads the corner's Liberty and the SRAM's typical view, the lane's
+  netlist and the top's, links ``willow_top``, reads the top's parasitics
+  and each copy's with ``-path u_laneN``, and then the top's mode
+  constraints. The top's case analysis reaches into the lanes through their
+  pins, with three exceptions that the script restores:
+
+  - Each lane's ``scan_en`` comes from the clock control's register, so the
+    top's case analysis on its ``scan_en`` port stops there. The lane's own
+    value (0 in func, 1 in shift) is set on every copy's pin.
+  - In capture the top bounds the register's paths by 8 core cycles up to
+    ``u_lane*/scan_en``, which are no endpoints in a flat netlist. The bound
+    is given again through those pins.
+  - An ICG whose SE is held at 1 passes no rising edge in OpenSTA. In shift
+    and capture each of the 50 gates gets a combinational generated clock
+    from the clock at its input, unless the constraints define one there.
+    Without them 53,892 endpoints were unconstrained in capture.
+
+  The judge reads the worst setup and hold slack of each session and sets
+  them beside each level's own figure from its sign-off report.
+
+Results
+-------
+
+So far only the placed databases exist, so these results come from the
+placed stand-ins, with netlists written from them, estimated wires, no clock
+tree and, for flat timing, ideal clocks. The lane's databases came from its
+flow's rebuild of the current RTL. The top's placed database and the lane
+views that it reads predate that rebuild, so the two levels are not from one
+build. ``runs/figures.rst`` holds the summary.
+
+=============================== ============================== ==========
+figure                          placed stand-ins               verdict
+=============================== ============================== ==========
+lane utilization, floorplan     51.98%                         PASS
+lane utilization, placed        54.58%                         INFO
+top utilization, floorplan and  76.88%, 77.87%                 INFO
+placed
+hold buffers, lane and top      0% (no hold repair before the  PASS
+                                tree)
+SLVT share, lane                14.94% (3,835 of 25,673)       PASS
+SLVT share, top                 0% (14,344 cells)              PASS
+skew over the eight lanes       981 ps slow, 1,034 ps fast     FAIL
+                                (no tree)
+decision latency, RTL           8 cycles                       PASS
+decision latency, netlists      8 cycles, offset 137 as the    PASS
+                                model
+IR drop                         no sign-off run yet            FAIL
+flat setup, func and capture    -58.0 ps slow, +239.6 ps fast  FAIL
+flat hold, func and capture     +17.2 ps slow, -0.3 ps fast    FAIL
+flat, shift                     cannot run                     FAIL
+comparison with sign-off        no sign-off report yet         FAIL
+=============================== ============================== ==========
+
+The flat setup path runs from a chain tail flop in ``u_lane7`` through the
+top's wiring to ``scan_out[65]``, which the top bounds by one core cycle.
+The flat hold path is an SRAM data input against its 50 ps hold time, which
+ideal clocks cannot show with the SRAM clock lead. Both must be read again on
+the routed levels.
+
+Flat timing in shift cannot run yet. The top's shift constraints find the
+lane clock gates by the pattern ``u_clock_control.g_lane_gate?N?.u_gate.u_cell``.
+In a netlist read from Verilog the instance is named
+``u_clock_control.g_lane_gate\[N\].u_gate.u_cell``, so the pattern finds
+nothing and ``create_generated_clock`` stops the constraints (STA-374).
+
+Checks seen to fail
+-------------------
+
+Each check was run once on a bad input. The bad databases are copies of the
+placed lane, edited in a scratch session under ``build/figures/bad``.
+
+=============================== ============================================ =================================
+check                           bad input                                    outcome
+=============================== ============================================ =================================
+lane utilization                ``--limit utilization_target_pct=60``        FAIL, 51.98% against 60 +-2
+hold buffers                    5,000 BUFx2 named ``hold1`` on and 200       FAIL, 9.35% (376.2 of 4,025.1
+                                HB1xp67 added                                um2)
+hold-buffer rule                an inverter named ``hold9999``               FAIL, cannot read
+SLVT share                      4,000 cells swapped to their SLVT twins      FAIL, 30.52%
+skew                            the placed stand-ins                         FAIL, 981 ps over the lanes
+clock arrivals                  a register line renamed                      FAIL, cannot read
+decision latency                ``--limit decision_latency_cycles=7``        FAIL, 8 cycles
+decision latency                a log without its figure line                FAIL, cannot read
+latency harness                 a first version that set the staggers from   harness FAIL, offset 244 against
+                                a static variable before the vectors were    137, hence FAIL
+                                read
+IR drop                         no sign-off runs                             FAIL, cannot read
+IR drop                         hand-made reports, top VDD 2.2% in shift     FAIL, 3.188%
+IR drop                         a rail item without a percentage             FAIL, cannot read
+IR drop                         one workload per level                       FAIL, cannot read
+flat timing                     the placed stand-ins                         FAIL, setup -58.0 ps
+flat timing                     the shift constraints                        FAIL, cannot read
+comparison with sign-off        no sign-off reports                          FAIL, cannot read
+inputs                          ``FIGURES_STAGE=final`` before routing       make stops, final.odb missing
+=============================== ============================================ =================================
+
+The hand-made IR reports also passed once with drops below the limit
+(2.812% on VDD), so the reader can pass as well as fail.
+
+Open
+----
+
+- Every figure must be read again on the routed levels and the sign-off
+  runs. The IR reader is written to the command's documented figures, and no
+  sign-off run with ``ir`` exists yet to prove it. The try on the placed
+  lane and top stopped in ``power``, because the placed databases then held
+  a net named like an instance (``scan_lockup_0_1``), which Yosys rejects.
+- Shift-mode flat timing waits for the top's lane-gate pattern to match
+  netlist names.
+- The specification states no SLVT limit and no skew limit at the lane
+  boundary. Both are held here as stated above.
