@@ -13,6 +13,8 @@ all: lane-place top-place
 -include flow/top.mk
 -include flow/xcheck.mk
 -include flow/handoff.mk
+-include flow/netsim.mk
+-include flow/figures.mk
 
 # MODEL AND VECTORS
 model:

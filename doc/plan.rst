@@ -504,6 +504,10 @@ typical view (figures that rest on it are estimates).
 - The decision port has 400 ps in and out, so ``dec_*`` registers sit in the
   east strip.
 - Ring ports have 4 ns of the 10 ns ring period.
+- At the lane boundary, every lane's mean register arrival stays within
+  30 ps of the mean arrival at the top's own registers, at both corners.
+- SLVT cells are at most 25% of the standard cells of each level, and hold
+  buffers less than 8% of their area.
 - Each SRAM has 144 inputs with 50 ps of hold. Buffering each with about five
   buffers would take about 4,300 cells and break the 8% hold-buffer cap, so
   the SRAM clock pins are tapped about 40 ps ahead of the lane's registers.

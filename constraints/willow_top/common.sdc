@@ -31,7 +31,7 @@ create_clock -name clk -period $core_period [get_ports clk]
 if {$sdc_mode eq "shift"} {
   set phase_pins [list [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *u_top_gate*] -filter "direction == output"] {} {} {}]
   for {set lane 0} {$lane < 8} {incr lane} {
-    set gate [get_cells -filter "ref_name =~ ICG*" u_clock_control.g_lane_gate?$lane?.u_gate.u_cell]
+    set gate [get_cells -filter "ref_name =~ ICG*" u_clock_control.g_lane_gate*$lane*.u_gate.u_cell]
     set phase [expr {$lane % 4}]
     lset phase_pins $phase [concat [lindex $phase_pins $phase] [get_pins -of_objects $gate -filter "direction == output"]]
   }
