@@ -33,6 +33,19 @@ mutants:
 	$(SIGNOFF) run signoff/willow_lane.toml --only mutants -j $(JOBS) --out build/signoff-mutants/willow_lane
 	$(SIGNOFF) run signoff/willow_top.toml --only mutants -j $(JOBS) --out build/signoff-mutants/willow_top
 
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the whole sign-off run of each
+# level (acquisition workload, then the drop of the shift workload), the
+# hand-off views and the project's own scripts. The sign-off command exits 0
+# on OPEN, so the listed misses do not stop the later steps.
+signoff: lane-gds
+	$(SIGNOFF) run signoff/willow_lane.toml -j $(JOBS) --out build/signoff/willow_lane
+	$(SIGNOFF) run signoff/willow_lane.toml -D workload=shift --only power,ir -j $(JOBS) --out build/signoff/willow_lane-shift
+	$(MAKE) top-gds handoff
+	$(SIGNOFF) run signoff/willow_top.toml -j $(JOBS) --out build/signoff/willow_top
+	$(SIGNOFF) run signoff/willow_top.toml -D workload=shift --only power,ir -j $(JOBS) --out build/signoff/willow_top-shift
+	$(MAKE) xcheck netsim-lane netsim-top figures
+
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci_steps.sh
