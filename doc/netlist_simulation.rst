@@ -177,29 +177,40 @@ that, and the stand-in target renames those nets.
 Results
 -------
 
-Every run below passed. The stand-ins are netlists written from the placed
-databases, the lane's also after its clock tree and repair. The routed
-netlists have not been simulated yet, so the exit criteria on scan and BIST
-are still open.
+Every run below passed. The routed lane is ``build/willow_lane/final.v``.
+The stand-ins are netlists written from the placed databases, and from the
+databases after the clock tree.
 
 ========================= =========== ========= ======= ======= ===================
 netlist                   check       simulator compile run     checked
 ========================= =========== ========= ======= ======= ===================
-lane, placed              lane scan   Icarus    4 s     75 s    7,127 tail bits,
+lane, routed              lane scan   Icarus    3 s     47 s    7,127 tail bits,
                                                                 13,796 flop states
-lane, placed              lane scan   Verilator 61 s    1 s     the same
-lane, clock tree          lane scan   Icarus    5 s     98 s    the same
-lane, placed              BIST        Verilator 108 s   19 s    8 runs
-top and lane, placed      top scan    Icarus    17 s    800 s   5,799 cycles,
-                                                                291,212 tail bits,
+lane, routed              BIST        Verilator 76 s    11 s    8 runs
+top after its clock tree, top scan    Icarus    37 s    831 s   5,799 cycles,
+lane routed                                                     291,212 tail bits,
                                                                 125,428 flop states
+top placed, lane routed   top scan    Icarus    38 s    809 s   the same
+lane, placed              lane scan   Icarus    4 s     75 s    as the routed lane
+lane, placed              lane scan   Verilator 61 s    1 s     the same
+lane after its clock tree lane scan   Icarus    5 s     98 s    the same
+lane, placed              BIST        Verilator 108 s   19 s    8 runs
+top and lane, placed      top scan    Icarus    17 s    800 s   as above
 top and lane, placed      top scan    Verilator 325 s   12 s    the same
 ========================= =========== ========= ======= ======= ===================
+
+The routed lane netlist has 69,096 instances, of which 41,451 are fillers,
+decaps and taps. Its chains have the stitching report's lengths (seven of 431 and
+one of 432) with 11 lockup latches, and every SE pin hangs on the
+``scan_en`` port. The routed top did not exist when this was written, so the
+scan exit criterion stays open at the top, where only its placed and clock
+tree netlists have passed.
 
 In the top's capture, 27,520 of the 31,357 chain flops took a value that
 differed from the one loaded, so the unload shows the capture and not the
 load. The lane's single capture changed 1,586 of its 3,449 flops. The
-``make netsim-lane`` target took 2 minutes in all on the placed lane.
+``make netsim-lane`` target took 2.4 minutes on the routed lane, and
+``make netsim-top`` about 14 minutes.
 
 Icarus keeps four states, so an unknown value anywhere in a chain fails the
 run, and we use it by default. It needs about 14 minutes for the flat top
