@@ -85,7 +85,8 @@ $(eval $(call lane_stage,cts,detail_place,))
 $(eval $(call lane_stage,cts_repair,cts,))
 $(eval $(call lane_stage,global_route,cts_repair,))
 $(eval $(call lane_stage,detail_route,global_route,))
-$(eval $(call lane_stage,final,detail_route,))
+$(eval $(call lane_stage,route_repair,detail_route,))
+$(eval $(call lane_stage,final,route_repair,))
 
 lane-cts: $(LANE_BUILD)/cts_repair.odb
 lane-route: $(LANE_BUILD)/final.odb
