@@ -120,7 +120,7 @@ if {$sdc_mode in {func flow}} {
 # The scan ports and scan_phase in every mode, scan_fill in shift, and the
 # ring, tap and decision ports in the modes that give them no budget are
 # quasi-static or driven by the tester. Each is bounded by one core cycle
-# between its pin and the registers behind it.
+# between its pin and the registers behind it, clock latency aside.
 set held [get_ports {clk ring_clk rst_n ring_rst_n}]
 if {$sdc_mode ne "flow"} {
   lappend held {*}[get_ports {test_mode scan_en}]
@@ -131,9 +131,9 @@ if {$sdc_mode in {func capture}} {
 foreach port [concat [all_inputs] [all_outputs]] {
   if {$port in $budgeted || $port in $held} continue
   if {[get_property $port direction] eq "input"} {
-    set_max_delay $core_period -from $port
+    set_max_delay $core_period -ignore_clock_latency -from $port
   } else {
-    set_max_delay $core_period -to $port
+    set_max_delay $core_period -ignore_clock_latency -to $port
   }
 }
 

@@ -1,9 +1,13 @@
 source flow/willow_top/load.tcl
 estimate_parasitics -placement
 foreach sta_corner {slow fast} {
-  puts "tree, corner $sta_corner"
-  report_worst_slack -max -corner $sta_corner
-  report_worst_slack -min -corner $sta_corner
+  foreach side {max min} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay $side -corner $sta_corner -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    puts [format "%s %s %s worst slack %.1f ps" {tree} $sta_corner [dict get {max setup min hold} $side] $worst]
+  }
 }
 
 # REPAIR
@@ -21,9 +25,13 @@ check_placement -verbose
 
 estimate_parasitics -placement
 foreach sta_corner {slow fast} {
-  puts "repaired, corner $sta_corner"
-  report_worst_slack -max -corner $sta_corner
-  report_worst_slack -min -corner $sta_corner
+  foreach side {max min} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay $side -corner $sta_corner -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    puts [format "%s %s %s worst slack %.1f ps" {repaired} $sta_corner [dict get {max setup min hold} $side] $worst]
+  }
 }
 report_tns
 write_db $::env(TOP_OUT)

@@ -19,9 +19,13 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/willow_top/final.spef
 read_spef build/willow_top/final.spef
 foreach sta_corner {slow fast} {
-  puts "final, corner $sta_corner"
-  report_worst_slack -max -corner $sta_corner
-  report_worst_slack -min -corner $sta_corner
+  foreach side {max min} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay $side -corner $sta_corner -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    puts [format "%s %s %s worst slack %.1f ps" {final} $sta_corner [dict get {max setup min hold} $side] $worst]
+  }
 }
 report_tns
 report_clock_skew

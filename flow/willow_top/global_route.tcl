@@ -20,9 +20,13 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 foreach sta_corner {slow fast} {
-  puts "global route, corner $sta_corner"
-  report_worst_slack -max -corner $sta_corner
-  report_worst_slack -min -corner $sta_corner
+  foreach side {max min} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay $side -corner $sta_corner -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    puts [format "%s %s %s worst slack %.1f ps" {global route} $sta_corner [dict get {max setup min hold} $side] $worst]
+  }
 }
 report_tns
 write_db $::env(TOP_OUT)
