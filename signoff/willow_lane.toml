@@ -72,3 +72,32 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are swapped in and stitched after floorplan; the RTL ties scan_out low"
+
+# LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching puts where a chain passes between clock tree branches"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_mirror.core_toggle", "u_ring_node.u_mirror.ring_toggle"]
+reason = "the ring mirror's toggle handshake, taken through two-flop synchronizers on both sides"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_clock_reset.u_ring_held_sync.u_sync.stage1", "u_clock_reset.u_ring_reset_sync.u_sync.stage1"]
+reason = "asynchronous ring reset, released through its synchronizers in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.u_core_reset_sync.u_sync.stage1"]
+reason = "asynchronous core reset, released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_mirror.status_hold", "u_ring_node.u_mirror.config_hold"]
+reason = "held words, loaded before the toggle and taken only after the synchronized toggle arrives"
