@@ -1398,8 +1398,10 @@ module willow_lane_tb;
     expect_lfsr({other, value}, "LFSR must hold while scan_fill is low");
 
     // the core state after shifting is chain data in the netlist, so it is judged from the reset on
-    monitor_on = 1'b1;
+    // Shifting leaves chain data in the result registers, so the port
+    // monitor starts once the core reset has acted.
     core_reset(RESET_CYCLES, 1'b1);
+    monitor_on = 1'b1;
     wait_ns(CROSSING_NS);
     expect_lfsr(LFSR_SEED, "LFSR after the core reset");
   endtask
@@ -1536,8 +1538,10 @@ module willow_lane_tb;
     $display("FIGURE shift_end_ns %0d", longint'(fill_end_ns));
     $display("FIGURE shift_fill_cycles %0d", SHIFT_FILL_CYCLES);
 
-    monitor_on = 1'b1;
+    // Shifting leaves chain data in the result registers, so the port
+    // monitor starts once the core reset has acted.
     core_reset(RESET_CYCLES, 1'b1);
+    monitor_on = 1'b1;
     wait_ns(CROSSING_NS);
     expect_lfsr(LFSR_SEED, "LFSR after the core reset");
     prepare(s);
