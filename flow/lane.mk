@@ -139,3 +139,9 @@ lane-picture: $(LANE_BUILD)/reports/timing.txt
 	  klayout -zz -r $(LANE_FLOW)/picture.py
 
 FORCE:
+
+# ROUTED PICTURE
+doc/images/willow_lane_routed.png: $(LANE_BUILD)/final.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@ 600 1200
+
+lane-routed-picture: doc/images/willow_lane_routed.png
