@@ -168,3 +168,9 @@ top-early: $(TOP_BUILD)/synth.v $(TOP_VIEWS)
 top-bumps: $(TOP_BUILD)/5_pdn.odb
 	$(OPENROAD) -exit -no_init -python scripts/bumps.py --odb $< --out signoff/willow_top_bumps.toml
 	git diff --exit-code -- signoff/willow_top_bumps.toml
+
+# ROUTED PICTURE
+doc/images/willow_top_routed.png: $(TOP_BUILD)/final.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@ 360 1200
+
+top-routed-picture: doc/images/willow_top_routed.png

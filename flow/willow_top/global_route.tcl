@@ -11,7 +11,12 @@ estimate_parasitics -global_routing
 # REPAIR
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+# Hold repair stops with RSZ-3009 on this tree, where the tap capture flops
+# sit 260 ps after the mean arrival. It is capped, and the flow goes on with
+# what is left, which the reports list.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose} message]} {
+  puts "hold repair stopped: $message"
+}
 global_connect
 global_route -start_incremental
 detailed_placement
