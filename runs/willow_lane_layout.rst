@@ -1,0 +1,125 @@
+Lane runs from clock tree to GDS
+================================
+
+All runs use RTL commit d652c4a (no RTL change since) and ``make lane-gds LANE_THREADS=8``, or the stage scripts run by
+hand on a copy of its databases. Flow timing is the last stage's own report at SS and FF together, with propagated
+clocks. Sign-off figures are from ``signoff run signoff/willow_lane.toml --out build/signoff/willow_lane`` on the
+database of run 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup SS ps
+     - hold FF ps
+     - hold buffers
+     - SRAM clock vs register mean
+     - DRC
+     - note
+   * - 13
+     - clock tree (by hand)
+     - -194.8
+     - -39.8
+     - -
+     - SRAM branch 198 ps deep, gate on the clk port
+     - -
+     - flow constraints fault, gate enable -96.8
+   * - 14
+     - global route
+     - not read
+     - +8.2
+     - 1,210 at the tree
+     - 54 to 63 ps late
+     - -
+     - one buffer per SRAM column
+   * - 15
+     - clock tree (by hand)
+     - -30.4
+     - -48.2
+     - -
+     - 6 ps late to 1 ps ahead
+     - -
+     - one buffer per SRAM behind a trunk
+   * - 16
+     - GDS
+     - +22.8
+     - +4.9
+     - 675 at the tree, 1,104 in all
+     - 15 ps late to 1 ps ahead
+     - 1 short, then 0
+     - gate drives the column buffers; route repair
+
+Run 13
+------
+
+The first tree put the SRAM gate's output on the tree builder's macro tree.
+The gate's branch was 198 ps deep (ICGx1, a BUFx12f tree and 12 SRAM clock
+pins of about 25 fF each), and the builder delayed the register tree by
+eight 19 ps delay buffers to match it. Moving the gate's clock to the
+earliest ungated net still left the SRAMs 46 ps behind the planned lead.
+
+Two faults showed. The flow constraints timed ``ring_in_valid`` from ``clk``
+into the ring registers on ``ring_clk`` (-194.8 ps), a path that no mode has,
+because only one direction of each ring port's crossing was cut. Both
+directions are now false paths in the flow mode. The SRAM gate's enable,
+launched by ``u_mbist.active`` at the register mean, missed its gating
+check by 96.8 ps against a gate clock 270 ps earlier.
+
+Runs 14 and 15
+--------------
+
+The SRAM clock pins now leave the register tree before the builder runs and
+get their own buffers afterwards. With one buffer per column the 164 fF of
+six SRAM pins gave 196 ps of slew and the SRAMs came 54 to 63 ps after the
+register mean, which cost 1,210 hold buffers at the tree. The setup slack
+of that run was not read, because the report took the first path group's
+worst path instead of the worst of all groups; the report now takes the
+least slack over every group. A buffer per SRAM
+behind a trunk buffer balanced the twelve pins within 7 ps, still 218 ps
+below the gate.
+
+Run 16
+------
+
+The gate now drives the two column buffers directly. The SRAM pins arrive
+between 15 ps after and 1 ps before the register mean (317.6 ps), so the
+planned 40 ps lead is not reached. The gate's clock stands on the ``clk``
+port net, the earliest point there is, and the branch is still 227 ps
+deep. The shortfall cost 675 hold buffers at the tree, 1,104 in all
+(80.5 um2, 2.1% of the standard-cell area against the 8% cap).
+
+.. code-block:: text
+
+   tree     slow setup worst slack -38.5 ps     fast hold worst slack -33.2 ps
+   repaired slow setup worst slack 15.2 ps      fast hold worst slack 6.5 ps
+   routed   slow setup worst slack -44.7 ps     (global route, before repair)
+   repaired slow setup worst slack 15.8 ps      fast hold worst slack 7.9 ps
+   final    slow setup worst slack 22.8 ps      fast hold worst slack 4.9 ps
+
+Global routing ended with no overflow (M2 35.7%, M3 43.6%, M4 10.7%, M5
+16.5%). Detailed routing took 32 minutes and 64 iterations and stopped at
+one M4 short between ``u_bank.g_sram[1].u_sram.write_data[6]`` and the SRAM's
+obstruction at its pin. The route repair stage destroyed that net's wire and
+routed the block again on its guides, which ended with no marker.
+
+A first try of the repair stage was lost: its script was edited while it
+ran, and OpenROAD read the rest of the edited file. Scripts are now copied
+before a trial.
+
+Sign-off of run 16
+------------------
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  electrical   slew/func/SS: 31 pins over; worst _43626_/B 0.3399 ns (at most 0.32)
+   FAIL  ir           drop/VDD: 0.57929 % (at most 0.4), drop/VSS: 0.58614 % (at most 0.4)
+
+The slew misses sit on nets that repair saw only with global-route
+parasitics, and the drop peaks at the SRAM clock buffers between the two
+columns, where the SRAMs' 1.6 mW each is drawn. Both stand in
+signoff/pending. The sign-off power of the acquisition workload is
+58.3 mW.
