@@ -12,6 +12,11 @@ Ports, registers and the outcome of every collision are in Willow-FAL
 interface. This document gives the function, the arithmetic, the clocking
 and the floorplan.
 
+The RTL is frozen at commit d652c4a, the RTL of the first routed layouts of
+both levels. Coverage stands at 100% of lines and branches at both levels in
+CI. A later RTL change needs a reason from a sign-off report, a review
+finding or a failing test, named in its commit.
+
 Data flow
 ---------
 
