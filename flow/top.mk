@@ -67,11 +67,13 @@ endif
 top-views: $(TOP_VIEWS)
 
 # PHYSICAL STAGES
-# Each stage reads the database of the one before and saves its own.
+# Each stage reads the database of the one before and saves its own. A
+# stamp is hashed only after the files that it hashes are built, or the next
+# run would find it stale and start over.
 TOP_COMMON = $(TOP_FLOW)/load.tcl $(TOP_FLOW)/sizes.tcl $(TOP_SDC_ALL) $(TOP_VIEWS)
 
 define top_stage
-$(TOP_BUILD)/stamps/$(1): FORCE
+$(TOP_BUILD)/stamps/$(1): $(3) $(TOP_VIEWS) FORCE
 	@$$(call top_hash,$(TOP_FLOW)/$(2).tcl $(TOP_COMMON) $(3))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1) $(3)
@@ -80,7 +82,7 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1) $(3)
 	  { tail -30 $(TOP_BUILD)/logs/$(1).log; rm -f $$@; exit 1; }
 endef
 
-$(TOP_BUILD)/stamps/1_floorplan: FORCE
+$(TOP_BUILD)/stamps/1_floorplan: $(TOP_BUILD)/synth.v $(TOP_VIEWS) FORCE
 	@$(call top_hash,$(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) $(TOP_BUILD)/synth.v)
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/stamps/1_floorplan $(TOP_BUILD)/synth.v $(TOP_VIEWS)
@@ -133,7 +135,7 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/9_detail_place.odb
 # One session for each mode at SS, on the placed database.
 TOP_MODES = func shift capture
 
-$(TOP_BUILD)/stamps/report: FORCE
+$(TOP_BUILD)/stamps/report: $(TOP_BUILD)/placed.odb $(TOP_VIEWS) FORCE
 	@$(call top_hash,$(TOP_FLOW)/report.tcl $(TOP_COMMON) $(TOP_BUILD)/placed.odb)
 
 $(TOP_BUILD)/reports/timing_%.txt: $(TOP_BUILD)/stamps/report $(TOP_BUILD)/placed.odb
