@@ -115,11 +115,14 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/14_final.odb
 
 # GDS
 # The platform's stream script merges the cells' and the lane's layouts
-# under the DEF.
+# under the DEF. The platform adds the RVT cells' LEF to ADDITIONAL_LEFS,
+# which the command line replaces, so it is named again; without it every
+# RVT cell came in without its size and mirrored cells landed a row off.
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb build/willow_lane/final.gds
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD)/final.def $(TOP_RESULTS)/6_final.def
-	$(TOP_ORFS) GDS_ALLOW_EMPTY="fake.*" ADDITIONAL_LEFS="$(CURDIR)/$(TOP_BUILD)/views/willow_lane.lef" \
+	$(TOP_ORFS) GDS_ALLOW_EMPTY="fake.*" \
+	  ADDITIONAL_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(CURDIR)/$(TOP_BUILD)/views/willow_lane.lef" \
 	  ADDITIONAL_GDS="$(CURDIR)/build/willow_lane/final.gds" do-gds > $(TOP_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/gds.log; exit 1; }
 	cp $(TOP_RESULTS)/6_final.gds $@

@@ -1,0 +1,102 @@
+Top runs from clock tree to GDS
+===============================
+
+All runs use RTL commit d652c4a and the lane views written from the routed
+lane (lane run 16), with ``make top-route TOP_THREADS=8`` or the stage
+scripts run by hand on a copy of the placed database. Flow timing is the
+stage's own report at SS and FF together, with propagated clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - top register mean
+     - lane clock pins
+     - setup SS ps
+     - hold ps (SS, FF)
+     - note
+   * - 11
+     - clock tree (by hand)
+     - 1,110.9 ps
+     - 860 to 910 ps
+     - -1,113
+     - -306
+     - stock tree, ICGx1 gates
+   * - 12
+     - clock tree (by hand)
+     - 1,067.3 ps
+     - 479 to 647 ps
+     - -1,247
+     - -790
+     - lane pins as plain sinks
+   * - 13
+     - GDS
+     - 1,080.8 ps
+     - 810 to 872 ps
+     - -130.1
+     - -193.3, -134.6
+     - ICGx3 gates, lane gates beside the lanes
+
+Run 11
+------
+
+With the stock tree, the clock reaches the top's registers 1.11 ns after
+the ``clk`` pin. The pin sits at the north end of the west edge, so five
+repeaters (about 300 ps) bring it to the root. From there the top gate and
+the sum gate each drive a tree of eight levels along the 600 um spine, and
+the ICGx1 cells spend 62 and 123 ps driving them. The lanes' gates sat in the
+clock control, and the wires from there to the lanes' pins had five
+repeaters and 330 ps of slew at the pin. The builder balanced the lanes by
+the insertion delay of their views (196 to 245 ps), and the lanes' pins came
+within about 30 ps of balance, but only behind chains of up to 50 delay
+buffers.
+
+Run 12
+------
+
+``-no_insertion_delay`` balanced the lanes' pins as plain sinks. They then
+arrived 420 to 590 ps before the top's registers, and the top registers were
+no earlier, so this was dropped.
+
+Run 13
+------
+
+Every top clock gate is now ICGx3, and each lane's gate is placed in the
+spine beside its lane's clock pin before the tree is built. The lanes' pins
+arrive 810 to 872 ps after ``clk``, so their registers (196 to 245 ps further)
+land within about 50 ps of the top's mean at 1,080.8 ps. The tree is still
+over a nanosecond deep, and two faults of it remain.
+
+- The registers that drive the gates' enables sit at the leaves, while the
+  gates sit near the root. The top gate's enable missed its gating check by
+  521.7 ps at the tree and the lane gates' by 142 to 490 ps. Repair brought
+  setup to -127.2 ps at SS.
+- The tap capture flops sit on a late branch, about 260 ps after the mean,
+  and the taps' minimum input delay is 0 at the mean. Hold repair inserted
+  1,439 buffers at the tree and 1,558 after global route, and stopped at its
+  buffer cap both times (RSZ-0060). The first try without a cap stopped with
+  RSZ-3009.
+
+.. code-block:: text
+
+   tree         slow setup worst slack -501.0 ps   slow hold -345.6 ps   fast hold -274.4 ps
+   repaired     slow setup worst slack -127.2 ps   slow hold -327.1 ps   fast hold -256.0 ps
+   global route slow setup worst slack -152.8 ps   slow hold -246.0 ps   fast hold -176.5 ps
+   final        slow setup worst slack -130.1 ps   slow hold -193.3 ps   fast hold -134.6 ps
+
+Global routing ended with no overflow (7.7% of the resources in use on M2 to
+M7). Detailed routing took about 70 minutes at 8 threads, shared with the
+lane's sign-off run, and ended with no marker after four rounds
+(2,539, 258, 4, 0). The final database has 19,052 standard cells
+(2,938.8 um2), of which 3,906 are hold buffers (284.7 um2, 9.7% against the
+8% cap), and no SLVT cell. Utilization over the core, lanes included, is
+78.3%.
+
+A fault in the top's make file restarted the flow at the floorplan after
+this run: each stage's stamp was hashed before the database that it hashes
+was rebuilt, so the next run found every stamp stale. The stamps now wait
+for their inputs. The fill, extraction and GDS of this run were then run by
+hand from its routed database with the stage's own commands
+(``flow/willow_top/final.tcl`` and the platform's stream script), so that
+run 13 is the one signed off here. ``make top-gds`` repeats them.
