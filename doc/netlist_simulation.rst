@@ -187,6 +187,10 @@ netlist                   check       simulator compile run     checked
 lane, routed              lane scan   Icarus    3 s     47 s    7,127 tail bits,
                                                                 13,796 flop states
 lane, routed              BIST        Verilator 76 s    11 s    8 runs
+lane, sign-off layout     lane scan   Icarus    4 s     86 s    as above
+top routed, lane routed   top scan    Icarus    23 s    716 s   5,799 cycles,
+                                                                291,212 tail bits,
+                                                                125,428 flop states
 top after its clock tree, top scan    Icarus    37 s    831 s   5,799 cycles,
 lane routed                                                     291,212 tail bits,
                                                                 125,428 flop states
@@ -200,11 +204,17 @@ top and lane, placed      top scan    Verilator 325 s   12 s    the same
 ========================= =========== ========= ======= ======= ===================
 
 The routed lane netlist has 69,096 instances, of which 41,451 are fillers,
-decaps and taps. Its chains have the stitching report's lengths (seven of 431 and
-one of 432) with 11 lockup latches, and every SE pin hangs on the
-``scan_en`` port. The routed top did not exist when this was written, so the
-scan exit criterion stays open at the top, where only its placed and clock
-tree netlists have passed.
+decaps and taps. The sign-off run's copy of it differs only in the fillers.
+Its chains have the stitching report's lengths (seven of 431 and one of 432)
+with 11 lockup latches, and every SE pin hangs on the ``scan_en`` port.
+
+The routed top row is a netlist that we wrote from the top's detail-routed
+database, because the top flow had not written ``final.v`` yet and had started
+its placement again. Its chains are 470 and 471 flops long with 2 lockup
+latches, and its 3,765 SE pins hang on the clock control's ``scan_enable``
+register, as the eight lanes' ``scan_en`` pins do. The run must be repeated
+on ``build/willow_top/final.v``, so the scan exit criterion is not closed at
+the top.
 
 In the top's capture, 27,520 of the 31,357 chain flops took a value that
 differed from the one loaded, so the unload shows the capture and not the
