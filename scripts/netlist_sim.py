@@ -5,6 +5,7 @@ import glob
 import json
 import os
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -608,7 +609,7 @@ def write_tables(out_dir, entries, clocks, srams, enables):
 def run(command, log_path, timeout, cwd=ROOT):
     started = time.time()
     with open(log_path, "w") as log:
-        log.write("$ " + " ".join(command) + "\n")
+        log.write("$ " + shlex.join(command) + "\n")
         log.flush()
         try:
             status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout, cwd=cwd).returncode
