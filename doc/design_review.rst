@@ -158,3 +158,47 @@ Second review
      - L ``test=bist`` (starts inside and after the hand-off window,
        requests during an acquisition), L ``test=gaps``; T
        ``test=backpressure`` (BIST requested during a search).
+
+Results of the first routed pass
+--------------------------------
+
+The runs that the first and second reviews asked for were made on the
+routed lane (lane run 16) and the routed top (top run 13), with the RTL at
+d652c4a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 56
+
+   * - #
+     - run
+     - result
+   * - 4
+     - Hold-buffer area on the routed lane, and sign-off hold at every
+       corner.
+     - The SRAM clock pins come 15 ps after to 1 ps before the register
+       mean, not 40 ps ahead, because the SRAM branch behind its gate is
+       227 ps deep. Hold repair still needed only 1,104 buffers (80.5 um2,
+       2.1% of the lane's cell area), and the lane's sign-off hold slack is
+       +4.1 ps. The top, whose tree is not yet sound, has 3,906 hold buffers
+       (9.7%), over the cap.
+   * - 5
+     - Sign-off drop of both levels and both workloads.
+     - The lane drops 0.58% (VDD) and 0.59% (VSS) in acquisition, over its
+       0.4% share, and passes in shift (18.2 mW). The top's figures are in
+       Top runs from clock tree to GDS.
+   * - 6
+     - Netlist simulation of every chain with the staggered phases, and the
+       exclusions listed.
+     - Every chain of the routed top and of the final lane netlist shifts,
+       fills from its LFSR and unloads (Netlist simulation). The top's list
+       of excluded registers leaves the ring reset synchronizer and the
+       ring mirror's toggle synchronizers in the chains, which sign-off's
+       crossings check fails. They are to be excluded like the core reset
+       synchronizer.
+   * - 7
+     - Netlist simulation of shift, capture and shift again, with the
+       ``scan_en`` bound in the constraints.
+     - Passes on the routed top: the second shift unloads the captured
+       values. Sign-off's slack holds the 8-cycle bound on the ``scan_en``
+       distribution in every mode.

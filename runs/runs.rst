@@ -5,11 +5,15 @@ Every run that decided something, at both levels. Timing is func-mode
 placed timing at SS with ideal clocks and placement parasitics, in ps. Hold
 is the worst SS hold slack with ideal clocks. Overflow is the global-route
 overflow where a global route was run, else the global placement overflow.
-No run has been routed in detail, so there is no DRC count yet; the top's
-column gives the violations of ``check_placement``. Area is the
+Routed runs give the router's final marker count in the DRC column, and
+placed runs the violations of ``check_placement``. From lane run 13 and top
+run 11 on, timing is with propagated clocks at SS and hold at FF from the
+stage's own report, or from sign-off where the stage says so (the lane's
+worst hold over every corner). Area is the
 standard-cell area in um2, without tap cells. The records of each level's
 runs, with the tool lines, causes and fixes, are in Lane runs through
-placement and Top placement runs. Every figure that
+placement, Top placement runs, Lane runs from clock tree to GDS and Top runs
+from clock tree to GDS. Every figure that
 crosses an SRAM rests on its typical-only view and is an estimate.
 
 .. list-table::
@@ -164,4 +168,64 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 0
      - 2,490
-     - current; hold waits for the clock tree
+     - hold waits for the clock tree
+   * - lane
+     - 13
+     - clock tree
+     - -194.8
+     - --
+     - -39.8
+     - --
+     - --
+     - --
+     - flow constraint fault; SRAM branch on the macro tree
+   * - lane
+     - 14
+     - global route
+     - not read
+     - --
+     - +8.2
+     - 0
+     - --
+     - --
+     - one SRAM clock buffer per column, 1,210 hold buffers
+   * - lane
+     - 15
+     - clock tree
+     - -30.4
+     - --
+     - -48.2
+     - --
+     - --
+     - --
+     - one SRAM clock buffer per SRAM behind a trunk
+   * - lane
+     - 16
+     - GDS, whole sign-off
+     - +35.1
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 3,867.4
+     - current; OPEN on drop (0.58%) and slew (31 pins)
+   * - top
+     - 11, 12
+     - clock tree
+     - -1,113 to -1,247
+     - --
+     - -306 to -790
+     - --
+     - --
+     - --
+     - tree over 1 ns deep, lanes balanced by delay chains
+   * - top
+     - 13
+     - GDS, whole sign-off
+     - -130.1
+     - -642.0
+     - -193.3
+     - 0
+     - 0
+     - 2,938.8
+     - current; gating checks, tap hold, hold-buffer cap

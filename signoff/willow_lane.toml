@@ -1,4 +1,5 @@
 include = ["signoff/willow_lane.limits.toml", "signoff/willow_lane_$workload.toml"]
+name = "willow_lane-$workload"
 design = "designs/willow_lane.json"
 
 # The workload picks the power and drop run: acquisition (the default) or

@@ -1,4 +1,5 @@
 include = ["signoff/willow_top.limits.toml", "signoff/willow_top_$workload.toml", "signoff/willow_top_bumps.toml"]
+name = "willow_top-$workload"
 design = "design.json"
 
 # The workload picks the power and drop run: acquisition (the default) or

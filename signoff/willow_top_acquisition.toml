@@ -1,6 +1,5 @@
 # SUSTAINED ACQUISITION
-# Each SRAM counts 1.6 mW, and each lane its own run's power.
+# Each lane counts its own run's power, which holds its six SRAMs at 1.6 mW.
 [power]
 mode = "func"
 workload = "test=workload"
-macro_mw.fakeregfile_128x64 = 1.6
