@@ -12,54 +12,63 @@ on a valid/ready port at the east edge. A daisy-chained 8-bit register ring
 configures every partition, and scan, LFSR shift fill and a March BIST on
 every SRAM are built in.
 
-![Placed lane partition](doc/images/willow_lane_placed.png)
+![Routed lane partition](doc/images/willow_lane_routed.png)
 
-The design is **not signed off**. Both levels are placed at full size; clock
-trees, routing, GDS and the whole sign-off run are the next work.
+The design is **not signed off**. Both levels have been taken through the
+first full pass to GDS. The lane's whole sign-off run is OPEN on two listed
+misses (static drop and slew). The top's run fails on the misses listed in
+signoff/pending: its clock tree is over a nanosecond deep, which leaves
+setup, hold and hold-buffer misses, and its static drop is 15% (see Open
+items).
 
 ## Status
 
-Figures below come from the run table in runs/ and the benches, all on RTL
-commit d652c4a (the last RTL change), with flow and bench files as of the
-README's own commit.
+RTL is frozen at commit d652c4a. Figures below come from the runs recorded in
+runs/ and from the sign-off runs on the flow and configuration of this
+README's commit; each names its run.
 
 | item | state |
 |---|---|
 | specification, interface, design review | written (doc/) |
-| reference model and vectors | done; 20 self-tests pass |
-| RTL, both levels | done, `OFFSET_LANES` = 4 |
-| lane bench (10 runs), top bench (12 runs) | every run passes |
-| mutants | lane 30 of 30 and 20 of 20 control; top 26 of 30 and 18 of 20, six survivors listed below |
-| coverage | lane and top 100% of lines and branches (run by hand, not yet in CI) |
+| reference model and vectors | done; 23 self-tests pass |
+| RTL, both levels | frozen at d652c4a, `OFFSET_LANES` = 4 |
+| lane bench (11 runs), top bench (12 runs) | every run passes on RTL and on the synthesized netlists; on the final netlists every lane run and 11 of 12 top runs (shift_fill fails) |
+| mutants | lane 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 (two survivors unreachable at the top's ports, two equivalent) |
+| coverage (in CI) | lane and top 100% of lines and branches |
 | four-state reset check (Icarus) | both levels pass |
-| constraints by mode, both levels | done; early sign-off runs pass (lane placed, top synthesized) |
-| lane and top placed | done; setup within the -45 ps placement target at SS with ideal clocks |
-| clock trees, routing, GDS, hand-off views | open (a lane clock tree trial only) |
-| whole sign-off run, IR, DRC, LVS | open |
-| scan shift simulation, flat timing, own figures | open |
+| lane, clock tree to GDS | done (lane run 16); whole sign-off run OPEN on drop and slew |
+| lane hand-off views | `make lane-handoff`: GDS, LEF, Liberty for 3 modes x 3 corners, netlist, SPEF, SDC |
+| top, clock tree to GDS | done (top run 13), no router marker; timing misses listed below |
+| top sign-off run | run on top run 13; design, bench, equivalence, RTL, routing, grid, placement, constraints pass; slack, clocks, electrical, crossings, wells, drop and the final-netlist shift run are open (signoff/pending) |
+| top hand-off views | `make top-handoff` written, not yet run on a clean build |
+| scan, BIST and latency netlist simulations, flat timing, own figures | scripts written (doc/netlist_simulation.rst, doc/figures.rst); results in runs/ |
 
 ## Targets and results
 
-Timing is placed timing at SS (0.63 V, 100 C) with 5% OCV, uncertainty,
-ideal clocks and placement parasitics. Every figure that crosses an SRAM
-rests on its typical-only view and is an estimate.
-
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, func | 889 ps | lane WNS +11.7 ps, top WNS -7.6 ps (placement target -45 ps) | lane run 12, top run 10 |
-| shift phases | 3,556 ps | lane +1,413.1 ps, top 0.0 ps | lane run 12, top run 10 |
-| capture | 889 ps | lane +80.1 ps, top -7.6 ps | lane run 12, top run 10 |
-| hold at SS and FF | 0 ps | not judged: no clock tree yet (trial: lane -41.3 ps before repair) | lane run 10 |
+| core clock, lane | 889 ps | setup +35.1 ps, hold +4.1 ps over 3 modes x 3 corners | lane sign-off, run 16 |
+| lane insertion delay | recorded | 317.6 ps mean register arrival behind a BUFx2 port driver; 196 to 245 ps in the lane's views (no driver) | lane run 16 |
+| SRAM clock lead | about 40 ps ahead of the register mean | 15 ps late to 1 ps ahead | lane run 16 |
+| hold buffers, lane | under 8% of cell area | 1,104 cells, 80.5 um2, 2.1% | lane run 16 |
+| SLVT share, lane | at most 25% of cells | 14.5% (4,007 of 27,639) | lane run 16 |
+| lane utilization | 52% at floorplan | 51.98% at floorplan, 56.8% final | lane run 16 |
+| lane static drop, acquisition | 0.4% share | 0.58% VDD, 0.59% VSS (open) | lane sign-off, run 16 |
+| lane static drop, shift | 0.4% share | passes (power 18.2 mW) | lane shift sign-off, run 16 |
+| lane slew | Liberty 320 ps | 31 pins up to 340 ps at SS (open) | lane sign-off, run 16 |
+| lane power, acquisition | - | 58.3 mW with six SRAMs at 1.6 mW | lane sign-off, run 16 |
 | accumulate cycles (lane) | 8,200 | 8,196 | lane bench, test=workload |
 | search cycles (lane) | 16,400 | 16,392 | lane bench, test=workload |
 | acquisition cycles (top) | 24,640 | 24,599 | top bench, test=workload |
-| decision latency | 11 cycles | 8 cycles in the RTL pipeline; not yet measured by a script | top RTL |
-| lane size | about 24,000 cells | 26,609 synthesized, 25,673 placed | lane run 12 |
-| lane utilization | 52% | 51.98% at floorplan, 53.9% placed | lane run 12 |
-| SLVT share | at most 25% per level | lane 14.9% placed; top not measured | lane run 12 |
-| top die | about 180 x 610 um | 180.144 x 615.600 um | top run 10 |
-| hold buffers | under 8% of cell area | not measured yet | |
-| static IR drop | 3% per rail at 1.25 times | not measured yet | |
+| decision latency | 11 cycles | 8 cycles (RTL and placed netlists) | doc/figures.rst |
+| lane size | about 24,000 cells | 26,603 synthesized, 27,639 final | lane run 16 |
+| core clock, top | 889 ps | setup -130.1 ps at SS, hold -193.3 ps (flow); sign-off hold -136 ps on 775 tap inputs | top run 13 |
+| top insertion delay | balanced to the lanes | top registers 1,080.8 ps, lane clock pins 810 to 872 ps | top run 13 |
+| hold buffers, top | under 8% of cell area | 3,906 cells, 284.7 um2, 9.7% | top run 13 |
+| SLVT share, top | at most 25% of cells | 0% | top run 13 |
+| top static drop, acquisition | 2.0% share | 15.3% VDD, 15.6% VSS (open) | top sign-off, run 13 |
+| top power, acquisition | - | 477.6 mW, lanes at 58.3 mW each | top sign-off, run 13 |
+| top die | about 180 x 610 um | 180.144 x 615.600 um | doc/plan.rst, Die outline |
 
 ## Using the repository
 
@@ -69,15 +78,19 @@ read_slang, OpenROAD and OpenROAD-flow-scripts with the asap7 platform in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-tests, vectors up to date, bench and mutants of both levels, lane placement, floorplan and scan check, early sign-off runs of both levels |
-| `make model` | model self-tests |
-| `make cases` | regenerate tests/cases and fail on any difference |
-| `make bench` | `signoff run --only lock,design,bench` for both levels |
-| `make lane-place`, `make top-place` | the flows through detailed placement |
-| `make lane-check` | floorplan and scan targets of the placed lane |
+| `make ci` | the test command: model self-tests, vectors up to date, four-state reset check, bench, coverage and mutants of both levels, lane placement, floorplan and scan check, early sign-off runs of both levels |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each level (acquisition, then the drop of the shift workload), hand-off views, netlist simulations and figures |
+| `make lane-gds`, `make top-gds` | each level's flow to GDS |
+| `make handoff` | hand-off views of both levels under build/handoff |
+| `make netsim-lane`, `make netsim-top` | scan, capture and BIST simulations of the final netlists |
+| `make figures`, `make flat-timing` | the figures that sign-off does not measure, and flat timing in sta |
+| `make top-bumps` | regenerate the top's bump feed points and fail on any difference |
+| `make model`, `make cases`, `make bench` | model self-tests, vectors, benches |
 
 build/ holds every result; a stage reruns when the content of its inputs
-changes. CI runs `.ci/run`, which checks the tools and calls `make ci`.
+changes. CI runs `.ci/run`, which checks the tools and calls `make ci` (about
+35 minutes on this machine). CI does not route; `make signoff` does, in about
+two hours at 8 threads.
 
 ## Layout of the repository
 
@@ -87,43 +100,55 @@ changes. CI runs `.ci/run`, which checks the tools and calls `make ci`.
 | sim/ | behavioural model of the SRAM macro |
 | model/ | Python reference model and vector generator |
 | tests/cases/ | generated vectors (with their generator in model/) |
-| tb/ | testbenches of both levels |
+| tb/ | testbenches of both levels, netlist simulation and latency harnesses |
 | constraints/ | SDC by mode for each level |
-| flow/ | synthesis configuration and OpenROAD stages for each level |
-| signoff/ | sign-off configurations and locked limits |
-| scripts/ | CI steps and the floorplan and scan check |
-| doc/ | specification, interface, design review, layout pictures |
-| runs/ | run table and records |
+| flow/ | synthesis configuration and OpenROAD stages for each level, make files |
+| signoff/ | sign-off configurations, workloads, bump feed points, locked limits, pending list |
+| scripts/ | CI steps, floorplan and scan check, bump generator, figures, flat timing, netlist simulation, pictures |
+| doc/ | specification, interface, design review, netlist simulation, figures, layout pictures |
+| runs/ | run table, run records, recorded sign-off figures |
 
 ## Open items and known weaknesses
 
-- Clock trees, routing, GDS and the hand-off views (LEF, Liberty per
-  corner, netlist, SPEF, SDC) of both levels, and the whole sign-off run of
-  each level with IR for both workloads.
-- The project's own scripts still to write: scan shift simulation through
-  every chain, flat timing across the hierarchy, and the figures that the
-  sign-off command does not measure (hold-buffer area, SLVT share of the top,
-  decision latency, IR at 1.25 times, skew at the lane boundary).
-- Top mutant survivors: a sum bit stuck at 0 in `lane_sum` that keeps the
-  tied scenarios tied, a result clock gate enable stuck at 1, the fold gate's
-  busy term inverted, a BIST state compare stuck at 1, `pair_last` stuck at 1
-  in a lane's correlator, and an extra BIST read. They need a near-tie
-  scenario where the lanes disagree, or a lane-level view; none has a test
-  yet.
+- Lane static drop in acquisition is 0.58% against its 0.4% share, worst at
+  the SRAM clock buffers between the columns. The M5 strap pitch (5.4 um) is
+  the next change.
+- 31 lane pins reach 340 ps of slew at SS against Liberty's 320 ps. Repair
+  saw them only with global-route parasitics and no margin.
+- The lane's SRAM clock branch (gate, column buffer, SRAM buffer) is 227 ps
+  deep behind a gate that already sits on the port net, so the planned 40 ps
+  SRAM lead is not reached. Hold buffers stay at 2.1% all the same.
+- The top's static drop is 15.3% with the lanes at their own 58.3 mW each,
+  worst at the lanes. The M6 straps' drop onto the lanes' M5 pins is the
+  first suspect. The shift workload's drop is not known at the top, because
+  the top's shift run fails on the final netlist (next item).
+- The top bench's shift run fails on the top's final netlist from every
+  start (`dec_tap_zero[0]` high at edge 2,932) and passes on RTL and the
+  synthesized netlist. The cause is not found yet.
+- The top's chains pass through the first stages of the ring reset and ring
+  mirror synchronizers, which fails sign-off's crossings check; they are to
+  be excluded like the core reset synchronizer. 3,640 n-wells in the top's
+  GDS reach no tap, in rows beside the lanes' halos.
+- The top's clock tree is about 1.08 ns deep: two cascaded clock gates each
+  drive a tree along the whole 600 um spine. Clock gates then sit near the
+  root while the registers that drive their enables sit at the leaves, which
+  fails the gating checks, and the tap capture flops sit 260 ps after the
+  mean arrival, which leaves hold misses on the tap ports. Hold repair stops
+  at its buffer cap. The figures are in runs/willow_top_layout.rst. Clocking
+  the enable registers from the gates' own branch and a shallower tree for
+  the gated domains are the next changes.
+- The lane's shift and capture timing views have no arcs behind its clock
+  gates, because OpenSTA passes no edge through an ICG whose SE is held.
+- The top bench's shift run has no window figures, so the top's shift power
+  counts its reset and setup time too.
+- Top mutant survivors 19 and 92 (result gate enable, `pair_last`) change
+  nothing that reaches the top's ports; 29 and 108 are equivalent.
 - No scenario produces a negative correlation: the scores of hypotheses h
-  and h xor 2 add to 64, so `best_score` is never negative and the sign bit
-  of `res_score` is never exercised.
-- The lane's SRAM clock lead is short of the planned 40 ps in the clock tree
-  trial (12 to 46 ps), and the SRAM gate's enable misses its gating check by
-  33.5 ps there.
+  and h xor 2 add to 64, so totals are never negative and their sign bits
+  and top bits are unreachable.
 - With both resets asserted together at their minimum lengths, a lane's
   core leaves reset up to two ring cycles before the lane's ring reset
-  arrives from the top's synchronizer. The core side of the ring handshake
-  is held only from the lane's own ring reset input, so that window is
-  covered by the benches' random-state runs alone, not by design.
+  arrives from the top's synchronizer. Only the benches' random-state runs
+  cover that window.
 - The lane's `scan_fill` input is not registered at the lane edge.
-- The final netlist of the lane repeats the name `scan_lockup_0_1`, which
-  stops the gate simulation of the final netlist.
-- The four-state reset check sees an unknown only where it reaches a port;
-  Icarus takes the false branch of an unknown condition, so most single
-  missing resets in the probe went unseen.
+- The four-state reset check sees an unknown only where it reaches a port.
