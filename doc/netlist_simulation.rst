@@ -177,9 +177,9 @@ that, and the stand-in target renames those nets.
 Results
 -------
 
-Every run below passed. The routed lane is ``build/willow_lane/final.v``.
-The stand-ins are netlists written from the placed databases, and from the
-databases after the clock tree.
+Every run below passed. The routed netlists are ``build/willow_lane/final.v``
+and ``build/willow_top/final.v``. The stand-ins are netlists written from the
+placed databases, and from the databases after the clock tree.
 
 ========================= =========== ========= ======= ======= ===================
 netlist                   check       simulator compile run     checked
@@ -188,7 +188,7 @@ lane, routed              lane scan   Icarus    3 s     47 s    7,127 tail bits,
                                                                 13,796 flop states
 lane, routed              BIST        Verilator 76 s    11 s    8 runs
 lane, sign-off layout     lane scan   Icarus    4 s     86 s    as above
-top routed, lane routed   top scan    Icarus    23 s    716 s   5,799 cycles,
+top routed, lane routed   top scan    Icarus    38 s    828 s   5,799 cycles,
                                                                 291,212 tail bits,
                                                                 125,428 flop states
 top after its clock tree, top scan    Icarus    37 s    831 s   5,799 cycles,
@@ -208,15 +208,15 @@ decaps and taps. The sign-off run's copy of it differs only in the fillers.
 Its chains have the stitching report's lengths (seven of 431 and one of 432)
 with 11 lockup latches, and every SE pin hangs on the ``scan_en`` port.
 
-The routed top row is a netlist that we wrote from the top's detail-routed
-database, because the top flow had not written ``final.v`` yet and had started
-its placement again. Its chains are 470 and 471 flops long with 2 lockup
-latches, and its 3,765 SE pins hang on the clock control's ``scan_enable``
-register, as the eight lanes' ``scan_en`` pins do. The run must be repeated
-on ``build/willow_top/final.v``, so the scan exit criterion is not closed at
-the top.
+The routed top has 119,928 instances besides the lanes' contents. Its chains are 470 and 471 flops
+long with 2 lockup latches, and its 3,765 SE pins hang on the clock control's
+``scan_enable`` register, as the eight lanes' ``scan_en`` pins do. Its logic
+is the same as that of the detail-routed database, from which we had written
+a netlist before ``final.v`` existed (it passed in 716 s). The top's swap log
+that the exclusions were compared with came from a later run of the top flow
+than the routed top, with the same names.
 
-In the top's capture, 27,520 of the 31,357 chain flops took a value that
+In the routed top's capture, 27,623 of the 31,357 chain flops took a value that
 differed from the one loaded, so the unload shows the capture and not the
 load. The lane's single capture changed 1,586 of its 3,449 flops. The
 ``make netsim-lane`` target took 2.4 minutes on the routed lane, and
