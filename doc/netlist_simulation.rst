@@ -208,13 +208,14 @@ decaps and taps. The sign-off run's copy of it differs only in the fillers.
 Its chains have the stitching report's lengths (seven of 431 and one of 432)
 with 11 lockup latches, and every SE pin hangs on the ``scan_en`` port.
 
-The routed top has 119,928 instances besides the lanes' contents. Its chains are 470 and 471 flops
-long with 2 lockup latches, and its 3,765 SE pins hang on the clock control's
-``scan_enable`` register, as the eight lanes' ``scan_en`` pins do. Its logic
-is the same as that of the detail-routed database, from which we had written
-a netlist before ``final.v`` existed (it passed in 716 s). The top's swap log
-that the exclusions were compared with came from a later run of the top flow
-than the routed top, with the same names.
+The routed top has 119,928 instances besides the lanes' contents. Its chains
+are 470 and 471 flops long with 2 lockup latches, and its 3,765 SE pins hang
+on the clock control's ``scan_enable`` register, as the eight lanes'
+``scan_en`` pins do. Its logic is the same as that of the detail-routed
+database, from which we had written a netlist before ``final.v`` existed (it
+passed in 716 s). The top's swap log that the exclusions were compared with
+came from a later run of the top flow than the routed top, with the same
+names.
 
 In the routed top's capture, 27,623 of the 31,357 chain flops took a value that
 differed from the one loaded, so the unload shows the capture and not the
