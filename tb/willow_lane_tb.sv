@@ -1557,7 +1557,8 @@ module willow_lane_tb;
 
   initial begin
     wait (budget_us > 0);
-    #(budget_us * 1000.0);
+    // Budgets are set at the 889 ps period and scale with the period given.
+    #(budget_us * 1000.0 * period_ns / 0.889);
     fail($sformatf("watchdog: the run did not end within %0d us", budget_us));
   end
 
