@@ -41,7 +41,8 @@ README's commit; each names its run.
 | top, clock tree to GDS | done (top run 13), no router marker; timing misses listed below |
 | top sign-off run | run on top run 13; design, bench, equivalence, RTL, routing, grid, placement, constraints pass; slack, clocks, electrical, crossings, wells, drop and the final-netlist shift run are open (signoff/pending) |
 | top hand-off views | `make top-handoff` written, not yet run on a clean build |
-| scan, BIST and latency netlist simulations, flat timing, own figures | scripts written (doc/netlist_simulation.rst, doc/figures.rst); results in runs/ |
+| scan and BIST netlist simulations | pass on the final lane and top netlists: every chain shifts with the staggered phases, fills from its LFSR and unloads a capture; every SRAM's BIST passes (doc/netlist_simulation.rst) |
+| flat timing, own figures | scripts written (doc/figures.rst); results in runs/figures.rst |
 
 ## Targets and results
 
