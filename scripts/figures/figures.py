@@ -162,9 +162,9 @@ def latency(spec, limits):
 
 # IR DROP
 def figure_sets(report):
-    yield report.get("figures", {})
-    for check in report.get("checks", {}).values():
-        yield check.get("figures", {})
+    # Some checks nest their figures by mode and corner; only plain values count.
+    for figures in [report.get("figures", {})] + [check.get("figures", {}) for check in report.get("checks", {}).values()]:
+        yield {key: value for key, value in figures.items() if not isinstance(value, dict)}
 
 
 def rail_drops(path):
@@ -173,11 +173,12 @@ def rail_drops(path):
     check = report.get("checks", {}).get("ir")
     if check is None:
         raise ValueError("no ir check in the report")
-    if check.get("status") not in ("pass", "fail"):
+    # A drop that the pending list holds is still a measured drop.
+    if check.get("status") not in ("pass", "fail", "open"):
         raise ValueError(f"ir check status {check.get('status')}")
     power = None
     for figures in figure_sets(report):
-        if "power_mw" in figures:
+        if isinstance(figures.get("power_mw"), (int, float, str)):
             power = float(figures["power_mw"])
 
     # A rail's drop is its own figure where the report gives one, else the
@@ -286,7 +287,7 @@ def flat(specs, signoff_specs, limits):
                   f"{value:.1f} ps, {clocks_kind} clocks, {unconstrained} unconstrained endpoints",
                   f"at least {limits['slack_ps']:g} ps", path)
             for level, (report_path, report) in sorted(reports.items()):
-                key = f"{kind}_slack_{mode}_{corner}_ns"
+                key = f"{kind}_slack_{mode}_{ {'slow': 'SS', 'fast': 'FF'}.get(corner, corner)}_ns"
                 own = None
                 for figures in figure_sets(report):
                     if key in figures:

@@ -138,6 +138,13 @@ two hours at 8 threads.
   at its buffer cap. The figures are in runs/willow_top_layout.rst. Clocking
   the enable registers from the gates' own branch and a shallower tree for
   the gated domains are the next changes.
+- The project's figures (runs/figures.rst, generated from the runs of this
+  commit) add: the eight lanes' clock pins spread over 45.3 ps at SS (limit
+  30 ps), lane registers up to 76.5 ps after the top's mean, and flat timing
+  across both levels far worse than either level alone (func hold -94.2 ps
+  at SS, shift and capture hold down to -766.4 ps), since the lanes' views
+  hide the top tree's skew into the lanes. The top's drop at 1.25 times the
+  heavier workload is not judged, because the top's shift run has no power.
 - The lane's shift and capture timing views have no arcs behind its clock
   gates, because OpenSTA passes no edge through an ICG whose SE is held.
 - The top bench's shift run has no window figures, so the top's shift power
