@@ -1057,6 +1057,11 @@ module willow_top_tb;
 
     expect_all_lfsr("after reset");
 
+    // The chains run through the decision port's registers in the netlist,
+    // so the port monitors pause from the first shift until the core reset.
+    u_taps.checking     = 1'b0;
+    u_decision.checking = 1'b0;
+
     // shift fill raised in phase 2 and dropped in phase 1
     enter_shift();
     wait_phase(2);
@@ -1091,8 +1096,16 @@ module willow_top_tb;
              $time, top_before, u_scan.steps_top);
     expect_all_lfsr("after shift, capture and shift");
 
-    // the core reset loads the seed again
-    core_reset(RESET_CYCLES);
+    // the core reset loads the seed again and clears the chain data at the port
+    fork
+      core_reset(RESET_CYCLES);
+      begin
+        @(negedge rst_n);
+        @(posedge clk);
+        u_taps.checking     = 1'b1;
+        u_decision.checking = 1'b1;
+      end
+    join
     wait_cycles(IGNORED_EDGES + 2);
     expect_all_lfsr("after a core reset");
 
