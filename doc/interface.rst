@@ -72,6 +72,12 @@ taken at the end of phase 3, after which no chain is clocked for 8 cycles;
 shifting restarts with phase 0. In capture the levels get exactly two ``clk``
 pulses after that pause.
 
+The chains run through the decision port's registers, so every ``dec_*``
+output carries chain data while ``test_mode`` is high, and ``dec_valid`` can
+stand high with a random decision afterwards. The deframer must ignore the
+port in test mode, and a core reset must follow every test session before
+the port is used again.
+
 Lane ports
 ----------
 
