@@ -5,7 +5,7 @@ PYTHON      ?= python3
 SIGNOFF     ?= signoff
 JOBS        ?= 4
 
-.PHONY: all model cases bench mutants ci signoff clean
+.PHONY: all model cases bench mutants ci signoff well-taps clean
 
 all: lane-place top-place
 
@@ -44,7 +44,16 @@ signoff: lane-gds
 	$(MAKE) top-gds handoff
 	$(SIGNOFF) run signoff/willow_top.toml -j $(JOBS) --out build/signoff/willow_top
 	$(SIGNOFF) run signoff/willow_top.toml -D workload=shift --only power,ir -j $(JOBS) --out build/signoff/willow_top-shift
-	$(MAKE) xcheck netsim-lane netsim-top figures
+	$(MAKE) xcheck netsim-lane netsim-top figures well-taps
+
+# WELL TAPS
+# Sign-off's well check does not trace the wells inside the lanes at the
+# top, so each level's GDS is also checked flat: every n-well must hold a
+# tap cell's n-well contact.
+well-taps: build/willow_lane/final.gds build/willow_top/final.gds
+	$(PYTHON) scripts/well_taps.py --self-test
+	$(PYTHON) scripts/well_taps.py build/willow_lane/final.gds
+	$(PYTHON) scripts/well_taps.py build/willow_top/final.gds
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -29,6 +29,7 @@ TOP_CHECKS=${TOP_CHECKS:-lock,design,bench,coverage,mutants}
 step model python3 model/selftest.py
 step cases-current make cases
 step xcheck make xcheck
+step well-taps-self-test python3 scripts/well_taps.py --self-test
 
 # FUNCTION
 step lane-function signoff run signoff/willow_lane.toml --only "$LANE_CHECKS" -j "$JOBS" --out build/ci/lane-function
