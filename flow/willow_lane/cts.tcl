@@ -62,6 +62,72 @@ foreach {column members} $columns {
   incr index
 }
 
+# BUFFERS ON THE STRAPS
+# A clock buffer draws the most current of any cell, and the 18 nm followpin
+# rails between it and the next strap pair gave the lane's worst supply drop
+# (4.1 mV beside the inner SRAM column's leaves in lane run 16). Every clock
+# buffer more than 0.8 um from its nearest VDD strap moves to stand under the
+# nearest strap pair whose rows reach it; cts_repair legalizes.
+set straps [list]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+        lappend straps [list $net_name [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+proc strap_pair_centers {y} {
+  set vdd [list]
+  foreach strap $::straps {
+    lassign $strap net x y0 y1
+    if {$net eq "VDD" && $y >= $y0 && $y <= $y1} {
+      lappend vdd $x
+    }
+  }
+  return [lsort -integer $vdd]
+}
+set core [$block getCoreArea]
+set rows [$block getRows]
+proc row_reaches {x y width} {
+  foreach row $::rows {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x + $width <= [$box xMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set strap_pitch_half 2700
+set snapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf* $name] && ![string match sram_clock_* $name]} {
+    continue
+  }
+  set width [[$inst getMaster] getWidth]
+  lassign [$inst getLocation] x y
+  set center [expr {$x + $width / 2}]
+  set best ""
+  foreach strap_x [strap_pair_centers $y] {
+    # The pair's VDD strap is first and its VSS strap 192 nm east of it.
+    set target [expr {$strap_x + 96 - $width / 2}]
+    if {abs($strap_x - $center) <= 800} {
+      set best ""
+      break
+    }
+    if {[row_reaches $target $y $width] && ($best eq "" || abs($target - $x) < abs($best - $x))} {
+      set best $target
+    }
+  }
+  if {$best ne "" && abs($best - $x) <= 2 * $strap_pitch_half} {
+    $inst setLocation $best $y
+    incr snapped
+  }
+}
+puts "clock buffers moved under a strap pair: $snapped"
+
 # SRAM BRANCH
 # The gate's clock input is moved to the ungated tree net whose arrival puts
 # the SRAM pins about 40 ps ahead of the mean register arrival, which keeps
