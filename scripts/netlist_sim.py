@@ -420,9 +420,10 @@ def top_exclusions(level, flops, swap_log):
         instance = next(item for item in level.module.instances if item.name == flop)
         source, parity = backward(level, level.pin_net(instance, "CLK"))
         free_running = source == "port clk" and parity == 0
-        if not (free_running or clean(flop).startswith("u_scan_lfsr.")):
-            problems.append("top register %s is out of the chains but is neither on the free-running clk (%s) nor in the scan LFSR"
-                            % (flop, source))
+        first_stage = re.search(r"sync.*\.stage1", clean(flop)) is not None
+        if not (free_running or first_stage or clean(flop).startswith("u_scan_lfsr.")):
+            problems.append("top register %s is out of the chains but is neither on the free-running clk (%s), "
+                            "a synchronizer's first stage nor in the scan LFSR" % (flop, source))
     for instance in level.module.instances:
         if SCAN_FLOP.match(instance.master):
             source, parity = backward(level, level.pin_net(instance, "CLK"))

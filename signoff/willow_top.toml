@@ -42,6 +42,14 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are swapped in and stitched after floorplan; the RTL ties scan_out low"
 
+# TAP CAPTURE
+# The tap capture flops lead the mean clock arrival on purpose: the taps'
+# minimum input delay of 0 counts from the mean, and the 5% derates over the
+# tree's depth would otherwise leave each tap input short of hold.
+[[timing.offset]]
+name = ["u_tap_capture.capture_*"]
+reason = "tap capture flops clocked ahead of the mean so that the tap inputs hold against the derates over the tree's depth"
+
 # LATCHES
 [[allow]]
 what = "latch"
@@ -70,3 +78,34 @@ reason = "asynchronous core reset, released through its synchronizer"
 scheme = "qualified"
 from = ["u_ring_node.u_ring_mirror.status_hold", "u_ring_node.u_ring_mirror.config_hold"]
 reason = "held words, loaded before the toggle and taken only after the synchronized toggle arrives"
+
+# The ports that the test-mode constraints leave without a budget are bounded
+# by one core cycle there (Unbudgeted ports in the constraints): the tester
+# holds them while the chains shift and capture.
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["tap_valid", "tap_data", "dec_ready", "ring_in_valid", "ring_in_data"]
+reason = "functional inputs that the tester holds static through scan shift and capture; each is bounded by one core cycle"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "scan_fill"]
+reason = "the tester's scan inputs, which change between shift edges and are bounded by one core cycle; each lane times its own scan_in to its phase"
+
+# In test modes the ring stages of the top and of lane 0 both run on the core
+# clock through their test clock muxes, while the lane's test-mode views
+# bound its ring inputs by a maximum delay, not by its clock.
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["u_ring_node.u_ring_stage.out_valid", "u_ring_node.u_ring_stage.out_data"]
+to = ["u_lane0.ring_in_valid", "u_lane0.ring_in_data"]
+reason = "ring stage to ring stage on the core clock in test modes; the lane's view gives its ring inputs no clock there"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_ring_reset_sync.u_sync.sync_out"]
+to = ["u_lane*.ring_rst_n"]
+reason = "the top's synchronized ring reset, which each lane takes through its own two-flop ring reset synchronizers (checked by the lane's sign-off run)"

@@ -154,24 +154,40 @@ set_false_path -hold -from [get_clocks ring_clk] -to $core_clocks
 set_max_delay $core_period -ignore_clock_latency -from $core_clocks -to [get_clocks ring_clk]
 set_false_path -hold -from $core_clocks -to [get_clocks ring_clk]
 
-# SCAN ENABLE DISTRIBUTION
-# The clock control closes every gate for 8 core cycles after the registered
-# scan_en changes, so its paths to the SE pins have 8 core cycles.
+# SCAN ENABLE REGISTER
+# Every SE pin and each lane's scan_en take the clock control's scan enable
+# register, not the scan_en port, so the port's case analysis stops at the
+# register. The register resets low and loads only scan_en, which func and
+# capture hold low, so in those modes its output is low at every edge that
+# they time (in capture the gates stay closed for 8 cycles after the change,
+# and the top bench asserts it). The SE pins and the lanes' scan_en pins are
+# held low there, which takes the scan muxes and the chains out of those
+# modes' paths and crossings.
 set scan_enable_register [get_fanin -flat -only_cells -startpoints_only -to [get_pins u_lane0/scan_en]]
 set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
 set scan_enable_pins [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SE"]
-set_max_delay [expr {8 * $core_period}] -from $scan_enable_register -to [concat [get_pins u_lane*/scan_en] $scan_enable_pins]
+if {$sdc_mode in {func capture}} {
+  set_case_analysis 0 [concat [get_pins u_lane*/scan_en] $scan_enable_pins]
+}
 
-# SCAN CHAINS OUTSIDE SHIFT
-# Outside shift SE is 0 at every edge that captures, so no SI input or
-# lockup latch carries data that a flop takes. They keep the relation of
-# shift, one shift in four core cycles, so that they stay constrained.
-# The top bench (test=shift_fill) asserts that no gate pulses in the 8 cycles
-# after a scan_en change, so SE is settled at every capture edge. The
-# synthesized netlist has no chains yet, and then nothing is constrained here.
+# SCAN ENABLE DISTRIBUTION
+# The clock control closes every gate for 8 core cycles after the registered
+# scan_en changes, so its paths to the SE pins have 8 core cycles.
+if {$sdc_mode in {shift flow}} {
+  set_max_delay [expr {8 * $core_period}] -from $scan_enable_register -to [concat [get_pins u_lane*/scan_en] $scan_enable_pins]
+}
+
+# SCAN CHAINS IN THE FLOW
+# The flow leaves scan_en free, and there SE is 0 at every edge that
+# captures outside shift, so no SI input or lockup latch carries data that a
+# flop takes. They keep the relation of shift, one shift in four core cycles,
+# so that they stay constrained. The top bench (test=shift_fill) asserts that
+# no gate pulses in the 8 cycles after a scan_en change, so SE is settled at
+# every capture edge. The synthesized netlist has no chains yet, and then
+# nothing is constrained here. Func and capture hold SE low (above).
 set chain_ends [concat [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SI"] \
   [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ DLL*" *] -filter "lib_pin_name == D"]]
-if {$sdc_mode ne "shift" && [llength $chain_ends]} {
+if {$sdc_mode eq "flow" && [llength $chain_ends]} {
   set_multicycle_path -setup 4 -to $chain_ends
   set_multicycle_path -hold 3 -to $chain_ends
 }

@@ -15,10 +15,11 @@ foreach sta_corner {slow fast} {
 # timing.
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5 -verbose
-# Hold repair stops with RSZ-3009 on this tree, where the tap capture flops
-# sit 260 ps after the mean arrival. It is capped, and the flow goes on with
-# what is left, which the reports list.
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose} message]} {
+# Hold repair stopped with RSZ-3009 on the 1.08 ns tree of top run 13, so
+# it stays capped and in a catch, and the flow goes on with what is left,
+# which the reports list. The cap is 12% of the instances, since the tap
+# inputs alone can take two buffers each.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 12 -verbose} message]} {
   puts "hold repair stopped: $message"
 }
 global_connect

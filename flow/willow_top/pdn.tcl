@@ -30,10 +30,19 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # LANES
-# The lanes' M5 straps are their supply pins. The top's M6 straps cross
-# them and drop onto them.
+# The lanes' M5 straps are their supply pins. Over each lane a grid of its
+# own lays M6 strap pairs every 5.4 um, which drop onto those pins and take
+# the M7 straps above. Sign-off's drop analysis feeds each lane's current
+# into the middle of each pin strap, and with the top's 10.8 um M6 pitch
+# that point lay 5 um of 120 nm M5 from the nearest crossing: the drop read
+# 15.3% (top run 13). The lane grid's pairs straddle the lanes' middle, so
+# the VSS and VDD straps pass 0.19 um either side of it.
+source flow/willow_top/sizes.tcl
+set lane_m6_offset [expr {fmod($lane_height / 2 - 0.192, 5.4)}]
 define_pdn_grid -name lane -macro -cells willow_lane -halo {1.08 0.54 1.08 0.54}
+add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $lane_m6_offset
 add_pdn_connect -grid lane -layers {M5 M6}
+add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 

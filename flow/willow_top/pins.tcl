@@ -22,12 +22,20 @@ proc bus {name low high} {
   return $bits
 }
 
-# RING AND CLOCKS
+# RING AND RESETS
 # West edge, north of row 0, in the order the ring enters and leaves.
 set north_lane_top [expr {[lindex [dict get $lane_origin 0] 1] + $lane_height}]
 set ring_names [concat ring_clk ring_rst_n ring_in_valid [bus ring_in_data 0 7] \
-  ring_out_valid [bus ring_out_data 0 7] clk rst_n]
+  ring_out_valid [bus ring_out_data 0 7] rst_n]
 place_column $ring_names 0 [expr {$die_height - 0.5}] 0.432
+
+# CORE CLOCK
+# West edge, in the channel between rows 1 and 2, the middle of the die. From
+# the north end of the edge, the clock took 285 ps to reach the root of its
+# tree in the spine (top run 14's first tree); from here its wire runs 85 um
+# along the channel.
+set channel_y [expr {([lindex [dict get $lane_origin 2] 1] + [lindex [dict get $lane_origin 4] 1] + $lane_height) / 2}]
+place_column clk 0 $channel_y 0.432
 
 # TAPS
 # Subcarrier 2r takes the north half of row r and subcarrier 2r + 1 the

@@ -8,15 +8,20 @@ set scan_enable_net [[[$block findInst u_lane0] findITerm scan_en] getNet]
 # FLOP SWAP
 # The clock control and the reset synchronizer of the core clock run on the
 # free-running clk, and the LFSR must step during shift, so these stay plain
-# flops. Every other flop becomes the SDFH of the same drive and threshold.
-# SI stays open until the chains are stitched after placement.
+# flops. The first stage of every synchronizer stays plain too: a scan mux
+# ahead of it would join the scan enable to the asynchronous input, and its
+# output would feed the next flop of its chain as well as its own second
+# stage (top run 13 failed the crossing check on both). Every other flop
+# becomes the SDFH of the same drive and threshold. SI stays open until the
+# chains are stitched after placement.
 set clk_net [[$block findBTerm clk] getNet]
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_([LR])$} [[$inst getMaster] getName] -> drive vt]} continue
   set name [$inst getName]
-  if {[string match u_scan_lfsr.* $name] || [[[$inst findITerm CLK] getNet] getName] eq [$clk_net getName]} {
+  if {[string match u_scan_lfsr.* $name] || [string match *sync*.stage1* $name]
+      || [[[$inst findITerm CLK] getNet] getName] eq [$clk_net getName]} {
     lappend kept $name
     continue
   }
