@@ -216,11 +216,10 @@ if {[llength $chain]} {
     set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      set out [[[$iterm getInst] findITerm Y] getNet]
       if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         lappend below $iterm
-      } elseif {$out ne "NULL"} {
-        lappend pending $out
+      } elseif {[[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
       }
     }
   }
