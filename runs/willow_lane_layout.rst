@@ -123,3 +123,50 @@ parasitics, and the drop peaks at the SRAM clock buffers between the two
 columns, where the SRAMs' 1.6 mW each is drawn. Both stand in
 signoff/pending. The sign-off power of the acquisition workload is
 58.3 mW.
+
+Run 17
+------
+
+Run 17 starts again from the clock tree of run 16's placement and aims at
+the two misses of its sign-off run.
+
+- Drop. The worst points of run 16 were the SRAM clock leaves beside the
+  inner column and a register-tree buffer at the start of a row, each 2 um
+  of 18 nm followpin rail from the nearest strap pair (4.1 mV). After the
+  tree, every clock buffer more than 0.8 um from a VDD strap moves under the
+  nearest strap pair that its row reaches (335 buffers), and repair
+  legalizes them.
+- Slew. Repair after the tree and after global route keeps a 20% slew and a
+  10% capacitance margin.
+
+.. code-block:: text
+
+   tree         slow setup worst slack -36.9 ps     fast hold worst slack -33.8 ps
+   repaired     slow setup worst slack 8.7 ps       fast hold worst slack 7.3 ps
+   global route slow setup worst slack -1.9 ps      fast hold worst slack 7.1 ps
+   final        slow setup worst slack 18.1 ps      fast hold worst slack -0.6 ps
+
+Detailed routing ended after 64 iterations at two markers, an M4 short at
+an SRAM pin again, and the route repair stage cleared them in 10 minutes.
+The SRAM pins arrive 16 ps after the register mean (319.3 ps), as in run 16.
+The final lane has 27,707 standard cells (3,874.6 um2), of which 1,138 are
+hold buffers (83.0 um2, 2.1%) and 4,002 are SLVT (14.4%).
+
+Sign-off of run 17
+------------------
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  ir           drop 0.35% on VDD and VSS (at most 0.4)
+   OPEN  electrical   slew/func/SS: 4 pins over; worst u_metric.g_symbol[2].mag_x_q[1]$_DFF_P_/D 0.3543 ns (at most 0.32)
+   SIGNOFF OPEN willow_lane-acquisition (not signed off): 27 passed; open: electrical
+
+Setup slack is +27.3 ps and hold slack +2.2 ps over every mode and corner,
+and the power is 58.3 mW. The worst drop now sits at the SRAMs' own supply
+pins (2.5 mV). The shift workload passes its drop at 18.2 mW. The four slew
+misses are one net: ``_29631_`` (AOI22x1) drives three loads over a wire
+that routing made longer than the estimate, so the margin did not reach it.
+Sizing up that driver by an ECO on the routed lane is the next step; it
+was not done here, since the top's run 15 was already built on this lane's
+views.
