@@ -147,7 +147,7 @@ the two misses of its sign-off run.
    final        slow setup worst slack 18.1 ps      fast hold worst slack -0.6 ps
 
 Detailed routing ended after 64 iterations at two markers, an M4 short at
-an SRAM pin again, and the route repair stage cleared them in 10 minutes.
+an SRAM pin again, and the route repair stage cleared them.
 The SRAM pins arrive 16 ps after the register mean (319.3 ps), as in run 16.
 The final lane has 27,707 standard cells (3,874.6 um2), of which 1,138 are
 hold buffers (83.0 um2, 2.1%) and 4,002 are SLVT (14.4%).

@@ -100,3 +100,73 @@ for their inputs. The fill, extraction and GDS of this run were then run by
 hand from its routed database with the stage's own commands
 (``flow/willow_top/final.tcl`` and the platform's stream script), so that
 run 13 is the one signed off here. ``make top-gds`` repeats them.
+
+Run 14 (clock tree trials)
+--------------------------
+
+Trials of the clock tree stage and its repair on run 13's placed database,
+with the lane views of lane run 16, to find what made the tree 1.08 ns deep
+and its gates miss their checks. Each line is one trial; the tree, arrivals
+and slacks are the stage's own reports at SS (repair at SS and FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - top register mean
+     - tap flops against the mean
+     - lane clock pins
+     - after repair (setup SS, hold SS and FF)
+   * - a
+     - the top gate and the sum gate copied per region of their registers
+     - 938 ps
+     - +22 ps
+     - 737 to 762 ps
+     - not repaired
+   * - c
+     - and ``clk`` moved to the middle of the west edge
+     - 722 ps
+     - -5 ps
+     - 516 to 541 ps
+     - not repaired
+   * - e
+     - tap branches left alone
+     - 729 ps
+     - +22 ps
+     - 516 to 541 ps
+     - -159.7, -66.8, -83.4 ps with 2,817 hold buffers
+   * - g
+     - west copies moved to earlier tree nets within 60 um
+     - 718 ps
+     - -22 ps
+     - 516 to 541 ps
+     - -156.5, -54.5, -68.3 ps with 2,694 hold buffers
+   * - i
+     - small regions merged, free registers' chain shortened
+     - 742 ps
+     - -45 ps
+     - 478 to 632 ps
+     - dropped: the shortened chain also fed lanes 4 and 5
+   * - k
+     - west copies fed through buffers of their own; only a chain that feeds
+       the free registers alone is shortened
+     - 716 ps
+     - -29 ps
+     - 516 to 541 ps
+     - -159.9, -56.4, -70.0 ps with 2,499 hold buffers
+
+Copying the gates removed the spine-long trees behind them. Moving ``clk``
+took 200 ps off every leaf, because from the north end of the edge the
+clock needed 285 ps to reach the root. What is left is set by the lanes:
+each lane's branch is its gate plus the 196 to 260 ps inside the lane, so
+the builder pads every top branch to about 700 ps with chains of delay
+buffers near the leaves. Those chains are not shared, and the 5% derates
+over them cost about 60 ps of hold on every path between two regions, and on
+every tap input, whose minimum input delay counts from the register nearest
+the mean. After repair the hold misses are all tap inputs.
+
+The worst setup path after repair is the sum gate's enable: it starts on a
+free register (the core reset synchronizer) about 50 ps after the mean and
+fans out to the ten sum copies along the spine, which take the clock about
+90 ps before their registers. Trial k is the tree of run 15.
