@@ -202,3 +202,44 @@ d652c4a.
      - Passes on the routed top: the second shift unloads the captured
        values. Sign-off's slack holds the 8-cycle bound on the ``scan_en``
        distribution in every mode.
+
+Results of the second routed pass
+---------------------------------
+
+Lane run 17 and top run 15 repeat the runs above after the changes that the
+first pass called for, with the RTL still at d652c4a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 56
+
+   * - #
+     - run
+     - result
+   * - 4
+     - Hold-buffer area on the routed lane, and sign-off hold at every
+       corner.
+     - The lane holds at +2.2 ps with 1,138 hold buffers (2.1%). The SRAM
+       pins still come 16 ps after the register mean. The top's tree is now
+       714 ps deep instead of 1,081 ps, but its hold buffers rose to 5,076
+       (12.0%), because the builder pads each branch near its leaves and
+       the derates act on the whole of every path between two regions.
+   * - 5
+     - Sign-off drop of both levels and both workloads.
+     - The lane drops 0.35% in acquisition (its share is 0.4%) once its
+       clock buffers stand under the strap pairs, and passes in shift. The
+       top's figures are in Top runs from clock tree to GDS, run 15.
+   * - 6
+     - Netlist simulation of every chain with the staggered phases, and the
+       exclusions listed.
+     - The synchronizers' first stages now stay out of the top's chains.
+       The lane's final netlist passes the scan run and every SRAM's BIST
+       again (Netlist simulation).
+   * - 7
+     - Netlist simulation of shift, capture and shift again, with the
+       ``scan_en`` bound in the constraints.
+     - Func and capture now hold the SE pins low, so the 8-cycle bound on
+       the ``scan_en`` distribution is timed in shift alone. The top bench's
+       shift run failed on the final netlist because the chains pass through
+       the decision port's registers; its port monitors now pause through
+       test mode, as the lane bench's do.

@@ -2,7 +2,7 @@ Top runs from clock tree to GDS
 ===============================
 
 All runs use RTL commit d652c4a and the lane views written from the routed
-lane (lane run 16), with ``make top-route TOP_THREADS=8`` or the stage
+lane (lane run 16; lane run 17 from top run 15 on), with ``make top-route TOP_THREADS=8`` or the stage
 scripts run by hand on a copy of the placed database. Flow timing is the
 stage's own report at SS and FF together, with propagated clocks.
 
@@ -37,6 +37,20 @@ stage's own report at SS and FF together, with propagated clocks.
      - -130.1
      - -193.3, -134.6
      - ICGx3 gates, lane gates beside the lanes
+   * - 14
+     - clock tree trials
+     - 716 to 938 ps
+     - 478 to 762 ps
+     - -156.5 to -159.9 (repaired)
+     - -54.5 to -66.8, -68.3 to -83.4
+     - gate copies, ``clk`` mid-west, tap branches
+   * - 15
+     - GDS
+     - 714.2 ps
+     - 513 to 538 ps
+     - -154.2
+     - -20.9, -16.5
+     - tree of trial 14k on a new floorplan and lane run 17's views
 
 Run 11
 ------
@@ -170,3 +184,55 @@ The worst setup path after repair is the sum gate's enable: it starts on a
 free register (the core reset synchronizer) about 50 ps after the mean and
 fans out to the ten sum copies along the spine, which take the clock about
 90 ps before their registers. Trial k is the tree of run 15.
+
+Run 15
+------
+
+Run 15 starts again from the floorplan with the lane views of lane run 17
+and these changes:
+
+- ``clk`` enters the west edge in the channel between rows 1 and 2.
+- The top gate and the sum gate are copied per region and the west copies
+  lead, as in trial 14k. Five of the eight west copies found an earlier net
+  within 100 um (``tap_clock_buffer_r3`` to ``r18``); the tap capture flops
+  arrive 27.5 ps before the mean (686.7 against 714.2 ps).
+- Each clock gate's SE has its own tie cell.
+- A grid over each lane lays M6 strap pairs every 5.4 um that straddle the
+  lane's middle and drop onto its M5 pins, in place of the top's 10.8 um M6.
+- The synchronizers' first stages stay plain flops, out of the chains.
+
+.. code-block:: text
+
+   tree         slow setup worst slack -1403.3 ps   slow hold -117.8 ps   fast hold -118.8 ps
+   repaired     slow setup worst slack -164.6 ps    slow hold -41.9 ps    fast hold -64.9 ps
+   global route slow setup worst slack -187.0 ps    slow hold 5.6 ps      fast hold -19.5 ps
+   final        slow setup worst slack -154.2 ps    slow hold -20.9 ps    fast hold -16.5 ps
+
+Hold repair inserted 2,987 buffers after the tree and 2,089 after global
+route, both times up to its 12% cap. Global routing needed 12 extra
+iterations and ended with no overflow (8.3% of the resources on M2 to M7).
+Detailed routing took 79 minutes at 8 threads, most of it shared with a CI
+run, and ended with no marker after seven rounds (3,051, 337, 166, 4, 1, 1,
+0).
+
+The final database has 20,420 standard cells (3,075.5 um2), of which 5,076
+are hold buffers (370.0 um2, 12.0% against the 8% cap), 36 are clock gates
+and 153 are the builder's delay buffers; none is SLVT. The flow's final
+timing at SS has these misses:
+
+- Setup, the sum gate's enable: -154.2 ps at the copy ``u_sum_gate.u_cell_r21``
+  and four more copies down to -64.5 ps. The enable leaves a free register
+  and reaches ten copies along the spine, which take the clock about 90 ps
+  before their registers.
+- Setup, ``scan_out`` ports: down to -70.9 ps on 15 ports, each bounded by one
+  core cycle from a lane's chain tail to the north edge.
+- Setup, tap inputs: 293 down to -32 ps, behind the west copies that lead
+  the mean most.
+- Hold: the capture-to-retime paths (29 at SS, -20.9 ps) and tap inputs
+  (190 endpoints at FF, -16.5 ps), left after repair reached its cap.
+
+Hold dropped from -193 ps to -21 ps against run 13, but the hold buffers
+grew from 3,906 to 5,076. Most of them serve paths between two regions,
+whose clocks share only the tree's top levels, since the builder's delay
+chains sit near the leaves. The tree needs a common trunk that carries the
+delay the lanes need, so that the branches below it stay short.

@@ -109,3 +109,11 @@ modes = ["func"]
 from = ["u_ring_reset_sync.u_sync.sync_out"]
 to = ["u_lane*.ring_rst_n"]
 reason = "the top's synchronized ring reset, which each lane takes through its own two-flop ring reset synchronizers (checked by the lane's sign-off run)"
+
+# In test modes the reset synchronizers' second stages are scan flops whose
+# scan muxes shift, and test mode holds the synchronized resets inactive.
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["ring_rst_n", "rst_n"]
+reason = "test mode holds the synchronized resets inactive, and the synchronizers' second stages shift as scan flops"

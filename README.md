@@ -36,7 +36,7 @@ README's commit; each names its run.
 | mutants | lane 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 (two survivors unreachable at the top's ports, two equivalent) |
 | coverage (in CI) | lane and top 100% of lines and branches |
 | four-state reset check (Icarus) | both levels pass |
-| lane, clock tree to GDS | done (lane run 16); whole sign-off run OPEN on drop and slew |
+| lane, clock tree to GDS | done (lane run 17); whole sign-off run OPEN on one net's slew (4 pins), everything else passes |
 | lane hand-off views | `make lane-handoff`: GDS, LEF, Liberty for 3 modes x 3 corners, netlist, SPEF, SDC |
 | top, clock tree to GDS | done (top run 13), no router marker; timing misses listed below |
 | top sign-off run | run on top run 13; design, bench, equivalence, RTL, routing, grid, placement, constraints pass; slack, clocks, electrical, crossings, wells, drop and the final-netlist shift run are open (signoff/pending) |
@@ -48,21 +48,21 @@ README's commit; each names its run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, lane | 889 ps | setup +35.1 ps, hold +4.1 ps over 3 modes x 3 corners | lane sign-off, run 16 |
-| lane insertion delay | recorded | 317.6 ps mean register arrival behind a BUFx2 port driver; 196 to 245 ps in the lane's views (no driver) | lane run 16 |
-| SRAM clock lead | about 40 ps ahead of the register mean | 15 ps late to 1 ps ahead | lane run 16 |
-| hold buffers, lane | under 8% of cell area | 1,104 cells, 80.5 um2, 2.1% | lane run 16 |
-| SLVT share, lane | at most 25% of cells | 14.5% (4,007 of 27,639) | lane run 16 |
-| lane utilization | 52% at floorplan | 51.98% at floorplan, 56.8% final | lane run 16 |
-| lane static drop, acquisition | 0.4% share | 0.58% VDD, 0.59% VSS (open) | lane sign-off, run 16 |
-| lane static drop, shift | 0.4% share | passes (power 18.2 mW) | lane shift sign-off, run 16 |
-| lane slew | Liberty 320 ps | 31 pins up to 340 ps at SS (open) | lane sign-off, run 16 |
-| lane power, acquisition | - | 58.3 mW with six SRAMs at 1.6 mW | lane sign-off, run 16 |
+| core clock, lane | 889 ps | setup +27.3 ps, hold +2.2 ps over 3 modes x 3 corners | lane sign-off, run 17 |
+| lane insertion delay | recorded | 319.3 ps mean register arrival behind a BUFx2 port driver; 194 to 264 ps in the lane's slow func views (no driver) | lane run 17 |
+| SRAM clock lead | about 40 ps ahead of the register mean | 16 ps late | lane run 17 |
+| hold buffers, lane | under 8% of cell area | 1,138 cells, 83.0 um2, 2.1% | lane run 17 |
+| SLVT share, lane | at most 25% of cells | 14.4% (4,002 of 27,707) | lane run 17 |
+| lane utilization | 52% at floorplan | 51.98% at floorplan | lane run 17 |
+| lane static drop, acquisition | 0.4% share | 0.35% VDD and VSS | lane sign-off, run 17 |
+| lane static drop, shift | 0.4% share | passes (power 18.2 mW) | lane shift sign-off, run 17 |
+| lane slew | Liberty 320 ps | 4 pins of one net up to 354 ps at SS (open) | lane sign-off, run 17 |
+| lane power, acquisition | - | 58.3 mW with six SRAMs at 1.6 mW | lane sign-off, run 17 |
 | accumulate cycles (lane) | 8,200 | 8,196 | lane bench, test=workload |
 | search cycles (lane) | 16,400 | 16,392 | lane bench, test=workload |
 | acquisition cycles (top) | 24,640 | 24,599 | top bench, test=workload |
 | decision latency | 11 cycles | 8 cycles (RTL and placed netlists) | doc/figures.rst |
-| lane size | about 24,000 cells | 26,603 synthesized, 27,639 final | lane run 16 |
+| lane size | about 24,000 cells | 26,603 synthesized, 27,707 final | lane run 17 |
 | core clock, top | 889 ps | setup -130.1 ps at SS, hold -193.3 ps (flow); sign-off hold -136 ps on 775 tap inputs | top run 13 |
 | top insertion delay | balanced to the lanes | top registers 1,080.8 ps, lane clock pins 810 to 872 ps | top run 13 |
 | hold buffers, top | under 8% of cell area | 3,906 cells, 284.7 um2, 9.7% | top run 13 |
@@ -111,11 +111,10 @@ two hours at 8 threads.
 
 ## Open items and known weaknesses
 
-- Lane static drop in acquisition is 0.58% against its 0.4% share, worst at
-  the SRAM clock buffers between the columns. The M5 strap pitch (5.4 um) is
-  the next change.
-- 31 lane pins reach 340 ps of slew at SS against Liberty's 320 ps. Repair
-  saw them only with global-route parasitics and no margin.
+- Four lane pins reach 354 ps of slew at SS against Liberty's 320 ps (lane
+  run 17). They are the loads and driver of one net (`_29631_`, AOI22x1),
+  which routing made longer than repair saw. Sizing up that driver by an
+  ECO on the routed lane is the next step.
 - The lane's SRAM clock branch (gate, column buffer, SRAM buffer) is 227 ps
   deep behind a gate that already sits on the port net, so the planned 40 ps
   SRAM lead is not reached. Hold buffers stay at 2.1% all the same.
