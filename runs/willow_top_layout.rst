@@ -236,3 +236,25 @@ grew from 3,906 to 5,076. Most of them serve paths between two regions,
 whose clocks share only the tree's top levels, since the builder's delay
 chains sit near the leaves. The tree needs a common trunk that carries the
 delay the lanes need, so that the branches below it stay short.
+
+Sign-off of run 15
+------------------
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 29 pins over; worst wire5398/A 0.4439 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.1542 ns, u_core_reset_sync.u_sync.sync_out$_DFF_P_/QN to u_sum_gate.u_cell_r21/ENA
+   FAIL  clocks       slew/func/TT: 217.65 ps (at most 60), u_clock_control.scan_phase[1]$_SDFF_PP0_/CLK; 17 of 3800 pins over
+   OPEN  lvs          wells: 3632 n-wells reach no tap
+   FAIL  ir           drop/VDD: 8.3877 %, drop/VSS: 8.9523 % (at most 2)
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL willow_top-acquisition (not signed off): 22 passed; failed: crossings, ir, clocks, electrical; open: lvs, slack, levels
+
+Hold slack is -36.0 ps and the power 480 mW. The crossings failure was the
+reset synchronizers' second stages, which shift as scan flops in test mode;
+the test modes now have their own reset entry, and a run of that check alone
+passes (15 of 15). The electrical, clocks and drop items were listed in
+signoff/pending after this run, with the causes given there, so the run's
+verdict on its own commit is FAIL. The shift workload reads 2.6% and 2.8% of
+drop at 152.9 mW. The whole run took 79 minutes, DRC most of it.

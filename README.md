@@ -14,12 +14,14 @@ every SRAM are built in.
 
 ![Routed lane partition](doc/images/willow_lane_routed.png)
 
-The design is **not signed off**. Both levels have been taken through the
-first full pass to GDS. The lane's whole sign-off run is OPEN on two listed
-misses (static drop and slew). The top's run fails on the misses listed in
-signoff/pending: its clock tree is over a nanosecond deep, which leaves
-setup, hold and hold-buffer misses, and its static drop is 15% (see Open
-items).
+The design is **not signed off**. Both levels have been taken through a
+second pass to GDS (lane run 17, top run 15). The lane's whole sign-off run
+is OPEN on one listed miss, the slew of one net. The top's run lists its
+misses in signoff/pending: setup on the sum gate's enable and on scan_out,
+hold on tap inputs, hold buffers over their cap, clock slew on the free
+registers, slew on the scan_out wires, and a drop that the sign-off command
+reads with each lane's current fed at single points (a 'tool:' row). The
+figures below come from commit 601646d and its runs.
 
 ## Status
 
@@ -32,17 +34,17 @@ README's commit; each names its run.
 | specification, interface, design review | written (doc/) |
 | reference model and vectors | done; 23 self-tests pass |
 | RTL, both levels | frozen at d652c4a, `OFFSET_LANES` = 4 |
-| lane bench (11 runs), top bench (12 runs) | every run passes on RTL and on the synthesized netlists; on the final netlists every lane run and 11 of 12 top runs (shift_fill fails) |
+| lane bench (11 runs), top bench (12 runs) | every run passes on RTL, the synthesized and the final netlists (top run 15; the shift run's port monitors now pause through test mode) |
 | mutants | lane 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 (two survivors unreachable at the top's ports, two equivalent) |
 | coverage (in CI) | lane and top 100% of lines and branches |
 | four-state reset check (Icarus) | both levels pass |
 | lane, clock tree to GDS | done (lane run 17); whole sign-off run OPEN on one net's slew (4 pins), everything else passes |
 | lane hand-off views | `make lane-handoff`: GDS, LEF, Liberty for 3 modes x 3 corners, netlist, SPEF, SDC |
-| top, clock tree to GDS | done (top run 13), no router marker; timing misses listed below |
-| top sign-off run | run on top run 13; design, bench, equivalence, RTL, routing, grid, placement, constraints pass; slack, clocks, electrical, crossings, wells, drop and the final-netlist shift run are open (signoff/pending) |
-| top hand-off views | `make top-handoff` written, not yet run on a clean build |
-| scan and BIST netlist simulations | pass on the final lane and top netlists: every chain shifts with the staggered phases, fills from its LFSR and unloads a capture; every SRAM's BIST passes (doc/netlist_simulation.rst) |
-| flat timing, own figures | scripts written (doc/figures.rst); results in runs/figures.rst |
+| top, clock tree to GDS | done (top run 15), no router marker; timing misses listed below |
+| top sign-off run | run on top run 15 and recorded; design, bench, gate simulation, coverage, mutants, equivalence, RTL, crossings, routing, grid, placement, DRC and constraints pass; slack, clocks, slew, wells (tool) and drop (tool) are in signoff/pending |
+| top hand-off views | `make top-handoff` run on top run 15 (GDS, netlist, SPEF, SDC, Liberty for 3 modes x 3 corners); not yet from a clean checkout |
+| scan and BIST netlist simulations | pass on the final netlists of lane run 17 and top run 15: every chain shifts with the staggered phases, fills from its LFSR and unloads a capture; every SRAM's BIST passes (doc/netlist_simulation.rst) |
+| flat timing, own figures | scripts written (doc/figures.rst); runs/figures.rst still holds the figures of lane run 16 and top run 13, not rerun on the second pass |
 
 ## Targets and results
 
@@ -63,12 +65,13 @@ README's commit; each names its run.
 | acquisition cycles (top) | 24,640 | 24,599 | top bench, test=workload |
 | decision latency | 11 cycles | 8 cycles (RTL and placed netlists) | doc/figures.rst |
 | lane size | about 24,000 cells | 26,603 synthesized, 27,707 final | lane run 17 |
-| core clock, top | 889 ps | setup -130.1 ps at SS, hold -193.3 ps (flow); sign-off hold -136 ps on 775 tap inputs | top run 13 |
-| top insertion delay | balanced to the lanes | top registers 1,080.8 ps, lane clock pins 810 to 872 ps | top run 13 |
-| hold buffers, top | under 8% of cell area | 3,906 cells, 284.7 um2, 9.7% | top run 13 |
-| SLVT share, top | at most 25% of cells | 0% | top run 13 |
-| top static drop, acquisition | 2.0% share | 15.3% VDD, 15.6% VSS (open) | top sign-off, run 13 |
-| top power, acquisition | - | 477.6 mW, lanes at 58.3 mW each | top sign-off, run 13 |
+| core clock, top | 889 ps | sign-off setup -154.2 ps, hold -36.0 ps | top sign-off, run 15 |
+| top insertion delay | balanced to the lanes | top registers 714.2 ps, tap capture flops 686.7 ps, lane clock pins 513 to 538 ps | top run 15 |
+| hold buffers, top | under 8% of cell area | 5,076 cells, 370.0 um2, 12.0% (open) | top run 15 |
+| SLVT share, top | at most 25% of cells | 0% | top run 15 |
+| top static drop, acquisition | 2.0% share | 8.4% VDD, 9.0% VSS as sign-off feeds the lanes (tool row) | top sign-off, run 15 |
+| top static drop, shift | 2.0% share | 2.6% VDD, 2.8% VSS (tool row), 152.9 mW | top shift sign-off, run 15 |
+| top power, acquisition | - | 480 mW, lanes at 58.3 mW each | top sign-off, run 15 |
 | top die | about 180 x 610 um | 180.144 x 615.600 um | doc/plan.rst, Die outline |
 
 ## Using the repository
@@ -117,33 +120,36 @@ two hours at 8 threads.
   ECO on the routed lane is the next step.
 - The lane's SRAM clock branch (gate, column buffer, SRAM buffer) is 227 ps
   deep behind a gate that already sits on the port net, so the planned 40 ps
-  SRAM lead is not reached. Hold buffers stay at 2.1% all the same.
-- The top's static drop is 15.3% with the lanes at their own 58.3 mW each,
-  worst at the lanes. The M6 straps' drop onto the lanes' M5 pins is the
-  first suspect. The shift workload's drop is not known at the top, because
-  the top's shift run fails on the final netlist (next item).
-- The top bench's shift run fails on the top's final netlist from every
-  start (`dec_tap_zero[0]` high at edge 2,932) and passes on RTL and the
-  synthesized netlist. The cause is not found yet.
-- The top's chains pass through the first stages of the ring reset and ring
-  mirror synchronizers, which fails sign-off's crossings check; they are to
-  be excluded like the core reset synchronizer. 3,640 n-wells in the top's
-  GDS reach no tap, in rows beside the lanes' halos.
-- The top's clock tree is about 1.08 ns deep: two cascaded clock gates each
-  drive a tree along the whole 600 um spine. Clock gates then sit near the
-  root while the registers that drive their enables sit at the leaves, which
-  fails the gating checks, and the tap capture flops sit 260 ps after the
-  mean arrival, which leaves hold misses on the tap ports. Hold repair stops
-  at its buffer cap. The figures are in runs/willow_top_layout.rst. Clocking
-  the enable registers from the gates' own branch and a shallower tree for
-  the gated domains are the next changes.
-- The project's figures (runs/figures.rst, generated from the runs of this
-  commit) add: the eight lanes' clock pins spread over 45.3 ps at SS (limit
-  30 ps), lane registers up to 76.5 ps after the top's mean, and flat timing
-  across both levels far worse than either level alone (func hold -94.2 ps
-  at SS, shift and capture hold down to -766.4 ps), since the lanes' views
-  hide the top tree's skew into the lanes. The top's drop at 1.25 times the
-  heavier workload is not judged, because the top's shift run has no power.
+  SRAM lead is not reached (16 ps late). Hold buffers stay at 2.1%.
+- Top timing (run 15). The tree is now 714 ps deep (1,081 ps in run 13):
+  each clock gate is copied per region, and `clk` enters mid-west. The
+  builder still pads every top branch to the lanes' latency with delay
+  chains near the leaves, so paths between regions share little clock path
+  and the 5% derates cost about 60 ps of hold on each; hold repair took
+  5,076 buffers (12.0%, over the 8% cap) and leaves -36 ps on tap inputs.
+  Setup misses are the sum gate's enable (-154.2 ps, from a free register
+  to ten copies along the spine) and 15 scan_out ports (-70.9 ps). A common
+  trunk that carries the lanes' delay, and the enable's source placed
+  centrally, are the next changes. Details in runs/willow_top_layout.rst.
+- The free registers' clock leaf (clock control and reset synchronizers)
+  reaches 218 ps of slew at TT against 60 ps, and 29 repeater inputs on the
+  lanes' scan_out wires reach 0.444 ns; repair at global route kept no slew
+  margin at the top.
+- Top drop: sign-off reads 8.4% (VDD) and 9.0% (VSS) in acquisition and
+  2.6%/2.8% in shift, worst at the middle of a lane. It feeds each lane's
+  current into one point at the middle of each of its 13 pin straps, where
+  the lane spreads it along the straps. This stands as a 'tool:' row, and
+  no own check stands in for it yet. The top's M6 over the lanes is now a
+  5.4 um grid that straddles those points (run 13 read 15.3%).
+- Sign-off's well check takes the lanes' own n-wells as untapped at the top
+  (3,632 listed). It stands as a 'tool:' row; the own flat check
+  (`make well-taps`, scripts/well_taps.py, self-test in CI) finds a tap
+  contact in every one of the top GDS's 6,938 n-wells.
+- The project's figures (runs/figures.rst: flat timing, lane-boundary skew,
+  IR at 1.25 times the heavier workload) were not rerun on the second pass
+  and still describe lane run 16 and top run 13.
+- `make signoff` has not been run end to end from a clean checkout; each
+  part of it was run on this commit's flow.
 - The lane's shift and capture timing views have no arcs behind its clock
   gates, because OpenSTA passes no edge through an ICG whose SE is held.
 - The top bench's shift run has no window figures, so the top's shift power
