@@ -229,3 +229,33 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 2,938.8
      - current; gating checks, tap hold, hold-buffer cap
+   * - lane
+     - 17
+     - GDS, whole sign-off
+     - +27.3
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 3,874.6
+     - current; drop 0.35% passes, OPEN on one net's slew
+   * - top
+     - 14
+     - clock tree trials
+     - -156.5 to -159.9
+     - --
+     - -54.5 to -83.4
+     - --
+     - --
+     - --
+     - gate copies per region, ``clk`` mid-west, tap branches
+   * - top
+     - 15
+     - GDS, whole sign-off
+     - -154.2
+     - -6,095
+     - -36.0
+     - 0
+     - 0
+     - 3,075.5
+     - current; enable and scan_out setup, tap hold, 12.0% hold buffers
