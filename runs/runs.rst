@@ -208,7 +208,7 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 0
      - 3,867.4
-     - current; OPEN on drop (0.58%) and slew (31 pins)
+     - OPEN on drop (0.58%) and slew (31 pins)
    * - top
      - 11, 12
      - clock tree
@@ -228,7 +228,7 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 0
      - 2,938.8
-     - current; gating checks, tap hold, hold-buffer cap
+     - gating checks, tap hold, hold-buffer cap
    * - lane
      - 17
      - GDS, whole sign-off
