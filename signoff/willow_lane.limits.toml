@@ -33,3 +33,8 @@ max = 8200
 [[goal]]
 figure = "bench_search_cycles"
 max = 16400
+
+# Outline at RTL freeze: the 1:2 core at 52% utilization with its margin
+[[goal]]
+figure = "die_area_um2"
+max = 10351

@@ -63,3 +63,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_acquisition_cycles"
 max = 24640
+
+# Outline at RTL freeze: four rows of two lanes with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 110897
