@@ -68,6 +68,20 @@ endif
 
 top-views: $(TOP_VIEWS)
 
+# LANE INSERTION
+# The top's tree brings its registers to the lanes' pins plus the lane's
+# mean register arrival behind its clk port, read at SS from the routed
+# lane. Without a routed lane the tree stage has nothing to match.
+TOP_LANE_INSERTION = $(TOP_BUILD)/lane_insertion.txt
+$(TOP_BUILD)/stamps/lane_insertion: FORCE
+	@$(call top_hash,build/willow_lane/final.odb build/willow_lane/final.spef scripts/figures/clock.tcl constraints/willow_lane/func.sdc)
+
+$(TOP_LANE_INSERTION): $(TOP_BUILD)/stamps/lane_insertion
+	mkdir -p $(TOP_BUILD)/logs
+	FIGURES_LEVEL=willow_lane FIGURES_CORNER=slow FIGURES_ODB=build/willow_lane/final.odb FIGURES_OUT=$@ \
+	  FIGURES_SPEF=build/willow_lane/final.spef $(OPENROAD) -exit -no_init scripts/figures/clock.tcl \
+	  > $(TOP_BUILD)/logs/lane_insertion.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/lane_insertion.log; rm -f $@; exit 1; }
+
 # PHYSICAL STAGES
 # Each stage reads the database of the one before and saves its own. A
 # stamp is hashed only after the files that it hashes are built, or the next
@@ -75,10 +89,10 @@ top-views: $(TOP_VIEWS)
 TOP_COMMON = $(TOP_FLOW)/load.tcl $(TOP_FLOW)/sizes.tcl $(TOP_SDC_ALL) $(TOP_VIEWS)
 
 define top_stage
-$(TOP_BUILD)/stamps/$(1): $(3) $(TOP_VIEWS) FORCE
-	@$$(call top_hash,$(TOP_FLOW)/$(2).tcl $(TOP_COMMON) $(3))
+$(TOP_BUILD)/stamps/$(1): $(3) $(5) $(TOP_VIEWS) FORCE
+	@$$(call top_hash,$(TOP_FLOW)/$(2).tcl $(TOP_COMMON) $(3) $(5))
 
-$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1) $(3)
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1) $(3) $(5)
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	TOP_IN=$(3) TOP_OUT=$$@ $(4) $(TOP_OPENROAD) $(TOP_FLOW)/$(2).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 || \
 	  { tail -30 $(TOP_BUILD)/logs/$(1).log; rm -f $$@; exit 1; }
@@ -103,7 +117,7 @@ $(eval $(call top_stage,9_detail_place,detail_place,$(TOP_BUILD)/8_scan_stitch.o
 
 # The tree is built at SS alone, and from its repair on both corners are
 # loaded together.
-$(eval $(call top_stage,10_cts,cts,$(TOP_BUILD)/9_detail_place.odb))
+$(eval $(call top_stage,10_cts,cts,$(TOP_BUILD)/9_detail_place.odb,TOP_LANE_INSERTION=$(TOP_LANE_INSERTION),$(TOP_LANE_INSERTION)))
 $(eval $(call top_stage,11_cts_repair,cts_repair,$(TOP_BUILD)/10_cts.odb,TOP_CORNER=both TOP_TREE=1))
 $(eval $(call top_stage,12_global_route,global_route,$(TOP_BUILD)/11_cts_repair.odb,TOP_CORNER=both TOP_TREE=1))
 $(eval $(call top_stage,13_detail_route,detail_route,$(TOP_BUILD)/12_global_route.odb,TOP_CORNER=both TOP_TREE=1))

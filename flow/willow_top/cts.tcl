@@ -137,14 +137,171 @@ set tie_lib [get_name [get_property [lindex [get_lib_cells */$tie_master] 0] lib
 repair_tie_fanout -separation 1 $tie_lib/$tie_master/[[$tie getMTerm] getName]
 
 detailed_placement
-estimate_parasitics -placement
 
-# TREE
-# The nine spine gates of the shift phases are inner nodes of the tree, and
-# the lanes' clock pins are sinks with the insertion delay of their views.
+# TRUNK AND SPINE
+# The clk port sits on the west edge at the height of the channel between
+# rows 1 and 2, and the lane pins are spaced evenly about that height, so
+# the trunk runs east along the channel to the spine centre. There it splits
+# into the lanes' spine tree, which reaches the eight lane gates through the
+# same number of buffers and the same wire length, and the top's root. The
+# top's registers sit a lane's inner insertion later than the lane gates,
+# and that difference is made by one chain at the centre, where every path
+# between top registers shares it. The stock builder only builds the tree
+# under each gate copy and the free registers' tree.
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::trunk_cells {}
+
+# Puts a buffer at x y (um) that takes in_net, and returns its output net.
+proc trunk_buffer {name master x y in_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set out_net [odb::dbNet_create $block ${name}_out]
+  $out_net setSigType CLOCK
+  [$inst findITerm A] connect $in_net
+  [$inst findITerm Y] connect $out_net
+  $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+  $inst setPlacementStatus PLACED
+  lappend ::trunk_cells $inst
+  return $out_net
+}
+
+proc move_pin {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+set clk_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2000.0}]
+
+set lane_gates {}
+set row_pins [dict create]
+set row_ys {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  set gate [sta::sta_to_db_inst [lindex [get_cells -filter "ref_name =~ ICG*" u_clock_control.g_lane_gate*$lane*.u_gate.u_cell] 0]]
+  lappend lane_gates $gate
+  dict lappend row_pins [expr {$lane / 2}] [$gate findITerm CLK]
+}
+set spine_x [expr {[tcl::mathop::+ {*}[lmap gate $lane_gates {lindex [$gate getLocation] 0}]] / 8000.0 + 1.5}]
+dict for {row iterms} $row_pins {
+  lappend row_ys [list [expr {[tcl::mathop::+ {*}[lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]] / 2000.0}] $row]
+}
+set row_ys [lsort -real -index 0 $row_ys]
+set centre_y [expr {[tcl::mathop::+ {*}[lmap row $row_ys {lindex $row 0}]] / 4.0}]
+
+# The top's sinks: every pin that the clk port reaches without a gate
+# between, other than the lane gates.
+set top_sinks {}
+foreach iterm [$clk_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni [lmap gate $lane_gates {$gate getName}]} {
+    lappend top_sinks $iterm
+  }
+}
+
+# Trunk: a driver beside the port and one repeater halfway along the channel.
+set net [trunk_buffer clock_trunk_0 $trunk_master 1.0 $port_y $clk_net]
+set net [trunk_buffer clock_trunk_1 $trunk_master [expr {$spine_x / 2}] $port_y $net]
+set trunk_net [trunk_buffer clock_trunk_2 $trunk_master $spine_x $port_y $net]
+
+# Spine tree: from the centre, halfway to each half's node, the half's node,
+# then a buffer at each lane row. Every row node is three buffers and 230 um
+# of wire from the centre. Returns the row nets by row.
+proc spine_tree {prefix in_net} {
+  set root [trunk_buffer ${prefix}_root $::trunk_master $::spine_x $::centre_y $in_net]
+  set nets [dict create]
+  foreach half {south north} rows [list [lrange $::row_ys 0 1] [lrange $::row_ys 2 3]] {
+    set node_y [expr {([lindex $rows 0 0] + [lindex $rows 1 0]) / 2.0}]
+    set net [trunk_buffer ${prefix}_${half}_0 $::trunk_master $::spine_x [expr {($::centre_y + $node_y) / 2}] $root]
+    set node_net [trunk_buffer ${prefix}_${half}_1 $::trunk_master $::spine_x $node_y $net]
+    foreach row $rows {
+      lassign $row row_y index
+      dict set nets $index [list $row_y [trunk_buffer ${prefix}_row_$index $::trunk_master $::spine_x $row_y $node_net]]
+    }
+  }
+  return $nets
+}
+
+# Lanes: each row's buffer drives the row's two gates.
+dict for {index node} [spine_tree clock_lanes $trunk_net] {
+  foreach iterm [dict get $row_pins $index] {
+    move_pin $iterm [lindex $node 1]
+  }
+}
+
+# Top: a spine tree of its own, whose root comes after the centre's chain.
+# Each gate copy takes the row node nearest its height, through a buffer at
+# its height on the spine and one more where it stands across a lane. The
+# free registers take a buffer at the centre and a tree of the builder's.
+set top_root_net [trunk_buffer clock_top_root $trunk_master $spine_x $centre_y $trunk_net]
+set free_net [trunk_buffer clock_free $trunk_master $spine_x $centre_y $top_root_net]
+set top_rows [spine_tree clock_top_spine $top_root_net]
+set ::copy_feeds [dict create]
+foreach iterm $top_sinks {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    move_pin $iterm $free_net
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {$x / 1000.0}]
+  set y [expr {$y / 1000.0}]
+  set node [lindex [lsort -real -index 0 [lmap {index node} $top_rows {list [expr {abs([lindex $node 0] - $y)}] [lindex $node 1]}]] 0 1]
+  set name [string map {u_clock_control.u_top_gate.u_cell top u_sum_gate.u_cell sum} [$inst getName]]
+  set net [trunk_buffer clock_tap_$name $trunk_master $spine_x $y $node]
+  set feed_buffer clock_tap_$name
+  if {abs($x - $spine_x) > 20} {
+    set net [trunk_buffer clock_across_$name $trunk_master $spine_x $y $net]
+    set feed_buffer clock_across_$name
+  }
+  move_pin $iterm $net
+  dict set ::copy_feeds [$inst getName] [[$block findInst $feed_buffer] findITerm A]
+}
+
+# LOCAL TREES
+# The builder makes the free registers' tree and one under each gate copy
+# and the ring clock mux. It balances none of them against another, which is
+# done below. Its trees had unbuffered wires of up to 400 um, so the clock
+# nets then get a repeater every 80 um.
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF|DLL|DHL|ASYNC)} [[$inst getMaster] getName]]
+}
+# Output nets of the cells that the clock passes through (gates, the ring
+# clock mux, buffers), from net down.
+proc clock_children {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [is_register $inst]} continue
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend found [$out getNet]
+      }
+    }
+  }
+  return $found
+}
+# The ring clock mux is an AND and an AO21 after synthesis; its output net
+# keeps the RTL name.
+set tree_nets [list $free_net]
+set pending [list $top_root_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach child [clock_children $net] {
+    lappend pending $child
+    if {[string match ICG* [[[[$child getFirstOutput] getInst] getMaster] getName]] || [$child getName] eq "ring_clock"} {
+      lappend tree_nets $child
+    }
+  }
+}
+puts "clock nets for the builder: [llength $tree_nets]"
+detailed_placement
+estimate_parasitics -placement
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -clk_nets [lmap net $tree_nets {$net getName}]
+repair_clock_nets -max_wire_length 80
 
 set ::clock_tree_built 1
 read_sdc constraints/willow_top/$mode.sdc
@@ -153,7 +310,11 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
 
-# ARRIVALS AND FREE SINKS
+# BALANCE
+# Each gate copy's registers, the registers behind the sum gate copies that
+# it feeds, and the lanes are brought to one arrival by chains of small
+# buffers put in front of a whole group: behind each gate for its own
+# registers or a following gate, in front of each copy, and at the centre.
 proc rise_arrival {pin} {
   set found [get_pins -quiet $pin]
   if {$found eq ""} {
@@ -161,53 +322,65 @@ proc rise_arrival {pin} {
   }
   return [get_property $found arrival_max_rise]
 }
-proc free_sinks {} {
-  set sinks {}
-  set pending [list [[[ord::get_db_block] findBTerm clk] getNet]]
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+# Register clock pins and following gate pins under net, through buffers.
+proc group_sinks {net} {
+  set registers {}
+  set followers {}
+  set pending [list $net]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]]} {
-        set out [[[$iterm getInst] findITerm Y] getNet]
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend pending $out
         }
-      } elseif {![string match ICG* [$master getName]] && ![$master isBlock]} {
-        lappend sinks $iterm
+      } elseif {[is_register $inst]} {
+        lappend registers $iterm
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend followers $iterm
       }
     }
   }
-  return $sinks
+  return [list $registers $followers]
 }
-
-# TAP BRANCHES
-# The taps' input budgets count from the register nearest the mean arrival,
-# with a minimum input delay of 0, and the 5% derates over the tree's 700 ps
-# leave such an input about 70 ps short of hold when its flop sits at the
-# mean. The builder balances every leaf to the lanes' branch, and the west
-# copies of the top gate came out 20 ps after the mean (top run 14). Each
-# west copy takes its clock from the tree net within 200 um whose arrival
-# brings its flops nearest TAP_LEAD ps ahead of the mean, through a buffer
-# of its own beside that net's driver, so that the net's other sinks keep
-# their arrival. A buffer left without a load goes. The tap capture flops are
-# listed as clocked apart in the sign-off configuration.
-set tap_lead 60
-proc tap_arrivals {} {
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+# Arrivals as the port budgets take them: midway between early and late,
+# at the one corner loaded, by register clock pin name.
+proc measure_arrivals {} {
   lassign [::clock_arrival::measure clk] name pins means
-  set corner [lindex [dict keys $means] 0]
-  set sum 0.0
-  set count 0
+  set ::arrivals [dict create]
   dict for {pin corners} $pins {
-    if {[string match u_tap_capture.capture* [sta::get_full_name $pin]]} {
-      set sum [expr {$sum + [dict get $corners $corner]}]
-      incr count
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && $iterm ne ""} {
+      dict set ::arrivals [pin_name $iterm] [sta::time_sta_ui [lindex [dict values $corners] 0]]
     }
   }
-  return [list [sta::time_sta_ui [dict get $means $corner]] [sta::time_sta_ui [expr {$sum / $count}]]]
 }
+proc group_arrival {iterms} {
+  set values {}
+  foreach iterm $iterms {
+    set name [pin_name $iterm]
+    if {[dict exists $::arrivals $name]} {
+      lappend values [dict get $::arrivals $name]
+    }
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  return [mean $values]
+}
+# A buffer of this step that no longer drives anything goes, and so does
+# the one before it.
 proc drop_unloaded {net} {
   while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     set driver [[lindex [$net getITerms] 0] getInst]
@@ -218,289 +391,177 @@ proc drop_unloaded {net} {
     set net $in_net
   }
 }
-# The ungated tree's nets, from the clk port through its buffers, with
-# the arrival and the place of each net's driver.
-proc tree_nets {} {
-  set found {}
-  set pending [list [[[ord::get_db_block] findBTerm clk] getNet]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-      set out [[$inst findITerm Y] getNet]
-      if {$out eq "NULL"} continue
-      lappend pending $out
-      lassign [$inst getLocation] x y
-      set arrival [rise_arrival [$inst getName]/Y]
-      if {$arrival ne ""} {
-        lappend found [list $out $arrival $x $y]
-      }
-    }
+# Puts count buffers in series between net and the pins in iterms, beside
+# the first pin.
+set ::pad_cells 0
+proc insert_pad {net iterms count} {
+  if {$count <= 0 || ![llength $iterms]} {
+    return 0
   }
-  return $found
-}
-# Each west copy is moved by its own tap flops' offset, since one shift for
-# all copies left them 547 ps (FF) to 633 ps (SS) apart against a reference
-# register at 434 and 806 ps (top run 17's first tree), and the tap inputs
-# missed hold by 68 ps and setup by 23 ps after repair.
-proc copy_taps {copy_name} {
-  set found {}
-  set pending [list [[[[ord::get_db_block] findInst $copy_name] findITerm GCLK] getNet]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL"} {
-          lappend pending $out
-        }
-      } elseif {[string match u_tap_capture.capture* [$inst getName]]} {
-        set arrival [rise_arrival [$inst getName]/[[$iterm getMTerm] getName]]
-        if {$arrival ne ""} {
-          lappend found $arrival
-        }
-      }
-    }
-  }
-  return $found
-}
-proc west_copies {} {
-  set names {}
-  foreach copy [[ord::get_db_block] getInsts] {
-    lassign [$copy getLocation] copy_x copy_y
-    if {[string match ICG* [[$copy getMaster] getName]] && [string match u_clock_control.u_top_gate.u_cell* [$copy getName]]
-        && [gate_region $copy_x $copy_y] % 3 == 0} {
-      lappend names [$copy getName]
-    }
-  }
-  return $names
-}
-# Feeds the clock pin of an instance from the tree net whose arrival, with
-# a buffer of its own and the wire, comes nearest the target, within reach
-# um. The buffer stands beside that net's driver. A buffer of this step that
-# already feeds the pin has its input moved instead. Returns the line to log.
-proc feed_from_tree {inst_name pin_name target reach prefix tolerance {suffix ""}} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
-  lassign [$inst getLocation] inst_x inst_y
-  set clock_pin [$inst findITerm $pin_name]
-  set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
-  set own [string match ${prefix}* [$buffer getName]]
-  set skip [list [$clock_pin getNet]]
-  if {$own} {
-    lappend skip [[$buffer findITerm A] getNet]
-  }
-  set best ""
-  foreach candidate [tree_nets] {
-    lassign $candidate net arrival x y
-    set distance [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
-    if {$distance > $reach * 1000 || $net in $skip || [string match tap_clock_buffer* [$net getName]]
-        || [string match free_clock_buffer* [$net getName]] || [string match lane_clock_buffer* [$net getName]]} continue
-    # The buffer takes about 25 ps, and the unbuffered wire to the pin grows
-    # with the square of its length: 30 ps at 100 um and 120 ps at 200 um
-    # (a 200 um feed measured 145 ps in top run 17's first trial).
-    set error [expr {abs($arrival + 25 + 0.003 * ($distance / 1000.0) ** 2 - $target)}]
-    if {$best eq "" || $error < [lindex $best 1]} {
-      set best [list $net $error $arrival $x $y]
-    }
-  }
-  if {$best eq "" || [lindex $best 1] > $tolerance} {
-    return "  $inst_name: no tree net within [format %.1f $tolerance] ps of the target"
-  }
-  lassign $best net error arrival x y
-  if {$own} {
-    set old_net [[$buffer findITerm A] getNet]
-    [$buffer findITerm A] disconnect
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
   } else {
-    set old_net [$clock_pin getNet]
-    if {$suffix eq ""} {
-      set suffix [string range $inst_name [string last _ $inst_name]+1 end]
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] ${prefix}${suffix}]
-    set out_net [odb::dbNet_create $block [$buffer getName]_out]
-    $out_net setSigType CLOCK
-    [$buffer findITerm Y] connect $out_net
-    $clock_pin disconnect
-    $clock_pin connect $out_net
+    lassign [[lindex $iterms 0] getAvgXY] found x y
   }
-  [$buffer findITerm A] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  drop_unloaded $old_net
-  return [format "  %s: fed through %s from %s at %.1f ps" $inst_name [$buffer getName] [$net getName] $arrival]
+  set out $net
+  for {set index 0} {$index < $count} {incr index} {
+    set out [trunk_buffer clock_pad_[incr ::pad_cells] $::pad_master [expr {$x / 1000.0}] [expr {$y / 1000.0}] $out]
+  }
+  foreach iterm $iterms {
+    move_pin $iterm $out
+  }
+  return $count
 }
-set tap_rounds 0
-for {set round 0} {$round < 4} {incr round} {
-  lassign [tap_arrivals] mean taps
-  set worst 0.0
-  set moves {}
-  foreach name [west_copies] {
-    set arrivals [copy_taps $name]
-    if {![llength $arrivals]} continue
-    set copy_taps_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set shift [expr {$copy_taps_mean - ($mean - $tap_lead)}]
-    set worst [expr {max($worst, abs($shift))}]
-    if {abs($shift) >= 8} {
-      lappend moves [list $name $shift $copy_taps_mean [llength $arrivals]]
-    }
-  }
-  puts [format "tap branches, round %d: mean %.1f ps, tap flops %.1f ps, worst copy %.1f ps off" $round $mean $taps $worst]
-  if {![llength $moves]} break
-  foreach move $moves {
-    lassign $move name shift copy_taps_mean count
-    set now [rise_arrival $name/CLK]
-    if {$now eq ""} {
-      puts "  $name: no arrival at its clock pin"
-      continue
-    }
-    puts [format "  %s: %d tap flops at %.1f ps, clock %.1f ps" $name $count $copy_taps_mean $now]
-    puts [feed_from_tree $name CLK [expr {$now - $shift}] 200 tap_clock_buffer_ [expr {max(8.0, abs($shift) / 2)}]]
-  }
-  estimate_parasitics -placement
-  incr tap_rounds
-}
-lassign [tap_arrivals] mean taps
 
-# FREE REGISTERS
-# The registers on the ungated clock (clock control, reset synchronizers)
-# drive the enables of the clock gates, whose clock pins sit 100 to 350 ps
-# ahead of the registers behind them. The builder pads their leaves to the
-# latest branch: in top run 17's first tree they came out at 776 ps against
-# a mean of 725.8 ps, the core reset synchronizer at 871 ps, and after
-# repair the sum gate's enable missed setup by 192.5 ps on that alone. The
-# earlier step, which took buffers out of a delay chain that fed them
-# alone, found no such chain there (0 of 13 taken out). Each leaf net of
-# free registers now takes its clock from the tree net within 200 um whose
-# arrival brings them nearest FREE_LEAD ps ahead of the mean, through a
-# buffer of its own beside that net's driver; the old leaf goes when
-# nothing else hangs on it.
-set free_lead 120
-set ::free_buffers 0
-# Moves the input of one of this step's buffers to the tree net whose
-# arrival, with the buffer and the wire to the buffer's sinks, comes nearest
-# the target at those sinks, within reach um of them.
-proc feed_from_tree_buffer {buffer_name target reach} {
-  set block [ord::get_db_block]
-  set buffer [$block findInst $buffer_name]
-  set out_net [[$buffer findITerm Y] getNet]
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [$out_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
-  }
-  set sink_x [expr {$sum_x / $count}]
-  set sink_y [expr {$sum_y / $count}]
-  set in_net [[$buffer findITerm A] getNet]
-  set best ""
-  foreach candidate [tree_nets] {
-    lassign $candidate net arrival x y
-    set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
-    if {$distance > $reach * 1000 || $net eq $out_net || [string match tap_clock_buffer* [$net getName]]
-        || [string match free_clock_buffer* [$net getName]] || [string match lane_clock_buffer* [$net getName]]} continue
-    set error [expr {abs($arrival + 25 + 0.003 * ($distance / 1000.0) ** 2 - $target)}]
-    if {$best eq "" || $error < [lindex $best 1]} {
-      set best [list $net $error $arrival $x $y]
+set pad_step 30.0
+# Legalizes the new buffers and updates the parasitics before a measurement.
+proc settle {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+set tap_lead 70
+set top_copies [lmap inst [$block getInsts] {
+  expr {[string match ICG* [[$inst getMaster] getName]] && [string match u_clock_control.u_top_gate.u_cell* [$inst getName]] ? $inst : [continue]}
+}]
+
+# Followers hang on their gate's output itself.
+foreach copy $top_copies {
+  set gate_net [[$copy findITerm GCLK] getNet]
+  lassign [group_sinks $gate_net] registers followers
+  foreach iterm $followers {
+    set old [$iterm getNet]
+    if {$old ne $gate_net} {
+      move_pin $iterm $gate_net
+      drop_unloaded $old
     }
   }
-  if {$best eq ""} {
-    return "no tree net within $reach um"
-  }
-  lassign $best net error arrival x y
-  if {$net eq $in_net} {
-    return [format "kept on %s at %.1f ps" [$net getName] $arrival]
-  }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $net
-  $buffer setLocation $x $y
-  drop_unloaded $in_net
-  return [format "fed through %s from %s at %.1f ps" $buffer_name [$net getName] $arrival]
 }
-proc free_groups {} {
-  set groups [dict create]
-  foreach iterm [free_sinks] {
-    set net [$iterm getNet]
-    dict lappend groups [$net getName] $iterm
+settle
+
+# Within each copy: its own registers and each following sum gate's.
+measure_arrivals
+set pads 0
+foreach copy $top_copies {
+  set gate_net [[$copy findITerm GCLK] getNet]
+  lassign [group_sinks $gate_net] registers followers
+  set groups [list [list own [lmap iterm [$gate_net getITerms] {expr {[$iterm isInputSignal] && $iterm ni $followers ? $iterm : [continue]}}] \
+    [group_arrival $registers]]]
+  foreach iterm $followers {
+    set follower [$iterm getInst]
+    if {![string match ICG* [[$follower getMaster] getName]]} continue
+    lassign [group_sinks [[$follower findITerm GCLK] getNet]] behind
+    lappend groups [list [$follower getName] [list $iterm] [group_arrival $behind]]
   }
-  return $groups
+  set arrivals [lmap group $groups {expr {[lindex $group 2] eq "" ? [continue] : [lindex $group 2]}}]
+  if {![llength $arrivals]} continue
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  foreach group $groups {
+    lassign $group name iterms arrival
+    if {$arrival eq ""} continue
+    set count [expr {int(($latest - $arrival) / $pad_step + 0.3)}]
+    incr pads [insert_pad $gate_net $iterms $count]
+    puts [format "  %-45s %-30s %6.1f ps, %d pad buffers" [$copy getName] $name $arrival $count]
+  }
 }
-set free_before ""
+puts "pad buffers behind the copies: $pads"
+settle
+
+# Across copies: every copy's registers at the latest copy's, and the copies
+# that clock the tap capture flops TAP_LEAD ps ahead.
+proc copy_registers {copy} {
+  lassign [group_sinks [[$copy findITerm GCLK] getNet]] registers followers
+  foreach iterm $followers {
+    set follower [$iterm getInst]
+    if {[string match ICG* [[$follower getMaster] getName]]} {
+      lappend registers {*}[lindex [group_sinks [[$follower findITerm GCLK] getNet]] 0]
+    }
+  }
+  return $registers
+}
+proc balance_copies {copies lead step} {
+  measure_arrivals
+  set arrivals [dict create]
+  set leads [dict create]
+  foreach copy $copies {
+    set registers [copy_registers $copy]
+    set taps [lmap iterm $registers {expr {[string match u_tap_capture.capture* [[$iterm getInst] getName]] ? $iterm : [continue]}}]
+    set arrival [group_arrival [expr {[llength $taps] ? $taps : $registers}]]
+    if {$arrival eq ""} continue
+    dict set arrivals $copy $arrival
+    dict set leads $copy [expr {[llength $taps] ? $lead : 0}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values [dict map {copy arrival} $arrivals {expr {$arrival + [dict get $leads $copy]}}]]]
+  set pads 0
+  dict for {copy arrival} $arrivals {
+    set count [expr {int(($latest - [dict get $leads $copy] - $arrival) / $step + 0.3)}]
+    set feed_pin [dict get $::copy_feeds [$copy getName]]
+    incr pads [insert_pad [$feed_pin getNet] [list $feed_pin] $count]
+    puts [format "  %-45s %6.1f ps, lead %2d ps, %d pad buffers" [$copy getName] $arrival [dict get $leads $copy] $count]
+  }
+  return $pads
+}
+for {set round 0} {$round < 3} {incr round} {
+  set added [balance_copies $top_copies $tap_lead $pad_step]
+  puts "copies, round $round: $added pad buffers"
+  if {!$added} break
+  settle
+}
+
+# Free registers: at the mean too. They feed the scan enable pins and every
+# register's reset, whose hold at FF missed by up to 73 ps with these
+# registers on the builder's short tree at the centre.
 for {set round 0} {$round < 2} {incr round} {
-  set register_mean [mean_clock_arrival clk]
-  set target [expr {$register_mean - $free_lead}]
-  set all {}
-  set moves {}
-  dict for {net_name sinks} [free_groups] {
-    set arrivals [lmap iterm $sinks {rise_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    set group_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    lappend all {*}$arrivals
-    if {abs($group_mean - $target) >= 10} {
-      lappend moves [list $net_name $sinks $group_mean]
-    }
-  }
-  set free_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  if {$free_before eq ""} {
-    set free_before $free_mean
-  }
-  puts [format "free registers, round %d: %d at %.1f ps against a mean of %.1f ps, target %.1f ps" \
-    $round [llength $all] $free_mean $register_mean $target]
-  if {![llength $moves]} break
-  foreach move $moves {
-    lassign $move net_name sinks group_mean
-    set block [ord::get_db_block]
-    set net [$block findNet $net_name]
-    set driver [[$net getFirstOutput] getInst]
-    set own [string match free_clock_buffer* [$driver getName]]
-    if {!$own} {
-      # One buffer of this step takes the group; the pins move onto its net.
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] free_clock_buffer_[incr ::free_buffers]]
-      set out_net [odb::dbNet_create $block [$buffer getName]_out]
-      $out_net setSigType CLOCK
-      [$buffer findITerm Y] connect $out_net
-      [$buffer findITerm A] connect $net
-      lassign [[$driver findITerm Y] getAvgXY] found x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $out_net
-      }
-      set name [$buffer getName]
-    } else {
-      set name [$driver getName]
-    }
-    set line [feed_from_tree_buffer $name $target 200]
-    puts [format "  %d free registers at %.1f ps on %s: %s" [llength $sinks] $group_mean $net_name $line]
-  }
-  estimate_parasitics -placement
+  measure_arrivals
+  set free_pins [lindex [group_sinks $free_net] 0]
+  set count [expr {int(([mean_clock_arrival clk] - [group_arrival $free_pins]) / $pad_step + 0.3)}]
+  puts [format "free registers, round %d: %d at %.1f ps, %d pad buffers" $round [llength $free_pins] [group_arrival $free_pins] $count]
+  if {$count <= 0} break
+  set free_input [[$block findInst clock_free] findITerm A]
+  insert_pad [$free_input getNet] [list $free_input] $count
+  settle
 }
 
-# LONG CLOCK WIRES
-# The free registers' leaf net runs from the spine to the north-west corner,
-# about 250 um with one driver, and left 218 ps of slew at their clock pins
-# (top run 15). Clock wires get a buffer every 60 um.
-repair_clock_nets -max_wire_length 60
-estimate_parasitics -placement
+# CENTRE
+# The lanes' registers sit their inner insertion after the lane pins. The
+# top's registers are brought to that mean by a chain in front of the top
+# root, or the lanes' root if the top comes out later.
+set lane_insertion [lindex [regexp -inline {mean ([0-9.]+)} [read [open $::env(TOP_LANE_INSERTION)]]] 1]
+if {$lane_insertion eq ""} {
+  error "no mean register arrival in $::env(TOP_LANE_INSERTION)"
+}
+proc lane_pin_mean {} {
+  return [mean [lmap lane {0 1 2 3 4 5 6 7} {rise_arrival u_lane$lane/clk}]]
+}
+for {set round 0} {$round < 2} {incr round} {
+  set lanes [expr {[lane_pin_mean] + $lane_insertion}]
+  set top [mean_clock_arrival clk]
+  set count [expr {int(($lanes - $top) / $pad_step + ($lanes > $top ? 0.3 : -0.3))}]
+  puts [format "centre, round %d: lanes' registers %.1f ps, top registers %.1f ps, %d pad buffers" $round $lanes $top $count]
+  if {$count > 0} {
+    insert_pad $trunk_net [list [[$block findInst clock_top_root] findITerm A]] $count
+  } elseif {$count < 0} {
+    insert_pad $trunk_net [list [[$block findInst clock_lanes_root] findITerm A]] [expr {-$count}]
+  }
+  if {!$count} break
+  settle
+}
+
 
 # ARRIVALS
 set report [open build/willow_top/reports/cts_arrivals.txt w]
 set top_mean [mean_clock_arrival clk]
 puts $report [format "mean top register arrival  %.1f ps" $top_mean]
-puts $report [format "mean tap capture arrival   %.1f ps (mid-latency %.1f ps against a mean of %.1f ps)" \
-  [expr {$taps - $mean + $top_mean}] $taps $mean]
-for {set lane 0} {$lane < 8} {incr lane} {
-  set pin [get_pins u_lane$lane/clk]
-  puts $report [format "u_lane%d/clk  %.1f ps" $lane [get_property $pin arrival_max_rise]]
+set taps {}
+foreach pin [get_pins -quiet u_tap_capture.capture*/CLK] {
+  lappend taps [get_property $pin arrival_max_rise]
 }
+puts $report [format "mean tap capture arrival   %.1f ps" [mean $taps]]
+for {set lane 0} {$lane < 8} {incr lane} {
+  puts $report [format "u_lane%d/clk  %.1f ps" $lane [rise_arrival u_lane$lane/clk]]
+}
+puts $report [format "lane registers at %.1f ps (pin mean and %s ps of inner insertion)" [expr {[lane_pin_mean] + $lane_insertion}] $lane_insertion]
+puts $report "trunk and spine buffers [llength $::trunk_cells], pad buffers $::pad_cells"
 close $report
 report_clock_skew
 report_worst_slack -max
