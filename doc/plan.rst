@@ -277,10 +277,42 @@ While the top's ``run`` register bit is set, the top repeats acquisitions:
    is taken.
 
 Clearing ``run`` lets the current acquisition finish and its decision be
-taken. The total for offset ``o`` is ``sum over lanes of best_score_i(o)``, 25
-bits signed. The winner is the offset with the largest total, the lowest
-offset on a tie. ``dec_offset`` is the winner, ``dec_rotation[2i +: 2]`` and
-``dec_swap[i]`` are ``best_hyp_i`` at the winner.
+taken. The total for offset ``o`` is ``sum over lanes of best_score_i(o)``.
+The winner is the offset with the largest total, the lowest offset on a tie.
+``dec_offset`` is the winner, ``dec_rotation[2i +: 2]`` and ``dec_swap[i]``
+are ``best_hyp_i`` at the winner.
+
+Sum widths
+~~~~~~~~~~
+
+A best score is never negative and at most 1,015,808 (see Correlation), which
+is below 2^20. The top therefore adds bits [19:0] of each offset lane's
+22-bit ``res_score`` field as an unsigned number, and each stage of the sum
+is one bit wider than its inputs:
+
+==================== ============= ====
+value                largest       bits
+==================== ============= ====
+lane best score      1,015,808     20
+row pair sum         2,031,616     21
+sum of two rows      4,063,232     22
+total of eight lanes 8,126,464     23
+==================== ============= ====
+
+Each largest value is below the next power of two, so no stage can
+overflow. The compare tree and the running best compare the 23-bit totals
+as unsigned numbers.
+
+Bits 21 and 20 of every field are 0 whenever ``res_valid`` is high in
+function, and the top leaves them unread. The lane keeps its 22-bit port,
+because the field has the width of its signed correlator accumulators, which
+also hold the negative correlations of the other hypotheses, and the lane is
+signed off with that port. In shift and capture the two bits carry chain
+data, which the top never uses.
+
+Up to top run 17 the top added the whole 22-bit fields as signed numbers into
+25-bit signed totals. In every stage the sign bit and the bit below it never
+toggled, so those registers and adder cells served no function.
 
 Decision latency
 ~~~~~~~~~~~~~~~~

@@ -3,13 +3,14 @@ module best_select
   import willow_pkg::*;
 #(
   parameter int OFFSET_BITS = 2,
-  parameter int BATCH_W     = 7
+  parameter int BATCH_W     = 7,
+  parameter int TOTAL_W     = 23
 ) (
   input  logic                                clk,
   input  logic                                reset,
   input  logic                                in_valid,
   input  logic [BATCH_W-1:0]                  in_batch,
-  input  logic [OFFSET_LANES*SUM_W-1:0]       in_total,
+  input  logic [OFFSET_LANES*TOTAL_W-1:0]     in_total,
   input  logic [OFFSET_LANES*LANES*HYP_W-1:0] in_hyp,
   output logic                                decision_valid,
   output logic [8:0]                          decision_offset,
@@ -24,21 +25,21 @@ module best_select
   // TREE NODES
   // Node n compares its children 2n and 2n+1. The right child wins only when it
   // is strictly larger, because the left child always covers the lower offsets.
-  logic signed [SUM_W-1:0]       node_score [NODES];
-  logic        [OFFSET_BITS-1:0] node_lane  [NODES];
-  logic        [ALL_HYP-1:0]     node_hyp   [NODES];
+  logic [TOTAL_W-1:0]     node_score [NODES];
+  logic [OFFSET_BITS-1:0] node_lane  [NODES];
+  logic [ALL_HYP-1:0]     node_hyp   [NODES];
 
   for (genvar n = 1; n < NODES; n++) begin : g_node
-    logic signed [SUM_W-1:0]       left_score;
-    logic signed [SUM_W-1:0]       right_score;
-    logic        [OFFSET_BITS-1:0] left_lane;
-    logic        [OFFSET_BITS-1:0] right_lane;
-    logic        [ALL_HYP-1:0]     left_hyp;
-    logic        [ALL_HYP-1:0]     right_hyp;
+    logic [TOTAL_W-1:0]     left_score;
+    logic [TOTAL_W-1:0]     right_score;
+    logic [OFFSET_BITS-1:0] left_lane;
+    logic [OFFSET_BITS-1:0] right_lane;
+    logic [ALL_HYP-1:0]     left_hyp;
+    logic [ALL_HYP-1:0]     right_hyp;
 
     if (2 * n >= NODES) begin : g_leaves
-      assign left_score  = in_total[(2*n-NODES)*SUM_W +: SUM_W];
-      assign right_score = in_total[(2*n+1-NODES)*SUM_W +: SUM_W];
+      assign left_score  = in_total[(2*n-NODES)*TOTAL_W +: TOTAL_W];
+      assign right_score = in_total[(2*n+1-NODES)*TOTAL_W +: TOTAL_W];
       assign left_lane   = OFFSET_BITS'(2*n-NODES);
       assign right_lane  = OFFSET_BITS'(2*n+1-NODES);
       assign left_hyp    = in_hyp[(2*n-NODES)*ALL_HYP +: ALL_HYP];
@@ -100,7 +101,7 @@ module best_select
   // RUNNING BEST
   // A later batch replaces the best only when its total is strictly larger,
   // because batches arrive in rising offset order.
-  logic signed [SUM_W-1:0] best_score;
+  logic [TOTAL_W-1:0] best_score;
 
   always_ff @(posedge clk) begin
     if (root_valid && (root_first || node_score[1] > best_score)) begin

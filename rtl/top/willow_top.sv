@@ -38,6 +38,8 @@ module willow_top
   localparam int BATCH_W     = 9 - OFFSET_BITS;
   localparam int RESULT_W    = SCORE_W * OFFSET_LANES;
   localparam int LANE_HYP_W  = HYP_W * OFFSET_LANES;
+  localparam int BEST_W      = 20;                     // a best score is below 2^20
+  localparam int TOTAL_W     = BEST_W + 3;             // sum of eight best scores
 
   // CLOCKS
   logic             core_reset;
@@ -169,11 +171,13 @@ module willow_top
 
   logic                                total_valid;
   logic [BATCH_W-1:0]                  total_batch;
-  logic [OFFSET_LANES*SUM_W-1:0]       total_score;
+  logic [OFFSET_LANES*TOTAL_W-1:0]     total_score;
   logic [OFFSET_LANES*LANES*HYP_W-1:0] total_hyp;
 
   lane_sum #(
-    .BATCH_W (BATCH_W)
+    .BATCH_W (BATCH_W),
+    .BEST_W  (BEST_W),
+    .TOTAL_W (TOTAL_W)
   ) u_lane_sum (
     .clk       (sum_clk),
     .reset     (core_reset),
@@ -194,7 +198,8 @@ module willow_top
 
   best_select #(
     .OFFSET_BITS (OFFSET_BITS),
-    .BATCH_W     (BATCH_W)
+    .BATCH_W     (BATCH_W),
+    .TOTAL_W     (TOTAL_W)
   ) u_best_select (
     .clk             (sum_clk),
     .reset           (core_reset),
