@@ -334,6 +334,73 @@ cycle stage
 
 Three cycles are left for spine repeater stages.
 
+Sum pipeline clock gate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``lane_sum`` and ``best_select`` run on their own clock, from the gate
+``u_sum_gate`` behind the top's spine gate. The layout copies the gate into
+every region that holds its registers. The gate's enable is the register
+``sum_gate_enable``, which drives nothing but the ENA pins of the gate and
+its copies:
+
+``sum_gate_enable <= core_reset | searching | batch_valid | sum_busy | select_busy``
+
+=============== ==========================================================
+term            high when
+=============== ==========================================================
+``searching``   the sequencer is in SEARCH, or enters it at the end of
+                this cycle (the cycle before ``seq_search_start`` is high)
+``batch_valid`` a batch's results enter the sum pipeline
+``sum_busy``    any of the four sum stages holds a batch
+``select_busy`` a compare level holds a batch, or ``decision_valid`` is
+                high
+=============== ==========================================================
+
+Up to top run 17 these terms were joined in the same cycle and drove ENA
+directly. Top run 17's sign-off: -160.1 ps at SS on the sum gate's enable
+(19 endpoints), from the core reset synchronizer through the OR and 300 ps
+of repeated wire to the gate's south-west copy. The layout places a copy of
+the register beside each copy of the gate, so that only a short wire is
+left.
+
+The gate passes the edge that ends cycle ``t`` when ``sum_gate_enable`` is
+high in cycle ``t``, that is, when its next value was high in cycle
+``t - 1``. The pipeline needs that edge in every cycle in which
+``batch_valid``, a stage or compare-level valid bit, or ``decision_valid`` is
+high:
+
+- ``batch_valid`` is high only in SEARCH, so in the cycle before it the
+  sequencer was in SEARCH or entering it, and ``searching`` was high.
+- A valid bit behind the gate changes only at an edge that the gate passes.
+  If it is high in cycle ``t`` and the gate passed the edge that ended
+  ``t - 1``, it was loaded there from ``batch_valid`` or from the valid bit of
+  the stage before, so ``batch_valid``, ``sum_busy`` or ``select_busy`` was
+  high in ``t - 1`` and the register is high in ``t``. If the gate did not
+  pass that edge, the bit was already high in ``t - 1`` behind a closed gate,
+  which the same argument rules out one cycle earlier, back to the reset.
+
+Whenever the gate is closed, every valid bit behind it is therefore 0. The
+core reset reaches the pipeline one cycle late, through the register, which
+changes nothing for the same reason. At power-up the register and the valid
+bits hold random values. The register is set at the third ``clk`` edge after
+``rst_n`` falls (the first with ``core_reset`` high), and the fourth edge
+clears every valid bit, well within the 16-cycle minimum length of
+``rst_n``.
+
+The gate is now open through the whole search (16,384 cycles at 4 offset
+lanes), where it opened for 7 edges of each 128-cycle batch before. The
+1,880 register bits behind it take every edge of the search. Their data do
+not change between batches, because the lanes hold ``res_score`` and
+``res_hyp`` from one ``res_valid`` to the next, so the added power is that of
+their clock pins and of the gate copies' local trees. It has not been
+measured yet.
+
+The register is kept out of the scan swap and the chains. Its output
+reaches only ENA pins, and ``test_mode`` overrides them through SE in shift
+and capture, so its value never affects a test. The OR ahead of it is
+therefore not observed by a capture, and a fault there shows only in
+function.
+
 Throughput
 ~~~~~~~~~~
 
@@ -416,7 +483,8 @@ has shifted the same number of bits. In capture it then gives exactly two
 core-clock pulses to every level clock (launch and capture) and keeps the
 gates closed until ``scan_en`` rises again. The phase counter, the ``scan_en``
 register, the gate enable registers and the LFSRs run during shift, so they
-are kept out of the scan chains.
+are kept out of the scan chains. The sum gate's enable register is kept out
+as well (see Sum pipeline clock gate).
 
 Resets
 ~~~~~~

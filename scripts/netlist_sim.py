@@ -421,9 +421,11 @@ def top_exclusions(level, flops, swap_log):
         source, parity = backward(level, level.pin_net(instance, "CLK"))
         free_running = source == "port clk" and parity == 0
         first_stage = re.search(r"sync.*\.stage1", clean(flop)) is not None
-        if not (free_running or first_stage or clean(flop).startswith("u_scan_lfsr.")):
+        # The sum gate's enable register feeds only ENA pins, which test_mode overrides.
+        sum_enable = clean(flop).startswith("sum_gate_enable")
+        if not (free_running or first_stage or sum_enable or clean(flop).startswith("u_scan_lfsr.")):
             problems.append("top register %s is out of the chains but is neither on the free-running clk (%s), "
-                            "a synchronizer's first stage nor in the scan LFSR" % (flop, source))
+                            "a synchronizer's first stage, the sum gate's enable nor in the scan LFSR" % (flop, source))
     for instance in level.module.instances:
         if SCAN_FLOP.match(instance.master):
             source, parity = backward(level, level.pin_net(instance, "CLK"))
@@ -450,7 +452,7 @@ def top_exclusions(level, flops, swap_log):
         problems.append("top registers out of the chains differ from %s: %d only in the log %s, %d only in the netlist %s"
                         % (swap_log, len(missing), missing[:3], len(extra), extra[:3]))
     for required in ("u_clock_control.pause_count", "u_clock_control.capture_left", "u_clock_control.scan_phase",
-                     "u_clock_control.scan_enable", "u_core_reset_sync.", "u_scan_lfsr."):
+                     "u_clock_control.scan_enable", "sum_gate_enable", "u_core_reset_sync.", "u_scan_lfsr."):
         if not any(clean(flop).startswith(required) for flop in flops):
             problems.append("top has no register %s* outside the chains" % required)
     return problems

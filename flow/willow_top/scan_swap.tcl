@@ -11,9 +11,12 @@ set scan_enable_net [[[$block findInst u_lane0] findITerm scan_en] getNet]
 # flops. The first stage of every synchronizer stays plain too: a scan mux
 # ahead of it would join the scan enable to the asynchronous input, and its
 # output would feed the next flop of its chain as well as its own second
-# stage (top run 13 failed the crossing check on both). Every other flop
-# becomes the SDFH of the same drive and threshold. SI stays open until the
-# chains are stitched after placement.
+# stage (top run 13 failed the crossing check on both). The sum gate's
+# enable register stays plain as well: it feeds only the ENA pins of the sum
+# gate and its copies, and test_mode overrides ENA through SE in shift and
+# capture, so its value never reaches a test. Every other flop becomes the
+# SDFH of the same drive and threshold. SI stays open until the chains are
+# stitched after placement.
 set clk_net [[$block findBTerm clk] getNet]
 set swapped 0
 set kept {}
@@ -21,6 +24,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_([LR])$} [[$inst getMaster] getName] -> drive vt]} continue
   set name [$inst getName]
   if {[string match u_scan_lfsr.* $name] || [string match *sync*.stage1* $name]
+      || [string match sum_gate_enable* $name]
       || [[[$inst findITerm CLK] getNet] getName] eq [$clk_net getName]} {
     lappend kept $name
     continue

@@ -15,6 +15,7 @@ module acq_seq
   output logic               seq_search_start,
   output logic               batch_valid,
   output logic [BATCH_W-1:0] batch_index,
+  output logic               searching,     // SEARCH, and the cycle that enters it
   output logic [2:0]         state_code,
   output logic               all_ready
 );
@@ -56,6 +57,7 @@ module acq_seq
   assign start_accum  = (state == IDLE) & run & all_ready;
   assign start_search = (state == ACCUMULATE) & all_done;
   assign batch_valid  = (state == SEARCH) & res_valid;
+  assign searching    = (state == SEARCH) | start_search;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -130,6 +130,7 @@ module willow_top
   logic [BATCH_W-1:0]          batch_index;
   logic [2:0]                  acq_state;
   logic                        all_ready;
+  logic                        searching;
   logic                        decision_taken;
 
   // Lane 0's res_valid stands for all eight, because every lane starts its
@@ -152,19 +153,27 @@ module willow_top
     .seq_search_start (seq_search_start),
     .batch_valid      (batch_valid),
     .batch_index      (batch_index),
+    .searching        (searching),
     .state_code       (acq_state),
     .all_ready        (all_ready)
   );
 
   // SUM PIPELINE
-  // Its gate opens for a batch entering, any stage holding one, and the reset.
+  // The gate's enable is registered, so searching raises it a cycle ahead of
+  // every batch_valid. The core reset sets it one cycle after the reset
+  // starts, so it needs no reset of its own.
   logic sum_clk;
   logic sum_busy;
   logic select_busy;
+  logic sum_gate_enable;
+
+  always_ff @(posedge top_clk) begin
+    sum_gate_enable <= core_reset | searching | batch_valid | sum_busy | select_busy;
+  end
 
   clock_gate u_sum_gate (
     .clk         (top_clk),
-    .enable      (batch_valid | sum_busy | select_busy | core_reset),
+    .enable      (sum_gate_enable),
     .test_enable (test_mode),
     .gated_clk   (sum_clk)
   );
