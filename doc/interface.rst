@@ -29,7 +29,7 @@ port               width dir     function
 ``ring_out_valid`` 1     out     ring byte out is valid
 ``test_mode``      1     in      0 in func, 1 in shift and capture
 ``scan_en``        1     in      1 in shift
-``scan_fill``      1     in      LFSR fills the chains and steps
+``scan_fill``      1     in      LFSR fills the chains and steps (see Scan)
 ``scan_in``        72    in      chain heads: top ``[7:0]``, lane i
                                  ``[8*(i+1) +: 8]``
 ``scan_out``       72    out     chain tails, same order
@@ -67,10 +67,19 @@ Scan
 ``scan_phase`` counts 0, 1, 2, 3 on ``clk`` from the core reset and never
 stops. In shift, the top's chains shift at the ``clk`` edge that ends phase 0
 and lane i's chains at the edge that ends phase ``i mod 4``. ``scan_in`` is
-sampled, and ``scan_out`` changes, at those edges. A change of ``scan_en`` is
-taken at the end of phase 3, after which no chain is clocked for 8 cycles;
-shifting restarts with phase 0. In capture the levels get exactly two ``clk``
-pulses after that pause.
+sampled, and ``scan_out`` changes, at those edges.
+
+The tester sets ``scan_fill`` together with ``scan_en``. Both are taken at
+the edge that ends phase 3, ``scan_fill`` only while ``test_mode`` is high.
+A change of either is a mode change, after which no chain is clocked for 8
+cycles, and shifting restarts with phase 0. While the taken ``scan_fill`` is
+high, every chain head takes its level's LFSR in place of ``scan_in``, and
+the LFSR steps at each of its level's shift edges.
+
+In capture the levels get exactly two ``clk`` pulses after the pause that
+follows a fall of ``scan_en``. A change of ``scan_fill`` alone gives no
+pulses. It restarts the pause, and pulses still due follow its end. In
+function (``test_mode`` low) ``scan_fill`` is ignored.
 
 The chains run through the decision port's registers, so every ``dec_*``
 output carries chain data while ``test_mode`` is high, and ``dec_valid`` can
@@ -99,7 +108,7 @@ port                 width     dir  function
 ``ring_*``           as top    --   one ring node
 ``test_mode``        1         in   as at the top
 ``scan_en``          1         in   the top's registered ``scan_en``
-``scan_fill``        1         in   as at the top
+``scan_fill``        1         in   the top's registered ``scan_fill``
 ``scan_in``          8         in   chain heads
 ``scan_out``         8         out  chain tails
 ==================== ========= ==== ========================================
@@ -216,4 +225,8 @@ tap while a lane's BIST runs             counted; not folded
 core reset during a ring packet          packet served normally
 ring reset during an acquisition         acquisition finishes; ``run`` is 0
                                          afterwards
+``scan_en`` and ``scan_fill`` change at  one mode change and one pause;
+one round end                            capture pulses if ``scan_en`` fell
+``scan_fill`` change taken while capture the pause restarts, and the two
+pulses are due                           pulses follow its end
 ======================================== ===================================

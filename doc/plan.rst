@@ -243,9 +243,12 @@ Scan LFSR
 Each level has a 16-bit Fibonacci LFSR for ``x^16 + x^14 + x^13 + x^11 + 1``.
 A step is ``state <= {state[14:0], state[15] ^ state[13] ^ state[12] ^
 state[10]}``. The core reset loads ``16'hACE1``. It steps on every edge of
-the level's clock while ``scan_fill`` is high, and holds otherwise. Chain
+the level's clock while its fill enable is high, and holds otherwise. Chain
 ``c`` of the level takes ``state[c]`` at its head in place of ``scan_in[c]``
-while ``scan_fill`` is high. The state is readable through the ring.
+while the fill enable is high. The fill enable is the clock control's
+registered ``scan_fill`` (see Shift phases), which drives the top's LFSR and
+chain heads and every lane's ``scan_fill`` port. The state is readable
+through the ring.
 
 Top
 ---
@@ -475,16 +478,39 @@ the cycle in which the counter is ``s mod 4`` and the top's registers in phase
 the generated clock ``shift_ph<k>``, period 3.556 ns, high for 444 ps, rising
 ``k`` x 889 ps after phase 0.
 
-Clock control registers ``scan_en``. It acts on a change of the registered
-``scan_en`` only at the end of a phase round (after phase 3), then keeps all
-nine gates closed for 8 core cycles, so that the registered ``scan_en`` has 8
-cycles to reach every SE pin. Shifting restarts at phase 0, so every partition
-has shifted the same number of bits. In capture it then gives exactly two
-core-clock pulses to every level clock (launch and capture) and keeps the
-gates closed until ``scan_en`` rises again. The phase counter, the ``scan_en``
-register, the gate enable registers and the LFSRs run during shift, so they
-are kept out of the scan chains. The sum gate's enable register is kept out
-as well (see Sum pipeline clock gate).
+Clock control registers ``scan_en`` and ``scan_fill``. It takes both ports
+only at the end of a phase round (after phase 3), and ``scan_fill`` only
+while ``test_mode`` is high. A change of either register is a mode change.
+All nine gates then stay closed for 8 core cycles, so that the registered
+values have 8 cycles to reach every SE pin, LFSR and chain head. Shifting
+restarts at phase 0, so every partition has shifted the same number of bits
+and filled the same number from its LFSR. In capture it then gives exactly
+two core-clock pulses to every level clock (launch and capture) and keeps
+the gates closed until ``scan_en`` rises again.
+
+Capture pulses follow only a fall of ``scan_en``. A change of ``scan_fill``
+alone restarts the 8-cycle pause and gives no pulses of its own:
+
+- Taken while the two capture pulses are still due, it delays them to the
+  end of the new pause.
+- Taken after they were given, it leaves the gates closed.
+- Taken at the same round end as a change of ``scan_en``, it is part of that
+  one mode change.
+
+In function ``scan_fill`` is ignored. Its register is 0 after the core reset
+and changes only in test mode, so the LFSRs hold and the chain heads take
+``scan_in``. A test session that ends with the register high leaves it high
+until the core reset that must follow every test session.
+
+Up to top run 17 the ``scan_fill`` port drove the lanes, the top's LFSR and
+the chain-head muxes directly. Flat timing on top run 17: -251.0 ps at SS in
+shift, from the ``scan_fill`` port through 13 repeaters to a chain head in
+``u_lane6``. The registered value has the 8-cycle pause to get there.
+
+The phase counter, the ``scan_en`` and ``scan_fill`` registers, the gate
+enable registers and the LFSRs run during shift, so they are kept out of the
+scan chains. The sum gate's enable register is kept out as well (see Sum
+pipeline clock gate).
 
 Resets
 ~~~~~~

@@ -452,7 +452,8 @@ def top_exclusions(level, flops, swap_log):
         problems.append("top registers out of the chains differ from %s: %d only in the log %s, %d only in the netlist %s"
                         % (swap_log, len(missing), missing[:3], len(extra), extra[:3]))
     for required in ("u_clock_control.pause_count", "u_clock_control.capture_left", "u_clock_control.scan_phase",
-                     "u_clock_control.scan_enable", "sum_gate_enable", "u_core_reset_sync.", "u_scan_lfsr."):
+                     "u_clock_control.scan_enable", "u_clock_control.scan_fill_enable", "sum_gate_enable",
+                     "u_core_reset_sync.", "u_scan_lfsr."):
         if not any(clean(flop).startswith(required) for flop in flops):
             problems.append("top has no register %s* outside the chains" % required)
     return problems

@@ -6,8 +6,10 @@ module clock_control
   input  logic             reset,
   input  logic             test_mode,
   input  logic             scan_en,
+  input  logic             scan_fill,
   output logic [1:0]       scan_phase,
-  output logic             scan_enable,     // registered scan_en for the lanes and the top's SE pins
+  output logic             scan_enable,       // registered scan_en for the lanes and the top's SE pins
+  output logic             scan_fill_enable,  // registered scan_fill for the LFSRs and chain heads
   output logic [LANES-1:0] lane_clk,
   output logic             top_clk
 );
@@ -19,6 +21,7 @@ module clock_control
   // run on the free-running clock and must keep running in shift.
   logic [1:0]     phase;
   logic           scan_en_q;
+  logic           scan_fill_q;
   logic [3:0]     pause_count;              // closed cycles left, including the current one
   logic [1:0]     capture_left;             // capture pulses still to give
   logic [LANES:0] gate_open;                // bit TOP_GATE is the top's own gate
@@ -34,12 +37,19 @@ module clock_control
 
   assign scan_phase = phase;
 
-  // SCAN ENABLE REGISTER
+  // SCAN ENABLE AND FILL REGISTERS
+  // Both ports are taken only at the end of a phase round, and a change of
+  // either is a mode change. scan_fill is taken only in test mode, so its
+  // register never changes in function.
   logic round_end;
+  logic enable_change;
+  logic fill_change;
   logic mode_change;
 
-  assign round_end   = (phase == 2'd3);
-  assign mode_change = round_end & (scan_en != scan_en_q);
+  assign round_end     = (phase == 2'd3);
+  assign enable_change = (scan_en != scan_en_q);
+  assign fill_change   = test_mode & (scan_fill != scan_fill_q);
+  assign mode_change   = round_end & (enable_change | fill_change);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -49,9 +59,20 @@ module clock_control
     end
   end
 
-  assign scan_enable = scan_en_q;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scan_fill_q <= 1'b0;
+    end else if (round_end && test_mode) begin
+      scan_fill_q <= scan_fill;
+    end
+  end
+
+  assign scan_enable      = scan_en_q;
+  assign scan_fill_enable = scan_fill_q;
 
   // PAUSE AND CAPTURE PULSES
+  // Only a change of scan_en sets the capture pulses. A change of scan_fill
+  // alone restarts the pause and leaves any pulses still due until after it.
   logic pause_ending;
 
   assign pause_ending = (pause_count <= 4'd1);
@@ -61,8 +82,10 @@ module clock_control
       pause_count  <= 4'd0;
       capture_left <= 2'd0;
     end else if (mode_change) begin
-      pause_count  <= PAUSE_CYCLES;
-      capture_left <= scan_en ? 2'd0 : 2'd2;
+      pause_count <= PAUSE_CYCLES;
+      if (enable_change) begin
+        capture_left <= scan_en ? 2'd0 : 2'd2;
+      end
     end else begin
       if (pause_count != 4'd0) begin
         pause_count <= pause_count - 4'd1;

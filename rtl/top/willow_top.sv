@@ -44,18 +44,21 @@ module willow_top
   // CLOCKS
   logic             core_reset;
   logic             scan_enable;
+  logic             scan_fill_enable;
   logic [LANES-1:0] lane_clk;
   logic             top_clk;
 
   clock_control u_clock_control (
-    .clk         (clk),
-    .reset       (core_reset),
-    .test_mode   (test_mode),
-    .scan_en     (scan_en),
-    .scan_phase  (scan_phase),
-    .scan_enable (scan_enable),
-    .lane_clk    (lane_clk),
-    .top_clk     (top_clk)
+    .clk              (clk),
+    .reset            (core_reset),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_fill        (scan_fill),
+    .scan_phase       (scan_phase),
+    .scan_enable      (scan_enable),
+    .scan_fill_enable (scan_fill_enable),
+    .lane_clk         (lane_clk),
+    .top_clk          (top_clk)
   );
 
   // The ring registers run on the top clock in shift and capture and join the top's chains.
@@ -267,7 +270,7 @@ module willow_top
   scan_lfsr u_scan_lfsr (
     .clk   (top_clk),
     .reset (core_reset),
-    .fill  (scan_fill),
+    .fill  (scan_fill_enable),
     .state (lfsr_state)
   );
 
@@ -278,7 +281,7 @@ module willow_top
 
   for (genvar c = 0; c < CHAINS; c++) begin : g_chain
     scan_head u_scan_head (
-      .head_in  (scan_fill ? lfsr_state[c] : scan_in[c]),
+      .head_in  (scan_fill_enable ? lfsr_state[c] : scan_in[c]),
       .head_out (chain_head[c])
     );
   end
@@ -308,7 +311,7 @@ module willow_top
     .ring_out_valid   (ring_valid[1]),
     .test_mode        (test_mode),
     .scan_en          (scan_enable),
-    .scan_fill        (scan_fill),
+    .scan_fill        (scan_fill_enable),
     .scan_in          (scan_in[CHAINS*1 +: CHAINS]),
     .scan_out         (scan_out[CHAINS*1 +: CHAINS])
   );
@@ -334,7 +337,7 @@ module willow_top
     .ring_out_valid   (ring_valid[2]),
     .test_mode        (test_mode),
     .scan_en          (scan_enable),
-    .scan_fill        (scan_fill),
+    .scan_fill        (scan_fill_enable),
     .scan_in          (scan_in[CHAINS*2 +: CHAINS]),
     .scan_out         (scan_out[CHAINS*2 +: CHAINS])
   );
@@ -360,7 +363,7 @@ module willow_top
     .ring_out_valid   (ring_valid[3]),
     .test_mode        (test_mode),
     .scan_en          (scan_enable),
-    .scan_fill        (scan_fill),
+    .scan_fill        (scan_fill_enable),
     .scan_in          (scan_in[CHAINS*3 +: CHAINS]),
     .scan_out         (scan_out[CHAINS*3 +: CHAINS])
   );
@@ -386,7 +389,7 @@ module willow_top
     .ring_out_valid   (ring_valid[4]),
     .test_mode        (test_mode),
     .scan_en          (scan_enable),
-    .scan_fill        (scan_fill),
+    .scan_fill        (scan_fill_enable),
     .scan_in          (scan_in[CHAINS*4 +: CHAINS]),
     .scan_out         (scan_out[CHAINS*4 +: CHAINS])
   );
@@ -412,7 +415,7 @@ module willow_top
     .ring_out_valid   (ring_valid[5]),
     .test_mode        (test_mode),
     .scan_en          (scan_enable),
-    .scan_fill        (scan_fill),
+    .scan_fill        (scan_fill_enable),
     .scan_in          (scan_in[CHAINS*5 +: CHAINS]),
     .scan_out         (scan_out[CHAINS*5 +: CHAINS])
   );
@@ -438,7 +441,7 @@ module willow_top
     .ring_out_valid   (ring_valid[6]),
     .test_mode        (test_mode),
     .scan_en          (scan_enable),
-    .scan_fill        (scan_fill),
+    .scan_fill        (scan_fill_enable),
     .scan_in          (scan_in[CHAINS*6 +: CHAINS]),
     .scan_out         (scan_out[CHAINS*6 +: CHAINS])
   );
@@ -464,7 +467,7 @@ module willow_top
     .ring_out_valid   (ring_valid[7]),
     .test_mode        (test_mode),
     .scan_en          (scan_enable),
-    .scan_fill        (scan_fill),
+    .scan_fill        (scan_fill_enable),
     .scan_in          (scan_in[CHAINS*7 +: CHAINS]),
     .scan_out         (scan_out[CHAINS*7 +: CHAINS])
   );
@@ -490,7 +493,7 @@ module willow_top
     .ring_out_valid   (ring_valid[8]),
     .test_mode        (test_mode),
     .scan_en          (scan_enable),
-    .scan_fill        (scan_fill),
+    .scan_fill        (scan_fill_enable),
     .scan_in          (scan_in[CHAINS*8 +: CHAINS]),
     .scan_out         (scan_out[CHAINS*8 +: CHAINS])
   );
