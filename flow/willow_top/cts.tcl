@@ -222,20 +222,22 @@ proc spine_tree {prefix in_net} {
   return $nets
 }
 
-# Lanes: each row's buffer drives the row's two gates.
-dict for {index node} [spine_tree clock_lanes $trunk_net] {
+# Lanes and top share the spine tree down to each row. A row's buffer
+# drives the row's two lane gates and the row's top buffer, which feeds the
+# gate copies whose height is nearest that row, each through a buffer at its
+# height on the spine and one more where it stands across a lane. The paths
+# between a lane and the top's registers of its row then part only below
+# the row node. The free registers take a buffer at the centre and a tree of
+# the builder's.
+set top_rows [dict create]
+dict for {index node} [spine_tree clock_spine $trunk_net] {
+  lassign $node row_y row_net
   foreach iterm [dict get $row_pins $index] {
-    move_pin $iterm [lindex $node 1]
+    move_pin $iterm $row_net
   }
+  dict set top_rows $index [list $row_y [trunk_buffer clock_top_row_$index $trunk_master $spine_x $row_y $row_net]]
 }
-
-# Top: a spine tree of its own, whose root comes after the centre's chain.
-# Each gate copy takes the row node nearest its height, through a buffer at
-# its height on the spine and one more where it stands across a lane. The
-# free registers take a buffer at the centre and a tree of the builder's.
-set top_root_net [trunk_buffer clock_top_root $trunk_master $spine_x $centre_y $trunk_net]
-set free_net [trunk_buffer clock_free $trunk_master $spine_x $centre_y $top_root_net]
-set top_rows [spine_tree clock_top_spine $top_root_net]
+set free_net [trunk_buffer clock_free $trunk_master $spine_x $centre_y $trunk_net]
 set ::copy_feeds [dict create]
 foreach iterm $top_sinks {
   set inst [$iterm getInst]
@@ -257,6 +259,7 @@ foreach iterm $top_sinks {
   move_pin $iterm $net
   dict set ::copy_feeds [$inst getName] [[$block findInst $feed_buffer] findITerm A]
 }
+set top_root_net $trunk_net
 
 # LOCAL TREES
 # The builder makes the free registers' tree and one under each gate copy
@@ -289,8 +292,10 @@ while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
   foreach child [clock_children $net] {
+    set driver [[$child getFirstOutput] getInst]
+    if {$driver in $lane_gates} continue
     lappend pending $child
-    if {[string match ICG* [[[[$child getFirstOutput] getInst] getMaster] getName]] || [$child getName] eq "ring_clock"} {
+    if {[string match ICG* [[$driver getMaster] getName]] || [$child getName] eq "ring_clock"} {
       lappend tree_nets $child
     }
   }
@@ -522,10 +527,11 @@ for {set round 0} {$round < 2} {incr round} {
   settle
 }
 
-# CENTRE
+# ROWS
 # The lanes' registers sit their inner insertion after the lane pins. The
-# top's registers are brought to that mean by a chain in front of the top
-# root, or the lanes' root if the top comes out later.
+# top's registers are brought to that mean by a chain in front of each row's
+# top buffer, or in front of each row's lane gates if the top comes out
+# later. The free registers, whose root is at the centre, take the same.
 set lane_insertion [lindex [regexp -inline {mean ([0-9.]+)} [read [open $::env(TOP_LANE_INSERTION)]]] 1]
 if {$lane_insertion eq ""} {
   error "no mean register arrival in $::env(TOP_LANE_INSERTION)"
@@ -537,16 +543,23 @@ for {set round 0} {$round < 2} {incr round} {
   set lanes [expr {[lane_pin_mean] + $lane_insertion}]
   set top [mean_clock_arrival clk]
   set count [expr {int(($lanes - $top) / $pad_step + ($lanes > $top ? 0.3 : -0.3))}]
-  puts [format "centre, round %d: lanes' registers %.1f ps, top registers %.1f ps, %d pad buffers" $round $lanes $top $count]
-  if {$count > 0} {
-    insert_pad $trunk_net [list [[$block findInst clock_top_root] findITerm A]] $count
-  } elseif {$count < 0} {
-    insert_pad $trunk_net [list [[$block findInst clock_lanes_root] findITerm A]] [expr {-$count}]
-  }
+  puts [format "rows, round %d: lanes' registers %.1f ps, top registers %.1f ps, %d pad buffers a row" $round $lanes $top $count]
   if {!$count} break
+  dict for {index node} $top_rows {
+    if {$count > 0} {
+      set pin [[$block findInst clock_top_row_$index] findITerm A]
+      insert_pad [$pin getNet] [list $pin] $count
+    } else {
+      set pins [dict get $row_pins $index]
+      insert_pad [[lindex $pins 0] getNet] $pins [expr {-$count}]
+    }
+  }
+  if {$count > 0} {
+    set pin [[$block findInst clock_free] findITerm A]
+    insert_pad [$pin getNet] [list $pin] $count
+  }
   settle
 }
-
 
 # ARRIVALS
 set report [open build/willow_top/reports/cts_arrivals.txt w]
