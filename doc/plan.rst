@@ -548,6 +548,78 @@ Both clocks must run during a reset. The handshakes between the domains
 recover from a reset of either side, because each side acts only on a
 difference between the two toggles.
 
+Clock tree
+~~~~~~~~~~
+
+The top's clock is built as one structure from the ``clk`` port, which sits
+on the west edge at the height of the channel between rows 1 and 2. The
+lanes' registers sit the lane's own insertion (241.5 ps mean at SS behind its
+``clk`` pin, lane run 18) after their pins, so the top's registers must sit
+that much after the lane pins too. We put that difference below the point
+where the lanes and the top part, and share everything above it.
+
+- A trunk of three BUFx12f runs from the port along the channel to the spine
+  centre.
+- From the centre, one spine tree reaches the four lane rows. Each row node is
+  three buffers and 230 um of wire from the centre, so the four nodes arrive
+  together by construction.
+- At each row node, one buffer drives the row's two lane gates (which stand
+  in the spine beside the lanes' ``clk`` pins) and one drives the row's top
+  branch.
+- A top branch feeds the copies of the top gate whose registers lie nearest
+  that row, each through a buffer at its own height on the spine and one more
+  where it stands across a lane. The sum gate's copies and the ring clock mux
+  hang on their top copy's output.
+- The stock tree builder builds only the local tree under each gate copy and
+  the tree of the free registers (clock control and reset synchronizers),
+  whose root is a buffer at the centre.
+- Chains of BUFx4 then balance the groups, each in front of a whole group:
+  inside a copy between its own registers and its sum copy's, in front of
+  each copy, in front of the free registers' root, and in front of each
+  row's top buffer or lane gates for the difference between the lanes and the
+  top.
+
+The tap capture flops are clocked 70 ps ahead of the other registers, since
+the taps' minimum input delay of 0 counts from the register nearest the mean
+arrival.
+
+Insertion delay at SS at the tree stage of top run 19 (placement
+parasitics, so about 5% more than routed):
+
+========================== ============ =====================================
+point                      arrival (ps) notes
+========================== ============ =====================================
+spine centre               104          trunk of three buffers, 91 um
+row nodes                  307 to 308   four nodes within 0.6 ps
+lane gates, clock pin      341          one balancing buffer a row
+lane ``clk`` pins          412 to 413   8 lanes within 1.7 ps
+lane registers             654          pins plus 241.5 ps inside the lane
+top gate copies, clock pin 472 to 588   after their balancing chains
+sum gate copies, clock pin 565 to 654   behind their top copy
+top registers, mean        665          3,900 registers
+========================== ============ =====================================
+
+With 5% OCV, a path pays 5% of the depth that its two clock paths do not
+share, on each side.
+
+============================================ =============== ========
+path                                         parts at        OCV (ps)
+============================================ =============== ========
+inside one gate copy                         copy output     8
+tap capture to retime, one row               row top buffer  33
+taps into a lane, lane results to lane_sum   row node        35
+``lane_sum`` stages within one half          half node       41
+``lane_sum`` to ``best_select`` across rows  spine root      53
+============================================ =============== ========
+
+In top run 17 every top branch was padded near its leaves and the lane pins
+ran from 438 to 482 ps, so paths between regions paid about 60 ps.
+
+The balancing chains are made of cells and the spine of wire, and the two
+scale differently from SS to FF. A register behind a long chain is therefore
+relatively earlier at FF than one behind a long wire, which the hold repair
+makes up.
+
 Test
 ----
 
