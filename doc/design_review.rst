@@ -159,6 +159,97 @@ Second review
        requests during an acquisition), L ``test=gaps``; T
        ``test=backpressure`` (BIST requested during a search).
 
+Review of the clock tree
+------------------------
+
+The top's clock tree was rebuilt as a structure (doc/plan.rst, Clock tree)
+and the new subsection was reviewed by one reader who got only the
+requirements and the plan. Figures in the fix column come from the tree
+stage of top run 19 unless a run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - The sum gate copies stand behind the top copies, so their registers
+       come a gate delay (about 71 ps) and a local tree later. If the top
+       copies' own registers are not brought to them, the lane results meet
+       capture registers about 116 ps apart from the rest, and 800 bits
+       need about 114 ps of hold each.
+     - serious
+     - The sum copies hang on their top copy's output, and a chain behind
+       each top copy brings its own registers to its sum copy's (both
+       groups are balanced before the copies are balanced against each
+       other). The plan did not say so; it now does.
+     - Per-group arrivals at the tree stage (runs/willow_top_layout.rst,
+       run 19); hold at FF in sign-off.
+   * - 17
+     - The 70 ps tap lead moves the hold problem onto the capture-to-retime
+       paths and the tap counters (776 bits): each needs about 111 ps plus
+       the hold time, about two hold cells a bit, which with the lane
+       result paths breaks the 8% hold-buffer cap.
+     - serious
+     - Open. Hold repair in top run 19 stopped at its cap (RSZ-0060) after
+       3,429 buffers, as in run 17. Moving the retime registers into the
+       early group, so that the skew falls on the wire to the lanes' tap
+       pins, is the next change.
+     - Hold-buffer share in the figures; signoff/pending.
+   * - 18
+     - The tap budget of 284 ps loses the 70 ps lead and the early derate
+       on the capture flops' insertion, leaving about 184 ps.
+     - minor
+     - Accepted: the tap inputs' setup at SS keeps that margin; the
+       figure is read in sign-off.
+     - Sign-off slack, func and capture at SS.
+   * - 19
+     - The lanes-against-top rule holds at both corners, but the plan gives
+       no FF arrivals, and the drift between cell-made chains and wire-made
+       spine from SS to FF is left to hold repair without a bound.
+     - moderate
+     - Open. The figures script reads the lanes-against-top offset at FF
+       from the routed top; the plan's table keeps SS only until a routed
+       run of this tree gives FF figures.
+     - Figures, lane boundary clocks at FF.
+   * - 20
+     - The ring clock mux and the ring registers behind it are not among
+       the balanced groups, so in capture the ring-to-core paths are timed
+       on one clock with an unbalanced skew.
+     - moderate
+     - Open. The mux hangs on its top copy's output; its registers are not
+       balanced. The capture-mode ring crossings keep their one-cycle bound
+       without hold (constraints, RING CROSSINGS).
+     - Sign-off hold in capture at FF.
+   * - 21
+     - The OCV figure for paths across both halves uses a split at the
+       spine root; from the trunk end it would be 56 ps. The plan named a
+       half node that its list did not describe.
+     - minor
+     - The plan now describes the half nodes (one level below the centre)
+       and says where each path parts.
+     - doc/plan.rst, Clock tree.
+   * - 22
+     - The plan gives neither the number and places of the gate copies nor
+       the free registers' arrival, which bounds every gate enable.
+     - minor
+     - The plan now gives 18 top copies (three columns by eight bands) and
+       the free registers at the mean.
+     - doc/plan.rst, Clock tree.
+   * - 23
+     - Rows 1 and 2 are 77 um from the centre, so 230 um of wire to every
+       row means a detour that the plan does not state, nor a clock slew
+       target or the copies' loads.
+     - minor
+     - Rows 1 and 2 are reached out to their half node and back, so that
+       every row has the same wire; the plan says so. Clock slew is held to
+       60 ps at TT by sign-off (clocks).
+     - Sign-off clocks.
+
 Results of the first routed pass
 --------------------------------
 

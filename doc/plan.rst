@@ -560,19 +560,27 @@ where the lanes and the top part, and share everything above it.
 
 - A trunk of three BUFx12f runs from the port along the channel to the spine
   centre.
-- From the centre, one spine tree reaches the four lane rows. Each row node is
-  three buffers and 230 um of wire from the centre, so the four nodes arrive
+- From the centre, one spine tree reaches the four lane rows: a root buffer
+  at the centre, a repeater halfway to each half's node, the half's node
+  midway between its two rows, and a buffer at each row. Rows 1 and 2 are
+  reached out to their half's node and back, so every row node is three
+  buffers and 230 um of wire from the root, and the four nodes arrive
   together by construction.
 - At each row node, one buffer drives the row's two lane gates (which stand
   in the spine beside the lanes' ``clk`` pins) and one drives the row's top
   branch.
-- A top branch feeds the copies of the top gate whose registers lie nearest
-  that row, each through a buffer at its own height on the spine and one more
-  where it stands across a lane. The sum gate's copies and the ring clock mux
-  hang on their top copy's output.
+- The top gate is copied once for each region that holds its registers
+  (three columns, the west strip, the spine and the east strip, by eight
+  bands of 77 um; 18 copies in top run 19), and each copy stands at the
+  middle of its registers. A top branch feeds the copies whose registers lie
+  nearest that row, each through a buffer at its own height on the spine
+  and one more where it stands across a lane. The sum gate's copies and the
+  ring clock mux hang on their top copy's output, and a chain behind each
+  top copy brings its own registers to its sum copy's.
 - The stock tree builder builds only the local tree under each gate copy and
   the tree of the free registers (clock control and reset synchronizers),
-  whose root is a buffer at the centre.
+  whose root is a buffer at the centre. The free registers drive every
+  gate's enable and are brought to the mean of the top's registers.
 - Chains of BUFx4 then balance the groups, each in front of a whole group:
   inside a copy between its own registers and its sum copy's, in front of
   each copy, in front of the free registers' root, and in front of each

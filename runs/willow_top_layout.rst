@@ -483,3 +483,50 @@ report. The clocks misses are those of run 17, slightly larger: the decision
 port's register is 44.8 ps off against 44.45 ps, and 8 pins reach 62.7 ps of
 slew at TT. Hold misses on 139 endpoints at FF. The func setup misses are
 14 endpoints in the core and 27 scan_out ports.
+
+Run 19
+------
+
+Run 19 is built from synthesis on RTL with three changes after freeze, each
+with a sign-off path of run 17 as its reason: the sum gate's enable is a
+register, the top sums 20-bit best scores into 23-bit unsigned totals, and
+``scan_fill`` is registered in the clock control. Its tree stage is new.
+
+The tree of run 17 padded every top branch near its leaves to the lanes'
+arrival, with chains that no two regions shared, and the lane pins ran from
+438 to 482 ps at SS. The new tree stage (doc/plan.rst, Clock tree) builds
+the trunk, one spine tree shared by the lanes and the top down to each row,
+and the top's row branches itself, lets the stock builder build only the
+trees under the gate copies and the free registers, and balances whole
+groups with chains of BUFx4. Six trials on copies of run 17's placement
+came first:
+
+- The stock builder given the top's root net (18 gate copies) left copies
+  at 434 to 762 ps and local trees with unbuffered wires of up to 400 um
+  (trials 1 and 2). The root is now built by the script, and the clock nets
+  get a repeater every 80 um after the builder.
+- One line a copy from the centre left the copies 311 to 627 ps apart
+  (trial 3), since the die is 615 um high. A spine tree whose four row nodes
+  are equally far from the centre brought them to 542 to 649 ps before any
+  balancing (trial 4).
+- Balancing to the latest copy by rounding overshot by up to 100 ps, since
+  each BUFx4 in a chain gives 30 ps rather than the 18 ps assumed, and
+  legalizing the new buffers moved the arrivals by 50 ps once placed at the
+  end. Each chain is now legalized before the next measurement, counts are
+  rounded down, and the arrivals are measured as the port budgets take them
+  (midway between early and late).
+- With the free registers on the builder's short tree at the centre, their
+  paths to the scan enable pins and the resets missed hold by up to 73 ps
+  at FF. They are now brought to the mean.
+- With a tap lead of 40 ps the tap inputs missed hold at FF by 29.5 ps on
+  768 endpoints, and with 70 ps by 68.2 ps, because the balancing chains
+  (cells) and the spine (wire) scale differently from SS to FF, so the
+  register nearest the mean, behind a chain, is relatively early at FF.
+  The lead stays at 70 ps and hold repair covers the rest.
+
+.. code-block:: text
+
+   trial 6 (shared spine, run 17's placement), after cts_repair
+   repaired     slow setup worst slack -143.7 ps   slow hold -32.4 ps   fast hold -34.7 ps
+   run 17, same stage
+   repaired     slow setup worst slack -76.0 ps    slow hold -15.9 ps   fast hold -31.4 ps
