@@ -362,9 +362,10 @@ term            high when
 Up to top run 17 these terms were joined in the same cycle and drove ENA
 directly. Top run 17's sign-off: -160.1 ps at SS on the sum gate's enable
 (19 endpoints), from the core reset synchronizer through the OR and 300 ps
-of repeated wire to the gate's south-west copy. The layout places a copy of
-the register beside each copy of the gate, so that only a short wire is
-left.
+of repeated wire to the gate's south-west copy. With the register, that
+wire is the whole path and has a full cycle. The layout does not yet copy
+the register beside each copy of the gate, so one register drives every
+copy's ENA.
 
 The gate passes the edge that ends cycle ``t`` when ``sum_gate_enable`` is
 high in cycle ``t``, that is, when its next value was high in cycle
