@@ -46,17 +46,23 @@ proc gate_region {x y} {
 
 # Splits the gate's sinks by region. in_nets maps a region to the clock net
 # that the region's copy takes (the gate's own input where it is empty).
-proc clone_gate {gate_inst in_nets} {
+# A sink whose instance matches apart gets a copy of its own in its region.
+proc clone_gate {gate_inst in_nets {apart ""}} {
   set block [ord::get_db_block]
   set out_net [[$gate_inst findITerm GCLK] getNet]
   set groups [dict create]
   foreach iterm [$out_net getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [$iterm getAvgXY] found x y
-    dict lappend groups [gate_region $x $y] $iterm
+    set region [gate_region $x $y]
+    if {$apart ne "" && [string match $apart [[$iterm getInst] getName]]} {
+      append region _apart
+    }
+    dict lappend groups $region $iterm
   }
   set keep_region ""
   dict for {region sinks} $groups {
+    if {[string match *_apart $region]} continue
     if {$keep_region eq "" || [llength $sinks] > [llength [dict get $groups $keep_region]]} {
       set keep_region $region
     }
@@ -83,8 +89,9 @@ proc clone_gate {gate_inst in_nets} {
         $iterm connect $net
       }
     }
+    set in_region [lindex [split $region _] 0]
     [$copy findITerm CLK] disconnect
-    [$copy findITerm CLK] connect [expr {[dict exists $in_nets $region] ? [dict get $in_nets $region] : $clock_net}]
+    [$copy findITerm CLK] connect [expr {[dict exists $in_nets $in_region] ? [dict get $in_nets $in_region] : $clock_net}]
     set sum_x 0
     set sum_y 0
     foreach iterm $sinks {
@@ -95,7 +102,7 @@ proc clone_gate {gate_inst in_nets} {
     $copy setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
     $copy setPlacementStatus PLACED
     dict set copies $region $net
-    puts [format "%-45s region %2d: %4d sinks" [$copy getName] $region [llength $sinks]]
+    puts [format "%-45s region %-8s %4d sinks" [$copy getName] $region [llength $sinks]]
   }
   return $copies
 }
@@ -125,7 +132,42 @@ foreach region [dict keys $sum_regions] {
   }
   dict set sum_inputs $region [lindex $best 1]
 }
-clone_gate $sum_gate $sum_inputs
+# The lane_sum capture registers take the lanes' results, which leave the
+# lanes late, and missed hold at FF by up to 41 ps (1,611 of top run 19's
+# 4,088 hold buffers were theirs). They get copies of their own, clocked
+# CAPTURE_LEAD ps ahead; their setup from the lanes had over 600 ps.
+clone_gate $sum_gate $sum_inputs u_lane_sum.capture_*
+
+# SUM GATE ENABLE
+# Each sum gate copy takes its enable from a copy of the enable register
+# beside it, clocked with the copy's own input. The register drives ENA
+# through an inverter, since the flop has only QN.
+set enable_net [[$sum_gate findITerm ENA] getNet]
+set enable_inverter [[$enable_net getFirstOutput] getInst]
+set enable_flop [[[[$enable_inverter findITerm A] getNet] getFirstOutput] getInst]
+if {![string match DFF* [[$enable_flop getMaster] getName]]} {
+  error "the sum gate's enable comes from [$enable_flop getName], not a register"
+}
+foreach copy [$block getInsts] {
+  if {![string match u_sum_gate.u_cell_r* [$copy getName]]} continue
+  set suffix [string range [$copy getName] [string length u_sum_gate.u_cell] end]
+  set flop [odb::dbInst_create $block [$enable_flop getMaster] sum_gate_enable$suffix]
+  set inverter [odb::dbInst_create $block [$enable_inverter getMaster] sum_gate_enable_inverter$suffix]
+  [$flop findITerm D] connect [[$enable_flop findITerm D] getNet]
+  [$flop findITerm CLK] connect [[$copy findITerm CLK] getNet]
+  set flop_net [odb::dbNet_create $block sum_gate_enable_n$suffix]
+  [$flop findITerm QN] connect $flop_net
+  [$inverter findITerm A] connect $flop_net
+  set copy_enable [odb::dbNet_create $block sum_gate_enable$suffix]
+  [$inverter findITerm Y] connect $copy_enable
+  [$copy findITerm ENA] disconnect
+  [$copy findITerm ENA] connect $copy_enable
+  foreach inst [list $flop $inverter] {
+    $inst setLocation {*}[$copy getLocation]
+    $inst setPlacementStatus PLACED
+  }
+}
+global_connect
 
 # TIE CELLS
 # The spine gates and their copies take SE from one tie cell, whose net
@@ -359,24 +401,25 @@ proc group_sinks {net} {
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
-# Arrivals as the port budgets take them: midway between early and late,
-# at the one corner loaded, by register clock pin name.
-proc measure_arrivals {} {
-  lassign [::clock_arrival::measure clk] name pins means
-  set ::arrivals [dict create]
-  dict for {pin corners} $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm ne "NULL" && $iterm ne ""} {
-      dict set ::arrivals [pin_name $iterm] [sta::time_sta_ui [lindex [dict values $corners] 0]]
-    }
+# Arrivals as the port budgets take them: midway between early and late.
+proc pin_arrival {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return ""
   }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq ""} {
+    return ""
+  }
+  return [expr {($late + $early) / 2}]
 }
 proc group_arrival {iterms} {
   set values {}
   foreach iterm $iterms {
-    set name [pin_name $iterm]
-    if {[dict exists $::arrivals $name]} {
-      lappend values [dict get $::arrivals $name]
+    set arrival [pin_arrival [pin_name $iterm]]
+    if {$arrival ne ""} {
+      lappend values $arrival
     }
   }
   if {![llength $values]} {
@@ -425,7 +468,8 @@ proc settle {} {
   detailed_placement
   estimate_parasitics -placement
 }
-set tap_lead 70
+set tap_lead 95
+set capture_lead 70
 set top_copies [lmap inst [$block getInsts] {
   expr {[string match ICG* [[$inst getMaster] getName]] && [string match u_clock_control.u_top_gate.u_cell* [$inst getName]] ? $inst : [continue]}
 }]
@@ -445,7 +489,6 @@ foreach copy $top_copies {
 settle
 
 # Within each copy: its own registers and each following sum gate's.
-measure_arrivals
 set pads 0
 foreach copy $top_copies {
   set gate_net [[$copy findITerm GCLK] getNet]
@@ -458,13 +501,21 @@ foreach copy $top_copies {
     lassign [group_sinks [[$follower findITerm GCLK] getNet]] behind
     lappend groups [list [$follower getName] [list $iterm] [group_arrival $behind]]
   }
-  set arrivals [lmap group $groups {expr {[lindex $group 2] eq "" ? [continue] : [lindex $group 2]}}]
+  # The target is the latest group, or the apart groups' latest plus their lead.
+  set arrivals {}
+  foreach group $groups {
+    lassign $group name iterms arrival
+    if {$arrival ne ""} {
+      lappend arrivals [expr {[string match *_apart $name] ? $arrival + $capture_lead : $arrival}]
+    }
+  }
   if {![llength $arrivals]} continue
   set latest [tcl::mathfunc::max {*}$arrivals]
   foreach group $groups {
     lassign $group name iterms arrival
     if {$arrival eq ""} continue
-    set count [expr {int(($latest - $arrival) / $pad_step + 0.3)}]
+    set lead [expr {[string match *_apart $name] ? $capture_lead : 0}]
+    set count [expr {int(($latest - $lead - $arrival) / $pad_step + 0.3)}]
     incr pads [insert_pad $gate_net $iterms $count]
     puts [format "  %-45s %-30s %6.1f ps, %d pad buffers" [$copy getName] $name $arrival $count]
   }
@@ -478,15 +529,14 @@ proc copy_registers {copy} {
   lassign [group_sinks [[$copy findITerm GCLK] getNet]] registers followers
   foreach iterm $followers {
     set follower [$iterm getInst]
-    if {[string match ICG* [[$follower getMaster] getName]]} {
+    if {[string match ICG* [[$follower getMaster] getName]] && ![string match *_apart [$follower getName]]} {
       lappend registers {*}[lindex [group_sinks [[$follower findITerm GCLK] getNet]] 0]
     }
   }
   return $registers
 }
 proc balance_copies {copies lead step} {
-  measure_arrivals
-  set arrivals [dict create]
+    set arrivals [dict create]
   set leads [dict create]
   foreach copy $copies {
     set registers [copy_registers $copy]
@@ -517,8 +567,7 @@ for {set round 0} {$round < 3} {incr round} {
 # register's reset, whose hold at FF missed by up to 73 ps with these
 # registers on the builder's short tree at the centre.
 for {set round 0} {$round < 2} {incr round} {
-  measure_arrivals
-  set free_pins [lindex [group_sinks $free_net] 0]
+    set free_pins [lindex [group_sinks $free_net] 0]
   set count [expr {int(([mean_clock_arrival clk] - [group_arrival $free_pins]) / $pad_step + 0.3)}]
   puts [format "free registers, round %d: %d at %.1f ps, %d pad buffers" $round [llength $free_pins] [group_arrival $free_pins] $count]
   if {$count <= 0} break

@@ -5,9 +5,9 @@ source flow/willow_top/load.tcl
 # buffers, which can leave long wires again, so the wires are repaired once
 # more behind it.
 estimate_parasitics -placement
-repair_design -max_wire_length 100
+repair_design -max_wire_length 180
 repair_timing -setup
-repair_design -max_wire_length 100
+repair_design -max_wire_length 180
 
 # LEGALIZATION
 # Legalizing moves some cells several microns, so timing is repaired again

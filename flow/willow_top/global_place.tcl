@@ -123,8 +123,11 @@ foreach inst $held { $inst setPlacementStatus PLACED }
 # PORT BUFFERS AND REPAIR
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # The top's control and test nets run the height of the die into lane pins
-# that state no slew limit, so long wires are broken up by length as well.
+# that state no slew limit, so long wires are broken up by length as well,
+# at 180 um, the spacing that the resizer reports as delay-optimal
+# (RSZ-0065). With 100 um, each scan_out net of the south lanes kept ten
+# repeaters (about 520 ps) to the north edge in top run 17.
 estimate_parasitics -placement
-repair_design -max_wire_length 100
+repair_design -max_wire_length 180
 
 write_db $::env(TOP_OUT)

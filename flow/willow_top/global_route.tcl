@@ -19,10 +19,11 @@ estimate_parasitics -global_routing
 # 0.444 ns against 0.32 ns. Top run 16 still left 6 repeater inputs at up to
 # 0.575 ns, each behind one 250 to 350 um wire on a south lane's scan_out net
 # that repair had not split, and those nets missed setup by up to 87 ps.
-# Repair after the tree keeps the 100 um wire limit of placement, and setup
+# Repair keeps the 180 um wire limit of placement (top run 18's trial took
+# the sum gate's enable from -160.1 to -53.1 ps against 100 um), and setup
 # repair keeps the repeaters that it places, since taking one out can leave
 # such a wire again.
-repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 100
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 180
 repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal -verbose
 # Hold repair stopped with RSZ-3009 on the 1.08 ns tree of top run 13, so
 # it stays capped and in a catch, and the flow goes on with what is left,
