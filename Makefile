@@ -43,17 +43,19 @@ mutants:
 # verdict does not hide the others; the target fails at the end while any
 # marker stands. The same holds for the top's own drop check and the
 # figures. The lane's sign-off and the top's flow need only the lane's GDS
-# and views, so with make -j2 they run side by side.
+# and views, so with make -j2 they run side by side. The hand-off views come
+# after both levels' sign-off runs, because they carry their record.
 SIGNOFF_MARKS = build/signoff/marks
 .PHONY: signoff-lane signoff-top
 signoff: signoff-lane signoff-top
 	$(MAKE) xcheck netsim-lane netsim-top well-taps
+	$(MAKE) handoff || touch $(SIGNOFF_MARKS)/handoff
 	$(MAKE) top-ir || touch $(SIGNOFF_MARKS)/top-ir
 	$(MAKE) figures || touch $(SIGNOFF_MARKS)/figures
 	@marks=$$(ls $(SIGNOFF_MARKS)); if [ -n "$$marks" ]; then echo "make signoff: not passed:" $$marks; exit 1; fi
 
 signoff-lane: lane-gds
-	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/willow_lane* $(SIGNOFF_MARKS)/top-ir $(SIGNOFF_MARKS)/figures
+	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/willow_lane* $(SIGNOFF_MARKS)/top-ir $(SIGNOFF_MARKS)/figures $(SIGNOFF_MARKS)/handoff
 	$(SIGNOFF) run signoff/willow_lane.toml -j $(JOBS) --out build/signoff/willow_lane \
 	  || touch $(SIGNOFF_MARKS)/willow_lane-acquisition
 	$(SIGNOFF) run signoff/willow_lane.toml -D workload=shift --only power,ir -j $(JOBS) --out build/signoff/willow_lane-shift \
@@ -61,7 +63,7 @@ signoff-lane: lane-gds
 
 signoff-top: lane-gds
 	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/willow_top*
-	$(MAKE) top-gds handoff
+	$(MAKE) top-gds
 	$(SIGNOFF) run signoff/willow_top.toml -j $(JOBS) --out build/signoff/willow_top \
 	  || touch $(SIGNOFF_MARKS)/willow_top-acquisition
 	$(SIGNOFF) run signoff/willow_top.toml -D workload=shift --only power,ir -j $(JOBS) --out build/signoff/willow_top-shift \

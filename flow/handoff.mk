@@ -1,39 +1,53 @@
 # HAND-OFF VIEWS
-# Every view that chip integration takes, collected from the final results of
-# both levels: GDS, LEF abstract, Liberty for each mode and corner, netlist,
-# SPEF and the mode constraints.
-HANDOFF := build/handoff
-HANDOFF_MODES   = func shift capture
-HANDOFF_CORNERS = SS FF TT
+# Written from the routed lane and top of one build, after their sign-off
+# runs, whose record goes with them. No flow stage is a prerequisite, so the
+# target never starts one. A missing database, sign-off run or view stops
+# it, and so does a lane or record that does not belong to the top.
+HANDOFF          := build/handoff
+HANDOFF_WORK     := build/handoff_work
+HANDOFF_MODES    := func shift capture
+HANDOFF_CORNERS  := SS FF TT
+HANDOFF_THREADS  ?= 2
+HANDOFF_OPENROAD  = $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS)
+HANDOFF_SCRIPT    = $(PYTHON) scripts/handoff.py --out $(HANDOFF) --work $(HANDOFF_WORK)
 
-.PHONY: handoff lane-handoff top-handoff
+# Cells with a typical view only. A view whose port paths pass one of them
+# is marked as an estimate, so naming a register here shows the mark.
+HANDOFF_TYPICAL_ONLY ?= fakeregfile_128x64
 
-lane-handoff: build/willow_lane/final.gds $(TOP_VIEWS)
-	@test "$(TOP_LANE_ODB)" = build/willow_lane/final.odb || { echo "lane views are not from the routed lane"; exit 1; }
-	rm -rf $(HANDOFF)/willow_lane && mkdir -p $(HANDOFF)/willow_lane/sdc
-	cp build/willow_lane/final.gds $(HANDOFF)/willow_lane/willow_lane.gds
-	cp build/willow_lane/final.v $(HANDOFF)/willow_lane/willow_lane.v
-	cp build/willow_lane/final.spef $(HANDOFF)/willow_lane/willow_lane.spef
-	cp $(TOP_BUILD)/views/willow_lane.lef $(TOP_BUILD)/views/willow_lane_*.lib $(HANDOFF)/willow_lane/
-	cp constraints/willow_lane/*.sdc $(HANDOFF)/willow_lane/sdc/
-	ls -l $(HANDOFF)/willow_lane
+.PHONY: handoff
 
-$(TOP_BUILD)/handoff_views.stamp: $(TOP_BUILD)/final.odb flow/willow_top/views.tcl $(TOP_SDC_ALL)
-	mkdir -p $(TOP_BUILD)/handoff_views
-	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  VIEW_MODE=$$mode VIEW_CORNER=$$corner TOP_IN=$(TOP_BUILD)/final.odb TOP_TREE=1 VIEWS_DIR=$(TOP_BUILD)/handoff_views \
-	    $(TOP_OPENROAD) flow/willow_top/views.tcl > $(TOP_BUILD)/logs/handoff_$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $(TOP_BUILD)/logs/handoff_$${mode}_$$corner.log; exit 1; }; \
+handoff:
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/willow_lane $(HANDOFF)/willow_top $(HANDOFF_WORK)
+	$(HANDOFF_SCRIPT) check
+
+	cp build/willow_top/final.gds $(HANDOFF)/willow_top/willow_top.gds
+	for level in willow_lane willow_top; do for corner in $(HANDOFF_CORNERS); do \
+	  cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
 	done; done
-	touch $@
 
-top-handoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/handoff_views.stamp
-	rm -rf $(HANDOFF)/willow_top && mkdir -p $(HANDOFF)/willow_top/sdc
-	cp $(TOP_BUILD)/final.gds $(HANDOFF)/willow_top/willow_top.gds
-	cp $(TOP_BUILD)/final.v $(HANDOFF)/willow_top/willow_top.v
-	cp $(TOP_BUILD)/final.spef $(HANDOFF)/willow_top/willow_top.spef
-	cp $(TOP_BUILD)/handoff_views/* $(HANDOFF)/willow_top/
-	cp constraints/willow_top/*.sdc $(HANDOFF)/willow_top/sdc/
-	ls -l $(HANDOFF)/willow_top
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  LANE_MODE=$$mode LANE_CORNER=$$corner LANE_ODB=build/willow_lane/final.odb \
+	  LANE_SPEF=$(HANDOFF)/willow_lane/willow_lane_$$corner.spef LANE_SDC_DIR=constraints/willow_lane \
+	  VIEWS_DIR=$(HANDOFF)/willow_lane \
+	    $(HANDOFF_OPENROAD) flow/willow_lane/views.tcl > $(HANDOFF_WORK)/willow_lane_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/willow_lane_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 
-handoff: lane-handoff top-handoff
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner TOP_IN=build/willow_top/final.odb TOP_TREE=1 \
+	  VIEWS_DIR=$(HANDOFF)/willow_top \
+	    $(HANDOFF_OPENROAD) flow/willow_top/views.tcl > $(HANDOFF_WORK)/willow_top_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/willow_top_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+
+	for level in willow_lane willow_top; do for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
+	  HANDOFF_TYPICAL_ONLY="$(HANDOFF_TYPICAL_ONLY)" \
+	    $(HANDOFF_OPENROAD) flow/handoff.tcl > $(HANDOFF_WORK)/$${level}_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/$${level}_$$mode.log; exit 1; }; \
+	done; done
+
+	$(HANDOFF_SCRIPT) record
+	$(HANDOFF_SCRIPT) finish --typical-only "$(HANDOFF_TYPICAL_ONLY)"
