@@ -1,0 +1,372 @@
+Willow-FAL integration notes
+============================
+
+Chip integration receives ``willow_top`` as one hard block of 180.144 x
+615.600 um. It holds eight placed copies of the lane partition
+``willow_lane``, takes the taps of the eight subcarriers on its west edge,
+returns the decision on its east edge and is configured through the
+register ring.
+
+The figures below come from lane run 18 and top run 17, both built from an
+empty build folder on the flow of commit 9c5c78b, and from their sign-off
+runs. Each table names its run. The design is not signed off (see Open
+items), and every figure will be taken again from the release run.
+
+Outline and pins
+----------------
+
+=========== ================= ===========================================
+block       size (um)         placement
+=========== ================= ===========================================
+willow_top  180.144 x 615.600 placed by the chip, R0 as delivered
+willow_lane 72.468 x 142.830  inside the top, two columns of four rows
+=========== ================= ===========================================
+
+Row ``r`` of the top (0 at the north) holds lane ``2r`` in the west column
+(R0) and lane ``2r + 1`` in the east column (MY), so that every lane's pins
+face the spine. The lane's pins are on its spine edge on M4. Both outlines
+are derived in Willow-FAL specification, section Die outline.
+
+The top's pins sit on the die boundary. West and east pins are on M4, north
+pins on M5, and the south edge has none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - pins
+     - edge
+     - layer
+     - position
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,
+       ``rst_n``
+     - west
+     - M4
+     - north end, in that order, 0.432 um pitch
+   * - ``clk``
+     - west
+     - M4
+     - 303.6 um from the south edge, in the channel between rows 1 and 2
+   * - ``tap_valid[i]``, ``tap_data[96*i +: 96]``
+     - west
+     - M4
+     - subcarrier ``2r`` in the north half of row ``r`` and ``2r + 1`` in
+       the south half, so north to south in subcarrier order
+   * - ``dec_*``
+     - east
+     - M4
+     - centred on the die, 0.48 um pitch
+   * - ``test_mode``, ``scan_en``, ``scan_fill``, ``scan_phase``,
+       ``scan_in``, ``scan_out``
+     - north
+     - M5
+     - centred on the spine (x = 90.0 um), mode pins and ``scan_phase``
+       first, then each level's chain heads and tails, 0.192 um pitch
+
+Routing layers
+--------------
+
+Top signals are routed on M2 to M7, and the clock on M4 to M7. M8 and M9
+carry supply only. Inside the lanes everything stays on M1 to M5. The
+abstract blocks every layer up to M9 over the whole outline, so the chip
+routes nothing across the block and reaches every signal pin at the edge.
+
+Supply
+------
+
+The top's grid drops from a wide M8 and M9 mesh through sparse M6 and M7
+straps onto the lanes' M5 strap pins and the top's own rows. Each lane has
+M1 and M2 followpins, M5 straps and M4 to M5 over its SRAMs. Every strap
+below is a VDD and VSS pair.
+
+===== ========== ========== ========== ====================================
+layer direction  width (um) pitch (um) role
+===== ========== ========== ========== ====================================
+M1    horizontal 0.018      0.54       followpins of the top's rows
+M2    horizontal 0.018      0.54       followpins of the top's rows
+M5    vertical   0.12       5.4        over the top's rows
+M6    horizontal 0.288      10.8       shared with signals, 5.4 over lanes
+M7    vertical   0.544      10.8       shared with signals
+M8    horizontal 2.0        6.25       mesh, 1.0 um apart within a pair
+M9    vertical   2.0        6.25       mesh and supply pins
+===== ========== ========== ========== ====================================
+
+The supply pins of the block are its M9 straps, which run the full height
+of the core. The M8 straps are not pins. The chip connects through the
+bumps above the block, which land on these M9 straps.
+
+The block's drop was analysed with the bump array below, and sign-off feeds
+each rail at points on the M9 straps under each pad. The chip's bumps must
+sit at these positions. Another array changes the feed points, which are
+then generated again from the grid (``make top-bumps``), and the drop must
+be analysed again.
+
+============================ ===============================================
+item                         value
+============================ ===============================================
+array                        4 columns x 12 rows, 50 um pitch, 16 um pads
+first bump                   column 0, row 0 at x = 15.072 um, y = 32.8 um
+                             from the block's lower left corner
+nets                         VDD where column + row is even, VSS elsewhere,
+                             24 bumps each
+feed points in sign-off      three M9 straps under each pad, at the pad's
+                             centre and 6 um either side, 216 per net
+============================ ===============================================
+
+The drop reference is the supply at those points. The bumps, the package
+and any chip grid above M9 are outside the block's figures.
+
+Clocks and resets
+-----------------
+
+============ ============ ================== ================================
+clock        port         period             relation
+============ ============ ================== ================================
+core         ``clk``      889 ps (1.125 GHz) free running in every mode
+ring         ``ring_clk`` 10 ns (100 MHz)    asynchronous to ``clk``
+shift phases none         3.556 ns           generated inside from ``clk``
+                                             (``shift_ph0`` to ``shift_ph3``)
+============ ============ ================== ================================
+
+The port budgets count from the mean clock arrival at the block's
+registers, not from the ``clk`` pin. For the chip's clock tree the ``clk``
+pin is therefore a sink with the insertion delay below behind it, and the
+chip's registers that drive the taps and take the decision must be
+balanced to that arrival.
+
+The insertion delay from the ``clk`` pin to the top's 3,814 registers is:
+
+======= ================== ================== ===========
+figure  SS                 FF                 run
+======= ================== ================== ===========
+mean    681.5 ps           396.0 ps           top run 17
+range   306.1 to 749.2 ps  180.8 to 438.7 ps  top run 17
+======= ================== ================== ===========
+
+Both resets are active low and asynchronous at the pins. Each level
+synchronizes them to its own clock with two flops, and test mode holds the
+synchronized resets inactive. Both clocks must run during a reset. In
+short (Willow-FAL specification, section Resets):
+
+============== ================== ==========================================
+reset          minimum length     alone
+============== ================== ==========================================
+``rst_n``      16 ``clk`` cycles  stops any acquisition, BIST and search,
+                                  drops ``dec_valid``, clears the tap counts
+                                  and ignores taps and ``dec_ready``. Ring
+                                  registers and the ring keep working.
+``ring_rst_n`` 8 ``ring_clk``     returns every ring register to reset and
+               cycles             loses a packet in flight. The core keeps
+                                  running, and ``run`` reads 0 afterwards,
+                                  so no new acquisition starts.
+============== ================== ==========================================
+
+After ``ring_rst_n`` rises, the first packet that is served is one whose
+header is sampled at the fourth ``ring_clk`` edge that samples the reset
+high, or later (Willow-FAL interface, section Ring packet).
+
+Port budgets
+------------
+
+The budgets are the specification's. In the block's constraints the inputs
+are driven by ``BUFx2_ASAP7_75t_R`` and the outputs load 4 fF. The minimum
+input delay of every budgeted port is 0 at the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 36 18
+
+   * - ports
+     - clock
+     - budget outside the block
+     - modes
+   * - ``tap_valid``, ``tap_data``
+     - ``clk``
+     - input 578 ps
+     - func, capture
+   * - ``dec_ready``
+     - ``clk``
+     - input 400 ps
+     - func, capture
+   * - ``dec_valid``, ``dec_offset``, ``dec_rotation``, ``dec_swap``,
+       ``dec_tap_zero``
+     - ``clk``
+     - output 400 ps
+     - func, capture
+   * - ``ring_in_data``, ``ring_in_valid``
+     - ``ring_clk``
+     - input 4 ns
+     - func
+   * - ``ring_out_data``, ``ring_out_valid``
+     - ``ring_clk``
+     - output 4 ns
+     - func
+   * - ``scan_in``, ``scan_out``, ``scan_phase``
+     - ``clk``
+     - one core cycle between pin and register, for the tester
+     - every mode
+   * - ``scan_fill``
+     - ``clk``
+     - one core cycle between pin and register, for the tester
+     - shift (0 in func and capture)
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - one core cycle to the first synchronizer stage, no hold
+     - every mode
+   * - ``test_mode``, ``scan_en``
+     - none
+     - static within a mode
+     - every mode
+
+In shift and capture the tester holds the functional inputs still, and
+each of them is bounded by one core cycle.
+
+Test
+----
+
+The block has full mux-D scan with 72 chains and no compression. The top's
+own registers form chains 0 to 7 (470 and 471 flops, 2 lockup latches), and
+lane ``i`` forms chains ``8*(i+1)`` to ``8*(i+1) + 7`` (seven of 431 flops and
+one of 432, 11 lockup latches). The chains invert, because the scan flops
+have a QN output only. The lengths are those of the final netlists of lane
+run 18 and top run 17 (Netlist simulation, section Results).
+
+A test session runs as follows.
+
+1. Raise ``test_mode`` and keep it high for the whole session. The
+   synchronized resets are then held inactive.
+2. Raise ``scan_en`` for shift. The block takes a change of ``scan_en`` only
+   at the end of a phase round (after ``scan_phase`` shows 3), then clocks no
+   chain for 8 core cycles so that the registered enable settles at every SE
+   pin, and restarts with phase 0.
+3. Shift. ``scan_phase`` counts 0 to 3 on ``clk``. The top's chains shift at
+   the ``clk`` edge that ends phase 0 and lane ``i``'s at the edge that ends
+   phase ``i mod 4``. ``scan_in`` is sampled, and ``scan_out`` changes, at
+   those edges. The longest chain needs 471 shifts, 1,884 core cycles.
+4. For capture, lower ``scan_en``. After the same 8-cycle pause every level
+   gets exactly two ``clk`` pulses (launch and capture), and the gates stay
+   closed until ``scan_en`` rises again.
+5. Unload by shifting as in step 3.
+6. Lower ``test_mode`` and apply ``rst_n`` before the decision port is used.
+   The chains run through the decision port's registers, so ``dec_*`` carry
+   chain data in test mode and must be ignored there.
+
+The tester window of the scan ports around the shift edges is derived in
+Willow-FAL interface, section Scan.
+
+For the shift power workload, ``scan_fill`` is held high during shift. Each
+level's 16-bit LFSR (``x^16 + x^14 + x^13 + x^11 + 1``, loaded with
+``16'hACE1`` by the core reset) then steps on every edge of the level's
+clock and feeds bit ``c`` of its state to the head of chain ``c`` in place of
+``scan_in``. ``scan_fill`` must be low in func and capture. The LFSR state
+of every level can be read through the ring (``LFSR_LO`` and ``LFSR_HI``).
+
+Each lane's six SRAMs have a March C- BIST at the core clock, reached only
+through the ring. Writing 1 to bit 0 of a lane's ``BIST_CMD`` register
+starts it once the lane is idle. ``STATUS`` bit 4 then shows done, and
+``BIST_FAIL`` gives one fail bit per SRAM. A BIST took 908 core cycles in
+the lane bench (lane run 18, sign-off). The registers are listed in
+Willow-FAL interface, section Lane registers.
+
+Power and drop
+--------------
+
+Power was taken at TT with the activity of the benches' workload runs. Each
+SRAM counts 1.6 mW in function and 0.2 mW in shift.
+
+=============================== ======== ========= ===========================
+workload                        top      each lane run
+=============================== ======== ========= ===========================
+sustained acquisition           480.1 mW 58.3 mW   top run 17, lane run 18
+full-rate shift with LFSR fill  152.9 mW 18.2 mW   top run 17, lane run 18,
+                                                   shift runs
+=============================== ======== ========= ===========================
+
+Acquisition is the heavier workload, 600.1 mW at 1.25 times. The
+specification allows 3% of static drop per rail at 1.25 times the heavier
+workload, which is 2.4% at the workload's own power. We gave 0.4% to the
+lane and 2.0% to the top. That uses the whole 3%, so no share of it is left
+for the bumps, the package or the chip's grid, and their drop must come
+from the chip's own budget.
+
+The measured drops leave some room.
+
+=================================== ======= ======= ==========================
+drop in acquisition                 VDD     VSS     source
+=================================== ======= ======= ==========================
+lane                                0.35%   0.35%   lane run 18, sign-off
+top, own check (``make top-ir``)    1.51%   1.79%   top run 17
+levels added, at 1.25 times         2.33%   2.67%   Figures
+left of the 3% at 1.25 times        0.67%   0.33%
+top, sign-off's point feeds         6.08%   6.37%   top run 17, sign-off
+=================================== ======= ======= ==========================
+
+Sign-off's own check feeds each lane's current at one point per strap and
+fails at the top. It stands in the open items as a fault of the tool, and
+our own check spreads the current along the straps (Top static drop, own
+check). With sign-off's figures nothing would be left.
+
+Views
+-----
+
+``make handoff`` writes every view into ``build/handoff`` from the routed
+databases of lane and top of one build, after their sign-off runs. It
+starts no flow stage.
+
+============================ =================================================
+view                         source
+============================ =================================================
+GDS of the top               the top's final stream, with the lane's layout
+                             merged in
+LEF of lane and top          abstract written from the routed database
+Liberty, 3 modes x 3 corners written from the routed database and its SPEF,
+                             one OpenROAD session per view with one corner
+                             loaded
+netlists of lane and top     written from the routed database without fill,
+                             decap and taps, with and without supply pins
+SPEF for SS, FF and TT       the sign-off run's extraction of that database
+SDC of each mode and level   written from the database with the tree
+                             propagated
+sign-off record              verdicts, each run's report, the recorded
+                             figures, the open items and the slack, clock,
+                             drop and power items
+============================ =================================================
+
+One view a session matters, because with several corners loaded the fast
+view gets the slow clock-to-output, which hides hold misses at the top.
+Both levels' view scripts load one corner, and the target fails when a fast
+view has the arcs of the slow one. It also fails when the top was not built
+on the delivered lane, when a lane view differs from the one that the top
+was built with, when a file that a sign-off run judged has changed since,
+and when a view is missing or empty. The folder holds a README and a
+manifest with each file's size and sha256.
+
+The SRAM has a typical view only. A timing model is marked as an estimate,
+by a comment line at the top of its ``.lib``, where a path from or to a port
+passes an SRAM. On lane run 18 and top run 17 no such path exists, because
+the lane registers every port at its edge, so no model carries the mark.
+The slack and power figures inside the lane do rest on that view and are
+estimates. The kit has one extraction rule set, so the three SPEF files of
+a level hold the same parasitics.
+
+Open items
+----------
+
+These stand in the sign-off's pending list for top run 17, or fail in
+Figures. The lane passes its sign-off.
+
+- Setup misses by 160.1 ps at SS on the sum gate's enable, by 111.4 ps on 22
+  ``scan_out`` ports and by 82.8 ps inside the best-offset select.
+- Hold misses by 17.7 ps at FF on 85 capture-to-retime paths of the taps.
+  Hold buffers are 10.65% of the top's cell area against 8%.
+- The decision port's register sits 47.5 ps after the mean of the port
+  registers (44.45 ps allowed), and four clock pins reach 60.7 ps of slew at
+  TT (60 ps allowed).
+- Sign-off's drop check reads 6.08% and 6.37% with its point feeds, where
+  our own check passes (Power and drop).
+- Sign-off's well check counts the lanes' own n-wells as untapped at the top.
+  Our flat check finds a tap in every n-well of the top's GDS.
+- The eight lanes' clock pins spread 44.1 ps at SS against our 30 ps.
+- Flat timing in shift misses by 251.0 ps from the ``scan_fill`` port to a
+  lane's chain head, because the lane does not register ``scan_fill`` at its
+  edge.
