@@ -363,9 +363,9 @@ Up to top run 17 these terms were joined in the same cycle and drove ENA
 directly. Top run 17's sign-off: -160.1 ps at SS on the sum gate's enable
 (19 endpoints), from the core reset synchronizer through the OR and 300 ps
 of repeated wire to the gate's south-west copy. With the register, that
-wire is the whole path and has a full cycle. The layout does not yet copy
-the register beside each copy of the gate, so one register drives every
-copy's ENA.
+wire is the whole path and has a full cycle. From top run 20 the layout also
+copies the register beside each copy of the gate (Clock tree), so only the
+register's input crosses the die.
 
 The gate passes the edge that ends cycle ``t`` when ``sum_gate_enable`` is
 high in cycle ``t``, that is, when its next value was high in cycle
@@ -588,9 +588,21 @@ where the lanes and the top part, and share everything above it.
   row's top buffer or lane gates for the difference between the lanes and the
   top.
 
-The tap capture flops are clocked 70 ps ahead of the other registers, since
-the taps' minimum input delay of 0 counts from the register nearest the mean
-arrival.
+Two groups are clocked ahead of the others on purpose:
+
+- The tap capture flops, 95 ps at SS, since the taps' minimum input delay of
+  0 counts from the register nearest the mean arrival. With 40 and 70 ps the
+  tap inputs still missed hold at FF by 29.5 and 68.2 ps before repair (trials
+  on top run 17's placement).
+- The ``lane_sum`` capture registers, 70 ps at SS, on sum gate copies of
+  their own. The lanes' results arrive early at FF, and in top run 19 these
+  registers took 1,611 of the 4,088 hold buffers. Their setup from the lanes
+  has over 600 ps. Their paths into the pair stage then need the hold
+  instead, through the adders for the scores and directly for the
+  hypotheses, so the lead is set between the two.
+
+Each sum gate copy takes its enable from its own copy of
+``sum_gate_enable``, placed beside it and clocked with the copy's input.
 
 Insertion delay at SS at the tree stage of top run 19 (placement
 parasitics, so about 5% more than routed):
