@@ -80,8 +80,8 @@ set_load 4 [all_outputs]
 
 # PORT BUDGETS
 # The specification budgets the taps and the decision port in func and
-# capture, and the ring ports in func. Other ports are bounded under
-# UNBUDGETED PORTS.
+# capture, and the ring ports in func. The scan ports are timed by phase in
+# shift, and other ports are bounded under UNBUDGETED PORTS.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
@@ -116,11 +116,50 @@ if {$sdc_mode in {func flow}} {
   lappend budgeted {*}$ring_inputs {*}$ring_outputs
 }
 
+# SCAN PORTS IN SHIFT
+# Each chain's scan_in and scan_out are timed against the phase that shifts
+# it: the top's chains on phase 0 and lane s's on phase s mod 4. The tester
+# sees clk and scan_phase, so the delays count from the clk edge at the port
+# that ends the phase (-source_latency_included keeps out the latency from
+# clk to the spine gates, where the phases are generated). scan_in may change
+# from one to three core cycles after that edge, for the next edge of the
+# phase, and scan_out is valid from two core cycles after it until the next
+# edge of the phase.
+if {$sdc_mode eq "shift"} {
+  set scan_in_earliest $core_period
+  set scan_in_latest [expr {3 * $core_period}]
+  set scan_out_earliest [expr {2 * $core_period}]
+  set shift_period [expr {4 * $core_period}]
+  for {set level 0} {$level < 9} {incr level} {
+    set phase [expr {$level == 0 ? 0 : ($level - 1) % 4}]
+    set bits [lmap chain {0 1 2 3 4 5 6 7} {expr {8 * $level + $chain}}]
+    set scan_inputs [get_ports [lmap bit $bits {string cat "scan_in\[" $bit "\]"}]]
+    set scan_outputs [get_ports [lmap bit $bits {string cat "scan_out\[" $bit "\]"}]]
+    set_input_delay -clock shift_ph$phase -source_latency_included -max $scan_in_latest $scan_inputs
+    set_input_delay -clock shift_ph$phase -source_latency_included -min $scan_in_earliest $scan_inputs
+    set_output_delay -clock shift_ph$phase -source_latency_included -max [expr {$shift_period - $scan_out_earliest}] $scan_outputs
+    set_output_delay -clock shift_ph$phase -source_latency_included -min 0 $scan_outputs
+    lappend budgeted {*}$scan_inputs {*}$scan_outputs
+  }
+
+  # scan_phase changes at every clk edge. Strobed between 100 and 300 ps
+  # after an edge, it shows the phase of the cycle that the edge ended, so
+  # the delays are negative: the value is due 100 ps after the next edge and
+  # must stay until 300 ps after it.
+  set phase_outputs [get_ports {scan_phase[*]}]
+  set_output_delay -clock clk -max -100 $phase_outputs
+  set_output_delay -clock clk -min -300 $phase_outputs
+  lappend budgeted {*}$phase_outputs
+}
+
 # UNBUDGETED PORTS
-# The scan ports and scan_phase in every mode, scan_fill in shift, and the
-# ring, tap and decision ports in the modes that give them no budget are
-# quasi-static or driven by the tester. Each is bounded by one core cycle
-# between its pin and the registers behind it, clock latency aside.
+# Every port that the mode gives no budget is bounded by one core cycle
+# between its pin and the registers behind it, clock latency aside. These
+# are the ring, tap and decision ports in the modes that do not budget them,
+# which the tester holds static through shift and capture, scan_fill in
+# shift, and scan_in and scan_phase outside shift. scan_in is not used by the
+# function, and in capture scan_en is low, so it reaches only SI pins that no
+# edge of these modes takes. scan_phase is read by the tester in shift only.
 set held [get_ports {clk ring_clk rst_n ring_rst_n}]
 if {$sdc_mode ne "flow"} {
   lappend held {*}[get_ports {test_mode scan_en}]
@@ -128,13 +167,22 @@ if {$sdc_mode ne "flow"} {
 if {$sdc_mode in {func capture}} {
   lappend held {*}[get_ports scan_fill]
 }
+set chain_tails [get_ports {scan_out[*]}]
 foreach port [concat [all_inputs] [all_outputs]] {
-  if {$port in $budgeted || $port in $held} continue
+  if {$port in $budgeted || $port in $held || $port in $chain_tails} continue
   if {[get_property $port direction] eq "input"} {
     set_max_delay $core_period -ignore_clock_latency -from $port
   } else {
     set_max_delay $core_period -ignore_clock_latency -to $port
   }
+}
+
+# scan_out is not used by the function, and in capture it changes only at
+# the two capture edges, long before the unload shifts. Outside shift it
+# keeps the earliest sample of shift, two core cycles from the clk edge at
+# the port, clock latency included.
+if {$sdc_mode ne "shift"} {
+  set_max_delay [expr {2 * $core_period}] -to $chain_tails
 }
 
 # RESET INPUTS
