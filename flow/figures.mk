@@ -176,14 +176,15 @@ $(FIGURES_BUILD)/latency/$(FIGURES_STAGE).log: $(FIGURES_STAMPS)/netlists $(FIGU
 
 # FLAT TIMING
 # One sta session for each mode and corner, every lane copy with its own
-# parasitics.
+# parasitics. A session fails on an unconstrained endpoint without a reason
+# in scripts/flat_unconstrained.txt, and the judge then fails its log.
 FIGURES_FLAT = $(foreach corner,$(FIGURES_CORNERS),$(foreach mode,$(FIGURES_MODES),$(FIGURES_OUT)/flat_$(mode)_$(corner).log))
 
 flat_mode   = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
 
 $(FIGURES_OUT)/flat_%.log: $(FIGURES_STAMPS)/netlists $(FIGURES_STAMPS)/parasitics_slow $(FIGURES_STAMPS)/parasitics_fast \
-                           scripts/flat_timing.tcl $(wildcard constraints/willow_top/*.sdc)
+                           scripts/flat_timing.tcl scripts/flat_unconstrained.txt $(wildcard constraints/willow_top/*.sdc)
 	mkdir -p $(@D)
 	FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_CLOCKS=$(FIGURES_CLOCKS) \
 	  FLAT_LANE_NETLIST=$(FIGURES_LANE_NETLIST) FLAT_TOP_NETLIST=$(FIGURES_TOP_NETLIST) \

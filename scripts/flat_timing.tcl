@@ -96,3 +96,105 @@ report_tns -digits 2
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 2
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 2
 check_setup -verbose
+
+# UNCONSTRAINED ENDPOINTS
+# This sta counts an endpoint as constrained only where a clocked path
+# reaches it, so its list also holds the endpoints that a set_max_delay from
+# an unclocked port bounds. Each listed endpoint must match a line of
+# flat_unconstrained.txt for this mode, by its own name or by the names of
+# all the ports that reach it, and each such line must match an endpoint.
+set reason_file [file join [file dirname [file normalize [info script]]] flat_unconstrained.txt]
+set reasons {}
+set handle [open $reason_file]
+foreach line [split [read $handle] "\n"] {
+  if {[string trim $line] eq ""} continue
+  if {![regexp {^(\S+)\s+(\S+)\s+(\S.*)$} $line -> modes pattern reason]} {
+    error "$reason_file: cannot read the line '$line'"
+  }
+  foreach listed [split $modes ,] {
+    if {$listed ni {func shift capture}} {
+      error "$reason_file: unknown mode $listed in the line '$line'"
+    }
+  }
+  if {$mode in [split $modes ,]} {
+    lappend reasons [list $pattern $reason]
+  }
+}
+close $handle
+
+# Only * is a wildcard, because the names hold brackets.
+proc name_matches {pattern name} {
+  return [string match [string map {\\ \\\\ [ \\[ ] \\] ? \\?} $pattern] $name]
+}
+
+set checks [sta::check_timing_cmd 0 0 0 0 1 0 0]
+if {[llength $checks] > 1 || ([llength $checks] && ![string match "*unconstrained endpoint*" [lindex $checks 0 0]])} {
+  error "check_timing_cmd returned [llength $checks] lists, not the unconstrained endpoints alone"
+}
+set unconstrained [lrange [lindex $checks 0] 1 end]
+
+set unlisted {}
+set matched [lrepeat [llength $reasons] 0]
+foreach name $unconstrained {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {[llength $pin] != 1} {
+    error "unconstrained endpoint $name is no single pin or port"
+  }
+
+  # The ports that reach the endpoint; an empty list if any other startpoint does.
+  set ports {}
+  foreach start [get_fanin -to $pin -startpoints_only -flat] {
+    if {![llength [find_timing_paths -from $start -to $pin -unconstrained]]} continue
+    set start_name [get_full_name $start]
+    if {[string first / $start_name] >= 0} {
+      set ports {}
+      break
+    }
+    lappend ports $start_name
+  }
+
+  set listed 0
+  for {set index 0} {$index < [llength $reasons]} {incr index} {
+    set pattern [lindex $reasons $index 0]
+    set by_ports [expr {[llength $ports] > 0}]
+    foreach port $ports {
+      if {![name_matches $pattern $port]} {
+        set by_ports 0
+      }
+    }
+    if {[name_matches $pattern $name] || $by_ports} {
+      lset matched $index [expr {[lindex $matched $index] + 1}]
+      set listed 1
+      break
+    }
+  }
+  if {!$listed} {
+    lappend unlisted "$name (from [expr {[llength $ports] ? [join $ports {, }] : {a register or no port}}])"
+  }
+}
+
+puts "unconstrained endpoints: [llength $unconstrained]"
+set unused {}
+for {set index 0} {$index < [llength $reasons]} {incr index} {
+  lassign [lindex $reasons $index] pattern reason
+  puts "  [lindex $matched $index] by $pattern: $reason"
+  if {[lindex $matched $index] == 0} {
+    lappend unused $pattern
+  }
+}
+foreach entry $unlisted {
+  puts "  no listed reason: $entry"
+}
+set faults {}
+if {[llength $unlisted]} {
+  lappend faults "[llength $unlisted] unconstrained endpoints have no listed reason"
+}
+if {[llength $unused]} {
+  lappend faults "the lines for [join $unused {, }] match no endpoint"
+}
+if {[llength $faults]} {
+  error "flat timing in $mode: [join $faults {, and }]"
+}
