@@ -670,11 +670,12 @@ def compile_and_run(args, simulator, out_dir, top, sources, includes, plusargs, 
     return log_path, status, compile_seconds, run_seconds
 
 
-def judge_harness(log_path, status, chain_count, minimum):
+def judge_harness(log_path, status, chain_count, minimum, window_minimum=None):
     """The harness's own lines decide; anything it did not say is a failure."""
     problems = []
     end = None
     compared = {}
+    sampled = {}
     for line in open(log_path):
         line = line.rstrip("\n")
         if line.startswith("$ ") or not line.strip():
@@ -684,6 +685,9 @@ def judge_harness(log_path, status, chain_count, minimum):
         elif line.startswith("netsim: chain "):
             fields = dict(re.findall(r"(\w+)=(\S+)", line))
             compared[int(fields["index"])] = int(fields["compared"])
+        elif line.startswith("netsim: window "):
+            fields = dict(re.findall(r"(\w+)=(\S+)", line))
+            sampled[int(fields["index"])] = int(fields["sampled"])
         elif line.startswith("netsim: end "):
             end = dict(re.findall(r"(\w+)=(\S+)", line))
         elif line.startswith("netsim: "):
@@ -701,6 +705,9 @@ def judge_harness(log_path, status, chain_count, minimum):
     for index in range(chain_count):
         if compared.get(index, 0) < minimum[index]:
             problems.append("chain %d was compared in %d cycles, fewer than %d" % (index, compared.get(index, 0), minimum[index]))
+        if window_minimum and sampled.get(index, 0) < window_minimum[index]:
+            problems.append("chain %d was sampled at its earliest sample %d times, fewer than %d"
+                            % (index, sampled.get(index, 0), window_minimum[index]))
     return problems, end
 
 
@@ -919,11 +926,12 @@ def scan_top(args, out_dir, summary):
         args, args.simulator, out_dir, "top_scan_tb", sources_list, [out_dir, "tb/scan"], ["+seed=%d" % args.seed], "top scan",
         [cells, lane_netlist, top_netlist])
     minimum = [2 * len(entry["trace"]["flops"]) for entry in entries]
-    problems, end = judge_harness(log_path, status, len(entries), minimum)
+    problems, end = judge_harness(log_path, status, len(entries), minimum, minimum)
     summary.append("top scan: compile %.0f s, simulation %.0f s with %s" % (compile_seconds, run_seconds, args.simulator))
     if end and "cycles" in end:
-        summary.append("top scan: %s core cycles, %s compared tail bits, %s checked flop states, %s captured flops that changed"
-                       % (end["cycles"], end["compared"], end["states"], end["captured_changes"]))
+        summary.append("top scan: %s core cycles, %s compared tail bits, %s tail bits at the earliest sample, "
+                       "%s checked flop states, %s captured flops that changed"
+                       % (end["cycles"], end["compared"], end.get("sampled", "no"), end["states"], end["captured_changes"]))
     if problems:
         raise Failure("; ".join(problems[:12]))
 

@@ -104,12 +104,55 @@ module top_scan_tb;
     always @(posedge level_clock[level]) probe_pulses[level]++;
   end
 
-  // D pins are read before the edge's nonblocking updates, so they hold the values the
-  // flops are about to capture.
+  // TESTER WINDOW
+  // Each chain's ports follow the tester window of its phase k, counted in the clk edges that
+  // end the phases. scan_in is unknown from the edge that ends phase k + 1 (earliest change)
+  // and carries the next bit from the edge that ends phase k + 3 (latest change), for the edge
+  // that ends phase k. scan_out is compared with the model at the edge that ends phase k + 2
+  // (earliest sample).
+  int sampled [CHAIN_COUNT];
+  int sampled_total = 0;
+
+  function automatic int port_phase(int port);
+    return level_phase(port / 8);
+  endfunction
+
+  task automatic drive_window(int ending);
+    for (int port = 0; port < PORTS; port++) begin
+      if ((port_phase(port) + 1) % 4 == ending) scan_in[port] = 1'bx;
+      if ((port_phase(port) + 3) % 4 == ending) scan_in[port] = random_word() % 2;
+    end
+  endtask
+
+  task automatic sample_window(int ending);
+    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+      if ((level_phase(chain_level[chain]) + 2) % 4 != ending || !tail_known(chain)) continue;
+      sampled[chain]++;
+      sampled_total++;
+      if (scan_out[chain_port[chain]] !== tail_of(chain)) begin
+        error($sformatf("cycle %0d, earliest sample: scan_out[%0d] (level %0d chain %0d) is %b, expected %b",
+                        cycle, chain_port[chain], chain_level[chain], chain_bit[chain], scan_out[chain_port[chain]],
+                        tail_of(chain)));
+      end
+    end
+  endtask
+
+  function automatic void report_window();
+    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+      $display("netsim: window index=%0d sampled=%0d", chain, sampled[chain]);
+    end
+  endfunction
+
+  // D pins and tails are read before the edge's nonblocking updates, so they hold the values
+  // that the flops are about to capture and the ones that the tester samples. A new scan_in bit
+  // never belongs to a level that this edge clocks.
   always @(posedge clk) begin
     if (monitor_on) begin
       bit capture;
       bit pulse [LEVELS];
+      int ending;
+      ending = model_phase;
+      sample_window(ending);
       capture = 1'b0;
       for (int level = 0; level < LEVELS; level++) pulse[level] = 1'b0;
       if (closed > 0) begin
@@ -137,6 +180,7 @@ module top_scan_tb;
           expected_pulses[level]++;
         end
       end
+      drive_window(ending);
     end
   end
 
@@ -159,11 +203,7 @@ module top_scan_tb;
 
   // STEPS
   task automatic cycles(int count);
-    repeat (count) begin
-      @(negedge clk);
-      #0.01;
-      for (int word = 0; word < 3; word++) scan_in[32*word +: 32] = random_word();
-    end
+    repeat (count) @(negedge clk);
   endtask
 
   // Runs until every level has had the given number of pulses.
@@ -232,7 +272,8 @@ module top_scan_tb;
 
     @(negedge clk);
     monitor_on = 1'b0;
-    report_end($sformatf("cycles=%0d changes=%0d top_pulses=%0d", cycle, changes, expected_pulses[0]));
+    report_window();
+    report_end($sformatf("cycles=%0d changes=%0d top_pulses=%0d sampled=%0d", cycle, changes, expected_pulses[0], sampled_total));
     $finish;
   end
 
