@@ -73,8 +73,13 @@ checks:
   so it changes only when the clock control takes a change;
 - all 72 ``scan_out`` bits against the model.
 
-``scan_in`` changes in every core cycle, so a lane that samples it on another
-phase takes other bits and fails. The sequence is a load through ``scan_in``,
+The tester's side follows the window of Willow-FAL interface, section Tester
+timing. For a chain of phase k, ``scan_in`` is unknown from the edge that ends
+phase k + 1 (the earliest change) and carries the next bit from the edge that
+ends phase k + 3 (the latest change), and ``scan_out`` is compared with the
+model at the edge that ends phase k + 2 (the earliest sample). A level that
+took ``scan_in`` on another phase would take an unknown value or another bit
+and fail. The sequence is a load through ``scan_in``,
 an LFSR fill, then ``scan_en`` low (taken at the next round end, 8 closed
 cycles, two capture pulses, gates closed) and ``scan_en`` high again with a
 full unload. The SRAM contents and read registers are filled with random
@@ -188,6 +193,11 @@ lane, routed              lane scan   Icarus    3 s     47 s    7,127 tail bits,
                                                                 13,796 flop states
 lane, routed              BIST        Verilator 76 s    11 s    8 runs
 lane, sign-off layout     lane scan   Icarus    4 s     86 s    as above
+top routed, lane routed   top scan,   Icarus    23 s    588 s   5,799 cycles,
+                          tester                                291,224 tail bits,
+                          window                                72,814 at the
+                                                                earliest sample,
+                                                                125,416 flop states
 top routed, lane routed   top scan    Icarus    38 s    828 s   5,799 cycles,
                                                                 291,212 tail bits,
                                                                 125,428 flop states
@@ -217,6 +227,13 @@ passed in 716 s). The top's swap log that the exclusions were compared with
 came from a later run of the top flow than the routed top, with the same
 names.
 
+The tester window was run on top run 17 and lane run 18 (their ``final.v``,
+copied into the build folder) with ``make netsim-top``. The flow's swap log of
+run 17 had by then been replaced by a run on newer RTL, so the exclusions were
+compared with a swap log written again by ``make top-floorplan`` from run
+17's RTL, which keeps the same 36 registers. In that capture 27,370 of the
+31,354 chain flops changed.
+
 In the routed top's capture, 27,623 of the 31,357 chain flops took a value that
 differed from the one loaded, so the unload shows the capture and not the
 load. The lane's single capture changed 1,586 of its 3,449 flops. The
@@ -231,8 +248,8 @@ because the simulation itself takes seconds.
 Failing inputs
 --------------
 
-Each check was run once on a broken copy of a stand-in netlist and failed as
-it should.
+Each check was run once on a broken input, mostly a copy of a stand-in
+netlist, and failed as it should.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +273,10 @@ it should.
    * - stuck bit in SRAM 2 during the bist run
      - BIST
      - ``bist: single BIST: register 0x05 reads 0x04, expected 0x00 under mask 0x3f``
+   * - harness with the two drive edges exchanged (``scan_in`` unknown from
+       the edge that ends phase k + 3)
+     - top simulation
+     - ``after the load through scan_in: level 0 chain 0 position 0 holds QN x, expected x``
    * - lane netlist older than its stitching report
      - stitching report
      - ``chain 0 ends on u_metric.g_symbol[1].min_x[0]$_DFF_P_ in the netlist and on u_tap_in.data[28]$_DFF_P_``
@@ -268,6 +289,12 @@ What is not covered
 
 - The simulation has no delays. Hold across the lockup latches and the phase
   offsets, and the 8-cycle bound on ``scan_en``, are left to static timing.
+  The tester window run shows the order of drive, shift and sample: the bit
+  driven at the latest change is the one taken, an unknown value elsewhere in
+  the window is never taken, and the tail holds the shifted bit at the
+  earliest sample. The margins of the window rest on static timing, and
+  ``scan_phase`` is compared at the falling edge, not in its strobe window,
+  because the port's delay is not simulated.
 - The capture is predicted from the netlist's own D pins just before each
   capture edge. This shows that the capture pulses arrive, that SE is low for
   them and that the second shift unloads what was captured, but it is not an
