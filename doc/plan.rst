@@ -243,9 +243,12 @@ Scan LFSR
 Each level has a 16-bit Fibonacci LFSR for ``x^16 + x^14 + x^13 + x^11 + 1``.
 A step is ``state <= {state[14:0], state[15] ^ state[13] ^ state[12] ^
 state[10]}``. The core reset loads ``16'hACE1``. It steps on every edge of
-the level's clock while ``scan_fill`` is high, and holds otherwise. Chain
+the level's clock while its fill enable is high, and holds otherwise. Chain
 ``c`` of the level takes ``state[c]`` at its head in place of ``scan_in[c]``
-while ``scan_fill`` is high. The state is readable through the ring.
+while the fill enable is high. The fill enable is the clock control's
+registered ``scan_fill`` (see Shift phases), which drives the top's LFSR and
+chain heads and every lane's ``scan_fill`` port. The state is readable
+through the ring.
 
 Top
 ---
@@ -277,10 +280,42 @@ While the top's ``run`` register bit is set, the top repeats acquisitions:
    is taken.
 
 Clearing ``run`` lets the current acquisition finish and its decision be
-taken. The total for offset ``o`` is ``sum over lanes of best_score_i(o)``, 25
-bits signed. The winner is the offset with the largest total, the lowest
-offset on a tie. ``dec_offset`` is the winner, ``dec_rotation[2i +: 2]`` and
-``dec_swap[i]`` are ``best_hyp_i`` at the winner.
+taken. The total for offset ``o`` is ``sum over lanes of best_score_i(o)``.
+The winner is the offset with the largest total, the lowest offset on a tie.
+``dec_offset`` is the winner, ``dec_rotation[2i +: 2]`` and ``dec_swap[i]``
+are ``best_hyp_i`` at the winner.
+
+Sum widths
+~~~~~~~~~~
+
+A best score is never negative and at most 1,015,808 (see Correlation), which
+is below 2^20. The top therefore adds bits [19:0] of each offset lane's
+22-bit ``res_score`` field as an unsigned number, and each stage of the sum
+is one bit wider than its inputs:
+
+==================== ============= ====
+value                largest       bits
+==================== ============= ====
+lane best score      1,015,808     20
+row pair sum         2,031,616     21
+sum of two rows      4,063,232     22
+total of eight lanes 8,126,464     23
+==================== ============= ====
+
+Each largest value is below the next power of two, so no stage can
+overflow. The compare tree and the running best compare the 23-bit totals
+as unsigned numbers.
+
+Bits 21 and 20 of every field are 0 whenever ``res_valid`` is high in
+function, and the top leaves them unread. The lane keeps its 22-bit port,
+because the field has the width of its signed correlator accumulators, which
+also hold the negative correlations of the other hypotheses, and the lane is
+signed off with that port. In shift and capture the two bits carry chain
+data, which the top never uses.
+
+Up to top run 17 the top added the whole 22-bit fields as signed numbers into
+25-bit signed totals. In every stage the sign bit and the bit below it never
+toggled, so those registers and adder cells served no function.
 
 Decision latency
 ~~~~~~~~~~~~~~~~
@@ -301,6 +336,73 @@ cycle stage
 ===== ======================================================
 
 Three cycles are left for spine repeater stages.
+
+Sum pipeline clock gate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``lane_sum`` and ``best_select`` run on their own clock, from the gate
+``u_sum_gate`` behind the top's spine gate. The layout copies the gate into
+every region that holds its registers. The gate's enable is the register
+``sum_gate_enable``, which drives nothing but the ENA pins of the gate and
+its copies:
+
+``sum_gate_enable <= core_reset | searching | batch_valid | sum_busy | select_busy``
+
+=============== ==========================================================
+term            high when
+=============== ==========================================================
+``searching``   the sequencer is in SEARCH, or enters it at the end of
+                this cycle (the cycle before ``seq_search_start`` is high)
+``batch_valid`` a batch's results enter the sum pipeline
+``sum_busy``    any of the four sum stages holds a batch
+``select_busy`` a compare level holds a batch, or ``decision_valid`` is
+                high
+=============== ==========================================================
+
+Up to top run 17 these terms were joined in the same cycle and drove ENA
+directly. Top run 17's sign-off: -160.1 ps at SS on the sum gate's enable
+(19 endpoints), from the core reset synchronizer through the OR and 300 ps
+of repeated wire to the gate's south-west copy. The layout places a copy of
+the register beside each copy of the gate, so that only a short wire is
+left.
+
+The gate passes the edge that ends cycle ``t`` when ``sum_gate_enable`` is
+high in cycle ``t``, that is, when its next value was high in cycle
+``t - 1``. The pipeline needs that edge in every cycle in which
+``batch_valid``, a stage or compare-level valid bit, or ``decision_valid`` is
+high:
+
+- ``batch_valid`` is high only in SEARCH, so in the cycle before it the
+  sequencer was in SEARCH or entering it, and ``searching`` was high.
+- A valid bit behind the gate changes only at an edge that the gate passes.
+  If it is high in cycle ``t`` and the gate passed the edge that ended
+  ``t - 1``, it was loaded there from ``batch_valid`` or from the valid bit of
+  the stage before, so ``batch_valid``, ``sum_busy`` or ``select_busy`` was
+  high in ``t - 1`` and the register is high in ``t``. If the gate did not
+  pass that edge, the bit was already high in ``t - 1`` behind a closed gate,
+  which the same argument rules out one cycle earlier, back to the reset.
+
+Whenever the gate is closed, every valid bit behind it is therefore 0. The
+core reset reaches the pipeline one cycle late, through the register, which
+changes nothing for the same reason. At power-up the register and the valid
+bits hold random values. The register is set at the third ``clk`` edge after
+``rst_n`` falls (the first with ``core_reset`` high), and the fourth edge
+clears every valid bit, well within the 16-cycle minimum length of
+``rst_n``.
+
+The gate is now open through the whole search (16,384 cycles at 4 offset
+lanes), where it opened for 7 edges of each 128-cycle batch before. The
+1,880 register bits behind it take every edge of the search. Their data do
+not change between batches, because the lanes hold ``res_score`` and
+``res_hyp`` from one ``res_valid`` to the next, so the added power is that of
+their clock pins and of the gate copies' local trees. It has not been
+measured yet.
+
+The register is kept out of the scan swap and the chains. Its output
+reaches only ENA pins, and ``test_mode`` overrides them through SE in shift
+and capture, so its value never affects a test. The OR ahead of it is
+therefore not observed by a capture, and a fault there shows only in
+function.
 
 Throughput
 ~~~~~~~~~~
@@ -376,15 +478,39 @@ the cycle in which the counter is ``s mod 4`` and the top's registers in phase
 the generated clock ``shift_ph<k>``, period 3.556 ns, high for 444 ps, rising
 ``k`` x 889 ps after phase 0.
 
-Clock control registers ``scan_en``. It acts on a change of the registered
-``scan_en`` only at the end of a phase round (after phase 3), then keeps all
-nine gates closed for 8 core cycles, so that the registered ``scan_en`` has 8
-cycles to reach every SE pin. Shifting restarts at phase 0, so every partition
-has shifted the same number of bits. In capture it then gives exactly two
-core-clock pulses to every level clock (launch and capture) and keeps the
-gates closed until ``scan_en`` rises again. The phase counter, the ``scan_en``
-register, the gate enable registers and the LFSRs run during shift, so they
-are kept out of the scan chains.
+Clock control registers ``scan_en`` and ``scan_fill``. It takes both ports
+only at the end of a phase round (after phase 3), and ``scan_fill`` only
+while ``test_mode`` is high. A change of either register is a mode change.
+All nine gates then stay closed for 8 core cycles, so that the registered
+values have 8 cycles to reach every SE pin, LFSR and chain head. Shifting
+restarts at phase 0, so every partition has shifted the same number of bits
+and filled the same number from its LFSR. In capture it then gives exactly
+two core-clock pulses to every level clock (launch and capture) and keeps
+the gates closed until ``scan_en`` rises again.
+
+Capture pulses follow only a fall of ``scan_en``. A change of ``scan_fill``
+alone restarts the 8-cycle pause and gives no pulses of its own:
+
+- Taken while the two capture pulses are still due, it delays them to the
+  end of the new pause.
+- Taken after they were given, it leaves the gates closed.
+- Taken at the same round end as a change of ``scan_en``, it is part of that
+  one mode change.
+
+In function ``scan_fill`` is ignored. Its register is 0 after the core reset
+and changes only in test mode, so the LFSRs hold and the chain heads take
+``scan_in``. A test session that ends with the register high leaves it high
+until the core reset that must follow every test session.
+
+Up to top run 17 the ``scan_fill`` port drove the lanes, the top's LFSR and
+the chain-head muxes directly. Flat timing on top run 17: -251.0 ps at SS in
+shift, from the ``scan_fill`` port through 13 repeaters to a chain head in
+``u_lane6``. The registered value has the 8-cycle pause to get there.
+
+The phase counter, the ``scan_en`` and ``scan_fill`` registers, the gate
+enable registers and the LFSRs run during shift, so they are kept out of the
+scan chains. The sum gate's enable register is kept out as well (see Sum
+pipeline clock gate).
 
 Resets
 ~~~~~~

@@ -38,22 +38,27 @@ module willow_top
   localparam int BATCH_W     = 9 - OFFSET_BITS;
   localparam int RESULT_W    = SCORE_W * OFFSET_LANES;
   localparam int LANE_HYP_W  = HYP_W * OFFSET_LANES;
+  localparam int BEST_W      = 20;                     // a best score is below 2^20
+  localparam int TOTAL_W     = BEST_W + 3;             // sum of eight best scores
 
   // CLOCKS
   logic             core_reset;
   logic             scan_enable;
+  logic             scan_fill_enable;
   logic [LANES-1:0] lane_clk;
   logic             top_clk;
 
   clock_control u_clock_control (
-    .clk         (clk),
-    .reset       (core_reset),
-    .test_mode   (test_mode),
-    .scan_en     (scan_en),
-    .scan_phase  (scan_phase),
-    .scan_enable (scan_enable),
-    .lane_clk    (lane_clk),
-    .top_clk     (top_clk)
+    .clk              (clk),
+    .reset            (core_reset),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_fill        (scan_fill),
+    .scan_phase       (scan_phase),
+    .scan_enable      (scan_enable),
+    .scan_fill_enable (scan_fill_enable),
+    .lane_clk         (lane_clk),
+    .top_clk          (top_clk)
   );
 
   // The ring registers run on the top clock in shift and capture and join the top's chains.
@@ -128,6 +133,7 @@ module willow_top
   logic [BATCH_W-1:0]          batch_index;
   logic [2:0]                  acq_state;
   logic                        all_ready;
+  logic                        searching;
   logic                        decision_taken;
 
   // Lane 0's res_valid stands for all eight, because every lane starts its
@@ -150,30 +156,40 @@ module willow_top
     .seq_search_start (seq_search_start),
     .batch_valid      (batch_valid),
     .batch_index      (batch_index),
+    .searching        (searching),
     .state_code       (acq_state),
     .all_ready        (all_ready)
   );
 
   // SUM PIPELINE
-  // Its gate opens for a batch entering, any stage holding one, and the reset.
+  // The gate's enable is registered, so searching raises it a cycle ahead of
+  // every batch_valid. The core reset sets it one cycle after the reset
+  // starts, so it needs no reset of its own.
   logic sum_clk;
   logic sum_busy;
   logic select_busy;
+  logic sum_gate_enable;
+
+  always_ff @(posedge top_clk) begin
+    sum_gate_enable <= core_reset | searching | batch_valid | sum_busy | select_busy;
+  end
 
   clock_gate u_sum_gate (
     .clk         (top_clk),
-    .enable      (batch_valid | sum_busy | select_busy | core_reset),
+    .enable      (sum_gate_enable),
     .test_enable (test_mode),
     .gated_clk   (sum_clk)
   );
 
   logic                                total_valid;
   logic [BATCH_W-1:0]                  total_batch;
-  logic [OFFSET_LANES*SUM_W-1:0]       total_score;
+  logic [OFFSET_LANES*TOTAL_W-1:0]     total_score;
   logic [OFFSET_LANES*LANES*HYP_W-1:0] total_hyp;
 
   lane_sum #(
-    .BATCH_W (BATCH_W)
+    .BATCH_W (BATCH_W),
+    .BEST_W  (BEST_W),
+    .TOTAL_W (TOTAL_W)
   ) u_lane_sum (
     .clk       (sum_clk),
     .reset     (core_reset),
@@ -194,7 +210,8 @@ module willow_top
 
   best_select #(
     .OFFSET_BITS (OFFSET_BITS),
-    .BATCH_W     (BATCH_W)
+    .BATCH_W     (BATCH_W),
+    .TOTAL_W     (TOTAL_W)
   ) u_best_select (
     .clk             (sum_clk),
     .reset           (core_reset),
@@ -253,7 +270,7 @@ module willow_top
   scan_lfsr u_scan_lfsr (
     .clk   (top_clk),
     .reset (core_reset),
-    .fill  (scan_fill),
+    .fill  (scan_fill_enable),
     .state (lfsr_state)
   );
 
@@ -264,7 +281,7 @@ module willow_top
 
   for (genvar c = 0; c < CHAINS; c++) begin : g_chain
     scan_head u_scan_head (
-      .head_in  (scan_fill ? lfsr_state[c] : scan_in[c]),
+      .head_in  (scan_fill_enable ? lfsr_state[c] : scan_in[c]),
       .head_out (chain_head[c])
     );
   end
@@ -294,7 +311,7 @@ module willow_top
     .ring_out_valid   (ring_valid[1]),
     .test_mode        (test_mode),
     .scan_en          (scan_enable),
-    .scan_fill        (scan_fill),
+    .scan_fill        (scan_fill_enable),
     .scan_in          (scan_in[CHAINS*1 +: CHAINS]),
     .scan_out         (scan_out[CHAINS*1 +: CHAINS])
   );
@@ -320,7 +337,7 @@ module willow_top
     .ring_out_valid   (ring_valid[2]),
     .test_mode        (test_mode),
     .scan_en          (scan_enable),
-    .scan_fill        (scan_fill),
+    .scan_fill        (scan_fill_enable),
     .scan_in          (scan_in[CHAINS*2 +: CHAINS]),
     .scan_out         (scan_out[CHAINS*2 +: CHAINS])
   );
@@ -346,7 +363,7 @@ module willow_top
     .ring_out_valid   (ring_valid[3]),
     .test_mode        (test_mode),
     .scan_en          (scan_enable),
-    .scan_fill        (scan_fill),
+    .scan_fill        (scan_fill_enable),
     .scan_in          (scan_in[CHAINS*3 +: CHAINS]),
     .scan_out         (scan_out[CHAINS*3 +: CHAINS])
   );
@@ -372,7 +389,7 @@ module willow_top
     .ring_out_valid   (ring_valid[4]),
     .test_mode        (test_mode),
     .scan_en          (scan_enable),
-    .scan_fill        (scan_fill),
+    .scan_fill        (scan_fill_enable),
     .scan_in          (scan_in[CHAINS*4 +: CHAINS]),
     .scan_out         (scan_out[CHAINS*4 +: CHAINS])
   );
@@ -398,7 +415,7 @@ module willow_top
     .ring_out_valid   (ring_valid[5]),
     .test_mode        (test_mode),
     .scan_en          (scan_enable),
-    .scan_fill        (scan_fill),
+    .scan_fill        (scan_fill_enable),
     .scan_in          (scan_in[CHAINS*5 +: CHAINS]),
     .scan_out         (scan_out[CHAINS*5 +: CHAINS])
   );
@@ -424,7 +441,7 @@ module willow_top
     .ring_out_valid   (ring_valid[6]),
     .test_mode        (test_mode),
     .scan_en          (scan_enable),
-    .scan_fill        (scan_fill),
+    .scan_fill        (scan_fill_enable),
     .scan_in          (scan_in[CHAINS*6 +: CHAINS]),
     .scan_out         (scan_out[CHAINS*6 +: CHAINS])
   );
@@ -450,7 +467,7 @@ module willow_top
     .ring_out_valid   (ring_valid[7]),
     .test_mode        (test_mode),
     .scan_en          (scan_enable),
-    .scan_fill        (scan_fill),
+    .scan_fill        (scan_fill_enable),
     .scan_in          (scan_in[CHAINS*7 +: CHAINS]),
     .scan_out         (scan_out[CHAINS*7 +: CHAINS])
   );
@@ -476,7 +493,7 @@ module willow_top
     .ring_out_valid   (ring_valid[8]),
     .test_mode        (test_mode),
     .scan_en          (scan_enable),
-    .scan_fill        (scan_fill),
+    .scan_fill        (scan_fill_enable),
     .scan_in          (scan_in[CHAINS*8 +: CHAINS]),
     .scan_out         (scan_out[CHAINS*8 +: CHAINS])
   );
