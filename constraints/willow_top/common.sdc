@@ -1,14 +1,14 @@
 # Units are the kit's Liberty units: ps and fF.
 
 # MODE PINS
-# test_mode and scan_en are static within each mode, and scan_fill is low
-# outside shift, so they are held. The flow constraints leave them free, so
-# that repair sees every mode.
+# test_mode and scan_en are static within each mode, and the tester holds
+# scan_fill low in capture, so they are held. In func the clock control
+# ignores scan_fill. The flow constraints leave them free, so that repair
+# sees every mode.
 switch $sdc_mode {
   func {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports scan_fill]
   }
   shift {
     set_case_analysis 1 [get_ports test_mode]
@@ -156,15 +156,16 @@ if {$sdc_mode eq "shift"} {
 # Every port that the mode gives no budget is bounded by one core cycle
 # between its pin and the registers behind it, clock latency aside. These
 # are the ring, tap and decision ports in the modes that do not budget them,
-# which the tester holds static through shift and capture, scan_fill in
-# shift, and scan_in and scan_phase outside shift. scan_in is not used by the
-# function, and in capture scan_en is low, so it reaches only SI pins that no
-# edge of these modes takes. scan_phase is read by the tester in shift only.
+# which the tester holds static through shift and capture, scan_fill, which
+# reaches only the clock control's register, and scan_in and scan_phase
+# outside shift. scan_in is not used by the function, and in capture scan_en
+# is low, so it reaches only SI pins that no edge of these modes takes.
+# scan_phase is read by the tester in shift only.
 set held [get_ports {clk ring_clk rst_n ring_rst_n}]
 if {$sdc_mode ne "flow"} {
   lappend held {*}[get_ports {test_mode scan_en}]
 }
-if {$sdc_mode in {func capture}} {
+if {$sdc_mode eq "capture"} {
   lappend held {*}[get_ports scan_fill]
 }
 set chain_tails [get_ports {scan_out[*]}]
@@ -223,6 +224,35 @@ if {$sdc_mode in {func capture}} {
 # scan_en changes, so its paths to the SE pins have 8 core cycles.
 if {$sdc_mode in {shift flow}} {
   set_max_delay [expr {8 * $core_period}] -from $scan_enable_register -to [concat [get_pins u_lane*/scan_en] $scan_enable_pins]
+}
+
+# SCAN FILL REGISTER
+# The lanes' scan_fill pins, the top's LFSR and its chain-head muxes take the
+# clock control's scan fill register, not the scan_fill port. The register
+# resets low and loads scan_fill only at a round end while test_mode is high,
+# and capture holds the port low, so in func and capture it is low at every
+# edge that they time. Its QN pin is held at 1 there, which holds its whole
+# fanout at 0 as the SE pins are held.
+set scan_fill_register [get_fanin -flat -only_cells -startpoints_only -to [get_pins u_lane0/scan_fill]]
+set scan_fill_output [get_pins -of_objects $scan_fill_register -filter "lib_pin_name == QN"]
+if {$sdc_mode in {func capture}} {
+  set_case_analysis 1 $scan_fill_output
+}
+
+# SCAN FILL DISTRIBUTION
+# A change of the registered scan_fill closes every gate for 8 core cycles,
+# as a change of the registered scan_en does, so its paths to the lanes'
+# scan_fill pins, the LFSR and the chain heads have 8 core cycles. The top
+# bench asserts that pause. Its paths inside the clock control, which detect
+# the change, keep one cycle.
+if {$sdc_mode in {shift flow}} {
+  set scan_fill_ends {}
+  foreach pin [get_fanout -from $scan_fill_output -flat -endpoints_only] {
+    if {[get_property $pin direction] eq "input" && ![string match u_clock_control.* [get_full_name $pin]]} {
+      lappend scan_fill_ends $pin
+    }
+  }
+  set_max_delay [expr {8 * $core_period}] -from $scan_fill_register -to $scan_fill_ends
 }
 
 # SCAN CHAINS IN THE FLOW
