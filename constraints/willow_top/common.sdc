@@ -42,6 +42,15 @@ if {$sdc_mode eq "shift"} {
     create_generated_clock -name shift_ph$phase -source [get_ports clk] \
       -edges [list $rise [expr {$rise + 1}] [expr {$rise + 8}]] [lindex $phase_pins $phase]
   }
+
+  # The tester's copy of each phase, for the scan ports. It is virtual, so
+  # their delays count from the clk edge at the port that ends the phase and
+  # not from a spine gate, whose latency depends on the tree.
+  for {set phase 0} {$phase < 4} {incr phase} {
+    set rise [expr {$phase * $core_period}]
+    create_clock -name shift_ph${phase}_tester -period [expr {4 * $core_period}] \
+      -waveform [list $rise [expr {$rise + $core_period / 2.0}]]
+  }
 }
 
 # RING CLOCK
@@ -120,8 +129,7 @@ if {$sdc_mode in {func flow}} {
 # Each chain's scan_in and scan_out are timed against the phase that shifts
 # it: the top's chains on phase 0 and lane s's on phase s mod 4. The tester
 # sees clk and scan_phase, so the delays count from the clk edge at the port
-# that ends the phase (-source_latency_included keeps out the latency from
-# clk to the spine gates, where the phases are generated). scan_in may change
+# that ends the phase, on the tester's copy of the phase. scan_in may change
 # from one to three core cycles after that edge, for the next edge of the
 # phase, and scan_out is valid from two core cycles after it until the next
 # edge of the phase.
@@ -135,20 +143,24 @@ if {$sdc_mode eq "shift"} {
     set bits [lmap chain {0 1 2 3 4 5 6 7} {expr {8 * $level + $chain}}]
     set scan_inputs [get_ports [lmap bit $bits {string cat "scan_in\[" $bit "\]"}]]
     set scan_outputs [get_ports [lmap bit $bits {string cat "scan_out\[" $bit "\]"}]]
-    set_input_delay -clock shift_ph$phase -source_latency_included -max $scan_in_latest $scan_inputs
-    set_input_delay -clock shift_ph$phase -source_latency_included -min $scan_in_earliest $scan_inputs
-    set_output_delay -clock shift_ph$phase -source_latency_included -max [expr {$shift_period - $scan_out_earliest}] $scan_outputs
-    set_output_delay -clock shift_ph$phase -source_latency_included -min 0 $scan_outputs
+    set tester shift_ph${phase}_tester
+    set_input_delay -clock $tester -max $scan_in_latest $scan_inputs
+    set_input_delay -clock $tester -min $scan_in_earliest $scan_inputs
+    set_output_delay -clock $tester -max [expr {$shift_period - $scan_out_earliest}] $scan_outputs
+    set_output_delay -clock $tester -min 0 $scan_outputs
     lappend budgeted {*}$scan_inputs {*}$scan_outputs
   }
 
-  # scan_phase changes at every clk edge. Strobed between 100 and 300 ps
-  # after an edge, it shows the phase of the cycle that the edge ended, so
-  # the delays are negative: the value is due 100 ps after the next edge and
-  # must stay until 300 ps after it.
+  # scan_phase changes at every clk edge, and the tester strobes it 100 to
+  # 300 ps after the edge that ends the cycle that it shows, one edge after
+  # the edge that loads it. So setup is checked at the second edge, with 100
+  # ps left after it, and hold at the loading edge, which must leave the old
+  # value in place until 300 ps after it.
   set phase_outputs [get_ports {scan_phase[*]}]
-  set_output_delay -clock clk -max -100 $phase_outputs
+  set_output_delay -clock clk -max [expr {$core_period - 100}] $phase_outputs
   set_output_delay -clock clk -min -300 $phase_outputs
+  set_multicycle_path -setup 2 -to $phase_outputs
+  set_multicycle_path -hold 1 -to $phase_outputs
   lappend budgeted {*}$phase_outputs
 }
 
@@ -197,7 +209,7 @@ set_false_path -hold -from $reset_ports
 # Ring and core words cross by a toggle handshake. A word is held while its
 # toggle passes a two-flop synchronizer, so one core cycle bounds it and its
 # hold is not checked.
-set core_clocks [get_clocks [expr {$sdc_mode eq "shift" ? {clk shift_ph*} : {clk}}]]
+set core_clocks [get_clocks [expr {$sdc_mode eq "shift" ? {clk shift_ph?} : {clk}}]]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to $core_clocks
 set_false_path -hold -from [get_clocks ring_clk] -to $core_clocks
 set_max_delay $core_period -ignore_clock_latency -from $core_clocks -to [get_clocks ring_clk]
