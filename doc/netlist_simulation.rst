@@ -26,8 +26,9 @@ Each run reads the netlist before it simulates anything.
 - The registers that are left out of the chains are listed and compared with
   the flow's own lists (below).
 - At the top, lane i's ``scan_in`` and ``scan_out`` pins must reach the top's
-  ports ``8*(i+1) + c`` through buffers only, and its ``clk`` pin must come
-  from its own spine gate.
+  ports ``8*(i+1) + c`` through buffers only, its ``clk`` pin must come from
+  its own spine gate, and every lane's ``scan_fill`` pin from one register of
+  the clock control.
 
 The script then writes the chain order, the inversion between each pair of
 neighbours and a probe of every chain flop's D and QN pins into the run
@@ -59,18 +60,19 @@ Top
 
 The top is simulated flat, with its netlist, eight instances of the lane
 netlist and the SRAM model. ``clk`` runs at 889 ps all the time, and the
-harness models the clock control as Willow-FAL interface, section Scan,
-states it. A change of ``scan_en`` is taken at the edge that ends phase 3, no
-level is clocked for the next 8 edges, and then the top and lanes 0 and 4
-shift at the edge that ends phase 0, lanes 1 and 5 one cycle later, and so
-on. In capture every level gets two pulses. In every cycle the harness
+harness models the clock control as Willow-FAL interface, section Scan, states
+it. A change of ``scan_en`` or ``scan_fill`` is taken at the edge that ends
+phase 3, no level is clocked for the next 8 edges, and then the top and lanes
+0 and 4 shift at the edge that ends phase 0, lanes 1 and 5 one cycle later,
+and so on. In capture every level gets two pulses. In every cycle the harness
 checks:
 
 - ``scan_phase`` against the model;
 - the pulse count of each level clock (the top's spine gate output and each
   lane's ``clk`` pin) against the model;
-- each lane's ``scan_en`` pin against the registered ``scan_en`` of the model,
-  so it changes only when the clock control takes a change;
+- each lane's ``scan_en`` and ``scan_fill`` pins against the registered
+  values of the model, so they change only when the clock control takes a
+  change;
 - all 72 ``scan_out`` bits against the model.
 
 The tester's side follows the window of Willow-FAL interface, section Tester
@@ -79,11 +81,12 @@ phase k + 1 (the earliest change) and carries the next bit from the edge that
 ends phase k + 3 (the latest change), and ``scan_out`` is compared with the
 model at the edge that ends phase k + 2 (the earliest sample). A level that
 took ``scan_in`` on another phase would take an unknown value or another bit
-and fail. The sequence is a load through ``scan_in``,
-an LFSR fill, then ``scan_en`` low (taken at the next round end, 8 closed
-cycles, two capture pulses, gates closed) and ``scan_en`` high again with a
-full unload. The SRAM contents and read registers are filled with random
-words first, so the captured values are known.
+and fail. The sequence is a load through ``scan_in``, an LFSR fill
+(``scan_fill`` raised and dropped, each taken at a round end with its pause),
+then ``scan_en`` low (taken at the next round end, 8 closed cycles, two
+capture pulses, gates closed) and ``scan_en`` high again with a full unload.
+The SRAM contents and read registers are filled with random words first, so
+the captured values are known.
 
 BIST
 ~~~~
@@ -193,7 +196,12 @@ lane, routed              lane scan   Icarus    3 s     47 s    7,127 tail bits,
                                                                 13,796 flop states
 lane, routed              BIST        Verilator 76 s    11 s    8 runs
 lane, sign-off layout     lane scan   Icarus    4 s     86 s    as above
-top routed, lane routed   top scan,   Icarus    23 s    588 s   5,799 cycles,
+top run 19, lane run 18   top scan,   Icarus    20 s    501 s   5,615 cycles,
+                          tester                                278,488 tail bits,
+                          window,                               69,630 at the
+                          registered                            earliest sample,
+                          fill                                  124,904 flop states
+top run 17, lane run 18   top scan,   Icarus    23 s    588 s   5,799 cycles,
                           tester                                291,224 tail bits,
                           window                                72,814 at the
                                                                 earliest sample,
@@ -232,7 +240,10 @@ copied into the build folder) with ``make netsim-top``. The flow's swap log of
 run 17 had by then been replaced by a run on newer RTL, so the exclusions were
 compared with a swap log written again by ``make top-floorplan`` from run
 17's RTL, which keeps the same 36 registers. In that capture 27,370 of the
-31,354 chain flops changed.
+31,354 chain flops changed. Top run 19 is the first routed top with the
+registered ``scan_fill``. Its run, with the harness that models that
+register, used the netlist, the swap log and lane run 18 as the build folder
+held them after the top's flow, and 28,674 flops changed in its capture.
 
 In the routed top's capture, 27,623 of the 31,357 chain flops took a value that
 differed from the one loaded, so the unload shows the capture and not the
@@ -277,6 +288,12 @@ netlist, and failed as it should.
        the edge that ends phase k + 3)
      - top simulation
      - ``after the load through scan_in: level 0 chain 0 position 0 holds QN x, expected x``
+   * - top run 17's netlist, whose lanes take the ``scan_fill`` port
+     - trace
+     - ``the lanes' scan_fill pins come from [('port scan_fill', 0)], not one register of the clock control``
+   * - harness without the pause after a ``scan_fill`` change, on top run 19
+     - top simulation
+     - ``cycle 1871: level 0 clock has 464 pulses, the clock control model 465``
    * - lane netlist older than its stitching report
      - stitching report
      - ``chain 0 ends on u_metric.g_symbol[1].min_x[0]$_DFF_P_ in the netlist and on u_tap_in.data[28]$_DFF_P_``

@@ -556,7 +556,7 @@ def sv_path(prefix, name, pin):
     return "%s.%s.%s" % (prefix, sv_name(name), pin)
 
 
-def write_tables(out_dir, entries, clocks, srams, enables):
+def write_tables(out_dir, entries, clocks, srams, enables, fills=None):
     flops = []
     links = []
     rows = []
@@ -596,6 +596,10 @@ def write_tables(out_dir, entries, clocks, srams, enables):
         handle.write("  wire [LEVELS-1:0] level_enable;\n")
         for index, path in enumerate(enables):
             handle.write("  assign level_enable[%d] = %s;\n" % (index, path))
+        if fills:
+            handle.write("  wire [LEVELS-1:0] level_fill;\n")
+            for index, path in enumerate(fills):
+                handle.write("  assign level_fill[%d] = %s;\n" % (index, path))
         for task, pin, target in (("sample_d", "D", "flop_d"), ("sample_qn", "QN", "flop_qn")):
             handle.write("\n  task automatic %s();\n" % task)
             for index, (prefix, name) in enumerate(flops):
@@ -860,7 +864,7 @@ def scan_top(args, out_dir, summary):
                 out_parity[(index, chain)] = 0
             else:
                 out_parity[(index, chain)] = ports[0][1]
-        for pin in ("scan_en", "clk"):
+        for pin in ("scan_en", "scan_fill", "clk"):
             source, parity = backward(top, top.net(instance.pins[pin][0]))
             summary.append("u_lane%d %s from %s%s" % (index, pin, source, " inverted" if parity else ""))
             if pin == "clk" and (parity or "g_lane_gate[%d]" % index not in source):
@@ -868,6 +872,9 @@ def scan_top(args, out_dir, summary):
     lane_se = set(backward(top, top.net(lanes[index].pins["scan_en"][0])) for index in lanes)
     if len(lane_se) != 1:
         problems.append("the lanes' scan_en pins come from different sources %s" % sorted(lane_se))
+    lane_fill = set(backward(top, top.net(lanes[index].pins["scan_fill"][0])) for index in lanes)
+    if len(lane_fill) != 1 or not list(lane_fill)[0][0].startswith("u_clock_control."):
+        problems.append("the lanes' scan_fill pins come from %s, not one register of the clock control" % sorted(lane_fill))
     if len(top_sources) != 1 or set(top_sources) != lane_se:
         problems.append("top SE pins come from %s, the lanes' scan_en from %s" % (sorted(top_sources), sorted(lane_se)))
     if len(lane_sources) != 1 or list(lane_sources)[0] != ("port scan_en", 0):
@@ -917,9 +924,10 @@ def scan_top(args, out_dir, summary):
         raise Failure("top has no clock gate u_clock_control.u_top_gate.u_cell")
     clocks = [sv_path("dut", top_gate[0].name, "GCLK")] + ["dut.u_lane%d.clk" % index for index in range(LANES)]
     enables = ["dut.u_lane0.scan_en"] + ["dut.u_lane%d.scan_en" % index for index in range(LANES)]
+    fills = ["dut.u_lane0.scan_fill"] + ["dut.u_lane%d.scan_fill" % index for index in range(LANES)]
     srams = [("dut.u_lane%d" % index, instance.name) for index in range(LANES)
              for instance in lane.module.instances if instance.master == "fakeregfile_128x64"]
-    write_tables(out_dir, entries, clocks, srams, enables)
+    write_tables(out_dir, entries, clocks, srams, enables, fills)
     masters, blank = masters_of([top.module, lane.module])
     cells = os.path.join(out_dir, "cells.v")
     cell_library(masters, blank, args.kit_verilog, "tb/scan/asap7_sequential.v", cells)

@@ -81,12 +81,14 @@ module top_scan_tb;
   end
 
   // CLOCK CONTROL MODEL
-  // From the interface: a scan_en change is taken at the edge that ends phase 3, no level is
-  // clocked for the next 8 edges, then shift restarts at phase 0 (top and lanes 0 and 4), or
-  // capture gives every level two pulses and closes until scan_en changes again.
+  // From the interface: scan_en and scan_fill are taken at the edge that ends phase 3, and
+  // after a change of either no level is clocked for the next 8 edges. Shift then restarts at
+  // phase 0 (top and lanes 0 and 4). A fall of scan_en gives every level two capture pulses
+  // after the pause, and the gates stay closed until scan_en changes again.
   bit monitor_on = 1'b0;
   int model_phase = 0;
   bit model_shift = 1'b0;
+  bit model_fill = 1'b0;
   int closed = 0;
   int capture_left = 0;
   int cycle = 0;
@@ -149,6 +151,7 @@ module top_scan_tb;
   always @(posedge clk) begin
     if (monitor_on) begin
       bit capture;
+      bit fill;
       bit pulse [LEVELS];
       int ending;
       ending = model_phase;
@@ -165,10 +168,13 @@ module top_scan_tb;
         capture_left--;
         capture_edges++;
       end
-      if (model_phase == 3 && scan_en !== model_shift) begin
+      // The edge that takes a change still shifts with the fill value before it.
+      fill = model_fill;
+      if (model_phase == 3 && (scan_en !== model_shift || scan_fill !== model_fill)) begin
+        if (scan_en !== model_shift) capture_left = scan_en ? 0 : CAPTURE;
         model_shift = scan_en;
+        model_fill = scan_fill;
         closed = PAUSE_CYCLES;
-        capture_left = scan_en ? 0 : CAPTURE;
         changes++;
       end
       model_phase = (model_phase + 1) % 4;
@@ -176,7 +182,7 @@ module top_scan_tb;
       if (capture) sample_d();
       for (int level = 0; level < LEVELS; level++) begin
         if (pulse[level]) begin
-          clock_level(level, capture, scan_in, scan_fill);
+          clock_level(level, capture, scan_in, fill);
           expected_pulses[level]++;
         end
       end
@@ -195,6 +201,9 @@ module top_scan_tb;
         end
         if (level_enable[level] !== model_shift) begin
           error($sformatf("cycle %0d: level %0d scan_en pin is %b, the model %b", cycle, level, level_enable[level], model_shift));
+        end
+        if (level_fill[level] !== model_fill) begin
+          error($sformatf("cycle %0d: level %0d scan_fill pin is %b, the model %b", cycle, level, level_fill[level], model_fill));
         end
       end
       check_tails(scan_out, $sformatf("cycle %0d", cycle));
