@@ -556,7 +556,7 @@ def sv_path(prefix, name, pin):
     return "%s.%s.%s" % (prefix, sv_name(name), pin)
 
 
-def write_tables(out_dir, entries, clocks, srams, enables):
+def write_tables(out_dir, entries, clocks, srams, enables, fills=None):
     flops = []
     links = []
     rows = []
@@ -596,6 +596,10 @@ def write_tables(out_dir, entries, clocks, srams, enables):
         handle.write("  wire [LEVELS-1:0] level_enable;\n")
         for index, path in enumerate(enables):
             handle.write("  assign level_enable[%d] = %s;\n" % (index, path))
+        if fills:
+            handle.write("  wire [LEVELS-1:0] level_fill;\n")
+            for index, path in enumerate(fills):
+                handle.write("  assign level_fill[%d] = %s;\n" % (index, path))
         for task, pin, target in (("sample_d", "D", "flop_d"), ("sample_qn", "QN", "flop_qn")):
             handle.write("\n  task automatic %s();\n" % task)
             for index, (prefix, name) in enumerate(flops):
@@ -673,11 +677,12 @@ def compile_and_run(args, simulator, out_dir, top, sources, includes, plusargs, 
     return log_path, status, compile_seconds, run_seconds
 
 
-def judge_harness(log_path, status, chain_count, minimum):
+def judge_harness(log_path, status, chain_count, minimum, window_minimum=None):
     """The harness's own lines decide; anything it did not say is a failure."""
     problems = []
     end = None
     compared = {}
+    sampled = {}
     for line in open(log_path):
         line = line.rstrip("\n")
         if line.startswith("$ ") or not line.strip():
@@ -687,6 +692,9 @@ def judge_harness(log_path, status, chain_count, minimum):
         elif line.startswith("netsim: chain "):
             fields = dict(re.findall(r"(\w+)=(\S+)", line))
             compared[int(fields["index"])] = int(fields["compared"])
+        elif line.startswith("netsim: window "):
+            fields = dict(re.findall(r"(\w+)=(\S+)", line))
+            sampled[int(fields["index"])] = int(fields["sampled"])
         elif line.startswith("netsim: end "):
             end = dict(re.findall(r"(\w+)=(\S+)", line))
         elif line.startswith("netsim: "):
@@ -704,6 +712,9 @@ def judge_harness(log_path, status, chain_count, minimum):
     for index in range(chain_count):
         if compared.get(index, 0) < minimum[index]:
             problems.append("chain %d was compared in %d cycles, fewer than %d" % (index, compared.get(index, 0), minimum[index]))
+        if window_minimum and sampled.get(index, 0) < window_minimum[index]:
+            problems.append("chain %d was sampled at its earliest sample %d times, fewer than %d"
+                            % (index, sampled.get(index, 0), window_minimum[index]))
     return problems, end
 
 
@@ -853,7 +864,7 @@ def scan_top(args, out_dir, summary):
                 out_parity[(index, chain)] = 0
             else:
                 out_parity[(index, chain)] = ports[0][1]
-        for pin in ("scan_en", "clk"):
+        for pin in ("scan_en", "scan_fill", "clk"):
             source, parity = backward(top, top.net(instance.pins[pin][0]))
             summary.append("u_lane%d %s from %s%s" % (index, pin, source, " inverted" if parity else ""))
             if pin == "clk" and (parity or "g_lane_gate[%d]" % index not in source):
@@ -861,6 +872,9 @@ def scan_top(args, out_dir, summary):
     lane_se = set(backward(top, top.net(lanes[index].pins["scan_en"][0])) for index in lanes)
     if len(lane_se) != 1:
         problems.append("the lanes' scan_en pins come from different sources %s" % sorted(lane_se))
+    lane_fill = set(backward(top, top.net(lanes[index].pins["scan_fill"][0])) for index in lanes)
+    if len(lane_fill) != 1 or not list(lane_fill)[0][0].startswith("u_clock_control."):
+        problems.append("the lanes' scan_fill pins come from %s, not one register of the clock control" % sorted(lane_fill))
     if len(top_sources) != 1 or set(top_sources) != lane_se:
         problems.append("top SE pins come from %s, the lanes' scan_en from %s" % (sorted(top_sources), sorted(lane_se)))
     if len(lane_sources) != 1 or list(lane_sources)[0] != ("port scan_en", 0):
@@ -910,9 +924,10 @@ def scan_top(args, out_dir, summary):
         raise Failure("top has no clock gate u_clock_control.u_top_gate.u_cell")
     clocks = [sv_path("dut", top_gate[0].name, "GCLK")] + ["dut.u_lane%d.clk" % index for index in range(LANES)]
     enables = ["dut.u_lane0.scan_en"] + ["dut.u_lane%d.scan_en" % index for index in range(LANES)]
+    fills = ["dut.u_lane0.scan_fill"] + ["dut.u_lane%d.scan_fill" % index for index in range(LANES)]
     srams = [("dut.u_lane%d" % index, instance.name) for index in range(LANES)
              for instance in lane.module.instances if instance.master == "fakeregfile_128x64"]
-    write_tables(out_dir, entries, clocks, srams, enables)
+    write_tables(out_dir, entries, clocks, srams, enables, fills)
     masters, blank = masters_of([top.module, lane.module])
     cells = os.path.join(out_dir, "cells.v")
     cell_library(masters, blank, args.kit_verilog, "tb/scan/asap7_sequential.v", cells)
@@ -922,11 +937,12 @@ def scan_top(args, out_dir, summary):
         args, args.simulator, out_dir, "top_scan_tb", sources_list, [out_dir, "tb/scan"], ["+seed=%d" % args.seed], "top scan",
         [cells, lane_netlist, top_netlist])
     minimum = [2 * len(entry["trace"]["flops"]) for entry in entries]
-    problems, end = judge_harness(log_path, status, len(entries), minimum)
+    problems, end = judge_harness(log_path, status, len(entries), minimum, minimum)
     summary.append("top scan: compile %.0f s, simulation %.0f s with %s" % (compile_seconds, run_seconds, args.simulator))
     if end and "cycles" in end:
-        summary.append("top scan: %s core cycles, %s compared tail bits, %s checked flop states, %s captured flops that changed"
-                       % (end["cycles"], end["compared"], end["states"], end["captured_changes"]))
+        summary.append("top scan: %s core cycles, %s compared tail bits, %s tail bits at the earliest sample, "
+                       "%s checked flop states, %s captured flops that changed"
+                       % (end["cycles"], end["compared"], end.get("sampled", "no"), end["states"], end["captured_changes"]))
     if problems:
         raise Failure("; ".join(problems[:12]))
 

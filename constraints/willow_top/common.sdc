@@ -1,14 +1,14 @@
 # Units are the kit's Liberty units: ps and fF.
 
 # MODE PINS
-# test_mode and scan_en are static within each mode, and scan_fill is low
-# outside shift, so they are held. The flow constraints leave them free, so
-# that repair sees every mode.
+# test_mode and scan_en are static within each mode, and the tester holds
+# scan_fill low in capture, so they are held. In func the clock control
+# ignores scan_fill. The flow constraints leave them free, so that repair
+# sees every mode.
 switch $sdc_mode {
   func {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports scan_fill]
   }
   shift {
     set_case_analysis 1 [get_ports test_mode]
@@ -41,6 +41,15 @@ if {$sdc_mode eq "shift"} {
     # Generated on the spine gate outputs: one core pulse in four, high for half a core cycle, rising phase x 889 ps after phase 0.
     create_generated_clock -name shift_ph$phase -source [get_ports clk] \
       -edges [list $rise [expr {$rise + 1}] [expr {$rise + 8}]] [lindex $phase_pins $phase]
+  }
+
+  # The tester's copy of each phase, for the scan ports. It is virtual, so
+  # their delays count from the clk edge at the port that ends the phase and
+  # not from a spine gate, whose latency depends on the tree.
+  for {set phase 0} {$phase < 4} {incr phase} {
+    set rise [expr {$phase * $core_period}]
+    create_clock -name shift_ph${phase}_tester -period [expr {4 * $core_period}] \
+      -waveform [list $rise [expr {$rise + $core_period / 2.0}]]
   }
 }
 
@@ -80,8 +89,8 @@ set_load 4 [all_outputs]
 
 # PORT BUDGETS
 # The specification budgets the taps and the decision port in func and
-# capture, and the ring ports in func. Other ports are bounded under
-# UNBUDGETED PORTS.
+# capture, and the ring ports in func. The scan ports are timed by phase in
+# shift, and other ports are bounded under UNBUDGETED PORTS.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
@@ -116,25 +125,77 @@ if {$sdc_mode in {func flow}} {
   lappend budgeted {*}$ring_inputs {*}$ring_outputs
 }
 
+# SCAN PORTS IN SHIFT
+# Each chain's scan_in and scan_out are timed against the phase that shifts
+# it: the top's chains on phase 0 and lane s's on phase s mod 4. The tester
+# sees clk and scan_phase, so the delays count from the clk edge at the port
+# that ends the phase, on the tester's copy of the phase. scan_in may change
+# from one to three core cycles after that edge, for the next edge of the
+# phase, and scan_out is valid from two core cycles after it until the next
+# edge of the phase.
+if {$sdc_mode eq "shift"} {
+  set scan_in_earliest $core_period
+  set scan_in_latest [expr {3 * $core_period}]
+  set scan_out_earliest [expr {2 * $core_period}]
+  set shift_period [expr {4 * $core_period}]
+  for {set level 0} {$level < 9} {incr level} {
+    set phase [expr {$level == 0 ? 0 : ($level - 1) % 4}]
+    set bits [lmap chain {0 1 2 3 4 5 6 7} {expr {8 * $level + $chain}}]
+    set scan_inputs [get_ports [lmap bit $bits {string cat "scan_in\[" $bit "\]"}]]
+    set scan_outputs [get_ports [lmap bit $bits {string cat "scan_out\[" $bit "\]"}]]
+    set tester shift_ph${phase}_tester
+    set_input_delay -clock $tester -max $scan_in_latest $scan_inputs
+    set_input_delay -clock $tester -min $scan_in_earliest $scan_inputs
+    set_output_delay -clock $tester -max [expr {$shift_period - $scan_out_earliest}] $scan_outputs
+    set_output_delay -clock $tester -min 0 $scan_outputs
+    lappend budgeted {*}$scan_inputs {*}$scan_outputs
+  }
+
+  # scan_phase changes at every clk edge, and the tester strobes it 100 to
+  # 300 ps after the edge that ends the cycle that it shows, one edge after
+  # the edge that loads it. So setup is checked at the second edge, with 100
+  # ps left after it, and hold at the loading edge, which must leave the old
+  # value in place until 300 ps after it.
+  set phase_outputs [get_ports {scan_phase[*]}]
+  set_output_delay -clock clk -max [expr {$core_period - 100}] $phase_outputs
+  set_output_delay -clock clk -min -300 $phase_outputs
+  set_multicycle_path -setup 2 -to $phase_outputs
+  set_multicycle_path -hold 1 -to $phase_outputs
+  lappend budgeted {*}$phase_outputs
+}
+
 # UNBUDGETED PORTS
-# The scan ports and scan_phase in every mode, scan_fill in shift, and the
-# ring, tap and decision ports in the modes that give them no budget are
-# quasi-static or driven by the tester. Each is bounded by one core cycle
-# between its pin and the registers behind it, clock latency aside.
+# Every port that the mode gives no budget is bounded by one core cycle
+# between its pin and the registers behind it, clock latency aside. These
+# are the ring, tap and decision ports in the modes that do not budget them,
+# which the tester holds static through shift and capture, scan_fill, which
+# reaches only the clock control's register, and scan_in and scan_phase
+# outside shift. scan_in is not used by the function, and in capture scan_en
+# is low, so it reaches only SI pins that no edge of these modes takes.
+# scan_phase is read by the tester in shift only.
 set held [get_ports {clk ring_clk rst_n ring_rst_n}]
 if {$sdc_mode ne "flow"} {
   lappend held {*}[get_ports {test_mode scan_en}]
 }
-if {$sdc_mode in {func capture}} {
+if {$sdc_mode eq "capture"} {
   lappend held {*}[get_ports scan_fill]
 }
+set chain_tails [get_ports {scan_out[*]}]
 foreach port [concat [all_inputs] [all_outputs]] {
-  if {$port in $budgeted || $port in $held} continue
+  if {$port in $budgeted || $port in $held || $port in $chain_tails} continue
   if {[get_property $port direction] eq "input"} {
     set_max_delay $core_period -ignore_clock_latency -from $port
   } else {
     set_max_delay $core_period -ignore_clock_latency -to $port
   }
+}
+
+# scan_out is not used by the function, and in capture it changes only at
+# the two capture edges, long before the unload shifts. Outside shift it
+# keeps the earliest sample of shift, two core cycles from the clk edge at
+# the port, clock latency included.
+if {$sdc_mode ne "shift"} {
+  set_max_delay [expr {2 * $core_period}] -to $chain_tails
 }
 
 # RESET INPUTS
@@ -148,7 +209,7 @@ set_false_path -hold -from $reset_ports
 # Ring and core words cross by a toggle handshake. A word is held while its
 # toggle passes a two-flop synchronizer, so one core cycle bounds it and its
 # hold is not checked.
-set core_clocks [get_clocks [expr {$sdc_mode eq "shift" ? {clk shift_ph*} : {clk}}]]
+set core_clocks [get_clocks [expr {$sdc_mode eq "shift" ? {clk shift_ph?} : {clk}}]]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to $core_clocks
 set_false_path -hold -from [get_clocks ring_clk] -to $core_clocks
 set_max_delay $core_period -ignore_clock_latency -from $core_clocks -to [get_clocks ring_clk]
@@ -175,6 +236,35 @@ if {$sdc_mode in {func capture}} {
 # scan_en changes, so its paths to the SE pins have 8 core cycles.
 if {$sdc_mode in {shift flow}} {
   set_max_delay [expr {8 * $core_period}] -from $scan_enable_register -to [concat [get_pins u_lane*/scan_en] $scan_enable_pins]
+}
+
+# SCAN FILL REGISTER
+# The lanes' scan_fill pins, the top's LFSR and its chain-head muxes take the
+# clock control's scan fill register, not the scan_fill port. The register
+# resets low and loads scan_fill only at a round end while test_mode is high,
+# and capture holds the port low, so in func and capture it is low at every
+# edge that they time. Its QN pin is held at 1 there, which holds its whole
+# fanout at 0 as the SE pins are held.
+set scan_fill_register [get_fanin -flat -only_cells -startpoints_only -to [get_pins u_lane0/scan_fill]]
+set scan_fill_output [get_pins -of_objects $scan_fill_register -filter "lib_pin_name == QN"]
+if {$sdc_mode in {func capture}} {
+  set_case_analysis 1 $scan_fill_output
+}
+
+# SCAN FILL DISTRIBUTION
+# A change of the registered scan_fill closes every gate for 8 core cycles,
+# as a change of the registered scan_en does, so its paths to the lanes'
+# scan_fill pins, the LFSR and the chain heads have 8 core cycles. The top
+# bench asserts that pause. Its paths inside the clock control, which detect
+# the change, keep one cycle.
+if {$sdc_mode in {shift flow}} {
+  set scan_fill_ends {}
+  foreach pin [get_fanout -from $scan_fill_output -flat -endpoints_only] {
+    if {[get_property $pin direction] eq "input" && ![string match u_clock_control.* [get_full_name $pin]]} {
+      lappend scan_fill_ends $pin
+    }
+  }
+  set_max_delay [expr {8 * $core_period}] -from $scan_fill_register -to $scan_fill_ends
 }
 
 # SCAN CHAINS IN THE FLOW

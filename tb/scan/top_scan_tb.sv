@@ -81,12 +81,14 @@ module top_scan_tb;
   end
 
   // CLOCK CONTROL MODEL
-  // From the interface: a scan_en change is taken at the edge that ends phase 3, no level is
-  // clocked for the next 8 edges, then shift restarts at phase 0 (top and lanes 0 and 4), or
-  // capture gives every level two pulses and closes until scan_en changes again.
+  // From the interface: scan_en and scan_fill are taken at the edge that ends phase 3, and
+  // after a change of either no level is clocked for the next 8 edges. Shift then restarts at
+  // phase 0 (top and lanes 0 and 4). A fall of scan_en gives every level two capture pulses
+  // after the pause, and the gates stay closed until scan_en changes again.
   bit monitor_on = 1'b0;
   int model_phase = 0;
   bit model_shift = 1'b0;
+  bit model_fill = 1'b0;
   int closed = 0;
   int capture_left = 0;
   int cycle = 0;
@@ -104,12 +106,56 @@ module top_scan_tb;
     always @(posedge level_clock[level]) probe_pulses[level]++;
   end
 
-  // D pins are read before the edge's nonblocking updates, so they hold the values the
-  // flops are about to capture.
+  // TESTER WINDOW
+  // Each chain's ports follow the tester window of its phase k, counted in the clk edges that
+  // end the phases. scan_in is unknown from the edge that ends phase k + 1 (earliest change)
+  // and carries the next bit from the edge that ends phase k + 3 (latest change), for the edge
+  // that ends phase k. scan_out is compared with the model at the edge that ends phase k + 2
+  // (earliest sample).
+  int sampled [CHAIN_COUNT];
+  int sampled_total = 0;
+
+  function automatic int port_phase(int port);
+    return level_phase(port / 8);
+  endfunction
+
+  task automatic drive_window(int ending);
+    for (int port = 0; port < PORTS; port++) begin
+      if ((port_phase(port) + 1) % 4 == ending) scan_in[port] = 1'bx;
+      if ((port_phase(port) + 3) % 4 == ending) scan_in[port] = random_word() % 2;
+    end
+  endtask
+
+  task automatic sample_window(int ending);
+    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+      if ((level_phase(chain_level[chain]) + 2) % 4 != ending || !tail_known(chain)) continue;
+      sampled[chain]++;
+      sampled_total++;
+      if (scan_out[chain_port[chain]] !== tail_of(chain)) begin
+        error($sformatf("cycle %0d, earliest sample: scan_out[%0d] (level %0d chain %0d) is %b, expected %b",
+                        cycle, chain_port[chain], chain_level[chain], chain_bit[chain], scan_out[chain_port[chain]],
+                        tail_of(chain)));
+      end
+    end
+  endtask
+
+  function automatic void report_window();
+    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+      $display("netsim: window index=%0d sampled=%0d", chain, sampled[chain]);
+    end
+  endfunction
+
+  // D pins and tails are read before the edge's nonblocking updates, so they hold the values
+  // that the flops are about to capture and the ones that the tester samples. A new scan_in bit
+  // never belongs to a level that this edge clocks.
   always @(posedge clk) begin
     if (monitor_on) begin
       bit capture;
+      bit fill;
       bit pulse [LEVELS];
+      int ending;
+      ending = model_phase;
+      sample_window(ending);
       capture = 1'b0;
       for (int level = 0; level < LEVELS; level++) pulse[level] = 1'b0;
       if (closed > 0) begin
@@ -122,10 +168,13 @@ module top_scan_tb;
         capture_left--;
         capture_edges++;
       end
-      if (model_phase == 3 && scan_en !== model_shift) begin
+      // The edge that takes a change still shifts with the fill value before it.
+      fill = model_fill;
+      if (model_phase == 3 && (scan_en !== model_shift || scan_fill !== model_fill)) begin
+        if (scan_en !== model_shift) capture_left = scan_en ? 0 : CAPTURE;
         model_shift = scan_en;
+        model_fill = scan_fill;
         closed = PAUSE_CYCLES;
-        capture_left = scan_en ? 0 : CAPTURE;
         changes++;
       end
       model_phase = (model_phase + 1) % 4;
@@ -133,10 +182,11 @@ module top_scan_tb;
       if (capture) sample_d();
       for (int level = 0; level < LEVELS; level++) begin
         if (pulse[level]) begin
-          clock_level(level, capture, scan_in, scan_fill);
+          clock_level(level, capture, scan_in, fill);
           expected_pulses[level]++;
         end
       end
+      drive_window(ending);
     end
   end
 
@@ -152,6 +202,9 @@ module top_scan_tb;
         if (level_enable[level] !== model_shift) begin
           error($sformatf("cycle %0d: level %0d scan_en pin is %b, the model %b", cycle, level, level_enable[level], model_shift));
         end
+        if (level_fill[level] !== model_fill) begin
+          error($sformatf("cycle %0d: level %0d scan_fill pin is %b, the model %b", cycle, level, level_fill[level], model_fill));
+        end
       end
       check_tails(scan_out, $sformatf("cycle %0d", cycle));
     end
@@ -159,11 +212,7 @@ module top_scan_tb;
 
   // STEPS
   task automatic cycles(int count);
-    repeat (count) begin
-      @(negedge clk);
-      #0.01;
-      for (int word = 0; word < 3; word++) scan_in[32*word +: 32] = random_word();
-    end
+    repeat (count) @(negedge clk);
   endtask
 
   // Runs until every level has had the given number of pulses.
@@ -232,7 +281,8 @@ module top_scan_tb;
 
     @(negedge clk);
     monitor_on = 1'b0;
-    report_end($sformatf("cycles=%0d changes=%0d top_pulses=%0d", cycle, changes, expected_pulses[0]));
+    report_window();
+    report_end($sformatf("cycles=%0d changes=%0d top_pulses=%0d sampled=%0d", cycle, changes, expected_pulses[0], sampled_total));
     $finish;
   end
 
