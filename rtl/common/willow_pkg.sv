@@ -5,6 +5,7 @@ package willow_pkg;
   localparam int LANES        = 8;      // subcarriers, one lane each
   localparam int SCORE_W      = 22;     // correlator accumulator
   localparam int HYP_W        = 3;      // {swap, rotation[1:0]}
+  localparam int SUM_W        = 25;     // sum of eight lane scores
   localparam int HIST_W       = 12;     // one history entry
   localparam int TAP_W        = 96;     // four symbols of four 6-bit dimensions
   localparam int CHAINS       = 8;      // scan chains per level
