@@ -444,11 +444,17 @@ def top_exclusions(level, flops, swap_log):
             kept.append(clean(line.strip()))
         elif listing:
             listing = False
+    # The tree stage copies the sum gate's enable register beside each gate
+    # copy (sum_gate_enable_r<region>), after the swap log was written.
+    copies = [flop for flop in flops if re.fullmatch(r"sum_gate_enable_r\d+(_apart)?", clean(flop))]
+    if copies and not any(name.startswith("sum_gate_enable$") or name == "sum_gate_enable" for name in kept):
+        problems.append("top has copies of sum_gate_enable but the swap log %s keeps no such register" % swap_log)
+    swapped_out = set(clean(flop) for flop in flops if flop not in copies)
     if not kept:
         problems.append("top swap log %s lists no kept registers" % swap_log)
-    elif set(kept) != set(clean(flop) for flop in flops):
-        missing = sorted(set(kept) - set(clean(flop) for flop in flops))
-        extra = sorted(set(clean(flop) for flop in flops) - set(kept))
+    elif set(kept) != swapped_out:
+        missing = sorted(set(kept) - swapped_out)
+        extra = sorted(swapped_out - set(kept))
         problems.append("top registers out of the chains differ from %s: %d only in the log %s, %d only in the netlist %s"
                         % (swap_log, len(missing), missing[:3], len(extra), extra[:3]))
     for required in ("u_clock_control.pause_count", "u_clock_control.capture_left", "u_clock_control.scan_phase",
