@@ -91,7 +91,7 @@ reason = "functional inputs that the tester holds static through scan shift and 
 [[crossing]]
 scheme = "other"
 from = ["scan_in", "scan_fill"]
-reason = "the tester's scan inputs, which change between shift edges and are bounded by one core cycle; each lane times its own scan_in to its phase"
+reason = "the tester's scan inputs: scan_in changes inside the tester window of its chain's phase in shift and is bounded by one core cycle elsewhere; scan_fill is taken into the clock control's register only at a phase-round end, after which every gate stays closed for 8 core cycles"
 
 # In test modes the ring stages of the top and of lane 0 both run on the core
 # clock through their test clock muxes, while the lane's test-mode views
