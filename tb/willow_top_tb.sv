@@ -989,32 +989,58 @@ module willow_top_tb;
     expect_top_state(TOP_ACCUMULATE, "after run was cleared during an acquisition");
     if (u_decision.decisions.size() != 0) fail("decision: a decision came without taps");
 
+    // scan_fill toggles through both ties, and function ignores it
+    fork
+      toggle_fill_in_function();
+    join_none
     tie_trial(TOP_TIE_NEAR, 64, 63, 1'b0);
     tie_trial(TOP_TIE_FAR, 1, 0, 1'b1);
+    fill_toggling = 1'b0;
+    wait_cycles(4);
+    expect_all_lfsr("after scan_fill toggled in function");
+  endtask
+
+  bit fill_toggling = 1'b0;
+
+  task automatic toggle_fill_in_function();
+    int unsigned fill_state = seed * 32'd2246822519 + 32'd3;
+    fill_toggling = 1'b1;
+    while (fill_toggling) begin
+      @(negedge clk);
+      scan_fill = next_random(fill_state) % 3 == 0;
+    end
+    scan_fill = 1'b0;
   endtask
 
   // SHIFT FILL AND CAPTURE
-  // Two more offset ties follow, as after the ring checks. A change of scan_en is made in phase 0, well before the end of the phase
-  // round that takes it, and scan_fill is low whenever test_mode changes.
+  // Two more offset ties follow, as after the ring checks. scan_en and
+  // scan_fill are changed together in phase 0, well before the end of the
+  // phase round that takes them, and the registered scan_fill is low
+  // whenever test_mode changes.
   task automatic wait_phase(input int phase);
     do @(negedge clk); while (scan_phase != 2'(phase));
   endtask
 
-  task automatic enter_shift();
+  task automatic set_scan(input bit enable, input bit fill);
+    wait_phase(0);
+    scan_en   = enable;
+    scan_fill = fill;
+    wait_cycles(24);
+  endtask
+
+  task automatic enter_shift(input bit fill);
     u_ring.checking = 1'b0;
     wait_phase(0);
     test_mode = 1'b1;
     scan_en   = 1'b1;
+    scan_fill = fill;
     wait_cycles(24);
-    u_scan.assume_shift();
+    if (!u_scan.shift_steady()) fail("bench: shift is not steady 24 cycles after test mode was entered");
   endtask
 
   task automatic leave_test();
-    wait_phase(0);
-    scan_en = 1'b0;
-    wait_cycles(24);
+    set_scan(1'b0, 1'b0);
     test_mode = 1'b0;
-    u_scan.forget();
     wait_cycles(8);
     u_ring.reset_checked(RING_RESET_CYCLES);
     snapshot_after_ring_reset();
@@ -1050,10 +1076,29 @@ module willow_top_tb;
              u_scan.steps_lane[4], u_scan.steps_lane[5], u_scan.steps_lane[6], u_scan.steps_lane[7]);
   endtask
 
+  // Every level shifts the same number of edges while the registered
+  // scan_fill is high, because shifting restarts at phase 0 after each change
+  // and stops at the end of a phase round.
+  task automatic expect_equal_steps(input string when);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (u_scan.steps_lane[lane] != u_scan.steps_top) begin
+        fail($sformatf("bench: %s the model gives lane %0d %0d LFSR steps and the top %0d", when, lane, u_scan.steps_lane[lane], u_scan.steps_top));
+      end
+    end
+  endtask
+
+  // FULL-RATE SHIFT
+  // The power of the shift workload is taken over this window, in which
+  // every level shifts on its phase with the LFSR filling every chain
+  // (2,000 shift edges for each level).
+  localparam int SHIFT_WINDOW_CYCLES = 8000;
+
   task automatic run_shift_fill();
-    int top_before;
-    int lane_before [LANES];
-    int captures;
+    int  top_before;
+    int  captures;
+    int  delayed;
+    real window_start_ns;
+    real window_end_ns;
 
     expect_all_lfsr("after reset");
 
@@ -1062,36 +1107,43 @@ module willow_top_tb;
     u_taps.checking     = 1'b0;
     u_decision.checking = 1'b0;
 
-    // shift fill raised in phase 2 and dropped in phase 1
-    enter_shift();
-    wait_phase(2);
-    scan_fill = 1'b1;
-    wait_cycles(200 + int'(next_random(random_state) % 64));
-    wait_phase(1);
-    scan_fill = 1'b0;
-    wait_cycles(8);
-    leave_test();
-    expect_all_lfsr("after shift fill");
-    if (u_scan.steps_lane[1] == u_scan.steps_lane[2]) fail("bench: shift fill gave lanes 1 and 2 the same step count");
-
-    // capture between two shifts, with scan_fill high through both changes
+    // shift with fill, then fill dropped alone, which pauses the shift once more
+    enter_shift(1'b1);
+    window_start_ns = $realtime;
     top_before = u_scan.steps_top;
-    for (int lane = 0; lane < LANES; lane++) lane_before[lane] = u_scan.steps_lane[lane];
+    wait_cycles(SHIFT_WINDOW_CYCLES);
+    window_end_ns = $realtime;
+    if (!u_scan.shift_steady() || u_scan.steps_top - top_before != SHIFT_WINDOW_CYCLES / 4) begin
+      fail($sformatf("bench: %0d top shift edges with fill in the window of %0d cycles, expected %0d",
+                     u_scan.steps_top - top_before, SHIFT_WINDOW_CYCLES, SHIFT_WINDOW_CYCLES / 4));
+    end
+    $display("FIGURE shift_start_ns %0d", longint'(window_start_ns));
+    $display("FIGURE shift_end_ns %0d", longint'(window_end_ns));
+    set_scan(1'b1, 1'b0);
+    wait_cycles(int'(next_random(random_state) % 64));
+    leave_test();
+    expect_equal_steps("after shift fill");
+    expect_all_lfsr("after shift fill");
+
+    // capture between two shifts, with scan_fill high through the capture,
+    // then a capture whose pulses wait for a scan_fill change taken in its pause
+    top_before = u_scan.steps_top;
     captures = u_scan.capture_edges.size();
-    enter_shift();
+    enter_shift(1'b1);
+    wait_cycles(40 + int'(next_random(random_state) % 64));
+    set_scan(1'b0, 1'b1);
+    set_scan(1'b1, 1'b1);
+    wait_cycles(40);
+    delayed = u_scan.delayed_captures;
     wait_phase(0);
     scan_en = 1'b0;
-    wait_cycles(6);
-    scan_fill = 1'b1;
-    wait_cycles(30);
     wait_phase(0);
-    scan_en = 1'b1;
-    wait_cycles(40);
-    wait_phase(2);
     scan_fill = 1'b0;
-    wait_cycles(8);
+    wait_cycles(24);
+    if (u_scan.delayed_captures != delayed + 1) fail("bench: the scan_fill change was not taken while the capture pulses were due");
     leave_test();
     if (u_scan.capture_edges.size() - captures != 4) fail("bench: the capture sequence did not model two capture pulses per change");
+    expect_equal_steps("after shift, capture and shift");
     $display("[%0t ps] capture sequence: the model counts 2 capture pulses with scan_fill high, top steps %0d to %0d",
              $time, top_before, u_scan.steps_top);
     expect_all_lfsr("after shift, capture and shift");
