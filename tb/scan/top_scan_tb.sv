@@ -5,7 +5,7 @@ module top_scan_tb;
 
   localparam int  LEVELS       = 9;         // level 0 is the top, level i + 1 is lane i
   localparam int  PORTS        = 72;
-  localparam int  PAUSE_CYCLES = 8;         // closed cycles after a taken scan_en change
+  localparam int  PAUSE_CYCLES = 8;         // closed cycles after a mode change
   localparam int  CAPTURE      = 2;         // pulses per level in capture
   localparam real PERIOD_NS    = 0.889;
   localparam real HIGH_NS      = 0.444;
@@ -81,12 +81,14 @@ module top_scan_tb;
   end
 
   // CLOCK CONTROL MODEL
-  // From the interface: a scan_en change is taken at the edge that ends phase 3, no level is
-  // clocked for the next 8 edges, then shift restarts at phase 0 (top and lanes 0 and 4), or
-  // capture gives every level two pulses and closes until scan_en changes again.
+  // From the interface: scan_en and scan_fill are taken at the edge that ends phase 3, scan_fill
+  // only in test mode. After a change of either no level is clocked for the next 8 edges, then
+  // shift restarts at phase 0 (top and lanes 0 and 4), or capture gives every level two pulses
+  // and closes until scan_en changes again. Only a fall of scan_en sets the capture pulses.
   bit monitor_on = 1'b0;
   int model_phase = 0;
   bit model_shift = 1'b0;
+  bit model_fill = 1'b0;
   int closed = 0;
   int capture_left = 0;
   int cycle = 0;
@@ -110,7 +112,9 @@ module top_scan_tb;
     if (monitor_on) begin
       bit capture;
       bit pulse [LEVELS];
+      bit fill;
       capture = 1'b0;
+      fill = model_fill;
       for (int level = 0; level < LEVELS; level++) pulse[level] = 1'b0;
       if (closed > 0) begin
         closed--;
@@ -122,10 +126,11 @@ module top_scan_tb;
         capture_left--;
         capture_edges++;
       end
-      if (model_phase == 3 && scan_en !== model_shift) begin
+      if (model_phase == 3 && (scan_en !== model_shift || scan_fill !== model_fill)) begin
+        if (scan_en !== model_shift) capture_left = scan_en ? 0 : CAPTURE;
         model_shift = scan_en;
+        model_fill = scan_fill;
         closed = PAUSE_CYCLES;
-        capture_left = scan_en ? 0 : CAPTURE;
         changes++;
       end
       model_phase = (model_phase + 1) % 4;
@@ -133,7 +138,7 @@ module top_scan_tb;
       if (capture) sample_d();
       for (int level = 0; level < LEVELS; level++) begin
         if (pulse[level]) begin
-          clock_level(level, capture, scan_in, scan_fill);
+          clock_level(level, capture, scan_in, fill);
           expected_pulses[level]++;
         end
       end
@@ -212,14 +217,14 @@ module top_scan_tb;
     pulses(MAX_LENGTH + 8);
     check_state("after the load through scan_in", 1'b1);
 
-    // LFSR fill
+    // LFSR fill, taken alone with a pause of its own
     scan_fill = 1'b1;
     pulses(MAX_LENGTH + 8);
-    scan_fill = 1'b0;
     check_state("after the LFSR fill", 1'b1);
 
-    // capture, with scan_en changed only as the clock control allows
+    // capture, with scan_fill dropped in the same mode change
     scan_en = 1'b0;
+    scan_fill = 1'b0;
     while (capture_edges < CAPTURE || closed > 0) cycles(1);
     cycles(12);
     check_state("after the capture", 1'b0);
