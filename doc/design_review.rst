@@ -325,3 +325,53 @@ d652c4a.
        run included. Flat shift and capture timing now carries the tree
        above the lanes' gates (the flat script holds the gates' SE pins at
        0), and its hold figures equal the top's own.
+
+Top mutant survivors
+--------------------
+
+Sign-off's mutant run of the top draws its mutants from the whole RTL, the
+lanes included, and runs the top bench on a flattened netlist of the top, in
+which the lanes' ports have no names. Two survivors break a rule of the lane
+ports that the top never passes on to its own ports. The internal checks of
+the top (``python3 tb/internal/run.py``) run the whole top bench on the RTL
+and read the lane ports, and they fail on both. They cannot run inside
+sign-off's mutant run, so both stay survivors there.
+
+We ran ``signoff run signoff/willow_top.toml --only mutants`` on commit
+754b4d3, which holds the RTL of the sum width, sum gate and ``scan_fill``
+changes (16b24c6) and the top bench that drives the registered
+``scan_fill``. It catches 28 of 30 mutants over all modules and 18 of 20 in
+control logic, as on the RTL before those changes, with the same survivors
+19, 29, 92 and 108.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 34 34
+
+   * - mutant
+     - change
+     - what the top's ports show
+     - covered by
+   * - 19
+     - ENA of ``u_lane4.u_correlator.u_result_gate`` stuck at 1. Lane 4's
+       result registers then load in every cycle, and ``res_score`` and
+       ``res_hyp`` pass through the compare levels' values between
+       ``res_valid`` pulses, where Willow-FAL interface (Lane ports) has
+       them hold.
+     - Nothing. The sum's capture stage keeps a lane's results only in the
+       cycle of ``batch_valid``, when they are right, so no total and no
+       decision changes.
+     - Internal checks, lane results: T ``test=workload`` and
+       ``test=backpressure`` fail with the mutant forced. The lane bench's
+       hold check fails on the same change in the lane (L ``test=workload``).
+   * - 92
+     - ``u_lane5.u_correlator.pair_last`` stuck at 1. Every row then ends a
+       batch, so lane 5's ``res_valid`` stays high through the search
+       instead of one pulse per batch in the cycle of the other lanes. Its
+       results at the true batch ends are unchanged.
+     - Nothing. The top takes lane 0's ``res_valid`` for all lanes, because
+       every lane presents each batch in the same cycle.
+     - Internal checks, lane results: T ``test=workload`` fails with the
+       mutant forced (lanes disagree on ``res_valid``). The lane bench fails
+       on the same change in the lane (L ``test=workload``, first
+       ``res_valid`` 8 edges after ``seq_search_start``).

@@ -36,7 +36,7 @@ RTL is frozen at commit d652c4a. Each figure below names its run.
 | reference model and vectors | done; 23 self-tests pass |
 | RTL, both levels | frozen at d652c4a, `OFFSET_LANES` = 4 |
 | lane bench (11 runs), top bench (12 runs) | every run passes on RTL, the synthesized and the final netlists (lane run 18, top run 17) |
-| mutants | lane 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 (two survivors unreachable at the top's ports, two equivalent) |
+| mutants | lane 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20, also on the RTL of 16b24c6 (survivors 19 and 92 break a lane-port rule that the top's ports do not show, and the internal checks catch both; 29 and 108 equivalent) |
 | coverage (in CI) | lane and top 100% of lines and branches |
 | four-state reset check (Icarus) | both levels pass |
 | lane, clock tree to GDS | done (lane run 18: run 17 and a scripted ECO stage on the routed database); whole sign-off run SIGNOFF PASS, rebuilt from an empty build folder with the same figures |
@@ -169,7 +169,11 @@ the tree and the router repeat their results only at one count.
 - The top bench's shift run has no window figures, so the top's shift power
   counts its reset and setup time too.
 - Top mutant survivors 19 and 92 (result gate enable, `pair_last`) change
-  nothing that reaches the top's ports; 29 and 108 are equivalent.
+  nothing that reaches the top's ports. The internal checks
+  (`python3 tb/internal/run.py`) catch both at the lanes' result ports, but
+  sign-off's mutant run flattens the lanes and cannot run them, so both stay
+  survivors there (Design review, Top mutant survivors). 29 and 108 are
+  equivalent.
 - No scenario produces a negative correlation: the scores of hypotheses h
   and h xor 2 add to 64, so totals are never negative and their sign bits
   and top bits are unreachable.
