@@ -4,6 +4,7 @@ module top_internal_tb;
   localparam int PAUSE_CYCLES = 8;
   localparam int RESULT_BITS  = willow_pkg::SCORE_W * willow_pkg::OFFSET_LANES;
   localparam int HYP_BITS     = willow_pkg::HYP_W * willow_pkg::OFFSET_LANES;
+  localparam int LEVELS       = $clog2(willow_pkg::OFFSET_LANES);   // compare tree levels
 
   // The whole top bench runs unchanged inside this harness, which reads the
   // design's internal nets. Sign-off's bench may not reach inside the design,
@@ -59,11 +60,11 @@ module top_internal_tb;
   // Every edge that the sum pipeline uses must pass its gate: a batch
   // entering, a valid stage of the lane sum or of the compare tree, and the
   // decision, which clears itself at the next edge.
-  logic       sum_gate_enable;
-  logic       batch_valid;
-  logic [3:0] sum_stages;
-  logic [1:0] select_levels;
-  logic       decision_valid;
+  logic              sum_gate_enable;
+  logic              batch_valid;
+  logic [3:0]        sum_stages;
+  logic [LEVELS-1:0] select_levels;
+  logic              decision_valid;
 
   assign sum_gate_enable = bench.dut.u_sum_gate.enable;
   assign batch_valid     = bench.dut.batch_valid;
