@@ -342,7 +342,8 @@ We ran ``signoff run signoff/willow_top.toml --only mutants`` on commit
 changes (16b24c6) and the top bench that drives the registered
 ``scan_fill``. It catches 28 of 30 mutants over all modules and 18 of 20 in
 control logic, as on the RTL before those changes, with the same survivors
-19, 29, 92 and 108.
+19, 29, 92 and 108. A second run on commit aebe459, after the package lost
+its unused ``SUM_W``, gives the same result.
 
 .. list-table::
    :header-rows: 1
