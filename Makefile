@@ -29,6 +29,7 @@ cases:
 bench:
 	$(SIGNOFF) run signoff/willow_lane.toml --only lock,design,bench -j $(JOBS) --out build/signoff-bench/willow_lane
 	$(SIGNOFF) run signoff/willow_top.toml --only lock,design,bench -j $(JOBS) --out build/signoff-bench/willow_top
+	$(PYTHON) tb/internal/run.py -j $(JOBS) --out build/signoff-bench/top-internal
 
 mutants:
 	$(SIGNOFF) run signoff/willow_lane.toml --only mutants -j $(JOBS) --out build/signoff-mutants/willow_lane
