@@ -155,10 +155,10 @@ foreach copy [$block getInsts] {
   set inverter [odb::dbInst_create $block [$enable_inverter getMaster] sum_gate_enable_inverter$suffix]
   [$flop findITerm D] connect [[$enable_flop findITerm D] getNet]
   [$flop findITerm CLK] connect [[$copy findITerm CLK] getNet]
-  set flop_net [odb::dbNet_create $block sum_gate_enable_n$suffix]
+  set flop_net [odb::dbNet_create $block sum_gate_enable_qn$suffix]
   [$flop findITerm QN] connect $flop_net
   [$inverter findITerm A] connect $flop_net
-  set copy_enable [odb::dbNet_create $block sum_gate_enable$suffix]
+  set copy_enable [odb::dbNet_create $block sum_gate_enable_ena$suffix]
   [$inverter findITerm Y] connect $copy_enable
   [$copy findITerm ENA] disconnect
   [$copy findITerm ENA] connect $copy_enable

@@ -1,0 +1,93 @@
+# ECO on the routed top: buffers where the extracted wires leave slew or
+# hold misses that repair after global route did not reach.
+#
+# Top run 20 left 115 paths from the tap capture flops to the retime
+# registers at up to -43.8 ps (SS) and -26.8 ps (FF) after routing. The
+# capture flops lead the mean on purpose, and repair at global route had
+# stopped with misses of 19.7 and 22.6 ps and no message.
+source flow/willow_top/load.tcl
+set block [ord::get_db_block]
+
+# NAMES
+# Top run 20's tree stage gave each copy of sum_gate_enable an output net of
+# the register's own name, and sign-off's extraction then left those 13
+# nets without parasitics. Such nets take a name of their own.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "eco: net $name renamed ${name}_net, the name of an instance"
+  }
+}
+
+# PARASITICS
+# M8 and M9 carry no resistance in the platform, which stops extraction.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/willow_top/eco_before.spef
+read_spef -corner slow build/willow_top/eco_before.spef
+read_spef -corner fast build/willow_top/eco_before.spef
+
+proc eco_report {label} {
+  foreach sta_corner {slow fast} {
+    foreach side {max min} {
+      set worst 1e9
+      foreach path [find_timing_paths -path_delay $side -corner $sta_corner -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+      puts [format "%s %s %s worst slack %.1f ps" $label $sta_corner [dict get {max setup min hold} $side] $worst]
+    }
+  }
+}
+eco_report {eco before}
+
+# SLEW AND HOLD
+# The routed wires of top run 20 took 8 pins to 0.404 ns of slew against
+# 0.32 ns at SS, though repair had kept a 20% margin on the estimate. Hold
+# is repaired with the margin of the stages before less the difference that
+# extraction already removes.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 5 -verbose
+global_connect
+detailed_placement
+check_placement -verbose
+
+# ROUTING
+# Nets of the new and the moved cells lose their wires and are routed again.
+set reroute {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $reroute [$net getName]] < 0} {
+        lappend reroute [$net getName]
+      }
+    }
+  }
+}
+foreach name $reroute {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file build/willow_top/reports/eco_congestion.rpt
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength $reroute] nets routed again"
+detailed_route -output_drc build/willow_top/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $::env(TOP_OUT)
+
+# RESULT
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/willow_top/eco_after.spef
+read_spef -corner slow build/willow_top/eco_after.spef
+read_spef -corner fast build/willow_top/eco_after.spef
+eco_report {eco after}
