@@ -121,7 +121,7 @@ $(eval $(call top_stage,10_cts,cts,$(TOP_BUILD)/9_detail_place.odb,TOP_LANE_INSE
 $(eval $(call top_stage,11_cts_repair,cts_repair,$(TOP_BUILD)/10_cts.odb,TOP_CORNER=both TOP_TREE=1))
 $(eval $(call top_stage,12_global_route,global_route,$(TOP_BUILD)/11_cts_repair.odb,TOP_CORNER=both TOP_TREE=1))
 $(eval $(call top_stage,13_detail_route,detail_route,$(TOP_BUILD)/12_global_route.odb,TOP_CORNER=both TOP_TREE=1))
-$(eval $(call top_stage,13_eco,eco,$(TOP_BUILD)/13_detail_route.odb,TOP_CORNER=both TOP_TREE=1))
+$(eval $(call top_stage,13_eco,eco,$(TOP_BUILD)/13_detail_route.odb,TOP_CORNER=both TOP_TREE=1,$(TOP_FLOW)/eco_extract.tcl))
 $(eval $(call top_stage,14_final,final,$(TOP_BUILD)/13_eco.odb,TOP_CORNER=both TOP_TREE=1))
 
 top-cts: $(TOP_BUILD)/11_cts_repair.odb

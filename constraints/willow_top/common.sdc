@@ -155,7 +155,9 @@ if {$sdc_mode eq "shift"} {
   # 300 ps after the edge that ends the cycle that it shows, one edge after
   # the edge that loads it. So setup is checked at the second edge, with 100
   # ps left after it, and hold at the loading edge, which must leave the old
-  # value in place until 300 ps after it.
+  # value in place until 300 ps after it. The netlist scan simulation checks
+  # in every cycle that scan_phase shows the phase of the cycle that the
+  # next edge ends.
   set phase_outputs [get_ports {scan_phase[*]}]
   set_output_delay -clock clk -max [expr {$core_period - 100}] $phase_outputs
   set_output_delay -clock clk -min -300 $phase_outputs

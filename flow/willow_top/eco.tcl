@@ -21,11 +21,10 @@ foreach net [$block getNets] {
 }
 
 # PARASITICS
-# M8 and M9 carry no resistance in the platform, which stops extraction.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/willow_top/eco_before.spef
+# Extraction runs in a session of its own, since in this one it dropped the
+# router's patches and the router then found 400,000 violations.
+exec env TOP_IN=$::env(TOP_IN) TOP_SPEF=build/willow_top/eco_before.spef [info nameofexecutable] -exit -no_init \
+  flow/willow_top/eco_extract.tcl > build/willow_top/logs/eco_extract.log 2>@ stderr
 read_spef -corner slow build/willow_top/eco_before.spef
 read_spef -corner fast build/willow_top/eco_before.spef
 
@@ -60,6 +59,8 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+global_route -end_incremental -congestion_report_file build/willow_top/reports/eco_congestion.rpt
+
 # ROUTING
 # Nets of the new and the moved cells lose their wires and are routed again.
 set reroute {}
@@ -80,14 +81,13 @@ foreach name $reroute {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file build/willow_top/reports/eco_congestion.rpt
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength $reroute] nets routed again"
 detailed_route -output_drc build/willow_top/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $::env(TOP_OUT)
 
 # RESULT
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/willow_top/eco_after.spef
+exec env TOP_IN=$::env(TOP_OUT) TOP_SPEF=build/willow_top/eco_after.spef [info nameofexecutable] -exit -no_init \
+  flow/willow_top/eco_extract.tcl > build/willow_top/logs/eco_extract_after.log 2>@ stderr
 read_spef -corner slow build/willow_top/eco_after.spef
 read_spef -corner fast build/willow_top/eco_after.spef
 eco_report {eco after}
