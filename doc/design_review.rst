@@ -467,3 +467,35 @@ its unused ``SUM_W``, gives the same result.
        mutant forced (lanes disagree on ``res_valid``). The lane bench fails
        on the same change in the lane (L ``test=workload``, first
        ``res_valid`` 8 edges after ``seq_search_start``).
+
+Results of the fifth routed pass
+--------------------------------
+
+Top run 20 carries the RTL changes after freeze (registered sum gate
+enable, 23-bit unsigned totals, registered ``scan_fill``), the clock tree
+built as a structure, and a scripted ECO stage on the routed database. It
+was built on lane run 18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 56
+
+   * - #
+     - run
+     - result
+   * - 4
+     - Hold-buffer area on the routed top, and sign-off hold at every
+       corner.
+     - Hold misses by 5.2 ps at FF on 102 tap inputs and passes elsewhere;
+       the top's hold buffers are 4,040 cells, 10.47% of its cell area,
+       still over 8% (findings 17 and 19).
+   * - 16
+     - Per-group arrivals at the tree stage.
+     - Balanced inside each copy from run 20 on; the lane pins come within
+       11.7 ps at SS and 9.2 ps at FF once routed, but the lanes sit 44.9 ps
+       before the top's mean at SS, since the routed spine came out faster
+       than the cell-made chains.
+   * - 20
+     - Sign-off hold in capture at FF.
+     - Capture hold at FF misses by the same 5.2 ps on the tap inputs; no
+       ring path misses.

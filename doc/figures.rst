@@ -151,35 +151,33 @@ Flat timing
 Results
 -------
 
-``make figures`` on lane run 18 and top run 17, rebuilt from an empty build
-folder (runs/figures.rst holds the generated summary):
+``make figures`` on lane run 18 and top run 20 with its ECO stage
+(runs/figures.rst holds the generated summary):
 
 =============================== ============================================ ==========
-figure                          lane run 18, top run 17                      verdict
+figure                          lane run 18, top run 20 with its ECO stage   verdict
 =============================== ============================================ ==========
 lane utilization, floorplan     51.98%                                       PASS
 hold buffers, lane              2.14% (1,138 cells)                          PASS
-hold buffers, top               10.65% (4,542 cells, 331.3 of 3,111.5 um2)   FAIL
+hold buffers, top               10.47% (4,040 cells, 294.5 of 2,813.1 um2)   FAIL
 SLVT share, lane and top        14.44% and 0%                                PASS
-skew over the eight lanes       44.1 ps slow, 19.6 ps fast                   FAIL
-lanes against the top's mean    +42.4 ps slow, +24.8 ps fast (u_lane6)       FAIL
+skew over the eight lanes       11.7 ps slow, 9.2 ps fast                    PASS
+lanes against the top's mean    -44.9 ps slow (FAIL), -16.8 ps fast          FAIL
 decision latency                8 cycles, RTL and final netlists             PASS
-drop at 1.25 times, sign-off    8.04% VDD, 8.40% VSS (point feeds, tool)     FAIL
+drop at 1.25 times, sign-off    8.05% VDD, 8.41% VSS (point feeds, tool)     FAIL
 drop at 1.25 times, own check   2.33% VDD, 2.67% VSS                         PASS
-flat setup, slow                -160.1 ps func, -251.0 ps shift,             FAIL
-                                -86.9 ps capture
-flat setup, fast                +45.9 ps in every mode                       PASS
-flat hold, slow                 +12.4 ps in every mode                       PASS
-flat hold, fast                 -17.7 ps in every mode                       FAIL
+flat setup, slow                -77.7 ps func and capture, shift passes      FAIL
+flat setup, fast                +50.5 ps in every mode                       PASS
+flat hold, slow                 -4.1 ps func, +6.1 ps shift, +4.9 ps capture FAIL
+flat hold, fast                 -19.0 ps func, +1.2 ps shift, -14.9 capture  FAIL
 =============================== ============================================ ==========
 
-Flat func timing gives the top's own sign-off figures, and since the gate
-test pins are held at 0 so do shift and capture hold. The flat shift setup
-path runs from the ``scan_fill`` port through 13 repeaters across the top
-to a chain head in ``u_lane6``; the lane's ``scan_fill`` input is not
-registered at its edge, and the top alone sees only the part up to the lane
-pin. Shift leaves 780 endpoints unconstrained in the flat netlist, against
-75 in func; they were not analysed.
+Flat setup gives the top's own sign-off figure, a path inside the
+best-offset select. Flat hold reads up to 14 ps worse than the top alone,
+on paths into the lanes' netlists. Every unconstrained endpoint of the flat
+netlist (75 in func, 780 in shift, 76 in capture) is listed in
+scripts/flat_unconstrained.txt with its reason, and the script fails on one
+that is not.
 
 Checks seen to fail
 -------------------

@@ -288,7 +288,7 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 0
      - 3,111.5
-     - current; 6.25 um M8-M9 mesh, tap copies and free registers moved in the tree, 100 um wire limit after the tree; slew and tap inputs pass, sum enable and scan_out setup, 10.65% hold buffers
+     - 6.25 um M8-M9 mesh, tap copies and free registers moved in the tree, 100 um wire limit after the tree; slew and tap inputs pass, sum enable and scan_out setup, 10.65% hold buffers
    * - top
      - 18
      - GDS, sign-off timing (trial)
@@ -299,3 +299,33 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - --
      - run 17 with a 180 um wire limit after the tree; sum enable -53.1 ps, scan_out -123.8 ps; not kept yet
+   * - top
+     - 19
+     - GDS, sign-off timing and drop
+     - -85.0
+     - -5,282
+     - -26.7
+     - 0
+     - 0
+     - 2,954.2
+     - registered sum enable, unsigned 23-bit totals, registered scan_fill; the tree as a structure (trunk, shared spine, row branches, balancing chains); lane pins within 1.7 ps; 4,088 hold buffers, 10.1%
+   * - top
+     - 20
+     - GDS, whole sign-off
+     - -80.1
+     - -414
+     - -43.8
+     - 0
+     - 0
+     - 2,791.6
+     - lane_sum capture registers 70 ps ahead, tap lead 95 ps, enable copies, 180 um wire limit; clocks pass; hold on 115 capture-to-retime paths; enable nets named after their registers (netlist unreadable), slew 0.404 ns
+   * - top
+     - 20 + ECO
+     - GDS, whole sign-off
+     - -77.7
+     - -132
+     - -5.2 (FF)
+     - 0
+     - 0
+     - 2,813.1
+     - current; ECO stage on the routed database: nets renamed, slew and hold repaired (294 cells); setup in the best-offset select, tap-input hold -5.2 ps at FF, 10.5% hold buffers

@@ -530,3 +530,127 @@ came first:
    repaired     slow setup worst slack -143.7 ps   slow hold -32.4 ps   fast hold -34.7 ps
    run 17, same stage
    repaired     slow setup worst slack -76.0 ps    slow hold -15.9 ps   fast hold -31.4 ps
+
+Run 19 itself (new RTL, shared spine, tap lead 70 ps) placed and routed
+with no router marker. At the tree stage the lane pins came within 1.7 ps
+(411.6 to 413.3 ps at SS), the top's registers at a mean of 664.6 ps
+against the lanes' 653.9 ps, and the groups read:
+
+.. code-block:: text
+
+   tap capture flops   776   590.0 to 613.1 ps, mean 603.5 ps
+   other tap registers 840   606.3 to 680.3 ps, mean 665.5 ps
+   best_select         218   644.7 to 696.8 ps, mean 679.4 ps
+   dec_port             43   642.6 to 668.6 ps, mean 655.0 ps
+   ring registers       71   677.8 to 726.4 ps, mean 710.8 ps (not balanced)
+   all top registers         mean 656.9 ps
+
+.. code-block:: text
+
+   repaired     slow setup worst slack -72.4 ps    slow hold -3.5 ps    fast hold -28.7 ps
+   global route slow setup worst slack -17.0 ps    slow hold 10.7 ps    fast hold 5.8 ps
+   final        slow setup worst slack -85.0 ps    slow hold -26.7 ps   fast hold -16.9 ps
+
+Hold repair after the tree stopped at its cap again (RSZ-0060, 3,429
+buffers), and the routed top holds 4,088 hold buffers, 298.0 um2 or 10.1%
+of its cell area. 1,611 of them sit in front of the ``lane_sum`` capture
+registers, 775 in front of the tap capture flops. Its sign-off run, on the
+constraints of commit d97446e (before the scan port changes), was stopped
+after timing, clocks, power and drop, while DRC ran; the top bench then still
+drove ``scan_fill`` the old way and failed its shift run on the netlists.
+What it read: setup -85.0 ps inside the best-offset select (12 endpoints),
+hold -26.7 ps (SS) and -16.0 ps (FF) on 59 to 90 capture-to-retime paths,
+shift setup -21.2 ps from the registered ``scan_fill`` to lane 7 under the
+old one-cycle bound, the decision port's registers 51.7 ps ahead of the
+port mean (at most 44.45 ps), and slew 0.326 ns on 7 repeater inputs.
+
+Run 20
+------
+
+Run 20 keeps run 19's RTL and changes the tree stage and the wire limit:
+
+- The ``lane_sum`` capture registers take sum gate copies of their own,
+  clocked 70 ps ahead, and the tap capture flops lead by 95 ps. Trials on
+  run 19's placement gave 3,061 hold buffers after the tree with leads of
+  80 and 70 ps, and 2,743 with 60 and 95 ps, against 3,429 and the cap.
+- Each sum gate copy takes its enable from its own copy of
+  ``sum_gate_enable`` beside it.
+- Repair keeps a 180 um wire limit in every stage, as trial run 18 did after
+  the tree.
+- The tree stage reads each register's arrival per pin; in runs 19 and the
+  trials before, its map of arrivals had missed most registers, so the
+  balancing inside each copy had only worked for a few copies.
+
+.. code-block:: text
+
+   repaired     slow setup worst slack -72.3 ps    slow hold 10.0 ps    fast hold 3.7 ps
+   global route slow setup worst slack 4.8 ps      slow hold -19.7 ps   fast hold -22.6 ps
+   final        slow setup worst slack -80.1 ps    slow hold -43.8 ps   fast hold -26.8 ps
+
+Hold repair after the tree finished below its cap with 2,790 buffers, and
+after global route added 965 (3,755 in all, 273.7 um2, 9.8%). Global route
+left -19.7 and -22.6 ps without a message, and routing took the misses to
+115 capture-to-retime paths at up to -43.8 ps: the 95 ps lead of the
+capture flops has moved the hold need from the tap inputs onto the paths
+behind them, as the review of the tree expected (finding 17). TNS at SS fell
+from -5,282 ps (run 19) to -414 ps. The remaining setup miss, -80.1 ps from
+``node_score`` to ``node_hyp`` in the best-offset select, comes from
+clock skew: the launching sum gate hangs on the output of top copy r10,
+whose net carries ten loads and 32 fF and reached 171 ps of slew once
+routed, so its registers sit 145 ps after the capturing ones of copy r11.
+
+Sign-off of run 20, before its ECO stage
+----------------------------------------
+
+The whole sign-off run on commit a7ea1c7's constraints (the scan ports by
+phase, the registered ``scan_fill`` bounded by 8 cycles) ended FAIL. The
+clocks check passed for the first time (the lane pins, the decision port's
+registers and the clock slew), DRC, routing, placement and the bench passed,
+and the shift setup of the scan ports passed. Three faults of the layout
+showed:
+
+.. code-block:: text
+
+   ERROR structure  yosys: Cannot add cell `\sum_gate_enable_r1' because a signal with
+                    the same name was already created
+   FAIL  parasitics 13 of 19722 loaded nets have no or partial parasitics: sum_gate_enable_r21, ...
+   FAIL  electrical slew/func/SS: 8 pins over; worst place2883/A 0.4035 ns (at most 0.32)
+   OPEN  slack      hold/func/SS -43.8 ps, 78 endpoints (capture to retime)
+
+The tree stage had named each enable copy's output net after the register
+itself, which sign-off's netlist reader refuses, so structure, crossings,
+equivalence, power and gate simulation could not run. The 180 um wire
+limit left 8 repeater inputs over the slew limit once routed, against 7 at
+0.326 ns in run 19.
+
+Run 20 ECO stage
+----------------
+
+The new ECO stage (flow/willow_top/eco.tcl, stage 13_eco of the make file)
+works on the routed database: it renames the 13 nets that carry an
+instance's name, extracts the routed wires in a session of its own, repairs
+slew (10% margin) and hold (5 ps margin) on them, legalizes, and routes the
+touched nets again.
+
+The first attempt extracted in the ECO's own session. The router then found
+263,589 violations halfway through its first pass and 407,417 at 80%; the
+extraction had dropped the router's patches, as the final stage's comment
+notes, and the stage was stopped. With extraction in a session of its own
+the router's passes read 623, 170, 170 and 0 violations (32 minutes, since
+the router still walks every net).
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 9 buffers in 15 nets.
+   [INFO RSZ-0046] Found 213 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 285 hold buffers.
+   eco: 294 cells added, 628 nets routed again
+
+   eco before   slow setup worst slack -80.1 ps   slow hold -43.8 ps   fast hold -27.7 ps
+   eco after    slow setup worst slack -77.7 ps   slow hold 6.1 ps     fast hold 1.2 ps
+
+The stage was run by hand in a separate checkout on run 20's routed
+database, with the make file's command line, since the make file's stamps
+would have rebuilt the top from its floorplan for the constraint changes
+that came after run 20 was placed. The final stage and the GDS followed the
+same way.
