@@ -138,9 +138,9 @@ if {$sdc_mode eq "shift"} {
   set scan_in_latest [expr {3 * $core_period}]
   set scan_out_earliest [expr {2 * $core_period}]
   set shift_period [expr {4 * $core_period}]
-  for {set level 0} {$level < 9} {incr level} {
-    set phase [expr {$level == 0 ? 0 : ($level - 1) % 4}]
-    set bits [lmap chain {0 1 2 3 4 5 6 7} {expr {8 * $level + $chain}}]
+  for {set scan_group 0} {$scan_group < 9} {incr scan_group} {
+    set phase [expr {$scan_group == 0 ? 0 : ($scan_group - 1) % 4}]
+    set bits [lmap chain {0 1 2 3 4 5 6 7} {expr {8 * $scan_group + $chain}}]
     set scan_inputs [get_ports [lmap bit $bits {string cat "scan_in\[" $bit "\]"}]]
     set scan_outputs [get_ports [lmap bit $bits {string cat "scan_out\[" $bit "\]"}]]
     set tester shift_ph${phase}_tester
