@@ -654,3 +654,67 @@ database, with the make file's command line, since the make file's stamps
 would have rebuilt the top from its floorplan for the constraint changes
 that came after run 20 was placed. The final stage and the GDS followed the
 same way.
+
+Sign-off of run 20 with its ECO stage
+-------------------------------------
+
+The whole sign-off run on commit 7edbdfd ended FAIL. Size, equivalence and
+the synthesized netlist's gate simulation errored at once ("there is no
+file build/willow_top/synth.v"), since that netlist was copied into the
+run's checkout after the run had started; in runs of their own they pass
+(size and equivalence 2 of 2, gate simulation 24 of 24). Structure,
+crossings, power, parasitics, electrical, DRC, routing, bench, coverage and
+mutants pass, and so does clocks, whose pending row was then removed.
+
+.. code-block:: text
+
+   OPEN  slack   setup/func/SS: -0.077743 ns, u_best_select.node_score[0][47] to
+                 u_best_select.node_hyp[1][4]; 4 of 8310 endpoints miss
+                 hold/func/FF: -0.005164 ns, tap_data[361] to u_tap_capture.capture_data[361];
+                 102 of 8214 endpoints miss
+   FAIL  sdc     input_delay/shift: scan_in[0], ... [0.2789, 2.057] ns against the mean clock
+                 arrival at SS (min at most 0.889, max at least 2.667)
+   OPEN  ir      drop/VDD 6.0846 %, drop/VSS 6.3761 % (at most 2)
+   OPEN  lvs     wells: 3632 n-wells reach no tap
+
+The shift workload now takes its power over the fill window (2,616 to
+9,728 ns): 152.8 mW, and its drop passes at 2.00%. Power in acquisition is
+481.3 mW. The record check was brought up to date with ``--record`` runs of
+the groups whose figures changed. The own scripts on this database: the
+netlist scan simulation passes (5,615 core cycles at the tester window's
+edges), the flat well-tap check finds a tap contact in each of the 6,938
+n-wells, and the own drop check passes (1.51% and 1.79%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 17
+     - run 20 with its ECO stage
+   * - setup at SS
+     - -160.1 ps (19 endpoints)
+     - -77.7 ps (4 endpoints)
+   * - TNS at SS (flow's final report)
+     - -3,877 ps
+     - -132 ps
+   * - hold, worst corner
+     - -17.7 ps at FF (85 endpoints)
+     - -5.2 ps at FF (102 endpoints)
+   * - lane clock-pin spread at SS
+     - 44.1 ps
+     - 11.7 ps
+   * - lanes against the top's mean at SS
+     - +42.4 ps
+     - -44.9 ps
+   * - top register mean at SS
+     - 681.6 ps
+     - 645.2 ps
+   * - clocks check
+     - 2 misses
+     - passes
+   * - hold buffers
+     - 4,542 cells, 10.65%
+     - 4,040 cells, 10.47%
+   * - cell area
+     - 3,111.5 um2
+     - 2,813.1 um2
