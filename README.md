@@ -53,7 +53,7 @@ RTL is unchanged. Each figure below names its run.
 | lane, clock tree to GDS | lane run 18 (run 17 and a scripted ECO stage); whole sign-off run SIGNOFF PASS |
 | top, clock tree to GDS | top run 20 and its scripted ECO stage on the routed database, no router marker |
 | top sign-off run | SIGNOFF FAIL on top run 20 with its ECO stage: size, equivalence and gate simulation errored only because the synthesized netlist had not yet been copied into the run's checkout, and pass in runs of their own; the clocks check passes and its pending row is gone; slack, the scan port budgets against the mean arrival, wells (tool) and drop (tool) are in signoff/pending; the record check is brought up to date by a `--record` run |
-| hand-off views | `make handoff` written (views, record, manifest); last run on lane run 18 and top run 17, not yet on top run 20 |
+| hand-off views | `make handoff` on lane run 18 and top run 20 with its ECO stage: 46 files (GDS, LEF, Liberty for 3 modes x 3 corners, netlists, SPEF for 3 corners, SDC by mode, the sign-off record and a manifest); no Liberty view is marked as an estimate, since no port path passes an SRAM |
 | scan and BIST netlist simulations | top scan: passes on top run 20 with its ECO stage (5,615 core cycles, at the tester window's edges); lane scan and BIST: pass on lane run 18; BIST of all 48 SRAMs through the top's ring on the top's netlist: not run |
 | flat timing, own figures | run on lane run 18 and top run 20 with its ECO stage (runs/figures.rst) |
 | top drop, own check | `make top-ir` passes on top run 20 with its ECO stage (1.51% VDD, 1.79% VSS in acquisition) |
