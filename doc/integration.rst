@@ -7,9 +7,10 @@ Chip integration receives ``willow_top`` as one hard block of 180.144 x
 returns the decision on its east edge and is configured through the
 register ring.
 
-The figures below come from lane run 18 and top run 17, both built from an
-empty build folder on the flow of commit 9c5c78b, and from their sign-off
-runs. Each table names its run. The design is not signed off (see Open
+The figures below come from lane run 18, built on the flow of commit
+9c5c78b, and top run 20 with its ECO stage, built on the flow of commits
+d97446e and 7edbdfd, and from their sign-off runs. Each table names its
+run. The design is not signed off (see Open
 items), and every figure will be taken again from the release run.
 
 Outline and pins
@@ -134,13 +135,13 @@ pin is therefore a sink with the insertion delay below behind it, and the
 chip's registers that drive the taps and take the decision must be
 balanced to that arrival.
 
-The insertion delay from the ``clk`` pin to the top's 3,814 registers is:
+The insertion delay from the ``clk`` pin to the top's 3,701 registers is:
 
 ======= ================== ================== ===========
 figure  SS                 FF                 run
 ======= ================== ================== ===========
-mean    681.5 ps           396.0 ps           top run 17
-range   306.1 to 749.2 ps  180.8 to 438.7 ps  top run 17
+mean    645.2 ps           377.8 ps           top run 20
+range   62.5 to 722.7 ps   35.0 to 417.3 ps   top run 20
 ======= ================== ================== ===========
 
 Both resets are active low and asynchronous at the pins. Each level
@@ -225,11 +226,11 @@ Test
 ----
 
 The block has full mux-D scan with 72 chains and no compression. The top's
-own registers form chains 0 to 7 (470 and 471 flops, 2 lockup latches), and
+own registers form chains 0 to 7 (454 and 455 flops), and
 lane ``i`` forms chains ``8*(i+1)`` to ``8*(i+1) + 7`` (seven of 431 flops and
-one of 432, 11 lockup latches). The chains invert, because the scan flops
+one of 432). The chains invert, because the scan flops
 have a QN output only. The lengths are those of the final netlists of lane
-run 18 and top run 17 (Netlist simulation, section Results).
+run 18 and top run 20 with its ECO stage.
 
 A test session runs as follows.
 
@@ -277,12 +278,12 @@ SRAM counts 1.6 mW in function and 0.2 mW in shift.
 =============================== ======== ========= ===========================
 workload                        top      each lane run
 =============================== ======== ========= ===========================
-sustained acquisition           480.1 mW 58.3 mW   top run 17, lane run 18
-full-rate shift with LFSR fill  152.9 mW 18.2 mW   top run 17, lane run 18,
+sustained acquisition           481.3 mW 58.3 mW   top run 20, lane run 18
+full-rate shift with LFSR fill  152.8 mW 18.2 mW   top run 20, lane run 18,
                                                    shift runs
 =============================== ======== ========= ===========================
 
-Acquisition is the heavier workload, 600.1 mW at 1.25 times. The
+Acquisition is the heavier workload, 601.7 mW at 1.25 times. The
 specification allows 3% of static drop per rail at 1.25 times the heavier
 workload, which is 2.4% at the workload's own power. We gave 0.4% to the
 lane and 2.0% to the top. That uses the whole 3%, so no share of it is left
@@ -295,10 +296,10 @@ The measured drops leave some room.
 drop in acquisition                 VDD     VSS     source
 =================================== ======= ======= ==========================
 lane                                0.35%   0.35%   lane run 18, sign-off
-top, own check (``make top-ir``)    1.51%   1.79%   top run 17
+top, own check (``make top-ir``)    1.51%   1.79%   top run 20
 levels added, at 1.25 times         2.33%   2.67%   Figures
 left of the 3% at 1.25 times        0.67%   0.33%
-top, sign-off's point feeds         6.08%   6.37%   top run 17, sign-off
+top, sign-off's point feeds         6.08%   6.38%   top run 20, sign-off
 =================================== ======= ======= ==========================
 
 Sign-off's own check feeds each lane's current at one point per strap and
@@ -343,7 +344,7 @@ manifest with each file's size and sha256.
 
 The SRAM has a typical view only. A timing model is marked as an estimate,
 by a comment line at the top of its ``.lib``, where a path from or to a port
-passes an SRAM. On lane run 18 and top run 17 no such path exists, because
+passes an SRAM. On lane run 18 and top run 20 no such path exists, because
 the lane registers every port at its edge, so no model carries the mark.
 The slack and power figures inside the lane do rest on that view and are
 estimates. The kit has one extraction rule set, so the three SPEF files of
@@ -352,21 +353,20 @@ a level hold the same parasitics.
 Open items
 ----------
 
-These stand in the sign-off's pending list for top run 17, or fail in
-Figures. The lane passes its sign-off.
+These stand in the sign-off's pending list for top run 20 with its ECO
+stage, or fail in Figures. The lane passes its sign-off.
 
-- Setup misses by 160.1 ps at SS on the sum gate's enable, by 111.4 ps on 22
-  ``scan_out`` ports and by 82.8 ps inside the best-offset select.
-- Hold misses by 17.7 ps at FF on 85 capture-to-retime paths of the taps.
-  Hold buffers are 10.65% of the top's cell area against 8%.
-- The decision port's register sits 47.5 ps after the mean of the port
-  registers (44.45 ps allowed), and four clock pins reach 60.7 ps of slew at
-  TT (60 ps allowed).
-- Sign-off's drop check reads 6.08% and 6.37% with its point feeds, where
+- Setup misses by 77.7 ps at SS on 4 endpoints inside the best-offset
+  select, from the skew between two gate copies.
+- Hold misses by 5.2 ps at FF on 102 tap inputs. Hold buffers are 10.47% of
+  the top's cell area against 8%.
+- The lanes' registers sit 44.9 ps before the mean of the top's registers at
+  SS (30 ps allowed); the eight lane clock pins are within 11.7 ps.
+- Flat hold at FF misses by 19.0 ps in function, on paths into the lanes.
+- The scan port budgets in shift count from the ``clk`` edge at the port,
+  where sign-off counts every budget from the mean clock arrival (0.610 ns
+  at SS); the scan ports' timing itself passes.
+- Sign-off's drop check reads 6.08% and 6.38% with its point feeds, where
   our own check passes (Power and drop).
 - Sign-off's well check counts the lanes' own n-wells as untapped at the top.
   Our flat check finds a tap in every n-well of the top's GDS.
-- The eight lanes' clock pins spread 44.1 ps at SS against our 30 ps.
-- Flat timing in shift misses by 251.0 ps from the ``scan_fill`` port to a
-  lane's chain head, because the lane does not register ``scan_fill`` at its
-  edge.
