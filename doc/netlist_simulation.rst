@@ -97,6 +97,16 @@ the plusargs in ``designs/willow_lane.json``. The script adds a
 ``bist_fault`` run with a stuck bit in each SRAM that the bench's runs leave
 out, so every SRAM's fail flag is seen on the netlist.
 
+At the top, ``make netsim-top-bist`` compiles the top bench with Verilator
+against the top's final netlist, eight instances of the lane's final
+netlist, the SRAM model and the cell models, and runs the bench's two
+``bist`` runs. Every lane's BIST is started and read through the top's ring
+ports. One run holds SRAM 1 faulty in every lane and the other SRAM 4 of
+lane 5, so every one of the 48 SRAMs passes in one run and its fail flag is
+seen in the other or in the lane's own runs. Both pass on top run 20 with
+its ECO stage and lane run 18. A run whose fault path names no SRAM fails
+("lane 0 BIST_FAIL reads 00, expected 02").
+
 Registers out of the chains
 ---------------------------
 

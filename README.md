@@ -54,7 +54,7 @@ RTL is unchanged. Each figure below names its run.
 | top, clock tree to GDS | top run 20 and its scripted ECO stage on the routed database, no router marker |
 | top sign-off run | SIGNOFF FAIL on top run 20 with its ECO stage: size, equivalence and gate simulation errored only because the synthesized netlist had not yet been copied into the run's checkout, and pass in runs of their own; the clocks check passes and its pending row is gone; slack, the scan port budgets against the mean arrival, wells (tool) and drop (tool) are in signoff/pending; the record check is brought up to date by a `--record` run |
 | hand-off views | `make handoff` on lane run 18 and top run 20 with its ECO stage: 46 files (GDS, LEF, Liberty for 3 modes x 3 corners, netlists, SPEF for 3 corners, SDC by mode, the sign-off record and a manifest); no Liberty view is marked as an estimate, since no port path passes an SRAM |
-| scan and BIST netlist simulations | top scan: passes on top run 20 with its ECO stage (5,615 core cycles, at the tester window's edges); lane scan and BIST: pass on lane run 18; BIST of all 48 SRAMs through the top's ring on the top's netlist: not run |
+| scan and BIST netlist simulations | top scan: passes on top run 20 with its ECO stage (5,615 core cycles, at the tester window's edges); lane scan and BIST: pass on lane run 18; BIST of all 48 SRAMs through the top's ring ports on the top's and the lanes' final netlists (`make netsim-top-bist`): both runs pass |
 | flat timing, own figures | run on lane run 18 and top run 20 with its ECO stage (runs/figures.rst) |
 | top drop, own check | `make top-ir` passes on top run 20 with its ECO stage (1.51% VDD, 1.79% VSS in acquisition) |
 | release 1.0 | not named: the design is not signed off |
@@ -106,7 +106,7 @@ read_slang, OpenROAD and OpenROAD-flow-scripts with the asap7 platform in
 | `make -j2 signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each level (acquisition, then the drop of the shift workload), hand-off views, netlist simulations, the well-tap and drop checks and the figures; the lane's sign-off runs beside the top's flow |
 | `make lane-gds`, `make top-gds` | each level's flow to GDS |
 | `make handoff` | hand-off views of both levels with their sign-off record and a manifest under build/handoff, from the routed lane and top of one build, after both sign-off runs |
-| `make netsim-lane`, `make netsim-top` | scan, capture and BIST simulations of the final netlists |
+| `make netsim-lane`, `make netsim-top`, `make netsim-top-bist` | scan, capture and BIST simulations of the final netlists; the last runs every lane's BIST through the top's ring ports |
 | `make figures`, `make flat-timing` | the figures that sign-off does not measure, and flat timing in sta |
 | `make top-ir`, `make top-ir-self-test` | the project's own static drop check of the routed top, with each lane's current along its straps, and its check on bad inputs |
 | `make top-bumps` | regenerate the top's bump feed points and fail on any difference |
@@ -204,5 +204,3 @@ the tree and the router repeat their results only at one count.
   arrives from the top's synchronizer. Only the benches' random-state runs
   cover that window.
 - The four-state reset check sees an unknown only where it reaches a port.
-- The BIST of every SRAM has been simulated on the lane's final netlist,
-  not through the top's ring on the top's final netlist.
