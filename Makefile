@@ -49,7 +49,7 @@ mutants:
 SIGNOFF_MARKS = build/signoff/marks
 .PHONY: signoff-lane signoff-top
 signoff: signoff-lane signoff-top
-	$(MAKE) xcheck netsim-lane netsim-top well-taps
+	$(MAKE) xcheck netsim-lane netsim-top netsim-top-bist well-taps
 	$(MAKE) handoff || touch $(SIGNOFF_MARKS)/handoff
 	$(MAKE) top-ir || touch $(SIGNOFF_MARKS)/top-ir
 	$(MAKE) figures || touch $(SIGNOFF_MARKS)/figures
