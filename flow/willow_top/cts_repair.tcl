@@ -27,9 +27,7 @@ repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal -verbo
 # it stays capped and in a catch, and the flow goes on with what is left,
 # which the reports list. The cap is 12% of the instances, since the tap
 # inputs alone can take two buffers each.
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 12 -verbose} message]} {
-  puts "hold repair stopped: $message"
-}
+repair_hold 10 12
 global_connect
 
 # LEGALIZE

@@ -44,8 +44,9 @@ eco_report {eco before}
 # SLEW AND HOLD
 # The routed wires of top run 20 took 8 pins to 0.404 ns of slew against
 # 0.32 ns at SS, though repair had kept a 20% margin on the estimate. Hold
-# is repaired with the margin of the stages before less the difference that
-# extraction already removes.
+# is repaired with a 15 ps margin: with 5 ps, top run 20's sign-off still
+# read -5.2 ps at FF on 102 tap inputs, 10.2 ps below the flow's own
+# extraction.
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
@@ -54,7 +55,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 5 -verbose
+repair_hold 15 12
 global_connect
 detailed_placement
 check_placement -verbose

@@ -13,6 +13,23 @@ pin_access
 global_route -verbose -resistance_aware -congestion_report_file build/willow_top/reports/global_route_congestion.rpt
 estimate_parasitics -global_routing
 
+# CLOCK BALANCE
+# The tree stage balanced the groups on placement parasitics; here the same
+# steps run again on the global routes (flow/willow_top/balance.tcl), at
+# SS, and only add buffers where a group came out early.
+source flow/willow_top/balance.tcl
+set ::balance_corner slow
+proc settle {} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+global_route -start_incremental
+balance_clock [read_lane_insertion]
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # REPAIR
 # The slew margin covers the routed wires' excess over the estimate: top
 # run 15 ended with 29 repeater inputs on the lanes' scan_out wires at up to
@@ -29,9 +46,7 @@ repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal -verbo
 # it stays capped and in a catch, and the flow goes on with what is left,
 # which the reports list. The cap is 12% of the instances, since the tap
 # inputs alone can take two buffers each.
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 12 -verbose} message]} {
-  puts "hold repair stopped: $message"
-}
+repair_hold 10 12
 global_connect
 global_route -start_incremental
 detailed_placement

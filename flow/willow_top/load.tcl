@@ -38,5 +38,35 @@ if {[info exists ::env(TOP_IN)]} {
     set_propagated_clock [all_clocks]
   }
   source $platform/setRC.tcl
+  # Clock nets route on M4 to M7 (19 to 12 mohm/um), and the platform's
+  # clock estimate of 51 mohm/um made every long clock wire about 2.7 times
+  # too slow on placement parasitics: the tree balanced on it came out
+  # 133 ps apart between two copies at global route in top run 20.
+  set_wire_rc -clock -layer M5
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL*}
+}
+
+# HOLD REPAIR
+# Repair takes one hold buffer, the one with the most delay for its area.
+# The platform bars the HB delay cells with every *xp* cell; they are freed
+# for a first pass and barred again for a second, which takes the ordinary
+# buffers where a delay cell would break setup (the tap inputs). On top run
+# 20's tree database the two passes took 163.0 um2 (1,121 delay cells and
+# 667 buffers) where buffers alone took 203.4 um2 (2,790), with the same
+# hold slack. Repair stopped with RSZ-3009 on the 1.08 ns tree of top run
+# 13, so each pass is capped and in a catch, and the flow goes on with what
+# is left, which the reports list.
+proc repair_hold {margin cap} {
+  set delay_cells [get_lib_cells {HB*xp67_ASAP7*}]
+  if {![llength $delay_cells]} {
+    error "no HB delay cells loaded"
+  }
+  unset_dont_use $delay_cells
+  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $cap -verbose} message]} {
+    puts "hold repair with delay cells stopped: $message"
+  }
+  set_dont_use $delay_cells
+  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $cap -verbose} message]} {
+    puts "hold repair stopped: $message"
+  }
 }
