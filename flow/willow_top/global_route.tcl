@@ -28,6 +28,9 @@ proc settle {} {
 global_route -start_incremental
 balance_clock [read_lane_insertion]
 global_route -end_incremental
+# Repair after the incremental rounds stopped with EST-0104 (inconsistent
+# parasitics state), so the design is routed again from the start.
+global_route -verbose -resistance_aware -congestion_report_file build/willow_top/reports/global_route_congestion.rpt
 estimate_parasitics -global_routing
 
 # REPAIR
