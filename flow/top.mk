@@ -116,11 +116,12 @@ $(eval $(call top_stage,8_scan_stitch,scan_stitch,$(TOP_BUILD)/7_global_place.od
 $(eval $(call top_stage,9_detail_place,detail_place,$(TOP_BUILD)/8_scan_stitch.odb))
 
 # The tree is built at SS alone, and from its repair on both corners are
-# loaded together. The global route stage balances the clock again on the
-# global routes.
+# loaded together. The clock balance stage balances the clock again on the
+# global routes, and the global route stage routes again and repairs.
 $(eval $(call top_stage,10_cts,cts,$(TOP_BUILD)/9_detail_place.odb,TOP_LANE_INSERTION=$(TOP_LANE_INSERTION),$(TOP_LANE_INSERTION) $(TOP_FLOW)/balance.tcl))
 $(eval $(call top_stage,11_cts_repair,cts_repair,$(TOP_BUILD)/10_cts.odb,TOP_CORNER=both TOP_TREE=1))
-$(eval $(call top_stage,12_global_route,global_route,$(TOP_BUILD)/11_cts_repair.odb,TOP_CORNER=both TOP_TREE=1 TOP_LANE_INSERTION=$(TOP_LANE_INSERTION),$(TOP_LANE_INSERTION) $(TOP_FLOW)/balance.tcl))
+$(eval $(call top_stage,12_clock_balance,clock_balance,$(TOP_BUILD)/11_cts_repair.odb,TOP_CORNER=both TOP_TREE=1 TOP_LANE_INSERTION=$(TOP_LANE_INSERTION),$(TOP_LANE_INSERTION) $(TOP_FLOW)/balance.tcl))
+$(eval $(call top_stage,12_global_route,global_route,$(TOP_BUILD)/12_clock_balance.odb,TOP_CORNER=both TOP_TREE=1))
 $(eval $(call top_stage,13_detail_route,detail_route,$(TOP_BUILD)/12_global_route.odb,TOP_CORNER=both TOP_TREE=1))
 $(eval $(call top_stage,13_eco,eco,$(TOP_BUILD)/13_detail_route.odb,TOP_CORNER=both TOP_TREE=1,$(TOP_FLOW)/eco_extract.tcl))
 $(eval $(call top_stage,14_final,final,$(TOP_BUILD)/13_eco.odb,TOP_CORNER=both TOP_TREE=1))

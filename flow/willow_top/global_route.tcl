@@ -13,26 +13,6 @@ pin_access
 global_route -verbose -resistance_aware -congestion_report_file build/willow_top/reports/global_route_congestion.rpt
 estimate_parasitics -global_routing
 
-# CLOCK BALANCE
-# The tree stage balanced the groups on placement parasitics; here the same
-# steps run again on the global routes (flow/willow_top/balance.tcl), at
-# SS, and only add buffers where a group came out early.
-source flow/willow_top/balance.tcl
-set ::balance_corner slow
-proc settle {} {
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-}
-global_route -start_incremental
-balance_clock [read_lane_insertion]
-global_route -end_incremental
-# Repair after the incremental rounds stopped with EST-0104 (inconsistent
-# parasitics state), so the design is routed again from the start.
-global_route -verbose -resistance_aware -congestion_report_file build/willow_top/reports/global_route_congestion.rpt
-estimate_parasitics -global_routing
-
 # REPAIR
 # The slew margin covers the routed wires' excess over the estimate: top
 # run 15 ended with 29 repeater inputs on the lanes' scan_out wires at up to
