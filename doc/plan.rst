@@ -641,6 +641,23 @@ scale differently from SS to FF. A register behind a long chain is therefore
 relatively earlier at FF than one behind a long wire, which the hold repair
 makes up.
 
+The chains are set twice. The tree stage sets them on placement
+parasitics, with the clock wires estimated as M5, the middle of the M4 to M7
+that they route on. A stage after it routes the design globally and runs
+the same steps again on the global routes, at SS; each step only adds
+buffers, so it adds what the first estimate missed. Top run 20 set them
+once, with the platform's clock wire estimate of 51 mohm/um (M4 to M7 have
+12 to 20): the registers of top copies r10 and r11 stood 4 ps apart at the
+tree stage, 133 ps apart at global route and 145 ps apart once routed, and
+the best-offset select missed setup by 77.7 ps at sign-off.
+
+Hold repair takes the HB delay cells first and ordinary buffers second,
+for the paths where a delay cell would break setup (the tap inputs). A
+delay cell gives more delay for its area than a buffer, and the hold
+buffers are bounded at 8% of cell area. On top run 20's tree database the
+two passes took 163.0 um2 where buffers alone took 203.4 um2, with the same
+hold slack at both corners.
+
 Test
 ----
 

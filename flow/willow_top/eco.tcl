@@ -44,9 +44,12 @@ eco_report {eco before}
 # SLEW AND HOLD
 # The routed wires of top run 20 took 8 pins to 0.404 ns of slew against
 # 0.32 ns at SS, though repair had kept a 20% margin on the estimate. Hold
-# is repaired with a 15 ps margin: with 5 ps, top run 20's sign-off still
-# read -5.2 ps at FF on 102 tap inputs, 10.2 ps below the flow's own
-# extraction.
+# is repaired with the 5 ps margin of top run 20. Its sign-off still read
+# -5.2 ps at FF on 102 tap inputs, 10.2 ps below the flow's own extraction,
+# so in this session alone the tap capture flops take 10 ps more hold
+# uncertainty than the clock's 8 ps. A wider margin everywhere would take
+# every endpoint that repair left near its margin (213 endpoints missed 5 ps
+# before run 20's ECO stage).
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
@@ -55,7 +58,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 repair_design -slew_margin 10 -cap_margin 10
-repair_hold 15 12
+set_clock_uncertainty -hold 18 [get_pins u_tap_capture.capture*/CLK]
+repair_hold 5 12
 global_connect
 detailed_placement
 check_placement -verbose
