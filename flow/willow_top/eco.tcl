@@ -58,6 +58,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 repair_design -slew_margin 10 -cap_margin 10
+# Setup: the best-offset select's paths run between two gate copies, whose
+# routed trees part at the row node, and top run 21 missed by 40.3 ps there
+# once routed where global route read -2.6 ps. The data path is repaired on
+# the extracted wires, with the margin of the stages before.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 set_clock_uncertainty -hold 18 [get_pins u_tap_capture.capture*/CLK]
 repair_hold 5 12
 global_connect
