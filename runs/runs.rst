@@ -328,4 +328,14 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 0
      - 2,813.1
-     - current; ECO stage on the routed database: nets renamed, slew and hold repaired (294 cells); setup in the best-offset select, tap-input hold -5.2 ps at FF, 10.5% hold buffers
+     - ECO stage on the routed database: nets renamed, slew and hold repaired (294 cells); setup in the best-offset select, tap-input hold -5.2 ps at FF, 10.5% hold buffers
+   * - top
+     - 21 + ECO
+     - GDS, whole sign-off (partial at this record)
+     - -62.1
+     - -290
+     - -0.6 (FF)
+     - 0
+     - 0
+     - 2,791.9
+     - current; clock estimate on M5, balance again on the global routes (lanes +3.7 ps of the top mean), HB delay cells for hold (9.35%), ECO setup repair; best-offset select setup, 3 slew pins at up to 0.405 ns

@@ -718,3 +718,75 @@ n-wells, and the own drop check passes (1.51% and 1.79%).
    * - cell area
      - 3,111.5 um2
      - 2,813.1 um2
+
+Run 21: the clock balanced again on the global routes, delay cells for hold
+---------------------------------------------------------------------------
+
+Top run 21 is the flow of commit b4bbbc2 on lane run 18, from the floorplan
+on (the clock estimate in flow/willow_top/load.tcl changed every stage's
+inputs), built with ``make top-gds`` in a separate checkout whose build
+folder held lane run 18 and top run 20's synthesized netlist. It changes
+three things, each with a run 20 reading as its reason:
+
+- Clock wires are estimated as M5 (19.3 mohm/um) on placement parasitics,
+  in place of the platform's 51.4 mohm/um; they route on M4 to M7.
+- A new stage, 12_clock_balance, routes globally and runs the tree stage's
+  balance steps (now in flow/willow_top/balance.tcl) again on the global
+  routes at SS. The global route stage then routes again and repairs.
+  Repair in the same session as the new buffers stopped with EST-0104
+  (inconsistent parasitics state) twice, hence the stage of its own.
+- Hold repair frees the HB delay cells for a first pass and bars them again
+  for a second (``repair_hold`` in load.tcl). On run 20's tree database the
+  two passes took 163.0 um2 where buffers alone took 203.4 um2.
+
+At the tree stage the top's registers sat at 582.5 ps mean (645.2 ps in run
+20) and the lanes' registers at 565.0 ps, so no row chain was needed. The
+tree repair took 1,874 hold cells (188.2 um2, 7.0% of 2,686.0 um2). The
+balance stage on the global routes added 14 buffers in front of copies, 2
+in front of the free registers and one in front of each row's lane gates:
+
+.. code-block:: text
+
+   copies, round 0: 12 pad buffers
+   copies, round 1: 2 pad buffers
+   rows, round 0: lanes' registers 564.6 ps, top registers 609.3 ps, -1 pad buffers a row
+   rows, round 1: lanes' registers 599.1 ps, top registers 606.0 ps, 0 pad buffers a row
+
+At global route setup was -2.6 ps at SS (one tap-valid input), hold +11.8
+ps at SS and +10.0 ps at FF, and the hold cells were 2,150 (212.1 um2,
+7.74%). Once routed and extracted, the lanes' registers sat at 584.5 ps
+against the top's 581.1 ps, and the lane clock pins at 333.0 to 356.1 ps.
+Setup was -40.3 ps in the best-offset select again. The registers of the
+two copies are balanced on their midway arrivals (r10's sum registers at
+606.4 ps, r11's at 586.5 ps), but the path from ``node_score`` under copy
+r10 to ``node_hyp`` under copy r11 parts from its capture clock at the row
+node and pays the 5% derates on about 400 ps of unshared tree on each side:
+launch at 658.9 ps late, capture at 546.6 ps early.
+
+The ECO stage was started three times. With a 15 ps hold margin everywhere
+it found 950 endpoints and took 1,048 hold cells, and it was stopped by
+hand. The stage then kept the 5 ps margin and gave the 776 tap capture
+flops 10 ps more hold uncertainty in its own session; it was stopped again
+to add setup repair on the extracted wires before hold repair. The third
+run repaired setup to -2.6 ps on its estimate (4 resized cells) and hold
+with 273 delay cells and 287 buffers, and the router ended with no marker.
+Once rerouted and extracted, the best-offset select read -62.1 ps: the
+clocks were unchanged (launch 659.3 ps, capture 546.6 ps), and the data
+path came out 21 ps slower than the repair's estimate.
+
+.. code-block:: text
+
+   eco before slow setup worst slack -40.3 ps
+   eco before slow hold worst slack -21.6 ps
+   eco before fast hold worst slack -13.8 ps
+   eco after slow setup worst slack -62.1 ps
+   eco after slow hold worst slack -0.5 ps
+   eco after fast hold worst slack 1.1 ps
+
+Hold cells at the end: 2,710 (261.0 um2 of 2,791.9 um2, 9.35%). The setup
+miss in the best-offset select has now had three attempts (the tree of run
+20, the balance on the global routes and the ECO's setup repair); it stays
+listed, and its cause is the unshared tree between two gate copies on a
+780 ps data path. The fix left is in the design: the select's levels under
+one gate copy, or a pipeline stage within the decision latency (8 of 11
+cycles).

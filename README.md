@@ -23,6 +23,22 @@ ends in SIGNOFF PASS. The design as a whole is **not signed off**. The top
 (top run 20 with its ECO stage, on lane run 18) is routed to GDS, and its
 whole sign-off run lists its misses in signoff/pending.
 
+Top run 21, on the flow of commit b4bbbc2 (the current flow), is the
+newest routed top: clock wires estimated as M5, the clock balanced again on
+the global routes, hold repaired with the HB delay cells first, and setup
+repair in the ECO stage. Its whole sign-off run had not ended when this
+commit was written. Its finished checks: slack open at -62.1 ps setup on
+11 endpoints in the best-offset select and -0.6 ps hold at FF; slew fails
+on 3 pins (up to 0.405 ns against 0.32 ns); wells (tool) as before; size,
+structure, placement, design, crossings, parasitics, corners, equivalence,
+grid, macros, coverage, power and bench pass. Its hold cells are 9.35% of
+cell area (2,710 cells, 261.0 um2) against 10.47% in run 20, the lanes'
+registers sit 3.7 ps after the top's mean at SS on the flow's extraction
+(-44.9 ps in run 20), and `make top-ir` passes (1.51% VDD, 1.79% VSS).
+Its figures, netlist simulations and hand-off views have not been run
+yet; the table below still gives run 20 with its ECO stage, and
+runs/willow_top_layout.rst (Run 21) has the record.
+
 Lane run 18 was built on the flow of commit 9c5c78b and top run 20 on the
 flow of commit d97446e. Top run 20's whole sign-off run before its ECO
 stage used commit a7ea1c7. Its ECO stage, final stage and GDS, the whole
