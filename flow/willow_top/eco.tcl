@@ -21,6 +21,18 @@ foreach net [$block getNets] {
 }
 
 # PARASITICS
+# The routed nets take the extracted parasitics, and the nets that repair
+# adds or changes take the global route's estimate. Without that estimate
+# the new nets had none: top run 21's ECO stage put a BUFx2 before 163 um of
+# wire on a scan_out net, which reached 0.405 ns of slew once routed, and
+# its setup repair read the best-offset select's new nets as bare pins (the
+# path came out 21 ps slower once routed). So the incremental global route
+# starts first, its estimate is made for every net, and the extraction then
+# replaces it on the nets that it covers.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+estimate_parasitics -global_routing
 # Extraction runs in a session of its own, since in this one it dropped the
 # router's patches and the router then found 400,000 violations.
 exec env TOP_IN=$::env(TOP_IN) TOP_SPEF=build/willow_top/eco_before.spef [info nameofexecutable] -exit -no_init \
@@ -43,21 +55,20 @@ eco_report {eco before}
 
 # SLEW AND HOLD
 # The routed wires of top run 20 took 8 pins to 0.404 ns of slew against
-# 0.32 ns at SS, though repair had kept a 20% margin on the estimate. Hold
+# 0.32 ns at SS, though repair had kept a 20% margin on the estimate, and
+# top run 21 had 27 pins over before its ECO stage. Repair here keeps the
+# margin and the 180 um wire limit of the stages before. Hold
 # is repaired with the 5 ps margin of top run 20. Its sign-off still read
 # -5.2 ps at FF on 102 tap inputs, 10.2 ps below the flow's own extraction,
 # so in this session alone the tap capture flops take 10 ps more hold
 # uncertainty than the clock's 8 ps. A wider margin everywhere would take
 # every endpoint that repair left near its margin (213 endpoints missed 5 ps
 # before run 20's ECO stage).
-set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 180
 # Setup: the best-offset select's paths run between two gate copies, whose
 # routed trees part at the row node, and top run 21 missed by 40.3 ps there
 # once routed where global route read -2.6 ps. The data path is repaired on
