@@ -47,44 +47,14 @@ proc gate_region {x y} {
 # Splits the gate's sinks by region. in_nets maps a region to the clock net
 # that the region's copy takes (the gate's own input where it is empty).
 # A sink whose instance matches apart gets a copy of its own in its region.
-# The sinks whose instances match any pattern of together all stay in the
-# region that holds the most of them.
-proc match_any {patterns name} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-proc clone_gate {gate_inst in_nets {apart ""} {together {}}} {
+proc clone_gate {gate_inst in_nets {apart ""}} {
   set block [ord::get_db_block]
   set out_net [[$gate_inst findITerm GCLK] getNet]
-  set votes [dict create]
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isInputSignal] && [match_any $together [[$iterm getInst] getName]]} {
-      lassign [$iterm getAvgXY] found x y
-      dict incr votes [gate_region $x $y]
-    }
-  }
-  set together_region ""
-  dict for {region count} $votes {
-    if {$together_region eq "" || $count > [dict get $votes $together_region]} {
-      set together_region $region
-    }
-  }
-  if {$together_region ne ""} {
-    puts [format "together: %d sinks in %d regions, kept in region %s" \
-      [tcl::mathop::+ {*}[dict values $votes]] [dict size $votes] $together_region]
-  }
   set groups [dict create]
   foreach iterm [$out_net getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [$iterm getAvgXY] found x y
     set region [gate_region $x $y]
-    if {[match_any $together [[$iterm getInst] getName]]} {
-      set region $together_region
-    }
     if {$apart ne "" && [string match $apart [[$iterm getInst] getName]]} {
       append region _apart
     }
@@ -166,13 +136,7 @@ foreach region [dict keys $sum_regions] {
 # lanes late, and missed hold at FF by up to 41 ps (1,611 of top run 19's
 # 4,088 hold buffers were theirs). They get copies of their own, clocked
 # CAPTURE_LEAD ps ahead; their setup from the lanes had over 600 ps.
-# The best-offset select and the sum registers that feed it stay under one
-# copy: top run 21 placed them over regions 10, 11 and 19, and its routed
-# paths between those copies missed setup by up to 62.1 ps at SS, since the
-# launching and the capturing branch parted at the row node and paid the
-# derates on about 400 ps of tree each. Their data paths have no slack to
-# spare for that, and the select's paths to the decision port had 384 ps.
-clone_gate $sum_gate $sum_inputs u_lane_sum.capture_* {u_best_select.* u_lane_sum.out_*}
+clone_gate $sum_gate $sum_inputs u_lane_sum.capture_*
 
 # SUM GATE ENABLE
 # Each sum gate copy takes its enable from a copy of the enable register

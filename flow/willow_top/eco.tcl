@@ -21,18 +21,6 @@ foreach net [$block getNets] {
 }
 
 # PARASITICS
-# The routed nets take the extracted parasitics, and the nets that repair
-# adds or changes take the global route's estimate. Without that estimate
-# the new nets had none: top run 21's ECO stage put a BUFx2 before 163 um of
-# wire on a scan_out net, which reached 0.405 ns of slew once routed, and
-# its setup repair read the best-offset select's new nets as bare pins (the
-# path came out 21 ps slower once routed). So the incremental global route
-# starts first, its estimate is made for every net, and the extraction then
-# replaces it on the nets that it covers.
-set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
-estimate_parasitics -global_routing
 # Extraction runs in a session of its own, since in this one it dropped the
 # router's patches and the router then found 400,000 violations.
 exec env TOP_IN=$::env(TOP_IN) TOP_SPEF=build/willow_top/eco_before.spef [info nameofexecutable] -exit -no_init \
@@ -64,11 +52,24 @@ eco_report {eco before}
 # uncertainty than the clock's 8 ps. A wider margin everywhere would take
 # every endpoint that repair left near its margin (213 endpoints missed 5 ps
 # before run 20's ECO stage).
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
+# The nets that repair adds here have no parasitics until they are routed,
+# so repair reads them as bare pins: top run 21's ECO stage put a BUFx2
+# before 163 um of wire on a scan_out net, which reached 0.405 ns of slew
+# once routed. Repair takes no buffer under x4 here. (Estimating the new
+# nets from placement or the global route, with the extraction on the
+# rest, stopped hold repair: on top run 21's routed database it kept 10
+# hold buffers for 516 endpoints.)
+set weak_buffers [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}]
+set_dont_use $weak_buffers
 repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 180
+unset_dont_use $weak_buffers
 # Setup: the best-offset select's paths run between two gate copies, whose
 # routed trees part at the row node, and top run 21 missed by 40.3 ps there
 # once routed where global route read -2.6 ps. The data path is repaired on
