@@ -306,4 +306,6 @@ ring reset during an acquisition         acquisition finishes; ``run`` is 0
 one round end                            capture pulses if ``scan_en`` fell
 ``scan_fill`` change taken while capture the pause restarts, and the two
 pulses are due                           pulses follow its end
+read and write of one SRAM row on one    never made by the fold or the BIST,
+edge                                     because the macro gives no word
 ======================================== ===================================

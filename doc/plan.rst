@@ -237,6 +237,12 @@ mismatching read. The result is readable through the ring once ``bist_done``
 is set. The BIST leaves the SRAM contents undefined for the next acquisition,
 which needs no clear pass.
 
+The two ports of the macro share the SRAM clock, and the kit gives no word for
+a read of the row that the write port takes on the same edge. The BIST makes
+exactly the accesses of the elements above and never reads and writes one row
+on one edge, as the fold never does. The SRAM model of the benches returns the
+stored word inverted for such a read, so that it sets the fail flag.
+
 Scan LFSR
 ~~~~~~~~~
 

@@ -43,10 +43,16 @@ module fakeregfile_128x64 (
   end
 
   // READ PORT
-  // A read and a write of one row on the same edge return the old word.
+  // The kit gives no word for a read of the row that the write port takes on the same edge (both
+  // ports share one gated clock here). The model returns the stored word inverted then, so that
+  // such a read fails any check of its data instead of passing as the old word.
   always @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= stuck && raddr_in == 7'd5 ? mem[raddr_in] | (64'd1 << stuck_bit) : mem[raddr_in];
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= ~mem[raddr_in];
+      end else begin
+        rdata_out <= stuck && raddr_in == 7'd5 ? mem[raddr_in] | (64'd1 << stuck_bit) : mem[raddr_in];
+      end
     end
   end
 
