@@ -422,11 +422,21 @@ Top mutant survivors
 
 Sign-off's mutant run of the top draws its mutants from the whole RTL, the
 lanes included, and runs the top bench on a flattened netlist of the top, in
-which the lanes' ports have no names. Two survivors break a rule of the lane
-ports that the top never passes on to its own ports. The internal checks of
-the top (``python3 tb/internal/run.py``) run the whole top bench on the RTL
-and read the lane ports, and they fail on both. They cannot run inside
-sign-off's mutant run, so both stay survivors there.
+which the lanes' ports have no names. Four mutants survived its earlier
+runs:
+
+- 19 and 92 break a rule of the lane ports that the top never passes on to
+  its own ports. The internal checks of the top (``python3
+  tb/internal/run.py``) run the whole top bench on the RTL and read the lane
+  ports, and they fail on both. They cannot run inside sign-off's mutant
+  run, so both stay survivors there.
+- 108 adds one BIST read of row 0 on the edge that writes that row. The SRAM
+  model returned the old word there, which is the word that the BIST
+  expects. The kit gives no word for such a read, so the model now returns
+  the stored word inverted, and the top bench's ``BIST_FAIL`` checks see the
+  mutant in sign-off's own run.
+- 29 cannot change any output of the lane or the top. Sign-off's proof of
+  this does not finish on the flattened top, so it stays a survivor there.
 
 We ran ``signoff run signoff/willow_top.toml --only mutants`` on commit
 754b4d3, which holds the RTL of the sum width, sum gate and ``scan_fill``
@@ -435,6 +445,14 @@ changes (16b24c6) and the top bench that drives the registered
 control logic, as on the RTL before those changes, with the same survivors
 19, 29, 92 and 108. A second run on commit aebe459, after the package lost
 its unused ``SUM_W``, gives the same result.
+
+We ran it again on commit 9a586aa, with the SRAM model that inverts a read
+that meets a write and the RTL unchanged. It catches 28 of 30 mutants over
+all modules and 19 of 20 in control logic. Mutant 108 is caught by the second
+T ``test=bist`` run, and 19, 29 and 92 still survive, as the table explains.
+A copy of the model that counts reads meeting a write found none in the 23
+runs of the two benches on the RTL as written. The benches' runs on the
+synthesized and final netlists have not been repeated with this model.
 
 .. list-table::
    :header-rows: 1
@@ -456,6 +474,24 @@ its unused ``SUM_W``, gives the same result.
      - Internal checks, lane results: T ``test=workload`` and
        ``test=backpressure`` fail with the mutant forced. The lane bench's
        hold check fails on the same change in the lane (L ``test=workload``).
+   * - 29
+     - ``bist == BIST_RUNNING`` stuck at 1 in the condition that returns
+       ``u_lane4.u_seq`` to a pending BIST when a request waits at the end of
+       a BIST. The sequencer would then take ``bist_finished`` with a request
+       waiting as a new pending BIST in any BIST state.
+     - Nothing, and no lane port either. The BIST starts only at the edge of
+       ``bist_start``, which moves the sequencer from pending to running,
+       and it stops at the edge of ``bist_finished``, which moves the
+       sequencer out of running. The core reset clears both at one edge. The
+       BIST is therefore active exactly while the sequencer is running, and
+       ``bist_finished`` is never high in another state, so the removed term
+       is true whenever the rest of the condition is.
+     - No test can see it. CI step ``bist-handshake`` proves by induction,
+       on the sequencer and the BIST with every other input free, that the
+       BIST is active exactly while the sequencer is running. It fails when
+       ``finished`` is not gated by ``active``. A miter of the same pair
+       against a copy with the mutant, run once on the RTL of commit
+       9a586aa, proved every output equal at induction length 3.
    * - 92
      - ``u_lane5.u_correlator.pair_last`` stuck at 1. Every row then ends a
        batch, so lane 5's ``res_valid`` stays high through the search
@@ -467,6 +503,22 @@ its unused ``SUM_W``, gives the same result.
        mutant forced (lanes disagree on ``res_valid``). The lane bench fails
        on the same change in the lane (L ``test=workload``, first
        ``res_valid`` 8 edges after ``seq_search_start``).
+   * - 108
+     - ``element <= 3'd5`` stuck at 1 in ``first_read`` of
+       ``u_lane3.u_mbist``. The BIST then also reads as the first operation
+       of the mask element. Every other cycle of that element already reads
+       for its second operation, so the only new access is a read of row 0
+       on the edge at which the masked write takes row 0. The BIST compares
+       that read with zeros.
+     - Nothing with the old SRAM model, which returned the old word on that
+       edge. Row 0 holds zeros from the fifth element, so the read matched.
+       With the model that returns the stored word inverted, lane 3 reads
+       0x3F in ``BIST_FAIL``.
+     - T ``test=bist`` (both runs) and ``test=backpressure`` fail with the
+       mutant made by hand in every lane, and pass on the RTL as written.
+       L ``test=bist``, both ``test=bist_fault`` runs and the BISTs of
+       ``test=gaps``, ``test=core_reset`` and ``test=ring_reset`` fail on
+       the same change.
 
 Results of the fifth routed pass
 --------------------------------

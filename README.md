@@ -63,7 +63,7 @@ RTL is unchanged. Each figure below names its run.
 | RTL | lane frozen at d652c4a; top changed after freeze (commits 25206c2, 8dbd9b0, 16b24c6), `OFFSET_LANES` = 4 |
 | lane bench, top bench (16 runs) | every run passes on RTL and on the synthesized and final netlists (lane run 18, top run 20 with its ECO stage) |
 | top internal checks | 12 runs pass (sum gate open whenever used, the 8-cycle pauses after `scan_en` and `scan_fill` changes, `scan_fill` held in function, the lanes' result ports); in CI |
-| mutants | lane 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 (survivors 19 and 92 break a lane-port rule that the top's ports do not show and the internal checks catch; 29 and 108 not examined) |
+| mutants | lane 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 on 9a586aa (survivors 19 and 92 break a lane-port rule that the top's ports do not show and the internal checks catch; 29 changes no output, which a proof in CI shows; 108 is caught since the SRAM model inverts a read that meets a write) |
 | coverage (in CI) | lane and top 100% of lines and branches |
 | four-state reset check (Icarus) | both levels pass |
 | lane, clock tree to GDS | lane run 18 (run 17 and a scripted ECO stage); whole sign-off run SIGNOFF PASS |
@@ -212,7 +212,8 @@ the tree and the router repeat their results only at one count.
 - The lane's shift and capture timing views have no arcs behind its clock
   gates, because OpenSTA passes no edge through an ICG whose SE is held.
 - Top mutant survivors 19 and 92 break a lane-port rule that the top's
-  ports do not show (doc/design_review.rst); 29 and 108 were not examined.
+  ports do not show, and 29 can change no output (Design review, Top mutant
+  survivors).
 - No scenario produces a negative correlation (doc/plan.rst, Correlation),
   so the lanes' score bits 21 and 20 are left unread at the top.
 - With both resets asserted together at their minimum lengths, a lane's
