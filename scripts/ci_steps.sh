@@ -35,7 +35,7 @@ step well-taps-self-test python3 scripts/well_taps.py --self-test
 step lane-function signoff run signoff/willow_lane.toml --only "$LANE_CHECKS" -j "$JOBS" --out build/ci/lane-function
 step top-function signoff run signoff/willow_top.toml --only "$TOP_CHECKS" -j "$JOBS" --out build/ci/top-function
 step top-internal python3 tb/internal/run.py -j "$JOBS" --out build/ci/top-internal
-step bist-handshake yosys -m slang -q -s tb/formal/bist_handshake.ys
+step bist-handshake yosys -q -s tb/formal/bist_handshake.ys
 
 # LANE FLOW THROUGH PLACEMENT
 step lane-place make lane-place
