@@ -43,9 +43,7 @@ eco_report {eco before}
 
 # SLEW AND HOLD
 # The routed wires of top run 20 took 8 pins to 0.404 ns of slew against
-# 0.32 ns at SS, though repair had kept a 20% margin on the estimate, and
-# top run 21 had 27 pins over before its ECO stage. Repair here keeps the
-# margin and the 180 um wire limit of the stages before. Hold
+# 0.32 ns at SS, though repair had kept a 20% margin on the estimate. Hold
 # is repaired with the 5 ps margin of top run 20. Its sign-off still read
 # -5.2 ps at FF on 102 tap inputs, 10.2 ps below the flow's own extraction,
 # so in this session alone the tap capture flops take 10 ps more hold
@@ -59,17 +57,11 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
-# The nets that repair adds here have no parasitics until they are routed,
-# so repair reads them as bare pins: top run 21's ECO stage put a BUFx2
-# before 163 um of wire on a scan_out net, which reached 0.405 ns of slew
-# once routed. Repair takes no buffer under x4 here. (Estimating the new
-# nets from placement or the global route, with the extraction on the
-# rest, stopped hold repair: on top run 21's routed database it kept 10
-# hold buffers for 516 endpoints.)
-set weak_buffers [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}]
-set_dont_use $weak_buffers
-repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 180
-unset_dont_use $weak_buffers
+# Commit ec41b7f barred buffers under x4 here and repaired with a 20% margin
+# and the 180 um wire limit. The router then found no access point for one
+# register pin (DRT-1231) after the legalization, both in the make signoff
+# run of that commit and in top run 23, so the stage keeps run 21's repair.
+repair_design -slew_margin 10 -cap_margin 10
 # Setup: the best-offset select's paths run between two gate copies, whose
 # routed trees part at the row node, and top run 21 missed by 40.3 ps there
 # once routed where global route read -2.6 ps. The data path is repaired on
