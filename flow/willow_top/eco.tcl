@@ -57,10 +57,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
-# Commit ec41b7f barred buffers under x4 here and repaired with a 20% margin
-# and the 180 um wire limit. The router then found no access point for one
-# register pin (DRT-1231) after the legalization, both in the make signoff
-# run of that commit and in top run 23, so the stage keeps run 21's repair.
 repair_design -slew_margin 10 -cap_margin 10
 # Setup: the best-offset select's paths run between two gate copies, whose
 # routed trees part at the row node, and top run 21 missed by 40.3 ps there
@@ -76,26 +72,19 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file build/willow_top/reports/eco_congestion.rpt
 
 # ROUTING
-# Nets of the new and the moved cells lose their wires and are routed again.
-set reroute {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $reroute [$net getName]] < 0} {
-        lappend reroute [$net getName]
-      }
-    }
-  }
-}
-foreach name $reroute {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
+# Every signal and clock net is routed again from its guides. Rerouting only
+# the nets of the new and the moved cells left the routes of the others in
+# place, and on run 22's routed database the router then found no access
+# point for a register pin (DRT-1231), with either slew repair.
+set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+set reroute 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr reroute
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength $reroute] nets routed again"
+puts "eco: $added cells added, $reroute nets routed again"
 detailed_route -output_drc build/willow_top/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $::env(TOP_OUT)
 
