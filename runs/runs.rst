@@ -338,4 +338,34 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 0
      - 2,791.9
-     - current; clock estimate on M5, balance again on the global routes (lanes +3.7 ps of the top mean), HB delay cells for hold (9.35%), ECO setup repair; best-offset select setup, 3 slew pins at up to 0.405 ns
+     - clock estimate on M5, balance again on the global routes (lanes +3.7 ps of the top mean), HB delay cells for hold (9.35%), ECO setup repair; best-offset select setup, 3 slew pins at up to 0.405 ns
+   * - top
+     - 22
+     - routed; ECO stage stopped (DRT-1231)
+     - -12.4
+     - 
+     - -8.7 (FF)
+     - 
+     - 
+     - 
+     - make signoff from a clean clone of ec41b7f; tree stage as run 21; routed figures from the ECO session's extraction; ECO stopped twice on one register pin, then continued with every net rerouted (364ef9b)
+   * - top
+     - 23
+     - routed; ECO stage stopped (DRT-1231)
+     - -30.4
+     - 
+     - -16.9 (FF)
+     - 
+     - 
+     - 
+     - trial: the select's 218 registers held in band 3 of the spine, all under one sum gate copy; the select's data path 854 ps; 2,397 hold cells at global route
+   * - top
+     - 24
+     - routed
+     - -8.5
+     - 
+     - -19.9 (FF)
+     - 
+     - 
+     - 
+     - trial: the select and the sum outputs held (406 registers); the select's routed paths pass before the ECO stage; 3,491 hold cells at global route, 2,573 of them on the tap inputs

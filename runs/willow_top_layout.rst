@@ -790,3 +790,145 @@ listed, and its cause is the unshared tree between two gate copies on a
 780 ps data path. The fix left is in the design: the select's levels under
 one gate copy, or a pipeline stage within the decision latency (8 of 11
 cycles).
+
+Trials on run 21's databases
+----------------------------
+
+We tried three fixes on run 21's databases. Each ran from the stage that it
+changes, at the thread count given.
+
+- Tree stage, 8 threads, from run 21's placement (commit 35b2f98). The
+  best-offset select's registers and the sum outputs (``u_lane_sum.out_*``)
+  stayed under the sum gate copy of region 10, which then clocked 596
+  registers spread over 420 um of the spine. The tree mean rose to 626 ps
+  (582.5 ps in run 21), and global route found 1,154 hold endpoints, down to
+  -31.5 ps at the lane sum capture flops and -28 ps at the tap capture
+  flops (-15.8 ns in all). It was stopped there and taken back in commit
+  ec41b7f.
+- ECO stage, 4 threads, on run 21's routed database. The nets that repair
+  adds have no parasitics in the ECO session, so we estimated every net
+  from the global routes (then from placement) and read the extraction over
+  it. The extracted nets kept their values (the same -40.3 ps and -21.6 ps
+  before repair), but hold repair then kept only 10 buffers for 516
+  endpoints, where run 21 took 560. Commit ec41b7f bars buffers under x4
+  in the ECO's slew repair instead, which then chose BUFx4 and BUFx4f for
+  all 47 of its buffers.
+- Global placement, 7 threads, from run 21's scan-swapped database. The
+  select's 218 registers are held in band 3 of the spine, and at global
+  route all of them take the copy ``u_sum_gate.u_cell`` (seven copies in
+  run 21).
+
+Some long one-load nets in the spine are routed on M2 and M3 (the
+scan_in[51] net from ``wire502`` to ``place4135`` reads 4.9 kohm over
+155 um), and repair leaves them, since it buffers by its estimate of an
+upper-layer wire. On run 21's routed database 31 such nets of 60 um or more
+come within 20% of the slew limit. A step that puts a BUFx4f halfway along
+each of them was tried in top runs 23 and 24 below.
+
+Top runs 23 and 24: the select's registers held in one region
+--------------------------------------------------------------
+
+Runs 23 and 24 are trials on the flow of commit ec41b7f with two changes
+that the main flow does not carry yet. Global placement holds registers in
+band 3 of the spine (x within 5 um of the spine's centre, y from 234 to
+307 um), and the ECO stage adds the halfway buffers above. Run 23 holds the
+select's 218 registers; run 24 also holds the sum outputs
+(``u_lane_sum.out_*``), 406 registers in all. Both were built with ``make``
+at 8 threads from run 21's scan-swapped database (stages 1 to 6 unchanged),
+at low priority beside run 22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 21
+     - run 23
+     - run 24
+   * - select registers under one sum gate copy
+     - 114 of 218
+     - 218
+     - 218
+   * - setup at global route, SS (ps)
+     - -2.6
+     - -26.2 (tap_valid)
+     - +2.2
+   * - hold at global route, SS / FF (ps)
+     - +11.8 / +10.0
+     - +22.3 / +9.9
+     - +22.2 / +8.5
+   * - hold cells at global route
+     - 2,150 (212.1 um2)
+     - 2,397 (236.8 um2)
+     - 3,491 (281.1 um2)
+   * - routed setup before the ECO stage, SS (ps)
+     - -40.3 (select)
+     - -30.4 (select)
+     - -8.5 (sum gate enable copy); the select's paths above -1.3
+   * - routed hold before the ECO stage, FF (ps)
+     - -13.8
+     - -16.9
+     - -19.9
+
+In run 23 the select's paths share their clock (80.2 ps of reconvergence
+credit), but the select's muxes stay near their hyp sources along the spine,
+so the path from ``u_lane_sum.out_total[73]`` to
+``u_best_select.node_hyp[3][5]`` takes 854 ps, 128 ps of it in one wire
+buffer. Holding the sum outputs as well (run 24) moves the long wires to the
+plain register transfers before them, and the select's routed paths pass.
+
+Run 23's ECO stage stopped in the router: ``[ERROR DRT-1231] Pin
+u_lane_sum.pair_score\[1\]\[156\]$_DFF_P_/SE does not have access point``
+(and ``u_best_select.decision_offset\[7\]/SE``), after the legalization of
+its 92 repair buffers, 8 halfway buffers and hold buffers. Run 22 stopped
+the same way (below). Run 24's ECO stage was not run.
+
+The hold cells grow mostly on the tap inputs: 1,029 cells at the tap input
+buffers in run 21 at global route, 1,282 in the 7-thread trial, and 1,814
+plus 759 at the capture flops' D pins in run 24. The tap budgets count from
+one reference register, the one nearest the mean arrival at both corners at
+once. On run 23's global routes that register sits 52 ps after the mean at
+SS (``u_clock_control.capture_left[1]`` at 637.9 ps against 585.7 ps), and
+the stages read the constraints before any parasitics, so the flow's own
+pick differs again (``u_ring_node.u_ring_mirror.config_core`` at 652.8 ps).
+Which register is picked moves the tap window by tens of picoseconds from
+run to run, and with it the hold cells on 776 inputs.
+
+Run 22: make signoff from a clean clone
+---------------------------------------
+
+Run 22 is the first ``make -j2 signoff`` from a clean clone with an empty
+build folder. It started on commit ec41b7f at 15:31 and stopped after 2 h 37
+min in the top's ECO stage:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_best_select.decision_hyp\[8\]$_DFFE_PP_/D does not have access point
+   Error: eco.tcl, 107 DRT-1231
+   make: *** [Makefile:67: signoff-top] Error 2
+
+Up to that stop:
+
+- The lane was built from synthesis to GDS, and its whole sign-off run
+  ended in SIGNOFF PASS. Every lane figure equals lane run 18's: setup
+  +27.4 ps and hold +2.0 ps over 3 modes x 3 corners, 27,708 placed cells,
+  58.33 mW in acquisition, 0.35% drop, and 18.2 mW with 0.11% drop in
+  shift.
+- The top was built from synthesis to the routed database. Its tree stage
+  database is byte for byte run 21's, and the tree repair reports run 21's
+  slacks (-56.5 ps setup and +14.1 ps hold at SS, +4.7 ps hold at FF),
+  though its database differs in content. From the clock balance stage on
+  the two runs part (4 pad buffers in front of the copies in the second
+  round, where run 21 added 2). At global route setup was +5.0 ps and hold
+  +11.7 ps at SS and +9.9 ps at FF. Once routed and extracted, setup was
+  -12.4 ps at SS, and hold -3.3 ps at SS and -8.7 ps at FF (run 21: -40.3,
+  -21.6 and -13.8 ps).
+
+The ECO stage of ec41b7f (slew repair with buffers of x4 and up) stopped
+with DRT-1231 after adding 644 cells. Run 23 stopped the same way. The
+build folder was then continued with ``make -j2 signoff`` on commit 9e57c81,
+whose ECO stage is run 21's again; it reran only the ECO stage and the
+lane's sign-off runs (both passed again), and stopped with the same error
+on the same pin after adding 598 cells. Run 21's ECO stage finished on run
+21's own routed database, so the stop follows the database and not the
+repair. The ECO stage of commit 364ef9b routes every net again from its
+guides, instead of only the nets of the new and moved cells.

@@ -23,21 +23,22 @@ ends in SIGNOFF PASS. The design as a whole is **not signed off**. The top
 (top run 20 with its ECO stage, on lane run 18) is routed to GDS, and its
 whole sign-off run lists its misses in signoff/pending.
 
-Top run 21, on the flow of commit b4bbbc2 (the current flow), is the
-newest routed top: clock wires estimated as M5, the clock balanced again on
-the global routes, hold repaired with the HB delay cells first, and setup
-repair in the ECO stage. Its whole sign-off run had not ended when this
-commit was written. Its finished checks: slack open at -62.1 ps setup on
-11 endpoints in the best-offset select and -0.6 ps hold at FF; slew fails
-on 3 pins (up to 0.405 ns against 0.32 ns); wells (tool) as before; size,
-structure, placement, design, crossings, parasitics, corners, equivalence,
-grid, macros, coverage, power and bench pass. Its hold cells are 9.35% of
-cell area (2,710 cells, 261.0 um2) against 10.47% in run 20, the lanes'
-registers sit 3.7 ps after the top's mean at SS on the flow's extraction
-(-44.9 ps in run 20), and `make top-ir` passes (1.51% VDD, 1.79% VSS).
-Its figures, netlist simulations and hand-off views have not been run
-yet; the table below still gives run 20 with its ECO stage, and
-runs/willow_top_layout.rst (Run 21) has the record.
+`make -j2 signoff` from a clean clone with an empty build folder (top run
+22, commit ec41b7f) rebuilt the lane to GDS and signed it off with every
+figure of lane run 18, and built the top to its routed database. It
+stopped in the top's ECO stage, where the router found no access point for
+one register pin (DRT-1231), and it stopped there again with run 21's ECO
+stage (commit 9e57c81). Commit 364ef9b routes every net again in the ECO
+stage; the state of that run is in runs/willow_top_layout.rst (Run 22).
+The figures below therefore still come from top run 20 with its ECO stage.
+
+Top run 21 (flow of commit b4bbbc2) is the newest top with a whole
+sign-off run: setup -62.1 ps on 11 endpoints in the best-offset select,
+hold -0.6 ps at FF, slew over on 3 pins (up to 0.405 ns), hold cells 9.35%
+of cell area. Trials on its databases (top runs 23 and 24, not on the main
+flow) hold the select's registers in one gate region, and run 24 passes the
+select's routed paths before its ECO stage, at the cost of more hold cells
+on the tap inputs (runs/willow_top_layout.rst).
 
 Lane run 18 was built on the flow of commit 9c5c78b and top run 20 on the
 flow of commit d97446e. Top run 20's whole sign-off run before its ECO
@@ -45,9 +46,8 @@ stage used commit a7ea1c7. Its ECO stage, final stage and GDS, the whole
 sign-off run after them, the separate size, equivalence, gate simulation,
 shift and record runs, the figures and the own checks used commit 7edbdfd
 with this commit's pending list. Those constraints time the scan ports by
-phase and bound the registered `scan_fill` by 8 cycles, so a `make
-signoff` rebuilds the top from its floorplan; that run has not been made
-yet. The figures below come from these runs.
+phase and bound the registered `scan_fill` by 8 cycles. The figures below
+come from these runs.
 
 ## Status
 
@@ -73,7 +73,8 @@ RTL is unchanged. Each figure below names its run.
 | scan and BIST netlist simulations | top scan: passes on top run 20 with its ECO stage (5,615 core cycles, at the tester window's edges); lane scan and BIST: pass on lane run 18; BIST of all 48 SRAMs through the top's ring ports on the top's and the lanes' final netlists (`make netsim-top-bist`): both runs pass |
 | flat timing, own figures | run on lane run 18 and top run 20 with its ECO stage (runs/figures.rst) |
 | top drop, own check | `make top-ir` passes on top run 20 with its ECO stage (1.51% VDD, 1.79% VSS in acquisition) |
-| release 1.0 | not named: the design is not signed off |
+| `make signoff` from a clean clone | run 22 (commit ec41b7f): lane to GDS and SIGNOFF PASS with lane run 18's figures; top built to its routed database, then stopped in the ECO stage (DRT-1231), again with run 21's ECO stage (9e57c81); continued with the full reroute of 364ef9b (Run 22 in runs/willow_top_layout.rst) |
+| release 1.0 | not named: the top is not signed off, and no `make signoff` has yet run end to end |
 
 ## Targets and results
 
