@@ -130,11 +130,14 @@ read_slang, OpenROAD and OpenROAD-flow-scripts with the asap7 platform in
 | `make model`, `make cases`, `make bench` | model self-tests, vectors, benches |
 
 build/ holds every result; a stage reruns when the content of its inputs
-changes. CI runs `.ci/run`, which checks the tools and calls `make ci` (1,040 s at
-the last landing; the top's internal checks add about 140 s, and a dry run
-beside a sign-off run took 1,499 s; runs/ci_time.rst has the steps). CI does not route; `make -j2 signoff` does, in about
-four hours on this machine from an empty build folder. The flow's thread count is fixed at 8, since placement,
-the tree and the router repeat their results only at one count.
+changes. CI runs `.ci/run`, which checks the tools and calls `make ci`. The
+last landed CI run took 1,259 s, and a dry run of commit 364ef9b beside
+routing runs took 1,521 s (runs/ci_time.rst has the steps). CI does not
+route. `make -j2 signoff` does, and run 22 reached the top's ECO stage
+2 h 37 min after it started from an empty build folder. The flow's thread
+count is fixed at 8, since placement, the tree and the router repeat their
+results only at one count. Run 22 repeated run 21's tree stage database
+exactly, but not its tree repair database.
 
 ## Layout of the repository
 
