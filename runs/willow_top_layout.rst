@@ -876,6 +876,14 @@ so the path from ``u_lane_sum.out_total[73]`` to
 buffer. Holding the sum outputs as well (run 24) moves the long wires to the
 plain register transfers before them, and the select's routed paths pass.
 
+.. image:: ../doc/images/willow_top_run24_placed.png
+   :width: 150
+   :alt: Top run 24 placed: the held registers as one column in the spine between rows 1 and 3
+
+The picture of run 24's placement is made by ``make top-picture`` in run
+24's checkout (flow/willow_top/picture.py) and copied under a name of its
+own. The held registers fill the spine from 234 to 307 um.
+
 Run 23's ECO stage stopped in the router: ``[ERROR DRT-1231] Pin
 u_lane_sum.pair_score\[1\]\[156\]$_DFF_P_/SE does not have access point``
 (and ``u_best_select.decision_offset\[7\]/SE``), after the legalization of
