@@ -878,7 +878,7 @@ plain register transfers before them, and the select's routed paths pass.
 
 .. image:: ../doc/images/willow_top_run24_placed.png
    :width: 150
-   :alt: Top run 24 placed: the held registers as one column in the spine between rows 1 and 3
+   :alt: Top run 24 placed: the held registers as one column in the spine beside lane row 2
 
 The picture of run 24's placement is made by ``make top-picture`` in run
 24's checkout (flow/willow_top/picture.py) and copied under a name of its
@@ -939,4 +939,44 @@ lane's sign-off runs (both passed again), and stopped with the same error
 on the same pin after adding 598 cells. Run 21's ECO stage finished on run
 21's own routed database, so the stop follows the database and not the
 repair. The ECO stage of commit 364ef9b routes every net again from its
-guides, instead of only the nets of the new and moved cells.
+guides, instead of only the nets of the new and moved cells. With it, on
+the same build folder (commit 364ef9b), the router ended with no marker
+after rerouting all 16,747 nets, and the flow's own extraction read:
+
+.. code-block:: text
+
+   eco before slow setup worst slack -12.4 ps
+   eco before slow hold worst slack -3.3 ps
+   eco before fast hold worst slack -8.7 ps
+   eco after slow setup worst slack -6.1 ps
+   eco after slow hold worst slack 6.5 ps
+   eco after fast hold worst slack 2.4 ps
+
+The whole sign-off run of the top then read, among its checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 21 with its ECO stage
+     - run 22
+   * - setup, SS
+     - -62.1 ps on 11 endpoints in the best-offset select
+     - -63.5 ps on 681 tap inputs (``tap_data[94]`` to its capture flop)
+   * - hold
+     - -0.6 ps at FF, -0.5 ps at SS
+     - passes at every corner
+   * - slew
+     - 3 pins, up to 0.405 ns
+     - 3 pins, up to 0.382 ns (``output5114/A``, ``place4135/A``)
+   * - drop (tool row), sdc scan ports (pending), wells (tool row)
+     - open
+     - open
+
+The best-offset select passes in run 22. The tap miss comes from two
+sources. Sign-off counts the tap budgets from ``u_best_select.node_hyp[1][12]``,
+whose clock arrives at 628.0 ps at SS, and hold repair in the ECO stage put
+an HB4xp67 delay cell on the tap input (102.6 ps at SS on ``tap_data[94]``),
+where the flow's own extraction and reference register read the path as
+passing. The slew pins are the same nets as in run 21, since the two runs
+share their placement.

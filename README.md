@@ -28,9 +28,15 @@ whole sign-off run lists its misses in signoff/pending.
 figure of lane run 18, and built the top to its routed database. It
 stopped in the top's ECO stage, where the router found no access point for
 one register pin (DRT-1231), and it stopped there again with run 21's ECO
-stage (commit 9e57c81). Commit 364ef9b routes every net again in the ECO
-stage; the state of that run is in runs/willow_top_layout.rst (Run 22).
-The figures below therefore still come from top run 20 with its ECO stage.
+stage (commit 9e57c81). With the ECO stage of commit 364ef9b, which routes
+every net again, the same build folder went on to GDS. The top's whole
+sign-off run of run 22 passes hold at every corner and the best-offset
+select's setup, and lists setup -63.5 ps at SS on 681 tap inputs, slew
+over on 3 pins (up to 0.382 ns), and the drop, wells and scan port rows
+as before (signoff/pending; runs/willow_top_layout.rst, Run 22). Its shift
+run, netlist simulations, hand-off views, own drop check and figures were
+still running when this commit was written, so the table below still gives
+top run 20 with its ECO stage.
 
 Top run 21 (flow of commit b4bbbc2) is the newest top with a whole
 sign-off run: setup -62.1 ps on 11 endpoints in the best-offset select,
@@ -73,7 +79,7 @@ RTL is unchanged. Each figure below names its run.
 | scan and BIST netlist simulations | top scan: passes on top run 20 with its ECO stage (5,615 core cycles, at the tester window's edges); lane scan and BIST: pass on lane run 18; BIST of all 48 SRAMs through the top's ring ports on the top's and the lanes' final netlists (`make netsim-top-bist`): both runs pass |
 | flat timing, own figures | run on lane run 18 and top run 20 with its ECO stage (runs/figures.rst) |
 | top drop, own check | `make top-ir` passes on top run 20 with its ECO stage (1.51% VDD, 1.79% VSS in acquisition) |
-| `make signoff` from a clean clone | run 22 (commit ec41b7f): lane to GDS and SIGNOFF PASS with lane run 18's figures; top built to its routed database, then stopped in the ECO stage (DRT-1231), again with run 21's ECO stage (9e57c81); continued with the full reroute of 364ef9b (Run 22 in runs/willow_top_layout.rst) |
+| `make signoff` from a clean clone | run 22 (commit ec41b7f): lane to GDS and SIGNOFF PASS with lane run 18's figures; top built to its routed database, then stopped in the ECO stage (DRT-1231), again with run 21's ECO stage (9e57c81); continued on the same build folder with the full reroute of 364ef9b to GDS and the top's sign-off run (setup -63.5 ps on tap inputs, 3 slew pins, hold passes); its later targets not finished at this record |
 | release 1.0 | not named: the top is not signed off, and no `make signoff` has yet run end to end |
 
 ## Targets and results
