@@ -973,6 +973,11 @@ The whole sign-off run of the top then read, among its checks:
      - open
      - open
 
+The ECO stage added 13 slew buffers and 449 hold buffers. The routed top
+holds 2,788 hold cells (268.2 um2, against run 21's 2,710 and 261.0 um2,
+counted on the final database), 1,415 of them at the tap input buffers; the
+share of cell area has not been measured by the figures yet.
+
 The best-offset select passes in run 22. The tap miss comes from two
 sources. Sign-off counts the tap budgets from ``u_best_select.node_hyp[1][12]``,
 whose clock arrives at 628.0 ps at SS, and hold repair in the ECO stage put
