@@ -973,7 +973,9 @@ The whole sign-off run of the top then read, among its checks:
      - open
      - open
 
-The ECO stage added 13 slew buffers and 449 hold buffers. The routed top
+Sign-off's mutant run of the top in run 22 (with the SRAM model of commit
+777150e) leaves survivors 19, 29 and 92, as the design review expects, and
+passes its bars. The ECO stage added 13 slew buffers and 449 hold buffers. The routed top
 holds 2,788 hold cells (268.2 um2, against run 21's 2,710 and 261.0 um2,
 counted on the final database), 1,415 of them at the tap input buffers; the
 share of cell area has not been measured by the figures yet.
