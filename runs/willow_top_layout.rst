@@ -980,6 +980,17 @@ holds 2,788 hold cells (268.2 um2, against run 21's 2,710 and 261.0 um2,
 counted on the final database), 1,415 of them at the tap input buffers; the
 share of cell area has not been measured by the figures yet.
 
+The top's whole sign-off run ends in SIGNOFF FAIL: ``failed: record; open:
+ir, lvs, slack, electrical, sdc``. DRC passes (3,418 s). The record check
+fails because runs/signoff.csv still holds run 20's figures (for example
+wire length 2.9293e+05 um against 2.8533e+05 um recorded, and three figures
+not yet listed); no ``--record`` run was made before this record. Cell area
+is 2,803.7 um2, so the hold cells are 9.57% of it. The shift run passes its
+power and drop checks at 152.6 mW. After the sign-off runs, the lane's scan
+netlist simulation passed in 39 s and the lane BIST simulation in 102 s; the
+top's netlist simulations, the well-tap check, the hand-off views, ``make
+top-ir`` and the figures were still running at this record.
+
 The best-offset select passes in run 22. The tap miss comes from two
 sources. Sign-off counts the tap budgets from ``u_best_select.node_hyp[1][12]``,
 whose clock arrives at 628.0 ps at SS, and hold repair in the ECO stage put

@@ -30,13 +30,16 @@ stopped in the top's ECO stage, where the router found no access point for
 one register pin (DRT-1231), and it stopped there again with run 21's ECO
 stage (commit 9e57c81). With the ECO stage of commit 364ef9b, which routes
 every net again, the same build folder went on to GDS. The top's whole
-sign-off run of run 22 passes hold at every corner and the best-offset
-select's setup, and lists setup -63.5 ps at SS on 681 tap inputs, slew
-over on 3 pins (up to 0.382 ns), and the drop, wells and scan port rows
-as before (signoff/pending; runs/willow_top_layout.rst, Run 22). Its shift
-run, netlist simulations, hand-off views, own drop check and figures were
-still running when this commit was written, so the table below still gives
-top run 20 with its ECO stage.
+sign-off run of run 22 ends in SIGNOFF FAIL on its record check alone
+(runs/signoff.csv still holds run 20's figures). It passes DRC, hold at
+every corner and the best-offset select's setup, and lists setup -63.5 ps
+at SS on 681 tap inputs, slew over on 3 pins (up to 0.382 ns), and the
+drop, wells and scan port rows as before (signoff/pending;
+runs/willow_top_layout.rst, Run 22). Its hold cells are 9.57% of cell
+area, and its shift run passes at 152.6 mW. The top's netlist simulations,
+hand-off views, own drop check and figures were still running when this
+commit was written, so the table below still gives top run 20 with its
+ECO stage.
 
 Top run 21 (flow of commit b4bbbc2) is the newest top with a whole
 sign-off run: setup -62.1 ps on 11 endpoints in the best-offset select,
