@@ -37,6 +37,7 @@ handoff:
 
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  VIEW_MODE=$$mode VIEW_CORNER=$$corner TOP_IN=build/willow_top/final.odb TOP_TREE=1 \
+	  VIEW_SPEF=$(HANDOFF)/willow_top/willow_top_$$corner.spef \
 	  VIEWS_DIR=$(HANDOFF)/willow_top \
 	    $(HANDOFF_OPENROAD) flow/willow_top/views.tcl > $(HANDOFF_WORK)/willow_top_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/willow_top_$${mode}_$$corner.log; exit 1; }; \

@@ -4,13 +4,15 @@ set out $::env(HANDOFF_DIR)/$level
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # DATABASE
-# At SS with the tree propagated, as the views are written. The input
-# drivers stay in, so that the constraints are the ones that sign-off reads.
+# At SS with the tree propagated and sign-off's SS extraction, as the views
+# are written. The input drivers stay in, so that the constraints are the
+# ones that sign-off reads.
 if {$level eq "willow_top"} {
   set ::env(TOP_IN) build/willow_top/final.odb
   set ::env(TOP_MODE) $mode
   set ::env(TOP_CORNER) SS
   set ::env(TOP_TREE) 1
+  set ::top_spef $::env(HANDOFF_DIR)/willow_top/willow_top_SS.spef
   source flow/willow_top/load.tcl
 } else {
   source $platform/liberty_suppressions.tcl
@@ -21,9 +23,11 @@ if {$level eq "willow_top"} {
   }
   read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
   read_db build/willow_lane/final.odb
+  # Sign-off's extraction is read before the constraints, so that the port
+  # budgets count from the register that sign-off chose.
+  read_spef $::env(HANDOFF_DIR)/willow_lane/willow_lane_SS.spef
   set ::clock_tree_built 1
   read_sdc constraints/willow_lane/$mode.sdc
-  source $platform/setRC.tcl
   set_propagated_clock [all_clocks]
 }
 

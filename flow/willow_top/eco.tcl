@@ -5,6 +5,14 @@
 # registers at up to -43.8 ps (SS) and -26.8 ps (FF) after routing. The
 # capture flops lead the mean on purpose, and repair at global route had
 # stopped with misses of 19.7 and 22.6 ps and no message.
+# PARASITICS
+# Extraction runs in a session of its own, since in this one it dropped the
+# router's patches and the router then found 400,000 violations. Its result
+# is read before the constraints, so that the port budgets count from the
+# register that sign-off chooses on its extracted wires.
+exec env TOP_IN=$::env(TOP_IN) TOP_SPEF=build/willow_top/eco_before.spef [info nameofexecutable] -exit -no_init \
+  flow/willow_top/eco_extract.tcl > build/willow_top/logs/eco_extract.log 2>@ stderr
+set ::top_spef build/willow_top/eco_before.spef
 source flow/willow_top/load.tcl
 set block [ord::get_db_block]
 
@@ -20,13 +28,6 @@ foreach net [$block getNets] {
   }
 }
 
-# PARASITICS
-# Extraction runs in a session of its own, since in this one it dropped the
-# router's patches and the router then found 400,000 violations.
-exec env TOP_IN=$::env(TOP_IN) TOP_SPEF=build/willow_top/eco_before.spef [info nameofexecutable] -exit -no_init \
-  flow/willow_top/eco_extract.tcl > build/willow_top/logs/eco_extract.log 2>@ stderr
-read_spef -corner slow build/willow_top/eco_before.spef
-read_spef -corner fast build/willow_top/eco_before.spef
 
 proc eco_report {label} {
   foreach sta_corner {slow fast} {
@@ -44,12 +45,13 @@ eco_report {eco before}
 # SLEW AND HOLD
 # The routed wires of top run 20 took 8 pins to 0.404 ns of slew against
 # 0.32 ns at SS, though repair had kept a 20% margin on the estimate. Hold
-# is repaired with the 5 ps margin of top run 20. Its sign-off still read
-# -5.2 ps at FF on 102 tap inputs, 10.2 ps below the flow's own extraction,
-# so in this session alone the tap capture flops take 10 ps more hold
-# uncertainty than the clock's 8 ps. A wider margin everywhere would take
-# every endpoint that repair left near its margin (213 endpoints missed 5 ps
-# before run 20's ECO stage).
+# is repaired with the 5 ps margin of top run 20. The tap capture flops no
+# longer take 10 ps more hold uncertainty here: the 10.2 ps by which run
+# 20's sign-off read their hold below the flow's extraction came from the
+# reference register, which the stages then chose on arrivals without
+# wires. With it, run 22's hold repair saw the taps' setup slack from the
+# wrong register and put an HB4xp67 (40 ps at FF, 102 ps at SS) on 1,415 tap
+# inputs, and sign-off then read -63.5 ps of setup on them.
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
@@ -58,12 +60,37 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 repair_design -slew_margin 10 -cap_margin 10
+
+# LONG WIRES ON LOW LAYERS
+# Some long nets in the spine are routed on M2 and M3, which repair does
+# not mend, since it buffers by its estimate of an upper-layer wire: the
+# scan_in[51] net of top runs 21 and 22 ran 155 um from a BUFx12 to
+# place4135 and read 0.351 ns of slew at SS at sign-off. A net of one load,
+# 60 um or longer, whose load comes within 20% of the 0.32 ns slew limit
+# on the extracted wires gets a buffer halfway from its driver. Lane pins
+# state no slew limit.
+set halfway {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  if {$driver eq "NULL" || $load eq "" || [[[$load getInst] getMaster] isBlock]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$load getAvgXY] found load_x load_y
+  if {abs($driver_x - $load_x) + abs($driver_y - $load_y) < 60000} continue
+  set pin [get_pins [$load getName]]
+  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) < 256} continue
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [list [$load getName]] \
+    -buffer_name halfway[llength $halfway] -net_name halfway_net[llength $halfway] \
+    -location [list [expr {($driver_x + $load_x) / 2000.0}] [expr {($driver_y + $load_y) / 2000.0}]]
+  lappend halfway [$load getName]
+}
+puts "eco: [llength $halfway] buffers halfway along long nets: [join $halfway {, }]"
 # Setup: the best-offset select's paths run between two gate copies, whose
 # routed trees part at the row node, and top run 21 missed by 40.3 ps there
 # once routed where global route read -2.6 ps. The data path is repaired on
 # the extracted wires, with the margin of the stages before.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
-set_clock_uncertainty -hold 18 [get_pins u_tap_capture.capture*/CLK]
 repair_hold 5 12
 global_connect
 detailed_placement

@@ -27,16 +27,17 @@ if {$corner eq "both"} {
 }
 
 # DATABASE
-# Once the tree is built, the port budgets follow it.
+# Once the tree is built, the port budgets follow it: each counts from the
+# register that at_mean_arrival finds nearest the mean clock arrival at every
+# corner. That register is chosen when the constraints are read, so the
+# wires are estimated first (or read, where a stage sets top_spef), with the
+# clocks defined for the moment so that clock nets take their own wire RC.
+# Read on arrivals without wires, the choice fell on other registers: in top
+# run 22 the ECO stage timed the taps from one of them and read -6.1 ps
+# where sign-off, on its extracted wires, read -63.5 ps from
+# u_best_select.node_hyp[1][12].
 if {[info exists ::env(TOP_IN)]} {
   read_db $::env(TOP_IN)
-  if {[info exists ::env(TOP_TREE)]} {
-    set ::clock_tree_built 1
-  }
-  read_sdc constraints/willow_top/$mode.sdc
-  if {[info exists ::env(TOP_TREE)]} {
-    set_propagated_clock [all_clocks]
-  }
   source $platform/setRC.tcl
   # Clock nets route on M4 to M7 (19 to 12 mohm/um), and the platform's
   # clock estimate of 51 mohm/um made every long clock wire about 2.7 times
@@ -44,6 +45,27 @@ if {[info exists ::env(TOP_IN)]} {
   # 133 ps apart between two copies at global route in top run 20.
   set_wire_rc -clock -layer M5
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL*}
+  if {[info exists ::env(TOP_TREE)]} {
+    set ::clock_tree_built 1
+    if {[info exists ::top_spef]} {
+      foreach sta_corner [expr {$corner eq "both" ? {slow fast} : {{}}}] {
+        read_spef {*}[expr {$sta_corner eq "" ? {} : [list -corner $sta_corner]}] $::top_spef
+      }
+    } else {
+      create_clock -name clk -period 889 [get_ports clk]
+      create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+      set_propagated_clock [all_clocks]
+      estimate_parasitics -placement
+      delete_clock [get_clocks {clk ring_clk}]
+    }
+  }
+  read_sdc constraints/willow_top/$mode.sdc
+  if {[info exists ::env(TOP_TREE)]} {
+    set_propagated_clock [all_clocks]
+    foreach {key pin} [array get ::clock_arrival::chosen] {
+      puts "reference register: [lindex [split $key ,] 1]"
+    }
+  }
 }
 
 # HOLD REPAIR

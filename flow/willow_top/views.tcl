@@ -3,8 +3,10 @@
 set ::env(TOP_CORNER) $::env(VIEW_CORNER)
 set ::env(TOP_MODE) $::env(VIEW_MODE)
 set ::sdc_views 1
+# Sign-off's extraction at this corner, read before the constraints, so
+# that the port budgets count from the register that sign-off chose.
+set ::top_spef $::env(VIEW_SPEF)
 source flow/willow_top/load.tcl
-read_spef build/willow_top/final.spef
 
 set view_name willow_top_${mode}_[dict get {SS slow FF fast TT typical} $corner]
 write_timing_model -library_name $view_name -cell_name willow_top $::env(VIEWS_DIR)/$view_name.lib
