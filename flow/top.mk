@@ -124,7 +124,8 @@ $(eval $(call top_stage,12_clock_balance,clock_balance,$(TOP_BUILD)/11_cts_repai
 $(eval $(call top_stage,12_global_route,global_route,$(TOP_BUILD)/12_clock_balance.odb,TOP_CORNER=both TOP_TREE=1))
 $(eval $(call top_stage,13_detail_route,detail_route,$(TOP_BUILD)/12_global_route.odb,TOP_CORNER=both TOP_TREE=1))
 $(eval $(call top_stage,13_eco,eco,$(TOP_BUILD)/13_detail_route.odb,TOP_CORNER=both TOP_TREE=1,$(TOP_FLOW)/eco_extract.tcl))
-$(eval $(call top_stage,14_final,final,$(TOP_BUILD)/13_eco.odb,TOP_CORNER=both TOP_TREE=1))
+$(eval $(call top_stage,13_eco_swap,eco_swap,$(TOP_BUILD)/13_eco.odb,TOP_CORNER=both TOP_TREE=1))
+$(eval $(call top_stage,14_final,final,$(TOP_BUILD)/13_eco_swap.odb,TOP_CORNER=both TOP_TREE=1))
 
 top-cts: $(TOP_BUILD)/11_cts_repair.odb
 top-route: $(TOP_BUILD)/14_final.odb

@@ -1,0 +1,71 @@
+# SWAPS ON THE ROUTED ECO DATABASE
+# The ECO stage repairs on the wires extracted before it routes every net
+# again, and the new routes move the slacks: in top run 25 the ECO stage's
+# repair left +5.0 ps of setup at SS, and its extraction after routing read
+# -33.6 ps in the best-offset select (u_lane_sum.out_total[3] to
+# u_best_select.node_hyp[2][1]), with an RVT XNOR2, AO221, two BUFx5 and an
+# AOI21 on the path. This stage swaps RVT cells on the failing setup paths
+# for their LVT versions. The two have the same size and pin shapes, so the
+# routes stay as they are and the ECO stage's extraction still holds. A
+# round of swaps that takes the worst hold below both its value before and
+# 0 ps is undone.
+set ::top_spef build/willow_top/eco_after.spef
+source flow/willow_top/load.tcl
+
+proc worst_slack {sta_corner side} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $side -corner $sta_corner -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+proc swap_report {label} {
+  foreach sta_corner {slow fast} {
+    foreach side {max min} {
+      puts [format "%s %s %s worst slack %.1f ps" $label $sta_corner [dict get {max setup min hold} $side] [worst_slack $sta_corner $side]]
+    }
+  }
+}
+swap_report {swap before}
+
+set swapped 0
+for {set round 0} {$round < 4} {incr round} {
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
+  if {![llength $paths]} break
+  set cells [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set inst [get_cells -of_objects $pin]
+      set master [get_property $inst ref_name]
+      if {![string match *_ASAP7_75t_R $master]} continue
+      set lvt [get_lib_cells -quiet */[string map {_75t_R _75t_L} $master]]
+      if {[llength $lvt]} {
+        dict set cells [get_full_name $inst] [list $master [lindex $lvt 0]]
+      }
+    }
+  }
+  if {![dict size $cells]} {
+    puts "swap round $round: [llength $paths] failing endpoints, no RVT cell left on them"
+    break
+  }
+  set hold_before [expr {min([worst_slack slow min], [worst_slack fast min])}]
+  dict for {name pair} $cells {
+    replace_cell [get_cells $name] [lindex $pair 1]
+  }
+  set hold_after [expr {min([worst_slack slow min], [worst_slack fast min])}]
+  if {$hold_after < min($hold_before, 0.0)} {
+    dict for {name pair} $cells {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $pair 0]] 0]
+    }
+    puts [format "swap round %d: %d cells undone, hold %.1f ps against %.1f ps before" $round [dict size $cells] $hold_after $hold_before]
+    break
+  }
+  incr swapped [dict size $cells]
+  puts [format "swap round %d: %d failing endpoints, %d cells swapped to LVT, setup %.1f ps" $round [llength $paths] [dict size $cells] [worst_slack slow max]]
+}
+puts "eco swap: $swapped cells swapped to LVT"
+swap_report {swap after}
+report_tns
+write_db $::env(TOP_OUT)
