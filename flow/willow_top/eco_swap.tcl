@@ -66,6 +66,65 @@ for {set round 0} {$round < 4} {incr round} {
   puts [format "swap round %d: %d failing endpoints, %d cells swapped to LVT, setup %.1f ps" $round [llength $paths] [dict size $cells] [worst_slack slow max]]
 }
 puts "eco swap: $swapped cells swapped to LVT"
+
+# HOLD
+# The taps' hold window counts from the register nearest the mean arrival,
+# which each extraction may pick anew: on top run 25's routed database the
+# tap inputs read +0.7 ps at FF from the ECO stage's register and -5.6 ps
+# from the final stage's. Here the register is picked on the routed wires,
+# as sign-off picks it, and LVT cells on hold paths under the flow's 5 ps
+# hold margin (the spread of the pick above) are swapped for their RVT
+# versions, slower at both corners. A round that adds a failing
+# setup endpoint or takes the worst setup below both its value before and
+# 0 ps is undone.
+proc setup_failing {} {
+  return [llength [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+}
+set slowed 0
+for {set round 0} {$round < 4} {incr round} {
+  set cells [dict create]
+  set failing 0
+  foreach sta_corner {fast slow} {
+    set paths [find_timing_paths -path_delay min -corner $sta_corner -slack_max 5 -group_path_count 5000 -endpoint_path_count 1]
+    incr failing [llength $paths]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} continue
+        set inst [get_cells -of_objects $pin]
+        set master [get_property $inst ref_name]
+        if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} continue
+        set rvt [get_lib_cells -quiet */[string map {_75t_L _75t_R} $master]]
+        if {[llength $rvt]} {
+          dict set cells [get_full_name $inst] [list $master [lindex $rvt 0]]
+        }
+      }
+    }
+  }
+  if {![dict size $cells]} {
+    puts "hold swap round $round: $failing endpoints under the margin, no LVT cell left on them"
+    break
+  }
+  set setup_before [worst_slack slow max]
+  set failing_before [setup_failing]
+  dict for {name pair} $cells {
+    replace_cell [get_cells $name] [lindex $pair 1]
+  }
+  set setup_after [worst_slack slow max]
+  set failing_after [setup_failing]
+  if {$failing_after > $failing_before || $setup_after < min($setup_before, 0.0)} {
+    dict for {name pair} $cells {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $pair 0]] 0]
+    }
+    puts [format "hold swap round %d: %d cells undone, setup %.1f ps on %d failing endpoints against %.1f ps on %d" \
+      $round [dict size $cells] $setup_after $failing_after $setup_before $failing_before]
+    break
+  }
+  incr slowed [dict size $cells]
+  puts [format "hold swap round %d: %d endpoints under the margin, %d cells swapped to RVT, hold %.1f ps at FF, %.1f ps at SS" \
+    $round $failing [dict size $cells] [worst_slack fast min] [worst_slack slow min]]
+}
+puts "eco swap: $slowed cells swapped to RVT"
 swap_report {swap after}
 report_tns
 write_db $::env(TOP_OUT)
