@@ -369,3 +369,33 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 
      - 
      - trial: the select and the sum outputs held (406 registers); the select's routed paths pass before the ECO stage; 3,491 hold cells at global route, 2,573 of them on the tap inputs
+   * - top
+     - 22 + ECO
+     - GDS, whole sign-off
+     - -63.5
+     - -18,880
+     - passes
+     - 0
+     - 0
+     - 2,803.7
+     - every net rerouted in the ECO stage (364ef9b); tap inputs from sign-off's reference register, HB delay cells on them; 3 slew pins; 2,788 hold cells, 9.57%
+   * - top
+     - 25
+     - routed, ECO stage
+     - -33.6
+     - -202
+     - +0.7 (FF)
+     - 0
+     - 0
+     - 
+     - reference register chosen on wires in every stage (096db0d); tap inputs pass; halfway buffers on 57 long nets; the select at -33.6 ps after the ECO stage's reroute
+   * - top
+     - 25 + swap
+     - GDS, whole sign-off
+     - -14.7
+     - -29
+     - passes
+     - 0
+     - 0
+     - 
+     - swap stage (a0e4c25): 12 RVT cells on the select's paths to LVT; slew passes; 3 select endpoints left; 3,248 hold cells (277.8 um2)
