@@ -551,3 +551,46 @@ was built on lane run 18.
      - Sign-off hold in capture at FF.
      - Capture hold at FF misses by the same 5.2 ps on the tap inputs; no
        ring path misses.
+
+Results of the sixth routed pass
+--------------------------------
+
+Top run 25 chooses the register that the port budgets count from on
+estimated or extracted wires in every stage, buffers long low-layer nets in
+its ECO stage, and swaps cells between RVT and LVT on the routed database
+(runs/willow_top_layout.rst, Top run 25). It was built on lane run 18.
+Top run 26 is the same flow, without the swap stage, from a clean clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 56
+
+   * - #
+     - run
+     - result
+   * - 4
+     - Hold-buffer area on the routed top, and sign-off hold at every
+       corner.
+     - Hold passes at every corner in run 25 (+0.7 ps at FF); run 26 misses
+       by 2.9 ps at FF on one tap retime path. Hold cells are 3,248, 9.86%
+       of the top's cell area, still over 8%: 2,039 of them sit on the tap
+       inputs, which need 40 to 45 ps of path at FF for hold and allow about
+       130 ps at SS for setup, so that delay cells (40 ps at FF, 102 ps at
+       SS) overrun setup and ordinary buffers take their place. The tap
+       capture copies stand across the lanes from the spine and cannot lead
+       further; a tap branch from the trunk near the ``clk`` port is the
+       next change.
+   * - 16
+     - Per-group arrivals at the tree stage.
+     - Unchanged in structure. Runs 25 and 26 part at the clock balance
+       stage, from logically identical databases.
+   * - 20
+     - Sign-off hold in capture at FF.
+     - Passes in run 25; run 26 misses by the same 2.9 ps as in function.
+
+The tap inputs pass setup and hold in both runs once the stages choose the
+reference register on wires (run 22 missed by 63.5 ps). The best-offset
+select stays the one setup miss: -14.7 ps on 3 endpoints in run 25 and
+-52.8 ps on 89 in run 26, where the launching registers behind the sum gate
+are clocked about 85 to 117 ps after the capturing ones and the paths end in
+long wires to registers placed away from their logic.

@@ -399,3 +399,13 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 
      - swap stage (a0e4c25): 12 RVT cells on the select's paths to LVT; slew passes; 3 select endpoints left; 3,248 hold cells (277.8 um2)
+   * - top
+     - 26
+     - GDS, whole sign-off
+     - -52.8
+     - 
+     - -2.9 (FF)
+     - 0
+     - 0
+     - 
+     - make -j2 signoff from a clean clone of 096db0d (no swap stage); parts from run 25 at the clock balance stage; 89 select endpoints, one tap retime hold endpoint; tap inputs and slew pass

@@ -14,49 +14,47 @@ every SRAM are built in.
 
 <img src="doc/images/willow_top_placed.png" alt="Placed top: eight lanes in two columns on the spine, with the channels between rows" width="150">
 
-The placed top (top run 20): the eight lanes in two columns, the spine
+The placed top (top run 25): the eight lanes in two columns, the spine
 between them with the clock control and the sum pipeline, the tap capture
 strip on the west edge and the decision port on the east edge.
 
 The lane partition is **signed off**: the whole sign-off run of lane run 18
-ends in SIGNOFF PASS. The design as a whole is **not signed off**. The top
-(top run 20 with its ECO stage, on lane run 18) is routed to GDS, and its
-whole sign-off run lists its misses in signoff/pending.
+ends in SIGNOFF PASS, and so do the sign-off run of its rebuild from a
+clean clone (run 26, same figures) and a run with the release bars
+(`--release`) on its rebuild in run 22. The design as a whole is **not
+signed off**, and release 1.0 is not named.
 
-`make -j2 signoff` from a clean clone with an empty build folder (top run
-22, commit ec41b7f) rebuilt the lane to GDS and signed it off with every
-figure of lane run 18, and built the top to its routed database. It
-stopped in the top's ECO stage, where the router found no access point for
-one register pin (DRT-1231), and it stopped there again with run 21's ECO
-stage (commit 9e57c81). With the ECO stage of commit 364ef9b, which routes
-every net again, the same build folder went on to GDS. The top's whole
-sign-off run of run 22 ends in SIGNOFF FAIL on its record check alone
-(runs/signoff.csv still holds run 20's figures). It passes DRC, hold at
-every corner and the best-offset select's setup, and lists setup -63.5 ps
-at SS on 681 tap inputs, slew over on 3 pins (up to 0.382 ns), and the
-drop, wells and scan port rows as before (signoff/pending;
-runs/willow_top_layout.rst, Run 22). Its hold cells are 9.57% of cell
-area, and its shift run passes at 152.6 mW. The top's netlist simulations,
-hand-off views, own drop check and figures were still running when this
-commit was written, so the table below still gives top run 20 with its
-ECO stage.
+The best top is **top run 25 with its swap stage**, on lane run 18: the flow
+of commit 096db0d to its ECO stage, and the swap stage and final stage of
+commit a0e4c25. Its whole sign-off run (with `--record`, pending list of
+commit 5849d13) ends in **SIGNOFF OPEN** with four open rows:
 
-Top run 21 (flow of commit b4bbbc2) is the newest top with a whole
-sign-off run: setup -62.1 ps on 11 endpoints in the best-offset select,
-hold -0.6 ps at FF, slew over on 3 pins (up to 0.405 ns), hold cells 9.35%
-of cell area. Trials on its databases (top runs 23 and 24, not on the main
-flow) hold the select's registers in one gate region, and run 24 passes the
-select's routed paths before its ECO stage, at the cost of more hold cells
-on the tap inputs (runs/willow_top_layout.rst).
+- slack: setup -14.7 ps at SS on 3 endpoints in the best-offset select
+  (not a tool row);
+- sdc: the scan port budgets in shift read against the mean clock arrival
+  (not a tool row; the ports' timing itself passes);
+- ir: sign-off's drop with point feeds ('tool:' row; the own check
+  `make top-ir` passes at 1.51% and 1.79%);
+- lvs wells ('tool:' row; the own flat check `make well-taps` passes).
 
-Lane run 18 was built on the flow of commit 9c5c78b and top run 20 on the
-flow of commit d97446e. Top run 20's whole sign-off run before its ECO
-stage used commit a7ea1c7. Its ECO stage, final stage and GDS, the whole
-sign-off run after them, the separate size, equivalence, gate simulation,
-shift and record runs, the figures and the own checks used commit 7edbdfd
-with this commit's pending list. Those constraints time the scan ports by
-phase and bound the registered `scan_fill` by 8 cycles. The figures below
-come from these runs.
+It passes DRC, hold at every corner (+0.7 ps at FF), the tap inputs, slew,
+the clocks check, equivalence and gate simulation. On its final netlists
+the lane scan and BIST simulations, the top's scan simulation through all
+72 chains and the BIST of all 48 SRAMs through the top's ring ports pass.
+Its hold cells are 3,248 (277.8 um2, 9.86% of 2,818.5 um2 against 8%).
+
+Top run 26 is `make -j2 signoff` from a clean clone of commit 096db0d with
+an empty build folder (before the swap stage). Its lane repeats lane run
+18's sign-off figures. Its top parted from run 25 at the clock balance
+stage, although their tree repair databases hold the same cells, places
+and nets, and its ECO stage ended at -52.8 ps of setup and -2.9 ps of hold
+at FF on the flow's extraction. Its top sign-off ends in SIGNOFF FAIL on
+electrical (that commit's pending list still held a slew row with nothing
+under it) and record (runs/signoff.csv then held run 20's figures), with
+slack, sdc, drop and wells open (runs/willow_top_layout.rst, Top run 26).
+
+The figures below come from lane run 18 and top run 25 with its swap stage
+unless a row names another run.
 
 ## Status
 
@@ -70,20 +68,20 @@ RTL is unchanged. Each figure below names its run.
 | specification, interface, design review | written (doc/); the new clock tree reviewed once (findings 16 to 23) |
 | reference model and vectors | done; 23 self-tests pass |
 | RTL | lane frozen at d652c4a; top changed after freeze (commits 25206c2, 8dbd9b0, 16b24c6), `OFFSET_LANES` = 4 |
-| lane bench, top bench (16 runs) | every run passes on RTL and on the synthesized and final netlists (lane run 18, top run 20 with its ECO stage) |
+| lane bench, top bench (16 runs) | every run passes on RTL and on the synthesized and final netlists (lane run 18, top run 25 with its swap stage) |
 | top internal checks | 12 runs pass (sum gate open whenever used, the 8-cycle pauses after `scan_en` and `scan_fill` changes, `scan_fill` held in function, the lanes' result ports); in CI |
 | mutants | lane 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 on 9a586aa (survivors 19 and 92 break a lane-port rule that the top's ports do not show and the internal checks catch; 29 changes no output, which a proof in CI shows; 108 is caught since the SRAM model inverts a read that meets a write) |
 | coverage (in CI) | lane and top 100% of lines and branches |
 | four-state reset check (Icarus) | both levels pass |
 | lane, clock tree to GDS | lane run 18 (run 17 and a scripted ECO stage); whole sign-off run SIGNOFF PASS |
-| top, clock tree to GDS | top run 20 and its scripted ECO stage on the routed database, no router marker |
-| top sign-off run | SIGNOFF FAIL on top run 20 with its ECO stage: size, equivalence and gate simulation errored only because the synthesized netlist had not yet been copied into the run's checkout, and pass in runs of their own; the clocks check passes and its pending row is gone; slack, the scan port budgets against the mean arrival, wells (tool) and drop (tool) are in signoff/pending; the record check is brought up to date by a `--record` run |
-| hand-off views | `make handoff` on lane run 18 and top run 20 with its ECO stage: 46 files (GDS, LEF, Liberty for 3 modes x 3 corners, netlists, SPEF for 3 corners, SDC by mode, the sign-off record and a manifest); no Liberty view is marked as an estimate, since no port path passes an SRAM |
-| scan and BIST netlist simulations | top scan: passes on top run 20 with its ECO stage (5,615 core cycles, at the tester window's edges); lane scan and BIST: pass on lane run 18; BIST of all 48 SRAMs through the top's ring ports on the top's and the lanes' final netlists (`make netsim-top-bist`): both runs pass |
+| top, clock tree to GDS | top run 25: the tree, global route, routing, the scripted ECO stage (every net routed again) and the swap stage on the routed database; no router marker |
+| top sign-off run | SIGNOFF OPEN on top run 25 with its swap stage (`--record`, commit 5849d13): slack (-14.7 ps on 3 select endpoints), sdc (scan ports against the mean arrival), ir (tool) and wells (tool) open; DRC, hold, slew, clocks, equivalence, gate simulation and mutants pass |
+| hand-off views | `make handoff` on lane run 18 and top run 25 with its swap stage: 47 files (GDS, LEF, Liberty for 3 modes x 3 corners, netlists, SPEF for 3 corners, SDC by mode, the sign-off record and a manifest) |
+| scan and BIST netlist simulations | on top run 25 with its swap stage and lane run 18: lane scan and BIST pass; top scan through all 72 chains passes; the BIST of all 48 SRAMs through the top's ring ports on the top's and the lanes' final netlists (`make netsim-top-bist`) passes both runs |
 | flat timing, own figures | run on lane run 18 and top run 20 with its ECO stage (runs/figures.rst) |
-| top drop, own check | `make top-ir` passes on top run 20 with its ECO stage (1.51% VDD, 1.79% VSS in acquisition) |
-| `make signoff` from a clean clone | run 22 (commit ec41b7f): lane to GDS and SIGNOFF PASS with lane run 18's figures; top built to its routed database, then stopped in the ECO stage (DRT-1231), again with run 21's ECO stage (9e57c81); continued on the same build folder with the full reroute of 364ef9b to GDS and the top's sign-off run (setup -63.5 ps on tap inputs, 3 slew pins, hold passes); its later targets not finished at this record |
-| release 1.0 | not named: the top is not signed off, and no `make signoff` has yet run end to end |
+| top drop, own check | `make top-ir` passes on top run 25 with its swap stage (1.51% VDD, 1.79% VSS in acquisition; 0.47% and 0.55% in shift) |
+| `make signoff` from a clean clone | run 26 (commit 096db0d, before the swap stage): the lane to GDS and SIGNOFF PASS with lane run 18's figures; the top to GDS, its sign-off run with setup -52.8 ps on 89 select endpoints, hold -2.9 ps at FF on one tap retime path, and the slew row of that commit's pending list failing with nothing under it; it parted from run 25 at the clock balance stage. Run 22 (ec41b7f) stopped in the ECO stage |
+| release 1.0 | not named: the top is not signed off. `signoff run --release` passes on the lane and fails slack and lvs on top run 25 with its swap stage |
 
 ## Targets and results
 
@@ -102,22 +100,22 @@ RTL is unchanged. Each figure below names its run.
 | accumulate cycles (lane) | 8,200 | 8,196 | lane bench, test=workload |
 | search cycles (lane) | 16,400 | 16,392 | lane bench, test=workload |
 | acquisition cycles (top) | 24,640 | 24,599 | top bench, test=workload |
-| decision latency | 11 cycles | 8 cycles (RTL and final netlists) | runs/figures.rst, top run 20 with its ECO stage |
+| decision latency | 11 cycles | 8 cycles (RTL and final netlists) | runs/figures.rst, top run 25 with its swap stage |
 | lane size | about 24,000 cells | 26,603 synthesized, 27,708 final | lane run 18 |
-| top size | about 13,000 cells | 10,155 synthesized, 18,490 placed | top run 20 with its ECO stage |
-| core clock, top | 889 ps | setup -77.7 ps at SS on 4 endpoints inside the best-offset select; hold -5.2 ps at FF on 102 tap inputs, +6.1 ps at SS | top sign-off, run 20 with its ECO stage |
-| scan ports in shift | tester window (doc/interface.rst, Tester timing) | scan_in, scan_out and scan_phase pass setup and hold at SS and FF; the budgets read against the mean arrival are in signoff/pending | top sign-off, run 20 with its ECO stage |
-| top insertion delay | balanced to the lanes | top registers 645.2 ps mean at SS, lane clock pins 358.9 to 370.6 ps | runs/figures.rst, top run 20 with its ECO stage |
-| clocks (port registers, clock slew) | sign-off's clocks check | passes | top sign-off, run 20 with its ECO stage |
-| lane clock skew at the top | 30 ps | 11.7 ps over the eight lanes at SS, 9.2 ps at FF (pass); lanes within -44.9 ps of the top's mean at SS (fail) and -16.8 ps at FF | runs/figures.rst, top run 20 with its ECO stage |
-| hold buffers, top | under 8% of cell area | 4,040 cells, 294.5 um2, 10.47% (fail) | runs/figures.rst, top run 20 with its ECO stage |
-| SLVT share, top | at most 25% of cells | 0% | top run 20 with its ECO stage |
-| top slew | Liberty 320 ps | passes | top sign-off, run 20 with its ECO stage |
-| top static drop, acquisition | 2.0% share | own check 1.51% VDD, 1.79% VSS (pass); sign-off 6.08%/6.38% with point feeds (tool row) | make top-ir and top sign-off, run 20 with its ECO stage |
-| top static drop, shift | 2.0% share | own check 0.47% VDD, 0.55% VSS; sign-off passes at 152.8 mW over the fill window | make top-ir and top shift sign-off, run 20 with its ECO stage |
-| drop at 1.25 times the heavier workload, levels added | 3% per rail | 2.33% VDD, 2.67% VSS with the own top check (pass); 8.05%/8.41% with sign-off's point feeds (fail) | runs/figures.rst |
-| flat timing across the hierarchy | 0 ps | setup -77.7 ps at SS in func and capture (the top's own path), shift passes; hold -19.0 ps (func) and -14.9 ps (capture) at FF, -4.1 ps in func at SS; every unconstrained endpoint listed with its reason | runs/figures.rst, top run 20 with its ECO stage |
-| top power, acquisition | - | 481.3 mW, lanes at 58.3 mW each | top sign-off, run 20 with its ECO stage |
+| top size | about 13,000 cells | 10,155 synthesized, 17,932 final (logic cells) | top run 25 with its swap stage |
+| core clock, top | 889 ps | setup -14.7 ps at SS on 3 endpoints inside the best-offset select (fail); hold passes at every corner, +0.7 ps at FF; top run 26 (clean clone of 096db0d, no swap stage): setup -52.8 ps on 89 endpoints, hold -2.9 ps at FF on one endpoint | top sign-off, top run 25 with its swap stage, and run 26 |
+| scan ports in shift | tester window (doc/interface.rst, Tester timing) | scan_in, scan_out and scan_phase pass setup and hold at SS and FF; the budgets read against the mean arrival are in signoff/pending | top sign-off, top run 25 with its swap stage |
+| top insertion delay | balanced to the lanes | top registers 616.2 ps mean at SS (59.1 to 685.6 ps), lane clock pins 332.6 to 357.9 ps | runs/figures.rst, top run 25 with its swap stage |
+| clocks (port registers, clock slew) | sign-off's clocks check | passes | top sign-off, top run 25 with its swap stage |
+| lane clock skew at the top | 30 ps | 25.3 ps over the eight lanes at SS, 20.3 ps at FF (pass); lanes within -42.0 ps of the top's mean at SS (fail) and -17.4 ps at FF | runs/figures.rst, top run 25 with its swap stage |
+| hold buffers, top | under 8% of cell area | 3,248 cells, 277.8 um2, 9.86% (fail) | runs/figures.rst, top run 25 with its swap stage |
+| SLVT share, top | at most 25% of cells | 0% | top run 25 with its swap stage |
+| top slew | Liberty 320 ps | passes | top sign-off, top run 25 with its swap stage |
+| top static drop, acquisition | 2.0% share | own check 1.51% VDD, 1.79% VSS (pass); sign-off 6.08%/6.38% with point feeds (tool row) | make top-ir and top sign-off, top run 25 with its swap stage |
+| top static drop, shift | 2.0% share | own check 0.47% VDD, 0.55% VSS; sign-off passes at 152.6 mW over the fill window | make top-ir and top shift sign-off, top run 25 with its swap stage |
+| drop at 1.25 times the heavier workload, levels added | 3% per rail | 2.33% VDD, 2.68% VSS with the own top check (pass); 8.05%/8.41% with sign-off's point feeds (fail) | runs/figures.rst, top run 25 with its swap stage |
+| flat timing across the hierarchy | 0 ps | setup -82.4 ps at SS in func and capture, from `scan_in[69]` into lane 7's scan head under the one-cycle bound that those modes put on the scan ports (the top alone reads -14.7 ps); shift passes; hold -4.3 ps (func) and -1.3 ps (capture) at FF on tap inputs, +5.5 ps at SS; every unconstrained endpoint listed with its reason | runs/figures.rst, top run 25 with its swap stage |
+| top power, acquisition | - | 481.8 mW, lanes at 58.3 mW each | top sign-off, top run 25 with its swap stage |
 | top die | about 180 x 610 um; outline goal 110,897 um2 | 180.144 x 615.600 um, 110,896.6 um2 | doc/plan.rst, Die outline; top sign-off |
 
 ## Using the repository
@@ -140,13 +138,15 @@ read_slang, OpenROAD and OpenROAD-flow-scripts with the asap7 platform in
 
 build/ holds every result; a stage reruns when the content of its inputs
 changes. CI runs `.ci/run`, which checks the tools and calls `make ci`. The
-last landed CI run took 1,259 s, and a dry run of commit 364ef9b beside
-routing runs took 1,521 s (runs/ci_time.rst has the steps). CI does not
-route. `make -j2 signoff` does, and run 22 reached the top's ECO stage
-2 h 37 min after it started from an empty build folder. The flow's thread
-count is fixed at 8, since placement, the tree and the router repeat their
-results only at one count. Run 22 repeated run 21's tree stage database
-exactly, but not its tree repair database.
+last landed CI run took 1,091 s, and a dry run of commit a0e4c25 beside
+routing and sign-off runs took 1,747 s in its steps (runs/ci_time.rst has
+the steps of earlier runs). CI does not route. `make -j2 signoff` does:
+run 26 built the lane to GDS in 51 min and the top to GDS 2 h 25 min after
+it started, beside run 25. The flow's thread count is fixed at 8, since
+placement, the tree and the router repeat their results only at one count.
+Even so, runs 25 and 26 of one commit part at the clock balance stage:
+their tree databases are the same byte for byte, and their tree repair
+databases hold the same cells, places and nets.
 
 ## Layout of the repository
 
@@ -166,53 +166,68 @@ exactly, but not its tree repair database.
 
 ## Open items and known weaknesses
 
-- Top setup (run 20 with its ECO stage): -77.7 ps at SS on 4 endpoints
-  inside the best-offset select, from clock skew. The launching sum gate
-  hangs on the output of top gate copy r10, whose net carries ten loads and
-  reached 171 ps of slew once routed, so its registers sit about 145 ps
-  after the capturing copy's. The balancing at the tree stage saw
-  placement parasitics only. Buffering the copies' outputs before the
-  followers, or judging the balance at global route, is the next change.
-- Top hold: -5.2 ps at FF on 102 tap inputs. The tap capture flops lead by
-  95 ps at SS, which the cell-made balancing chains shrink at FF.
-- Hold buffers at the top: 10.47% of cell area (4,040 cells) against 8%.
-  The 95 ps tap lead and the 70 ps lead of the `lane_sum` capture
-  registers move the hold need onto the paths behind them (review finding
-  17); the hypothesis pipeline of `lane_sum`, registers with no logic
-  between stages in different gate copies, took about 550 of them in run
-  20's repair. Carrying the hypotheses in the capture registers until the
-  running best takes them would remove that pipeline (an RTL change).
-- Lanes against the top's mean: -44.9 ps at SS (at most 30), -16.8 ps at FF.
-  The tree stage matched them within 11 ps on placement parasitics; the
-  routed spine (wire) came out faster than the top's balancing chains
-  (cells).
-- Flat timing: hold -19.0 ps (func) and -14.9 ps (capture) at FF, about 14 ps
-  worse than the top alone, on the lanes' netlists; setup as at the top.
+- Top setup (run 25 with its swap stage): -14.7 ps at SS on 3 endpoints
+  inside the best-offset select. The launching registers behind the sum
+  gate are clocked up to 117 ps after the capturing ones, and the paths end
+  in long wires to the select's registers, which placement spreads over
+  several gate copies. The ECO stage repairs on the wires extracted before
+  it routes every net again, and the new routes moved the select from
+  +5.0 ps to -33.6 ps in run 25; the swap stage brought it to -14.7 ps with
+  LVT cells. Holding the select's registers in one region (trials 23 and
+  24), barring the weakest buffers in the ECO stage's slew repair (a BUFx2
+  at 180 ps of slew on run 25's worst path), and a second repair round after
+  the reroute are the next changes.
+- The flow does not repeat itself from the clock balance stage on: run 26,
+  the same commit as run 25 without the swap stage, missed the select by
+  52.8 ps on 89 endpoints and hold by 2.9 ps at FF on one tap retime path.
+  The swap stage on its ECO database reached -26.5 ps.
+- Hold buffers at the top: 9.86% of cell area (3,248 cells) against 8%.
+  2,039 of them sit on the tap inputs, which need 40 to 45 ps of path at FF
+  for hold and allow about 130 ps at SS; delay cells overrun that, so
+  ordinary buffers take their place. A tap branch from the trunk near the
+  `clk` port, so that the tap capture copies can lead the mean by more at
+  FF, is the next change.
+- The port budgets count from the register that `at_mean_arrival` picks,
+  and each extraction of one database may pick another: on run 25 the
+  tap inputs read +0.7 ps of hold at FF from one pick and -5.6 ps from
+  another. Sign-off read +0.7 ps. The swap stage picks on the routed wires
+  as sign-off does.
+- Lanes against the top's mean: -42.0 ps at SS (at most 30), -17.4 ps at FF.
+  The eight lane pins lie within 25.3 ps.
+- Flat timing: setup -82.4 ps at SS in func and capture from `scan_in[69]`
+  into lane 7's scan head, under the one-core-cycle bound that those modes
+  put on the scan ports; the lane's func view gives its `scan_in` pin 6.3
+  ps of setup, where the netlist runs about 207 ps from the pin to the scan head
+  and needs 31.6 ps there, so the top alone reads the path at +162.9 ps. Flat hold misses by 4.3 ps (func) and 1.3 ps (capture) at FF
+  on tap inputs, where flat timing picks its reference register among the
+  lanes' registers too.
 - The scan port budgets in shift count from the clk edge at the port, as
-  the tester sees it, while the locked port rule counts every budget from
-  the mean clock arrival, so sign-off's sdc check reads the same window
-  0.610 ns earlier (pending row). The timing of the scan ports passes.
-- The ring registers, behind the ring clock mux, are not among the
-  balanced groups (review finding 20): 71 registers sit about 54 ps after
-  the mean at the tree stage.
+  the tester sees it, while sign-off's port rule counts every budget from
+  the mean clock arrival, so its sdc check reads the same window 0.582 ns
+  earlier (pending row). The requirements give a port on a divided clock
+  that clock or its phase at the boundary, which the constraints follow.
+  The timing of the scan ports passes.
 - Sign-off's own drop check feeds each lane's current at one point per
   strap and reads 6.08%/6.38% on the 6.25 um M8-M9 mesh (a 'tool:' row).
   The project's own check (`make top-ir`) spreads the current along the
   straps and passes at 1.51% and 1.79%. Its top-cell powers (13.4 mW in
-  acquisition, 2.0 mW in shift) are estimates; sign-off reads 14.7 and
-  7.2 mW for run 20.
+  acquisition, 2.0 mW in shift) are estimates.
 - Sign-off's well check takes the lanes' own n-wells as untapped at the top
-  (3,632 listed, the same on top runs 16 to 20). It stands as a 'tool:'
+  (3,632 listed, the same on top runs 16 to 25). It stands as a 'tool:'
   row; the own flat check (`make well-taps`) finds a tap contact in every
-  one of the top GDS's 6,938 n-wells.
-- The top's whole sign-off run errored in size, equivalence and gate
-  simulation because the synthesized netlist was copied into the run's
-  checkout after the run had started; each passes in a run of its own
-  (build/signoff/willow_top-equiv, willow_top-gatesim), which is not the
-  same as one whole run.
-- Top run 20 was placed and routed on the constraints of commit d97446e;
-  its ECO stage and sign-off use those of 7edbdfd. A `make signoff` from an
-  empty build folder at a later commit has not been run.
+  n-well of the top's GDS.
+- The hand-off views of lane run 18's timing (its Liberty) are written
+  with the constraints read before the lane's parasitics, as when the top
+  was built; the lane's hand-off SDC now reads sign-off's extraction first.
+  The lane's view script was left as it is, because the top's stages hash
+  it.
+- Top run 25 was built on lane run 18's layout as rebuilt by run 22 (the
+  same sign-off figures), and its sign-off, netlist simulations, hand-off
+  views and figures ran on its own build folder in steps, not as one
+  `make signoff`.
+- The ring registers, behind the ring clock mux, are not among the
+  balanced groups (review finding 20): 71 registers sit about 54 ps after
+  the mean at the tree stage.
 - The sum pipeline's gate is open through the whole search, since its
   enable is registered a cycle early; its clock power over the search was
   not measured on its own.
