@@ -85,14 +85,17 @@ $(TOP_LANE_INSERTION): $(TOP_BUILD)/stamps/lane_insertion
 # PHYSICAL STAGES
 # Each stage reads the database of the one before and saves its own. A
 # stamp is hashed only after the files that it hashes are built, or the next
-# run would find it stale and start over.
+# run would find it stale and start over. A stage's extra inputs (scripts,
+# the lane insertion) reach its database only through its stamp, so that a
+# fresh checkout, whose files are all newer than the build, reruns no stage
+# whose inputs' content is unchanged.
 TOP_COMMON = $(TOP_FLOW)/load.tcl $(TOP_FLOW)/sizes.tcl $(TOP_SDC_ALL) $(TOP_VIEWS)
 
 define top_stage
 $(TOP_BUILD)/stamps/$(1): $(3) $(5) $(TOP_VIEWS) FORCE
 	@$$(call top_hash,$(TOP_FLOW)/$(2).tcl $(TOP_COMMON) $(3) $(5))
 
-$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1) $(3) $(5)
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1) $(3)
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	TOP_IN=$(3) TOP_OUT=$$@ $(4) $(TOP_OPENROAD) $(TOP_FLOW)/$(2).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 || \
 	  { tail -30 $(TOP_BUILD)/logs/$(1).log; rm -f $$@; exit 1; }
