@@ -78,7 +78,7 @@ RTL is unchanged. Each figure below names its run.
 | top sign-off run | SIGNOFF OPEN on top run 25 with its swap stage (`--record`, commit 5849d13): slack (-14.7 ps on 3 select endpoints), sdc (scan ports against the mean arrival), ir (tool) and wells (tool) open; DRC, hold, slew, clocks, equivalence, gate simulation and mutants pass |
 | hand-off views | `make handoff` on lane run 18 and top run 25 with its swap stage: 47 files (GDS, LEF, Liberty for 3 modes x 3 corners, netlists, SPEF for 3 corners, SDC by mode, the sign-off record and a manifest) |
 | scan and BIST netlist simulations | on top run 25 with its swap stage and lane run 18: lane scan and BIST pass; top scan through all 72 chains passes; the BIST of all 48 SRAMs through the top's ring ports on the top's and the lanes' final netlists (`make netsim-top-bist`) passes both runs |
-| flat timing, own figures | run on lane run 18 and top run 20 with its ECO stage (runs/figures.rst) |
+| flat timing, own figures | run on lane run 18 and top run 25 with its swap stage (runs/figures.rst): 19 pass, 8 fail (top hold cells, lanes against the top mean at SS, drop at 1.25 times with sign-off's point feeds, flat setup and hold) |
 | top drop, own check | `make top-ir` passes on top run 25 with its swap stage (1.51% VDD, 1.79% VSS in acquisition; 0.47% and 0.55% in shift) |
 | `make signoff` from a clean clone | run 26 (commit 096db0d, before the swap stage): the lane to GDS and SIGNOFF PASS with lane run 18's figures; the top to GDS, its sign-off run with setup -52.8 ps on 89 select endpoints, hold -2.9 ps at FF on one tap retime path, and the slew row of that commit's pending list failing with nothing under it; it parted from run 25 at the clock balance stage. Run 22 (ec41b7f) stopped in the ECO stage |
 | release 1.0 | not named: the top is not signed off. `signoff run --release` passes on the lane and fails slack and lvs on top run 25 with its swap stage |
