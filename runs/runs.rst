@@ -409,3 +409,13 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 
      - make -j2 signoff from a clean clone of 096db0d (no swap stage); parts from run 25 at the clock balance stage; 89 select endpoints, one tap retime hold endpoint; tap inputs and slew pass
+   * - top
+     - 27
+     - ECO and swap stages on run 25's routed database
+     - -12.4
+     - 
+     - +0.8 (FF)
+     - 
+     - 
+     - 
+     - trial: BUFx2 and BUFx3 barred from the ECO stage's slew and setup repair; flow extraction only, no sign-off

@@ -51,7 +51,10 @@ and nets, and its ECO stage ended at -52.8 ps of setup and -2.9 ps of hold
 at FF on the flow's extraction. Its top sign-off ends in SIGNOFF FAIL on
 electrical (that commit's pending list still held a slew row with nothing
 under it) and record (runs/signoff.csv then held run 20's figures), with
-slack, sdc, drop and wells open (runs/willow_top_layout.rst, Top run 26).
+slack, sdc, drop and wells open. Its netlist simulations, well-tap check,
+hand-off views and `make top-ir` pass, its figures fail 13 rows, and the
+run ended after 4 h 16 min with `make signoff: not passed: figures
+willow_top-acquisition` (runs/willow_top_layout.rst, Top run 26).
 
 The figures below come from lane run 18 and top run 25 with its swap stage
 unless a row names another run.
@@ -80,7 +83,7 @@ RTL is unchanged. Each figure below names its run.
 | scan and BIST netlist simulations | on top run 25 with its swap stage and lane run 18: lane scan and BIST pass; top scan through all 72 chains passes; the BIST of all 48 SRAMs through the top's ring ports on the top's and the lanes' final netlists (`make netsim-top-bist`) passes both runs |
 | flat timing, own figures | run on lane run 18 and top run 25 with its swap stage (runs/figures.rst): 19 pass, 8 fail (top hold cells, lanes against the top mean at SS, drop at 1.25 times with sign-off's point feeds, flat setup and hold) |
 | top drop, own check | `make top-ir` passes on top run 25 with its swap stage (1.51% VDD, 1.79% VSS in acquisition; 0.47% and 0.55% in shift) |
-| `make signoff` from a clean clone | run 26 (commit 096db0d, before the swap stage): the lane to GDS and SIGNOFF PASS with lane run 18's figures; the top to GDS, its sign-off run with setup -52.8 ps on 89 select endpoints, hold -2.9 ps at FF on one tap retime path, and the slew row of that commit's pending list failing with nothing under it; it parted from run 25 at the clock balance stage. Run 22 (ec41b7f) stopped in the ECO stage |
+| `make signoff` from a clean clone | run 26 (commit 096db0d, before the swap stage) ran to its end in 4 h 16 min: the lane to GDS and SIGNOFF PASS with lane run 18's figures; the top to GDS, its sign-off FAIL on electrical (a stale slew row) and record, with setup -52.8 ps on 89 select endpoints and hold -2.9 ps at FF on one endpoint; netlist simulations, well taps, hand-off views and top-ir pass; figures fail 13 rows. It parted from run 25 at the clock balance stage |
 | release 1.0 | not named: the top is not signed off. `signoff run --release` passes on the lane and fails slack and lvs on top run 25 with its swap stage |
 
 ## Targets and results
