@@ -84,7 +84,7 @@ RTL is unchanged. Each figure below names its run.
 | flat timing, own figures | run on lane run 18 and top run 25 with its swap stage (runs/figures.rst): 19 pass, 8 fail (top hold cells, lanes against the top mean at SS, drop at 1.25 times with sign-off's point feeds, flat setup and hold) |
 | top drop, own check | `make top-ir` passes on top run 25 with its swap stage (1.51% VDD, 1.79% VSS in acquisition; 0.47% and 0.55% in shift) |
 | `make signoff` from a clean clone | run 26 (commit 096db0d, before the swap stage) ran to its end in 4 h 16 min: the lane to GDS and SIGNOFF PASS with lane run 18's figures; the top to GDS, its sign-off FAIL on electrical (a stale slew row) and record, with setup -52.8 ps on 89 select endpoints and hold -2.9 ps at FF on one endpoint; netlist simulations, well taps, hand-off views and top-ir pass; figures fail 13 rows. It parted from run 25 at the clock balance stage |
-| release 1.0 | not named: the top is not signed off. `signoff run --release` passes on the lane and fails slack and lvs on top run 25 with its swap stage |
+| release 1.0 | not named: the top is not signed off. `signoff run --release` ends in SIGNOFF PASS on the lane (29 checks) and in SIGNOFF FAIL on top run 25 with its swap stage, on ir, lvs, slack and sdc, its four open rows (26 checks pass) |
 
 ## Targets and results
 
