@@ -141,9 +141,9 @@ read_slang, OpenROAD and OpenROAD-flow-scripts with the asap7 platform in
 
 build/ holds every result; a stage reruns when the content of its inputs
 changes. CI runs `.ci/run`, which checks the tools and calls `make ci`. The
-last landed CI run took 1,091 s, and a dry run of commit a0e4c25 beside
-routing and sign-off runs took 1,747 s in its steps (runs/ci_time.rst has
-the steps of earlier runs). CI does not route. `make -j2 signoff` does:
+last landed CI run took 1,091 s. Dry runs took 1,747 s in their steps for
+commit a0e4c25, beside routing and sign-off runs, and 1,458 s for commit
+e1f9899 (runs/ci_time.rst has the steps of earlier runs). CI does not route. `make -j2 signoff` does:
 run 26 built the lane to GDS in 51 min and the top to GDS 2 h 25 min after
 it started, beside run 25. The flow's thread count is fixed at 8, since
 placement, the tree and the router repeat their results only at one count.
