@@ -445,8 +445,10 @@ def top_exclusions(level, flops, swap_log):
         elif listing:
             listing = False
     # The tree stage copies the sum gate's enable register beside each gate
-    # copy (sum_gate_enable_r<region>), after the swap log was written.
-    copies = [flop for flop in flops if re.fullmatch(r"sum_gate_enable_r\d+(_apart)?", clean(flop))]
+    # copy (sum_gate_enable_r<region>, with _apart or _together after it for
+    # the copies of the lane results and of the select), after the swap log
+    # was written.
+    copies = [flop for flop in flops if re.fullmatch(r"sum_gate_enable_r\d+(_apart|_together)?", clean(flop))]
     if copies and not any(name.startswith("sum_gate_enable$") or name == "sum_gate_enable" for name in kept):
         problems.append("top has copies of sum_gate_enable but the swap log %s keeps no such register" % swap_log)
     swapped_out = set(clean(flop) for flop in flops if flop not in copies)

@@ -47,22 +47,56 @@ proc gate_region {x y} {
 # Splits the gate's sinks by region. in_nets maps a region to the clock net
 # that the region's copy takes (the gate's own input where it is empty).
 # A sink whose instance matches apart gets a copy of its own in its region.
-proc clone_gate {gate_inst in_nets {apart ""}} {
+# The sinks whose instances match a pattern in together, and stand within
+# TOGETHER_REACH um of their median height, share one copy, whatever their
+# column and band, in the region of their centre (together_region).
+set ::together_reach 40
+proc together_sinks {net together} {
+  set matched [lmap iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    expr {[$iterm isInputSignal] && [lsearch -exact [lmap pattern $together {string match $pattern $name}] 1] >= 0 ? $iterm : [continue]}
+  }]
+  if {![llength $matched]} {
+    return {}
+  }
+  set heights [lsort -real [lmap iterm $matched {lindex [$iterm getAvgXY] 2}]]
+  set median [lindex $heights [expr {[llength $heights] / 2}]]
+  return [lmap iterm $matched {expr {abs([lindex [$iterm getAvgXY] 2] - $median) <= $::together_reach * 1000 ? $iterm : [continue]}}]
+}
+proc together_region {net together} {
+  set sinks [together_sinks $net $together]
+  if {![llength $sinks]} {
+    return ""
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [gate_region [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+proc clone_gate {gate_inst in_nets {apart ""} {together {}}} {
   set block [ord::get_db_block]
   set out_net [[$gate_inst findITerm GCLK] getNet]
   set groups [dict create]
+  set shared [together_sinks $out_net $together]
+  set shared_region [together_region $out_net $together]
   foreach iterm [$out_net getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [$iterm getAvgXY] found x y
     set region [gate_region $x $y]
-    if {$apart ne "" && [string match $apart [[$iterm getInst] getName]]} {
+    if {$iterm in $shared} {
+      set region ${shared_region}_together
+    } elseif {$apart ne "" && [string match $apart [[$iterm getInst] getName]]} {
       append region _apart
     }
     dict lappend groups $region $iterm
   }
   set keep_region ""
   dict for {region sinks} $groups {
-    if {[string match *_apart $region]} continue
+    if {[string match *_apart $region] || [string match *_together $region]} continue
     if {$keep_region eq "" || [llength $sinks] > [llength [dict get $groups $keep_region]]} {
       set keep_region $region
     }
@@ -109,6 +143,27 @@ proc clone_gate {gate_inst in_nets {apart ""}} {
 
 set top_gate [$block findInst u_clock_control.u_top_gate.u_cell]
 set sum_gate [$block findInst u_sum_gate.u_cell]
+# SELECT ON ONE COPY
+# The best-offset select's registers stand in the spine from 90 to 161 um
+# across, on both sides of the column line at 120 um, and most of them from
+# 280 to 330 um high, across the line between bands 3 and 4 at 307.8 um; the
+# sum outputs that feed it stand along the spine beside it. Their registers
+# fell to several sum gate copies. In top run 25 the
+# path from u_best_select.node_score[0][69] (copy of region 10) to
+# node_hyp[1][18] (region 11) missed setup by 14.7 ps at sign-off with 755
+# ps of data, since the capturing copy's registers came out 117 ps before
+# the launching one's: 38 ps apart on the routed wires, the rest the 5%
+# derates on the 400 ps of tree that the two did not share. Top run 26 (same
+# flow) missed by 52.8 ps on 89 such endpoints. Those of these registers
+# within 40 um of their median height now share one sum gate copy, placed at
+# their centre, so that their paths share the tree down to that copy's own
+# leaves; in top runs 23 and 24 the same registers, held in one region by
+# placement, shared their clock in the same way (80.2 ps of reconvergence
+# credit). The select's leaf hyp registers and the sum outputs further along
+# the spine keep their regions' copies: with all 406 registers, spread over
+# 430 um of the spine, on one copy (trial 28a), that copy's tree came out
+# 720 ps deep where the others' stood at 400 to 540 ps.
+set select_registers {u_best_select.* u_lane_sum.out_*}
 # The sum gate's own region decides where the top gate's copy feeds it; its
 # sinks are split first, so every sum region gets a top copy to take from.
 set sum_regions [dict create]
@@ -118,6 +173,11 @@ foreach iterm [[[$sum_gate findITerm GCLK] getNet] getITerms] {
     dict set sum_regions [gate_region $x $y] 1
   }
 }
+set select_region [together_region [[$sum_gate findITerm GCLK] getNet] $select_registers]
+if {$select_region eq ""} {
+  error "no register of $select_registers behind the sum gate"
+}
+dict set sum_regions $select_region 1
 set top_copies [clone_gate $top_gate [dict create]]
 # A sum region without top registers has no top copy: its sum copy takes
 # the top gate's copy of the nearest region in the same column.
@@ -136,7 +196,7 @@ foreach region [dict keys $sum_regions] {
 # lanes late, and missed hold at FF by up to 41 ps (1,611 of top run 19's
 # 4,088 hold buffers were theirs). They get copies of their own, clocked
 # CAPTURE_LEAD ps ahead; their setup from the lanes had over 600 ps.
-clone_gate $sum_gate $sum_inputs u_lane_sum.capture_*
+clone_gate $sum_gate $sum_inputs u_lane_sum.capture_* $select_registers
 
 # SUM GATE ENABLE
 # Each sum gate copy takes its enable from a copy of the enable register

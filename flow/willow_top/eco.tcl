@@ -59,6 +59,62 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
+
+# TAP HOLD CELLS
+# The tap inputs take their hold cells at the tree stage and at global
+# route, on estimated wires, with 10 ps of margin. On top run 25's routed
+# database, before its ECO stage and with the same cells, the 776 tap paths
+# read 16.9 ps more hold slack at FF on the extracted wires than on the
+# global routes (median; 4.1 ps at the tenth percentile, 26.9 ps at the
+# ninetieth), 28.2 ps in all at the median, while their setup at SS stayed
+# within 1 ps at the median. 2,039 of run 25's 3,248 hold cells sat on the
+# tap inputs (9.86% of the cell area against 8%). A tap path now gives back
+# its hold cells, one at a time, while its hold slack on this extraction
+# stays tap_hold_keep ps above the repair margin of 5 ps below; removing one
+# costs its delay at FF (about 11 ps for a BUFx2) and 1 ps for the longer
+# wire. On run 25's routed database this removes 482 cells with 10 ps kept
+# and 655 with 3 ps. Hold repair then runs on the result as before.
+set tap_hold_keep 5
+proc tap_chain {bterm} {
+  set chain {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [list $chain [lindex $loads 0]]
+    }
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return [list $chain ""]
+}
+set tap_removed {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^tap_(data|valid)\[} [$bterm getName]]} continue
+  lassign [tap_chain $bterm] chain endpoint
+  if {$endpoint eq ""} continue
+  # Database names carry their brackets escaped, as get_pins takes them.
+  set slack [get_property [get_pins "[[$endpoint getInst] getName]/[[$endpoint getMTerm] getName]"] slack_min]
+  set budget [expr {$slack - 5 - $tap_hold_keep}]
+  foreach inst $chain {
+    if {![string match hold* [$inst getName]]} continue
+    set delay [expr {[get_property [get_pins [$inst getName]/Y] arrival_min_rise] - [get_property [get_pins [$inst getName]/A] arrival_min_rise]}]
+    if {$delay + 1 > $budget} continue
+    set budget [expr {$budget - $delay - 1}]
+    lappend tap_removed [$inst getName]
+  }
+}
+set cells_before [llength [$block getInsts]]
+if {[llength $tap_removed]} {
+  remove_buffers {*}$tap_removed
+}
+if {[llength [$block getInsts]] != $cells_before - [llength $tap_removed]} {
+  error "eco: removing [llength $tap_removed] tap hold cells took [expr {$cells_before - [llength [$block getInsts]]}] cells"
+}
+puts "eco: [llength $tap_removed] tap hold cells removed"
+
 repair_design -slew_margin 10 -cap_margin 10
 
 # LONG WIRES ON LOW LAYERS
