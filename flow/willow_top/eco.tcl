@@ -72,8 +72,9 @@ foreach inst [$block getInsts] {
 # its hold cells, one at a time, while its hold slack on this extraction
 # stays tap_hold_keep ps above the repair margin of 5 ps below; removing one
 # costs its delay at FF (about 11 ps for a BUFx2) and 1 ps for the longer
-# wire. On run 25's routed database this removes 482 cells with 10 ps kept
-# and 655 with 3 ps. Hold repair then runs on the result as before.
+# wire. On run 25's routed database this removes 482 cells with 10 ps kept,
+# 592 with 5 ps and 655 with 3 ps. Hold repair then runs on the result as
+# before.
 set tap_hold_keep 5
 proc tap_chain {bterm} {
   set chain {}
@@ -106,9 +107,25 @@ foreach bterm [$block getBTerms] {
     lappend tap_removed [$inst getName]
   }
 }
+# Each cell is taken out through the database, so that the incremental
+# global route reroutes the joined nets: remove_buffers stopped here with
+# GRT-0703 (no segment of the routing at the pin) on run 25's database.
+proc take_out {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$out_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbNet_destroy $out_net
+}
 set cells_before [llength [$block getInsts]]
-if {[llength $tap_removed]} {
-  remove_buffers {*}$tap_removed
+foreach name $tap_removed {
+  take_out $name
 }
 if {[llength [$block getInsts]] != $cells_before - [llength $tap_removed]} {
   error "eco: removing [llength $tap_removed] tap hold cells took [expr {$cells_before - [llength [$block getInsts]]}] cells"
