@@ -397,7 +397,11 @@ source /opt/signoff/sdc.tcl
 
 # BALANCE
 # Followers first hang on their gate's output itself; flow/willow_top/balance.tcl
-# then brings the groups to one arrival.
+# then brings the groups to one arrival. Only the gates among them move: the
+# builder's dummy loads (clkload*, inverters) count as followers too, and
+# moving them hung ten of them, up to 44 um away, on the gate copy of
+# region 10 in top run 28 (56.5 fF, 296 ps of slew at SS on global routes),
+# where they balance nothing.
 proc settle {} {
   detailed_placement
   estimate_parasitics -placement
@@ -407,6 +411,7 @@ foreach copy $top_copies {
   set gate_net [[$copy findITerm GCLK] getNet]
   lassign [group_sinks $gate_net] registers followers
   foreach iterm $followers {
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
     set old [$iterm getNet]
     if {$old ne $gate_net} {
       move_pin $iterm $gate_net
