@@ -72,9 +72,13 @@ puts "eco swap: $swapped cells swapped to LVT"
 # which each extraction may pick anew: on top run 25's routed database the
 # tap inputs read +0.7 ps at FF from the ECO stage's register and -5.6 ps
 # from the final stage's. Here the register is picked on the routed wires,
-# as sign-off picks it, and LVT cells on hold paths under the flow's 5 ps
-# hold margin (the spread of the pick above) are swapped for their RVT
-# versions, slower at both corners. A round that adds a failing
+# as sign-off picks it, and LVT cells on hold paths under a 10 ps hold
+# margin are swapped for their RVT versions, slower at both corners. The
+# margin was 5 ps, the flow's hold margin, until top run 29: there this
+# stage picked u_dec_port.dec_swap[7] and left tap_data[373], a path with a
+# BUFx4 LVT hold cell, above 5 ps, where sign-off picked
+# u_lane_sum.half_hyp[1][25] and read it at -1.2 ps at FF (27 endpoints
+# under 0 ps). A round that adds a failing
 # setup endpoint or takes the worst setup below both its value before and
 # 0 ps is undone.
 proc setup_failing {} {
@@ -85,7 +89,7 @@ for {set round 0} {$round < 4} {incr round} {
   set cells [dict create]
   set failing 0
   foreach sta_corner {fast slow} {
-    set paths [find_timing_paths -path_delay min -corner $sta_corner -slack_max 5 -group_path_count 5000 -endpoint_path_count 1]
+    set paths [find_timing_paths -path_delay min -corner $sta_corner -slack_max 10 -group_path_count 5000 -endpoint_path_count 1]
     incr failing [llength $paths]
     foreach path $paths {
       foreach point [get_property $path points] {
