@@ -81,6 +81,10 @@ puts "eco swap: $swapped cells swapped to LVT"
 # under 0 ps). A round that adds a failing
 # setup endpoint or takes the worst setup below both its value before and
 # 0 ps is undone.
+# Only cells whose setup slack through them is at least HOLD_SWAP_SETUP_KEEP
+# ps are swapped: on run 29 a round of 36 cells under the 10 ps margin put
+# one setup endpoint at -1.5 ps and was undone whole.
+set ::hold_swap_setup_keep 20
 proc setup_failing {} {
   return [llength [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 }
@@ -105,6 +109,25 @@ for {set round 0} {$round < 4} {incr round} {
       }
     }
   }
+  # The setup slacks are read once every path above has been read, since
+  # reading them in that loop let the timer drop the paths under it (a
+  # crash in sta::Path::prevArc on run 29).
+  dict for {name pair} $cells {
+    set setup_through 1e9
+    set found [get_cells -quiet $name]
+    if {$found eq ""} {
+      error "eco swap: no cell $name"
+    }
+    foreach inst_pin [get_pins -of_objects $found] {
+      set pin_slack [get_property $inst_pin slack_max]
+      if {$pin_slack ne "" && $pin_slack < $setup_through} {
+        set setup_through $pin_slack
+      }
+    }
+    if {$setup_through < $::hold_swap_setup_keep} {
+      dict unset cells $name
+    }
+  }
   if {![dict size $cells]} {
     puts "hold swap round $round: $failing endpoints under the margin, no LVT cell left on them"
     break
@@ -122,6 +145,21 @@ for {set round 0} {$round < 4} {incr round} {
     }
     puts [format "hold swap round %d: %d cells undone, setup %.1f ps on %d failing endpoints against %.1f ps on %d" \
       $round [dict size $cells] $setup_after $failing_after $setup_before $failing_before]
+    # Then one cell at a time, each kept only if setup holds as before: on
+    # run 29 the whole round of 36 cells took one endpoint from +0.2 to
+    # -1.5 ps.
+    set kept 0
+    dict for {name pair} $cells {
+      replace_cell [get_cells $name] [lindex $pair 1]
+      if {[setup_failing] > $failing_before || [worst_slack slow max] < min($setup_before, 0.0)} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $pair 0]] 0]
+      } else {
+        incr kept
+      }
+    }
+    incr slowed $kept
+    puts [format "hold swap round %d, one at a time: %d of %d cells swapped to RVT, hold %.1f ps at FF, setup %.1f ps" \
+      $round $kept [dict size $cells] [worst_slack fast min] [worst_slack slow max]]
     break
   }
   incr slowed [dict size $cells]
