@@ -419,3 +419,33 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 
      - 
      - trial: BUFx2 and BUFx3 barred from the ECO stage's slew and setup repair; flow extraction only, no sign-off
+   * - top
+     - 28a
+     - tree repair
+     - -56.6
+     - 
+     - -122.8 (FF, before repair)
+     - 
+     - 
+     - 
+     - trial: all 406 registers of the select and the sum outputs on one sum gate copy; that copy's tree 720 ps deep on placement wires; stopped
+   * - top
+     - 28
+     - GDS, sign-off's timing checks only
+     - -15.4
+     - 
+     - -3.7 (FF)
+     - 0
+     - 0
+     - 
+     - select registers near their median height on one sum gate copy (30714cc, 3a8fc46); ten dummy loads on copy r10's gate output (278 ps of slew); tap window narrowed, no tap hold cell given back; 2 slew pins; not used
+   * - top
+     - 29
+     - GDS, whole sign-off
+     - 0.0
+     - 
+     - -0.6 (FF, one tap input)
+     - 0
+     - 0
+     - 2,775.2
+     - no dummy loads on the gate outputs (f06303d); select repaired with 25 ps more uncertainty before the reroute (d9bf356); 571 tap hold cells given back; swap stage one cell at a time (42f3d14); SIGNOFF OPEN; 2,275 hold cells, 7.65%

@@ -14,7 +14,7 @@ every SRAM are built in.
 
 <img src="doc/images/willow_top_placed.png" alt="Placed top: eight lanes in two columns on the spine, with the channels between rows" width="150">
 
-The placed top (top run 25): the eight lanes in two columns, the spine
+The placed top (top run 25; run 29 keeps its placement): the eight lanes in two columns, the spine
 between them with the clock control and the sum pipeline, the tap capture
 strip on the west edge and the decision port on the east edge.
 
@@ -24,24 +24,32 @@ clean clone (run 26, same figures) and a run with the release bars
 (`--release`) on its rebuild in run 22. The design as a whole is **not
 signed off**, and release 1.0 is not named.
 
-The best top is **top run 25 with its swap stage**, on lane run 18: the flow
-of commit 096db0d to its ECO stage, and the swap stage and final stage of
-commit a0e4c25. Its whole sign-off run (with `--record`, pending list of
-commit 5849d13) ends in **SIGNOFF OPEN** with four open rows:
+The best top is **top run 29**, on lane run 18: the flow of commit
+f06303d to global route, of commit d9bf356 for the ECO stage, and of
+commit 42f3d14 for the swap stage, the final stage and GDS, all built with
+`make` from run 25's detail-placed database (stages 1 to 9 unchanged). Its
+whole sign-off run (with `--record`) ends in **SIGNOFF OPEN** with four
+open rows:
 
-- slack: setup -14.7 ps at SS on 3 endpoints in the best-offset select
-  (not a tool row);
+- slack: hold -0.6 ps at FF on one tap input, `tap_valid[3]` (func; -0.2 ps
+  in capture); setup passes at every corner (not a tool row);
 - sdc: the scan port budgets in shift read against the mean clock arrival
   (not a tool row; the ports' timing itself passes);
 - ir: sign-off's drop with point feeds ('tool:' row; the own check
   `make top-ir` passes at 1.51% and 1.79%);
 - lvs wells ('tool:' row; the own flat check `make well-taps` passes).
 
-It passes DRC, hold at every corner (+0.7 ps at FF), the tap inputs, slew,
-the clocks check, equivalence and gate simulation. On its final netlists
-the lane scan and BIST simulations, the top's scan simulation through all
-72 chains and the BIST of all 48 SRAMs through the top's ring ports pass.
-Its hold cells are 3,248 (277.8 um2, 9.86% of 2,818.5 um2 against 8%).
+It passes DRC, setup at every corner, slew, the clocks check,
+equivalence, gate simulation and mutants. On its final netlists the lane scan and BIST simulations, the top's
+scan simulation through all 72 chains and the BIST of all 48 SRAMs through
+the top's ring ports pass, and so does the flat well-tap check. Run 29
+shares the select's registers on one sum gate copy, keeps the clock tree
+builder's dummy loads off the gate outputs, gives back tap hold cells that
+the routed extraction does not need, and swaps cells on near hold paths to
+RVT one at a time (runs/willow_top_layout.rst, Top run 29).
+
+Top run 25 with its swap stage was the best top before it: SIGNOFF OPEN
+with setup -14.7 ps at SS on 3 select endpoints, 3,248 hold cells (9.86%).
 
 Top run 26 is `make -j2 signoff` from a clean clone of commit 096db0d with
 an empty build folder (before the swap stage). Its lane repeats lane run
@@ -56,8 +64,8 @@ hand-off views and `make top-ir` pass, its figures fail 13 rows, and the
 run ended after 4 h 16 min with `make signoff: not passed: figures
 willow_top-acquisition` (runs/willow_top_layout.rst, Top run 26).
 
-The figures below come from lane run 18 and top run 25 with its swap stage
-unless a row names another run.
+The figures below come from lane run 18 and top run 29 unless a row names
+another run; rows that name top run 25 were not measured again on run 29.
 
 ## Status
 
@@ -71,20 +79,20 @@ RTL is unchanged. Each figure below names its run.
 | specification, interface, design review | written (doc/); the new clock tree reviewed once (findings 16 to 23) |
 | reference model and vectors | done; 23 self-tests pass |
 | RTL | lane frozen at d652c4a; top changed after freeze (commits 25206c2, 8dbd9b0, 16b24c6), `OFFSET_LANES` = 4 |
-| lane bench, top bench (16 runs) | every run passes on RTL and on the synthesized and final netlists (lane run 18, top run 25 with its swap stage) |
+| lane bench, top bench (16 runs) | every run passes on RTL and on the synthesized and final netlists (lane run 18, top run 29) |
 | top internal checks | 12 runs pass (sum gate open whenever used, the 8-cycle pauses after `scan_en` and `scan_fill` changes, `scan_fill` held in function, the lanes' result ports); in CI |
 | mutants | lane 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 on 9a586aa (survivors 19 and 92 break a lane-port rule that the top's ports do not show and the internal checks catch; 29 changes no output, which a proof in CI shows; 108 is caught since the SRAM model inverts a read that meets a write) |
 | coverage (in CI) | lane and top 100% of lines and branches |
 | four-state reset check (Icarus) | both levels pass |
 | lane, clock tree to GDS | lane run 18 (run 17 and a scripted ECO stage); whole sign-off run SIGNOFF PASS |
-| top, clock tree to GDS | top run 25: the tree, global route, routing, the scripted ECO stage (every net routed again) and the swap stage on the routed database; no router marker |
-| top sign-off run | SIGNOFF OPEN on top run 25 with its swap stage (`--record`, commit 5849d13): slack (-14.7 ps on 3 select endpoints), sdc (scan ports against the mean arrival), ir (tool) and wells (tool) open; DRC, hold, slew, clocks, equivalence, gate simulation and mutants pass |
-| hand-off views | `make handoff` on lane run 18 and top run 25 with its swap stage: 47 files (GDS, LEF, Liberty for 3 modes x 3 corners, netlists, SPEF for 3 corners, SDC by mode, the sign-off record and a manifest) |
-| scan and BIST netlist simulations | on top run 25 with its swap stage and lane run 18: lane scan and BIST pass; top scan through all 72 chains passes; the BIST of all 48 SRAMs through the top's ring ports on the top's and the lanes' final netlists (`make netsim-top-bist`) passes both runs |
-| flat timing, own figures | run on lane run 18 and top run 25 with its swap stage (runs/figures.rst): 19 pass, 8 fail (top hold cells, lanes against the top mean at SS, drop at 1.25 times with sign-off's point feeds, flat setup and hold) |
-| top drop, own check | `make top-ir` passes on top run 25 with its swap stage (1.51% VDD, 1.79% VSS in acquisition; 0.47% and 0.55% in shift) |
-| `make signoff` from a clean clone | run 26 (commit 096db0d, before the swap stage) ran to its end in 4 h 16 min: the lane to GDS and SIGNOFF PASS with lane run 18's figures; the top to GDS, its sign-off FAIL on electrical (a stale slew row) and record, with setup -52.8 ps on 89 select endpoints and hold -2.9 ps at FF on one endpoint; netlist simulations, well taps, hand-off views and top-ir pass; figures fail 13 rows. It parted from run 25 at the clock balance stage |
-| release 1.0 | not named: the top is not signed off. `signoff run --release` ends in SIGNOFF PASS on the lane (29 checks) and in SIGNOFF FAIL on top run 25 with its swap stage, on ir, lvs, slack and sdc, its four open rows (26 checks pass) |
+| top, clock tree to GDS | top run 29: the tree (the select on one sum gate copy, no dummy loads on the gate outputs), global route, routing, the scripted ECO stage (tap hold cells given back, every net routed again) and the swap stage on the routed database; no router marker |
+| top sign-off run | SIGNOFF OPEN on top run 29 (`--record`, layout of commit 42f3d14; 25 checks pass): slack (hold -0.6 ps at FF on one tap input), sdc (scan ports against the mean arrival), ir (tool) and wells (tool) open; DRC, setup, slew, clocks, equivalence, gate simulation and mutants pass |
+| hand-off views | HANDOFF_ROW |
+| scan and BIST netlist simulations | on top run 29 and lane run 18: lane scan and BIST pass; top scan through all 72 chains passes; the BIST of all 48 SRAMs through the top's ring ports on the top's and the lanes' final netlists (`make netsim-top-bist`) passes both runs |
+| flat timing, own figures | run on lane run 18 and top run 29 (runs/figures.rst): 21 pass, 6 fail (drop at 1.25 times with sign-off's point feeds, flat setup and hold); top hold cells 7.65% and the lanes against the top's mean pass |
+| top drop, own check | `make top-ir` passes on top run 29 (1.51% VDD, 1.79% VSS in acquisition; 0.47% and 0.55% in shift) |
+| `make signoff` from a clean clone | run 26 (commit 096db0d, before the swap stage) ran to its end in 4 h 16 min: the lane to GDS and SIGNOFF PASS with lane run 18's figures; the top to GDS, its sign-off FAIL on electrical (a stale slew row) and record, with setup -52.8 ps on 89 select endpoints and hold -2.9 ps at FF on one endpoint; netlist simulations, well taps, hand-off views and top-ir pass; figures fail 13 rows. It parted from run 25 at the clock balance stage. Not run again for run 29's commit: a clean run of commit 3a8fc46 was started beside run 28 and stopped after its lane reached GDS (54 min; lane netlist the same as lane run 18's) when run 28's routed timing missed and run 29 took its place |
+| release 1.0 | not named: the top is not signed off. `signoff run --release` ends in SIGNOFF PASS on the lane (29 checks) and in SIGNOFF FAIL on top run 25 with its swap stage, on ir, lvs, slack and sdc, its four open rows (26 checks pass); not run on top run 29 |
 
 ## Targets and results
 
@@ -103,22 +111,22 @@ RTL is unchanged. Each figure below names its run.
 | accumulate cycles (lane) | 8,200 | 8,196 | lane bench, test=workload |
 | search cycles (lane) | 16,400 | 16,392 | lane bench, test=workload |
 | acquisition cycles (top) | 24,640 | 24,599 | top bench, test=workload |
-| decision latency | 11 cycles | 8 cycles (RTL and final netlists) | runs/figures.rst, top run 25 with its swap stage |
+| decision latency | 11 cycles | 8 cycles (RTL and final netlists) | runs/figures.rst, top run 29 |
 | lane size | about 24,000 cells | 26,603 synthesized, 27,708 final | lane run 18 |
-| top size | about 13,000 cells | 10,155 synthesized, 17,932 final (logic cells) | top run 25 with its swap stage |
-| core clock, top | 889 ps | setup -14.7 ps at SS on 3 endpoints inside the best-offset select (fail); hold passes at every corner, +0.7 ps at FF; top run 26 (clean clone of 096db0d, no swap stage): setup -52.8 ps on 89 endpoints, hold -2.9 ps at FF on one endpoint | top sign-off, top run 25 with its swap stage, and run 26 |
-| scan ports in shift | tester window (doc/interface.rst, Tester timing) | scan_in, scan_out and scan_phase pass setup and hold at SS and FF; the budgets read against the mean arrival are in signoff/pending | top sign-off, top run 25 with its swap stage |
-| top insertion delay | balanced to the lanes | top registers 616.2 ps mean at SS (59.1 to 685.6 ps), lane clock pins 332.6 to 357.9 ps | runs/figures.rst, top run 25 with its swap stage |
-| clocks (port registers, clock slew) | sign-off's clocks check | passes | top sign-off, top run 25 with its swap stage |
-| lane clock skew at the top | 30 ps | 25.3 ps over the eight lanes at SS, 20.3 ps at FF (pass); lanes within -42.0 ps of the top's mean at SS (fail) and -17.4 ps at FF | runs/figures.rst, top run 25 with its swap stage |
-| hold buffers, top | under 8% of cell area | 3,248 cells, 277.8 um2, 9.86% (fail) | runs/figures.rst, top run 25 with its swap stage |
-| SLVT share, top | at most 25% of cells | 0% | top run 25 with its swap stage |
-| top slew | Liberty 320 ps | passes | top sign-off, top run 25 with its swap stage |
-| top static drop, acquisition | 2.0% share | own check 1.51% VDD, 1.79% VSS (pass); sign-off 6.08%/6.38% with point feeds (tool row) | make top-ir and top sign-off, top run 25 with its swap stage |
-| top static drop, shift | 2.0% share | own check 0.47% VDD, 0.55% VSS; sign-off passes at 152.6 mW over the fill window | make top-ir and top shift sign-off, top run 25 with its swap stage |
-| drop at 1.25 times the heavier workload, levels added | 3% per rail | 2.33% VDD, 2.68% VSS with the own top check (pass); 8.05%/8.41% with sign-off's point feeds (fail) | runs/figures.rst, top run 25 with its swap stage |
-| flat timing across the hierarchy | 0 ps | setup -82.4 ps at SS in func and capture, from `scan_in[69]` into lane 7's scan head under the one-cycle bound that those modes put on the scan ports (the top alone reads -14.7 ps); shift passes; hold -4.3 ps (func) and -1.3 ps (capture) at FF on tap inputs, +5.5 ps at SS; every unconstrained endpoint listed with its reason | runs/figures.rst, top run 25 with its swap stage |
-| top power, acquisition | - | 481.8 mW, lanes at 58.3 mW each | top sign-off, top run 25 with its swap stage |
+| top size | about 13,000 cells | 10,155 synthesized, 17,085 final (logic cells) | top run 29 |
+| core clock, top | 889 ps | setup passes at every corner (0.0 ps at SS, +2.5 ps at FF); hold -0.6 ps at FF on one tap input, `tap_valid[3]` (fail), +11.2 ps at SS; top run 25 with its swap stage: setup -14.7 ps at SS on 3 select endpoints | top sign-off, top run 29 and run 25 |
+| scan ports in shift | tester window (doc/interface.rst, Tester timing) | scan_in, scan_out and scan_phase pass setup and hold at SS and FF; the budgets read against the mean arrival are in signoff/pending | top sign-off, top run 29 |
+| top insertion delay | balanced to the lanes | top registers 588.3 ps mean at SS (59.7 to 658.9 ps), lane clock pins 333.5 to 358.8 ps | runs/figures.rst, top run 29 |
+| clocks (port registers, clock slew) | sign-off's clocks check | passes | top sign-off, top run 29 |
+| lane clock skew at the top | 30 ps | 25.3 ps over the eight lanes at SS, 20.2 ps at FF (pass); lanes within -13.3 ps of the top's mean at SS and +14.9 ps at FF (pass) | runs/figures.rst, top run 29 |
+| hold buffers, top | under 8% of cell area | 2,275 cells, 212.4 um2, 7.65% of 2,775.2 um2 (pass; run 25: 9.86%) | runs/figures.rst, top run 29 |
+| SLVT share, top | at most 25% of cells | 0% | top run 29 |
+| top slew | Liberty 320 ps | passes | top sign-off, top run 29 |
+| top static drop, acquisition | 2.0% share | own check 1.51% VDD, 1.79% VSS (pass); sign-off 6.08%/6.38% with point feeds (tool row) | make top-ir and top sign-off, top run 29 |
+| top static drop, shift | 2.0% share | own check 0.47% VDD, 0.55% VSS; sign-off passes at 152.7 mW over the fill window | make top-ir and top shift sign-off, top run 29 |
+| drop at 1.25 times the heavier workload, levels added | 3% per rail | 2.33% VDD, 2.68% VSS with the own top check (pass); 8.05%/8.41% with sign-off's point feeds (fail) | runs/figures.rst, top run 29 |
+| flat timing across the hierarchy | 0 ps | setup -40.9 ps at SS in func and capture, from `scan_in[66]` into lane 7's scan head under the one-cycle bound that those modes put on the scan ports (the top alone passes); shift passes; hold -5.7 ps (func) and -5.5 ps (capture) at FF, +11.2 ps at SS; every unconstrained endpoint listed with its reason | runs/figures.rst, top run 29 |
+| top power, acquisition | - | 481.7 mW, lanes at 58.3 mW each | top sign-off, top run 29 |
 | top die | about 180 x 610 um; outline goal 110,897 um2 | 180.144 x 615.600 um, 110,896.6 um2 | doc/plan.rst, Die outline; top sign-off |
 
 ## Using the repository
@@ -141,9 +149,9 @@ read_slang, OpenROAD and OpenROAD-flow-scripts with the asap7 platform in
 
 build/ holds every result; a stage reruns when the content of its inputs
 changes. CI runs `.ci/run`, which checks the tools and calls `make ci`. The
-last landed CI run took 1,091 s. Dry runs took 1,747 s in their steps for
-commit a0e4c25, beside routing and sign-off runs, and 1,458 s for commit
-e1f9899 (runs/ci_time.rst has the steps of earlier runs). CI does not route. `make -j2 signoff` does:
+last landed CI run took 1,128 s. Dry runs took 1,747 s in their steps for
+commit a0e4c25, beside routing and sign-off runs, 1,458 s for commit
+e1f9899 and 1,170 s for commit 0f6b754 (runs/ci_time.rst has the steps of earlier runs). CI does not route. `make -j2 signoff` does:
 run 26 built the lane to GDS in 51 min and the top to GDS 2 h 25 min after
 it started, beside run 25. The flow's thread count is fixed at 8, since
 placement, the tree and the router repeat their results only at one count.
@@ -169,40 +177,39 @@ databases hold the same cells, places and nets.
 
 ## Open items and known weaknesses
 
-- Top setup (run 25 with its swap stage): -14.7 ps at SS on 3 endpoints
-  inside the best-offset select. The launching registers behind the sum
-  gate are clocked up to 117 ps after the capturing ones, and the paths end
-  in long wires to the select's registers, which placement spreads over
-  several gate copies. The ECO stage repairs on the wires extracted before
-  it routes every net again, and the new routes moved the select from
-  +5.0 ps to -33.6 ps in run 25; the swap stage brought it to -14.7 ps with
-  LVT cells. Holding the select's registers in one region (trials 23 and
-  24), barring the weakest buffers in the ECO stage's slew repair (a BUFx2
-  at 180 ps of slew on run 25's worst path), and a second repair round after
-  the reroute are the next changes.
+- Top hold (run 29): -0.6 ps at FF on one tap input, `tap_valid[3]`, in
+  func (-0.2 ps in capture). Sign-off counts the tap budgets from
+  `u_lane_sum.half_hyp[1][25]`, the swap stage from
+  `u_dec_port.dec_swap[7]`, and the stage found no LVT cell on that path
+  to swap. A hold buffer there needs the router; an ECO round that reads
+  sign-off's register is the next change.
+- The select passes setup in run 29, but only after the swap stage: its
+  three worst endpoints (`node_hyp[1][22]`, `[1][18]`, `[1][21]`) read
+  -17.9 ps once every net was routed again, where the ECO stage's repair
+  had read +31 ps or more on its own estimate of its changes. The cause of
+  that 48 ps was not found. The registers at the end of these paths stand
+  away from their muxes (placement, unchanged since run 25).
 - The flow does not repeat itself from the clock balance stage on: run 26,
   the same commit as run 25 without the swap stage, missed the select by
-  52.8 ps on 89 endpoints and hold by 2.9 ps at FF on one tap retime path.
-  The swap stage on its ECO database reached -26.5 ps.
-- Hold buffers at the top: 9.86% of cell area (3,248 cells) against 8%.
-  2,039 of them sit on the tap inputs, which need 40 to 45 ps of path at FF
-  for hold and allow about 130 ps at SS; delay cells overrun that, so
-  ordinary buffers take their place. A tap branch from the trunk near the
-  `clk` port, so that the tap capture copies can lead the mean by more at
-  FF, is the next change.
+  52.8 ps on 89 endpoints. `make signoff` from a clean clone was not run
+  for run 29's commit.
+- Hold buffers at the top pass in run 29 (2,275 cells, 7.65% of the cell
+  area against 8%; run 25: 9.86%): the tree stage no longer hangs the
+  builder's dummy loads on the gate outputs (904 hold cells in the tree
+  repair against 2,223 in run 28), and the ECO stage gave back 571 tap hold
+  cells that its extraction did not need. The margin is small.
 - The port budgets count from the register that `at_mean_arrival` picks,
   and each extraction of one database may pick another: on run 25 the
   tap inputs read +0.7 ps of hold at FF from one pick and -5.6 ps from
   another. Sign-off read +0.7 ps. The swap stage picks on the routed wires
-  as sign-off does.
-- Lanes against the top's mean: -42.0 ps at SS (at most 30), -17.4 ps at FF.
-  The eight lane pins lie within 25.3 ps.
-- Flat timing: setup -82.4 ps at SS in func and capture from `scan_in[69]`
-  into lane 7's scan head, under the one-core-cycle bound that those modes
-  put on the scan ports; the lane's func view gives its `scan_in` pin 6.3
-  ps of setup, where the netlist runs about 207 ps from the pin to the scan head
-  and needs 31.6 ps there, so the top alone reads the path at +162.9 ps. Flat hold misses by 4.3 ps (func) and 1.3 ps (capture) at FF
-  on tap inputs, where flat timing picks its reference register among the
+  as sign-off does, and on run 29 still picked another register than
+  sign-off; its hold margin is now 10 ps for that reason.
+- Flat timing (run 29): setup -40.9 ps at SS in func and capture from
+  `scan_in[66]` into lane 7's scan head, under the one-core-cycle bound
+  that those modes put on the scan ports, which the lane's func view does
+  not carry (run 25: -82.4 ps from `scan_in[69]`). Flat hold misses by
+  5.7 ps (func) and 5.5 ps (capture) at FF on tap inputs (`tap_valid[3]`
+  first), where flat timing picks its reference register among the
   lanes' registers too.
 - The scan port budgets in shift count from the clk edge at the port, as
   the tester sees it, while sign-off's port rule counts every budget from
@@ -224,10 +231,13 @@ databases hold the same cells, places and nets.
   was built; the lane's hand-off SDC now reads sign-off's extraction first.
   The lane's view script was left as it is, because the top's stages hash
   it.
-- Top run 25 was built on lane run 18's layout as rebuilt by run 22 (the
-  same sign-off figures), and its sign-off, netlist simulations, hand-off
-  views and figures ran on its own build folder in steps, not as one
-  `make signoff`.
+- Top run 29 was built on lane run 18's layout as rebuilt by run 22 (the
+  same sign-off figures), from run 25's detail-placed database, and its
+  swap stage was run five times on one ECO database as the stage changed
+  (runs/willow_top_layout.rst, Top run 29); the last is the stage of
+  commit 42f3d14. Its
+  sign-off, netlist simulations, hand-off views and figures ran on its own
+  build folder in steps, not as one `make signoff`.
 - The ring registers, behind the ring clock mux, are not among the
   balanced groups (review finding 20): 71 registers sit about 54 ps after
   the mean at the tree stage.
