@@ -594,3 +594,42 @@ select stays the one setup miss: -14.7 ps on 3 endpoints in run 25 and
 -52.8 ps on 89 in run 26, where the launching registers behind the sum gate
 are clocked about 85 to 117 ps after the capturing ones and the paths end in
 long wires to registers placed away from their logic.
+
+Results of the seventh routed pass
+----------------------------------
+
+Top run 29 gives the best-offset select's registers near their median
+height one sum gate copy of their own, keeps the clock tree builder's dummy
+loads off the gate outputs, gives back tap hold cells in its ECO stage that
+the routed extraction does not need, and slows near hold paths in its swap
+stage one cell at a time (runs/willow_top_layout.rst, Top run 29). It was
+built on lane run 18 from run 25's detail-placed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 56
+
+   * - #
+     - run
+     - result
+   * - 4
+     - Hold-buffer area on the routed top, and sign-off hold at every
+       corner.
+     - Hold cells are 2,275, 7.65% of the top's cell area, under 8% for
+       the first time; the tree repair took 904 hold cells where run 28,
+       with ten dummy loads on one gate output, took 2,223, and the ECO
+       stage gave back 571 on the tap inputs. Sign-off hold passes at SS
+       and TT and misses by 0.6 ps at FF on one tap input, whose path holds
+       no LVT cell for the swap stage to slow.
+   * - 16
+     - Per-group arrivals at the tree stage.
+     - The select's copy shares its registers' clock down to its own
+       leaves (93 ps of reconvergence credit on the select's worst path);
+       the lanes sit within -13.3 ps of the top's mean at SS.
+   * - 20
+     - Sign-off hold in capture at FF.
+     - Misses by 0.2 ps on the same tap input.
+
+Setup passes at every corner, the select only after the swap stage: the
+ECO stage's repair read +31 ps or more on the select's worst endpoints and
+the routed extraction -17.9 ps, a gap whose cause was not found.

@@ -87,7 +87,7 @@ RTL is unchanged. Each figure below names its run.
 | lane, clock tree to GDS | lane run 18 (run 17 and a scripted ECO stage); whole sign-off run SIGNOFF PASS |
 | top, clock tree to GDS | top run 29: the tree (the select on one sum gate copy, no dummy loads on the gate outputs), global route, routing, the scripted ECO stage (tap hold cells given back, every net routed again) and the swap stage on the routed database; no router marker |
 | top sign-off run | SIGNOFF OPEN on top run 29 (`--record`, layout of commit 42f3d14; 25 checks pass): slack (hold -0.6 ps at FF on one tap input), sdc (scan ports against the mean arrival), ir (tool) and wells (tool) open; DRC, setup, slew, clocks, equivalence, gate simulation and mutants pass |
-| hand-off views | HANDOFF_ROW |
+| hand-off views | `make handoff` on lane run 18 and top run 29: 47 files under build/handoff (the script reports 46 and writes its manifest besides: GDS, LEF, Liberty for 3 modes x 3 corners, netlists, SPEF for 3 corners, SDC by mode, the sign-off record) |
 | scan and BIST netlist simulations | on top run 29 and lane run 18: lane scan and BIST pass; top scan through all 72 chains passes; the BIST of all 48 SRAMs through the top's ring ports on the top's and the lanes' final netlists (`make netsim-top-bist`) passes both runs |
 | flat timing, own figures | run on lane run 18 and top run 29 (runs/figures.rst): 21 pass, 6 fail (drop at 1.25 times with sign-off's point feeds, flat setup and hold); top hold cells 7.65% and the lanes against the top's mean pass |
 | top drop, own check | `make top-ir` passes on top run 29 (1.51% VDD, 1.79% VSS in acquisition; 0.47% and 0.55% in shift) |
