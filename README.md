@@ -151,7 +151,7 @@ build/ holds every result; a stage reruns when the content of its inputs
 changes. CI runs `.ci/run`, which checks the tools and calls `make ci`. The
 last landed CI run took 1,128 s. Dry runs took 1,747 s in their steps for
 commit a0e4c25, beside routing and sign-off runs, 1,458 s for commit
-e1f9899, and 918 s for commit 78e93ae (13 steps pass; an earlier dry run of this session's flow took 1,170 s) (runs/ci_time.rst has the steps of earlier runs). CI does not route. `make -j2 signoff` does:
+e1f9899, and 918 s for commit 78e93ae (13 steps pass; a dry run of the flow before its last swap stage change took 1,170 s) (runs/ci_time.rst has the steps of earlier runs). CI does not route. `make -j2 signoff` does:
 run 26 built the lane to GDS in 51 min and the top to GDS 2 h 25 min after
 it started, beside run 25. The flow's thread count is fixed at 8, since
 placement, the tree and the router repeat their results only at one count.
