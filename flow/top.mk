@@ -128,7 +128,10 @@ $(eval $(call top_stage,12_global_route,global_route,$(TOP_BUILD)/12_clock_balan
 $(eval $(call top_stage,13_detail_route,detail_route,$(TOP_BUILD)/12_global_route.odb,TOP_CORNER=both TOP_TREE=1))
 $(eval $(call top_stage,13_eco,eco,$(TOP_BUILD)/13_detail_route.odb,TOP_CORNER=both TOP_TREE=1,$(TOP_FLOW)/eco_extract.tcl))
 $(eval $(call top_stage,13_eco_swap,eco_swap,$(TOP_BUILD)/13_eco.odb,TOP_CORNER=both TOP_TREE=1))
-$(eval $(call top_stage,14_final,final,$(TOP_BUILD)/13_eco_swap.odb,TOP_CORNER=both TOP_TREE=1))
+# The hold stage reads FF and SS one at a time, as sign-off does, in
+# sessions of its own that it starts.
+$(eval $(call top_stage,13_eco_hold,eco_hold,$(TOP_BUILD)/13_eco_swap.odb,,$(TOP_FLOW)/eco_hold_ff.tcl $(TOP_FLOW)/eco_hold_ss.tcl))
+$(eval $(call top_stage,14_final,final,$(TOP_BUILD)/13_eco_hold.odb,TOP_CORNER=both TOP_TREE=1))
 
 top-cts: $(TOP_BUILD)/11_cts_repair.odb
 top-route: $(TOP_BUILD)/14_final.odb
