@@ -449,3 +449,13 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 2,775.2
      - no dummy loads on the gate outputs (f06303d); select repaired with 25 ps more uncertainty before the reroute (d9bf356); 571 tap hold cells given back; swap stage one cell at a time (42f3d14); SIGNOFF OPEN; 2,275 hold cells, 7.65%
+   * - top
+     - 30
+     - GDS, whole sign-off
+     - 0.0
+     - 
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 2,775.2
+     - run 29's swap database with the hold stage (e9e5e26): FF alone, one mode a session, 14 LVT flops to RVT; SIGNOFF OPEN on ir and wells (tool) and sdc only (slack passes with the stale pending row removed, 0dc3a82); flat hold -3.1 ps at FF
