@@ -31,8 +31,10 @@ repair_hold 10 12
 global_connect
 
 # LEGALIZE
+# Without optimize_mirroring, which gave this stage a different
+# orientation for three to five tap capture cells on each run of one input
+# (detail_place.tcl).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -12,11 +12,14 @@ repair_design -max_wire_length 180
 # LEGALIZATION
 # Legalizing moves some cells several microns, so timing is repaired again
 # and the few cells that this changes are legalized once more.
+# optimize_mirroring is left out: on one input it flipped a different few
+# of the tap capture flops from run to run at a fixed thread count (pairs
+# whose wire length ties either way), and every later stage then parted
+# from the last run (runs/willow_top_layout.rst, Top run 31).
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # SUPPLY
