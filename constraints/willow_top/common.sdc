@@ -192,6 +192,23 @@ foreach port [concat [all_inputs] [all_outputs]] {
   }
 }
 
+# In the flow, scan_in's bound into the lanes also leaves out the lanes' own
+# clock insertion. A lane's timing view counts setup at its scan_in pins
+# from its clk pin with the register's insertion taken off, while the bound
+# above ignores clock latency, so the top alone passed scan_in into the
+# lanes by about 175 ps where flat timing, through the lanes' cells, missed
+# by 40.9 ps (top runs 29 and 30). On the two worst flat paths the lane's
+# cells from the pin to the scan head's register, with its setup, took
+# 274.6 and 299.3 ps, where the view's setup at those pins (scan_in[2] and
+# scan_in[5] of lane 7) is -31.5 and -6.3 ps: the view takes 306 ps off. The
+# flow bounds these paths by one core cycle less 320 ps, so that repair
+# sees at least what flat timing reads. Sign-off's modes keep the one-cycle
+# bound.
+if {$sdc_mode eq "flow"} {
+  set_max_delay [expr {$core_period - 320}] -ignore_clock_latency \
+    -from [get_ports {scan_in[*]}] -to [get_pins {u_lane*/scan_in[*]}]
+}
+
 # scan_out is not used by the function, and in capture it changes only at
 # the two capture edges, long before the unload shifts. Outside shift it
 # keeps the earliest sample of shift, two core cycles from the clk edge at
