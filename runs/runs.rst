@@ -459,3 +459,23 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 2,775.2
      - run 29's swap database with the hold stage (e9e5e26): FF alone, one mode a session, 14 LVT flops to RVT; SIGNOFF OPEN on ir and wells (tool) and sdc only (slack passes with the stale pending row removed, 0dc3a82); flat hold -3.1 ps at FF
+   * - top
+     - 31
+     - GDS, whole sign-off
+     - -33.3
+     - 
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 2,816.8
+     - make -j2 signoff from a clean clone of 0dc3a82; lane SIGNOFF PASS (lane run 18's netlist); top parts from run 29 at the tree repair stage (optimize_mirroring); select -33.3 ps on 5 endpoints, decision port skew 48.4 ps; SIGNOFF FAIL (slack, clocks, record); not used
+   * - top
+     - 32a
+     - setup repair on run 31's routed database
+     - -33.9
+     - 
+     - +4.5 (FF)
+     - 
+     - 
+     - 
+     - trial: sizing and Vt swaps on the routed wires, 134 changed nets routed again; repair read -1.0 ps, routed -33.9 ps; the select's gap is not from the full reroute
