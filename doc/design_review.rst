@@ -633,3 +633,42 @@ built on lane run 18 from run 25's detail-placed database.
 Setup passes at every corner, the select only after the swap stage: the
 ECO stage's repair read +31 ps or more on the select's worst endpoints and
 the routed extraction -17.9 ps, a gap whose cause was not found.
+
+Results of the eighth routed pass
+---------------------------------
+
+Top run 30 is run 29's swap-stage database with a hold stage after it,
+which reads hold at FF with FF alone loaded, one mode a session, as
+sign-off does, and swaps LVT cells and endpoint flops on paths under 2 ps
+for their RVT versions (14 flops; runs/willow_top_layout.rst, Top run 30).
+Top run 31 is ``make -j2 signoff`` from a clean clone of the same commit's
+flow (0dc3a82), on a new build of every stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 56
+
+   * - #
+     - run
+     - result
+   * - 4
+     - Hold-buffer area on the routed top, and sign-off hold at every
+       corner.
+     - Run 30: hold passes at every corner in every mode (+2.0 ps at FF in
+       func, +2.4 ps in capture, +3.4 ps in shift); hold cells 7.65%, as in
+       run 29. Run 31: hold passes (+4.4 ps at FF).
+   * - 20
+     - Sign-off hold in capture at FF.
+     - Passes in run 30 (+2.4 ps) and run 31.
+
+Setup passes at every corner on run 30 and misses by 33.3 ps at SS on 5
+select endpoints in run 31, which also put the decision port's registers
+4 ps outside their window. The two runs part at the tree repair stage,
+whose ``optimize_mirroring`` orients a few abutting tap capture cells
+differently from run to run; commit 7487565 takes it out of the top's
+stages. The select's gap between the ECO stage's repair and the routed
+wires (48 to 63 ps) also stays when only the changed nets are routed again
+(trial 32a), so its cause lies in the repair's reading of the changed
+paths and in the select's placement, not in the full reroute; the
+select has no margin until that is mended. The sdc row, the two 'tool:'
+rows and the flat timing misses stand as listed in the README.

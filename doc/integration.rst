@@ -8,9 +8,9 @@ returns the decision on its east edge and is configured through the
 register ring.
 
 The figures below come from lane run 18, built on the flow of commit
-9c5c78b, and top run 29, built on the flow of commits f06303d (to global
-route), d9bf356 (ECO stage) and 42f3d14 (swap stage and after), and from
-their sign-off runs. Each table names its
+9c5c78b, and top run 30, built on the flow of commits f06303d (to global
+route), d9bf356 (ECO stage), 42f3d14 (swap stage) and e9e5e26 (hold stage
+and after), and from their sign-off runs. Each table names its
 run. The design is not signed off (see Open
 items), and every figure will be taken again from the release run.
 
@@ -141,8 +141,8 @@ The insertion delay from the ``clk`` pin to the top's 3,701 registers is:
 ======= ================== ================== ===========
 figure  SS                 FF                 run
 ======= ================== ================== ===========
-mean    588.3 ps           348.8 ps           top run 29
-range   59.7 to 658.9 ps   32.6 to 393.6 ps   top run 29
+mean    588.3 ps           348.8 ps           top run 30
+range   59.7 to 658.9 ps   32.6 to 393.6 ps   top run 30
 ======= ================== ================== ===========
 
 Both resets are active low and asynchronous at the pins. Each level
@@ -231,8 +231,8 @@ own registers form chains 0 to 7 (454 and 455 flops), and
 lane ``i`` forms chains ``8*(i+1)`` to ``8*(i+1) + 7`` (seven of 431 flops and
 one of 432). The chains invert, because the scan flops
 have a QN output only. The lengths are those of the final netlists of lane
-run 18 and top run 25 with its swap stage; top run 29 keeps run 25's
-chains (same scan stitching database).
+run 18 and top run 25 with its swap stage; top runs 29 and 30 keep run
+25's chains (same scan stitching database).
 
 A test session runs as follows.
 
@@ -280,8 +280,8 @@ SRAM counts 1.6 mW in function and 0.2 mW in shift.
 =============================== ======== ========= ===========================
 workload                        top      each lane run
 =============================== ======== ========= ===========================
-sustained acquisition           481.7 mW 58.3 mW   top run 29, lane run 18
-full-rate shift with LFSR fill  152.7 mW 18.2 mW   top run 29, lane run 18,
+sustained acquisition           481.7 mW 58.3 mW   top run 30, lane run 18
+full-rate shift with LFSR fill  152.7 mW 18.2 mW   top run 30, lane run 18,
                                                    shift runs
 =============================== ======== ========= ===========================
 
@@ -298,10 +298,10 @@ The measured drops leave some room.
 drop in acquisition                 VDD     VSS     source
 =================================== ======= ======= ==========================
 lane                                0.35%   0.35%   lane run 18, sign-off
-top, own check (``make top-ir``)    1.51%   1.79%   top run 29
+top, own check (``make top-ir``)    1.51%   1.79%   top run 30
 levels added, at 1.25 times         2.33%   2.67%   Figures
 left of the 3% at 1.25 times        0.67%   0.33%
-top, sign-off's point feeds         6.08%   6.38%   top run 29, sign-off
+top, sign-off's point feeds         6.08%   6.38%   top run 30, sign-off
 =================================== ======= ======= ==========================
 
 Sign-off's own check feeds each lane's current at one point per strap and
@@ -346,7 +346,7 @@ manifest with each file's size and sha256.
 
 The SRAM has a typical view only. A timing model is marked as an estimate,
 by a comment line at the top of its ``.lib``, where a path from or to a port
-passes an SRAM. On lane run 18 and top run 29 no such path exists, because
+passes an SRAM. On lane run 18 and top run 30 no such path exists, because
 the lane registers every port at its edge, so no model carries the mark.
 The slack and power figures inside the lane do rest on that view and are
 estimates. The kit has one extraction rule set, so the three SPEF files of
@@ -355,13 +355,14 @@ a level hold the same parasitics.
 Open items
 ----------
 
-These stand in the sign-off's pending list for top run 29, or fail in
+These stand in the sign-off's pending list for top run 30, or fail in
 Figures. The lane passes its sign-off.
 
-- Hold misses by 0.6 ps at FF on one tap input (``tap_valid[3]``); setup
-  passes at every corner, the best-offset select only after the swap
-  stage. The flow does not repeat its results from the clock balance stage
-  on, so another build of the same flow may read otherwise.
+- Setup and hold pass at every corner on top run 30, but the best-offset
+  select has no margin: it passes only after the swap stage, and a clean
+  build of the same commit (top run 31) missed it by 33.3 ps at SS, and
+  the decision port's window by 4 ps. Another build of the same flow may
+  read otherwise until the flow repeats its results.
 - The scan port budgets in shift count from the ``clk`` edge at the port,
   where sign-off counts every budget from the mean clock arrival (0.582 ns
   at SS); the scan ports' timing itself passes.
