@@ -94,7 +94,7 @@ RTL is unchanged. Each figure below names its run.
 | scan and BIST netlist simulations | on top run 30 and lane run 18: lane scan and BIST pass; top scan through all 72 chains passes; the BIST of all 48 SRAMs through the top's ring ports on the top's and the lanes' final netlists (`make netsim-top-bist`) passes both runs |
 | flat timing, own figures | run on lane run 18 and top run 30 (runs/figures.rst): 21 pass, 6 fail (drop at 1.25 times with sign-off's point feeds, flat setup -40.9 ps, flat hold -3.1 ps); top hold cells 7.65% and the lanes against the top's mean pass |
 | top drop, own check | `make top-ir` passes on top run 30 (1.51% VDD, 1.79% VSS in acquisition; 0.47% and 0.55% in shift) |
-| `make signoff` from a clean clone | run 31 (commit 0dc3a82) ran end to end in 236 min 52 s and ended `make signoff: not passed: figures willow_top-acquisition`: the lane to GDS in 52 min and SIGNOFF PASS with lane run 18's netlist and figures; the top to GDS and SIGNOFF FAIL (setup -33.3 ps on 5 select endpoints, decision port skew 48.4 ps, record); netlist simulations, well taps, hand-off views (46 files) and top-ir pass; figures fail 7 rows (top hold cells 10.29%, lanes 40.0 ps before the top's mean, drop with point feeds, flat setup -33.3 ps, flat hold -3.9 ps). It parted from run 29 at the tree repair stage (`optimize_mirroring`); run 26 (commit 096db0d) before it parted from run 25 the same way (same cells, places and nets) |
+| `make signoff` from a clean clone | run 31 (commit 0dc3a82) ran end to end in 236 min 52 s and ended `make signoff: not passed: figures willow_top-acquisition`: the lane to GDS in 52 min and SIGNOFF PASS with lane run 18's netlist and figures; the top to GDS and SIGNOFF FAIL (setup -33.3 ps on 5 select endpoints, decision port skew 48.4 ps, record); netlist simulations, well taps, hand-off views (46 files) and top-ir pass; figures fail 7 rows (top hold cells 10.29%, lanes 40.0 ps before the top's mean, drop with point feeds, flat setup -33.3 ps on the select and -29.0 ps from `scan_in[60]`, flat hold -3.9 ps). It parted from run 29 at the tree repair stage (`optimize_mirroring`); run 26 (commit 096db0d) before it parted from run 25 the same way (same cells, places and nets) |
 | release 1.0 | not named: the top is not signed off, and the one clean run of the landing commit's flow (run 31) misses setup where run 30 passes. `signoff run --release` ends in SIGNOFF PASS on the lane (29 checks, run 22) and in SIGNOFF FAIL on top run 25 with its swap stage; not run on top runs 30 and 31 |
 
 ## Targets and results
