@@ -64,8 +64,11 @@ against 44.45 ps, and the record check; ir, wells and sdc open as on run
 30 (runs/willow_top_layout.rst, Top run 31). Commit 7487565 takes
 `optimize_mirroring` out of the top's stages, which then repeat exactly
 through global route; commit 3ca3294 bounds `scan_in` into the lanes more
-tightly in the flow mode, for the flat setup miss. Neither has been run to
-GDS.
+tightly in the flow mode, for the flat setup miss. Top run 32 took both to
+detailed routing: the `scan_in` paths keep 62.8 ps against the tighter
+bound at global route, and the select reads -43.5 ps on the routed wires
+before the ECO stage (runs/willow_top_layout.rst, Top run 32). Neither has
+been run to GDS.
 
 The figures below come from lane run 18 and top run 30 unless a row names
 another run; rows that name top run 25 were not measured again later.
@@ -199,7 +202,8 @@ global route; no run has routed that flow yet.
 - The flow did not repeat itself between runs of one commit (runs 29 and
   31 part at the tree repair stage, from `optimize_mirroring`). Commit
   7487565 takes it out of the top's stages; that flow repeats up to global
-  route on the same input, and has not been routed or signed off. The
+  route on the same input; run 32 routed it (select -43.5 ps before the
+  ECO stage) and was stopped there. The
   one clean `make signoff` of the landing flow (run 31) is worse than the
   best top (run 30), whose stages came from the same scripts but from
   several builds.
@@ -216,8 +220,9 @@ global route; no run has routed that flow yet.
   that those modes put on the scan ports: the lane's view takes about 306
   ps of the register's insertion off its setup at the pin, while the bound
   ignores clock latency. Commit 3ca3294 gives the flow a bound 320 ps
-  tighter for these paths (global route then took them from -66.4 to -2.5
-  ps on the new baseline); not yet routed. Flat hold misses by 3.1 ps
+  tighter for these paths (global route took them from -66.4 to -2.5 ps
+  on run 31's tree; run 32, built with the bound from placement on, keeps
+  62.8 ps at global route); not yet signed off or timed flat. Flat hold misses by 3.1 ps
   (func) and 2.9 ps (capture) at FF on tap inputs (`tap_data[382]`,
   `[334]`, `[309]`), where flat timing counts the budgets from the mean
   over every register, the lanes' included, 5.1 ps earlier than the top's
