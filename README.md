@@ -156,9 +156,9 @@ read_slang, OpenROAD and OpenROAD-flow-scripts with the asap7 platform in
 build/ holds every result; a stage reruns when the content of its inputs
 changes. CI runs `.ci/run`, which checks the tools and calls `make ci`. The
 last landed CI run took 837 s. Dry runs took 918 s in their steps for
-commit 78e93ae and 1,271 s for commit 3ca3294 beside a routing run and a
-sign-off run (13 steps pass) (runs/ci_time.rst has the steps of earlier
-runs). CI does not route. `make -j2 signoff` does: run 31 built the lane
+commit 78e93ae, 1,271 s for commit 3ca3294 and 1,168 s for commit
+c4ff3b4, each beside a routing run (13 steps pass; later commits change
+records only) (runs/ci_time.rst has the steps of earlier runs). CI does not route. `make -j2 signoff` does: run 31 built the lane
 to GDS in 52 min and the top to GDS about 2 h 10 min after it started. The
 flow's thread count is fixed at 8, since placement, the tree and the
 router repeat their results only at one count. Even so, runs of one commit
