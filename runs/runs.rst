@@ -481,11 +481,11 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - trial: sizing and Vt swaps on the routed wires, 134 changed nets routed again; repair read -1.0 ps, routed -33.9 ps; the select's gap is not from the full reroute
    * - top
      - 32
-     - detailed route
-     - -43.5
+     - ECO, swap and hold stages
+     - -49.2
      - 
-     - -11.9 (FF, before the ECO stage)
+     - +2.5 (FF, flow reading)
      - 0
      - 0
      - 
-     - commit 4649964: no optimize_mirroring in the top's stages (repeats through global route), flow-mode scan_in bound (scan_in paths +62.8 ps at global route); 2,695 hold cells at global route; select -43.5 ps routed; stopped before the ECO stage at the end of the session
+     - commit 4649964: no optimize_mirroring in the top's stages (repeats through global route), flow-mode scan_in bound (scan_in paths +62.8 ps at global route); 2,695 hold cells at global route; select -43.5 ps routed before the ECO stage, -51.0 after it, -49.2 after the swap stage; not taken to GDS

@@ -67,8 +67,8 @@ through global route; commit 3ca3294 bounds `scan_in` into the lanes more
 tightly in the flow mode, for the flat setup miss. Top run 32 took both to
 detailed routing: the `scan_in` paths keep 62.8 ps against the tighter
 bound at global route, and the select reads -43.5 ps on the routed wires
-before the ECO stage (runs/willow_top_layout.rst, Top run 32). Neither has
-been run to GDS.
+before the ECO stage and -49.2 ps after the ECO and swap stages
+(runs/willow_top_layout.rst, Top run 32). Neither has been run to GDS.
 
 The figures below come from lane run 18 and top run 30 unless a row names
 another run; rows that name top run 25 were not measured again later.
@@ -202,8 +202,8 @@ global route; no run has routed that flow yet.
 - The flow did not repeat itself between runs of one commit (runs 29 and
   31 part at the tree repair stage, from `optimize_mirroring`). Commit
   7487565 takes it out of the top's stages; that flow repeats up to global
-  route on the same input; run 32 routed it (select -43.5 ps before the
-  ECO stage) and was stopped there. The
+  route on the same input; run 32 routed it (select -49.2 ps after the
+  ECO and swap stages) and was not taken to GDS. The
   one clean `make signoff` of the landing flow (run 31) is worse than the
   best top (run 30), whose stages came from the same scripts but from
   several builds.
