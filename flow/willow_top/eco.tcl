@@ -166,11 +166,11 @@ puts "eco: [llength $halfway] buffers halfway along long nets: [join $halfway {,
 # Routing every net again moves the select's long wires: its worst
 # endpoint went from +5.0 ps, as repaired on the first extraction, to
 # -33.6 ps in top run 25, and from +5.0 to -26.7 ps in run 28. The select's
-# registers (145 clock pins) are repaired here with 25 ps more setup
+# registers (146 clock pins) are repaired here with 25 ps more setup
 # uncertainty, which is taken off again before the reroute.
-set select_clocks [get_pins -of_objects [get_cells {u_best_select.node_hyp* u_best_select.node_score* u_best_select.node_lane*}] -filter "name == CLK"]
-if {[llength $select_clocks] != 145} {
-  error "eco: [llength $select_clocks] select clock pins, 145 expected"
+set select_clocks [get_pins -of_objects [get_cells {u_best_select.node_hyp* u_best_select.node_score* u_best_select.node_lane* u_best_select.right_first*}] -filter "name == CLK"]
+if {[llength $select_clocks] != 146} {
+  error "eco: [llength $select_clocks] select clock pins, 146 expected"
 }
 set_clock_uncertainty -setup 52 $select_clocks
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose

@@ -23,11 +23,23 @@ module best_select
   localparam logic [BATCH_W-1:0] LAST_BATCH = '1;
 
   // TREE NODES
-  // Node n compares its children 2n and 2n+1. The right child wins only when it
-  // is strictly larger, because the left child always covers the lower offsets.
+  // Node n takes its right child 2n+1 only when that child is strictly
+  // larger, because the left child always covers the lower offsets. A leaf
+  // node compares its two offset lanes in the cycle that it writes. An inner
+  // node's choice is made one level early, in the cycle that its children
+  // are written, and held in right_first[n]: the right child will be
+  // strictly larger exactly when the grandchild that the right child takes
+  // is strictly larger than the grandchild that the left child takes. Four
+  // compares of the grandchildren, chosen by the children's own choices, give
+  // that answer, so the inner node's data selects start at a register and
+  // not at the end of a compare.
   logic [TOTAL_W-1:0]     node_score [NODES];
   logic [OFFSET_BITS-1:0] node_lane  [NODES];
   logic [ALL_HYP-1:0]     node_hyp   [NODES];
+  logic [TOTAL_W-1:0]     pick_left  [NODES];   // the two scores that node n chooses from
+  logic [TOTAL_W-1:0]     pick_right [NODES];
+  logic                   take_right [NODES];   // node n takes its right child at the next edge
+  logic                   right_first [NODES];  // inner nodes: the choice made one level early
 
   for (genvar n = 1; n < NODES; n++) begin : g_node
     logic [TOTAL_W-1:0]     left_score;
@@ -44,6 +56,7 @@ module best_select
       assign right_lane  = OFFSET_BITS'(2*n+1-NODES);
       assign left_hyp    = in_hyp[(2*n-NODES)*ALL_HYP +: ALL_HYP];
       assign right_hyp   = in_hyp[(2*n+1-NODES)*ALL_HYP +: ALL_HYP];
+      assign take_right[n] = right_score > left_score;
     end else begin : g_inner
       assign left_score  = node_score[2*n];
       assign right_score = node_score[2*n+1];
@@ -51,10 +64,24 @@ module best_select
       assign right_lane  = node_lane[2*n+1];
       assign left_hyp    = node_hyp[2*n];
       assign right_hyp   = node_hyp[2*n+1];
+      assign take_right[n] = right_first[n];
+
+      // compare the scores that the children are about to take
+      always_ff @(posedge clk) begin
+        case ({take_right[2*n+1], take_right[2*n]})
+          2'b00:   right_first[n] <= pick_left[2*n+1]  > pick_left[2*n];
+          2'b01:   right_first[n] <= pick_left[2*n+1]  > pick_right[2*n];
+          2'b10:   right_first[n] <= pick_right[2*n+1] > pick_left[2*n];
+          default: right_first[n] <= pick_right[2*n+1] > pick_right[2*n];
+        endcase
+      end
     end
 
+    assign pick_left[n]  = left_score;
+    assign pick_right[n] = right_score;
+
     always_ff @(posedge clk) begin
-      if (right_score > left_score) begin
+      if (take_right[n]) begin
         node_score[n] <= right_score;
         node_lane[n]  <= right_lane;
         node_hyp[n]   <= right_hyp;

@@ -16,7 +16,7 @@ RUN_SECONDS = 120
 
 # Every check in the harness prints one line at the end of a run, and a run
 # that lacks one of them has not been checked.
-CHECKS = ["sum_gate", "scan_en_pause", "scan_fill_pause", "scan_fill_mode", "lane_results"]
+CHECKS = ["sum_gate", "scan_en_pause", "scan_fill_pause", "scan_fill_mode", "lane_results", "select_choice"]
 SUMMARY = re.compile(r"^CHECK (\w+) cycles (\d+) events (\d+)$", re.M)
 
 

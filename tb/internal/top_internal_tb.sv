@@ -30,6 +30,8 @@ module top_internal_tb;
   int fill_mode_events = 0;
   int lane_cycles = 0;
   int lane_events = 0;
+  int choice_cycles = 0;
+  int choice_events = 0;
 
   final begin
     $display("CHECK sum_gate cycles %0d events %0d", sum_gate_cycles, sum_gate_events);
@@ -37,6 +39,7 @@ module top_internal_tb;
     $display("CHECK scan_fill_pause cycles %0d events %0d", pause_cycles[1], pause_events[1]);
     $display("CHECK scan_fill_mode cycles %0d events %0d", fill_mode_cycles, fill_mode_events);
     $display("CHECK lane_results cycles %0d events %0d", lane_cycles, lane_events);
+    $display("CHECK select_choice cycles %0d events %0d", choice_cycles, choice_events);
   end
 
   // EDGES AND MODES
@@ -213,6 +216,33 @@ module top_internal_tb;
       end
       if (lane_valid === '1) lane_events++;
       valid_before = lane_valid === '1;
+    end
+  end
+
+  // SELECT CHOICE
+  // An inner node of the compare tree chooses its child one level early.
+  // After every edge its held choice must equal the strict compare of the
+  // children's scores written at that edge, which the node takes at the next.
+  localparam int INNER_NODES = willow_pkg::OFFSET_LANES / 2;
+
+  always @(negedge clk) begin
+    logic [31:0] left_score;    // wider than any total
+    logic [31:0] right_score;
+    logic        choice;
+    if (function_mode && core_reset === 1'b0 && !failed) begin
+      choice_cycles++;
+      if (bench.dut.u_best_select.level_valid[0] === 1'b1) begin
+        choice_events++;
+        for (int node = 1; node < INNER_NODES; node++) begin
+          left_score  = bench.dut.u_best_select.node_score[2 * node];
+          right_score = bench.dut.u_best_select.node_score[2 * node + 1];
+          choice      = bench.dut.u_best_select.right_first[node];
+          if (choice !== (right_score > left_score)) begin
+            fail($sformatf("internal: compare node %0d holds choice %b after edge %0d with scores %0d (left) and %0d (right)",
+                           node, choice, edge_count, left_score, right_score));
+          end
+        end
+      end
     end
   end
 
