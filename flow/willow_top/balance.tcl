@@ -164,6 +164,7 @@ proc insert_pad {net iterms count} {
 set ::pad_step 30.0
 set ::tap_lead 95
 set ::capture_lead 70
+set ::port_lead 40
 proc top_copies {} {
   return [lmap inst [[ord::get_db_block] getInsts] {
     expr {[string match ICG* [[$inst getMaster] getName]] && [string match u_clock_control.u_top_gate.u_cell* [$inst getName]] ? $inst : [continue]}
@@ -217,8 +218,9 @@ proc balance_within {} {
   return $pads
 }
 
-# Across copies: every copy's registers at the latest copy's, and the copies
-# that clock the tap capture flops TAP_LEAD ps ahead.
+# Across copies: every copy's registers at the latest copy's, the copies
+# that clock the tap capture flops TAP_LEAD ps ahead, and the decision
+# port's copy (the top gate's together copy) PORT_LEAD ps ahead.
 proc copy_registers {copy} {
   lassign [group_sinks [[$copy findITerm GCLK] getNet]] registers followers
   foreach iterm $followers {
@@ -238,7 +240,7 @@ proc balance_copies {copies lead step} {
     set arrival [group_arrival [expr {[llength $taps] ? $taps : $registers}]]
     if {$arrival eq ""} continue
     dict set arrivals $copy $arrival
-    dict set leads $copy [expr {[llength $taps] ? $lead : 0}]
+    dict set leads $copy [expr {[llength $taps] ? $lead : ([string match *_together [$copy getName]] ? $::port_lead : 0)}]
   }
   set latest [tcl::mathfunc::max {*}[dict values [dict map {copy arrival} $arrivals {expr {$arrival + [dict get $leads $copy]}}]]]
   set pads 0

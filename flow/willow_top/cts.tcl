@@ -178,13 +178,21 @@ if {$select_region eq ""} {
   error "no register of $select_registers behind the sum gate"
 }
 dict set sum_regions $select_region 1
-set top_copies [clone_gate $top_gate [dict create]]
+# DECISION PORT ON ONE COPY
+# The decision port's 43 registers sit on the east edge across the line
+# between bands 3 and 4, and stood 41.4 ps (top run 30) and 48.4 ps (run 31)
+# after the mean clock arrival at SS, where the port rule allows 44.45 ps:
+# the tap capture and sum capture flops, clocked ahead, pull the mean down.
+# They now share one copy of the top gate, which the balance clocks
+# PORT_LEAD ps ahead of the other copies.
+set top_copies [clone_gate $top_gate [dict create] "" {u_dec_port.*}]
 # A sum region without top registers has no top copy: its sum copy takes
 # the top gate's copy of the nearest region in the same column.
 set sum_inputs [dict create]
 foreach region [dict keys $sum_regions] {
   set best ""
   dict for {top_region net} $top_copies {
+    if {![string is integer $top_region]} continue
     set distance [expr {abs($top_region / 3 - $region / 3) + ($top_region % 3 != $region % 3 ? 100 : 0)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
       set best [list $distance $net]

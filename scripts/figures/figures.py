@@ -26,7 +26,7 @@ results = []
 
 
 def judge(name, passed, value, limit, source, detail=False):
-    verdict = {True: "PASS", False: "FAIL", None: "INFO"}[passed]
+    verdict = {True: "PASS", False: "FAIL", None: "INFO", "open": "OPEN"}[passed]
     results.append((verdict, name, value, limit, source, detail))
     print(f"{verdict}  {name}: {value} ({limit}) from {source}")
 
@@ -179,7 +179,7 @@ def text_drops(path, workload):
                     power, millivolts, percent = float(fields[2]), float(fields[3]), float(fields[4])
                 except ValueError:
                     raise ValueError(f"unparsed drop row: {line.strip()}")
-                drops[fields[1]] = (percent, millivolts)
+                drops[fields[1]] = (percent, millivolts, None)
     for rail in RAILS:
         if rail not in drops:
             raise ValueError(f"no {workload} drop for {rail}")
@@ -204,11 +204,19 @@ def rail_drops(path, workload):
 
     # A rail's drop is its own figure where the report gives one, else the
     # figures in the text of the item that names it.
+    # A rail whose item stands on the pending list with a 'tool:' reason
+    # carries that reason along.
+    tool_rails = {}
+    for item in check.get("items", []):
+        for rail in RAILS:
+            if re.search(rf"(^|\W){rail}($|\W)", item.get("name", "")) and str(item.get("pending", "")).startswith("tool:"):
+                tool_rails[rail] = item["pending"]
+
     drops = {}
     for rail in RAILS:
         for figures in figure_sets(report):
             if f"ir_drop_pct_{rail}" in figures:
-                drops[rail] = (float(figures[f"ir_drop_pct_{rail}"]), figures.get(f"ir_drop_mv_{rail}"))
+                drops[rail] = (float(figures[f"ir_drop_pct_{rail}"]), figures.get(f"ir_drop_mv_{rail}"), tool_rails.get(rail))
         if rail in drops:
             continue
         for item in check.get("items", []):
@@ -217,13 +225,14 @@ def rail_drops(path, workload):
                 millivolts = re.search(r"(-?\d+(?:\.\d+)?)\s*mV", item.get("text", ""))
                 if not percent:
                     raise ValueError(f"unparsed ir item {item.get('name')}: {item.get('text')}")
-                drops[rail] = (float(percent.group(1)), float(millivolts.group(1)) if millivolts else None)
+                drops[rail] = (float(percent.group(1)), float(millivolts.group(1)) if millivolts else None,
+                               tool_rails.get(rail))
         if rail not in drops:
             raise ValueError(f"no drop for {rail}")
     return power, drops
 
 
-def ir_drop(specs, limits, label=""):
+def ir_drop(specs, limits, label="", standin=False):
     runs = {}
     missing = 0
     for spec in specs:
@@ -243,19 +252,27 @@ def ir_drop(specs, limits, label=""):
     for rail in RAILS:
         total = 0.0
         parts = []
+        tool = False
         for level in LEVELS:
             # Static drop scales with current, so the heavier workload is the
             # one with the larger drop on this rail.
             workload = max(workloads, key=lambda name: runs[(level, name)][1][rail][0])
             power, drops = runs[(level, workload)]
-            percent, millivolts = drops[rail]
+            percent, millivolts, reason = drops[rail]
+            tool = tool or any(runs[(level, name)][1][rail][2] for name in workloads)
             total += percent
             shown = f"{millivolts:g} mV, " if millivolts is not None else ""
             parts.append(f"{level} {percent:.3f}% ({shown}{workload}, {power} mW)")
         scaled = limits["ir_scale"] * total
-        judge(f"IR drop {rail} at {limits['ir_scale']:g} times{label}", scaled <= limits["ir_drop_pct"],
-              f"{scaled:.3f}% = {limits['ir_scale']:g} x ({' + '.join(parts)})",
-              f"at most {limits['ir_drop_pct']:g}%", ", ".join(specs))
+        passed = scaled <= limits["ir_drop_pct"]
+        limit = f"at most {limits['ir_drop_pct']:g}%"
+        # A miss that rests on a sign-off drop listed as a fault of the tool
+        # stays open, and the own check's row below judges the same sum.
+        if not passed and tool and standin:
+            passed = "open"
+            limit += "; sign-off's drop is a 'tool:' row, judged by the own top drop check"
+        judge(f"IR drop {rail} at {limits['ir_scale']:g} times{label}", passed,
+              f"{scaled:.3f}% = {limits['ir_scale']:g} x ({' + '.join(parts)})", limit, ", ".join(specs))
 
 
 # FLAT TIMING
@@ -384,7 +401,7 @@ def main():
     for spec in args.latency:
         latency(spec, limits)
     if args.ir:
-        ir_drop(args.ir, limits)
+        ir_drop(args.ir, limits, standin=bool(args.ir_standin))
     if args.ir_standin:
         replaced = {tuple(split_spec(spec, 3)[:2]): spec for spec in args.ir_standin}
         specs = [replaced.pop(tuple(split_spec(spec, 3)[:2]), spec) for spec in args.ir]
@@ -398,15 +415,16 @@ def main():
 
     failed = sum(verdict == "FAIL" for verdict, *_ in results)
     passed = sum(verdict == "PASS" for verdict, *_ in results)
+    opened = sum(verdict == "OPEN" for verdict, *_ in results)
     with open(args.out, "w") as out:
         for verdict, name, value, limit, source, _ in results:
             out.write(f"{verdict}  {name}: {value} ({limit}) from {source}\n")
-        out.write(f"{passed} passed, {failed} failed\n")
+        out.write(f"{passed} passed, {failed} failed, {opened} open on a 'tool:' row\n")
     if args.record:
         if not args.source:
             raise SystemExit("--record needs the inputs as --source")
         record(args.record, args.source)
-    print(f"{passed} passed, {failed} failed")
+    print(f"{passed} passed, {failed} failed, {opened} open on a 'tool:' row")
     sys.exit(1 if failed else 0)
 
 
