@@ -164,7 +164,7 @@ proc insert_pad {net iterms count} {
 set ::pad_step 30.0
 set ::tap_lead 95
 set ::capture_lead 70
-set ::port_lead 40
+set ::port_lead 25
 proc top_copies {} {
   return [lmap inst [[ord::get_db_block] getInsts] {
     expr {[string match ICG* [[$inst getMaster] getName]] && [string match u_clock_control.u_top_gate.u_cell* [$inst getName]] ? $inst : [continue]}

@@ -22,6 +22,17 @@ module best_select
   localparam int                 NODES      = OFFSET_LANES;        // heap nodes 1 .. NODES-1, leaves NODES .. 2*NODES-1
   localparam logic [BATCH_W-1:0] LAST_BATCH = '1;
 
+  // INPUT STAGE
+  // The offset lanes' totals leave sum registers spread along the spine, so
+  // the select registers them first and the transport has a cycle of its own.
+  logic [OFFSET_LANES*TOTAL_W-1:0] input_total;
+  logic [OFFSET_LANES*ALL_HYP-1:0] input_hyp;
+
+  always_ff @(posedge clk) begin
+    input_total <= in_total;
+    input_hyp   <= in_hyp;
+  end
+
   // TREE NODES
   // Node n takes its right child 2n+1 only when that child is strictly
   // larger, because the left child always covers the lower offsets. A leaf
@@ -50,12 +61,12 @@ module best_select
     logic [ALL_HYP-1:0]     right_hyp;
 
     if (2 * n >= NODES) begin : g_leaves
-      assign left_score  = in_total[(2*n-NODES)*TOTAL_W +: TOTAL_W];
-      assign right_score = in_total[(2*n+1-NODES)*TOTAL_W +: TOTAL_W];
+      assign left_score  = input_total[(2*n-NODES)*TOTAL_W +: TOTAL_W];
+      assign right_score = input_total[(2*n+1-NODES)*TOTAL_W +: TOTAL_W];
       assign left_lane   = OFFSET_BITS'(2*n-NODES);
       assign right_lane  = OFFSET_BITS'(2*n+1-NODES);
-      assign left_hyp    = in_hyp[(2*n-NODES)*ALL_HYP +: ALL_HYP];
-      assign right_hyp   = in_hyp[(2*n+1-NODES)*ALL_HYP +: ALL_HYP];
+      assign left_hyp    = input_hyp[(2*n-NODES)*ALL_HYP +: ALL_HYP];
+      assign right_hyp   = input_hyp[(2*n+1-NODES)*ALL_HYP +: ALL_HYP];
       assign take_right[n] = right_score > left_score;
     end else begin : g_inner
       assign left_score  = node_score[2*n];
@@ -93,16 +104,19 @@ module best_select
     end
   end
 
-  // TREE VALID AND BATCH
-  logic [OFFSET_BITS-1:0] level_valid;
-  logic [BATCH_W-1:0]     level_batch [OFFSET_BITS];
+  // VALID AND BATCH
+  // Level 0 is the input stage, levels 1 to OFFSET_BITS the tree.
+  localparam int LEVELS = OFFSET_BITS + 1;
+
+  logic [LEVELS-1:0]  level_valid;
+  logic [BATCH_W-1:0] level_batch [LEVELS];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       level_valid <= '0;
     end else begin
       level_valid[0] <= in_valid;
-      for (int l = 1; l < OFFSET_BITS; l++) begin
+      for (int l = 1; l < LEVELS; l++) begin
         level_valid[l] <= level_valid[l-1];
       end
     end
@@ -110,7 +124,7 @@ module best_select
 
   always_ff @(posedge clk) begin
     level_batch[0] <= in_batch;
-    for (int l = 1; l < OFFSET_BITS; l++) begin
+    for (int l = 1; l < LEVELS; l++) begin
       level_batch[l] <= level_batch[l-1];
     end
   end
@@ -120,8 +134,8 @@ module best_select
   logic                   root_first;
   logic                   root_last;
 
-  assign root_valid = level_valid[OFFSET_BITS-1];
-  assign root_batch = level_batch[OFFSET_BITS-1];
+  assign root_valid = level_valid[LEVELS-1];
+  assign root_batch = level_batch[LEVELS-1];
   assign root_first = (root_batch == '0);
   assign root_last  = (root_batch == LAST_BATCH);
 

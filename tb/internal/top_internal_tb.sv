@@ -4,7 +4,7 @@ module top_internal_tb;
   localparam int PAUSE_CYCLES = 8;
   localparam int RESULT_BITS  = willow_pkg::SCORE_W * willow_pkg::OFFSET_LANES;
   localparam int HYP_BITS     = willow_pkg::HYP_W * willow_pkg::OFFSET_LANES;
-  localparam int LEVELS       = $clog2(willow_pkg::OFFSET_LANES);   // compare tree levels
+  localparam int LEVELS       = $clog2(willow_pkg::OFFSET_LANES) + 1;   // select input stage and compare tree levels
 
   // The whole top bench runs unchanged inside this harness, which reads the
   // design's internal nets. Sign-off's bench may not reach inside the design,
@@ -231,7 +231,7 @@ module top_internal_tb;
     logic        choice;
     if (function_mode && core_reset === 1'b0 && !failed) begin
       choice_cycles++;
-      if (bench.dut.u_best_select.level_valid[0] === 1'b1) begin
+      if (bench.dut.u_best_select.level_valid[1] === 1'b1) begin
         choice_events++;
         for (int node = 1; node < INNER_NODES; node++) begin
           left_score  = bench.dut.u_best_select.node_score[2 * node];
