@@ -327,7 +327,7 @@ Decision latency
 ~~~~~~~~~~~~~~~~
 
 The decision leaves at most 11 cycles after the last ``res_valid`` leaves the
-lanes, without back-pressure. We plan 8:
+lanes, without back-pressure. We plan 9:
 
 ===== ======================================================
 cycle stage
@@ -336,12 +336,43 @@ cycle stage
 2     row pair sums
 3     spine transport and sums of rows 0-1 and 2-3
 4     final sum
-5, 6  compare tree over the offset lanes, running best
-7     decision register
-8     east-strip output register
+5     select input register
+6, 7  compare tree over the offset lanes
+8     running best and decision register
+9     east-strip output register
 ===== ======================================================
 
-Three cycles are left for spine repeater stages.
+Two cycles are left for spine repeater stages. Up to top run 33 the
+compare tree took the sum registers' outputs directly, and the decision
+left after 8 cycles.
+
+Compare tree
+~~~~~~~~~~~~
+
+Each node of the tree holds a total, its offset lane and the 24 hypothesis
+bits of the winner, and takes its right child only when that child is
+strictly larger. A leaf node compares its two offset lanes in the cycle it
+writes. An inner node decides one level early, in the cycle that its
+children are written, and holds the choice in ``right_first``. The right
+child will be strictly larger exactly when the total that the right child
+takes is strictly larger than the one the left child takes, so four
+compares of the grandchildren, picked by the children's own compares, give
+the choice. The root's 49 data selects then start at a register. The
+leaves read the select's input register, so the wires from the sum
+registers, which stand along the spine, have a cycle of their own.
+
+Up to top run 32 the root compared its children's totals and drove its
+selects in the same cycle. That path missed setup at SS in every routed run
+that did not end with a swap of the select's cells (-33.3 ps in run 31,
+-49.2 ps in run 32), and its margin moved by up to 60 ps between the repair
+on extracted wires and the routed result. With the early choice alone
+(top run 33) the worst routed path moved to the leaves, from
+``u_lane_sum.out_total`` to ``node_hyp[2]`` (-33.1 ps before the ECO
+stage), where the sum registers and the leaf registers stood on different
+gate copies up to 180 um apart. The input register followed. Neither
+change alters the function. The top's internal harness checks after every
+edge that each held choice equals the strict compare of the children's
+totals.
 
 Sum pipeline clock gate
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -594,7 +625,7 @@ where the lanes and the top part, and share everything above it.
   row's top buffer or lane gates for the difference between the lanes and the
   top.
 
-Two groups are clocked ahead of the others on purpose:
+Three groups are clocked ahead of the others on purpose:
 
 - The tap capture flops, 95 ps at SS, since the taps' minimum input delay of
   0 counts from the register nearest the mean arrival. With 40 and 70 ps the
@@ -606,6 +637,11 @@ Two groups are clocked ahead of the others on purpose:
   has over 600 ps. Their paths into the pair stage then need the hold
   instead, through the adders for the scores and directly for the
   hypotheses, so the lead is set between the two.
+- The decision port's 43 registers, 40 ps at SS, on one top gate copy of
+  their own. The two groups above pull the mean arrival down, so the other
+  registers sit about 40 ps after it. The port rule holds a port register
+  within 44.45 ps (5% of the period) of the mean, and the decision port read
+  41.4 ps in top run 30 and 48.4 ps in top run 31.
 
 Each sum gate copy takes its enable from its own copy of
 ``sum_gate_enable``, placed beside it and clocked with the copy's input.

@@ -21,9 +21,9 @@ willow_lane-acquisition,setup_slack_ns,0.027392
 willow_lane-acquisition,synth_cells,26603
 willow_lane-acquisition,timed_endpoints,26615
 willow_lane-acquisition,wire_length_um,155473
-willow_top-acquisition,bench_acquisition_cycles,24599
-willow_top-acquisition,bench_acquisition_overhead_cycles,23
-willow_top-acquisition,bench_restart_cycles,104
+willow_top-acquisition,bench_acquisition_cycles,24600
+willow_top-acquisition,bench_acquisition_overhead_cycles,24
+willow_top-acquisition,bench_restart_cycles,103
 willow_top-acquisition,bench_shift_end_ns,9728
 willow_top-acquisition,bench_shift_start_ns,2616
 willow_top-acquisition,cell_area_um2,2775.2
@@ -37,6 +37,6 @@ willow_top-acquisition,multicycles,3
 willow_top-acquisition,period_ns,0.889
 willow_top-acquisition,power_mw,481.723
 willow_top-acquisition,setup_slack_ns,0
-willow_top-acquisition,synth_cells,10155
+willow_top-acquisition,synth_cells,10647
 willow_top-acquisition,timed_endpoints,28929
 willow_top-acquisition,wire_length_um,298621
