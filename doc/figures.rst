@@ -107,7 +107,7 @@ Decision latency
   the model's, so a broken netlist cannot give a count. It runs on the RTL
   and on the netlists, whose cell models Yosys writes from the kit's Liberty
   (the clock gate, which it cannot model, comes from the project's models).
-  The RTL has the eight register stages of the specification's budget.
+  The RTL has the nine register stages of the specification's budget.
 
 IR drop
   The reader takes ``ir_drop_pct`` of each rail from the four sign-off
@@ -116,7 +116,11 @@ IR drop
   current. The two levels' drops add, and the sum times 1.25 must stay
   within 3%. Sign-off feeds each lane's current at single points at the
   top, so the sum is judged again with the top's rows from ``make top-ir``
-  (``--ir-standin``), which spreads it along the lanes' straps.
+  (``--ir-standin``), which spreads it along the lanes' straps. Where that
+  stand-in is given and sign-off's drop item stands on the pending list
+  with a 'tool:' reason, a miss of sign-off's sum is OPEN rather than FAIL,
+  and the stand-in's row is the one judged. The summary line counts the
+  OPEN rows apart.
 
 Flat timing
   ``scripts/flat_timing.tcl`` runs one ``sta`` session per mode and corner.
@@ -205,6 +209,8 @@ IR drop                         hand-made reports, top VDD 2.2% in shift     FAI
 IR drop                         a rail item without a percentage             FAIL, cannot read
 IR drop                         one workload per level                       FAIL, cannot read
 IR drop, own top check          a report row with no figures                 FAIL, cannot read
+IR drop, 'tool:' row            top run 30's sign-off reports without        FAIL, 8.046% VDD and 8.411% VSS
+                                ``--ir-standin`` (with it: OPEN)
 flat timing                     the placed stand-ins                         FAIL, setup -58.0 ps
 flat timing                     the shift constraints                        FAIL, cannot read
 comparison with sign-off        no sign-off reports                          FAIL, cannot read

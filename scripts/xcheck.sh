@@ -19,8 +19,10 @@ MODELS="sim/fakeregfile_128x64.sv sim/kit/asap7_cells_dev.v"
 
 # Each always_comb that writes one bit of a vector with a constant select is
 # made sensitive to the whole vector, which changes how often it runs but
-# never its result. Every other compiler message fails the level.
-BENIGN='sorry: constant selects in always_\* processes are not (fully|currently) supported'
+# never its result. The compare tree's arrays are indexed by heap node, from
+# 1, so element 0 of three of them is never driven and never read. Every
+# other compiler message fails the level.
+BENIGN='sorry: constant selects in always_\* processes are not (fully|currently) supported|u_best_select\.(pick_left|pick_right|take_right)\[0\] has no drivers'
 
 failures=0
 
