@@ -489,3 +489,33 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 
      - commit 4649964: no optimize_mirroring in the top's stages (repeats through global route), flow-mode scan_in bound (scan_in paths +62.8 ps at global route); 2,695 hold cells at global route; select -43.5 ps routed before the ECO stage, -51.0 after it, -49.2 after the swap stage; not taken to GDS
+   * - top
+     - 33
+     - detailed route (stopped in the ECO stage)
+     - -33.1
+     - 
+     - -27.3 (FF, before repair)
+     - 0
+     - 0
+     - 
+     - commit ccd3981: the select's root chooses one level early; 10,442 synthesized cells; +5.6 ps at global route; worst routed path moves to a leaf (u_lane_sum.out_total to node_hyp[2][21]); decision port 38 ps after the free registers at global route
+   * - top
+     - 34
+     - global route
+     - -20.8
+     - -20.8
+     - +8.8 (FF)
+     - 0
+     - 
+     - 
+     - trial on run 33's placement: decision port on its own copy, 40 ps ahead; the port becomes the budgets' reference, 508 tap setup misses before repair, 860 hold buffers at global route
+   * - top
+     - 35
+     - global route
+     - -23.0
+     - -23.0
+     - +8.8 (FF)
+     - 0
+     - 
+     - 
+     - trial: decision port 25 ps ahead (19 ps after the free registers); miss on a select leaf, sum register and leaf 107 ps apart on two copies, with a 100.8 ps hold buffer

@@ -18,6 +18,23 @@ proc worst_setup {} {
 proc setup_failing {} {
   return [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 }
+# Worst slew at the loads of an instance's outputs, in ps.
+proc load_slew {inst} {
+  set worst 0.0
+  foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+    foreach net [get_nets -quiet -of_objects $output] {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        foreach property {slew_max_rise slew_max_fall} {
+          set slew [get_property $load $property]
+          if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+          }
+        }
+      }
+    }
+  }
+  return $worst
+}
 proc swap_to {name master} {
   set cell [get_lib_cells -quiet */$master]
   if {$cell eq ""} {
@@ -73,6 +90,20 @@ if {$failing_after > $failing_before || $setup_after < min($setup_before, 0.0)} 
     }
   }
 }
+# A swap whose loads then see more than 304 ps of slew (95% of the slow
+# Liberty's 0.32 ns) is taken back too.
+set slew_kept {}
+foreach swap $kept {
+  lassign $swap name from to
+  if {[load_slew [get_cells $name]] > 304} {
+    swap_to $name $from
+    puts "eco hold $mode SS: $name taken back to $from for slew"
+  } else {
+    lappend slew_kept $swap
+  }
+}
+set kept $slew_kept
+
 set file [open $::env(ECO_HOLD_SWAPS) w]
 foreach swap $kept {
   puts $file $swap

@@ -84,7 +84,30 @@ puts "eco swap: $swapped cells swapped to LVT"
 # Only cells whose setup slack through them is at least HOLD_SWAP_SETUP_KEEP
 # ps are swapped: on run 29 a round of 36 cells under the 10 ps margin put
 # one setup endpoint at -1.5 ps and was undone whole.
+# Nor is a cell whose loads already see HOLD_SWAP_SLEW_KEEP ps of slew at
+# SS: the RVT version drives more weakly, and on top run 36 a BUFx6f swapped
+# here left six AOI21 inputs at 0.329 ns at sign-off, over the 0.32 ns
+# limit of the slow Liberty.
 set ::hold_swap_setup_keep 20
+set ::hold_swap_slew_keep 260
+# Worst slew at the loads of an instance's outputs, in ps, at the slowest
+# corner loaded.
+proc load_slew {inst} {
+  set worst 0.0
+  foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+    foreach net [get_nets -quiet -of_objects $output] {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        foreach property {slew_max_rise slew_max_fall} {
+          set slew [get_property $load $property]
+          if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+          }
+        }
+      }
+    }
+  }
+  return $worst
+}
 proc setup_failing {} {
   return [llength [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 }
@@ -124,7 +147,7 @@ for {set round 0} {$round < 4} {incr round} {
         set setup_through $pin_slack
       }
     }
-    if {$setup_through < $::hold_swap_setup_keep} {
+    if {$setup_through < $::hold_swap_setup_keep || [load_slew $found] > $::hold_swap_slew_keep} {
       dict unset cells $name
     }
   }
