@@ -26,7 +26,51 @@ proc swap_report {label} {
     }
   }
 }
+# Worst slew at the loads of an instance's outputs, in ps, at the slowest
+# corner loaded.
+proc load_slew {inst} {
+  set worst 0.0
+  foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+    foreach net [get_nets -quiet -of_objects $output] {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        foreach property {slew_max_rise slew_max_fall} {
+          set slew [get_property $load $property]
+          if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+          }
+        }
+      }
+    }
+  }
+  return $worst
+}
 swap_report {swap before}
+
+# SLEW
+# The ECO stage repairs slew before it routes every net again, and the new
+# routes can undo it: on top run 36 place2610 (BUFx6f, RVT) drove six AOI21
+# inputs through 0.329 ns of slew at SS, over the slow Liberty's 0.32 ns. A
+# driver whose loads see more than 304 ps (95%) is swapped for its LVT
+# version, which drives harder on the same footprint. The hold rounds below
+# read the result.
+set block [ord::get_db_block]
+set hardened {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set master [[[$driver getInst] getMaster] getName]
+  if {![string match *_ASAP7_75t_R $master] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} continue
+  set inst [get_cells [[$driver getInst] getName]]
+  if {[load_slew $inst] > 304} {
+    set lvt [get_lib_cells -quiet */[string map {_75t_R _75t_L} $master]]
+    if {[llength $lvt]} {
+      replace_cell $inst [lindex $lvt 0]
+      lappend hardened "[get_full_name $inst] [format %.0f [load_slew $inst]] ps"
+    }
+  }
+}
+puts "eco swap: [llength $hardened] drivers swapped to LVT for slew: [join $hardened {, }]"
 
 set swapped 0
 for {set round 0} {$round < 4} {incr round} {
@@ -90,24 +134,6 @@ puts "eco swap: $swapped cells swapped to LVT"
 # limit of the slow Liberty.
 set ::hold_swap_setup_keep 20
 set ::hold_swap_slew_keep 260
-# Worst slew at the loads of an instance's outputs, in ps, at the slowest
-# corner loaded.
-proc load_slew {inst} {
-  set worst 0.0
-  foreach output [get_pins -of_objects $inst -filter "direction == output"] {
-    foreach net [get_nets -quiet -of_objects $output] {
-      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        foreach property {slew_max_rise slew_max_fall} {
-          set slew [get_property $load $property]
-          if {$slew ne "" && $slew > $worst} {
-            set worst $slew
-          }
-        }
-      }
-    }
-  }
-  return $worst
-}
 proc setup_failing {} {
   return [llength [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 }
