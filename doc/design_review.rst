@@ -672,3 +672,42 @@ wires (48 to 63 ps) also stays when only the changed nets are routed again
 paths and in the select's placement, not in the full reroute; the
 select has no margin until that is mended. The sdc row, the two 'tool:'
 rows and the flat timing misses stand as listed in the README.
+
+Results of the ninth routed pass
+--------------------------------
+
+The best-offset select was the last setup miss of every routed top since
+run 21, and passed in run 30 only after the swap stage. Two RTL changes
+after freeze give it its own margin (doc/plan.rst, Compare tree): the root
+chooses one level early (commit ccd3981, top run 33), and the select
+registers its inputs (commit 5a5b8b2, top run 36), which takes the
+decision latency from 8 to 9 of 11 cycles. Both keep the function: the
+top bench passes its 16 runs, and the internal harness checks the early
+choice after every edge and fails on a mutated case arm. The decision port
+has a top gate copy of its own, 25 ps ahead, so that its registers stand
+nearer the mean arrival. Top run 37 is run 36 with the swap stage's new
+slew step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 56
+
+   * - #
+     - run
+     - result
+   * - 4
+     - Hold-buffer area on the routed top, and sign-off hold at every
+       corner.
+     - Run 37: hold passes at every corner in every mode (+4.0 ps at FF,
+       +16.7 ps at SS); hold cells 8.33% of the cell area (2,522 cells), over the 8% limit.
+   * - 20
+     - Sign-off hold in capture at FF.
+     - Passes in run 37 (+4.0 ps).
+
+Run 37's whole sign-off run ends in SIGNOFF OPEN: setup passes with +12.5
+ps at SS (the select's leaves), the decision port stands 20.7 ps from the
+mean (44.45 ps allowed), and slew reads 0.319 ns against 0.32 ns. The sdc
+row and the two 'tool:' rows stay. Flat hold still misses at FF on three
+tap inputs (-3.0 ps in func, -1.3 ps in capture), where flat timing counts
+the budgets from the mean over every register, the lanes' included. No
+clean `make signoff` has run on this flow yet.

@@ -8,11 +8,10 @@ returns the decision on its east edge and is configured through the
 register ring.
 
 The figures below come from lane run 18, built on the flow of commit
-9c5c78b, and top run 30, built on the flow of commits f06303d (to global
-route), d9bf356 (ECO stage), 42f3d14 (swap stage) and e9e5e26 (hold stage
-and after), and from their sign-off runs. Each table names its
-run. The design is not signed off (see Open
-items), and every figure will be taken again from the release run.
+9c5c78b, and top run 37, built on the flow of commits 5a5b8b2 (to the ECO
+stage) and c84289d (swap stage and after), and from their sign-off runs.
+Each table names its run. The design is not signed off (see Open items),
+and every figure will be taken again from the release run.
 
 Outline and pins
 ----------------
@@ -136,13 +135,13 @@ pin is therefore a sink with the insertion delay below behind it, and the
 chip's registers that drive the taps and take the decision must be
 balanced to that arrival.
 
-The insertion delay from the ``clk`` pin to the top's 3,701 registers is:
+The insertion delay from the ``clk`` pin to the top's 3,897 registers is:
 
 ======= ================== ================== ===========
 figure  SS                 FF                 run
 ======= ================== ================== ===========
-mean    588.3 ps           348.8 ps           top run 30
-range   59.7 to 658.9 ps   32.6 to 393.6 ps   top run 30
+mean    593.6 ps           351.1 ps           top run 37
+range   58.9 to 660.2 ps   31.9 to 392.1 ps   top run 37
 ======= ================== ================== ===========
 
 Both resets are active low and asynchronous at the pins. Each level
@@ -227,7 +226,7 @@ Test
 ----
 
 The block has full mux-D scan with 72 chains and no compression. The top's
-own registers form chains 0 to 7 (454 and 455 flops), and
+own registers form chains 0 to 7 (478 and 479 flops in top run 37), and
 lane ``i`` forms chains ``8*(i+1)`` to ``8*(i+1) + 7`` (seven of 431 flops and
 one of 432). The chains invert, because the scan flops
 have a QN output only. The lengths are those of the final netlists of lane
@@ -245,7 +244,7 @@ A test session runs as follows.
 3. Shift. ``scan_phase`` counts 0 to 3 on ``clk``. The top's chains shift at
    the ``clk`` edge that ends phase 0 and lane ``i``'s at the edge that ends
    phase ``i mod 4``. ``scan_in`` is sampled, and ``scan_out`` changes, at
-   those edges. The longest chain needs 471 shifts, 1,884 core cycles.
+   those edges. The longest chain needs 479 shifts, 1,916 core cycles.
 4. For capture, lower ``scan_en``. After the same 8-cycle pause every level
    gets exactly two ``clk`` pulses (launch and capture), and the gates stay
    closed until ``scan_en`` rises again.
@@ -280,12 +279,12 @@ SRAM counts 1.6 mW in function and 0.2 mW in shift.
 =============================== ======== ========= ===========================
 workload                        top      each lane run
 =============================== ======== ========= ===========================
-sustained acquisition           481.7 mW 58.3 mW   top run 30, lane run 18
-full-rate shift with LFSR fill  152.7 mW 18.2 mW   top run 30, lane run 18,
+sustained acquisition           481.0 mW 58.3 mW   top run 37, lane run 18
+full-rate shift with LFSR fill  152.6 mW 18.2 mW   top run 37, lane run 18,
                                                    shift runs
 =============================== ======== ========= ===========================
 
-Acquisition is the heavier workload, 601.7 mW at 1.25 times. The
+Acquisition is the heavier workload, 601.2 mW at 1.25 times. The
 specification allows 3% of static drop per rail at 1.25 times the heavier
 workload, which is 2.4% at the workload's own power. We gave 0.4% to the
 lane and 2.0% to the top. That uses the whole 3%, so no share of it is left
@@ -298,10 +297,10 @@ The measured drops leave some room.
 drop in acquisition                 VDD     VSS     source
 =================================== ======= ======= ==========================
 lane                                0.35%   0.35%   lane run 18, sign-off
-top, own check (``make top-ir``)    1.51%   1.79%   top run 30
+top, own check (``make top-ir``)    1.51%   1.79%   top run 37
 levels added, at 1.25 times         2.33%   2.67%   Figures
 left of the 3% at 1.25 times        0.67%   0.33%
-top, sign-off's point feeds         6.08%   6.38%   top run 30, sign-off
+top, sign-off's point feeds         6.08%   6.37%   top run 37, sign-off
 =================================== ======= ======= ==========================
 
 Sign-off's own check feeds each lane's current at one point per strap and
@@ -346,7 +345,7 @@ manifest with each file's size and sha256.
 
 The SRAM has a typical view only. A timing model is marked as an estimate,
 by a comment line at the top of its ``.lib``, where a path from or to a port
-passes an SRAM. On lane run 18 and top run 30 no such path exists, because
+passes an SRAM. On lane run 18 and top run 37 no such path exists, because
 the lane registers every port at its edge, so no model carries the mark.
 The slack and power figures inside the lane do rest on that view and are
 estimates. The kit has one extraction rule set, so the three SPEF files of
@@ -355,14 +354,15 @@ a level hold the same parasitics.
 Open items
 ----------
 
-These stand in the sign-off's pending list for top run 30, or fail in
+These stand in the sign-off's pending list for top run 37, or fail in
 Figures. The lane passes its sign-off.
 
-- Setup and hold pass at every corner on top run 30, but the best-offset
-  select has no margin: it passes only after the swap stage, and a clean
-  build of the same commit (top run 31) missed it by 33.3 ps at SS, and
-  the decision port's window by 4 ps. Another build of the same flow may
-  read otherwise until the flow repeats its results.
+- Setup and hold pass at every corner on top run 37, with small margins
+  (+12.5 ps of setup at SS, +4.0 ps of hold at FF). No build from an
+  empty folder has run on its flow yet.
+- Flat timing misses hold at FF on three tap inputs (-3.0 ps), since it
+  counts the tap budgets from the mean over every register, the lanes'
+  included.
 - The scan port budgets in shift count from the ``clk`` edge at the port,
   where sign-off counts every budget from the mean clock arrival (0.582 ns
   at SS); the scan ports' timing itself passes.

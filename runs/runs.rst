@@ -519,3 +519,23 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 
      - 
      - trial: decision port 25 ps ahead (19 ps after the free registers); miss on a select leaf, sum register and leaf 107 ps apart on two copies, with a 100.8 ps hold buffer
+   * - top
+     - 36
+     - GDS, sign-off stopped after 780 s
+     - +12.5
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 
+     - commit 5a5b8b2: select input register and root's early choice, decision port on its own copy 25 ps ahead; 10,647 synthesized cells; slack 45 of 45 and clocks 21 of 21 pass; electrical fails (0.329 ns slew on the net of place2610, left by the ECO stage's reroute); netlist simulations pass
+   * - top
+     - 37
+     - GDS, whole sign-off
+     - +12.5
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 2,810.1
+     - run 36 to its ECO stage, then the swap stage of c84289d (RVT drivers over 304 ps of slew to LVT); SIGNOFF OPEN (26 pass; open sdc and the 'tool:' rows ir and wells); record renewed with --record; flat hold -3.0 ps at FF on three tap inputs
