@@ -450,6 +450,10 @@ We ran it again on commit 9a586aa, with the SRAM model that inverts a read
 that meets a write and the RTL unchanged. It catches 28 of 30 mutants over
 all modules and 19 of 20 in control logic. Mutant 108 is caught by the second
 T ``test=bist`` run, and 19, 29 and 92 still survive, as the table explains.
+The same run on commits ccd3981 and 5a5b8b2, which change the best-offset
+select, and inside top run 37's sign-off run catches 28 of 30 and 19 of 20
+with the same survivors 19, 29 and 92. Two of run 37's mutants fall in the
+select (17 and 91, on its node registers), and both are caught.
 A copy of the model that counts reads meeting a write found none in the 23
 runs of the two benches on the RTL as written. The benches' runs on the
 synthesized and final netlists have not been repeated with this model.

@@ -101,7 +101,7 @@ tree). The lane's RTL is unchanged. Each figure below names its run.
 | flat timing, own figures | run on lane run 18 and top run 37 (runs/figures.rst): 22 pass, 2 open on the 'tool:' drop row, 3 fail (top hold cells 8.33%, flat hold -3.0 ps and -1.3 ps at FF); flat setup passes in every mode |
 | top drop, own check | `make top-ir` passes on top run 37 (1.51% VDD, 1.79% VSS in acquisition; 0.47% and 0.55% in shift), as on run 30 |
 | `make signoff` from a clean clone | run 31 (commit 0dc3a82) ran end to end in 236 min 52 s and ended `make signoff: not passed: figures willow_top-acquisition`: the lane to GDS in 52 min and SIGNOFF PASS with lane run 18's netlist and figures; the top to GDS and SIGNOFF FAIL (setup -33.3 ps on 5 select endpoints, decision port skew 48.4 ps, record); netlist simulations, well taps, hand-off views (46 files) and top-ir pass; figures fail 7 rows (top hold cells 10.29%, lanes 40.0 ps before the top's mean, drop with point feeds, flat setup -33.3 ps on the select and -29.0 ps from `scan_in[60]`, flat hold -3.9 ps). It parted from run 29 at the tree repair stage (`optimize_mirroring`); run 26 (commit 096db0d) before it parted from run 25 the same way (same cells, places and nets) |
-| release 1.0 | not named: the top is open on the sdc row, which is not a tool row, and no clean `make signoff` has run on the flow of top run 37. `signoff run --release` ends in SIGNOFF PASS on the lane (29 checks, run 22) and in SIGNOFF FAIL on top run 25 with its swap stage; not run on top runs 30, 31 and 37 |
+| release 1.0 | not named: the top is open on the sdc row, which is not a tool row, and no clean `make signoff` has run on the flow of top run 37. `signoff run --release` ends in SIGNOFF PASS on the lane (29 checks, run 22); on top run 37 (commit c84289d) it ends in SIGNOFF FAIL with 27 checks passed, the record check among them, and ir, lvs and sdc failed: the release bars take the three pending rows as failures |
 
 ## Targets and results
 
@@ -159,8 +159,8 @@ read_slang, OpenROAD and OpenROAD-flow-scripts with the asap7 platform in
 build/ holds every result; a stage reruns when the content of its inputs
 changes. CI runs `.ci/run`, which checks the tools and calls `make ci`. The
 last landed CI run took 992 s. Dry runs took 1,271 s for commit 3ca3294,
-1,168 s for commit c4ff3b4 and 1,174 s for commit 8d11de2 (13 steps pass),
-each beside a routing run; the dry run of f41f6b6 failed its xcheck step on
+1,168 s for commit c4ff3b4, 1,174 s for commit 8d11de2 and 1,104 s for
+commit be827ef (13 steps pass), each beside a routing or sign-off run; the dry run of f41f6b6 failed its xcheck step on
 Icarus's message about the compare tree's unused node 0 (Open items)
 (runs/ci_time.rst has the steps of earlier runs). CI does not route.
 `make -j2 signoff` does: run 31 built the lane to GDS in 52 min and the
