@@ -92,9 +92,13 @@ proc tap_chain {bterm} {
   return [list $chain ""]
 }
 set tap_removed {}
+set tap_cells [dict create]
 foreach bterm [$block getBTerms] {
   if {![regexp {^tap_(data|valid)\[} [$bterm getName]]} continue
   lassign [tap_chain $bterm] chain endpoint
+  foreach inst $chain {
+    dict set tap_cells [$inst getName] 1
+  }
   if {$endpoint eq ""} continue
   # Database names carry their brackets escaped, as get_pins takes them.
   set slack [get_property [get_pins "[[$endpoint getInst] getName]/[[$endpoint getMTerm] getName]"] slack_min]
@@ -131,6 +135,65 @@ if {[llength [$block getInsts]] != $cells_before - [llength $tap_removed]} {
   error "eco: removing [llength $tap_removed] tap hold cells took [expr {$cells_before - [llength [$block getInsts]]}] cells"
 }
 puts "eco: [llength $tap_removed] tap hold cells removed"
+
+# OTHER HOLD CELLS
+# Off the tap inputs, hold repair before routing also works on estimated
+# wires. On top run 37's final database, read in one session for each
+# corner and mode as sign-off reads them, the 1,936 hold cells off the tap
+# inputs had a median of 30.2 ps of hold slack through them at FF on the
+# paths from u_lane_sum.capture_score (384 cells) and 47.3 ps behind logic
+# gates (115 cells), where a BUFx2 takes 10.8 ps and an HB4xp67 37.8 ps; at
+# SS their slack was higher still. The top's hold cells were 8.33% of its
+# cell area against 8%. Each such cell, most slack first, is given back
+# while the hold slack through it, less its own delay at that corner and
+# 1 ps for the longer wire, stays hold_keep ps above the repair margin of
+# 5 ps at both corners. The timing is updated after each removal, so a
+# chain of cells is counted as a whole. A cell that drives a port stays.
+set hold_keep 5
+proc hold_room {name} {
+  set room 1e9
+  foreach sta_corner {slow fast} {
+    set path [lindex [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner $sta_corner -group_path_count 1] 0]
+    if {$path eq ""} continue
+    set at_a ""
+    set at_y ""
+    foreach point [get_property $path points] {
+      set pin_name [get_full_name [get_property $point pin]]
+      if {$pin_name eq "$name/A"} {
+        set at_a [get_property $point arrival]
+      } elseif {$pin_name eq "$name/Y"} {
+        set at_y [get_property $point arrival]
+      }
+    }
+    if {$at_a eq "" || $at_y eq ""} {
+      error "eco: the $sta_corner hold path through $name/Y does not pass its input and output"
+    }
+    set room [expr {min($room, [get_property $path slack] - ($at_y - $at_a))}]
+  }
+  return $room
+}
+set candidates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^hold\d+$} $name] || [dict exists $tap_cells $name]} continue
+  set out_net [[$inst findITerm Y] getNet]
+  set in_net [[$inst findITerm A] getNet]
+  if {$out_net eq "NULL" || $in_net eq "NULL" || [llength [$out_net getBTerms]]} continue
+  set slack [get_property [get_pins $name/Y] slack_min]
+  if {$slack < 5 + $hold_keep + 1 + 4} continue
+  lappend candidates [list $name $slack]
+}
+set other_removed {}
+set other_um2 0.0
+foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+  set name [lindex $candidate 0]
+  if {[hold_room $name] - 1 < 5 + $hold_keep} continue
+  set master [[$block findInst $name] getMaster]
+  set other_um2 [expr {$other_um2 + double([$master getWidth]) * [$master getHeight] / [$block getDbUnitsPerMicron] ** 2}]
+  take_out $name
+  lappend other_removed $name
+}
+puts [format "eco: %d other hold cells removed (%.1f um2) of %d with room" [llength $other_removed] $other_um2 [llength $candidates]]
 
 repair_design -slew_margin 10 -cap_margin 10
 
@@ -175,7 +238,24 @@ if {[llength $select_clocks] != 146} {
 set_clock_uncertainty -setup 52 $select_clocks
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 unset_clock_uncertainty -setup $select_clocks
+# Tap hold: flat timing counts the tap budgets from the register nearest
+# the mean over every register, the lanes' included, and on top run 37 read
+# the tap paths 7.4 ps below sign-off at FF (tap_data[567]: -3.05 ps flat,
+# +4.35 ps alone; the reference's early arrival 303.4 ps against 310.8 ps).
+# Hold repair here counts the taps' minimum input delay tap_hold_extra ps
+# lower, which the tap give-back above leaves as well (its keep of 5 ps).
+set tap_hold_extra 3
+set core_reference {}
+foreach key [array names ::clock_arrival::chosen clk,*] {
+  set core_reference [list -clock clk -reference_pin $::clock_arrival::chosen($key)]
+}
+if {![llength $core_reference]} {
+  error "eco: no reference register of clk chosen by the constraints"
+}
+set tap_ports [get_ports {tap_valid[*] tap_data[*]}]
+set_input_delay {*}$core_reference -min [expr {-$tap_hold_extra}] $tap_ports
 repair_hold 5 12
+set_input_delay {*}$core_reference -min 0 $tap_ports
 global_connect
 detailed_placement
 check_placement -verbose

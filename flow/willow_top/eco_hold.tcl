@@ -16,7 +16,12 @@
 # same size and pin shapes, so the routes stay. Sessions at SS, one a mode,
 # then take back each swap that adds a failing setup endpoint or takes the
 # worst setup below both its value without the swaps and 0 ps.
+# The tap paths take a margin of 8 ps: flat timing counts their budgets
+# from the register nearest the mean over every register, the lanes'
+# included, and read them about 7 ps below this session in top run 37
+# (tap_data[567]: +4.35 ps here, -3.05 ps flat).
 set ::eco_hold_margin 2
+set ::eco_hold_tap_margin 8
 set swaps build/willow_top/eco_hold_swaps.txt
 set spef build/willow_top/eco_after.spef
 if {![file exists $spef]} {
@@ -30,7 +35,7 @@ foreach role {FF SS} script {eco_hold_ff eco_hold_ss} {
     set out build/willow_top/eco_hold_$step.odb
     puts "eco hold: $role $mode"
     exec env TOP_IN=$current TOP_OUT=$out TOP_MODE=$mode TOP_CORNER=$role TOP_TREE=1 \
-      ECO_HOLD_SPEF=$spef ECO_HOLD_SWAPS=$swaps ECO_HOLD_MARGIN=$::eco_hold_margin \
+      ECO_HOLD_SPEF=$spef ECO_HOLD_SWAPS=$swaps ECO_HOLD_MARGIN=$::eco_hold_margin ECO_HOLD_TAP_MARGIN=$::eco_hold_tap_margin \
       [info nameofexecutable] -exit -no_init -threads [thread_count] flow/willow_top/$script.tcl \
       > build/willow_top/logs/eco_hold_${role}_$mode.log 2>@ stderr
     set found [exec grep -E {^eco hold} build/willow_top/logs/eco_hold_${role}_$mode.log]

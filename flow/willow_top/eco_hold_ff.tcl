@@ -8,6 +8,9 @@ set ::top_spef $::env(ECO_HOLD_SPEF)
 source flow/willow_top/load.tcl
 set margin $::env(ECO_HOLD_MARGIN)
 set mode $::env(TOP_MODE)
+# The tap paths take a margin of their own, since flat timing reads them
+# about 7 ps below this session (see the ECO stage).
+set tap_margin $::env(ECO_HOLD_TAP_MARGIN)
 
 proc worst_hold {} {
   set worst 1e9
@@ -25,6 +28,10 @@ set list [open $::env(ECO_HOLD_SWAPS) a]
 set total 0
 for {set round 0} {$round < 3} {incr round} {
   set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1]
+  if {$mode in {func capture}} {
+    lappend paths {*}[find_timing_paths -from [get_ports {tap_valid[*] tap_data[*]}] -path_delay min \
+      -slack_max $tap_margin -group_path_count 1000 -endpoint_path_count 1]
+  }
   if {![llength $paths]} break
   set cells [dict create]
   foreach path $paths {
@@ -45,7 +52,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
   if {![dict size $cells]} {
-    puts "eco hold $mode FF round $round: [llength $paths] endpoints under $margin ps, no LVT cell on them"
+    puts "eco hold $mode FF round $round: [llength $paths] endpoints under $margin ps (taps $tap_margin ps), no LVT cell on them"
     break
   }
   set before [worst_hold]
@@ -73,8 +80,8 @@ for {set round 0} {$round < 3} {incr round} {
     puts $list "$name [lindex [dict get $cells $name] 0] [lindex [dict get $cells $name] 1]"
   }
   incr total [llength $kept]
-  puts [format "eco hold %s FF round %d: %d endpoints under %s ps, %d of %d cells swapped to RVT, worst hold %.2f ps" \
-    $mode $round [llength $paths] $margin [llength $kept] [dict size $cells] [worst_hold]]
+  puts [format "eco hold %s FF round %d: %d endpoints under %s ps (taps %s ps), %d of %d cells swapped to RVT, worst hold %.2f ps" \
+    $mode $round [llength $paths] $margin $tap_margin [llength $kept] [dict size $cells] [worst_hold]]
   if {![llength $kept]} break
 }
 close $list
