@@ -24,8 +24,10 @@ FIGURES_LANE_ODB     ?= build/willow_lane/final.odb
 FIGURES_TOP_ODB      ?= build/willow_top/final.odb
 FIGURES_LANE_NETLIST ?= $(firstword $(wildcard build/signoff/willow_lane/layout/final.v) build/willow_lane/final.v)
 FIGURES_TOP_NETLIST  ?= $(firstword $(wildcard build/signoff/willow_top/layout/final.v) build/willow_top/final.v)
-figures_lane_spef     = $(firstword $(wildcard build/signoff/willow_lane/parasitics/$(1).spef) build/willow_lane/final.spef)
-figures_top_spef      = $(firstword $(wildcard build/signoff/willow_top/parasitics/$(1).spef) build/willow_top/final.spef)
+# Sign-off names its extractions by the kit's corners (SS, FF).
+figures_kit_corner    = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,$(error no kit corner for $(1))))
+figures_lane_spef     = $(firstword $(wildcard build/signoff/willow_lane/parasitics/$(call figures_kit_corner,$(1)).spef) build/willow_lane/final.spef)
+figures_top_spef      = $(firstword $(wildcard build/signoff/willow_top/parasitics/$(call figures_kit_corner,$(1)).spef) build/willow_top/final.spef)
 FIGURES_CLOCKS       ?= propagated
 else ifeq ($(FIGURES_STAGE),placed)
 FIGURES_LANE_ODB     ?= build/willow_lane/detail_place.odb
