@@ -195,6 +195,61 @@ foreach candidate [lsort -real -decreasing -index 1 $candidates] {
 }
 puts [format "eco: %d other hold cells removed (%.1f um2) of %d with room" [llength $other_removed] $other_um2 [llength $candidates]]
 
+# SMALLER DELAY CELLS
+# A delay cell that has to stay may still hold more delay than its path
+# needs: top run 37's final database kept 1,419 HB4xp67 cells (36.4 ps at
+# FF, 73.1 ps at SS, 0.102 um2), and on top run 37's, read one corner and
+# mode a session, 1,101 of them had the room for a smaller one by their
+# own path's slack alone (HB3xp67 27.9 ps and 0.087 um2, HB2xp67 20.2 ps
+# and 0.073 um2, HB1xp67 13.3 ps and 0.058 um2; FF and SS delays at the
+# smallest load in the kit's tables). Each delay cell off the tap inputs,
+# most slack first, takes the smallest of these whose hold slack through
+# it stays hold_keep ps above the repair margin at both corners; the others
+# are tried in turn, and the cell stays as it was if none keeps the slack.
+set delay_sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+proc hold_through {name} {
+  set worst 1e9
+  foreach sta_corner {slow fast} {
+    set path [lindex [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner $sta_corner -group_path_count 1] 0]
+    if {$path ne ""} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+set resized {}
+set resized_um2 0.0
+set sized_candidates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^hold\d+$} $name] || [dict exists $tap_cells $name]} continue
+  if {![regexp {^(HB[234]xp67)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} continue
+  set slack [get_property [get_pins $name/Y] slack_min]
+  if {$slack < 5 + $hold_keep + 7} continue
+  lappend sized_candidates [list $name $slack $size $vt]
+}
+foreach candidate [lsort -real -decreasing -index 1 $sized_candidates] {
+  lassign $candidate name slack size vt
+  set inst [get_cells $name]
+  set original [lindex [get_lib_cells */${size}_ASAP7_75t_$vt] 0]
+  set area_before [expr {double([[[$block findInst $name] getMaster] getWidth])}]
+  foreach smaller [lrange $delay_sizes 0 [expr {[lsearch $delay_sizes $size] - 1}]] {
+    set cell [lindex [get_lib_cells -quiet */${smaller}_ASAP7_75t_$vt] 0]
+    if {$cell eq ""} {
+      error "eco: no ${smaller}_ASAP7_75t_$vt in the loaded libraries"
+    }
+    replace_cell $inst $cell
+    if {[hold_through $name] >= 5 + $hold_keep} {
+      set master [[$block findInst $name] getMaster]
+      set resized_um2 [expr {$resized_um2 + ($area_before - [$master getWidth]) * [$master getHeight] / [$block getDbUnitsPerMicron] ** 2}]
+      lappend resized "$name $size $smaller"
+      break
+    }
+    replace_cell $inst $original
+  }
+}
+puts [format "eco: %d delay cells replaced by smaller ones (%.1f um2) of %d with room" [llength $resized] $resized_um2 [llength $sized_candidates]]
+
 repair_design -slew_margin 10 -cap_margin 10
 
 # LONG WIRES ON LOW LAYERS
@@ -238,20 +293,54 @@ if {[llength $select_clocks] != 146} {
 set_clock_uncertainty -setup 52 $select_clocks
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 unset_clock_uncertainty -setup $select_clocks
-# Tap hold: flat timing counts the tap budgets from the register nearest
-# the mean over every register, the lanes' included, and on top run 37 read
-# the tap paths 7.4 ps below sign-off at FF (tap_data[567]: -3.05 ps flat,
-# +4.35 ps alone; the reference's early arrival 303.4 ps against 310.8 ps).
-# Hold repair here counts the taps' minimum input delay tap_hold_extra ps
-# lower, which the tap give-back above leaves as well (its keep of 5 ps).
-set tap_hold_extra 3
+# TAP HOLD
+# Sign-off times FF alone, and counts the tap budgets from the register
+# nearest the FF mean; this session, with both corners, counts them from
+# the register nearest the mean at both. On top run 38's final database
+# this session read the taps 4.6 ps above sign-off's FF session
+# (tap_valid[3]: +11.0 ps here, +6.5 ps at FF alone; the references'
+# early arrivals at FF 315.9 and 311.3 ps). Flat timing counts them from
+# the mean over every register, the lanes' included, another 7.8 ps lower
+# (tap_valid[3] at -1.3 ps, tap_data[567] at -0.5 ps; reference at
+# 303.6 ps). Hold repair here therefore counts the taps' minimum input
+# delay lower by the two references' difference in early arrival at FF,
+# plus what a tap path needs at FF alone beyond the repair margin of 5 ps
+# (tap_hold_ff), so that flat timing reads about 0.5 ps or more. The FF
+# mean is measured as sign-off measures it; a first version that compared
+# the references' mean arrivals took a latch's falling edge and repaired
+# the taps 19.9 ps lower (run 40, stopped at its routing).
+set tap_hold_ff 8.5
 set core_reference {}
 foreach key [array names ::clock_arrival::chosen clk,*] {
-  set core_reference [list -clock clk -reference_pin $::clock_arrival::chosen($key)]
+  set core_pin $::clock_arrival::chosen($key)
+  set core_reference [list -clock clk -reference_pin $core_pin]
 }
 if {![llength $core_reference]} {
   error "eco: no reference register of clk chosen by the constraints"
 }
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+if {![dict exists $clock_means fast]} {
+  error "eco: no fast arrival of clk at its registers"
+}
+set fast_mean [dict get $clock_means fast]
+set fast_pin ""
+set fast_off 1e9
+dict for {pin corners} $clock_pins {
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $rising clk fast]} continue
+  set off [expr {abs([dict get $rising clk fast] - $fast_mean)}]
+  if {$off < $fast_off} {
+    set fast_off $off
+    set fast_pin $pin
+  }
+}
+if {$fast_pin eq ""} {
+  error "eco: no register of clk nearest the FF mean"
+}
+set reference_gap [expr {[get_property $core_pin arrival_min_rise] - [get_property $fast_pin arrival_min_rise]}]
+set tap_hold_extra [expr {max(0.0, $tap_hold_ff - 5 + $reference_gap)}]
+puts [format "eco: tap hold counted from %s; FF alone from %s, %.1f ps earlier at FF; taps repaired %.1f ps lower" \
+  [get_full_name $core_pin] [get_full_name $fast_pin] $reference_gap $tap_hold_extra]
 set tap_ports [get_ports {tap_valid[*] tap_data[*]}]
 set_input_delay {*}$core_reference -min [expr {-$tap_hold_extra}] $tap_ports
 repair_hold 5 12
