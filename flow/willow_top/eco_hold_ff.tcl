@@ -27,32 +27,39 @@ puts [format "eco hold %s FF before: worst hold %.2f ps" $mode [worst_hold]]
 set list [open $::env(ECO_HOLD_SWAPS) a]
 set total 0
 for {set round 0} {$round < 3} {incr round} {
-  set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1]
-  if {$mode in {func capture}} {
-    lappend paths {*}[find_timing_paths -from [get_ports {tap_valid[*] tap_data[*]}] -path_delay min \
-      -slack_max $tap_margin -group_path_count 1000 -endpoint_path_count 1]
-  }
-  if {![llength $paths]} break
+  # Each search frees the paths of the one before, so the cells of one set
+  # of paths are read before the next search: top run 41 stopped on a
+  # segmentation fault where both sets were read after the second search.
   set cells [dict create]
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[$pin is_top_level_port]} continue
-      set inst [get_cells -of_objects $pin]
-      set master [get_property $inst ref_name]
-      if {![string match *_ASAP7_75t_L $master]} continue
-      # Clock gates and latches stay; a flop is swapped only where it ends
-      # the path, since the clock tree reaches the others' clock pins.
-      if {[regexp {^(ICG|DHL|DLL)} $master]} continue
-      if {[regexp {^(DFF|SDF)} $master] && [get_full_name $pin] ne [get_full_name [get_property $path endpoint]]} continue
-      set rvt [rvt_of $master]
-      if {$rvt ne ""} {
-        dict set cells [get_full_name $inst] [list $master [get_name $rvt]]
+  set endpoints 0
+  set searches [list [list -slack_max $margin -group_path_count 5000]]
+  if {$mode in {func capture}} {
+    lappend searches [list -from [get_ports {tap_valid[*] tap_data[*]}] -slack_max $tap_margin -group_path_count 1000]
+  }
+  foreach search $searches {
+    set paths [find_timing_paths -path_delay min -endpoint_path_count 1 {*}$search]
+    incr endpoints [llength $paths]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} continue
+        set inst [get_cells -of_objects $pin]
+        set master [get_property $inst ref_name]
+        if {![string match *_ASAP7_75t_L $master]} continue
+        # Clock gates and latches stay; a flop is swapped only where it ends
+        # the path, since the clock tree reaches the others' clock pins.
+        if {[regexp {^(ICG|DHL|DLL)} $master]} continue
+        if {[regexp {^(DFF|SDF)} $master] && [get_full_name $pin] ne [get_full_name [get_property $path endpoint]]} continue
+        set rvt [rvt_of $master]
+        if {$rvt ne ""} {
+          dict set cells [get_full_name $inst] [list $master [get_name $rvt]]
+        }
       }
     }
   }
+  if {!$endpoints} break
   if {![dict size $cells]} {
-    puts "eco hold $mode FF round $round: [llength $paths] endpoints under $margin ps (taps $tap_margin ps), no LVT cell on them"
+    puts "eco hold $mode FF round $round: $endpoints endpoints under $margin ps (taps $tap_margin ps), no LVT cell on them"
     break
   }
   set before [worst_hold]
@@ -81,7 +88,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   incr total [llength $kept]
   puts [format "eco hold %s FF round %d: %d endpoints under %s ps (taps %s ps), %d of %d cells swapped to RVT, worst hold %.2f ps" \
-    $mode $round [llength $paths] $margin $tap_margin [llength $kept] [dict size $cells] [worst_hold]]
+    $mode $round $endpoints $margin $tap_margin [llength $kept] [dict size $cells] [worst_hold]]
   if {![llength $kept]} break
 }
 close $list
