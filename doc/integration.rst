@@ -8,8 +8,9 @@ returns the decision on its east edge and is configured through the
 register ring.
 
 The figures below come from lane run 18, built on the flow of commit
-9c5c78b, and top run 37, built on the flow of commits 5a5b8b2 (to the ECO
-stage) and c84289d (swap stage and after), and from their sign-off runs.
+9c5c78b, and top run 41, built on the flow of commits 5a5b8b2 (to the ECO
+stage; rebuilt file for file from a clean clone in top run 39) and
+42ce47a (ECO stage and after), and from their sign-off runs.
 Each table names its run. The design is not signed off (see Open items),
 and every figure will be taken again from the release run.
 
@@ -140,8 +141,8 @@ The insertion delay from the ``clk`` pin to the top's 3,897 registers is:
 ======= ================== ================== ===========
 figure  SS                 FF                 run
 ======= ================== ================== ===========
-mean    593.6 ps           351.1 ps           top run 37
-range   58.9 to 660.2 ps   31.9 to 392.1 ps   top run 37
+mean    594.0 ps           351.3 ps           top run 41
+range   58.8 to 662.1 ps   31.9 to 393.1 ps   top run 41
 ======= ================== ================== ===========
 
 Both resets are active low and asynchronous at the pins. Each level
@@ -226,12 +227,12 @@ Test
 ----
 
 The block has full mux-D scan with 72 chains and no compression. The top's
-own registers form chains 0 to 7 (478 and 479 flops in top run 37), and
+own registers form chains 0 to 7 (one of 478 flops and seven of 479), and
 lane ``i`` forms chains ``8*(i+1)`` to ``8*(i+1) + 7`` (seven of 431 flops and
 one of 432). The chains invert, because the scan flops
-have a QN output only. The lengths are those of the final netlists of lane
-run 18 and top run 25 with its swap stage; top runs 29 and 30 keep run
-25's chains (same scan stitching database).
+have a QN output only. The lengths are those that the scan simulation
+reads from the final netlists of lane run 18 and top run 41 (top run 37's
+are the same).
 
 A test session runs as follows.
 
@@ -279,8 +280,8 @@ SRAM counts 1.6 mW in function and 0.2 mW in shift.
 =============================== ======== ========= ===========================
 workload                        top      each lane run
 =============================== ======== ========= ===========================
-sustained acquisition           481.0 mW 58.3 mW   top run 37, lane run 18
-full-rate shift with LFSR fill  152.6 mW 18.2 mW   top run 37, lane run 18,
+sustained acquisition           481.0 mW 58.3 mW   top run 41, lane run 18
+full-rate shift with LFSR fill  152.6 mW 18.2 mW   top run 41, lane run 18,
                                                    shift runs
 =============================== ======== ========= ===========================
 
@@ -297,10 +298,10 @@ The measured drops leave some room.
 drop in acquisition                 VDD     VSS     source
 =================================== ======= ======= ==========================
 lane                                0.35%   0.35%   lane run 18, sign-off
-top, own check (``make top-ir``)    1.51%   1.79%   top run 37
+top, own check (``make top-ir``)    1.51%   1.79%   top run 41
 levels added, at 1.25 times         2.33%   2.67%   Figures
 left of the 3% at 1.25 times        0.67%   0.33%
-top, sign-off's point feeds         6.08%   6.37%   top run 37, sign-off
+top, sign-off's point feeds         6.08%   6.37%   top run 41, sign-off
 =================================== ======= ======= ==========================
 
 Sign-off's own check feeds each lane's current at one point per strap and
@@ -345,7 +346,7 @@ manifest with each file's size and sha256.
 
 The SRAM has a typical view only. A timing model is marked as an estimate,
 by a comment line at the top of its ``.lib``, where a path from or to a port
-passes an SRAM. On lane run 18 and top run 37 no such path exists, because
+passes an SRAM. On lane run 18 and top run 41 no such path exists, because
 the lane registers every port at its edge, so no model carries the mark.
 The slack and power figures inside the lane do rest on that view and are
 estimates. The kit has one extraction rule set, so the three SPEF files of
@@ -354,15 +355,16 @@ a level hold the same parasitics.
 Open items
 ----------
 
-These stand in the sign-off's pending list for top run 37, or fail in
+These stand in the sign-off's pending list for top run 41, or fail in
 Figures. The lane passes its sign-off.
 
-- Setup and hold pass at every corner on top run 37, with small margins
-  (+12.5 ps of setup at SS, +4.0 ps of hold at FF). No build from an
-  empty folder has run on its flow yet.
-- Flat timing misses hold at FF on three tap inputs (-3.0 ps), since it
-  counts the tap budgets from the mean over every register, the lanes'
-  included.
+- Setup and hold pass at every corner on top run 41, with small margins
+  (+15.0 ps of setup at SS, +4.4 ps of hold at FF). A build from an empty
+  folder (top run 39) repeated top run 37 file for file; none has run on
+  run 41's ECO stage yet.
+- Flat timing misses hold at FF on ``dec_ready`` (-3.6 ps), since it
+  counts the port budgets from the mean over every register, the lanes'
+  included, about 8 ps earlier than sign-off. The tap inputs pass.
 - The scan port budgets in shift count from the ``clk`` edge at the port,
   where sign-off counts every budget from the mean clock arrival (0.582 ns
   at SS); the scan ports' timing itself passes.

@@ -539,3 +539,43 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 2,810.1
      - run 36 to its ECO stage, then the swap stage of c84289d (RVT drivers over 304 ps of slew to LVT); SIGNOFF OPEN (26 pass; open sdc and the 'tool:' rows ir and wells); record renewed with --record; flat hold -3.0 ps at FF on three tap inputs
+   * - top
+     - 38
+     - GDS, whole sign-off
+     - +17.5
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 2,796.0
+     - run 36's routed database through the ECO stage of commit 2089b46 (140 hold cells off the tap inputs given back; taps repaired 3 ps lower; tap paths under 8 ps at FF swapped to RVT); SIGNOFF OPEN (27 pass; open sdc, ir, wells); hold cells 7.86%; flat hold -1.3 ps at FF on tap_valid[3]
+   * - top
+     - 39
+     - GDS, make signoff
+     - +12.5
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 2,810.1
+     - ``make -j2 signoff`` from a clean clone of ba35a99 in 3 h 17 min 48 s; lane SIGNOFF PASS, top SIGNOFF OPEN (27 pass, record among them); every top database, the final netlists, the GDS (apart from dates) and the figures the same as run 37's; ends not passed: figures (run 37's three misses)
+   * - top
+     - 40
+     - ECO stage, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - commit d41d329's first version: the taps' repair counted 16.4 ps from a latch's falling edge and added about 600 hold buffers; stopped in its routing
+   * - top
+     - 41
+     - GDS, whole sign-off
+     - +15.0
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 2,786.1
+     - run 36's routed database through the ECO stage of commit d41d329 (697 delay cells made smaller, 20.9 um2; taps repaired from sign-off's FF reference) and the hold stage of 42ce47a; SIGNOFF OPEN (26 pass, record renewed with --record; open sdc, ir, wells); hold cells 7.54%; flat hold -3.6 ps at FF on dec_ready, whose cells were given back and resized

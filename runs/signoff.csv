@@ -26,17 +26,17 @@ willow_top-acquisition,bench_acquisition_overhead_cycles,24
 willow_top-acquisition,bench_restart_cycles,103
 willow_top-acquisition,bench_shift_end_ns,9728
 willow_top-acquisition,bench_shift_start_ns,2616
-willow_top-acquisition,cell_area_um2,2810.15
+willow_top-acquisition,cell_area_um2,2786.11
 willow_top-acquisition,core_area_um2,110038
 willow_top-acquisition,die_area_um2,110897
 willow_top-acquisition,excepted_endpoints,5276
 willow_top-acquisition,exceptions,22
-willow_top-acquisition,hold_slack_ns,0.004041
+willow_top-acquisition,hold_slack_ns,0.004377
 willow_top-acquisition,max_delays_ns,9.779
 willow_top-acquisition,multicycles,3
 willow_top-acquisition,period_ns,0.889
-willow_top-acquisition,power_mw,480.999
+willow_top-acquisition,power_mw,481.049
 willow_top-acquisition,setup_slack_ns,0
 willow_top-acquisition,synth_cells,10647
 willow_top-acquisition,timed_endpoints,30299
-willow_top-acquisition,wire_length_um,278739
+willow_top-acquisition,wire_length_um,278637
