@@ -149,7 +149,25 @@ puts "eco: [llength $tap_removed] tap hold cells removed"
 # 1 ps for the longer wire, stays hold_keep ps above the repair margin of
 # 5 ps at both corners. The timing is updated after each removal, so a
 # chain of cells is counted as a whole. A cell that drives a port stays.
+# The cells on the paths from the other input ports stay as they are: their
+# budgets count from a reference register too, and in top run 41, which
+# resized them, flat timing read dec_ready to
+# u_dec_port.dec_valid at -3.6 ps at FF (two HB4xp67 made
+# an HB1xp67 and an HB3xp67).
 set hold_keep 5
+set port_cells [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk}} continue
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+    dict set port_cells [$inst getName] 1
+    set net [[$inst findITerm Y] getNet]
+  }
+}
 proc hold_room {name} {
   set room 1e9
   foreach sta_corner {slow fast} {
@@ -175,7 +193,7 @@ proc hold_room {name} {
 set candidates {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^hold\d+$} $name] || [dict exists $tap_cells $name]} continue
+  if {![regexp {^hold\d+$} $name] || [dict exists $tap_cells $name] || [dict exists $port_cells $name]} continue
   set out_net [[$inst findITerm Y] getNet]
   set in_net [[$inst findITerm A] getNet]
   if {$out_net eq "NULL" || $in_net eq "NULL" || [llength [$out_net getBTerms]]} continue
@@ -222,7 +240,7 @@ set resized_um2 0.0
 set sized_candidates {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^hold\d+$} $name] || [dict exists $tap_cells $name]} continue
+  if {![regexp {^hold\d+$} $name] || [dict exists $tap_cells $name] || [dict exists $port_cells $name]} continue
   if {![regexp {^(HB[234]xp67)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} continue
   set slack [get_property [get_pins $name/Y] slack_min]
   if {$slack < 5 + $hold_keep + 7} continue
@@ -341,7 +359,8 @@ set reference_gap [expr {[get_property $core_pin arrival_min_rise] - [get_proper
 set tap_hold_extra [expr {max(0.0, $tap_hold_ff - 5 + $reference_gap)}]
 puts [format "eco: tap hold counted from %s; FF alone from %s, %.1f ps earlier at FF; taps repaired %.1f ps lower" \
   [get_full_name $core_pin] [get_full_name $fast_pin] $reference_gap $tap_hold_extra]
-set tap_ports [get_ports {tap_valid[*] tap_data[*]}]
+# dec_ready, the other input that counts from clk, is repaired the same way.
+set tap_ports [get_ports {tap_valid[*] tap_data[*] dec_ready}]
 set_input_delay {*}$core_reference -min [expr {-$tap_hold_extra}] $tap_ports
 repair_hold 5 12
 set_input_delay {*}$core_reference -min 0 $tap_ports

@@ -34,7 +34,7 @@ for {set round 0} {$round < 3} {incr round} {
   set endpoints 0
   set searches [list [list -slack_max $margin -group_path_count 5000]]
   if {$mode in {func capture}} {
-    lappend searches [list -from [get_ports {tap_valid[*] tap_data[*]}] -slack_max $tap_margin -group_path_count 1000]
+    lappend searches [list -from [get_ports {tap_valid[*] tap_data[*] dec_ready}] -slack_max $tap_margin -group_path_count 1000]
   }
   foreach search $searches {
     set paths [find_timing_paths -path_delay min -endpoint_path_count 1 {*}$search]
