@@ -723,14 +723,15 @@ Run 37 left two of the project's own figures failing: the top's hold
 cells at 8.33% of the cell area and flat hold at FF on three tap inputs.
 Both come from hold repair before routing, on estimated wires and from a
 reference register picked with both corners loaded. The ECO stage now
-works on the routed wires (commits 2089b46, d41d329 and 42ce47a): it gives
-back any hold cell whose path keeps 10 ps of hold slack at both corners
-without it, puts the smallest delay cell that keeps that slack in place of
-each HB4xp67 that must stay, and repairs the tap inputs from the register
-that sign-off picks at FF, with 8.5 ps kept at FF alone, which flat timing
-reads about 8 ps lower. Top run 41 is run 36's routed database through
-that ECO stage. Top run 39, ``make -j2 signoff`` from a clean clone of
-run 37's commit, repeated run 37 file for file.
+works on the routed wires (commits 2089b46, d41d329, 42ce47a and
+2d66dcb): it gives back any hold cell whose path keeps 10 ps of hold
+slack at both corners without it, puts the smallest delay cell that keeps
+that slack in place of each HB4xp67 that must stay, leaves the cells on
+the input ports' paths alone, and repairs the tap inputs and ``dec_ready``
+from the register that sign-off picks at FF, with 8.5 ps kept at FF alone,
+which flat timing reads about 8 ps lower. Top run 42 is run 36's routed
+database through that ECO stage. Top run 39, ``make -j2 signoff`` from a
+clean clone of run 37's commit, repeated run 37 file for file.
 
 .. list-table::
    :header-rows: 1
@@ -742,18 +743,17 @@ run 37's commit, repeated run 37 file for file.
    * - 4
      - Hold-buffer area on the routed top, and sign-off hold at every
        corner.
-     - Run 41: hold cells 7.54% of the cell area (2,535 cells, 210.0 um2;
+     - Run 42: hold cells 7.54% of the cell area (2,535 cells, 210.1 um2;
        run 37: 8.33%), under the 8% limit; hold passes at every corner in
        every mode (+4.4 ps at FF, +16.8 ps at SS).
    * - 20
      - Sign-off hold in capture at FF.
-     - Passes in run 41 (+4.4 ps).
+     - Passes in run 42 (+4.4 ps).
 
-Run 41's whole sign-off run ends in SIGNOFF OPEN on the sdc row and the two
+Run 42's whole sign-off run ends in SIGNOFF OPEN on the sdc row and the two
 'tool:' rows, as run 37's did: setup +15.0 ps at SS, the decision port
-19.2 ps from the mean, slew 0.318 ns. Flat hold now passes on the tap
-inputs and misses at FF on ``dec_ready`` (-3.6 ps in func, -1.8 ps in
-capture), whose two hold cells the stage resized: that port's budget
-counts from the same reference as the taps', and the stage treated its
-path as an internal one. No clean ``make signoff`` has run on run 41's
+19.2 ps from the mean, slew 0.318 ns. Flat timing passes in every mode
+at both corners (hold +0.7 ps at FF on ``tap_data[504]``). Run 41, with
+the input ports' cells given back and resized like the others, had missed
+by 3.6 ps on ``dec_ready``. No clean ``make signoff`` has run on run 42's
 flow.

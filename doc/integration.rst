@@ -8,9 +8,9 @@ returns the decision on its east edge and is configured through the
 register ring.
 
 The figures below come from lane run 18, built on the flow of commit
-9c5c78b, and top run 41, built on the flow of commits 5a5b8b2 (to the ECO
+9c5c78b, and top run 42, built on the flow of commits 5a5b8b2 (to the ECO
 stage; rebuilt file for file from a clean clone in top run 39) and
-42ce47a (ECO stage and after), and from their sign-off runs.
+2d66dcb (ECO stage and after), and from their sign-off runs.
 Each table names its run. The design is not signed off (see Open items),
 and every figure will be taken again from the release run.
 
@@ -141,8 +141,8 @@ The insertion delay from the ``clk`` pin to the top's 3,897 registers is:
 ======= ================== ================== ===========
 figure  SS                 FF                 run
 ======= ================== ================== ===========
-mean    594.0 ps           351.3 ps           top run 41
-range   58.8 to 662.1 ps   31.9 to 393.1 ps   top run 41
+mean    594.0 ps           351.3 ps           top run 42
+range   58.8 to 662.1 ps   31.9 to 393.1 ps   top run 42
 ======= ================== ================== ===========
 
 Both resets are active low and asynchronous at the pins. Each level
@@ -231,7 +231,7 @@ own registers form chains 0 to 7 (one of 478 flops and seven of 479), and
 lane ``i`` forms chains ``8*(i+1)`` to ``8*(i+1) + 7`` (seven of 431 flops and
 one of 432). The chains invert, because the scan flops
 have a QN output only. The lengths are those that the scan simulation
-reads from the final netlists of lane run 18 and top run 41 (top run 37's
+reads from the final netlists of lane run 18 and top run 42 (top run 37's
 are the same).
 
 A test session runs as follows.
@@ -280,8 +280,8 @@ SRAM counts 1.6 mW in function and 0.2 mW in shift.
 =============================== ======== ========= ===========================
 workload                        top      each lane run
 =============================== ======== ========= ===========================
-sustained acquisition           481.0 mW 58.3 mW   top run 41, lane run 18
-full-rate shift with LFSR fill  152.6 mW 18.2 mW   top run 41, lane run 18,
+sustained acquisition           481.0 mW 58.3 mW   top run 42, lane run 18
+full-rate shift with LFSR fill  152.6 mW 18.2 mW   top run 42, lane run 18,
                                                    shift runs
 =============================== ======== ========= ===========================
 
@@ -298,10 +298,10 @@ The measured drops leave some room.
 drop in acquisition                 VDD     VSS     source
 =================================== ======= ======= ==========================
 lane                                0.35%   0.35%   lane run 18, sign-off
-top, own check (``make top-ir``)    1.51%   1.79%   top run 41
+top, own check (``make top-ir``)    1.51%   1.79%   top run 42
 levels added, at 1.25 times         2.33%   2.67%   Figures
 left of the 3% at 1.25 times        0.67%   0.33%
-top, sign-off's point feeds         6.08%   6.37%   top run 41, sign-off
+top, sign-off's point feeds         6.08%   6.37%   top run 42, sign-off
 =================================== ======= ======= ==========================
 
 Sign-off's own check feeds each lane's current at one point per strap and
@@ -346,7 +346,7 @@ manifest with each file's size and sha256.
 
 The SRAM has a typical view only. A timing model is marked as an estimate,
 by a comment line at the top of its ``.lib``, where a path from or to a port
-passes an SRAM. On lane run 18 and top run 41 no such path exists, because
+passes an SRAM. On lane run 18 and top run 42 no such path exists, because
 the lane registers every port at its edge, so no model carries the mark.
 The slack and power figures inside the lane do rest on that view and are
 estimates. The kit has one extraction rule set, so the three SPEF files of
@@ -355,16 +355,17 @@ a level hold the same parasitics.
 Open items
 ----------
 
-These stand in the sign-off's pending list for top run 41, or fail in
+These stand in the sign-off's pending list for top run 42, or fail in
 Figures. The lane passes its sign-off.
 
-- Setup and hold pass at every corner on top run 41, with small margins
+- Setup and hold pass at every corner on top run 42, with small margins
   (+15.0 ps of setup at SS, +4.4 ps of hold at FF). A build from an empty
   folder (top run 39) repeated top run 37 file for file; none has run on
-  run 41's ECO stage yet.
-- Flat timing misses hold at FF on ``dec_ready`` (-3.6 ps), since it
-  counts the port budgets from the mean over every register, the lanes'
-  included, about 8 ps earlier than sign-off. The tap inputs pass.
+  run 42's ECO stage yet.
+- Flat timing passes with little margin (+0.7 ps of hold at FF on a tap
+  input): it counts the port budgets from the mean over every register,
+  the lanes' included, about 8 ps earlier than sign-off, and the flow
+  keeps the tap inputs and ``dec_ready`` 8.5 ps above sign-off's reading.
 - The scan port budgets in shift count from the ``clk`` edge at the port,
   where sign-off counts every budget from the mean clock arrival (0.582 ns
   at SS); the scan ports' timing itself passes.

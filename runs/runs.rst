@@ -579,3 +579,13 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 2,786.1
      - run 36's routed database through the ECO stage of commit d41d329 (697 delay cells made smaller, 20.9 um2; taps repaired from sign-off's FF reference) and the hold stage of 42ce47a; SIGNOFF OPEN (26 pass, record renewed with --record; open sdc, ir, wells); hold cells 7.54%; flat hold -3.6 ps at FF on dec_ready, whose cells were given back and resized
+   * - top
+     - 42
+     - GDS, whole sign-off
+     - +15.0
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 2,786.2
+     - run 36's routed database through the ECO and hold stages of 2d66dcb (the input ports' hold cells kept; dec_ready repaired with the taps' margin); SIGNOFF OPEN (26 pass, record renewed with --record; open sdc, ir, wells); hold cells 7.54%; flat timing passes (hold +0.7 ps at FF); figures 25 pass, 2 open on a 'tool:' row

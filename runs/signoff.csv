@@ -26,7 +26,7 @@ willow_top-acquisition,bench_acquisition_overhead_cycles,24
 willow_top-acquisition,bench_restart_cycles,103
 willow_top-acquisition,bench_shift_end_ns,9728
 willow_top-acquisition,bench_shift_start_ns,2616
-willow_top-acquisition,cell_area_um2,2786.11
+willow_top-acquisition,cell_area_um2,2786.17
 willow_top-acquisition,core_area_um2,110038
 willow_top-acquisition,die_area_um2,110897
 willow_top-acquisition,excepted_endpoints,5276

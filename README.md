@@ -14,7 +14,7 @@ every SRAM are built in.
 
 <img src="doc/images/willow_top_placed.png" alt="Placed top: eight lanes in two columns on the spine, with the channels between rows" width="150">
 
-The placed top of top runs 36 to 41 (one placement): the eight lanes in
+The placed top of top runs 36 to 42 (one placement): the eight lanes in
 two columns, the spine between them with the clock control and the sum
 pipeline, the tap capture strip on the west edge and the decision port on
 the east edge.
@@ -25,10 +25,10 @@ ends in SIGNOFF PASS, and so do its rebuilds from clean clones (runs 26,
 release bars (`--release`) on its rebuild in run 22. The design as a whole
 is **not signed off**, and release 1.0 is not named.
 
-The best top is **top run 41**, on lane run 18: run 36's routed database
+The best top is **top run 42**, on lane run 18: run 36's routed database
 (the stages before the ECO stage are unchanged since ba35a99, whose clean
 build, run 39, gave the same databases file for file) through the ECO stage, swap stage, hold stage and final stage of
-commit 42ce47a, to GDS. Its whole sign-off run (with `--record`, which
+commit 2d66dcb, to GDS. Its whole sign-off run (with `--record`, which
 renewed runs/signoff.csv) ends in **SIGNOFF OPEN**: 26 checks pass, and
 three rows stay open:
 
@@ -47,38 +47,36 @@ mean arrival (limit 44.45 ps), and the worst slew is 0.318 ns against
 0.32 ns. DRC, equivalence, gate simulation, mutants (28 of 30, survivors
 19, 29 and 92 as before) and the clocks check pass.
 
-Run 41's ECO stage works on the routed wires (runs/willow_top_layout.rst,
-Top runs 38 to 41): it gives back any hold cell whose path keeps 10 ps of
+Run 42's ECO stage works on the routed wires (runs/willow_top_layout.rst,
+Top runs 38 to 42): it gives back any hold cell whose path keeps 10 ps of
 hold slack at both corners without it (1,115 cells), replaces each delay
-cell that must stay by the smallest one that keeps that slack (697
-cells, 20.9 um2), and repairs the tap inputs from the register that
+cell that must stay by the smallest one that keeps that slack (695
+cells, 20.9 um2), leaves the cells on the input ports' paths as they are,
+and repairs the tap inputs and `dec_ready` from the register that
 sign-off picks at FF, with 8.5 ps kept at FF alone, since flat timing
 counts them about 8 ps lower. The top's hold cells come to 7.54% of its
-cell area (run 37: 8.33%).
+cell area (run 37: 8.33%), and flat timing passes.
 
 On its final netlists the top scan simulation (all 72 chains), the BIST
 of all 48 SRAMs through the top's ring ports, the four-state reset check
 and the flat well-tap check pass, and `make handoff` delivers 46 files
-with the sign-off record. Its figures pass 23 rows; the two drop rows with
-sign-off's point feeds are OPEN on their 'tool:' row (the own check passes
-at 2.33% and 2.67%), and two fail, listed in signoff/pending: flat hold at
-FF on `dec_ready` to `u_dec_port.dec_valid` (-3.6 ps in func, -1.8 ps in
-capture), whose two hold cells the ECO stage resized; the tap
-inputs, which failed in run 37, now pass.
+with the sign-off record. Its figures pass 25 rows, every one of the
+project's own, and the two drop rows with sign-off's point feeds are OPEN
+on their 'tool:' row (the own check passes at 2.33% and 2.67%).
 
 `make -j2 signoff` from a clean clone of commit ba35a99 (top run 37's
 flow) with an empty build folder, top run 39, ran end to end in 3 h 17 min
-48 s. Its results equal the README of that commit line by line: lane
+48 s. Its results equal run 37's, which the README of that commit gives: lane
 SIGNOFF PASS; top SIGNOFF OPEN on the same three rows, with 27 checks
 passed, the record check among them; every stage database of the top the
 same file as run 37's (the global route database alone differs in its
 bytes, with the same log and the same routed database after it); GDS of
 both levels the same as run 37's apart from header dates; the figures
 file the same as run 37's line for line. No clean `make signoff` has run
-at commit 42ce47a; it would repeat run 39 up to the ECO stage and then
-run 41's stages.
+at commit 2d66dcb; it would repeat run 39 up to the ECO stage and then
+run 42's stages.
 
-The figures below come from lane run 18 and top run 41 unless a row names
+The figures below come from lane run 18 and top run 42 unless a row names
 another run.
 
 ## Status
@@ -95,20 +93,20 @@ tree). The lane's RTL is unchanged. Each figure below names its run.
 | specification, interface, design review | written (doc/); the new clock tree reviewed once (findings 16 to 23) |
 | reference model and vectors | done; 23 self-tests pass |
 | RTL | lane frozen at d652c4a; top changed after freeze (commits 25206c2, 8dbd9b0, 16b24c6; the select: ccd3981, 5a5b8b2), `OFFSET_LANES` = 4 |
-| lane bench, top bench (16 runs) | every run passes on RTL and on the synthesized and final netlists (lane run 18; top runs 30, 31, 37, 39 and 41) |
+| lane bench, top bench (16 runs) | every run passes on RTL and on the synthesized and final netlists (lane run 18; top runs 30, 31, 37, 39, 41 and 42) |
 | top internal checks | 12 runs pass (sum gate open whenever used, the 8-cycle pauses after `scan_en` and `scan_fill` changes, `scan_fill` held in function, the lanes' result ports, the compare tree's early choice); in CI |
-| mutants | lane 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 on 9a586aa, ccd3981, 5a5b8b2 and in the sign-off runs of top runs 37 to 41 (survivors 19 and 92 break a lane-port rule that the top's ports do not show and the internal checks catch; 29 changes no output, which a proof in CI shows) |
+| mutants | lane 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 on 9a586aa, ccd3981, 5a5b8b2 and in the sign-off runs of top runs 37 to 42 (survivors 19 and 92 break a lane-port rule that the top's ports do not show and the internal checks catch; 29 changes no output, which a proof in CI shows) |
 | coverage (in CI) | lane and top 100% of lines and branches |
 | four-state reset check (Icarus) | both levels pass |
 | lane, clock tree to GDS | lane run 18 (run 17 and a scripted ECO stage); whole sign-off run SIGNOFF PASS |
-| top, clock tree to GDS | top run 41: run 36's tree (the decision port on a copy of its own, 25 ps ahead), global route and routing, the scripted ECO stage of d41d329 (1,115 hold cells given back, 697 delay cells made smaller, the tap inputs repaired from sign-off's FF reference, every net routed again), the swap stage (8 drivers to LVT for slew, 10 cells to LVT for setup, 8 to RVT for hold) and the hold stage of 42ce47a (FF alone, 1 cell to RVT); no router marker |
-| top sign-off run | top run 41 (commit 42ce47a's flow, with `--record`): SIGNOFF OPEN, 26 checks pass, open only sdc (scan ports against the mean arrival) and the 'tool:' rows ir and wells. Top runs 37, 38 and 39 the same three rows |
-| hand-off views | `make handoff` on lane run 18 and top run 41: 46 files and a manifest under build/handoff (GDS, LEF, Liberty for 3 modes x 3 corners, netlists, SPEF for 3 corners, SDC by mode, the sign-off record of run 41); also on run 39 (clean clone) |
-| scan and BIST netlist simulations | on top run 41 and lane run 18: top scan through all 72 chains passes (top chains of 478 and 479 flops); the BIST of all 48 SRAMs through the top's ring ports on the top's and the lanes' final netlists (`make netsim-top-bist`) passes both runs; xcheck and the well-tap check pass. Run 39 (clean clone) ran the lane's scan and BIST as well, which pass |
-| flat timing, own figures | run on lane run 18 and top run 41 (runs/figures.rst): 23 pass, 2 open on the 'tool:' drop row, 2 fail (flat hold -3.6 ps in func and -1.8 ps in capture at FF, both `dec_ready` to `u_dec_port.dec_valid`); top hold cells 7.54% pass; flat setup passes in every mode |
-| top drop, own check | `make top-ir` passes on top run 41 (1.51% VDD, 1.79% VSS in acquisition; 0.47% and 0.55% in shift), as on runs 30 and 37 |
-| `make signoff` from a clean clone | top run 39, commit ba35a99 (top run 37's flow), ran end to end in 3 h 17 min 48 s beside other runs and ended `make signoff: not passed: figures`: lane SIGNOFF PASS (lane run 18's netlist and figures); top SIGNOFF OPEN on sdc, ir and wells with 27 checks passed, the record check among them; netlist simulations, xcheck, well taps, hand-off views (46 files) and top-ir pass; figures 22 pass, 3 fail (run 37's: top hold cells 8.33%, flat hold -3.0 and -1.3 ps), 2 open. Every top database, the final netlists, both GDS files (apart from header dates) and the figures file are the same as run 37's. No clean run at 42ce47a yet |
-| release 1.0 | not named: the top is open on the sdc row, which is not a tool row, flat hold still fails, and the clean `make signoff` (run 39) ran on run 37's flow, not on run 41's. `signoff run --release` ends in SIGNOFF PASS on the lane (29 checks, run 22); on top run 37 (commit c84289d) it ends in SIGNOFF FAIL with 27 checks passed, the record check among them, and ir, lvs and sdc failed: the release bars take the three pending rows as failures; not run on run 41 |
+| top, clock tree to GDS | top run 42: run 36's tree (the decision port on a copy of its own, 25 ps ahead), global route and routing, the scripted ECO stage of d41d329 (1,115 hold cells given back, 697 delay cells made smaller, the tap inputs repaired from sign-off's FF reference, every net routed again), the swap stage (8 drivers to LVT for slew, 10 cells to LVT for setup, 8 to RVT for hold) and the hold stage of 42ce47a (FF alone, 1 cell to RVT); no router marker |
+| top sign-off run | top run 42 (commit 2d66dcb's flow, with `--record`): SIGNOFF OPEN, 26 checks pass, open only sdc (scan ports against the mean arrival) and the 'tool:' rows ir and wells. Top runs 37, 38, 39 and 41 the same three rows |
+| hand-off views | `make handoff` on lane run 18 and top run 42: 46 files and a manifest under build/handoff (GDS, LEF, Liberty for 3 modes x 3 corners, netlists, SPEF for 3 corners, SDC by mode, the sign-off record of run 42); also on runs 39 (clean clone) and 41 |
+| scan and BIST netlist simulations | on top run 42 and lane run 18: top scan through all 72 chains passes (top chains of 478 and 479 flops); the BIST of all 48 SRAMs through the top's ring ports on the top's and the lanes' final netlists (`make netsim-top-bist`) passes both runs; xcheck and the well-tap check pass. Run 39 (clean clone) ran the lane's scan and BIST as well, which pass |
+| flat timing, own figures | run on lane run 18 and top run 42 (runs/figures.rst): 25 pass, 2 open on the 'tool:' drop row, none fails; flat setup and hold pass in every mode at both corners; top hold cells 7.54% pass |
+| top drop, own check | `make top-ir` passes on top run 42 (1.51% VDD, 1.79% VSS in acquisition; 0.47% and 0.55% in shift), as on runs 30 and 37 |
+| `make signoff` from a clean clone | top run 39, commit ba35a99 (top run 37's flow), ran end to end in 3 h 17 min 48 s beside other runs and ended `make signoff: not passed: figures`: lane SIGNOFF PASS (lane run 18's netlist and figures); top SIGNOFF OPEN on sdc, ir and wells with 27 checks passed, the record check among them; netlist simulations, xcheck, well taps, hand-off views (46 files) and top-ir pass; figures 22 pass, 3 fail (run 37's: top hold cells 8.33%, flat hold -3.0 and -1.3 ps), 2 open. Every top database, the final netlists, both GDS files (apart from header dates) and the figures file are the same as run 37's. No clean run at 2d66dcb yet |
+| release 1.0 | not named: the top is open on the sdc row, which is not a tool row, and the clean `make signoff` (run 39) ran on run 37's flow, not on run 42's. `signoff run --release` ends in SIGNOFF PASS on the lane (29 checks, run 22); on top run 37 (commit c84289d) it ends in SIGNOFF FAIL with 27 checks passed, the record check among them, and ir, lvs and sdc failed: the release bars take the three pending rows as failures; not run on run 42 |
 
 ## Targets and results
 
@@ -127,22 +125,22 @@ tree). The lane's RTL is unchanged. Each figure below names its run.
 | accumulate cycles (lane) | 8,200 | 8,196 | lane bench, test=workload |
 | search cycles (lane) | 16,400 | 16,392 | lane bench, test=workload |
 | acquisition cycles (top) | 24,640 | 24,600 | top bench, test=workload (commit 5a5b8b2) |
-| decision latency | 11 cycles | 9 cycles (RTL and final netlists) | runs/figures.rst, top run 41 |
+| decision latency | 11 cycles | 9 cycles (RTL and final netlists) | runs/figures.rst, top run 42 |
 | lane size | about 24,000 cells | 26,603 synthesized, 27,708 final | lane run 18 |
-| top size | about 13,000 cells | 10,647 synthesized, 17,126 final (logic cells) | top run 41 |
-| core clock, top | 889 ps | setup passes at every corner (+15.0 ps at SS on the tap inputs, lockup latches at 0 ps; +29.6 ps at FF); hold passes (+4.4 ps at FF in every mode, +16.8 ps at SS) | top sign-off, top run 41 |
-| scan ports in shift | tester window (doc/interface.rst, Tester timing) | scan_in, scan_out and scan_phase pass setup and hold at SS and FF; the budgets read against the mean arrival are in signoff/pending | top sign-off, top run 41 |
-| top insertion delay | balanced to the lanes | top registers 594.0 ps mean at SS (58.8 to 662.1 ps), lane clock pins 330.9 to 354.1 ps | runs/figures.rst, top run 41 |
-| clocks (port registers, clock slew) | sign-off's clocks check | passes; decision port registers within 19.2 ps of the mean at SS (44.45 ps allowed; run 31: 48.4 ps) | top sign-off, top run 41 |
-| lane clock skew at the top | 30 ps | 23.3 ps over the eight lanes at SS, 19.3 ps at FF (pass); lanes within -21.6 ps of the top's mean at SS and -11.0 ps at FF (pass) | runs/figures.rst, top run 41 |
-| hold buffers, top | under 8% of cell area | 2,535 cells, 210.0 um2, 7.54% of 2,786.1 um2 (pass; run 37: 8.33%, run 38: 7.86%) | runs/figures.rst, top run 41 |
-| SLVT share, top | at most 25% of cells | 0% | top run 41 |
-| top slew | Liberty 320 ps | passes, 318.1 ps at worst at SS (the net of place2610) | top sign-off, top run 41 |
-| top static drop, acquisition | 2.0% share | own check 1.51% VDD, 1.79% VSS (pass); sign-off 6.08%/6.37% with point feeds (tool row) | make top-ir and top sign-off, top run 41 |
-| top static drop, shift | 2.0% share | own check 0.47% VDD, 0.55% VSS; sign-off passes at 152.6 mW over the fill window | make top-ir and top shift sign-off, top run 41 |
-| drop at 1.25 times the heavier workload, levels added | 3% per rail | 2.33% VDD, 2.67% VSS with the own top check (pass); 8.05%/8.41% with sign-off's point feeds (open, tool row) | runs/figures.rst, top run 41 |
-| flat timing across the hierarchy | 0 ps | setup passes in every mode at both corners (0.0 ps at SS is the lockup latches; +29.6 ps at FF); hold -3.6 ps (func) and -1.8 ps (capture) at FF on `dec_ready` to `u_dec_port.dec_valid`, where flat timing counts the port's budget from the mean over every register, the lanes' included; the tap inputs pass; +16.8 ps at SS; every unconstrained endpoint listed with its reason | runs/figures.rst, top run 41 |
-| top power, acquisition | - | 481.0 mW, lanes at 58.3 mW each | top sign-off, top run 41 |
+| top size | about 13,000 cells | 10,647 synthesized, 17,126 final (logic cells) | top run 42 |
+| core clock, top | 889 ps | setup passes at every corner (+15.0 ps at SS on the tap inputs, lockup latches at 0 ps; +29.6 ps at FF); hold passes (+4.4 ps at FF in every mode, +16.8 ps at SS) | top sign-off, top run 42 |
+| scan ports in shift | tester window (doc/interface.rst, Tester timing) | scan_in, scan_out and scan_phase pass setup and hold at SS and FF; the budgets read against the mean arrival are in signoff/pending | top sign-off, top run 42 |
+| top insertion delay | balanced to the lanes | top registers 594.0 ps mean at SS (58.8 to 662.1 ps), lane clock pins 330.9 to 354.1 ps | runs/figures.rst, top run 42 |
+| clocks (port registers, clock slew) | sign-off's clocks check | passes; decision port registers within 19.2 ps of the mean at SS (44.45 ps allowed; run 31: 48.4 ps) | top sign-off, top run 42 |
+| lane clock skew at the top | 30 ps | 23.3 ps over the eight lanes at SS, 19.3 ps at FF (pass); lanes within -21.6 ps of the top's mean at SS and -11.0 ps at FF (pass) | runs/figures.rst, top run 42 |
+| hold buffers, top | under 8% of cell area | 2,535 cells, 210.1 um2, 7.54% of 2,786.2 um2 (pass; run 37: 8.33%, run 38: 7.86%) | runs/figures.rst, top run 42 |
+| SLVT share, top | at most 25% of cells | 0% | top run 42 |
+| top slew | Liberty 320 ps | passes, 318.1 ps at worst at SS (the net of place2610) | top sign-off, top run 42 |
+| top static drop, acquisition | 2.0% share | own check 1.51% VDD, 1.79% VSS (pass); sign-off 6.08%/6.37% with point feeds (tool row) | make top-ir and top sign-off, top run 42 |
+| top static drop, shift | 2.0% share | own check 0.47% VDD, 0.55% VSS; sign-off passes at 152.6 mW over the fill window | make top-ir and top shift sign-off, top run 42 |
+| drop at 1.25 times the heavier workload, levels added | 3% per rail | 2.33% VDD, 2.67% VSS with the own top check (pass); 8.05%/8.41% with sign-off's point feeds (open, tool row) | runs/figures.rst, top run 42 |
+| flat timing across the hierarchy | 0 ps | setup and hold pass in every mode at both corners: setup 0.0 ps at SS (the lockup latches), +29.6 ps at FF; hold +0.7 ps (func) and +2.2 ps (capture) at FF on `tap_data[504]`, +16.8 ps at SS; every unconstrained endpoint listed with its reason (run 41: hold -3.6 ps at FF on `dec_ready`; run 37: -3.0 ps on three tap inputs) | runs/figures.rst, top run 42 |
+| top power, acquisition | - | 481.0 mW, lanes at 58.3 mW each | top sign-off, top run 42 |
 | top die | about 180 x 610 um; outline goal 110,897 um2 | 180.144 x 615.600 um, 110,896.6 um2 | doc/plan.rst, Die outline; top sign-off |
 
 ## Using the repository
@@ -201,13 +199,13 @@ and the routed database after it do not).
 
 ## Open items and known weaknesses
 
-- No `make signoff` from an empty build folder has run at commit 42ce47a,
-  the flow of top run 41. Run 39 ran it at ba35a99 (run 37's flow) and
-  repeated run 37 file for file; at 42ce47a it would repeat run 36 up to
-  the ECO stage and then run 41's stages, which were not run twice.
+- No `make signoff` from an empty build folder has run at commit 2d66dcb,
+  the flow of top run 42. Run 39 ran it at ba35a99 (run 37's flow) and
+  repeated run 37 file for file; at 2d66dcb it would repeat run 36 up to
+  the ECO stage and then run 42's stages, which were not run twice.
 - Margins are small: setup +15.0 ps at SS on the tap inputs, hold +4.4 ps
-  at FF on tap capture to retime paths, slew 1.9 ps under the limit on
-  the net of `place2610`.
+  at FF on tap capture to retime paths, flat hold +0.7 ps at FF, slew
+  1.9 ps under the limit on the net of `place2610`.
 - The port budgets count from the register that `at_mean_arrival` picks,
   and the pick depends on the corners loaded. With both corners loaded,
   each run's global route stage picked another register (runs 33 to 36:
@@ -217,17 +215,12 @@ and the routed database after it do not).
   The ECO stage, on the routed wires, gave 975 of them back in run 36.
   Since commit d41d329 the ECO stage repairs the tap inputs from the
   register that sign-off picks at FF alone.
-- Flat hold misses at FF by 3.6 ps (func) and 1.8 ps (capture) on
-  `dec_ready` to `u_dec_port.dec_valid` in run 41, which sign-off reads
-  at +4.4 ps or more. Flat timing counts the budgets from the mean over
-  every register, the lanes' included, about 8 ps earlier at FF than the
-  top's own reference, and run 41's ECO stage resized the
-  hold cells on that path as on any other (two HB4xp67
-  became an HB1xp67 and an HB3xp67), while it kept the tap inputs 8.5 ps
-  above sign-off's reading. Run 38 missed by 1.3 ps on `tap_valid[3]`,
-  run 37 by 3.0 ps on three tap inputs. Next: the cells on the paths from
-  every input port stay, and `dec_ready` is repaired as the taps are.
-  The miss stands in signoff/pending.
+- Flat hold passes by 0.7 ps at FF (func) on `tap_data[504]`: flat timing
+  counts the port budgets from the mean over every register, the lanes'
+  included, about 8 ps earlier at FF than the top's own reference, and the
+  ECO stage keeps the tap inputs and `dec_ready` 8.5 ps above sign-off's
+  FF reading to cover it (runs 37, 38 and 41 missed by 3.0, 1.3 and
+  3.6 ps).
 - In the flow's capture and shift sessions, which read the lane's capture
   and shift views, 9 `ring_out_data` ports read -110.3 ps against their
   one-cycle bound: those views' clk-to-`ring_out_data` arcs (398 ps)
@@ -254,7 +247,7 @@ and the routed database after it do not).
   was built; the lane's hand-off SDC now reads sign-off's extraction first.
   The lane's view script was left as it is, because the top's stages hash
   it.
-- Top runs 38 and 41 were built on run 36's routed database (which run 39
+- Top runs 38, 41 and 42 were built on run 36's routed database (which run 39
   rebuilt file for file at ba35a99) in build folders of their own, with
   their sign-off, netlist simulations, hand-off views and figures run in
   steps, not as one `make signoff`. The xcheck harness lists Icarus's
