@@ -172,7 +172,7 @@ Port budgets
 
 The budgets are the specification's. In the block's constraints the inputs
 are driven by ``BUFx2_ASAP7_75t_R`` and the outputs load 4 fF. The minimum
-input delay of every budgeted port is 0 at the mean clock arrival.
+input delay of every functional port is 0 at the mean clock arrival.
 
 .. list-table::
    :header-rows: 1
@@ -203,10 +203,23 @@ input delay of every budgeted port is 0 at the mean clock arrival.
      - ``ring_clk``
      - output 4 ns
      - func
+   * - ``scan_in``
+     - the chain's shift phase
+     - changes 889 to 2,500 ps after the phase's edge (Willow-FAL
+       interface, Tester timing)
+     - shift
+   * - ``scan_out``
+     - the chain's shift phase
+     - valid 1,778 to 3,556 ps after the phase's edge
+     - shift
+   * - ``scan_phase``
+     - ``clk``
+     - output 400 ps
+     - shift
    * - ``scan_in``, ``scan_out``, ``scan_phase``
      - ``clk``
-     - one core cycle between pin and register, for the tester
-     - every mode
+     - one core cycle between pin and register
+     - func, capture
    * - ``scan_fill``
      - ``clk``
      - one core cycle between pin and register, for the tester
@@ -254,8 +267,9 @@ A test session runs as follows.
    The chains run through the decision port's registers, so ``dec_*`` carry
    chain data in test mode and must be ignored there.
 
-The tester window of the scan ports around the shift edges is derived in
-Willow-FAL interface, section Scan.
+The window of the scan ports around the shift edges, counted from each
+phase's mean arrival at the top's registers, is derived in Willow-FAL
+interface, section Tester timing.
 
 For the shift power workload, ``scan_fill`` is held high during shift. Each
 level's 16-bit LFSR (``x^16 + x^14 + x^13 + x^11 + 1``, loaded with

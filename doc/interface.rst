@@ -90,69 +90,77 @@ the port is used again.
 Tester timing
 ~~~~~~~~~~~~~
 
-The tester sees ``clk`` and ``scan_phase`` at the ports. Below, ``E_k`` is the
-``clk`` edge at the port that ends a cycle in which ``scan_phase`` is k. The
-chains of phase k shift at ``E_k``, and the next edge of their phase is
-``E_k`` + 3,556 ps. ``scan_phase`` changes at every edge. Strobed 100 to
-300 ps after an edge it shows the phase of the cycle that the edge ended, so
-the edge after which it reads k is ``E_k``.
+The block is placed on a chip whose clock tree is balanced to it, and the
+test controller that drives the scan ports runs on that clock. As every
+budget of the block (Willow-FAL integration notes, Port budgets), the
+scan ports' windows count from the mean arrival of their clock at the
+top's registers: for ``scan_in`` and ``scan_out`` the phase that shifts
+the chain, for ``scan_phase`` the core clock. Below, ``E_k`` is the edge of phase k there, which ends a cycle
+in which ``scan_phase`` is k. The chains of phase k shift at ``E_k``, and
+the next edge of their phase is ``E_k`` + 3,556 ps.
+
+Phase 0 clocks the top's own chains, and its edge is taken at the mean
+arrival of the top's phase-0 registers (568 ps after the ``clk`` edge at
+the port at SS and 334 ps at FF in top run 42). Phases 1 to 3 clock only
+lanes, whose registers lie inside the lanes' timing views, so the top has
+no register of theirs to take a mean over, and their edges are the phases'
+ideal edges, as sign-off reads them.
 
 In shift each chain's ports keep the window of its phase. A ``scan_in`` bit
 that changes inside its window is taken at the next edge of the phase, and
-the ``scan_out`` bit shifted out at ``E_k`` can be strobed anywhere in its
+the ``scan_out`` bit shifted out at ``E_k`` can be sampled anywhere in its
 window. Times count from ``E_k``.
 
 ======================== ============= ===== =================== =====================
 ports                    chains of     phase ``scan_in`` changes ``scan_out`` is valid
 ======================== ============= ===== =================== =====================
-``[7:0]``                the top       0     889 to 2,667 ps     1,778 to 3,556 ps
-``[15:8]``, ``[47:40]``  lanes 0 and 4 0     889 to 2,667 ps     1,778 to 3,556 ps
-``[23:16]``, ``[55:48]`` lanes 1 and 5 1     889 to 2,667 ps     1,778 to 3,556 ps
-``[31:24]``, ``[63:56]`` lanes 2 and 6 2     889 to 2,667 ps     1,778 to 3,556 ps
-``[39:32]``, ``[71:64]`` lanes 3 and 7 3     889 to 2,667 ps     1,778 to 3,556 ps
+``[7:0]``                the top       0     889 to 2,500 ps     1,778 to 3,556 ps
+``[15:8]``, ``[47:40]``  lanes 0 and 4 0     889 to 2,500 ps     1,778 to 3,556 ps
+``[23:16]``, ``[55:48]`` lanes 1 and 5 1     889 to 2,500 ps     1,778 to 3,556 ps
+``[31:24]``, ``[63:56]`` lanes 2 and 6 2     889 to 2,500 ps     1,778 to 3,556 ps
+``[39:32]``, ``[71:64]`` lanes 3 and 7 3     889 to 2,500 ps     1,778 to 3,556 ps
 ======================== ============= ===== =================== =====================
 
-In edges, ``scan_in`` of phase k may change from the edge that ends phase
-k + 1 to the edge that ends phase k + 3, and ``scan_out`` of phase k is
-valid from the edge that ends phase k + 2 to the next edge that ends phase
-k. ``scan_en`` and ``scan_fill`` are taken at ``E_3``, so the tester changes
-them between ``E_0`` and ``E_2``.
+``scan_phase`` changes at every core clock edge and has the decision port's
+budget: it changes from 0 to 489 ps after an edge at the mean arrival of
+the core clock, so the controller samples it at the next edge, where it
+shows the phase of the cycle that this edge ends. ``scan_en`` and ``scan_fill`` are
+taken at ``E_3``, so the controller changes them between ``E_0`` and
+``E_2``. A tester on the chip's pins sees these windows later by the chip's
+own clock insertion to the block, which chip integration adds.
 
-We derived the window from the chains' own timing in top run 17 on lane run
-18, at SS. The clock reaches a lane's ``clk`` pin 438 to 482 ps after the
-edge, and the lane's clock-to-``scan_out`` arcs take about 480 ps with the
-top's load. The top's repeated wires to the north edge add up to about 520 ps,
-so the slowest tail settles about 1,520 ps after ``E_k``, before the earliest
-sample at two core cycles. The chain heads are clocked 540 to 730 ps after the
-edge and ``scan_in`` reaches them in about 300 to 380 ps, so a change three
-core cycles after ``E_k`` is still taken at the next edge of the phase, and a
-change one core cycle after ``E_k`` comes long after the head has taken its
-bit. ``scan_phase`` comes from a register on the free-running clock and
-reaches its port 430 to 860 ps after the edge, depending on the corner, which
-leaves the 100 to 300 ps strobe about 100 ps on each side.
+The window counts the edge from the mean arrival since top run 43. Up to
+top run 42 the constraints counted it from the ``clk`` edge at the port,
+with a virtual copy of each phase, and ``scan_in`` could change until
+2,667 ps. Sign-off's port rule counts every budget from the mean arrival,
+and its lock check refuses pin timing outside the locked limits, so the
+phase-0 ports then read 0.5625 ns early against it at SS (a pending row).
+With the window from the mean arrival, flat timing, which counts every
+phase from the mean arrival at the lanes' registers as well, read
+``scan_in`` into lane 7's chain head 34 ps short at SS with the change at
+2,667 ps, and 133 ps to spare with it at 2,500 ps, on top run 42's
+database. Worst slacks of the two forms in sign-off's shift run on that
+database (the top's netlist and parasitics with the lanes' timing views):
 
-The shift constraints time every window against the phase clock of its
-chain, with a virtual copy of each phase for the tester's side. Worst
-slacks in OpenSTA on the top's netlist and parasitics with the lane's
-timing views:
+======================================== ============== ==============
+check                                    from the port  from the mean
+======================================== ============== ==============
+``scan_in`` latest change, setup at SS   +589.2 ps      +263.2 ps
+``scan_in`` latest change, setup at FF   +623.9 ps      +551.4 ps
+``scan_in`` earliest change, hold at SS  +522.2 ps      +863.3 ps
+``scan_in`` earliest change, hold at FF  +662.1 ps      +862.9 ps
+``scan_out`` earliest sample, setup, SS  +189.6 ps      +511.8 ps
+``scan_out`` next edge, hold at FF       +392.0 ps      +64.9 ps
+``scan_phase``, setup at SS              +184.8 ps      +250.4 ps
+``scan_phase``, hold at FF               +59.3 ps       +61.1 ps
+======================================== ============== ==============
 
-======================================== ============= =============
-check                                    top run 17    top run 19
-======================================== ============= =============
-``scan_in`` latest change, setup at SS   +623.7 ps     +524.7 ps
-``scan_in`` earliest change, hold at SS  +314.7 ps     +302.0 ps
-``scan_in`` earliest change, hold at FF  +546.3 ps     +538.8 ps
-``scan_out`` earliest sample, setup, SS  +228.8 ps     +315.7 ps
-``scan_out`` next edge, hold at FF       +396.0 ps     +405.8 ps
-``scan_phase`` strobe, setup at SS       +98.3 ps      +97.1 ps
-``scan_phase`` strobe, hold at FF        +117.6 ps     +90.9 ps
-======================================== ============= =============
-
-The run 17 figures come from a first form of the constraints that counted
-the same window from ``clk`` through the phase clocks themselves. That form
-also took up to 13 ps of clock reconvergence credit, which the virtual
-copies do not give. Top run 19 is the first routed top with the registered
-``scan_fill``.
+In the first form ``scan_phase`` was strobed 100 to 300 ps after the edge
+at the port, with setup at the second edge. The chains' own timing, from
+which the window was first derived in top run 17, is unchanged: a lane's
+clock-to-``scan_out`` arcs take about 480 ps with the top's load, the top's
+repeated wires to the north edge add about 520 ps, and ``scan_in`` reaches
+the chain heads in about 300 to 380 ps.
 
 Outside shift the scan ports are not used by the function. In capture
 ``scan_en`` is low, so ``scan_in`` reaches only SI pins that no capture edge

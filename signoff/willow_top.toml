@@ -119,13 +119,13 @@ from = ["ring_rst_n", "rst_n"]
 reason = "test mode holds the synchronized resets inactive, and the synchronizers' second stages shift as scan flops"
 
 # SCAN PORTS
-# In shift each chain's ports follow the tester window of its phase, counted
-# from the clk edge at the port that ends the phase (Willow-FAL interface,
-# section Tester timing).
+# In shift each chain's ports follow the window of its phase, counted from
+# the phase's mean arrival at its registers, and scan_phase has the decision
+# port's budget (Willow-FAL interface, section Tester timing).
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.889, 2.667]
+input_ns = [0.889, 2.5]
 
 [[timing.port]]
 name = "scan_out*"
@@ -135,4 +135,4 @@ output_ns = [0.0, 1.778]
 [[timing.port]]
 name = "scan_phase*"
 modes = ["shift"]
-output_ns = [-0.3, 0.789]
+output_ns = [0.0, 0.4]
