@@ -79,7 +79,10 @@ The tester's side follows the window of Willow-FAL interface, section Tester
 timing. For a chain of phase k, ``scan_in`` is unknown from the edge that ends
 phase k + 1 (the earliest change) and carries the next bit from the edge that
 ends phase k + 3 (the latest change), and ``scan_out`` is compared with the
-model at the edge that ends phase k + 2 (the earliest sample). A level that
+model at the edge that ends phase k + 2 (the earliest sample). Without
+delays the edges stand for the window's times: the latest change is driven
+at the edge 2,667 ps after ``E_k``, later than the window's 2,500 ps,
+which is a timing bound for sign-off and flat timing. A level that
 took ``scan_in`` on another phase would take an unknown value or another bit
 and fail. The sequence is a load through ``scan_in``, an LFSR fill
 (``scan_fill`` raised and dropped, each taken at a round end with its pause),
@@ -320,8 +323,8 @@ What is not covered
   driven at the latest change is the one taken, an unknown value elsewhere in
   the window is never taken, and the tail holds the shifted bit at the
   earliest sample. The margins of the window rest on static timing, and
-  ``scan_phase`` is compared at the falling edge, not in its strobe window,
-  because the port's delay is not simulated.
+  ``scan_phase`` is compared at the falling edge, not where the controller
+  samples it, because the port's delay is not simulated.
 - The capture is predicted from the netlist's own D pins just before each
   capture edge. This shows that the capture pulses arrive, that SE is low for
   them and that the second shift unloads what was captured, but it is not an
