@@ -250,6 +250,82 @@ stage of top run 19 unless a run is named.
        60 ps at TT by sign-off (clocks).
      - Sign-off clocks.
 
+Review of the scan port windows
+-------------------------------
+
+The scan ports' shift windows were moved to count from each phase's mean
+arrival at the top's registers (commit 5b7225b; Willow-FAL interface,
+Tester timing), and the change was reviewed by one reader who got the
+requirements, the architecture, the interface, the constraints and the
+records, and ran nothing. Figures come from top run 42's database read
+with the constraints of 5b7225b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 24
+     - Phases 1 to 3 clock only lanes, so their ports count from the
+       phase's ideal edge in sign-off, while a controller on the balanced
+       clock sees those edges about 566 ps later at SS and 334 ps at FF.
+       Sign-off's check of the latest ``scan_in`` change and of
+       ``scan_out`` hold on the 48 ports of lanes 1 to 3 and 5 to 7 is
+       lenient by that insertion.
+     - serious
+     - Stated in the interface. Adding the insertion to those ports'
+       delays would make sign-off read lane 7's ``scan_in`` about 146 ps
+       short at SS (estimated: +420.5 ps now, less 566 ps) through the
+       lane's timing view, which takes about 300 ps off
+       at its ``scan_in`` pins, so the constraints were left as they are.
+       Flat timing counts each phase from the lanes' mean arrival (within
+       22 ps of the top's) and reads every phase: ``scan_in`` setup +133.0
+       ps at SS, ``scan_out`` hold +143.2 ps at FF on phases 1 to 3.
+     - Flat timing in shift at both corners, by port (runs/willow_top_layout.rst,
+       Scan port windows against sign-off's port rule).
+   * - 25
+     - The interface, the integration notes and the sign-off configuration
+       said that every window counts from the phase's mean arrival, and
+       the interface defined ``E_k`` as the edge that ``scan_phase`` marks,
+       which for phases 1 to 3 is not the edge their ports count from.
+     - minor
+     - The interface and the integration notes state the mix. The comment
+       in the sign-off configuration keeps the short form, since that file
+       is an input of the release run.
+     - Reading.
+   * - 26
+     - The netlist scan bench drives the new ``scan_in`` bit at the edge
+       that ends phase k + 3 (2,667 ps), outside the new window, which
+       ends at 2,500 ps; a controller on the clock changes it at the edge
+       that ends phase k + 2 at the latest.
+     - minor
+     - The bench keeps the unknown value over the whole window and past
+       it, which is the stronger case in a simulation without delays; the
+       netlist simulation notes now say so, and the interface gives the
+       window in edges (k + 1 or k + 2). The bench is unchanged.
+     - Netlist scan simulation, all 72 chains.
+   * - 27
+     - Phase 0's ``scan_out`` hold at FF falls from +392.0 to +64.9 ps, and
+       the reference register moves with every clock tree, so the
+       published window shifts with each run.
+     - minor
+     - Listed as a weakness in the README. The window is given from the
+       mean arrival, not in absolute times from the port.
+     - Sign-off's slack check in shift at FF.
+   * - 28
+     - The interface named top run 43 and figures (568 and 334 ps) that no
+       record held, and the pending row was removed on a partial run.
+     - minor
+     - The figures are in the run record (the reference registers that
+       ``at_mean_arrival`` picks at SS and FF); the whole sign-off run on
+       run 42's database and the clean build of 5b7225b (top run 43) are
+       recorded.
+     - runs/willow_top_layout.rst.
+
 Results of the first routed pass
 --------------------------------
 

@@ -205,7 +205,8 @@ input delay of every functional port is 0 at the mean clock arrival.
      - func
    * - ``scan_in``
      - the chain's shift phase
-     - changes 889 to 2,500 ps after the phase's edge (Willow-FAL
+     - changes 889 to 2,500 ps after the phase's edge (phase 0: its
+       mean arrival; phases 1 to 3: their ideal edge; Willow-FAL
        interface, Tester timing)
      - shift
    * - ``scan_out``
@@ -267,9 +268,11 @@ A test session runs as follows.
    The chains run through the decision port's registers, so ``dec_*`` carry
    chain data in test mode and must be ignored there.
 
-The window of the scan ports around the shift edges, counted from each
-phase's mean arrival at the top's registers, is derived in Willow-FAL
-interface, section Tester timing.
+The window of the scan ports around the shift edges is derived in
+Willow-FAL interface, section Tester timing. Phase 0's ports count from
+the mean arrival of phase 0 at the top's registers; phases 1 to 3 clock
+only lanes, and their ports count from the phase's ideal edge in
+sign-off and from the lanes' mean arrival in flat timing.
 
 For the shift power workload, ``scan_fill`` is held high during shift. Each
 level's 16-bit LFSR (``x^16 + x^14 + x^13 + x^11 + 1``, loaded with

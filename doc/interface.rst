@@ -90,21 +90,30 @@ the port is used again.
 Tester timing
 ~~~~~~~~~~~~~
 
-The block is placed on a chip whose clock tree is balanced to it, and the
-test controller that drives the scan ports runs on that clock. As every
-budget of the block (Willow-FAL integration notes, Port budgets), the
-scan ports' windows count from the mean arrival of their clock at the
-top's registers: for ``scan_in`` and ``scan_out`` the phase that shifts
-the chain, for ``scan_phase`` the core clock. Below, ``E_k`` is the edge of phase k there, which ends a cycle
-in which ``scan_phase`` is k. The chains of phase k shift at ``E_k``, and
-the next edge of their phase is ``E_k`` + 3,556 ps.
+The block sits on a chip whose clock tree is balanced to it, and the test
+controller that drives the scan ports runs on that clock. Sign-off counts
+every port budget of the block from the mean arrival of the port's clock
+at the top's registers (Willow-FAL integration notes, Port budgets), and
+the scan windows follow that rule:
 
-Phase 0 clocks the top's own chains, and its edge is taken at the mean
-arrival of the top's phase-0 registers (568 ps after the ``clk`` edge at
-the port at SS and 334 ps at FF in top run 42). Phases 1 to 3 clock only
-lanes, whose registers lie inside the lanes' timing views, so the top has
-no register of theirs to take a mean over, and their edges are the phases'
-ideal edges, as sign-off reads them.
+- The ports of the top's chains and of lanes 0 and 4 (phase 0) count from
+  the mean arrival of phase 0 at the top's registers: 568 ps after the
+  ``clk`` edge at the port at SS and 334 ps at FF on top run 42's database.
+- The ports of lanes 1 to 3 and 5 to 7 (phases 1 to 3) count from the
+  phase's ideal edge, the ``clk`` edge at the port. These phases clock no
+  register of the top's own, only lanes, whose registers lie inside their
+  timing views, so sign-off has no mean arrival to count them from. A
+  controller on the balanced clock sees their edges as late as phase 0's,
+  so sign-off's check of these ports is lenient by that insertion for the
+  latest ``scan_in`` change and for ``scan_out`` hold. Flat timing sees
+  the lanes' registers and counts each phase from their mean arrival,
+  which lies within 22 ps of the top's (Figures, top run 42), and it is the
+  check that holds these ports to the controller's view.
+- ``scan_phase`` counts from the mean arrival of ``clk``.
+
+Below, ``E_k`` is the edge of phase k, taken as above, that ends a cycle in
+which ``scan_phase`` is k. The chains of phase k shift at ``E_k``, and the
+next edge of their phase is ``E_k`` + 3,556 ps.
 
 In shift each chain's ports keep the window of its phase. A ``scan_in`` bit
 that changes inside its window is taken at the next edge of the phase, and
@@ -121,46 +130,55 @@ ports                    chains of     phase ``scan_in`` changes ``scan_out`` is
 ``[39:32]``, ``[71:64]`` lanes 3 and 7 3     889 to 2,500 ps     1,778 to 3,556 ps
 ======================== ============= ===== =================== =====================
 
+In edges of ``clk``, a controller changes ``scan_in`` of phase k at the
+edge that ends phase k + 1 or k + 2, and samples ``scan_out`` of phase k at
+the edge that ends phase k + 2 or k + 3.
+
 ``scan_phase`` changes at every core clock edge and has the decision port's
 budget: it changes from 0 to 489 ps after an edge at the mean arrival of
 the core clock, so the controller samples it at the next edge, where it
-shows the phase of the cycle that this edge ends. ``scan_en`` and ``scan_fill`` are
-taken at ``E_3``, so the controller changes them between ``E_0`` and
-``E_2``. A tester on the chip's pins sees these windows later by the chip's
-own clock insertion to the block, which chip integration adds.
+shows the phase of the cycle that this edge ends. Its hold slack at FF
+(+61.1 ps on top run 42's database) bounds the controller's hold time and
+its clock skew to the block. ``scan_en`` and ``scan_fill`` are taken at
+``E_3``, so the controller changes them between ``E_0`` and ``E_2``. A
+tester on the chip's pins sees these windows later by the chip's own
+clock insertion to the block, which chip integration adds.
 
-The window counts the edge from the mean arrival since top run 43. Up to
-top run 42 the constraints counted it from the ``clk`` edge at the port,
-with a virtual copy of each phase, and ``scan_in`` could change until
-2,667 ps. Sign-off's port rule counts every budget from the mean arrival,
+The windows count from the mean arrival since commit 5b7225b. Up to top
+run 42 the constraints counted them from the ``clk`` edge at the port,
+with a virtual copy of each phase and the latest ``scan_in`` change at
+2,667 ps, and ``scan_phase`` was strobed 100 to 300 ps after the edge at
+the port. Sign-off's port rule counts every budget from the mean arrival,
 and its lock check refuses pin timing outside the locked limits, so the
 phase-0 ports then read 0.5625 ns early against it at SS (a pending row).
-With the window from the mean arrival, flat timing, which counts every
-phase from the mean arrival at the lanes' registers as well, read
-``scan_in`` into lane 7's chain head 34 ps short at SS with the change at
-2,667 ps, and 133 ps to spare with it at 2,500 ps, on top run 42's
-database. Worst slacks of the two forms in sign-off's shift run on that
-database (the top's netlist and parasitics with the lanes' timing views):
+In the new form flat timing read ``scan_in`` into lane 7's chain head
+34 ps short at SS with the change at 2,667 ps, and 133 ps to spare with
+it at 2,500 ps. Worst slacks on top run 42's database, in sign-off's shift
+run (the top's netlist and parasitics with the lanes' timing views) and in
+flat timing (both netlists), by phase where flat timing is given:
 
-======================================== ============== ==============
-check                                    from the port  from the mean
-======================================== ============== ==============
-``scan_in`` latest change, setup at SS   +589.2 ps      +263.2 ps
-``scan_in`` latest change, setup at FF   +623.9 ps      +551.4 ps
-``scan_in`` earliest change, hold at SS  +522.2 ps      +863.3 ps
-``scan_in`` earliest change, hold at FF  +662.1 ps      +862.9 ps
-``scan_out`` earliest sample, setup, SS  +189.6 ps      +511.8 ps
-``scan_out`` next edge, hold at FF       +392.0 ps      +64.9 ps
-``scan_phase``, setup at SS              +184.8 ps      +250.4 ps
-``scan_phase``, hold at FF               +59.3 ps       +61.1 ps
-======================================== ============== ==============
+======================================== ========== ========== ===================
+check                                    port edge  5b7225b    5b7225b, flat,
+                                         (run 42)              phase 0 / 1 / 2 / 3
+======================================== ========== ========== ===================
+``scan_in`` latest change, setup at SS   +589.2 ps  +263.2 ps  +249.8 / +243.1 /
+                                                               +160.7 / +133.0 ps
+``scan_in`` latest change, setup at FF   +623.9 ps  +551.4 ps  +528.3 / +528.0 /
+                                                               +446.4 / +414.0 ps
+``scan_in`` earliest change, hold at FF  +662.1 ps  +862.9 ps  +870.5 ps or more
+``scan_out`` earliest sample, setup, SS  +189.6 ps  +511.8 ps  +767.2 ps or more
+``scan_out`` next edge, hold at SS       +687.3 ps  +124.2 ps  +163.7 / +250.5 /
+                                                               +407.4 / +405.6 ps
+``scan_out`` next edge, hold at FF       +392.0 ps  +64.9 ps   +80.3 / +143.2 /
+                                                               +235.4 / +236.1 ps
+``scan_phase``, setup at SS              +184.8 ps  +250.4 ps  +250.4 ps
+``scan_phase``, hold at FF               +59.3 ps   +61.1 ps   +61.1 ps
+======================================== ========== ========== ===================
 
-In the first form ``scan_phase`` was strobed 100 to 300 ps after the edge
-at the port, with setup at the second edge. The chains' own timing, from
-which the window was first derived in top run 17, is unchanged: a lane's
-clock-to-``scan_out`` arcs take about 480 ps with the top's load, the top's
-repeated wires to the north edge add about 520 ps, and ``scan_in`` reaches
-the chain heads in about 300 to 380 ps.
+The chains' own timing, from which the window was first derived in top run
+17, is unchanged: a lane's clock-to-``scan_out`` arcs take about 480 ps
+with the top's load, the top's repeated wires to the north edge add about
+520 ps, and ``scan_in`` reaches the chain heads in about 300 to 380 ps.
 
 Outside shift the scan ports are not used by the function. In capture
 ``scan_en`` is low, so ``scan_in`` reaches only SI pins that no capture edge

@@ -80,9 +80,13 @@ timing. For a chain of phase k, ``scan_in`` is unknown from the edge that ends
 phase k + 1 (the earliest change) and carries the next bit from the edge that
 ends phase k + 3 (the latest change), and ``scan_out`` is compared with the
 model at the edge that ends phase k + 2 (the earliest sample). Without
-delays the edges stand for the window's times: the latest change is driven
-at the edge 2,667 ps after ``E_k``, later than the window's 2,500 ps,
-which is a timing bound for sign-off and flat timing. A level that
+delays the edges stand for the window's times. The bench keeps
+``scan_in`` unknown until the edge that ends phase k + 3, 2,667 ps after
+``E_k`` and later than the window's latest change (2,500 ps; for a
+controller on the clock, the edge that ends phase k + 2), so an unknown
+value anywhere in the window is never taken, and the bit driven after it
+is taken at the next edge of the phase. The 2,500 ps bound is a timing
+bound, for sign-off and flat timing. A level that
 took ``scan_in`` on another phase would take an unknown value or another bit
 and fail. The sequence is a load through ``scan_in``, an LFSR fill
 (``scan_fill`` raised and dropped, each taken at a round end with its pause),
@@ -320,8 +324,8 @@ What is not covered
 - The simulation has no delays. Hold across the lockup latches and the phase
   offsets, and the 8-cycle bound on ``scan_en``, are left to static timing.
   The tester window run shows the order of drive, shift and sample: the bit
-  driven at the latest change is the one taken, an unknown value elsewhere in
-  the window is never taken, and the tail holds the shifted bit at the
+  driven after the window is the one taken, an unknown value in the window
+  is never taken, and the tail holds the shifted bit at the
   earliest sample. The margins of the window rest on static timing, and
   ``scan_phase`` is compared at the falling edge, not where the controller
   samples it, because the port's delay is not simulated.
