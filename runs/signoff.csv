@@ -33,7 +33,6 @@ willow_top-acquisition,excepted_endpoints,5272
 willow_top-acquisition,exceptions,20
 willow_top-acquisition,hold_slack_ns,0.004377
 willow_top-acquisition,max_delays_ns,9.779
-willow_top-acquisition,multicycles,3
 willow_top-acquisition,period_ns,0.889
 willow_top-acquisition,power_mw,481.049
 willow_top-acquisition,setup_slack_ns,0
