@@ -833,3 +833,26 @@ at both corners (hold +0.7 ps at FF on ``tap_data[504]``). Run 41, with
 the input ports' cells given back and resized like the others, had missed
 by 3.6 ps on ``dec_ready``. No clean ``make signoff`` has run on run 42's
 flow.
+
+Results of the eleventh routed pass
+-----------------------------------
+
+Top runs 37 to 42 stayed open on sign-off's sdc row: the scan ports'
+shift windows counted from the ``clk`` edge at the port, where sign-off
+counts every port budget from the mean clock arrival, and its lock check
+refuses pin timing outside the locked limits. Commit 5b7225b counts the
+windows from each phase's mean arrival at the top's registers, moves
+``scan_in``'s latest change to 2,500 ps, which flat timing needed, and
+gives ``scan_phase`` the decision port's budget (Willow-FAL interface,
+Tester timing; findings 24 to 28 above). Top run 43, ``make -j2
+signoff`` from a clean clone of that commit, rebuilt run 42's layout file
+for file: the constraints change only the scan ports' budgets in shift,
+which no stage of the flow repairs.
+
+Run 43's top sign-off passes sdc and fails only its record check, on a
+recorded figure (the count of multicycles) that the new constraints no
+longer give; commit 059303a takes it out of runs/signoff.csv, and the
+whole run at that commit on run 43's build ends in SIGNOFF OPEN with only
+the two 'tool:' rows open (drop with point feeds, wells), whose own
+checks pass. Release 1.0 waits for one clean ``make signoff`` at a commit
+with that record file.

@@ -9,10 +9,12 @@ register ring.
 
 The figures below come from lane run 18, built on the flow of commit
 9c5c78b, and top run 42, built on the flow of commits 5a5b8b2 (to the ECO
-stage; rebuilt file for file from a clean clone in top run 39) and
-2d66dcb (ECO stage and after), and from their sign-off runs.
-Each table names its run. The design is not signed off (see Open items),
-and every figure will be taken again from the release run.
+stage) and 2d66dcb (ECO stage and after), and from their sign-off runs.
+Top run 43, ``make signoff`` from a clean clone of commit 5b7225b, rebuilt
+both levels and gave top run 42's layout file for file, with every
+figure below the same. Each table names its run. The design is not
+signed off (see Open items), and every figure will be taken again from
+the release run.
 
 Outline and pins
 ----------------
@@ -372,21 +374,23 @@ a level hold the same parasitics.
 Open items
 ----------
 
-These stand in the sign-off's pending list for top run 42, or fail in
-Figures. The lane passes its sign-off.
+These are the open items of top runs 42 and 43. The lane passes its
+sign-off, and the top's sign-off is open only on the two 'tool:' rows of
+its pending list, the last two items.
 
-- Setup and hold pass at every corner on top run 42, with small margins
-  (+15.0 ps of setup at SS, +4.4 ps of hold at FF). A build from an empty
-  folder (top run 39) repeated top run 37 file for file; none has run on
-  run 42's ECO stage yet.
+- Setup and hold pass at every corner on top runs 42 and 43, with small
+  margins (+15.0 ps of setup at SS, +4.4 ps of hold at FF).
 - Flat timing passes with little margin (+0.7 ps of hold at FF on a tap
   input): it counts the port budgets from the mean over every register,
   the lanes' included, about 8 ps earlier than sign-off, and the flow
   keeps the tap inputs and ``dec_ready`` 8.5 ps above sign-off's reading.
-- The scan port budgets in shift count from the ``clk`` edge at the port,
-  where sign-off counts every budget from the mean clock arrival (0.582 ns
-  at SS); the scan ports' timing itself passes.
-- Sign-off's drop check reads 6.08% and 6.38% with its point feeds, where
+- The scan ports' windows count from each phase's mean arrival at the
+  top's registers (Willow-FAL interface, Tester timing). Phases 1 to 3
+  clock only lanes, so sign-off counts their ports from the ideal edge,
+  and flat timing, from the lanes' mean arrival, is the check that holds
+  them to a controller on the balanced clock. ``scan_phase`` hold at FF
+  is +61.1 ps, which bounds the controller's hold time and skew.
+- Sign-off's drop check reads 6.08% and 6.37% with its point feeds, where
   our own check passes (Power and drop).
 - Sign-off's well check counts the lanes' own n-wells as untapped at the top.
   Our flat check finds a tap in every n-well of the top's GDS.

@@ -589,3 +589,23 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 2,786.2
      - run 36's routed database through the ECO and hold stages of 2d66dcb (the input ports' hold cells kept; dec_ready repaired with the taps' margin); SIGNOFF OPEN (26 pass, record renewed with --record; open sdc, ir, wells); hold cells 7.54%; flat timing passes (hold +0.7 ps at FF); figures 25 pass, 2 open on a 'tool:' row
+   * - top
+     - 42 (5b7225b)
+     - whole sign-off
+     - +15.0
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 2,786.2
+     - run 42's database read with the scan port windows of 5b7225b (from each phase's mean arrival; scan_in until 2,500 ps; scan_phase with the decision port's budget): sdc passes, every slack passes, flat timing in shift passes (scan_in +133.0 ps at SS); SIGNOFF FAIL on record alone (a recorded 'multicycles' figure that the constraints no longer give), open ir and wells; pin timing, tried first, is refused by the lock check
+   * - top
+     - 43
+     - GDS, make signoff
+     - +15.0
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 2,786.2
+     - ``make -j2 signoff`` from a clean clone of 5b7225b in 3 h 29 min 34 s; lane SIGNOFF PASS; top SIGNOFF FAIL on record alone (the stale 'multicycles' row), 27 pass, open ir and wells; every top database, the final netlist and the GDS equal run 42's (the global route database's bytes aside); at 059303a on this build: SIGNOFF OPEN (28 pass; open only the 'tool:' rows); ``--release``: lane SIGNOFF PASS, top SIGNOFF FAIL with 28 checks passed and ir and lvs failed, since the release bars take the two 'tool:' rows as failures

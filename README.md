@@ -14,69 +14,74 @@ every SRAM are built in.
 
 <img src="doc/images/willow_top_placed.png" alt="Placed top: eight lanes in two columns on the spine, with the channels between rows" width="150">
 
-The placed top of top runs 36 to 42 (one placement): the eight lanes in
+The placed top of top runs 36 to 43 (one placement): the eight lanes in
 two columns, the spine between them with the clock control and the sum
 pipeline, the tap capture strip on the west edge and the decision port on
 the east edge.
 
 The lane partition is **signed off**: the whole sign-off run of lane run 18
 ends in SIGNOFF PASS, and so do its rebuilds from clean clones (runs 26,
-31 and 39, each with lane run 18's netlist and figures) and a run with the
-release bars (`--release`) on its rebuild in run 22. The design as a whole
-is **not signed off**, and release 1.0 is not named.
+31, 39 and 43, each with lane run 18's netlist and figures) and its runs
+with the release bars (`--release`). The design as a whole is **not
+signed off**, and release 1.0 is not named yet.
 
-The best top is **top run 42**, on lane run 18: run 36's routed database
-(the stages before the ECO stage are unchanged since ba35a99, whose clean
-build, run 39, gave the same databases file for file) through the ECO stage, swap stage, hold stage and final stage of
-commit 2d66dcb, to GDS. Its whole sign-off run (with `--record`, which
-renewed runs/signoff.csv) ends in **SIGNOFF OPEN**: 26 checks pass, and
-three rows stay open:
+The top, rebuilt by **top run 43** (`make -j2 signoff` from a clean clone
+of commit 5b7225b with an empty build folder, 3 h 29 min 34 s), ends in
+**SIGNOFF OPEN** with two rows open, both 'tool:' rows whose own stand-in checks
+pass, once runs/signoff.csv holds no figure that the new constraints do not
+measure (commit 059303a; run 43 itself, at 5b7225b, failed its record
+check on that row alone):
 
-- sdc: the scan port budgets in shift read against the mean clock arrival
-  (not a tool row: the locked port rule counts every budget from the mean
-  arrival, where the requirements time a port on a divided clock against
-  that clock at the boundary; the ports' timing itself passes);
-- ir: sign-off's drop with point feeds ('tool:' row; the own check
-  `make top-ir` passes at 1.51% and 1.79%);
-- lvs wells ('tool:' row; the own flat check `make well-taps` passes).
+- ir: sign-off's static drop feeds each lane's current into one point per
+  strap and reads 6.08% on VDD and 6.37% on VSS against 2% (the own check
+  `make top-ir`, which spreads it along the straps, passes at 1.51% and
+  1.79%);
+- lvs wells: sign-off's well check takes the lanes' own n-wells as
+  untapped at the top (3,632 listed); the own flat check `make
+  well-taps` finds a tap contact in every n-well of the top's GDS.
+
+`signoff run --release` at commit 059303a on run 43's build ends in
+SIGNOFF PASS for the lane (29 checks) and SIGNOFF FAIL for the top (28
+checks passed; ir and lvs failed), since the release bars take the two
+'tool:' rows as failures. Run 43's results equal the README of commit
+5b7225b line by line except in the sdc row (open there, passing with the
+new constraints), the record check (failing on the stale figure), the
+exception counts (20 and 5,272 endpoints, against 22 and 5,276) and the
+run and commit names (runs/willow_top_layout.rst, Top run 43). Release
+1.0 waits for one `make signoff` from a clean clone of a commit that
+holds 059303a's record file.
+
+The top's scan port windows count from each phase's mean arrival at the
+top's registers since commit 5b7225b (Willow-FAL interface, Tester
+timing), as sign-off's port rule counts every budget; this closed the sdc
+row that the earlier form, counted from the `clk` edge at the port, left
+open. Phases 1 to 3 clock only lanes at the top, so sign-off counts their
+ports from the ideal edge, and flat timing, which counts them from the
+lanes' mean arrival, holds them to the controller's view (Open items).
 
 Setup passes at every corner (+15.0 ps at SS on the tap inputs; the scan
 lockup latches read 0 ps, as latches do) and hold too (+4.4 ps at FF,
 +16.8 ps at SS). The decision port's registers stand 19.2 ps from the
 mean arrival (limit 44.45 ps), and the worst slew is 0.318 ns against
 0.32 ns. DRC, equivalence, gate simulation, mutants (28 of 30, survivors
-19, 29 and 92 as before) and the clocks check pass.
+19, 29 and 92 as before), the clocks check and the sdc check pass. The
+top's hold cells are 7.54% of its cell area, and flat timing passes in
+every mode at both corners. On the final netlists the top scan simulation
+(all 72 chains), the BIST of all 48 SRAMs through the top's ring ports and
+the four-state reset check pass, and `make handoff` delivers 46 files with
+the sign-off record. The figures pass 25 rows, every one of the project's
+own; the two drop rows with sign-off's point feeds are OPEN on their
+'tool:' row (the own check passes at 2.33% and 2.67%).
 
-Run 42's ECO stage works on the routed wires (runs/willow_top_layout.rst,
-Top runs 38 to 42): it gives back any hold cell whose path keeps 10 ps of
-hold slack at both corners without it (1,115 cells), replaces each delay
-cell that must stay by the smallest one that keeps that slack (695
-cells, 20.9 um2), leaves the cells on the input ports' paths as they are,
-and repairs the tap inputs and `dec_ready` from the register that
-sign-off picks at FF, with 8.5 ps kept at FF alone, since flat timing
-counts them about 8 ps lower. The top's hold cells come to 7.54% of its
-cell area (run 37: 8.33%), and flat timing passes.
+The top's layout is top run 42's: run 36's tree, global route and
+routing, the ECO stage that works on the routed wires (it gives back hold
+cells that keep 10 ps at both corners, shrinks the delay cells that must
+stay, and repairs the tap inputs and `dec_ready` from sign-off's FF
+reference with 8.5 ps kept; runs/willow_top_layout.rst, Top runs 38 to
+42), the swap stage and the hold stage. Top run 43 rebuilt it file for
+file: its ECO and final databases, final netlist and GDS equal run 42's.
 
-On its final netlists the top scan simulation (all 72 chains), the BIST
-of all 48 SRAMs through the top's ring ports, the four-state reset check
-and the flat well-tap check pass, and `make handoff` delivers 46 files
-with the sign-off record. Its figures pass 25 rows, every one of the
-project's own, and the two drop rows with sign-off's point feeds are OPEN
-on their 'tool:' row (the own check passes at 2.33% and 2.67%).
-
-`make -j2 signoff` from a clean clone of commit ba35a99 (top run 37's
-flow) with an empty build folder, top run 39, ran end to end in 3 h 17 min
-48 s. Its results equal run 37's, which the README of that commit gives: lane
-SIGNOFF PASS; top SIGNOFF OPEN on the same three rows, with 27 checks
-passed, the record check among them; every stage database of the top the
-same file as run 37's (the global route database alone differs in its
-bytes, with the same log and the same routed database after it); GDS of
-both levels the same as run 37's apart from header dates; the figures
-file the same as run 37's line for line. No clean `make signoff` has run
-at commit 2d66dcb; it would repeat run 39 up to the ECO stage and then
-run 42's stages.
-
-The figures below come from lane run 18 and top run 42 unless a row names
+The figures below come from lane run 18 and top run 43 unless a row names
 another run.
 
 ## Status
@@ -90,23 +95,23 @@ tree). The lane's RTL is unchanged. Each figure below names its run.
 
 | item | state |
 |---|---|
-| specification, interface, design review | written (doc/); the new clock tree reviewed once (findings 16 to 23) |
+| specification, interface, design review | written (doc/); the new clock tree reviewed once (findings 16 to 23), the scan port windows of 5b7225b once (findings 24 to 28) |
 | reference model and vectors | done; 23 self-tests pass |
 | RTL | lane frozen at d652c4a; top changed after freeze (commits 25206c2, 8dbd9b0, 16b24c6; the select: ccd3981, 5a5b8b2), `OFFSET_LANES` = 4 |
-| lane bench, top bench (16 runs) | every run passes on RTL and on the synthesized and final netlists (lane run 18; top runs 30, 31, 37, 39, 41 and 42) |
+| lane bench, top bench (16 runs) | every run passes on RTL and on the synthesized and final netlists (lane run 18; top runs 30, 31, 37, 39, 41, 42 and 43) |
 | top internal checks | 12 runs pass (sum gate open whenever used, the 8-cycle pauses after `scan_en` and `scan_fill` changes, `scan_fill` held in function, the lanes' result ports, the compare tree's early choice); in CI |
-| mutants | lane 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 on 9a586aa, ccd3981, 5a5b8b2 and in the sign-off runs of top runs 37 to 42 (survivors 19 and 92 break a lane-port rule that the top's ports do not show and the internal checks catch; 29 changes no output, which a proof in CI shows) |
+| mutants | lane 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 on 9a586aa, ccd3981, 5a5b8b2 and in the sign-off runs of top runs 37 to 43 (survivors 19 and 92 break a lane-port rule that the top's ports do not show and the internal checks catch; 29 changes no output, which a proof in CI shows) |
 | coverage (in CI) | lane and top 100% of lines and branches |
 | four-state reset check (Icarus) | both levels pass |
 | lane, clock tree to GDS | lane run 18 (run 17 and a scripted ECO stage); whole sign-off run SIGNOFF PASS |
-| top, clock tree to GDS | top run 42: run 36's tree (the decision port on a copy of its own, 25 ps ahead), global route and routing, the scripted ECO stage of d41d329 (1,115 hold cells given back, 697 delay cells made smaller, the tap inputs repaired from sign-off's FF reference, every net routed again), the swap stage (8 drivers to LVT for slew, 10 cells to LVT for setup, 8 to RVT for hold) and the hold stage of 42ce47a (FF alone, 1 cell to RVT); no router marker |
-| top sign-off run | top run 42 (commit 2d66dcb's flow, with `--record`): SIGNOFF OPEN, 26 checks pass, open only sdc (scan ports against the mean arrival) and the 'tool:' rows ir and wells. Top runs 37, 38, 39 and 41 the same three rows |
-| hand-off views | `make handoff` on lane run 18 and top run 42: 46 files and a manifest under build/handoff (GDS, LEF, Liberty for 3 modes x 3 corners, netlists, SPEF for 3 corners, SDC by mode, the sign-off record of run 42); also on runs 39 (clean clone) and 41 |
-| scan and BIST netlist simulations | on top run 42 and lane run 18: top scan through all 72 chains passes (top chains of 478 and 479 flops); the BIST of all 48 SRAMs through the top's ring ports on the top's and the lanes' final netlists (`make netsim-top-bist`) passes both runs; xcheck and the well-tap check pass. Run 39 (clean clone) ran the lane's scan and BIST as well, which pass |
-| flat timing, own figures | run on lane run 18 and top run 42 (runs/figures.rst): 25 pass, 2 open on the 'tool:' drop row, none fails; flat setup and hold pass in every mode at both corners; top hold cells 7.54% pass |
-| top drop, own check | `make top-ir` passes on top run 42 (1.51% VDD, 1.79% VSS in acquisition; 0.47% and 0.55% in shift), as on runs 30 and 37 |
-| `make signoff` from a clean clone | top run 39, commit ba35a99 (top run 37's flow), ran end to end in 3 h 17 min 48 s beside other runs and ended `make signoff: not passed: figures`: lane SIGNOFF PASS (lane run 18's netlist and figures); top SIGNOFF OPEN on sdc, ir and wells with 27 checks passed, the record check among them; netlist simulations, xcheck, well taps, hand-off views (46 files) and top-ir pass; figures 22 pass, 3 fail (run 37's: top hold cells 8.33%, flat hold -3.0 and -1.3 ps), 2 open. Every top database, the final netlists, both GDS files (apart from header dates) and the figures file are the same as run 37's. No clean run at 2d66dcb yet |
-| release 1.0 | not named: the top is open on the sdc row, which is not a tool row, and the clean `make signoff` (run 39) ran on run 37's flow, not on run 42's. `signoff run --release` ends in SIGNOFF PASS on the lane (29 checks, run 22); on top run 37 (commit c84289d) it ends in SIGNOFF FAIL with 27 checks passed, the record check among them, and ir, lvs and sdc failed: the release bars take the three pending rows as failures; not run on run 42 |
+| top, clock tree to GDS | top run 42, rebuilt file for file by top run 43: run 36's tree (the decision port on a copy of its own, 25 ps ahead), global route and routing, the scripted ECO stage of d41d329 (1,115 hold cells given back, 697 delay cells made smaller, the tap inputs repaired from sign-off's FF reference, every net routed again), the swap stage (8 drivers to LVT for slew, 10 cells to LVT for setup, 8 to RVT for hold) and the hold stage of 42ce47a (FF alone, 1 cell to RVT); no router marker |
+| top sign-off run | top run 43 (`make -j2 signoff` from a clean clone of 5b7225b): SIGNOFF FAIL on the record check alone (a recorded figure that the new constraints no longer give), 27 checks pass, open the 'tool:' rows ir and wells; at 059303a on the same build: SIGNOFF OPEN, 28 checks pass, open only ir and wells. Top runs 37 to 42 (scan windows from the port edge) were open on sdc as well |
+| hand-off views | `make handoff` in top run 43: 46 files and a manifest under build/handoff (GDS, LEF, Liberty for 3 modes x 3 corners, netlists, SPEF for 3 corners, SDC by mode, the sign-off record); also on runs 39, 41 and 42 |
+| scan and BIST netlist simulations | in top run 43, on its final netlists: top scan through all 72 chains passes (top chains of 478 and 479 flops); the BIST of all 48 SRAMs through the top's ring ports on the top's and the lanes' final netlists (`make netsim-top-bist`) passes both runs; the lane's scan and BIST, xcheck and the well-tap check pass |
+| flat timing, own figures | top run 43 (runs/figures.rst): 25 pass, 2 open on the 'tool:' drop row, none fails (the same as run 42's); flat setup and hold pass in every mode at both corners; top hold cells 7.54% pass |
+| top drop, own check | `make top-ir` passes in top run 43 (1.51% VDD, 1.79% VSS in acquisition; 0.47% and 0.55% in shift), as on runs 30, 37 and 42 |
+| `make signoff` from a clean clone | top run 43, commit 5b7225b, ran end to end in 3 h 29 min 34 s and ended `make signoff: not passed: willow_top-acquisition` (its record check). Top run 39 (commit ba35a99, run 37's flow) had repeated run 37 file for file |
+| release 1.0 | not named: the clean `make signoff` ran at 5b7225b, whose record file still held the stale figure; commit 059303a removes it, and one `make signoff` from a clean clone of it (or of a later commit with the same inputs) comes next. `signoff run --release` at 059303a on run 43's build: lane SIGNOFF PASS (29 checks); top SIGNOFF FAIL with 28 checks passed and ir and lvs failed, since the release bars take the two 'tool:' rows as failures |
 
 ## Targets and results
 
@@ -125,22 +130,22 @@ tree). The lane's RTL is unchanged. Each figure below names its run.
 | accumulate cycles (lane) | 8,200 | 8,196 | lane bench, test=workload |
 | search cycles (lane) | 16,400 | 16,392 | lane bench, test=workload |
 | acquisition cycles (top) | 24,640 | 24,600 | top bench, test=workload (commit 5a5b8b2) |
-| decision latency | 11 cycles | 9 cycles (RTL and final netlists) | runs/figures.rst, top run 42 |
+| decision latency | 11 cycles | 9 cycles (RTL and final netlists) | runs/figures.rst, top run 43 |
 | lane size | about 24,000 cells | 26,603 synthesized, 27,708 final | lane run 18 |
-| top size | about 13,000 cells | 10,647 synthesized, 17,126 final (logic cells) | top run 42 |
-| core clock, top | 889 ps | setup passes at every corner (+15.0 ps at SS on the tap inputs, lockup latches at 0 ps; +29.6 ps at FF); hold passes (+4.4 ps at FF in every mode, +16.8 ps at SS) | top sign-off, top run 42 |
-| scan ports in shift | tester window (doc/interface.rst, Tester timing) | scan_in, scan_out and scan_phase pass setup and hold at SS and FF; the budgets read against the mean arrival are in signoff/pending | top sign-off, top run 42 |
-| top insertion delay | balanced to the lanes | top registers 594.0 ps mean at SS (58.8 to 662.1 ps), lane clock pins 330.9 to 354.1 ps | runs/figures.rst, top run 42 |
-| clocks (port registers, clock slew) | sign-off's clocks check | passes; decision port registers within 19.2 ps of the mean at SS (44.45 ps allowed; run 31: 48.4 ps) | top sign-off, top run 42 |
-| lane clock skew at the top | 30 ps | 23.3 ps over the eight lanes at SS, 19.3 ps at FF (pass); lanes within -21.6 ps of the top's mean at SS and -11.0 ps at FF (pass) | runs/figures.rst, top run 42 |
-| hold buffers, top | under 8% of cell area | 2,535 cells, 210.1 um2, 7.54% of 2,786.2 um2 (pass; run 37: 8.33%, run 38: 7.86%) | runs/figures.rst, top run 42 |
-| SLVT share, top | at most 25% of cells | 0% | top run 42 |
-| top slew | Liberty 320 ps | passes, 318.1 ps at worst at SS (the net of place2610) | top sign-off, top run 42 |
-| top static drop, acquisition | 2.0% share | own check 1.51% VDD, 1.79% VSS (pass); sign-off 6.08%/6.37% with point feeds (tool row) | make top-ir and top sign-off, top run 42 |
-| top static drop, shift | 2.0% share | own check 0.47% VDD, 0.55% VSS; sign-off passes at 152.6 mW over the fill window | make top-ir and top shift sign-off, top run 42 |
-| drop at 1.25 times the heavier workload, levels added | 3% per rail | 2.33% VDD, 2.67% VSS with the own top check (pass); 8.05%/8.41% with sign-off's point feeds (open, tool row) | runs/figures.rst, top run 42 |
-| flat timing across the hierarchy | 0 ps | setup and hold pass in every mode at both corners: setup 0.0 ps at SS (the lockup latches), +29.6 ps at FF; hold +0.7 ps (func) and +2.2 ps (capture) at FF on `tap_data[504]`, +16.8 ps at SS; every unconstrained endpoint listed with its reason (run 41: hold -3.6 ps at FF on `dec_ready`; run 37: -3.0 ps on three tap inputs) | runs/figures.rst, top run 42 |
-| top power, acquisition | - | 481.0 mW, lanes at 58.3 mW each | top sign-off, top run 42 |
+| top size | about 13,000 cells | 10,647 synthesized, 17,126 final (logic cells) | top run 43 |
+| core clock, top | 889 ps | setup passes at every corner (+15.0 ps at SS on the tap inputs, lockup latches at 0 ps; +29.6 ps at FF); hold passes (+4.4 ps at FF in every mode, +16.8 ps at SS) | top sign-off, top run 43 |
+| scan ports in shift | window from each phase's mean arrival (doc/interface.rst, Tester timing); sign-off's port rule | sdc passes; worst scan port slacks: scan_in setup +263.2 ps at SS, scan_out hold +64.9 ps at FF, scan_phase hold +61.1 ps at FF; flat timing by phase: scan_in setup +133.0 ps at SS, scan_out hold +80.3 ps at FF | top sign-off, top run 43; flat timing on run 42's database, the same layout |
+| top insertion delay | balanced to the lanes | top registers 594.0 ps mean at SS (58.8 to 662.1 ps), lane clock pins 330.9 to 354.1 ps | runs/figures.rst, top run 43 |
+| clocks (port registers, clock slew) | sign-off's clocks check | passes; decision port registers within 19.2 ps of the mean at SS (44.45 ps allowed; run 31: 48.4 ps) | top sign-off, top run 43 |
+| lane clock skew at the top | 30 ps | 23.3 ps over the eight lanes at SS, 19.3 ps at FF (pass); lanes within -21.6 ps of the top's mean at SS and -11.0 ps at FF (pass) | runs/figures.rst, top run 43 |
+| hold buffers, top | under 8% of cell area | 2,535 cells, 210.1 um2, 7.54% of 2,786.2 um2 (pass; run 37: 8.33%, run 38: 7.86%) | runs/figures.rst, top run 43 |
+| SLVT share, top | at most 25% of cells | 0% | top run 43 |
+| top slew | Liberty 320 ps | passes, 318.1 ps at worst at SS (the net of place2610) | top sign-off, top run 43 |
+| top static drop, acquisition | 2.0% share | own check 1.51% VDD, 1.79% VSS (pass); sign-off 6.08%/6.37% with point feeds (tool row) | make top-ir and top sign-off, top run 43 |
+| top static drop, shift | 2.0% share | own check 0.47% VDD, 0.55% VSS; sign-off passes at 152.6 mW over the fill window | make top-ir and top shift sign-off, top run 43 |
+| drop at 1.25 times the heavier workload, levels added | 3% per rail | 2.33% VDD, 2.67% VSS with the own top check (pass); 8.05%/8.41% with sign-off's point feeds (open, tool row) | runs/figures.rst, top run 43 |
+| flat timing across the hierarchy | 0 ps | setup and hold pass in every mode at both corners: setup 0.0 ps at SS (the lockup latches), +29.6 ps at FF; hold +0.7 ps (func) and +2.2 ps (capture) at FF on `tap_data[504]`, +16.8 ps at SS; every unconstrained endpoint listed with its reason (run 41: hold -3.6 ps at FF on `dec_ready`; run 37: -3.0 ps on three tap inputs) | runs/figures.rst, top run 43 |
+| top power, acquisition | - | 481.0 mW, lanes at 58.3 mW each | top sign-off, top run 43 |
 | top die | about 180 x 610 um; outline goal 110,897 um2 | 180.144 x 615.600 um, 110,896.6 um2 | doc/plan.rst, Die outline; top sign-off |
 
 ## Using the repository
@@ -163,23 +168,21 @@ read_slang, OpenROAD and OpenROAD-flow-scripts with the asap7 platform in
 
 build/ holds every result; a stage reruns when the content of its inputs
 changes. CI runs `.ci/run`, which checks the tools and calls `make ci`. The
-last landed CI run took 934 s. Dry runs took 1,271 s for commit 3ca3294,
-1,168 s for commit c4ff3b4, 1,174 s for commit 8d11de2, 1,104 s for
-commit be827ef and 1,081 s for commit d41d329 (13 steps pass), each
-beside a routing or sign-off run; the dry run of f41f6b6 failed its xcheck step on
-Icarus's message about the compare tree's unused node 0 (Open items)
-(runs/ci_time.rst has the steps of earlier runs). CI does not route.
-`make -j2 signoff` does: run 39 ran end to end in 3 h 17 min 48 s, beside
-other runs (run 31 built the lane to GDS in 52 min and the top to GDS
-about 2 h 10 min after it started). The flow's thread count is
-fixed at 8, since placement, the tree and the
-router repeat their results only at one count. Runs of one commit parted at
-the top's tree repair stage until commit 7487565 took `optimize_mirroring`
-out of the top's stages; since then the top's stages have given the same
-databases on repeated runs up to global route, and runs 32 to 41 were built
-with that flow. Run 39 repeated run 37's every database after it as well,
-to GDS (the global route database aside, whose bytes differ while its log
-and the routed database after it do not).
+last landed CI run took 991 s. Dry runs took 1,104 s for commit be827ef,
+1,081 s for commit d41d329, 1,050 s for commit ee34a62 and 1,224 s for
+commit 5b7225b (13 steps pass), each beside a routing or sign-off run;
+the dry run of f41f6b6 failed its xcheck step on Icarus's message about
+the compare tree's unused node 0 (Open items) (runs/ci_time.rst has the
+steps of earlier runs). CI does not route. `make -j2 signoff` does: run
+43 ran end to end in 3 h 29 min 34 s, partly beside sign-off runs (run 39: 3 h 17 min
+48 s). The flow's thread count is fixed at 8, since placement, the tree
+and the router repeat their results only at one count. Runs of one commit
+parted at the top's tree repair stage until commit 7487565 took
+`optimize_mirroring` out of the top's stages; since then the top's stages
+have given the same databases on repeated runs, to GDS: run 39 repeated
+run 37, and run 43 repeated run 42 (the global route database aside,
+whose bytes differ while its log and the routed database after it do
+not).
 
 ## Layout of the repository
 
@@ -199,10 +202,23 @@ and the routed database after it do not).
 
 ## Open items and known weaknesses
 
-- No `make signoff` from an empty build folder has run at commit 2d66dcb,
-  the flow of top run 42. Run 39 ran it at ba35a99 (run 37's flow) and
-  repeated run 37 file for file; at 2d66dcb it would repeat run 36 up to
-  the ECO stage and then run 42's stages, which were not run twice.
+- Sign-off's two 'tool:' rows stay open: the drop with point feeds and
+  the well check at the top (below). The design is therefore not signed
+  off, though every other check and every figure of the project's own
+  passes.
+- Phases 1 to 3 of shift clock only lanes at the top, so sign-off counts
+  the ports of lanes 1 to 3 and 5 to 7 from the phase's ideal edge, which
+  is lenient by the clock insertion (about 566 ps at SS, 334 ps at FF) for
+  the latest `scan_in` change and for `scan_out` hold. Flat timing counts
+  them from the lanes' mean arrival and passes them with +133.0 ps
+  (`scan_in` setup, SS) and +143.2 ps (`scan_out` hold, FF) on run 42's
+  database. Counting them from the insertion in sign-off would need the
+  lanes' timing views to stop taking about 300 ps off at their `scan_in`
+  pins (design review, finding 24).
+- Phase 0's `scan_out` hold at FF is +64.9 ps, and `scan_phase` hold at FF
+  +61.1 ps, which bounds the test controller's hold time and skew. The
+  windows count from the register that `at_mean_arrival` picks, which
+  moves with every clock tree.
 - Margins are small: setup +15.0 ps at SS on the tap inputs, hold +4.4 ps
   at FF on tap capture to retime paths, flat hold +0.7 ps at FF, slew
   1.9 ps under the limit on the net of `place2610`.
@@ -227,12 +243,6 @@ and the routed database after it do not).
   carry the lane's own clock insertion, which the bound ignores. Sign-off
   times every mode with the lane's func view, and flat timing reads those
   ports inside its worst figure, so this is not counted as a miss.
-- The scan port budgets in shift count from the clk edge at the port, as
-  the tester sees it, while sign-off's port rule counts every budget from
-  the mean clock arrival, so its sdc check reads the same window 0.582 ns
-  earlier (pending row). The requirements give a port on a divided clock
-  that clock or its phase at the boundary, which the constraints follow.
-  The timing of the scan ports passes.
 - Sign-off's own drop check feeds each lane's current at one point per
   strap and reads 6.08%/6.38% on the 6.25 um M8-M9 mesh (a 'tool:' row).
   The project's own check (`make top-ir`) spreads the current along the
@@ -247,10 +257,10 @@ and the routed database after it do not).
   was built; the lane's hand-off SDC now reads sign-off's extraction first.
   The lane's view script was left as it is, because the top's stages hash
   it.
-- Top runs 38, 41 and 42 were built on run 36's routed database (which run 39
-  rebuilt file for file at ba35a99) in build folders of their own, with
-  their sign-off, netlist simulations, hand-off views and figures run in
-  steps, not as one `make signoff`. The xcheck harness lists Icarus's
+- Top run 43 was the first clean `make signoff` on the flow of runs 42
+  and 43; runs 38, 41 and 42 were built on run 36's routed database in
+  build folders of their own, with their sign-off, netlist simulations,
+  hand-off views and figures run in steps. The xcheck harness lists Icarus's
   message about the compare tree's unused node 0 (`pick_left[0]`,
   `pick_right[0]`, `take_right[0]`): driving that element in the RTL
   changed the synthesized netlist (10,822 cells against 10,647), so the
