@@ -169,8 +169,8 @@ read_slang, OpenROAD and OpenROAD-flow-scripts with the asap7 platform in
 build/ holds every result; a stage reruns when the content of its inputs
 changes. CI runs `.ci/run`, which checks the tools and calls `make ci`. The
 last landed CI run took 991 s. Dry runs took 1,104 s for commit be827ef,
-1,081 s for commit d41d329, 1,050 s for commit ee34a62 and 1,224 s for
-commit 5b7225b (13 steps pass), each beside a routing or sign-off run;
+1,081 s for commit d41d329, 1,050 s for commit ee34a62, 1,224 s for
+commit 5b7225b and 1,027 s for commit 1732f05 (13 steps pass), each beside a routing or sign-off run;
 the dry run of f41f6b6 failed its xcheck step on Icarus's message about
 the compare tree's unused node 0 (Open items) (runs/ci_time.rst has the
 steps of earlier runs). CI does not route. `make -j2 signoff` does: run
