@@ -65,8 +65,8 @@ reason = "the ring mirror's toggle handshake, taken through two-flop synchronize
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_held_sync.u_sync.stage1", "u_ring_reset_sync.u_sync.stage1"]
-reason = "asynchronous ring reset, released through its synchronizers in each domain"
+to = ["u_ring_held_sync.u_sync.stage1", "u_ring_reset_sync.u_sync.stage1", "u_lane*.ring_rst_n"]
+reason = "asynchronous ring reset, released through its synchronizers in each domain; the lanes' ring reset falls with the port and rises from the top's ring synchronizer, and each lane takes it through its own two-flop synchronizers"
 
 [[crossing]]
 scheme = "reset"
@@ -90,8 +90,8 @@ reason = "functional inputs that the tester holds static through scan shift and 
 
 [[crossing]]
 scheme = "other"
-from = ["scan_in", "scan_fill"]
-reason = "the tester's scan inputs: scan_in changes inside the tester window of its chain's phase in shift and is bounded by one core cycle elsewhere; scan_fill is taken into the clock control's register only at a phase-round end, after which every gate stays closed for 8 core cycles"
+from = ["scan_in", "scan_fill", "scan_en"]
+reason = "the tester's scan inputs: scan_in changes inside the tester window of its chain's phase in shift and is bounded by one core cycle elsewhere; scan_fill and scan_en are bounded by one core cycle into the clock control, which takes them at a phase-round end, after which every gate stays closed for 8 core cycles"
 
 # In test modes the ring stages of the top and of lane 0 both run on the core
 # clock through their test clock muxes, while the lane's test-mode views

@@ -1,10 +1,14 @@
 # Units are the kit's Liberty units: ps and fF.
 
 # MODE PINS
-# test_mode and scan_en are static within each mode, and the tester holds
-# scan_fill low in capture, so they are held. In func the clock control
-# ignores scan_fill. The flow constraints leave them free, so that repair
-# sees every mode.
+# test_mode is static within each mode, scan_en is low in func, and the
+# tester holds scan_fill low in capture, so they are held. In shift and
+# capture the tester changes scan_en between two phase-round ends and the
+# clock control takes it at every round end on the running clk, so there it
+# is bounded as scan_fill is in shift (Unbudgeted ports, below); the SE pins
+# are held in capture behind the clock control's register (Scan enable
+# register). In func the clock control ignores scan_fill. The flow
+# constraints leave them all free, so that repair sees every mode.
 switch $sdc_mode {
   func {
     set_case_analysis 0 [get_ports test_mode]
@@ -12,11 +16,9 @@ switch $sdc_mode {
   }
   shift {
     set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
   }
   capture {
     set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_fill]
   }
 }
@@ -165,14 +167,17 @@ if {$sdc_mode eq "shift"} {
 # Every port that the mode gives no budget is bounded by one core cycle
 # between its pin and the registers behind it, clock latency aside. These
 # are the ring, tap and decision ports in the modes that do not budget them,
-# which the tester holds static through shift and capture, scan_fill, which
-# reaches only the clock control's register, and scan_in and scan_phase
-# outside shift. scan_in is not used by the function, and in capture scan_en
-# is low, so it reaches only SI pins that no edge of these modes takes.
-# scan_phase is read by the tester in shift only.
+# which the tester holds static through shift and capture, scan_en and
+# scan_fill, which reach only the clock control's registers, and scan_in and
+# scan_phase outside shift. scan_in is not used by the function, and in
+# capture the SE pins are held low, so it reaches only SI pins that no edge
+# of these modes takes. scan_phase is read by the tester in shift only.
 set held [get_ports {clk ring_clk rst_n ring_rst_n}]
 if {$sdc_mode ne "flow"} {
-  lappend held {*}[get_ports {test_mode scan_en}]
+  lappend held {*}[get_ports test_mode]
+}
+if {$sdc_mode eq "func"} {
+  lappend held {*}[get_ports scan_en]
 }
 if {$sdc_mode eq "capture"} {
   lappend held {*}[get_ports scan_fill]
@@ -231,13 +236,12 @@ set_false_path -hold -from $core_clocks -to [get_clocks ring_clk]
 
 # SCAN ENABLE REGISTER
 # Every SE pin and each lane's scan_en take the clock control's scan enable
-# register, not the scan_en port, so the port's case analysis stops at the
-# register. The register resets low and loads only scan_en, which func and
-# capture hold low, so in those modes its output is low at every edge that
-# they time (in capture the gates stay closed for 8 cycles after the change,
-# and the top bench asserts it). The SE pins and the lanes' scan_en pins are
-# held low there, which takes the scan muxes and the chains out of those
-# modes' paths and crossings.
+# register, not the scan_en port. The register resets low and loads only
+# scan_en, which is low in func and through capture, so in those modes its
+# output is low at every edge that they time (in capture the gates stay
+# closed for 8 cycles after the change, and the top bench asserts it). The
+# SE pins and the lanes' scan_en pins are held low there, which takes the
+# scan muxes and the chains out of those modes' paths and crossings.
 set scan_enable_register [get_fanin -flat -only_cells -startpoints_only -to [get_pins u_lane0/scan_en]]
 set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
 set scan_enable_pins [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SE"]

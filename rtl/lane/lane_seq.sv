@@ -54,6 +54,7 @@ module lane_seq (
   logic       accum_start;
   logic       search_start;
   logic       enable_next;
+  logic [3:0] ready_seen;                // seq_ready at each of the last four edges
 
   // PORT REGISTERS
   always_ff @(posedge clk) begin
@@ -67,11 +68,14 @@ module lane_seq (
   end
 
   // START ACCEPTANCE
-  // A start sent against seq_ready before it fell reaches this register while the BIST is
-  // still pending, so it is taken and the BIST waits for the end of that acquisition.
+  // The top sends a start against the seq_ready that it sampled, and the start reaches this
+  // register two edges after that sample. So an idle lane takes a start while seq_ready is high
+  // or was high at one of the last four edges, whatever made it fall: a disable, a BIST request,
+  // both, or a ring reset that cleared the enable. The lane then runs that acquisition enabled,
+  // takes the new enable when it is next idle, and a pending BIST waits for the end.
   logic start_accepted;
 
-  assign start_accepted = accum_start & (state == IDLE) & enable & (seq_ready | (bist == BIST_PENDING));
+  assign start_accepted = accum_start & (state == IDLE) & (seq_ready | (|ready_seen));
   assign search_go = search_start & (state == ACCUMULATED);
   assign bist_start = (bist == BIST_PENDING) & (state == IDLE) & ~start_accepted & (handoff == 2'd3);
 
@@ -114,7 +118,8 @@ module lane_seq (
 
   // Enable and stagger are taken only while idle, so a ring write acts on the next acquisition.
   // They are taken already on the edge that returns to idle, so seq_ready never rises on a stale enable.
-  assign enable_next = (state_next == IDLE) ? config_enable : enable;
+  // A start taken after a disable sets the enable again for that acquisition.
+  assign enable_next = (state_next == IDLE) ? config_enable : (enable | start_accepted);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -125,6 +130,7 @@ module lane_seq (
       enable <= 1'b0;
       stagger <= '0;
       seq_ready <= 1'b0;
+      ready_seen <= '0;
       seq_accum_done <= 1'b0;
     end else begin
       state <= state_next;
@@ -136,6 +142,7 @@ module lane_seq (
         stagger <= config_stagger;
       end
       seq_ready <= (state_next == IDLE) & enable_next & (bist_next == BIST_NONE);
+      ready_seen <= {ready_seen[2:0], seq_ready};
       seq_accum_done <= (state_next == ACCUMULATED);
     end
   end

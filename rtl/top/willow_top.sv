@@ -92,8 +92,11 @@ module willow_top
     .reset     (ring_reset)
   );
 
+  // Each lane's ring reset falls with the ring_rst_n port, so that the lane's
+  // ring held guard asserts two core cycles later, long before the lane's
+  // core reset can end, and rises when this ring synchronizer releases.
   assign lane_rst_n      = ~core_reset;
-  assign lane_ring_rst_n = ~ring_reset;
+  assign lane_ring_rst_n = ring_rst_n & ~ring_reset;
 
   // The core side must not copy ring registers that are still waiting for
   // their own reset, or a random power-up state could set run.
