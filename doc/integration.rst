@@ -149,8 +149,11 @@ range   58.8 to 662.1 ps   31.9 to 393.1 ps   top run 42
 
 Both resets are active low and asynchronous at the pins. Each level
 synchronizes them to its own clock with two flops, and test mode holds the
-synchronized resets inactive. Both clocks must run during a reset. In
-short (Willow-FAL specification, section Resets):
+synchronized resets inactive. Each lane's ``ring_rst_n`` falls with the
+top's pin and rises when the top's synchronizer releases it. Both clocks
+must run during a reset. Outside a reset ``ring_clk`` may stop between
+packets, and the core keeps the configuration that it holds. In short
+(Willow-FAL specification, section Resets):
 
 ============== ================== ==========================================
 reset          minimum length     alone
@@ -231,9 +234,15 @@ input delay of every functional port is 0 at the mean clock arrival.
      - none
      - one core cycle to the first synchronizer stage, no hold
      - every mode
-   * - ``test_mode``, ``scan_en``
+   * - ``scan_en``
+     - ``clk``
+     - one core cycle between pin and register, as for ``scan_fill``,
+       because the clock control takes it at every phase-round end on the
+       running ``clk`` (Willow-FAL interface, Tester timing)
+     - shift, capture (0 in func)
+   * - ``test_mode``
      - none
-     - static within a mode
+     - static within each mode
      - every mode
 
 In shift and capture the tester holds the functional inputs still, and
@@ -286,8 +295,8 @@ of every level can be read through the ring (``LFSR_LO`` and ``LFSR_HI``).
 Each lane's six SRAMs have a March C- BIST at the core clock, reached only
 through the ring. Writing 1 to bit 0 of a lane's ``BIST_CMD`` register
 starts it once the lane is idle. ``STATUS`` bit 4 then shows done, and
-``BIST_FAIL`` gives one fail bit per SRAM. A BIST took 908 core cycles in
-the lane bench (lane run 18, sign-off). The registers are listed in
+``BIST_FAIL`` gives one fail bit per SRAM. The length of a BIST is given in
+Willow-FAL specification, section Memory BIST, and the registers in
 Willow-FAL interface, section Lane registers.
 
 Power and drop

@@ -59,15 +59,16 @@ decision, and ``dec_valid`` is low after it. ``dec_ready`` without
 ``dec_valid`` does nothing. The outputs hold their last values while
 ``dec_valid`` is low. A decision that waits blocks the next acquisition, so
 no decision is ever dropped or overwritten. The core reset drops
-``dec_valid`` and clears the outputs.
+``dec_valid`` and clears the other ``dec_*`` outputs, ``dec_tap_zero``
+included.
 
 Scan
 ~~~~
 
-``scan_phase`` counts 0, 1, 2, 3 on ``clk`` from the core reset and never
-stops. In shift, the top's chains shift at the ``clk`` edge that ends phase 0
-and lane i's chains at the edge that ends phase ``i mod 4``. ``scan_in`` is
-sampled, and ``scan_out`` changes, at those edges.
+``scan_phase`` is 0 while the core reset is active and counts 0, 1, 2, 3 on
+``clk`` from its end. In shift, the top's chains shift at the ``clk`` edge
+that ends phase 0 and lane i's chains at the edge that ends phase ``i mod 4``.
+``scan_in`` is sampled, and ``scan_out`` changes, at those edges.
 
 The tester sets ``scan_fill`` together with ``scan_en``. Both are taken at
 the edge that ends phase 3, ``scan_fill`` only while ``test_mode`` is high.
@@ -242,8 +243,8 @@ Node 0 is the top and nodes 1 to 8 are lanes 0 to 7. A node that receives a
 header with served and broadcast low and a hop count of 0 carries out the
 access and passes the header on with served set. With a hop count above 0 it
 passes the header on with the hop count reduced by one. A served packet passes
-every node unchanged. A broadcast packet is carried out by every node, and its
-header passes unchanged.
+every node unchanged, whatever its broadcast bit. An unserved broadcast packet
+is carried out by every node, and its header passes unchanged.
 
 A write changes the register when the data byte arrives, and the data byte
 passes on unchanged. A read replaces the data byte with the register's value.
@@ -254,10 +255,11 @@ read 0 and ignore writes.
 
 After ``ring_rst_n`` rises, the ring serves a packet whose header is sampled
 at the fourth rising edge of ``ring_clk`` that samples ``ring_rst_n`` high, or
-later. The lanes leave the ring reset two cycles after node 0, and an earlier
-packet is lost. A node that receives a byte while it is in reset drops every
-byte up to the next cycle with ``ring_in_valid`` low, so the tail of a packet
-cut by the reset is never taken for a new packet.
+later. The lanes leave the ring reset two cycles after node 0. An earlier
+packet never leaves the ring and may have acted at nodes already out of reset.
+A node that receives a byte while it is in reset drops every byte up to the
+next cycle with ``ring_in_valid`` low, so the tail of a packet cut by the
+reset is never taken for a new packet.
 
 Lane registers
 --------------
@@ -273,7 +275,9 @@ addr  name         access reset     bits
                                     or accumulate, 2 accumulated, 3 search),
                                     [2] seq_ready, [3] BIST pending or
                                     running, or a BIST_CMD write still on its
-                                    way to the core, [4] BIST done, [5]
+                                    way to the core (set by that write on the
+                                    ring side, so a read after the write
+                                    shows it at once), [4] BIST done, [5]
                                     enable as used by the core
 0x05  BIST_FAIL    R      --        [5:0] SRAM k failed, valid when done
 0x06  LFSR_LO      R      --        scan LFSR state[7:0]
@@ -282,10 +286,12 @@ addr  name         access reset     bits
 ===== ============ ====== ========= =========================================
 
 STATUS, BIST_FAIL and the LFSR are snapshots from the core domain, at most
-about 60 ns old. The same holds for the top's STATUS and LFSR. After the ring
-reset the snapshot bits read 0 until the first snapshot arrives, within the
-same time. BIST done clears when a new BIST starts and is 0 after the core
-reset, with BIST_FAIL 0.
+six ``ring_clk`` cycles old, and a configuration write reaches the core within
+the same time. The same holds at the top. The ring handshake runs through a
+core reset, so the snapshots show the reset state within the same time. After
+the ring reset the snapshot bits read 0 until the first snapshot arrives,
+within the same time. BIST done clears when a new BIST starts and is 0 after
+the core reset, with BIST_FAIL 0.
 
 Top registers
 -------------
@@ -302,36 +308,54 @@ addr  name         access reset     bits
 0x08  ID           R      0x54      top node
 ===== ============ ====== ========= =========================================
 
+In both maps, writes to R registers and to bits not listed are ignored, and
+bits not listed read 0.
+
 Collisions
 ----------
 
-======================================== ===================================
-case                                     outcome
-======================================== ===================================
-decision due while ``dec_ready`` is low  held; the next acquisition waits
-BIST requested during an acquisition     waits until the lane is idle
-BIST requested while a start is in       the start wins, the BIST follows
-flight                                   the acquisition
-``seq_accum_start`` to a lane that is    ignored; the top never sends it
-not ready                                while any lane is not ready
-ring write to CTRL or STAGGER during an  taken when the lane is next idle
-acquisition
-ring read during BIST or acquisition     served; status is a snapshot
-second BIST request while one runs       one more BIST after the current one
-second BIST request while one waits      merged with the waiting one
-``BIST_CMD`` write while an earlier one  held on the ring side, then as above
-is crossing to the core
-tap while the core reset is active       ignored, not counted
-tap while a lane's BIST runs             counted; not folded
-``run`` cleared during an acquisition    the acquisition and its decision
-                                         finish
-core reset during a ring packet          packet served normally
-ring reset during an acquisition         acquisition finishes; ``run`` is 0
-                                         afterwards
-``scan_en`` and ``scan_fill`` change at  one mode change and one pause;
-one round end                            capture pulses if ``scan_en`` fell
-``scan_fill`` change taken while capture the pause restarts, and the two
-pulses are due                           pulses follow its end
-read and write of one SRAM row on one    never made by the fold or the BIST,
-edge                                     because the macro gives no word
-======================================== ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - decision due while ``dec_ready`` is low
+     - held; the next acquisition waits
+   * - BIST requested during an acquisition
+     - waits until the lane is idle
+   * - BIST requested while a start is in flight
+     - the start wins, the BIST follows the acquisition
+   * - ``seq_accum_start`` to a lane that is not ready
+     - taken if the lane is idle and its ``seq_ready`` fell within the edges
+       given in Willow-FAL specification, section Lane sequencer, because the
+       top sends the start against the ``seq_ready`` that it sampled. The lane
+       runs that acquisition enabled. Otherwise ignored.
+   * - ring write of 0 to a lane's CTRL while a start is on its way
+     - the start is taken, and the lane is disabled when next idle
+   * - ring write to CTRL or STAGGER during an acquisition
+     - taken when the lane is next idle
+   * - ring read during BIST or acquisition
+     - served; status is a snapshot
+   * - second BIST request while one runs
+     - one more BIST after the current one
+   * - second BIST request while one waits
+     - merged with the waiting one
+   * - ``BIST_CMD`` write while an earlier one is crossing to the core
+     - held on the ring side, then as above
+   * - tap while the core reset is active
+     - ignored, not counted
+   * - tap while a lane's BIST runs
+     - counted; not folded
+   * - ``run`` cleared during an acquisition
+     - the acquisition and its decision finish
+   * - core reset during a ring packet
+     - packet served normally
+   * - ring reset during an acquisition
+     - acquisition finishes; ``run`` is 0 afterwards
+   * - ``scan_en`` and ``scan_fill`` change at one round end
+     - one mode change and one pause; capture pulses if ``scan_en`` fell
+   * - ``scan_fill`` change taken while capture pulses are due
+     - the pause restarts, and the two pulses follow its end
+   * - read and write of one SRAM row on one edge
+     - never made by the fold or the BIST, because the macro gives no word

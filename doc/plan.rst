@@ -130,7 +130,7 @@ which is longer than the read-to-write pipeline (at most 4 cycles), so there is
 no bypass. 64 frames of scores up to 63 reach at most 4032, below 4096.
 
 Accumulation starts with the first tap that has ``tap_first`` set after the
-lane accepted ``seq_accum_start``, and takes exactly 8,192 valid taps (64
+lane took ``seq_accum_start``, and takes exactly 8,192 valid taps (64
 frames of 128 taps). "After" means sampled at the lane port at a later
 ``clk`` edge than the ``seq_accum_start`` itself. Invalid cycles are skipped,
 so the histories never depend on gaps.
@@ -197,7 +197,8 @@ Lane sequencer
 ================ =========================================================
 state            leaves when
 ================ =========================================================
-idle             ``seq_accum_start`` while ``seq_ready`` is high
+idle             ``seq_accum_start`` while ``seq_ready`` is high or was high
+                 at one of the four edges before
 armed            a valid tap with ``tap_first`` (counts as accumulate)
 accumulate       8,192 valid taps are folded and the last write is done
 accumulated      ``seq_search_start`` (``seq_accum_done`` is high here)
@@ -208,18 +209,21 @@ search           the last batch's ``res_valid``
 or pending. The lane takes its enable and stagger from the ring registers only
 while idle, so a ring write during an acquisition acts on the next one.
 
-A BIST request waits until the lane is idle. The lane then drops
-``seq_ready`` and waits four more cycles before the BIST starts. A
-``seq_accum_start`` that was sent against the old ``seq_ready`` arrives inside
-these four cycles; it is accepted, and the BIST waits for the end of that
-acquisition. A ``seq_accum_start`` in any other state, or while the lane is
-disabled, is ignored.
+The top sends ``seq_accum_start`` two edges after it samples all eight
+``seq_ready`` high, so a start can reach a lane whose ``seq_ready`` has
+already fallen. An idle lane therefore takes a start while ``seq_ready`` is
+high or was high at one of the four edges before, whatever lowered it (a
+disable, a BIST request, both, or a ring reset that clears the enable). The
+lane then runs that acquisition enabled, a disable acts when the lane is next
+idle, and a pending BIST waits for the end of that acquisition. A
+``seq_accum_start`` in any other state, or later, is ignored.
 
-Counted in edges, if ``seq_ready`` falls at edge ``D`` because of the BIST, a
-``seq_accum_start`` sampled at the port at edges ``D`` to ``D + 3`` is
-accepted, and otherwise the BIST starts at edge ``D + 4``. When the request
-waited for an acquisition, ``D`` is the edge at which the lane returns to idle,
-and ``seq_ready`` stays low from the request until the BIST ends.
+A BIST request waits until the lane is idle. Counted in edges, if
+``seq_ready`` falls at edge ``D``, a ``seq_accum_start`` sampled at the port
+at edges ``D`` to ``D + 3`` is taken, and otherwise a pending BIST starts at
+edge ``D + 4``. When the request waited for an acquisition, ``seq_ready``
+stays low from the request until the BIST ends, and the BIST starts four
+edges after the edge at which the lane returns to idle.
 
 A second request that reaches the core while a BIST waits merges with it. One
 request that reaches the core while a BIST runs gives one more BIST after it,
@@ -233,9 +237,10 @@ writing through the write port and reading through the read port:
 up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0). A mask
 element follows: up(w1 with mask ``64'h5555_5555_5555_5555``, r expecting
 ``64'h5555_5555_5555_5555``). Each SRAM has its own fail flag, set by any
-mismatching read. The result is readable through the ring once ``bist_done``
-is set. The BIST leaves the SRAM contents undefined for the next acquisition,
-which needs no clear pass.
+mismatching read. A BIST takes 908 core cycles from its start to done, the
+count that the lane bench measures. The result is readable through the ring
+once ``bist_done`` is set. The BIST leaves the SRAM contents undefined for the
+next acquisition, which needs no clear pass.
 
 The two ports of the macro share the SRAM clock, and the kit gives no word for
 a read of the row that the write port takes on the same edge. The BIST makes
@@ -277,7 +282,9 @@ Acquisition
 While the top's ``run`` register bit is set, the top repeats acquisitions:
 
 1. It waits until all eight ``seq_ready`` are high and then sends
-   ``seq_accum_start`` to all lanes in one cycle.
+   ``seq_accum_start`` to all lanes in one cycle. When the previous decision
+   is taken at edge ``T`` with every lane ready, each lane folds from its
+   first count-0 tap sampled at the pins at edge ``T + 2`` or later.
 2. It waits until all eight ``seq_accum_done`` are high and then sends
    ``seq_search_start`` to all lanes in one cycle.
 3. It sums the lanes' results of each batch and keeps the running best.
@@ -455,6 +462,10 @@ search (lane, 4 offset lanes)     16,384     16,400
 acquisition (top)                 24,576     24,640
 ================================ ========== ====================
 
+At other ``OFFSET_LANES`` the goals keep the same pipeline allowance, so
+search has ``65,536 / OFFSET_LANES + 16`` cycles and acquisition
+``8,192 + 65,536 / OFFSET_LANES + 64``.
+
 Accumulate counts from the first counted tap to ``seq_accum_done``, search
 from ``seq_search_start`` at the lane port to the last ``res_valid``, and
 acquisition from the first counted tap to ``dec_valid``.
@@ -472,9 +483,9 @@ registers.
 Ring registers live in the ring domain. Each node joins them to its core
 domain by a toggle handshake that runs all the time: the core side copies the
 configuration and takes a snapshot of its status when the ring side's toggle
-changes, and the ring side copies the snapshot when the core side answers. A
-status read is therefore at most about 60 ns old, and a configuration write
-reaches the core within the same time.
+changes, and the ring side copies the snapshot when the core side answers.
+The age of a status read, and the time that a configuration write takes to
+reach the core, are given in Willow-FAL interface, section Lane registers.
 
 The BIST command crosses as a request level rather than a toggle. The ring
 side sets the request on a write of ``BIST_CMD``, the core takes it once and
@@ -556,10 +567,17 @@ Resets
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and asynchronous at
 the pins. Each level synchronizes each of them with two flops on its own clock
 and resets its registers synchronously. In test mode the synchronized resets
-are held inactive. The top drives the lanes' ``rst_n`` and ``ring_rst_n`` from
-its own synchronized resets. While the ring reset is on, the core side of each
-ring handshake is held in reset and copies nothing, because the ring registers
-may still hold a random power-up state until their own reset takes effect.
+are held inactive. The top drives the lanes' ``rst_n`` from its own
+synchronized core reset. Each lane's ``ring_rst_n`` falls with the
+``ring_rst_n`` port, because the top combines the port with its ring-domain
+synchronizer, and rises when that synchronizer releases.
+
+While the ring reset is on, the core side of each ring handshake is held in
+reset by a guard, the ring reset synchronized to ``clk`` with two flops, and
+copies nothing, because the ring registers may still hold a random power-up
+state until their own reset takes effect. Each lane's guard asserts two core
+cycles after the port falls, long before the lane's core reset can end, so no
+core side copies a ring register before that register has been reset.
 
 ============== ================= ===========================================
 reset          minimum length    what it does alone
@@ -582,9 +600,10 @@ reset          minimum length    what it does alone
                                  yet seen may be lost.
 ============== ================= ===========================================
 
-Both clocks must run during a reset. The handshakes between the domains
-recover from a reset of either side, because each side acts only on a
-difference between the two toggles.
+Both clocks must run during a reset. Outside a reset ``ring_clk`` may stop
+between packets, and the core keeps the configuration that it holds. The
+handshakes between the domains recover from a reset of either side, because
+each side acts only on a difference between the two toggles.
 
 Clock tree
 ~~~~~~~~~~
