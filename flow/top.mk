@@ -193,6 +193,15 @@ top-picture: doc/images/willow_top_placed.png
 top-early: $(TOP_BUILD)/synth.v $(TOP_VIEWS)
 	signoff run signoff/willow_top.toml --early $(TOP_BUILD)/synth.v -j $(TOP_THREADS) --out build/signoff-early/willow_top
 
+# TIMED INPUT PORTS
+# Every input port must start a constrained path in each sign-off mode, or
+# be listed with its reason. The self-test holds scan_en in shift and must
+# see the check fail.
+.PHONY: port-timing
+port-timing: $(TOP_BUILD)/synth.v $(TOP_VIEWS)
+	$(PYTHON) scripts/port_timing.py --self-test --out build/port_timing/self-test
+	$(PYTHON) scripts/port_timing.py --out build/port_timing
+
 # BUMP FEED POINTS
 # Sign-off's drop run is fed at the bumps. The feed points are generated from
 # the grid and committed, and the target fails when they differ.

@@ -45,6 +45,7 @@ step lane-early make lane-early
 # TOP CONSTRAINTS ON THE SYNTHESIZED NETLIST
 step top-synth make top-synth
 step top-early make top-early
+step port-timing make port-timing
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failed_steps[*]}"
