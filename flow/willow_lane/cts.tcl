@@ -24,8 +24,11 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 
 # SRAM TREE
 # Each SRAM's two clock pins load about 50 fF, so every SRAM gets a buffer
-# next to its pins, fed from a buffer in front of its column. The gate drives
-# both column buffers, so that the SRAM branch stays short enough to lead.
+# next to its pins, fed from a buffer in front of its column. A trunk buffer
+# beside the gate drives both column buffers, because the gate is an ICGx1
+# that placement may put far from the columns: in lane run 44 it stood 44 um
+# away, its 25 fF output net gave 394 ps of slew, and the SRAMs came 117 ps
+# after the register mean at global route.
 set db [ord::get_db]
 set buffer_master [$db findMaster $::env(CTS_ROOT_BUFFER)]
 
@@ -40,6 +43,15 @@ proc sram_clock_buffer {name x y in_net} {
   return $out_net
 }
 
+set gate [[lindex [$sram_net getITerms] 0] getInst]
+foreach iterm [$sram_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set gate [$iterm getInst]
+  }
+}
+lassign [$gate getLocation] gate_x gate_y
+set trunk_net [sram_clock_buffer sram_clock_trunk $gate_x $gate_y $sram_net]
+
 set columns [dict create]
 foreach {read_pin write_pin} $sram_pins {
   lassign [$read_pin getAvgXY] found read_x read_y
@@ -52,7 +64,7 @@ set index 0
 foreach {column members} $columns {
   set ys [lmap member $members {lindex $member 3}]
   set column_x [expr {[tcl::mathfunc::max {*}[lmap member $members {lindex $member 2}]] + 4000}]
-  set column_net [sram_clock_buffer sram_clock_column_$index $column_x [lindex $ys 1] $sram_net]
+  set column_net [sram_clock_buffer sram_clock_column_$index $column_x [lindex $ys 1] $trunk_net]
   foreach member $members {
     lassign $member read_pin write_pin x y
     set leaf_net [sram_clock_buffer sram_clock_leaf_[[$read_pin getInst] getId] [expr {$x + 1500}] $y $column_net]
