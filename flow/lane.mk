@@ -89,7 +89,8 @@ $(eval $(call lane_stage,global_route,cts_repair,))
 $(eval $(call lane_stage,detail_route,global_route,))
 $(eval $(call lane_stage,route_repair,detail_route,))
 $(eval $(call lane_stage,eco,route_repair,$(LANE_FLOW)/eco_nets.tcl))
-$(eval $(call lane_stage,final,eco,))
+$(eval $(call lane_stage,eco_hold,eco,$(LANE_FLOW)/eco_hold_paths.tcl $(LANE_SDC_FILES)))
+$(eval $(call lane_stage,final,eco_hold,))
 
 lane-cts: $(LANE_BUILD)/cts_repair.odb
 lane-route: $(LANE_BUILD)/final.odb

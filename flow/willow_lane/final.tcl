@@ -1,5 +1,5 @@
 source flow/willow_lane/load.tcl
-lane_open_routed eco
+lane_open_routed eco_hold
 
 # FILL
 filler_placement $::env(FILL_CELLS)

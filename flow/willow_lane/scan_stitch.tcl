@@ -132,6 +132,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   incr last
   set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
+  # SYNCHRONIZERS
+  # A synchronizer's first stage must feed its second stage alone, so it
+  # never comes right before a change of branch, where a lockup latch would
+  # take its output. It changes places with the flop before it instead.
+  for {set index 1} {$index < [llength $members] - 1} {incr index} {
+    set flop [lindex $members $index]
+    set next [lindex $members [expr {$index + 1}]]
+    if {![string match $::env(SYNC_FIRST_STAGE) [$flop getName]] ||
+        [[$flop findITerm CLK] getNet] eq [[$next findITerm CLK] getNet]} {
+      continue
+    }
+    set before [lindex $members [expr {$index - 1}]]
+    if {[[$before findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet] ||
+        [string match $::env(SYNC_FIRST_STAGE) [$before getName]]} {
+      error "chain $chain: [$flop getName] ends its branch and has no flop of its branch to change places with"
+    }
+    set members [lreplace $members [expr {$index - 1}] $index $flop $before]
+    puts "scan: [$flop getName] changes places with [$before getName] before a change of branch"
+  }
+
   set head_out [$head findITerm Y]
   set net [$head_out getNet]
   if {$net eq "NULL"} {
