@@ -71,7 +71,8 @@
       "+test=bist +seed=7",
       "+test=bist_fault +sram_stuck_path=g_sram[1] +sram_stuck_bit=40 +fault_sram=1",
       "+test=bist_fault +sram_stuck_path=g_sram[4] +sram_stuck_bit=7 +fault_sram=4",
-      "+test=shift_fill +seed=11 +shift_period_ns=3.556"
+      "+test=shift_fill +seed=11 +shift_period_ns=3.556",
+      "+test=start_window +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

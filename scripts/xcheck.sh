@@ -5,6 +5,8 @@ cd "$(dirname "$0")/.."
 OUT=${XCHECK_OUT:-build/xcheck}
 CYCLES=${XCHECK_CYCLES:-600}
 TIMEOUT=${XCHECK_TIMEOUT:-120}
+DECISION_CYCLES=${XCHECK_DECISION_CYCLES:-30000}
+DECISION_TIMEOUT=${XCHECK_DECISION_TIMEOUT:-400}
 SEED=${XCHECK_SEED:-1}
 
 LEVELS=${XCHECK_LEVELS:-willow_lane willow_top}
@@ -132,23 +134,36 @@ run_level() {
     # SIMULATE
     # The harness runs twice, with the core reset asserted at time 0 together
     # with the ring reset, and asserted after cycle 100 so that it ends after
-    # the ring reset.
+    # the ring reset. The top runs a third time with both resets from time 0
+    # and a late first ring_clk edge, then reads every lane's STATUS and runs
+    # one acquisition to its decision, which takes about a minute in Icarus.
+    # That run also checks every lane's ring guard at its core reset release.
     if [ ${#reasons[@]} -eq 0 ]; then
       local controls
+      local scenarios="together:0 core_last:100"
       case $level in
         willow_lane) controls="seq_accum_done seq_ready res_valid ring_out_valid scan_out" ;;
-        willow_top)  controls="dec_valid dec_tap_zero scan_phase ring_out_valid scan_out" ;;
+        willow_top)  controls="dec_valid dec_tap_zero scan_phase ring_out_valid scan_out"
+                     scenarios+=" decision:0" ;;
       esac
 
       local scenario
-      for scenario in together:0 core_last:100; do
+      for scenario in $scenarios; do
         local name=${scenario%:*}
         local log=$folder/sim_$name.log
-        timeout "$TIMEOUT" vvp -n "$folder/xcheck.vvp" +seed="$SEED" +cycles="$CYCLES" \
-          +core_reset_cycle="${scenario#*:}" > "$log" 2>&1
+        local cycles=$CYCLES
+        local limit=$TIMEOUT
+        local options=()
+        if [ "$name" = decision ]; then
+          cycles=$DECISION_CYCLES
+          limit=$DECISION_TIMEOUT
+          options=(+decision)
+        fi
+        timeout "$limit" vvp -n "$folder/xcheck.vvp" +seed="$SEED" +cycles="$cycles" \
+          +core_reset_cycle="${scenario#*:}" ${options[@]+"${options[@]}"} > "$log" 2>&1
         local sim_status=$?
         if [ $sim_status -eq 124 ]; then
-          reasons+=("$name: simulation timed out after $TIMEOUT s")
+          reasons+=("$name: simulation timed out after $limit s")
         elif [ $sim_status -ne 0 ]; then
           reasons+=("$name: simulation exited with $sim_status, see $log")
         fi
@@ -158,7 +173,7 @@ run_level() {
         # been checked.
         while read -r line; do
           reasons+=("$name: $line")
-        done < <(awk -v level="$level" -v cycles="$CYCLES" -v controls="$controls" '
+        done < <(awk -v level="$level" -v cycles="$cycles" -v controls="$controls" '
           function field(key,    i, pair) {
             for (i = 3; i <= NF; i++) {
               split($i, pair, "=")
@@ -166,7 +181,7 @@ run_level() {
             }
             return ""
           }
-          /^xcheck: (start|ring_out|seq_accum_start) / { next }
+          /^xcheck: (start|ring_out|seq_accum_start|decision|guard) / { next }
           /^xcheck: unknown / {
             print $3 " unknown at cycle " field("cycle") " (" field("time_ns") " ns), value " field("value")
             next
@@ -202,7 +217,11 @@ run_level() {
   fi
 
   if [ ${#reasons[@]} -eq 0 ]; then
-    echo "PASS $level: control outputs known in each of $CYCLES cycles after reset, resets together and core reset last"
+    if [ "$level" = willow_top ]; then
+      echo "PASS $level: control outputs known in each of $CYCLES cycles after reset, resets together and core reset last, and through $DECISION_CYCLES cycles to a decision after minimum resets with a late ring_clk, every lane's ring guard on from its core release to its ring reset"
+    else
+      echo "PASS $level: control outputs known in each of $CYCLES cycles after reset, resets together and core reset last"
+    fi
   else
     for line in "${reasons[@]}"; do
       echo "  $level: $line"

@@ -1552,6 +1552,223 @@ module willow_lane_tb;
     check_winner(s);
   endtask
 
+  // START WINDOW
+  // seq_ready falls at edge D when a disable, a BIST request, both, or a ring
+  // reset reaches an idle lane. A start sampled at edges D to D + 3 must be
+  // taken and its acquisition must run as enabled, and a later one ignored.
+  // A ring write reaches the core four clk edges after the ring edge at which
+  // the node's handshake copies it, and those copies come every third ring
+  // edge, so the bench learns that phase once and then places each start on
+  // its edge before seq_ready falls.
+  localparam int CAUSE_DISABLE    = 0;
+  localparam int CAUSE_BIST       = 1;
+  localparam int CAUSE_BOTH       = 2;
+  localparam int CAUSE_RING_RESET = 3;
+  localparam int COPY_EDGES       = 4;               // clk edges from a handshake copy to seq_ready
+  localparam int HELD_EDGES       = 4;               // clk edges from ring_rst_n falling to seq_ready
+  localparam int COPY_PERIOD      = 3;               // ring edges between handshake copies
+  localparam real EDGE_MARGIN_NS  = 0.002;           // a ring edge closer to a clk edge may share its time step
+
+  int  ring_edges = 0;
+  int  ring_edge_clk [$];                            // clk edges before each ring edge
+  real ring_edge_gap [$];                            // ns from that ring edge to the nearest clk edge
+  real clk_edge_ns = 0.0;
+  int  copy_phase = -1;
+  int  ready_fall_edge = -1;
+  int  ready_rise_edge = -1;
+  bit  ready_seen = 1'b0;
+  bit  window_bist_done = 1'b0;
+
+  always @(posedge clk) clk_edge_ns = $realtime;
+
+  always @(posedge ring_clk) begin
+    real since_clk;
+    real until_clk;
+    since_clk = $realtime - clk_edge_ns;
+    until_clk = clk_edge_ns + period_ns - $realtime;
+    ring_edges++;
+    ring_edge_clk.push_back(edge_count);
+    ring_edge_gap.push_back(since_clk < until_clk ? since_clk : until_clk);
+  end
+
+  always @(negedge clk) begin
+    if (ready_seen && !seq_ready) ready_fall_edge = edge_count;
+    if (!ready_seen && seq_ready) ready_rise_edge = edge_count;
+    ready_seen = seq_ready;
+  end
+
+  function automatic string cause_name(int cause);
+    case (cause)
+      CAUSE_DISABLE: return "disable";
+      CAUSE_BIST:    return "BIST request";
+      CAUSE_BOTH:    return "BIST request and ring reset";
+      default:       return "ring reset";
+    endcase
+  endfunction
+
+  // The ring edge whose copy made seq_ready change at the given edge.
+  function automatic int copying_edge(int changed);
+    for (int r = ring_edges; r >= 1 && ring_edge_clk[r - 1] >= changed - COPY_EDGES - 1; r--) begin
+      if (ring_edge_clk[r - 1] == changed - COPY_EDGES) return r;
+    end
+    return -1;
+  endfunction
+
+  // A disable and an enable written again show the phase. A change next to a
+  // clk edge may have been taken one edge early or late, so it is tried again.
+  task automatic learn_copy_phase();
+    int fall_copy;
+    int rise_copy;
+    copy_phase = -1;
+    for (int attempt = 0; attempt < 4 && copy_phase < 0; attempt++) begin
+      wait_ready(400, "before the handshake phase is learned");
+      ready_fall_edge = -1;
+      ring_write(CTRL, 8'h00);
+      wait_ready_edge(1'b0, 400, "after a disable", fall_copy);
+      fall_copy = copying_edge(ready_fall_edge);
+      ready_rise_edge = -1;
+      ring_write(CTRL, 8'h01);
+      wait_ready(400, "after the enable was written again");
+      rise_copy = copying_edge(ready_rise_edge);
+      if (fall_copy > 0 && rise_copy > 0 && (rise_copy - fall_copy) % COPY_PERIOD == 0 &&
+          ring_edge_gap[fall_copy - 1] >= EDGE_MARGIN_NS && ring_edge_gap[rise_copy - 1] >= EDGE_MARGIN_NS) begin
+        copy_phase = fall_copy % COPY_PERIOD;
+      end
+    end
+    if (copy_phase < 0) begin
+      fail($sformatf("bench: seq_ready changed at edges %0d and %0d, not %0d clk edges after ring edges a whole number of handshake rounds apart",
+                     ready_fall_edge, ready_rise_edge, COPY_EDGES));
+    end
+  endtask
+
+  // Sends a disable whose handshake copy is safe to predict, and returns the
+  // clk edge at which seq_ready will fall. A copy next to a clk edge is undone
+  // and the write sent again.
+  task automatic disable_with_prediction(output int fall);
+    int copy;
+    fall = -1;
+    for (int attempt = 0; attempt < 8 && fall < 0; attempt++) begin
+      ring_in_background(RING_WRITE, CTRL, 8'h00);
+      @(ring_last_byte);
+      copy = ring_edges + 3;
+      while (copy % COPY_PERIOD != copy_phase) copy++;
+      wait (ring_edges >= copy);
+      if (ring_edge_gap[copy - 1] >= EDGE_MARGIN_NS) begin
+        fall = ring_edge_clk[copy - 1] + COPY_EDGES;
+      end else begin
+        while (ring_agent_busy) step(1);
+        ring_write(CTRL, 8'h01);
+        wait_ready(400, "after an attempt given up");
+      end
+    end
+    if (fall < 0) fail("bench: every handshake copy fell next to a clk edge");
+  endtask
+
+  // A BIST request placed in the same way. With ring_reset_after, a ring reset
+  // then clears the enable one edge after the request made seq_ready fall,
+  // which the ring cannot do with two writes, since a packet takes four ring
+  // edges and the handshake copies every third.
+  task automatic bist_with_prediction(bit ring_reset_after, output int fall);
+    int copy;
+    fall = -1;
+    for (int attempt = 0; attempt < 8 && fall < 0; attempt++) begin
+      ring_in_background(RING_WRITE, BIST_CMD, 8'h01);
+      @(ring_last_byte);
+      copy = ring_edges + 3;
+      while (copy % COPY_PERIOD != copy_phase) copy++;
+      wait (ring_edges >= copy);
+      if (ring_edge_gap[copy - 1] >= EDGE_MARGIN_NS) begin
+        fall = ring_edge_clk[copy - 1] + COPY_EDGES;
+        if (ring_reset_after) begin
+          while (edge_count < fall - HELD_EDGES + 1) step(1);
+          start_ring_reset(RING_RESET_CYCLES);
+        end
+      end else begin
+        while (ring_agent_busy) step(1);
+        wait_ns(CROSSING_NS);
+        wait_bist_done(50000, "BIST of an attempt given up");
+        wait_ready(400, "after an attempt given up");
+      end
+    end
+    if (fall < 0) fail("bench: every handshake copy fell next to a clk edge");
+  endtask
+
+  task automatic start_window_trial(int cause, int offset, int s);
+    string what = $sformatf("start sampled %0d edges after a %s dropped seq_ready", offset, cause_name(cause));
+    bit    taken = offset <= 3;
+    bit    bist = cause == CAUSE_BIST || cause == CAUSE_BOTH;
+    bit    enabled_after = cause == CAUSE_BIST;
+    int    fall;
+    logic [7:0] status;
+
+    wait_ready(400, {"before a ", what});
+    ready_fall_edge = -1;
+    case (cause)
+      CAUSE_DISABLE: disable_with_prediction(fall);
+      CAUSE_BIST:    bist_with_prediction(1'b0, fall);
+      CAUSE_BOTH:    bist_with_prediction(1'b1, fall);
+      default: begin
+        step(1);
+        fall = edge_count + HELD_EDGES;
+        start_ring_reset(RING_RESET_CYCLES);
+      end
+    endcase
+
+    // the start, sampled at edge fall + offset
+    expected_scenario = s;
+    while (edge_count < fall + offset - 1) step(1);
+    pulse_accum_start(taken);
+    if (ready_fall_edge != fall) fail($sformatf("bench: %s: seq_ready fell at edge %0d, predicted %0d", what, ready_fall_edge, fall));
+    while (ring_agent_busy || ring_reset_busy) step(1);
+
+    // taken: the acquisition runs enabled, then the disable and the BIST act
+    if (taken) begin
+      wait_ns(CROSSING_NS);
+      ring_read(STATUS, status);
+      if (status[1:0] != STATE_ACCUMULATE || status[5] != 1'b1 || status[3] != bist) begin
+        fail($sformatf("%s: STATUS 0x%02h, expected the acquisition running enabled, BIST pending %0b", what, status, bist));
+      end
+      finish_acquisition(0);
+      check_winner(s);
+      step(8);
+      if (seq_ready !== enabled_after && !bist) fail($sformatf("%s: seq_ready %b once idle", what, seq_ready));
+      if (bist) begin
+        if (seq_ready) fail($sformatf("%s: seq_ready high after the acquisition while the BIST waits", what));
+        wait_bist_done(50000, what);
+        expect_read(BIST_FAIL, 8'h00, 8'h3F, what);
+      end
+      wait_ns(CROSSING_NS);
+      window_bist_done |= bist;
+      expect_status(STATE_IDLE, enabled_after, 1'b0, window_bist_done, enabled_after, {what, ", once idle after its acquisition"});
+    end else begin
+      step(ROWS);
+      wait_ns(CROSSING_NS);
+      if (bist) begin
+        ring_read(STATUS, status);
+        if (status[1:0] != STATE_IDLE || status[2] || !status[3]) fail($sformatf("%s: STATUS 0x%02h, expected the BIST to run from idle", what, status));
+        wait_bist_done(50000, what);
+      end
+      window_bist_done |= bist;
+      expect_status(STATE_IDLE, enabled_after, 1'b0, window_bist_done, enabled_after, {what, ", ignored"});
+    end
+
+    if (!enabled_after) ring_write(CTRL, 8'h01);
+    if (cause == CAUSE_RING_RESET || cause == CAUSE_BOTH) learn_copy_phase();
+  endtask
+
+  task automatic test_start_window();
+    int s = scenario("offset_0");
+    prepare(s);
+    tap_scenario = s;
+    tap_density = 100;
+    wait_ns(CROSSING_NS);
+    wait_ready(200, "before the start window");
+    learn_copy_phase();
+    for (int cause = CAUSE_DISABLE; cause <= CAUSE_RING_RESET; cause++) begin
+      for (int offset = 0; offset <= 5; offset++) start_window_trial(cause, offset, s);
+    end
+  endtask
+
   // WATCHDOG
   int budget_us = 0;
 
@@ -1587,6 +1804,7 @@ module willow_lane_tb;
       "bist":       budget_us = 150;
       "bist_fault": budget_us = 40;
       "shift_fill": budget_us = 80;
+      "start_window": budget_us = 700;
       default:      fail({"unknown test ", test_name});
     endcase
 
@@ -1601,6 +1819,7 @@ module willow_lane_tb;
       "bist":       test_bist();
       "bist_fault": test_bist_fault();
       "shift_fill": test_shift_fill();
+      "start_window": test_start_window();
       default: ;
     endcase
 

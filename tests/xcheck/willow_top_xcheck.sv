@@ -66,6 +66,7 @@ module willow_top_xcheck;
   int unsigned seed = 1;
   int          check_cycles = 600;
   int          core_reset_cycle = 0;       // clk edge after which rst_n falls, 0 for time 0
+  bit          decision_run = 1'b0;        // read every lane's STATUS, then acquire until a decision
 
   function automatic int unsigned random_word();
     seed ^= seed << 13;
@@ -83,8 +84,12 @@ module willow_top_xcheck;
     end
   end
 
+  // In the decision run the first ring_clk edge comes 8.5 ns after both resets
+  // fall, so the ring reset reaches the lanes only after the core reset has
+  // started to release.
   initial begin
-    #3.7;
+    if ($test$plusargs("decision")) #8.5;
+    else #3.7;
     forever begin
       ring_clk = 1'b1;
       #5.0 ring_clk = 1'b0;
@@ -107,7 +112,8 @@ module willow_top_xcheck;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", check_cycles));
     void'($value$plusargs("core_reset_cycle=%d", core_reset_cycle));
-    $display("xcheck: start willow_top seed=%0d cycles=%0d core_reset_cycle=%0d", seed, check_cycles, core_reset_cycle);
+    decision_run = $test$plusargs("decision");
+    $display("xcheck: start willow_top seed=%0d cycles=%0d core_reset_cycle=%0d decision=%0d", seed, check_cycles, core_reset_cycle, decision_run);
     fork
       begin
         rst_n = (core_reset_cycle == 0) ? 1'b0 : 1'b1;
@@ -130,11 +136,11 @@ module willow_top_xcheck;
   end
 
   // CORE STIMULUS
-  // Each subcarrier has a tap in about three cycles of four, and the deframer
-  // is ready in about half of the cycles.
+  // Each subcarrier has a tap in about three cycles of four, or in every cycle
+  // in the decision run, and the deframer is ready in about half of the cycles.
   always @(negedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      tap_valid[i] = random_word() % 4 != 0;
+      tap_valid[i] = decision_run || random_word() % 4 != 0;
       tap_data[TAP_W*i +: TAP_W] = {random_word(), random_word(), random_word()};
     end
     dec_ready = random_word() % 2;
@@ -145,7 +151,9 @@ module willow_top_xcheck;
 
   // RING STIMULUS
   // Three-byte packets with one idle cycle between them.
-  localparam int PACKET_BYTES = 12;
+  localparam int PACKET_BYTES          = 12;
+  localparam int DECISION_PACKET_BYTES = 27;
+  localparam int STATUS_WAIT           = 20;   // ring cycles for the first status snapshots
 
   task automatic send_packet(logic [7:0] header, logic [7:0] address, logic [7:0] data);
     @(negedge ring_clk);
@@ -162,12 +170,21 @@ module willow_top_xcheck;
 
   // A status read before the core reset would return the unknown power-up
   // state, so the packets wait for both resets.
+  // The decision run reads the STATUS of lanes 0 to 7 first, then sets run and
+  // every enable, so that a BIST that no one requested shows before the
+  // acquisition.
   initial begin
     wait (ring_checked && core_checked);
-    send_packet(8'hA0, 8'h00, 8'h01);    // broadcast write CTRL, run and enable
+    if (decision_run) begin
+      repeat (STATUS_WAIT) @(negedge ring_clk);
+      for (int lane = 0; lane < LANES; lane++) send_packet(8'h01 + lane, 8'h04, 8'h00);
+      send_packet(8'hA0, 8'h00, 8'h01);
+    end else begin
+      send_packet(8'hA0, 8'h00, 8'h01);    // broadcast write CTRL, run and enable
     send_packet(8'h00, 8'h04, 8'h00);    // read the top's STATUS
     send_packet(8'h00, 8'h08, 8'h00);    // read the top's ID
-    send_packet(8'h08, 8'h08, 8'h00);    // read lane 7's ID
+      send_packet(8'h08, 8'h08, 8'h00);    // read lane 7's ID
+    end
   end
 
   // CHECKS
@@ -199,6 +216,8 @@ module willow_top_xcheck;
   int ring_bytes = 0;
   int errors = 0;
   logic [7:0] ring_last_byte;
+  logic [7:0] ring_returned [$];
+  int decision_cycle = -1;
   logic [LANES-1:0] tap_zero_seen = '0;
   logic [3:0] phases_seen = '0;
 
@@ -239,6 +258,10 @@ module willow_top_xcheck;
       sample(1, $isunknown(dec_tap_zero), $sformatf("%b", dec_tap_zero));
       sample(2, $isunknown(scan_phase), $sformatf("%b", scan_phase));
       sample(4, $isunknown(scan_out), $sformatf("%h", scan_out));
+      if (dec_valid === 1'b1 && decision_cycle < 0) begin
+        decision_cycle = cycle;
+        $display("xcheck: decision cycle=%0d time_ns=%.3f offset=%h rotation=%h swap=%h", cycle, $realtime, dec_offset, dec_rotation, dec_swap);
+      end
       if (dec_valid === 1'b1) begin
         sample(5, $isunknown(dec_offset), $sformatf("%h", dec_offset));
         sample(6, $isunknown(dec_rotation), $sformatf("%h", dec_rotation));
@@ -259,7 +282,77 @@ module willow_top_xcheck;
       sample(8, $isunknown(ring_out_data), $sformatf("%h", ring_out_data));
       ring_bytes++;
       ring_last_byte = ring_out_data;
+      ring_returned.push_back(ring_out_data);
       $display("xcheck: ring_out byte=%h cycle=%0d", ring_out_data, cycle);
+    end
+  end
+
+  // RING GUARD
+  // In the decision run both resets are at their minimum and the first ring_clk
+  // edge is late. At the first clk edge that samples a lane's core_reset low,
+  // the lane's ring_held must be 1, and it must stay 1 until the lane's own
+  // ring_reset has been asserted, so that the core never copies ring registers
+  // that are still waiting for their reset. Values are read before the edge,
+  // and a drop of ring_held between edges counts too.
+  logic [LANES-1:0] lane_core_reset;
+  logic [LANES-1:0] lane_ring_held;
+  logic [LANES-1:0] lane_ring_reset;
+  logic [LANES-1:0] ring_reset_seen = '0;
+  logic [LANES-1:0] core_released = '0;
+  logic [LANES-1:0] guard_failed = '0;
+
+  assign lane_core_reset = {dut.u_lane7.u_clock_reset.core_reset, dut.u_lane6.u_clock_reset.core_reset,
+                            dut.u_lane5.u_clock_reset.core_reset, dut.u_lane4.u_clock_reset.core_reset,
+                            dut.u_lane3.u_clock_reset.core_reset, dut.u_lane2.u_clock_reset.core_reset,
+                            dut.u_lane1.u_clock_reset.core_reset, dut.u_lane0.u_clock_reset.core_reset};
+  assign lane_ring_held  = {dut.u_lane7.u_clock_reset.ring_held, dut.u_lane6.u_clock_reset.ring_held,
+                            dut.u_lane5.u_clock_reset.ring_held, dut.u_lane4.u_clock_reset.ring_held,
+                            dut.u_lane3.u_clock_reset.ring_held, dut.u_lane2.u_clock_reset.ring_held,
+                            dut.u_lane1.u_clock_reset.ring_held, dut.u_lane0.u_clock_reset.ring_held};
+  assign lane_ring_reset = {dut.u_lane7.u_clock_reset.ring_reset, dut.u_lane6.u_clock_reset.ring_reset,
+                            dut.u_lane5.u_clock_reset.ring_reset, dut.u_lane4.u_clock_reset.ring_reset,
+                            dut.u_lane3.u_clock_reset.ring_reset, dut.u_lane2.u_clock_reset.ring_reset,
+                            dut.u_lane1.u_clock_reset.ring_reset, dut.u_lane0.u_clock_reset.ring_reset};
+
+  always @(lane_ring_reset) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_ring_reset[lane] === 1'b1) ring_reset_seen[lane] = 1'b1;
+    end
+  end
+
+  always @(lane_ring_held) begin
+    if (decision_run) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (core_released[lane] && !ring_reset_seen[lane] && !guard_failed[lane] && lane_ring_held[lane] !== 1'b1) begin
+          $display("xcheck: error lane %0d ring_held fell to %b at %.3f ns, after its core reset ended and before its ring_reset was asserted",
+                   lane, lane_ring_held[lane], $realtime);
+          guard_failed[lane] = 1'b1;
+          errors++;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (decision_run) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!core_released[lane] && lane_core_reset[lane] === 1'b0) begin
+          core_released[lane] = 1'b1;
+          $display("xcheck: guard lane=%0d edge=%0d time_ns=%.3f ring_held=%b ring_reset_seen=%b",
+                   lane, cycle + 1, $realtime, lane_ring_held[lane], ring_reset_seen[lane]);
+          if (lane_ring_held[lane] !== 1'b1) begin
+            $display("xcheck: error lane %0d core reset ends at clk edge %0d (%.3f ns) with ring_held %b, expected 1 (ring_reset %b, asserted before: %0d)",
+                     lane, cycle + 1, $realtime, lane_ring_held[lane], lane_ring_reset[lane], ring_reset_seen[lane]);
+            guard_failed[lane] = 1'b1;
+            errors++;
+          end
+        end else if (core_released[lane] && !ring_reset_seen[lane] && !guard_failed[lane] && lane_ring_held[lane] !== 1'b1) begin
+          $display("xcheck: error lane %0d ring_held is %b at clk edge %0d (%.3f ns), after its core reset ended and before its ring_reset was asserted",
+                   lane, lane_ring_held[lane], cycle + 1, $realtime);
+          guard_failed[lane] = 1'b1;
+          errors++;
+        end
+      end
     end
   end
 
@@ -268,7 +361,33 @@ module willow_top_xcheck;
   // tap count 0 and every phase must have shown, or the window saw an idle top.
   initial begin
     wait (core_checked && ring_checked && core_cycles >= check_cycles);
-    if (ring_bytes != PACKET_BYTES) begin
+    if (decision_run) begin
+      if (ring_bytes != DECISION_PACKET_BYTES) begin
+        $display("xcheck: error %0d ring bytes returned, %0d sent", ring_bytes, DECISION_PACKET_BYTES);
+        errors++;
+      end else begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (ring_returned[3 * lane + 2] !== 8'h00) begin
+            $display("xcheck: error lane %0d STATUS reads %h after both resets, expected 00 (idle, not enabled, no BIST busy or done)", lane, ring_returned[3 * lane + 2]);
+            errors++;
+          end
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!core_released[lane]) begin
+          $display("xcheck: error lane %0d core_reset never ended", lane);
+          errors++;
+        end
+        if (!ring_reset_seen[lane]) begin
+          $display("xcheck: error lane %0d ring_reset was never asserted", lane);
+          errors++;
+        end
+      end
+      if (decision_cycle < 0) begin
+        $display("xcheck: error no decision within %0d cycles of an acquisition started after both resets", check_cycles);
+        errors++;
+      end
+    end else if (ring_bytes != PACKET_BYTES) begin
       $display("xcheck: error %0d ring bytes returned, %0d sent", ring_bytes, PACKET_BYTES);
       errors++;
     end else if (ring_last_byte !== LANE_ID) begin
