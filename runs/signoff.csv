@@ -29,8 +29,8 @@ willow_top-acquisition,bench_shift_start_ns,2616
 willow_top-acquisition,cell_area_um2,2786.17
 willow_top-acquisition,core_area_um2,110038
 willow_top-acquisition,die_area_um2,110897
-willow_top-acquisition,excepted_endpoints,5272
-willow_top-acquisition,exceptions,20
+willow_top-acquisition,excepted_endpoints,5294
+willow_top-acquisition,exceptions,18
 willow_top-acquisition,hold_slack_ns,0.004377
 willow_top-acquisition,max_delays_ns,9.779
 willow_top-acquisition,period_ns,0.889
