@@ -55,7 +55,7 @@
       "+test=core_reset +seed=4 +near_tie=3",
       "+test=ring_reset +seed=5 +near_tie=4",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +near_tie=5",
-      "+test=resets +seed=7 +near_tie=6",
+      "+test=resets +seed=7 +disable_take +near_tie=6",
       "+test=bist +seed=8 +sram_stuck_path=u_lane5.u_bank.g_sram[4]. +sram_stuck_bit=40 +fault_lane=5 +fault_sram=4",
       "+test=bist +seed=12 +sram_stuck_path=.g_sram[1]. +sram_stuck_bit=22 +fault_every_lane +fault_sram=1",
       "+test=ring +seed=9 +near_tie=7",

@@ -204,8 +204,10 @@ module willow_top_tb;
       "bist":             run_bist();
       "ring":             run_ring();
       "shift_fill":       run_shift_fill();
+      "disable_take":     run_disable_take();
       default:            fail($sformatf("bench: unknown test %s", test));
     endcase
+    if (test != "disable_take" && $test$plusargs("disable_take")) run_disable_take();
     if (near_tie >= 0) run_near_ties(near_tie);
     u_ring.drain();
     if (!failed) begin
@@ -227,9 +229,11 @@ module willow_top_tb;
       "ring_reset":           limit = 90000;
       "resets", "bist":       limit = 60000;
       "ring", "shift_fill":   limit = 90000;
+      "disable_take":         limit = 0;
       default:                limit = 40000;
     endcase
     if ($test$plusargs("near_tie=")) limit += 4 * ACQUISITION_GOAL;
+    if (test == "disable_take" || $test$plusargs("disable_take")) limit += 48 * (ACQUISITION_GOAL + 4000);
     if ($value$plusargs("watchdog=%d", watchdog_cycles)) limit = watchdog_cycles;
     repeat (limit) @(posedge clk);
     fail($sformatf("watchdog: test %s did not finish within %0d clk cycles", test, limit));
@@ -1163,6 +1167,275 @@ module willow_top_tb;
 
     tie_trial(TOP_TIE_NEAR, 32, 0, 1'b1);
     tie_trial(TOP_TIE_FAR, 64, 0, 1'b0);
+  endtask
+
+
+  // DISABLE AGAINST A TAKE
+  // A decision waits with every lane idle and ready, lane k is disabled over
+  // the ring, and the decision is taken a chosen number of clk edges after the
+  // disable reaches lane k's node. The lane copies ring writes into its core on
+  // every third ring edge only, so the bench cannot see where seq_ready falls.
+  // Every disable therefore reaches its lane on the same ring edge modulo three,
+  // which fixes the fall to within an edge of the arrival, and the takes sweep
+  // that distance one edge at a time over more than a copy period. Whatever the
+  // take, an acquisition that the top starts must run on every lane and end with
+  // the model's decision, and lane k must give decisions again once enabled.
+  localparam int COPY_PERIOD   = 3;          // ring edges between a lane's copies
+  localparam int ARRIVAL_PHASE = 0;          // ring edge modulo COPY_PERIOD on which a disable arrives
+  localparam int SEND_EDGES    = 5;          // ring edges from the call of a send to the arrival at hop 0
+  localparam int SWEEP_FIRST   = 12;         // clk edges from the arrival to the first take
+  localparam int SWEEP_TAKES   = 40;
+  localparam int BIST_EVERY    = 3;          // every third trial has a BIST request behind the disable
+  localparam int STREAM_TAKES  = 2;
+  localparam int TAKE_SETTLE   = 2 * SETTLE_CYCLES;
+
+  int      ring_edges = 0;
+  longint  ring_edge_ps [$];
+  longint  clk_edge_ps = 0;
+  longint  clk_period_ps = 0;
+
+  // Times are kept in whole picoseconds through a real variable, because a
+  // cast of an expression with $realtime to an integer loses its fraction.
+  function automatic longint now_ps();
+    real now_ns = $realtime;
+    return longint'($rtoi(now_ns * 1000.0 + 0.5));
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_edges++;
+    ring_edge_ps.push_back(now_ps());
+  end
+
+  always @(posedge clk) begin
+    longint edge_ps;
+    edge_ps       = now_ps();
+    clk_period_ps = edge_ps - clk_edge_ps;
+    clk_edge_ps   = edge_ps;
+  end
+
+  // The first clk edge after ring edge n, counted as u_taps counts them. A clk
+  // edge at the same instant does not see a toggle made by that ring edge.
+  function automatic int clk_edge_after(input int n);
+    longint period_ps = clk_period_ps;
+    longint ring_ps   = n <= ring_edges ? ring_edge_ps[n - 1]
+                                        : ring_edge_ps[ring_edges - 1] + longint'(n - ring_edges) * longint'($rtoi(2000.0 * RING_HALF_NS + 0.5));
+    longint since     = ring_ps - clk_edge_ps;
+    longint whole     = since >= 0 ? since / period_ps : -((-since + period_ps - 1) / period_ps);
+    return u_taps.edge_index + int'(whole) + 1;
+  endfunction
+
+  // dec_ready is sampled high at the given edge only. It is set at the falling
+  // edge before, where the edge count has settled, or at once when the caller
+  // is already past that falling edge.
+  task automatic take_at(input int take_edge);
+    if (u_taps.edge_index >= take_edge) fail($sformatf("bench: a take at edge %0d asked after edge %0d", take_edge, u_taps.edge_index));
+    while (u_taps.edge_index < take_edge - 1) @(negedge clk);
+    u_decision.ready_percent = 100;
+    u_decision.dec_ready = 1'b1;
+    @(posedge clk);
+    #0.05;
+    u_decision.ready_percent = 0;
+    u_decision.dec_ready = 1'b0;
+  endtask
+
+  // Disables lane k so that the write reaches its node on ring edge arrival,
+  // with a BIST request right behind when bist is set. The request is sent in
+  // the background, because its packet holds the ring master past the earliest
+  // takes.
+  task automatic disable_lane(input int lane, input bit bist, input int arrival);
+    int packet;
+    u_ring.drain();
+    if (ring_edges + SEND_EDGES + lane >= arrival) fail($sformatf("bench: a disable of lane %0d asked too late for ring edge %0d", lane, arrival));
+    do @(negedge ring_clk); while (ring_edges + SEND_EDGES + lane < arrival);
+    u_ring.send(1'b1, 1'b0, lane + 1, CTRL, 8'h00, packet);
+    if (ring_edges + 1 + lane != arrival) fail($sformatf("bench: the disable of lane %0d reaches it on ring edge %0d, not %0d", lane, ring_edges + 1 + lane, arrival));
+    if (bist) begin
+      fork
+        u_ring.post(lane + 1, BIST_CMD, 8'h01);
+      join_none
+    end
+  endtask
+
+  function automatic int next_arrival(input int lane);
+    int arrival = ring_edges + SEND_EDGES + lane + 2;
+    while (arrival % COPY_PERIOD != ARRIVAL_PHASE) arrival++;
+    return arrival;
+  endfunction
+
+  // One trial with the decision waiting: the take comes delay edges after the
+  // first clk edge that follows the arrival of the disable.
+  task automatic take_trial(input int lane, input bit bist, input int delay, input string what, output bit started);
+    int arrival;
+    int take_edge;
+    int takes = u_decision.take_edges.size();
+    int count = u_decision.decisions.size();
+
+    wait_cycles(TAKE_SETTLE);
+    expect_top_state(TOP_WAITING, {"before ", what});
+    expect_enable_used(lane, 1'b1, {"before ", what});
+    arrival = next_arrival(lane);
+    disable_lane(lane, bist, arrival);
+    take_edge = clk_edge_after(arrival) + delay;
+    take_at(take_edge);
+    judge_take(lane, bist, arrival, takes, count, what, started);
+  endtask
+
+  // Judges the take that follows the disable of lane k: takes and count are the
+  // takes and the decisions seen before it.
+  task automatic judge_take(input int lane, input bit bist, input int arrival, input int takes, input int count,
+                            input string what, output bit started);
+    int         take;
+    int         delay;
+    int         state;
+    bit         all_ready;
+    string      result;
+    logic [7:0] value;
+
+    u_ring.drain();
+    wait_cycles(SETTLE_CYCLES);
+    if (u_decision.take_edges.size() != takes + 1) fail($sformatf("bench: %0d takes after %s, expected 1", u_decision.take_edges.size() - takes, what));
+    take  = u_decision.take_edges[takes];
+    delay = take - clk_edge_after(arrival);
+    top_status(state, all_ready);
+    started = state != TOP_IDLE;
+    if (started) result = "started";
+    else result = "not started";
+    $display("[%0t ps] %s: take at edge %0d, %0d edges after the disable reached lane %0d, %s", $time, what, take, delay, lane, result);
+    if (state != TOP_IDLE && state != TOP_ACCUMULATE) fail($sformatf("top STATUS: acquisition state %0d after %s, expected idle or accumulate", state, what));
+
+    // every lane follows the top
+    for (int other = 0; other < LANES; other++) begin
+      lane_status(other, value);
+      if (started && int'(value[1:0]) != LANE_ACCUMULATE) begin
+        fail($sformatf("lane %0d STATUS: %02h, idle while the top accumulates after %s: the start was lost and the top waits for ever",
+                       other, value, what));
+      end
+      if (!started && int'(value[1:0]) != LANE_IDLE) fail($sformatf("lane %0d STATUS: %02h, not idle while the top is idle after %s", other, value, what));
+    end
+
+    // decision of a started acquisition
+    if (started) begin
+      wait_decision(count + 1, ACQUISITION_GOAL + 2 * ROWS, $sformatf("decision of the acquisition started by %s", what));
+      check_decision(count, TOP_MAIN, {"acquisition started by ", what});
+      wait_cycles(SETTLE_CYCLES);
+      lane_status(lane, value);
+      if (int'(value[1:0]) != LANE_IDLE || value[5] || value[2]) fail($sformatf("lane %0d STATUS: %02h after the acquisition, expected idle with the disable in use", lane, value));
+    end
+
+    // lane k back
+    if (bist) poll_bist_done(lane, 20000);
+    u_ring.write(lane + 1, CTRL, 8'h01);
+    if (!started) begin
+      wait_decision(count + 1, ACQUISITION_GOAL + 4 * ROWS, $sformatf("decision after lane %0d was enabled again, %s", lane, what));
+      check_decision(count, TOP_MAIN, {"acquisition after ", what});
+    end
+  endtask
+
+  // STREAMING TAKES
+  // With dec_ready held high the top takes each decision at the edge after it
+  // shows and starts the next acquisition at once. A lane waits for the tap of
+  // count 0, so a stream whose first take lies whole rows from a measured one
+  // takes its next decision the same number of edges later. The bench picks the
+  // row that brings that take a chosen distance after a disable arrival.
+  int stream_first = -1;                     // a take that started an acquisition
+  int stream_length = 0;                     // edges from that take to the take of its decision
+
+  task automatic stream_from(input int take_edge);
+    if (u_taps.edge_index >= take_edge) fail($sformatf("bench: a stream from edge %0d asked after edge %0d", take_edge, u_taps.edge_index));
+    while (u_taps.edge_index < take_edge - 1) @(negedge clk);
+    u_decision.ready_percent = 100;
+    u_decision.dec_ready = 1'b1;
+  endtask
+
+  task automatic streaming_trial(input int lane, input int delay, output bit started);
+    int    start = -1;
+    int    follow;
+    int    arrival;
+    int    first_row;
+    int    ring_guess;
+    int    takes;
+    int    count;
+    string what;
+
+    wait_cycles(TAKE_SETTLE);
+    expect_top_state(TOP_WAITING, "before a streaming take");
+    expect_enable_used(lane, 1'b1, "before a streaming take");
+
+    // row and arrival
+    first_row = (u_taps.edge_index + 2 * SETTLE_CYCLES - stream_first + ROWS - 1) / ROWS;
+    for (int row = first_row; row < first_row + 64 && start < 0; row++) begin
+      follow     = stream_first + row * ROWS + stream_length;
+      ring_guess = ring_edges + int'(real'(follow - delay - u_taps.edge_index) * real'(clk_period_ps) / (2000.0 * RING_HALF_NS));
+      for (int n = ring_guess - 4; n <= ring_guess + 4; n++) begin
+        if (n % COPY_PERIOD == ARRIVAL_PHASE && clk_edge_after(n) + delay == follow) begin
+          start   = stream_first + row * ROWS;
+          arrival = n;
+        end
+      end
+    end
+    if (start < 0) fail($sformatf("bench: no row in 64 brings a streaming take %0d edges after a disable arrival at lane %0d", delay, lane));
+    what = $sformatf("a streaming take %0d edges after the disable reached lane %0d", delay, lane);
+
+    // stream, disable, take
+    takes = u_decision.take_edges.size();
+    stream_from(start);
+    wait (ring_edges >= arrival - SEND_EDGES - lane - 4);
+    disable_lane(lane, 1'b0, arrival);
+    wait (u_decision.take_edges.size() >= takes + 2);
+    u_decision.ready_percent = 0;
+    if (u_decision.take_edges[takes] != start || u_decision.take_edges[takes + 1] != follow) begin
+      fail($sformatf("bench: the stream took at edges %0d and %0d, expected %0d and %0d",
+                     u_decision.take_edges[takes], u_decision.take_edges[takes + 1], start, follow));
+    end
+    count = u_decision.decisions.size();
+    check_decision(count - 1, TOP_MAIN, {"acquisition before ", what});
+    judge_take(lane, 1'b0, arrival, takes + 1, count, what, started);
+  endtask
+
+  task automatic run_disable_take();
+    bit    started;
+    int    lane;
+    int    delay;
+    int    last_started = -1;
+    int    count;
+    string what;
+    string behind;
+
+    configure(TOP_MAIN);
+    u_taps.set_all(100);
+    u_decision.ready_percent = 0;
+    set_run(1'b1);
+    wait_decision(u_decision.decisions.size() + 1, ACQUISITION_GOAL + 2000, "first decision before the disables");
+
+    // sweep over a copy period, lane by lane
+    for (int n = 0; n < SWEEP_TAKES; n++) begin
+      bit bist = n % BIST_EVERY == BIST_EVERY - 1;
+      lane   = n % LANES;
+      delay  = SWEEP_FIRST + n;
+      count  = u_decision.decisions.size();
+      behind = "";
+      if (bist) behind = ", with a BIST request behind the disable";
+      what   = $sformatf("a take %0d edges after the disable reached lane %0d%s", delay, lane, behind);
+      take_trial(lane, bist, delay, what, started);
+      if (n == 0 && !started) fail($sformatf("bench: a take %0d edges after the disable started no acquisition, so the sweep begins after the fall", delay));
+      if (started) last_started = delay;
+      if (started && stream_first < 0) begin
+        stream_first  = u_decision.take_edges[u_decision.take_edges.size() - 1];
+        stream_length = u_decision.decisions[count].edge_index + 1 - stream_first;
+      end
+    end
+
+    // The last take must come after seq_ready falls, as the first must come
+    // before it, or the sweep has missed the window around the fall.
+    if (started) fail($sformatf("bench: a take %0d edges after the disable started an acquisition, so the sweep ends before the fall", SWEEP_FIRST + SWEEP_TAKES - 1));
+    $display("[%0t ps] takes up to %0d edges after the disable started an acquisition", $time, last_started);
+
+    // streaming takes at and after the last distance that started
+    for (int n = 0; n < STREAM_TAKES; n++) streaming_trial(4 * n + 2, last_started + 1 - n, started);
+
+    set_run(1'b0);
+    u_decision.ready_percent = 100;
+    wait_take(u_decision.take_edges.size() + 1, 4);
   endtask
 
 endmodule
