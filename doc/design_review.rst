@@ -856,3 +856,60 @@ whole run at that commit on run 43's build ends in SIGNOFF OPEN with only
 the two 'tool:' rows open (drop with point feeds, wells), whose own
 checks pass. Release 1.0 waits for one clean ``make signoff`` at a commit
 with that record file.
+
+Faults after the eleventh routed pass
+-------------------------------------
+
+Three faults were found at the top's ports and in the constraints after
+top run 43. Commit d738c2e mends them, and both levels were rebuilt on it
+(commit 0f56398 adds the lane's SRAM trunk buffer that the new placement
+needed; runs/willow_lane_layout.rst, Runs 19 and 20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 29
+     - A ring write of 0 to a lane's CTRL reaches the lane's core within
+       two edges of the take of a waiting decision. The top decides the
+       start on the lane's old ``seq_ready`` and the start reaches the lane
+       after the disable, so the lane ignores it, seven lanes arm, and the
+       top waits in accumulate until a core reset. This is finding 15's
+       case across the top's round trip, for every cause of a fall of
+       ``seq_ready``.
+     - serious
+     - An idle lane takes a start while ``seq_ready`` is high or was high
+       at one of the four edges before, whatever lowered it, and runs that
+       acquisition enabled (Willow-FAL specification, Lane sequencer).
+     - L ``test=start_window`` (disable, BIST request, both and ring reset,
+       starts 0 to 5 edges after the fall); T ``test=resets +seed=7
+       +disable_take`` (takes across each lane's fall).
+   * - 30
+     - Both resets at their minimum from power-up: each lane's core-side
+       ring guard came from the top's ring-domain synchronizer, up to two
+       ring cycles after the lane's core left reset, so the core could
+       copy a power-up ``config_hold`` and start a BIST that nobody wrote.
+     - minor
+     - Each lane's ``ring_rst_n`` falls with the ``ring_rst_n`` port, so
+       its guard asserts two core cycles after the fall (Willow-FAL
+       specification, Resets).
+     - The four-state reset check's top case with both resets at their
+       minimum (every lane's guard set when its core reset ends, every
+       lane's STATUS, a decision with known outputs).
+   * - 31
+     - ``scan_en`` was held by case analysis in shift and capture, so no
+       check started at the port, though the clock control takes it at
+       every phase-round end on the running ``clk``.
+     - eased
+     - The one-cycle bound of unbudgeted ports in shift and capture, as
+       for ``scan_fill``; case analysis in func only. The SE pins stay
+       held in capture.
+     - ``make port-timing`` (in CI): every input starts a constrained
+       path in each mode or is listed with its reason; sign-off slack at
+       both corners.
+

@@ -248,7 +248,37 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 0
      - 3,874.7
-     - current; SIGNOFF PASS
+     - SIGNOFF PASS; the lane of top runs 16 to 43
+   * - lane
+     - 19
+     - GDS (make signoff of d738c2e, stopped)
+     - -23.3
+     - --
+     - -19.3
+     - 0
+     - 0
+     - --
+     - the sequencer's start rule; SRAM gate 44 um from the columns, SRAMs 117 ps late at global route
+   * - lane
+     - 20
+     - global route (from run 19's placement)
+     - +3.4
+     - 0
+     - +3.3
+     - 0
+     - --
+     - --
+     - trunk buffer beside the SRAM gate; SRAMs 12 to 18 ps ahead of the register mean
+   * - lane
+     - 21
+     - GDS, whole sign-off (make signoff of 0f56398)
+     - +28.9
+     - 0
+     - -6.6
+     - 0
+     - 0
+     - --
+     - SIGNOFF FAIL: a lockup latch after a synchronizer's first stage, tap_valid hold -0.8 ps at FF
    * - top
      - 14
      - clock tree trials

@@ -1,8 +1,8 @@
 Lane runs from clock tree to GDS
 ================================
 
-All runs use RTL commit d652c4a (no RTL change since) and ``make lane-gds LANE_THREADS=8``, or the stage scripts run by
-hand on a copy of its databases. Flow timing is the last stage's own report at SS and FF together, with propagated
+Runs 13 to 18 use RTL commit d652c4a and runs 19 on the lane RTL of commit d738c2e (the sequencer's start rule), with
+``make lane-gds LANE_THREADS=8``, or the stage scripts run by hand on a copy of its databases. Flow timing is the last stage's own report at SS and FF together, with propagated
 clocks. Sign-off figures are from ``signoff run signoff/willow_lane.toml --out build/signoff/willow_lane`` on the
 database of the run that each section names. From run 18 on the thread count is fixed at 8 in flow/lane.mk.
 
@@ -65,6 +65,30 @@ database of the run that each section names. From run 18 on the thread count is 
      - 16 ps late
      - 0
      - one ECO buffer on the slew net
+   * - 19
+     - GDS
+     - -23.3
+     - -19.3
+     - 207 at global route
+     - 117 ps late at global route
+     - -
+     - lane RTL of d738c2e; gate 44 um from the columns
+   * - 20
+     - global route (from run 19's placement)
+     - +3.4
+     - +3.3
+     - -
+     - 12 to 18 ps ahead at the tree
+     - -
+     - trunk buffer beside the SRAM gate
+   * - 21
+     - GDS, sign-off
+     - +28.9
+     - -6.6
+     - -
+     - 12 to 18 ps ahead at the tree
+     - 0
+     - make signoff of 0f56398; sign-off FAIL on crossings and on hold (-0.8 ps)
 
 Run 13
 ------
@@ -231,3 +255,83 @@ run repeated with ``--record``, which wrote runs/signoff.csv (the record
 check is not applicable in a recording run). The shift workload passes its
 drop at 18.2 mW (``-D workload=shift --only power,ir``). The scan and BIST
 simulations of the final netlist pass again (``make netsim-lane``).
+
+Run 19 (lane RTL of d738c2e)
+----------------------------
+
+Commit d738c2e changes the lane sequencer's start rule (a few registers),
+and run 19 is the first build of it, in a ``make -j2 signoff`` from an empty
+build folder. Placement put the SRAM gate (the RTL's ICGx1) at (25.8, 129.3)
+um, 44 um north of the column buffers at y = 85.6 um. Its output net carried
+21 fF of wire, and the tree's estimate still left the SRAMs 23.6 to 30.7 ps
+behind the register mean. With global-route parasitics the net gave 394 ps
+of slew, and after repair and the incremental route the SRAMs came 117 ps
+late:
+
+.. code-block:: text
+
+   u_bank.u_sram_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)  slew 393.9  delay 208.8  at 312.6
+   u_bank.g_sram[1].u_sram.u_macro/rclk                                        at 442.1
+   u_fold.write_data[130] (SRAM read to fold)  setup  -33.9 ps at SS
+   u_bank.g_sram[3] wdata_in[44] (fold to SRAM write)  hold  -26.5 ps at SS
+   final slow setup worst slack -23.3 ps     fast hold worst slack -19.3 ps
+
+The run was stopped while the top's placement ran, before any sign-off
+verdict. Lane run 18 had the same tree script, with the gate placed near
+the columns, so the branch depended on where placement put one cell.
+
+Run 20 (trunk buffer)
+---------------------
+
+The tree stage now puts a BUFx12f trunk buffer beside the SRAM gate, and
+the trunk drives both column buffers (commit 0f56398), so the gate's
+output net is a few microns long wherever the gate stands. Run 20 repeated
+the tree, its repair and global route from run 19's detailed placement:
+
+.. code-block:: text
+
+   mean register arrival  286.0 ps
+   u_bank.g_sram[*].u_sram.u_macro/rclk   267.5 to 273.8 ps, 12.3 to 18.5 ps ahead
+   routed   slow setup worst slack -21.5 ps     fast hold worst slack -1.9 ps
+   repaired slow setup worst slack 3.4 ps      fast hold worst slack 3.3 ps
+
+No slew violation was left after repair. The SRAMs now lead the register
+mean, though by less than the 40 ps that the plan aims at.
+
+Run 21 (``make -j2 signoff`` of commit 0f56398)
+-----------------------------------------------
+
+Run 21 is the lane part of a ``make -j2 signoff`` of commit 0f56398 from an
+empty build folder. It repeated run 20's tree and global route to the
+figure, and ended at +28.9 ps setup at SS and -6.6 ps hold at FF in the
+flow's own final report, with no router marker. Its sign-off run failed
+two checks:
+
+.. code-block:: text
+
+   FAIL  crossings    7 of 8 items passed
+     fail reset/rst_n: rst_n to u_clock_reset.u_core_reset_sync.u_sync.stage1: stage 1 of 2
+       must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_0_231,
+       u_clock_reset.u_core_reset_sync.u_sync.sync_out
+   FAIL  slack        51 of 54 items passed
+     fail hold/func/FF: -0.000412 ns, tap_valid to u_tap_in.valid$_SDFF_PP0_/D
+     fail hold/shift/FF: -0.000756 ns, tap_valid to u_tap_in.valid$_SDFF_PP0_/D
+     fail hold/capture/FF: -0.000756 ns, tap_valid to u_tap_in.valid$_SDFF_PP0_/D
+
+- The chain order put the core reset synchronizer's first stage last on
+  its branch, so the lockup latch to the next branch took that stage's
+  output. Run 18's order had not. The scan stitch stage now swaps such a
+  first stage with the flop before it on its branch (commit 8253e08).
+- The flow repairs hold with the flow constraints, whose port references
+  differ from the per-mode references that sign-off picks. A hold ECO stage
+  on the routed lane (flow/willow_lane/eco_hold.tcl) now times every input
+  path at FF in each sign-off mode and swaps the LVT cells of every path
+  under 10 ps to RVT, which keeps every cell's footprint and wires. On run
+  21's ECO database it found only this path and swapped its input buffer
+  (input121, BUFx2 LVT to RVT). Its session read the path at -0.4 ps in
+  func, as sign-off did, but at +6.6 ps in shift and capture, where
+  sign-off read -0.8 ps, so the margin is 10 ps.
+
+The run was stopped during the top's placement, since the top's stages
+depend on the lane's views.
+

@@ -156,7 +156,7 @@ read_slang, OpenROAD and OpenROAD-flow-scripts with the asap7 platform in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-tests, vectors up to date, four-state reset check, bench, coverage and mutants of both levels, the top's internal checks, lane placement, floorplan and scan check, early sign-off runs of both levels |
+| `make ci` | the test command: model self-tests, vectors up to date, four-state reset check, bench, coverage and mutants of both levels, the top's internal checks, lane placement, floorplan and scan check, early sign-off runs of both levels, the timed input ports |
 | `make -j2 signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each level (acquisition, then the drop of the shift workload), hand-off views, netlist simulations, the well-tap and drop checks and the figures; the lane's sign-off runs beside the top's flow |
 | `make lane-gds`, `make top-gds` | each level's flow to GDS |
 | `make handoff` | hand-off views of both levels with their sign-off record and a manifest under build/handoff, from the routed lane and top of one build, after both sign-off runs |
@@ -164,6 +164,7 @@ read_slang, OpenROAD and OpenROAD-flow-scripts with the asap7 platform in
 | `make figures`, `make flat-timing` | the figures that sign-off does not measure, and flat timing in sta |
 | `make top-ir`, `make top-ir-self-test` | the project's own static drop check of the routed top, with each lane's current along its straps, and its check on bad inputs |
 | `make top-bumps` | regenerate the top's bump feed points and fail on any difference |
+| `make port-timing` | every top input starts a constrained path in each sign-off mode or is listed with its reason (tests/port_timing/untimed.txt), on the synthesized top; its self-test holds `scan_en` in shift and must fail |
 | `make model`, `make cases`, `make bench` | model self-tests, vectors, benches |
 
 build/ holds every result; a stage reruns when the content of its inputs
@@ -287,8 +288,10 @@ not).
   survivors).
 - No scenario produces a negative correlation (doc/plan.rst, Correlation),
   so the lanes' score bits 21 and 20 are left unread at the top.
-- With both resets asserted together at their minimum lengths, a lane's
-  core leaves reset up to two ring cycles before the lane's ring reset
-  arrives from the top's synchronizer. Only the benches' random-state runs
-  cover that window.
+- With both resets at their minimum lengths, each lane's core-side ring
+  guard asserts two core cycles after the `ring_rst_n` port falls, long
+  before the lane's core reset ends (Willow-FAL specification, Resets),
+  and the four-state reset check's top case asserts it in every lane. The
+  lanes still leave the ring reset two ring cycles after the top, from the
+  top's synchronizer.
 - The four-state reset check sees an unknown only where it reaches a port.
