@@ -40,7 +40,25 @@ foreach name $nets {
   incr count
 }
 lane_connect_supplies
+
+# Only the new buffers are legalized, each with a free site on both sides.
+# In lane run 22 a buffer that stood against u_fold.write_row[1] left the
+# router no access point for that cell's SE pin, so every other cell is
+# fixed while the buffers find room.
+if {$count} {
+  set_placement_padding -instances [get_cells eco_slew_buf_*] -left 1 -right 1
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $lane_build/reports/eco_congestion.rpt
 
