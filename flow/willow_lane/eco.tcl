@@ -1,5 +1,6 @@
-# ECO on the routed lane: a buffer at the driver of each net whose pins
-# come near the slew limit on the extracted wires.
+# ECO on the routed lane for the nets whose pins come near the slew limit on
+# the extracted wires: an LVT or RVT driver becomes SLVT in place, and an
+# SLVT driver gets a buffer.
 #
 # Repair before routing sees estimated wires. Lane run 17 ended with one net
 # (the AOI22x1 _29631_) whose routed wire took its three loads to 0.354 ns
@@ -17,13 +18,17 @@ set list [open $lane_build/reports/eco_nets.txt]
 set nets [lsearch -all -inline -not [split [read $list] "\n"] {}]
 close $list
 
-# BUFFERS
+# DRIVERS AND BUFFERS
+# An SLVT cell has the footprint and pins of its LVT and RVT twins, so a swap
+# moves no cell and no wire. In lane run 22 the router, run again for four
+# buffers, stopped with DRT-1231 on a pin that no buffer had come near.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
+set db [ord::get_db]
 set count 0
 foreach name $nets {
   set net [$block findNet $name]
@@ -31,7 +36,15 @@ foreach name $nets {
     error "eco: net $name is not in the database"
   }
   set driver [$net getFirstOutput]
-  lassign [[$driver getInst] getLocation] x y
+  set driver_inst [$driver getInst]
+  set from [[$driver_inst getMaster] getName]
+  set faster [$db findMaster [regsub {_(L|R)$} $from {_SL}]]
+  if {[regexp {_(L|R)$} $from] && $faster ne "NULL"} {
+    $driver_inst swapMaster $faster
+    puts "eco: [$driver_inst getName] on $name from $from to [$faster getName]"
+    continue
+  }
+  lassign [$driver_inst getLocation] x y
   set loads [expr {[llength [$net getITerms]] - 1}]
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets $name] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -41,10 +54,8 @@ foreach name $nets {
 }
 lane_connect_supplies
 
-# Only the new buffers are legalized, each with a free site on both sides.
-# In lane run 22 a buffer that stood against u_fold.write_row[1] left the
-# router no access point for that cell's SE pin, so every other cell is
-# fixed while the buffers find room.
+# Only the new buffers are legalized, each with a free site on both sides,
+# so that no other cell moves.
 if {$count} {
   set_placement_padding -instances [get_cells eco_slew_buf_*] -left 1 -right 1
 }
