@@ -30,6 +30,7 @@ foreach inst [$block getInsts] {
 }
 set db [ord::get_db]
 set count 0
+set swaps 0
 foreach name $nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -42,6 +43,7 @@ foreach name $nets {
   if {[regexp {_(L|R)$} $from] && $faster ne "NULL"} {
     $driver_inst swapMaster $faster
     puts "eco: [$driver_inst getName] on $name from $from to [$faster getName]"
+    incr swaps
     continue
   }
   lassign [$driver_inst getLocation] x y
@@ -74,26 +76,21 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $lane_build/reports/eco_congestion.rpt
 
 # ROUTING
-# Nets of the new and the moved cells lose their wires and are routed again.
+# An SLVT cell's pins are not drawn as its LVT twin's, and a router run on
+# the routed lane for a few nets stopped with DRT-1231 in lane run 22 (no
+# access point for the SE pin of u_fold.write_row[1], far from every
+# change). So after any change every signal net loses its wires and the
+# lane is routed again from the updated guides.
 set reroute {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $reroute [$net getName]] < 0} {
-        lappend reroute [$net getName]
-      }
+if {$count || $swaps} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend reroute [$net getName]
     }
   }
 }
-foreach name $reroute {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: routing [llength $reroute] nets again: $reroute"
+puts "eco: routing [llength $reroute] nets again"
 if {[llength $reroute]} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
