@@ -1,10 +1,11 @@
-# Hold paths from the lane's inputs in one sign-off mode at FF, written to
+# Hold paths of the lane in one sign-off mode at FF, written to
 # reports/eco_hold_MODE.txt for the hold ECO. One corner and one mode a
 # session, as sign-off times them, since the port budgets count from the
 # register that the loaded corners make the mean.
 source flow/willow_lane/load.tcl
 set mode $::env(LANE_MODE)
-set margin $::env(LANE_HOLD_MARGIN)
+set input_margin $::env(LANE_HOLD_MARGIN)
+set margin $::env(LANE_HOLD_MARGIN_INTERNAL)
 
 source $::env(PLATFORM_TCL)
 foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
@@ -17,24 +18,26 @@ read_sdc constraints/willow_lane/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # PATHS
-# Each path below the margin that starts at an input port lists its LVT
-# cells, which the ECO swaps to RVT in place.
+# Each path below its margin lists the LVT cells between its start and end,
+# which the ECO swaps to RVT in place.
 set list [open $lane_build/reports/eco_hold_$mode.txt w]
 set count 0
-foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $input_margin] {
   set start [get_property $path_end startpoint]
-  if {[get_property $start is_port] != 1} {
+  set from_port [expr {[get_property $start is_port] == 1}]
+  set slack [get_property $path_end slack]
+  if {!$from_port && $slack >= $margin} {
     continue
   }
-  set slack [get_property $path_end slack]
   set cells {}
-  set end_cell [get_cells -of_objects [get_property $path_end endpoint]]
+  set end_cell [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
+  set start_cell [expr {$from_port ? "" : [get_full_name [get_cells -of_objects $start]]}]
   foreach pin [[$path_end path] pins] {
     if {[$pin is_top_level_port]} {
       continue
     }
     set cell [get_cells -of_objects $pin]
-    if {[get_full_name $cell] eq [get_full_name $end_cell]} {
+    if {[get_full_name $cell] in [list $end_cell $start_cell]} {
       continue
     }
     set master [get_property $cell ref_name]
@@ -46,4 +49,4 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -end
   incr count
 }
 close $list
-puts "eco_hold: $mode: $count input paths under $margin ps at FF"
+puts "eco_hold: $mode: $count paths under $margin ps, or $input_margin ps from an input, at FF"
