@@ -189,7 +189,9 @@ closed cycles before the unload shifts. There the constraints bound
 ``scan_out`` by two core cycles from the ``clk`` edge (the earliest sample of
 shift), so that no endpoint is left unconstrained. ``scan_fill`` reaches only
 its register in the clock control and is bounded by one core cycle in every
-mode but capture, where the tester holds it low.
+mode but capture, where the tester holds it low. ``scan_en`` reaches only
+the clock control's registers too and is bounded the same way in shift and
+capture, while func holds it low.
 
 Lane ports
 ----------
