@@ -43,7 +43,8 @@ foreach mode {func shift capture} {
 
 # SWAPS
 foreach name $cells {
-  set inst [$block findInst $name]
+  # The database keeps the brackets of a name escaped.
+  set inst [$block findInst [regsub -all {([][])} $name {\\\1}]]
   if {$inst eq "NULL"} {
     error "eco_hold: $name is not in the database"
   }

@@ -32,7 +32,12 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -end
   set cells {}
   set end_cell [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
   set start_cell [expr {$from_port ? "" : [get_full_name [get_cells -of_objects $start]]}]
+  # The path's pins run back from the endpoint to the startpoint and on
+  # through the launching clock network, which stays as it is.
   foreach pin [[$path_end path] pins] {
+    if {[get_full_name $pin] eq [get_full_name $start]} {
+      break
+    }
     if {[$pin is_top_level_port]} {
       continue
     }
@@ -44,6 +49,12 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -end
     if {[string match *_ASAP7_75t_L $master] && [get_full_name $cell] ni $cells} {
       lappend cells [get_full_name $cell]
     }
+  }
+  # With no LVT cell between the registers, the launching register itself
+  # becomes RVT, whose clock-to-output is slower.
+  if {![llength $cells] && !$from_port &&
+      [string match *_ASAP7_75t_L [get_property [get_cells $start_cell] ref_name]]} {
+    lappend cells $start_cell
   }
   puts $list [format "path %s %s %.2f %s" [get_full_name $start] [get_full_name [get_property $path_end endpoint]] $slack $cells]
   incr count
