@@ -1,6 +1,5 @@
-# ECO on the routed lane for the nets whose pins come near the slew limit on
-# the extracted wires: an LVT or RVT driver becomes SLVT in place, and an
-# SLVT driver gets a buffer.
+# ECO on the routed lane: a buffer at the driver of each net whose pins
+# come near the slew limit on the extracted wires.
 #
 # Repair before routing sees estimated wires. Lane run 17 ended with one net
 # (the AOI22x1 _29631_) whose routed wire took its three loads to 0.354 ns
@@ -18,19 +17,14 @@ set list [open $lane_build/reports/eco_nets.txt]
 set nets [lsearch -all -inline -not [split [read $list] "\n"] {}]
 close $list
 
-# DRIVERS AND BUFFERS
-# An SLVT cell has the footprint and pins of its LVT and RVT twins, so a swap
-# moves no cell and no wire. In lane run 22 the router, run again for four
-# buffers, stopped with DRT-1231 on a pin that no buffer had come near.
+# BUFFERS
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
-set db [ord::get_db]
 set count 0
-set swaps 0
 foreach name $nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -38,14 +32,6 @@ foreach name $nets {
   }
   set driver [$net getFirstOutput]
   set driver_inst [$driver getInst]
-  set from [[$driver_inst getMaster] getName]
-  set faster [$db findMaster [regsub {_(L|R)$} $from {_SL}]]
-  if {[regexp {_(L|R)$} $from] && $faster ne "NULL"} {
-    $driver_inst swapMaster $faster
-    puts "eco: [$driver_inst getName] on $name from $from to [$faster getName]"
-    incr swaps
-    continue
-  }
   lassign [$driver_inst getLocation] x y
   set loads [expr {[llength [$net getITerms]] - 1}]
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets $name] \
@@ -76,13 +62,13 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $lane_build/reports/eco_congestion.rpt
 
 # ROUTING
-# An SLVT cell's pins are not drawn as its LVT twin's, and a router run on
-# the routed lane for a few nets stopped with DRT-1231 in lane run 22 (no
-# access point for the SE pin of u_fold.write_row[1], far from every
-# change). So after any change every signal net loses its wires and the
-# lane is routed again from the updated guides.
+# A router run on the routed lane for the touched nets alone stopped with
+# DRT-1231 in lane run 22 (no access point for the SE pin of
+# u_fold.write_row[1], far from every change), so after any change every
+# signal net loses its wires and the lane is routed again from the updated
+# guides.
 set reroute {}
-if {$count || $swaps} {
+if {$count} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
