@@ -913,3 +913,10 @@ needed; runs/willow_lane_layout.rst, Runs 19 and 20).
        path in each mode or is listed with its reason; sign-off slack at
        both corners.
 
+Each test above fails on the design before d738c2e and passes on it. Lane
+run 22, the lane on the mended RTL, passes every slack check in sign-off
+(setup +34.5 ps, hold +4.3 ps) but fails routing, drop, slew and record
+(runs/willow_lane_layout.rst, Run 22), and the top is not rebuilt on it,
+so faults 29 to 31 are mended in the RTL and constraints but not yet in a
+signed-off layout.
+

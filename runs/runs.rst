@@ -279,6 +279,16 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - --
      - SIGNOFF FAIL: a lockup latch after a synchronizer's first stage, tap_valid hold -0.8 ps at FF
+   * - lane
+     - 22
+     - GDS, whole sign-off (make signoff of 1f87e45, ECO stages to 6ebbec7)
+     - +34.5
+     - 0
+     - +4.3
+     - 0
+     - 1
+     - 3,868.9
+     - SIGNOFF FAIL: one M4 short after the ECO's second routing, VSS drop 0.437%, one pin at 0.326 ns, record (wire +10%); the lane of this commit
    * - top
      - 14
      - clock tree trials
@@ -639,3 +649,14 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 2,786.2
      - ``make -j2 signoff`` from a clean clone of 5b7225b in 3 h 29 min 34 s; lane SIGNOFF PASS; top SIGNOFF FAIL on record alone (the stale 'multicycles' row), 27 pass, open ir and wells; every top database, the final netlist and the GDS equal run 42's (the global route database's bytes aside); at 059303a on this build: SIGNOFF OPEN (28 pass; open only the 'tool:' rows); ``--release``: lane SIGNOFF PASS, top SIGNOFF FAIL with 28 checks passed and ir and lvs failed, since the release bars take the two 'tool:' rows as failures
+   * - top
+     - 44
+     - global route (on lane run 22, stopped)
+     - +2.3
+     - 0
+     - +1.9 (FF)
+     - 0
+     - --
+     - --
+     - RTL and constraints of d738c2e on lane run 22's views, in run 22's build folder; tree repair -13.9 ps setup at SS; stopped after global route because the lane had failed its sign-off
+

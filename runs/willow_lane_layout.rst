@@ -335,3 +335,74 @@ two checks:
 The run was stopped during the top's placement, since the top's stages
 depend on the lane's views.
 
+Run 22 (``make -j2 signoff`` of commit 1f87e45, then the ECO stages)
+--------------------------------------------------------------------
+
+Run 22 began as ``make -j2 signoff`` of commit 1f87e45 from an empty build
+folder. The make was started again on the same folder at each later
+commit below, which changed only the ECO stages, so every stage before
+them was reused by content. The stitch swapped the core reset
+synchronizer's first stage with ``u_correlator.res_valid`` before a change
+of branch. The tree and global route repeated run 20's SRAM lead (12.2 to
+18.5 ps ahead of a 286.1 ps mean), repair ended at +14.1 ps setup at SS and
++3.7 ps hold at FF, and detailed routing ended at no marker.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - commit
+     - ECO stages
+     - result
+   * - 1f87e45
+     - slew buffers on four nets (``_04385_``, 8 loads; ``_03149_``;
+       ``net803``; ``_03099_``), touched nets routed again
+     - router stopped, DRT-1231: no access point for the SE pin of
+       ``u_fold.write_row[1]``
+   * - 561541f
+     - only the buffers legalized, one free site beside each
+     - the same DRT-1231; no buffer stood near that cell
+   * - 8cde377
+     - the four drivers made SLVT in place, no routing
+     - sign-off: 17 open nets, every net of the swapped cells (an SLVT
+       cell's pins are not drawn as its LVT twin's); hold -0.45 ps at FF on
+       ``u_metric.scores[173]`` to ``u_fold.write_data[341]``
+   * - 1bf81fa, 82cdfbf
+     - the whole lane routed again after the swaps; hold ECO on every path
+       under 3 ps
+     - stopped: the hold ECO made six clock tree buffers RVT, since a
+       path's pins run on into its launching clock network
+   * - fa5b613
+     - hold ECO on data cells only, or the launching register (three
+       ``u_metric.scores`` registers and ``input121`` made RVT)
+     - sign-off: slack 54 of 54, crossings, lvs and routing pass;
+       electrical fails, ``_04385_``'s loads at 0.380 ns with the SLVT
+       driver
+   * - 6ebbec7
+     - slew buffers again, the whole lane routed again, then the hold ECO
+     - sign-off FAIL: routing (one M4 short), ir (VSS 0.437%), electrical
+       (``place801/A`` at 0.326 ns) and record; slack 54 of 54 pass
+
+The whole sign-off run at 6ebbec7 (``make -j2 signoff`` on the same
+folder) passed 24 checks, slack among them (setup +34.5 ps, hold +4.3 ps
+over every mode and corner), and failed four:
+
+.. code-block:: text
+
+   FAIL  routing      fail rules/Short/M4: 1: inst:u_bank.g_sram[0].u_sram.u_macro and net2857 at 29.779 112.668 um
+   FAIL  ir           fail drop/VSS: 0.43657 % (at most 0.4), 3.06 mV at hold1385 (70.821, 76.14)
+   FAIL  electrical   fail slew/func/SS: 1 pins over; worst place801/A 0.3264 ns (at most 0.32)
+   FAIL  record       excepted_endpoints 7014, recorded as 7006; wire_length_um 1.7107e+05, recorded as 1.5547e+05
+   SIGNOFF FAIL willow_lane-acquisition (not signed off): 24 passed; failed: routing, ir, electrical, record
+
+The second routing of the whole lane ended with one marker, which no
+stage repairs after the ECO, and 10% more wire. ``place801`` is a load of
+``net803``, which the ECO buffered behind ``place803``; the buffer left
+that pin 6.4 ps over the limit. The VSS drop peaks at a hold buffer. The
+final lane has 27,759 cells, 3,609 of them SLVT (13.0%) and 1,540 named
+``hold*``, and draws 58.4 mW. Each miss needs a fix in the ECO stages
+(the router's marker repair after the ECO, a second slew pass, and the
+drop at ``hold1385``) and another routing of the lane; none was made in
+this session. The routed picture (doc/images/willow_lane_routed.png) is
+drawn by scripts/layout_picture.py from this run's GDS.
+

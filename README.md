@@ -19,18 +19,60 @@ two columns, the spine between them with the clock control and the sum
 pipeline, the tap capture strip on the west edge and the decision port on
 the east edge.
 
-The lane partition is **signed off**: the whole sign-off run of lane run 18
-ends in SIGNOFF PASS, and so do its rebuilds from clean clones (runs 26,
-31, 39 and 43, each with lane run 18's netlist and figures) and its runs
-with the release bars (`--release`). The design as a whole is **not
-signed off**, and release 1.0 is not named yet.
+Commit d738c2e changes the RTL of both levels and the top's constraints
+for three faults found after top run 43 (design review, Faults after the
+eleventh routed pass):
 
-The top, rebuilt by **top run 43** (`make -j2 signoff` from a clean clone
-of commit 5b7225b with an empty build folder, 3 h 29 min 34 s), ends in
-**SIGNOFF OPEN** with two rows open, both 'tool:' rows whose own stand-in checks
-pass, once runs/signoff.csv holds no figure that the new constraints do not
-measure (commit 059303a; run 43 itself, at 5b7225b, failed its record
-check on that row alone):
+- an idle lane takes a `seq_accum_start` that the top sent against its
+  `seq_ready` within four edges of that signal's fall, whatever lowered it,
+  so a disable that reaches a lane at a take no longer hangs the top
+  (Willow-FAL specification, Lane sequencer);
+- each lane's `ring_rst_n` falls with the top's `ring_rst_n` port, so the
+  lane's core-side ring guard is on before the lane's core reset can end
+  (Willow-FAL specification, Resets);
+- `scan_en` is bounded from the port in shift and capture, as `scan_fill`
+  is, instead of being held by case analysis.
+
+Each has a test that fails on the design before that commit and passes on
+it: the lane bench's `test=start_window`, the top bench's `+disable_take`
+run, the four-state reset check's top case with both resets at their
+minimum, and `make port-timing`.
+
+The lane on the new RTL is **lane run 22** (runs/willow_lane_layout.rst,
+Run 22): `make -j2 signoff` of commit 1f87e45 from an empty build folder,
+continued on the same folder at the commits up to 6ebbec7 that changed
+only the lane's two ECO stages, each stage before them reused by content.
+Its whole sign-off run ends in **SIGNOFF FAIL**, so the lane on the new RTL
+is **not signed off** (lane run 18, of the RTL before d738c2e, was). Setup
+(+34.5 ps), hold (+4.3 ps), crossings, lvs, equivalence, DRC, gate
+simulation (24 of 24), mutants and the bench pass. Four checks fail:
+
+- routing: one M4 short between `u_bank.g_sram[0]` and `net2857` at
+  (29.78, 112.67) um, left by the slew ECO's second routing of the lane;
+- ir: the drop on VSS is 0.437% against 0.4%, at `hold1385`
+  (70.8, 76.1) um (VDD passes);
+- electrical: one pin over the slew limit, `place801/A` at 0.326 ns against
+  0.32 ns, a load of the net that the ECO buffered behind `place803`;
+- record: the excepted endpoints (7,014 against 7,006, from the
+  sequencer's new registers) and the wire length (171,068 um against
+  155,473 um, from the second routing) moved; runs/signoff.csv still holds
+  lane run 18's figures.
+
+The top is **not rebuilt** on the new lane. Its layout, sign-off and
+figures below are top run 43's, built from commit 5b7225b with the lane
+of lane run 18, so they describe the RTL and constraints before d738c2e
+and are not a hand-off of this commit. Top run 44, the top's flow on lane
+run 22's views in the same build folder, reached global route with no
+overflow, +2.3 ps setup at SS and +1.9 ps hold at FF (both corners loaded),
+and was stopped there, because the lane had failed its sign-off. The design as a whole is
+**not signed off**, and release 1.0 is not named.
+
+### Top run 43 (RTL before d738c2e)
+
+Top run 43 (`make -j2 signoff` from a clean clone of commit 5b7225b with
+an empty build folder, 3 h 29 min 34 s) ended in SIGNOFF OPEN at commit
+059303a's record file, with two rows open, both 'tool:' rows whose own
+stand-in checks pass:
 
 - ir: sign-off's static drop feeds each lane's current into one point per
   strap and reads 6.08% on VDD and 6.37% on VSS against 2% (the own check
@@ -40,49 +82,28 @@ check on that row alone):
   untapped at the top (3,632 listed); the own flat check `make
   well-taps` finds a tap contact in every n-well of the top's GDS.
 
-`signoff run --release` at commit 059303a on run 43's build ends in
-SIGNOFF PASS for the lane (29 checks) and SIGNOFF FAIL for the top (28
+`signoff run --release` at commit 059303a on run 43's build ended in
+SIGNOFF PASS for lane run 18 (29 checks) and SIGNOFF FAIL for the top (28
 checks passed; ir and lvs failed), since the release bars take the two
-'tool:' rows as failures. Run 43's results equal the README of commit
-5b7225b line by line except in the sdc row (open there, passing with the
-new constraints), the record check (failing on the stale figure), the
-exception counts (20 and 5,272 endpoints, against 22 and 5,276) and the
-run and commit names (runs/willow_top_layout.rst, Top run 43). Release
-1.0 waits for one `make signoff` from a clean clone of a commit that
-holds 059303a's record file.
+'tool:' rows as failures.
 
-The top's scan port windows count from each phase's mean arrival at the
-top's registers since commit 5b7225b (Willow-FAL interface, Tester
-timing), as sign-off's port rule counts every budget; this closed the sdc
-row that the earlier form, counted from the `clk` edge at the port, left
-open. Phases 1 to 3 clock only lanes at the top, so sign-off counts their
-ports from the ideal edge, and flat timing, which counts them from the
-lanes' mean arrival, holds them to the controller's view (Open items).
-
-Setup passes at every corner (+15.0 ps at SS on the tap inputs; the scan
+Setup passed at every corner (+15.0 ps at SS on the tap inputs; the scan
 lockup latches read 0 ps, as latches do) and hold too (+4.4 ps at FF,
-+16.8 ps at SS). The decision port's registers stand 19.2 ps from the
-mean arrival (limit 44.45 ps), and the worst slew is 0.318 ns against
-0.32 ns. DRC, equivalence, gate simulation, mutants (28 of 30, survivors
-19, 29 and 92 as before), the clocks check and the sdc check pass. The
-top's hold cells are 7.54% of its cell area, and flat timing passes in
-every mode at both corners. On the final netlists the top scan simulation
-(all 72 chains), the BIST of all 48 SRAMs through the top's ring ports and
-the four-state reset check pass, and `make handoff` delivers 46 files with
-the sign-off record. The figures pass 25 rows, every one of the project's
-own; the two drop rows with sign-off's point feeds are OPEN on their
-'tool:' row (the own check passes at 2.33% and 2.67%).
++16.8 ps at SS). The decision port's registers stood 19.2 ps from the
+mean arrival (limit 44.45 ps), and the worst slew was 0.318 ns against
+0.32 ns. DRC, equivalence, gate simulation, mutants, the clocks check and
+the sdc check passed. The top's hold cells were 7.54% of its cell area,
+and flat timing passed in every mode at both corners. On the final
+netlists the top scan simulation (all 72 chains), the BIST of all 48 SRAMs
+through the top's ring ports and the four-state reset check passed, and
+`make handoff` delivered 46 files with the sign-off record. The figures
+passed 25 rows; the two drop rows with sign-off's point feeds were OPEN on
+their 'tool:' row (the own check passed at 2.33% and 2.67%). The scan port
+windows count from each phase's mean arrival at the top's registers
+(Willow-FAL interface, Tester timing).
 
-The top's layout is top run 42's: run 36's tree, global route and
-routing, the ECO stage that works on the routed wires (it gives back hold
-cells that keep 10 ps at both corners, shrinks the delay cells that must
-stay, and repairs the tap inputs and `dec_ready` from sign-off's FF
-reference with 8.5 ps kept; runs/willow_top_layout.rst, Top runs 38 to
-42), the swap stage and the hold stage. Top run 43 rebuilt it file for
-file: its ECO and final databases, final netlist and GDS equal run 42's.
-
-The figures below come from lane run 18 and top run 43 unless a row names
-another run.
+The figures below come from lane run 22 and top run 43 unless a row names
+another run. Top run 43's rows are of the RTL before d738c2e.
 
 ## Status
 
@@ -91,47 +112,48 @@ top run 17's sign-off paths as the reasons (registered sum gate enable,
 23-bit unsigned totals, registered `scan_fill`; doc/plan.rst), and again
 for the best-offset select's routed misses of runs 21 to 33 (the root's
 early choice and the select's input register; doc/plan.rst, Compare
-tree). The lane's RTL is unchanged. Each figure below names its run.
+tree). Commit d738c2e changes the lane's sequencer and the top's lane ring
+reset for two faults found after top run 43. Each figure below names its run.
 
 | item | state |
 |---|---|
-| specification, interface, design review | written (doc/); the new clock tree reviewed once (findings 16 to 23), the scan port windows of 5b7225b once (findings 24 to 28) |
+| specification, interface, design review | written (doc/); the new clock tree reviewed once (findings 16 to 23), the scan port windows of 5b7225b once (findings 24 to 28); faults 29 to 31 mended at d738c2e |
 | reference model and vectors | done; 23 self-tests pass |
-| RTL | lane frozen at d652c4a; top changed after freeze (commits 25206c2, 8dbd9b0, 16b24c6; the select: ccd3981, 5a5b8b2), `OFFSET_LANES` = 4 |
-| lane bench, top bench (16 runs) | every run passes on RTL and on the synthesized and final netlists (lane run 18; top runs 30, 31, 37, 39, 41, 42 and 43) |
+| RTL | frozen at d652c4a; top changed after freeze (commits 25206c2, 8dbd9b0, 16b24c6; the select: ccd3981, 5a5b8b2); both levels at d738c2e (the lane's start rule, the lanes' ring reset), `OFFSET_LANES` = 4 |
+| lane bench, top bench (16 runs each) | every run passes on the RTL of this commit (CI, and the sign-off run of lane run 22 on its synthesized and final netlists, 24 of 24); the top's runs on netlists were last run in top run 43, on the RTL before d738c2e and without `+disable_take` |
 | top internal checks | 12 runs pass (sum gate open whenever used, the 8-cycle pauses after `scan_en` and `scan_fill` changes, `scan_fill` held in function, the lanes' result ports, the compare tree's early choice); in CI |
-| mutants | lane 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 on 9a586aa, ccd3981, 5a5b8b2 and in the sign-off runs of top runs 37 to 43 (survivors 19 and 92 break a lane-port rule that the top's ports do not show and the internal checks catch; 29 changes no output, which a proof in CI shows) |
+| mutants | lane 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 (CI dry run of c9f7356; survivors 19 and 92 break a lane-port rule that the top's ports do not show and the internal checks catch; 29 changes no output, which a proof in CI shows). Without `+disable_take` (b7f9252) control mutant 100, which keeps the lane's `ready_seen` cleared, also survived |
 | coverage (in CI) | lane and top 100% of lines and branches |
-| four-state reset check (Icarus) | both levels pass |
-| lane, clock tree to GDS | lane run 18 (run 17 and a scripted ECO stage); whole sign-off run SIGNOFF PASS |
-| top, clock tree to GDS | top run 42, rebuilt file for file by top run 43: run 36's tree (the decision port on a copy of its own, 25 ps ahead), global route and routing, the scripted ECO stage of d41d329 (1,115 hold cells given back, 697 delay cells made smaller, the tap inputs repaired from sign-off's FF reference, every net routed again), the swap stage (8 drivers to LVT for slew, 10 cells to LVT for setup, 8 to RVT for hold) and the hold stage of 42ce47a (FF alone, 1 cell to RVT); no router marker |
-| top sign-off run | top run 43 (`make -j2 signoff` from a clean clone of 5b7225b): SIGNOFF FAIL on the record check alone (a recorded figure that the new constraints no longer give), 27 checks pass, open the 'tool:' rows ir and wells; at 059303a on the same build: SIGNOFF OPEN, 28 checks pass, open only ir and wells. Top runs 37 to 42 (scan windows from the port edge) were open on sdc as well |
-| hand-off views | `make handoff` in top run 43: 46 files and a manifest under build/handoff (GDS, LEF, Liberty for 3 modes x 3 corners, netlists, SPEF for 3 corners, SDC by mode, the sign-off record); also on runs 39, 41 and 42 |
-| scan and BIST netlist simulations | in top run 43, on its final netlists: top scan through all 72 chains passes (top chains of 478 and 479 flops); the BIST of all 48 SRAMs through the top's ring ports on the top's and the lanes' final netlists (`make netsim-top-bist`) passes both runs; the lane's scan and BIST, xcheck and the well-tap check pass |
-| flat timing, own figures | top run 43 (runs/figures.rst): 25 pass, 2 open on the 'tool:' drop row, none fails (the same as run 42's); flat setup and hold pass in every mode at both corners; top hold cells 7.54% pass |
-| top drop, own check | `make top-ir` passes in top run 43 (1.51% VDD, 1.79% VSS in acquisition; 0.47% and 0.55% in shift), as on runs 30, 37 and 42 |
-| `make signoff` from a clean clone | top run 43, commit 5b7225b, ran end to end in 3 h 29 min 34 s and ended `make signoff: not passed: willow_top-acquisition` (its record check). Top run 39 (commit ba35a99, run 37's flow) had repeated run 37 file for file |
-| release 1.0 | not named: the clean `make signoff` ran at 5b7225b, whose record file still held the stale figure; commit 059303a removes it, and one `make signoff` from a clean clone of it (or of a later commit with the same inputs) comes next. `signoff run --release` at 059303a on run 43's build: lane SIGNOFF PASS (29 checks); top SIGNOFF FAIL with 28 checks passed and ir and lvs failed, since the release bars take the two 'tool:' rows as failures |
+| four-state reset check (Icarus) | both levels pass, with the top's case of both resets at their minimum that reads every lane's ring guard, every lane's STATUS and one decision; it fails on the RTL before d738c2e |
+| lane, clock tree to GDS | lane run 22 (runs/willow_lane_layout.rst, Run 22): the SRAM trunk buffer, the stitch that keeps a synchronizer's first stage off a lockup latch, the slew ECO that routes the lane again, and the hold ECO (LVT to RVT in place); whole sign-off run SIGNOFF FAIL on routing (one M4 short), ir (VSS 0.437%), electrical (one pin at 0.326 ns) and record. Lane run 18, of the RTL before d738c2e, passed |
+| top, clock tree to GDS | not rebuilt on lane run 22 (top run 44 stopped after global route: no overflow, +2.3 ps setup at SS, +1.9 ps hold at FF). RTL before d738c2e: top run 42, rebuilt file for file by top run 43: run 36's tree (the decision port on a copy of its own, 25 ps ahead), global route and routing, the scripted ECO stage of d41d329 (1,115 hold cells given back, 697 delay cells made smaller, the tap inputs repaired from sign-off's FF reference, every net routed again), the swap stage (8 drivers to LVT for slew, 10 cells to LVT for setup, 8 to RVT for hold) and the hold stage of 42ce47a (FF alone, 1 cell to RVT); no router marker |
+| top sign-off run | not run on the RTL of d738c2e. RTL before it: top run 43 (`make -j2 signoff` from a clean clone of 5b7225b): SIGNOFF FAIL on the record check alone (a recorded figure that the new constraints no longer give), 27 checks pass, open the 'tool:' rows ir and wells; at 059303a on the same build: SIGNOFF OPEN, 28 checks pass, open only ir and wells. Top runs 37 to 42 (scan windows from the port edge) were open on sdc as well |
+| hand-off views | none of this commit's RTL. RTL before d738c2e: `make handoff` in top run 43: 46 files and a manifest under build/handoff (GDS, LEF, Liberty for 3 modes x 3 corners, netlists, SPEF for 3 corners, SDC by mode, the sign-off record); also on runs 39, 41 and 42 |
+| scan and BIST netlist simulations | not run on lane run 22's netlists. RTL before d738c2e: in top run 43, on its final netlists: top scan through all 72 chains passes (top chains of 478 and 479 flops); the BIST of all 48 SRAMs through the top's ring ports on the top's and the lanes' final netlists (`make netsim-top-bist`) passes both runs; the lane's scan and BIST, xcheck and the well-tap check pass |
+| flat timing, own figures | not run on the RTL of d738c2e. Before it: top run 43 (runs/figures.rst): 25 pass, 2 open on the 'tool:' drop row, none fails (the same as run 42's); flat setup and hold pass in every mode at both corners; top hold cells 7.54% pass |
+| top drop, own check | RTL before d738c2e: `make top-ir` passes in top run 43 (1.51% VDD, 1.79% VSS in acquisition; 0.47% and 0.55% in shift), as on runs 30, 37 and 42 |
+| `make signoff` from a clean clone | run 22's build folder began empty at 1f87e45 and was stopped in the top's flow (above). Top run 43, commit 5b7225b, ran end to end in 3 h 29 min 34 s and ended `make signoff: not passed: willow_top-acquisition` (its record check). Top run 39 (commit ba35a99, run 37's flow) had repeated run 37 file for file |
+| release 1.0 | not named: the top is not rebuilt on the RTL of d738c2e, and two 'tool:' rows stay open at the top. On the RTL before it, `signoff run --release` at 059303a on run 43's build gave lane SIGNOFF PASS (29 checks) and top SIGNOFF FAIL with 28 checks passed and ir and lvs failed, since the release bars take the two 'tool:' rows as failures |
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, lane | 889 ps | setup +27.4 ps, hold +2.0 ps over 3 modes x 3 corners | lane sign-off, run 18 |
-| lane insertion delay | recorded | 241.5 ps mean register arrival behind the lane's clk pin at SS (101.2 to 259.0 ps), 147.1 ps at FF | runs/figures.rst, lane run 18 |
-| SRAM clock lead | about 40 ps ahead of the register mean | 16 ps late | lane run 18 |
-| hold buffers, lane | under 8% of cell area | 1,138 cells, 83.0 um2, 2.1% | lane run 18 |
-| SLVT share, lane | at most 25% of cells | 14.4% (4,002 of 27,708) | lane run 18 |
-| lane utilization | 52% at floorplan | 51.98% at floorplan | lane run 18 |
-| lane static drop, acquisition | 0.4% share | 0.35% VDD and VSS | lane sign-off, run 18 |
-| lane static drop, shift | 0.4% share | passes (power 18.2 mW) | lane shift sign-off, run 18 |
-| lane slew | Liberty 320 ps | passes | lane sign-off, run 18 |
-| lane power, acquisition | - | 58.3 mW with six SRAMs at 1.6 mW | lane sign-off, run 18 |
+| core clock, lane | 889 ps | setup +34.5 ps, hold +4.3 ps over 3 modes x 3 corners (run 18: +27.4 ps, +2.0 ps) | lane sign-off, run 22 |
+| lane insertion delay | recorded | not measured on run 22 (the figures run needs the top); 286.1 ps mean register arrival at the tree stage; run 18: 241.5 ps at SS, 147.1 ps at FF | lane run 22 tree report; runs/figures.rst, lane run 18 |
+| SRAM clock lead | about 40 ps ahead of the register mean | 12.2 to 18.5 ps ahead at the tree stage (routed lead not measured); run 18: 16 ps late | lane run 22 |
+| hold buffers, lane | under 8% of cell area | 1,540 cells named hold* in the final netlist, area not measured (run 18: 1,138 cells, 83.0 um2, 2.1%) | lane run 22 |
+| SLVT share, lane | at most 25% of cells | 13.0% (3,609 of 27,759) | lane run 22, final netlist |
+| lane utilization | 52% at floorplan | 51.98% at floorplan (floorplan unchanged) | lane run 18 |
+| lane static drop, acquisition | 0.4% share | **fails**: VSS 0.437% at `hold1385`, VDD passes (run 18: 0.35% on both) | lane sign-off, run 22 |
+| lane static drop, shift | 0.4% share | passes (power 18.3 mW) | lane shift sign-off, run 22 |
+| lane slew | Liberty 320 ps | **fails** on one pin, `place801/A` at 326.4 ps | lane sign-off, run 22 |
+| lane power, acquisition | - | 58.4 mW with six SRAMs at 1.6 mW | lane sign-off, run 22 |
 | accumulate cycles (lane) | 8,200 | 8,196 | lane bench, test=workload |
 | search cycles (lane) | 16,400 | 16,392 | lane bench, test=workload |
 | acquisition cycles (top) | 24,640 | 24,600 | top bench, test=workload (commit 5a5b8b2) |
 | decision latency | 11 cycles | 9 cycles (RTL and final netlists) | runs/figures.rst, top run 43 |
-| lane size | about 24,000 cells | 26,603 synthesized, 27,708 final | lane run 18 |
+| lane size | about 24,000 cells | 26,120 synthesized, 27,759 final | lane run 22 |
 | top size | about 13,000 cells | 10,647 synthesized, 17,126 final (logic cells) | top run 43 |
 | core clock, top | 889 ps | setup passes at every corner (+15.0 ps at SS on the tap inputs, lockup latches at 0 ps; +29.6 ps at FF); hold passes (+4.4 ps at FF in every mode, +16.8 ps at SS) | top sign-off, top run 43 |
 | scan ports in shift | window from each phase's mean arrival (doc/interface.rst, Tester timing); sign-off's port rule | sdc passes; worst scan port slacks: scan_in setup +263.2 ps at SS, scan_out hold +64.9 ps at FF, scan_phase hold +61.1 ps at FF; flat timing by phase: scan_in setup +133.0 ps at SS, scan_out hold +80.3 ps at FF | top sign-off, top run 43; flat timing on run 42's database, the same layout |
@@ -203,6 +225,24 @@ not).
 
 ## Open items and known weaknesses
 
+- The top is not rebuilt on the RTL of d738c2e and lane run 22: its
+  layout, sign-off, netlist simulations, hand-off views and figures are of
+  the RTL before that commit (top run 43). The rebuild is the next step,
+  about two and a half hours of `make -j2 signoff` after the lane.
+- The lane's hold ECO keeps 10 ps on paths from an input, because its own
+  session reads those paths against another port reference than sign-off
+  in shift and capture (+6.6 ps against -0.8 ps on the same path in lane
+  run 21, while func agrees to the picosecond); the cause was not found.
+  Paths inside the lane keep 3 ps.
+- An SLVT cell's pins are not drawn as its LVT twin's, so only LVT-to-RVT
+  swaps stay in place on routed wires. Routing only the touched nets of the
+  routed lane again stopped with DRT-1231 in lane run 22, so the slew ECO
+  routes the whole lane again (about 25 minutes).
+- The top bench's `+disable_take` sweep relies on each lane copying a ring
+  write at every third ring edge after the last ring reset; it checks only
+  that the first take starts an acquisition and the last does not, and it
+  runs with one seed and one ring phase. The four-state reset check's ring
+  guard reads the lanes' internal signals, so it runs on the RTL only.
 - Sign-off's two 'tool:' rows stay open: the drop with point feeds and
   the well check at the top (below). The design is therefore not signed
   off, though every other check and every figure of the project's own
@@ -253,11 +293,11 @@ not).
   (3,632 listed, the same on top runs 16 to 25). It stands as a 'tool:'
   row; the own flat check (`make well-taps`) finds a tap contact in every
   n-well of the top's GDS.
-- The hand-off views of lane run 18's timing (its Liberty) are written
-  with the constraints read before the lane's parasitics, as when the top
-  was built; the lane's hand-off SDC now reads sign-off's extraction first.
-  The lane's view script was left as it is, because the top's stages hash
-  it.
+- The lane's timing views (its Liberty for the top and the hand-off) are
+  written with the constraints read before the lane's parasitics, so the
+  port references are picked without the routed wires; the lane's hand-off
+  SDC reads sign-off's extraction first. The view script was left as it
+  is, because the top's stages hash it.
 - Top run 43 was the first clean `make signoff` on the flow of runs 42
   and 43; runs 38, 41 and 42 were built on run 36's routed database in
   build folders of their own, with their sign-off, netlist simulations,
@@ -277,10 +317,10 @@ not).
   not measured on its own.
 - `willow_pkg` keeps `SUM_W`, which nothing reads any more, because the
   package is an input of the signed-off lane.
-- The lane's SRAM clock branch (gate, column buffer, SRAM buffer) is 227 ps
-  deep behind a gate that already sits on the port net, so the planned 40 ps
-  SRAM lead is not reached (16 ps late). The lane still passes hold with
-  2.1% hold buffers.
+- The lane's SRAM clock branch (gate, trunk buffer, column buffer, SRAM
+  buffer) leads the register mean by 12 to 18 ps at the tree stage of lane
+  runs 20 to 22, short of the planned 40 ps. The routed lead of run 22 was
+  not measured, because the figures run needs the top.
 - The lane's shift and capture timing views have no arcs behind its clock
   gates, because OpenSTA passes no edge through an ICG whose SE is held.
 - Top mutant survivors 19 and 92 break a lane-port rule that the top's
