@@ -34,8 +34,10 @@ foreach line [split $text "\n"] {
 puts "eco: [llength $over] pins over [expr {320.0 * 0.97}] ps"
 
 # NETS
-# A tie cell's net never switches, and a clock net is the tree's.
+# Each line names a net and then its pins over the mark. A tie cell's net
+# never switches, and a clock net is the tree's.
 set nets {}
+set pins {}
 foreach item $over {
   lassign $item name slew
   set cut [string last / $name]
@@ -60,11 +62,16 @@ foreach item $over {
     puts "eco: clock net [$net getName] at $name ($slew ps) is left to the tree"
   } elseif {[string match TIE* [[[$driver getInst] getMaster] getName]]} {
     puts "eco: [$net getName] is a tie cell's net and is left as it is"
-  } elseif {[lsearch -exact $nets [$net getName]] < 0} {
-    lappend nets [$net getName]
+  } else {
+    if {[lsearch -exact $nets [$net getName]] < 0} {
+      lappend nets [$net getName]
+    }
+    dict lappend pins [$net getName] $name
   }
 }
 set out [open $lane_build/reports/eco_nets.txt w]
-puts $out [join $nets "\n"]
+foreach name $nets {
+  puts $out [join [concat [list $name] [dict get $pins $name]] " "]
+}
 close $out
 puts "eco: [llength $nets] nets to buffer: $nets"
