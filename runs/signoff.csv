@@ -7,20 +7,20 @@ willow_lane-acquisition,bench_search_latency,8
 willow_lane-acquisition,bench_shift_end_ns,7819
 willow_lane-acquisition,bench_shift_fill_cycles,2000
 willow_lane-acquisition,bench_shift_start_ns,707
-willow_lane-acquisition,cell_area_um2,3874.71
-willow_lane-acquisition,core_area_um2,9890.23
-willow_lane-acquisition,die_area_um2,10350.6
-willow_lane-acquisition,excepted_endpoints,7006
+willow_lane-acquisition,cell_area_um2,3868.95
+willow_lane-acquisition,core_area_um2,9787.96
+willow_lane-acquisition,die_area_um2,10245.9
+willow_lane-acquisition,excepted_endpoints,7014
 willow_lane-acquisition,exceptions,11
-willow_lane-acquisition,hold_slack_ns,0.001953
+willow_lane-acquisition,hold_slack_ns,0.004359
 willow_lane-acquisition,max_delays_ns,4.445
 willow_lane-acquisition,multicycles,15
 willow_lane-acquisition,period_ns,0.889
-willow_lane-acquisition,power_mw,58.3307
-willow_lane-acquisition,setup_slack_ns,0.027392
-willow_lane-acquisition,synth_cells,26603
-willow_lane-acquisition,timed_endpoints,26615
-willow_lane-acquisition,wire_length_um,155473
+willow_lane-acquisition,power_mw,58.4068
+willow_lane-acquisition,setup_slack_ns,0.032736
+willow_lane-acquisition,synth_cells,26120
+willow_lane-acquisition,timed_endpoints,26649
+willow_lane-acquisition,wire_length_um,171070
 willow_top-acquisition,bench_acquisition_cycles,24600
 willow_top-acquisition,bench_acquisition_overhead_cycles,24
 willow_top-acquisition,bench_restart_cycles,103
