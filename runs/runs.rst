@@ -288,7 +288,17 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 1
      - 3,868.9
-     - SIGNOFF FAIL: one M4 short after the ECO's second routing, VSS drop 0.437%, one pin at 0.326 ns, record (wire +10%); the lane of this commit
+     - SIGNOFF FAIL: one M4 short after the ECO's second routing, VSS drop 0.437%, one pin at 0.326 ns, record (wire +10%)
+   * - lane
+     - 23
+     - GDS, whole sign-off (run 22's route repair, ECO stage of 685924f)
+     - +32.7
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 3,868.9
+     - SIGNOFF FAIL on record alone in the make; the whole run again with --record: SIGNOFF PASS (27 pass); drop 0.353% on both rails, worst slew 0.305 ns, no router marker; the lane of this commit
    * - top
      - 14
      - clock tree trials
