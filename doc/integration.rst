@@ -229,7 +229,7 @@ input delay of every functional port is 0 at the mean clock arrival.
    * - ``scan_fill``
      - ``clk``
      - one core cycle between pin and register, for the tester
-     - shift (0 in func and capture)
+     - func, shift (0 in capture; the clock control ignores it in func)
    * - ``rst_n``, ``ring_rst_n``
      - none
      - one core cycle to the first synchronizer stage, no hold
