@@ -62,11 +62,23 @@ scheme = "synchroniser"
 from = ["u_ring_node.u_ring_mirror.core_toggle", "u_ring_node.u_ring_mirror.ring_toggle"]
 reason = "the ring mirror's toggle handshake, taken through two-flop synchronizers on both sides"
 
+# The lanes' ring reset is the port's AND the top's synchronized ring reset,
+# so the port reaches each lane's ring_rst_n pin through one gate. Inside the
+# lane that pin reaches only the lane's two-flop reset synchronizers, which
+# the lane's own sign-off run judges; this check does not look inside a
+# hardened block.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_lane*.ring_rst_n"]
+reason = "the lanes' ring reset falls with the port and rises from the top's ring synchronizer; each lane takes it through its own two-flop ring reset synchronizers (judged by the lane's sign-off run)"
+
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_held_sync.u_sync.stage1", "u_ring_reset_sync.u_sync.stage1", "u_lane*.ring_rst_n"]
-reason = "asynchronous ring reset, released through its synchronizers in each domain; the lanes' ring reset falls with the port and rises from the top's ring synchronizer, and each lane takes it through its own two-flop synchronizers"
+to = ["u_ring_held_sync.u_sync.stage1", "u_ring_reset_sync.u_sync.stage1"]
+reason = "asynchronous ring reset, released through its synchronizers in each domain"
 
 [[crossing]]
 scheme = "reset"
