@@ -298,7 +298,7 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 0
      - 3,868.9
-     - SIGNOFF FAIL on record alone in the make; the whole run again with --record: SIGNOFF PASS (27 pass); drop 0.353% on both rails, worst slew 0.305 ns, no router marker; the lane of this commit
+     - SIGNOFF FAIL on record alone in the make; the whole run again with --record, then a third run: SIGNOFF PASS (28 pass, record compared); drop 0.353% on both rails, worst slew 0.305 ns, no router marker; the lane of this commit
    * - top
      - 14
      - clock tree trials

@@ -104,7 +104,7 @@ database of the run that each section names. From run 18 on the thread count is 
      - 1,540
      - 12 to 18 ps ahead at the tree
      - 0 after the ECO
-     - ECO stage of 685924f on run 22; SIGNOFF PASS with --record
+     - ECO stage of 685924f on run 22; SIGNOFF PASS (28 checks, record compared)
 
 Run 13
 ------
@@ -463,6 +463,11 @@ with ``--record`` wrote the lane's rows of runs/signoff.csv and ended:
    PASS  ir           2 of 2 items passed
    PASS  gatesim      24 of 24 items passed
    SIGNOFF PASS willow_lane-acquisition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+A third whole run (``signoff run signoff/willow_lane.toml -j 4``), which
+compares the record, ended in
+``SIGNOFF PASS willow_lane-acquisition: 28 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels, faults``.
 
 Setup is +32.7 ps at SS (``scan_fill`` to a correlator sum register's scan
 input) and hold +4.4 ps at FF, over every mode and corner. The drop is

@@ -38,25 +38,23 @@ it: the lane bench's `test=start_window`, the top bench's `+disable_take`
 run, the four-state reset check's top case with both resets at their
 minimum, and `make port-timing`.
 
-The lane on the new RTL is **lane run 22** (runs/willow_lane_layout.rst,
-Run 22): `make -j2 signoff` of commit 1f87e45 from an empty build folder,
-continued on the same folder at the commits up to 6ebbec7 that changed
-only the lane's two ECO stages, each stage before them reused by content.
-Its whole sign-off run ends in **SIGNOFF FAIL**, so the lane on the new RTL
-is **not signed off** (lane run 18, of the RTL before d738c2e, was). Setup
-(+34.5 ps), hold (+4.3 ps), crossings, lvs, equivalence, DRC, gate
-simulation (24 of 24), mutants and the bench pass. Four checks fail:
-
-- routing: one M4 short between `u_bank.g_sram[0]` and `net2857` at
-  (29.78, 112.67) um, left by the slew ECO's second routing of the lane;
-- ir: the drop on VSS is 0.437% against 0.4%, at `hold1385`
-  (70.8, 76.1) um (VDD passes);
-- electrical: one pin over the slew limit, `place801/A` at 0.326 ns against
-  0.32 ns, a load of the net that the ECO buffered behind `place803`;
-- record: the excepted endpoints (7,014 against 7,006, from the
-  sequencer's new registers) and the wire length (171,068 um against
-  155,473 um, from the second routing) moved; runs/signoff.csv still holds
-  lane run 18's figures.
+The lane on the new RTL is **lane run 23** (runs/willow_lane_layout.rst,
+Run 23): lane run 22's databases up to route repair (`make -j2 signoff` of
+commit 1f87e45 from an empty build folder), then the ECO stage of commit
+685924f, the hold ECO, the final stage and the GDS, all in a
+`make -j2 signoff` of 685924f on a copy of run 22's build folder. Its
+sign-off run in that make passed 27 checks and failed only the record,
+whose rows were lane run 18's. The whole run again with `--record`
+renewed the lane's rows of runs/signoff.csv, and a third whole run, which
+compares the record, ended in **SIGNOFF PASS** with 28 checks passed (the
+lane is signed off). Setup is +32.7 ps at SS and hold +4.4 ps
+at FF over every mode and corner, the drop 0.353% (VSS) and 0.352% (VDD)
+against 0.4%, the worst slew 0.305 ns against 0.32 ns, with no router
+marker. The ECO stage now gives a slew buffer only the loads over the mark,
+from halfway to them, moves clock buffers that stand past the outermost
+supply strap inside it, and routes the nets of any router marker again:
+the three changes that lane run 22's misses (one M4 short, the VSS drop at
+0.437%, one pin at 0.326 ns) called for.
 
 The top is **not rebuilt** on the new lane. Its layout, sign-off and
 figures below are top run 43's, built from commit 5b7225b with the lane
