@@ -1,14 +1,15 @@
 # TOP DROP
 # The top's own static drop check, with each lane's current shared along its
 # supply straps. Powers are in mW at the workload's own level. The lanes'
-# figures are their sign-off runs' and the top's shift figure is an estimate.
+# figures are their sign-off runs' (lane run 23) and the top's shift figure
+# is an estimate.
 TOP_IR_BUILD             := build/top_ir
 TOP_IR_OUT               ?= $(TOP_IR_BUILD)
 TOP_IR_THREADS           ?= 4
 TOP_IR_DB                ?= build/willow_top/final.odb
 TOP_IR_BUMPS             ?= signoff/willow_top_bumps.toml
-TOP_IR_LANE_ACQUISITION  ?= 58.33
-TOP_IR_LANE_SHIFT        ?= 18.2
+TOP_IR_LANE_ACQUISITION  ?= 58.41
+TOP_IR_LANE_SHIFT        ?= 18.32
 TOP_IR_TOP_ACQUISITION   ?= 13.4
 TOP_IR_TOP_SHIFT         ?= 2.0
 TOP_IR_LIMIT             ?= 2.0
@@ -33,7 +34,7 @@ top-ir:
 # feed point file is missing.
 top-ir-self-test:
 	mkdir -p $(TOP_IR_BUILD)/self_test
-	if $(TOP_IR_RUN) TOP_IR_LANE_ACQUISITION=583.3 TOP_IR_LANE_SHIFT=182 TOP_IR_OUT=$(TOP_IR_BUILD)/self_test/ten_times \
+	if $(TOP_IR_RUN) TOP_IR_LANE_ACQUISITION=584.1 TOP_IR_LANE_SHIFT=183.2 TOP_IR_OUT=$(TOP_IR_BUILD)/self_test/ten_times \
 	     $(TOP_IR_OPENROAD) > $(TOP_IR_BUILD)/self_test/ten_times.log 2>&1; then \
 	  echo "top-ir-self-test: FAIL: the check passed the lanes at ten times their power"; exit 1; fi
 	grep '^top-ir: FAIL: .*over the limit' $(TOP_IR_BUILD)/self_test/ten_times.log
