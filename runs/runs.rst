@@ -668,5 +668,15 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - --
      - --
-     - RTL and constraints of d738c2e on lane run 22's views, in run 22's build folder; tree repair -13.9 ps setup at SS; stopped after global route because the lane had failed its sign-off
+     - RTL and constraints of d738c2e on lane run 22's views, in run 22's build folder; tree repair -13.9 ps setup at SS; stopped after global route because the lane had failed its sign-off, later let run through detailed routing and stopped in the ECO stage
+   * - top
+     - 45
+     - GDS, whole sign-off (make signoff of 685924f, on lane run 23)
+     - +3.9
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0
+     - 2,801.8
+     - make: SIGNOFF FAIL on crossings (configuration) and record; with cd01a41 and --record SIGNOFF OPEN (26 pass), then a third run SIGNOFF OPEN (27 pass, open only the 'tool:' rows ir and wells); own drop check fails (2.13% VSS), hold cells 8.64%, flat setup -17.5 ps at SS (func) into the lanes' reset synchronizers
 

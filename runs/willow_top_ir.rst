@@ -273,3 +273,30 @@ Both rails pass the 2.0% share, within 0.03% of the study's 1.51% and
 study had not checked. Sign-off's own drop run, with its point feeds, fell
 from 8.4% and 8.9% to 6.08% and 6.37% in acquisition, and its shift run
 now passes at 1.90% and 1.99%.
+
+Top run 45
+----------
+
+Top run 45 is the top on lane run 23 (RTL of d738c2e). The lane is
+72.144 x 142.02 um (lane run 18: 10,350.6 um2, now 10,245.9 um2), so the
+die is 179.28 um wide against 180.144 um, with the same grid script and
+bump file. ``make top-ir`` at commit f867e18, with the lanes at lane run
+23's figures (58.41 mW and 18.32 mW):
+
+.. code-block:: text
+
+   workload     net   power_mW  drop_mV  drop_%   sink_mV     x_um     y_um  nearest_lane                  nodes  sources  result
+   acquisition  VDD     480.68    13.10   1.871     13.06   160.64     4.58  u_lane7 (over it)            750099      216  pass
+   acquisition  VSS     480.68    14.90   2.129     14.86    18.44     4.56  u_lane6 (over it)            758809      216  FAIL
+   shift        VDD     148.56     4.09   0.585      4.09   160.64     4.58  u_lane7 (over it)            750099      216  pass
+   shift        VSS     148.56     4.62   0.660      4.62    18.44     4.56  u_lane6 (over it)            758809      216  pass
+
+VSS misses the 2.0% share in acquisition. The powers are within 0.2% of
+top run 17's; the worst sinks moved to the south ends of the bottom lanes'
+straps (VSS 8 um south, VDD 6 um west and 2.6 um south), so the rise comes
+from where the narrower lanes' straps now stand against the M8-M9 mesh and
+the bumps. The cause was not analysed further and the grid was not
+changed. Sign-off's own runs, with point feeds: 6.03% and 6.47% in
+acquisition, and 1.89% and 2.03% in shift (top run 17: 1.90% and 1.99%),
+so the shift run now also misses 2.0% on VSS and stands on a 'tool:' row
+of its own.

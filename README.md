@@ -14,7 +14,7 @@ every SRAM are built in.
 
 <img src="doc/images/willow_top_placed.png" alt="Placed top: eight lanes in two columns on the spine, with the channels between rows" width="150">
 
-The placed top of top runs 36 to 43 (one placement): the eight lanes in
+The placed top of top run 45: the eight lanes in
 two columns, the spine between them with the clock control and the sum
 pipeline, the tap capture strip on the west edge and the decision port on
 the east edge.
@@ -56,52 +56,63 @@ supply strap inside it, and routes the nets of any router marker again:
 the three changes that lane run 22's misses (one M4 short, the VSS drop at
 0.437%, one pin at 0.326 ns) called for.
 
-The top is **not rebuilt** on the new lane. Its layout, sign-off and
-figures below are top run 43's, built from commit 5b7225b with the lane
-of lane run 18, so they describe the RTL and constraints before d738c2e
-and are not a hand-off of this commit. Top run 44, the top's flow on lane
-run 22's views in the same build folder, reached global route with no
-overflow, +2.3 ps setup at SS and +1.9 ps hold at FF (both corners loaded),
-and was stopped there, because the lane had failed its sign-off. The design as a whole is
+The top on the new lane is **top run 45** (runs/willow_top_layout.rst,
+Top run 45): the top's part of the same `make -j2 signoff` of 685924f,
+on lane run 23's views, from the floorplan to the GDS (the synthesized top
+was reused by content). Global route had no overflow (-2.0 ps setup at SS
+on the flow constraints, +9.9 ps hold at FF), the router ended with no
+marker, and the ECO, swap and hold stages ran as in top run 43. The make's
+sign-off run failed two checks: crossings, because the configuration still
+listed the lanes' `ring_rst_n` pins, which the port now reaches through
+one gate, as reset synchronizers (an entry of their own since cd01a41),
+and the record (excepted endpoints 5,342 against the 5,294 written ahead
+for the new constraints). With cd01a41's entry, the whole run again with
+`--record` ended in **SIGNOFF OPEN**: 26 checks passed and the two
+'tool:' rows, ir and lvs wells, stayed open. A third whole run, which compares the record, ended
+in **SIGNOFF OPEN** with 27 checks passed and only those two rows open.
+
+Setup passes at every corner: the scan lockup latches read 0 ps, as
+latches do, and the worst flip-flop path +3.9 ps at SS (the core reset
+into `u_lane7`; run 43: +15.0 ps); hold passes by +2.2 ps at FF on tap
+capture to retime (run 43: +4.4 ps). The clock port's registers stand
+within 20.1 ps of their mean arrival (44.45 ps allowed), the worst slew is
+0.315 ns against 0.32 ns, and DRC, equivalence, crossings, gate simulation
+(24 of 24, the new `+disable_take` run among them on both netlists),
+mutants and the sdc check pass. On the final netlists the top scan
+simulation (all 72 chains), the BIST of all 48 SRAMs through the top's ring
+ports, the lane's scan and BIST, the four-state reset check of both levels
+and the well-tap check pass.
+
+**The top misses its drop share.** The project's own drop check (`make
+top-ir`), which stands in for sign-off's point-feed drop row, reads 2.13%
+on VSS in acquisition against the top's 2.0% share (1.87% on VDD; shift
+0.59% and 0.66%), at the south end of `u_lane6`'s straps, where top run 43
+read 1.79% 8 um further north. The lane's outline shrank with the smaller
+synthesized lane of the new RTL (10,245.9 um2, 72.144 x 142.02 um, against
+lane run 18's 10,350.6 um2), which moved the lanes' supply straps, and the
+die's width (179.28 um against 180.14 um), against the top's M8-M9 mesh
+and bumps; the check's powers changed by under 0.2%. The cause was not
+analysed further. A fix lies in the top's grid stage and needs
+the top's flow again; it was not made. The design as a whole is therefore
 **not signed off**, and release 1.0 is not named.
 
-### Top run 43 (RTL before d738c2e)
+The project's figures (`make figures`, runs/figures.rst, top run 45) end
+with 22 rows passed, 2 open on the 'tool:' drop row and **3 failed**: the
+drop at 1.25 times the heavier workload with the levels added, on VSS, by
+the own top check (3.10% against 3%; VDD 2.78% passes); the top's hold
+cells (8.64%, 3,008 cells and 242.1 um2 of 2,801.8 um2, against 8%; run 43:
+7.54%); and flat setup at SS in func, **-17.5 ps** from the top's core
+reset synchronizer into each lane's own core reset synchronizer's first
+stage (`u_lane7`, and -16.4 ps into `u_lane6`). Sign-off of the top alone
+reads that path at the lane pin, through the lane view's arc for `rst_n`
+(bounded there by a maximum delay with no port budget), at +3.9 ps. Flat
+hold passes at +2.2 ps (FF) and +7.0 ps (SS), and flat setup passes in
+shift and capture and at FF. None of the three was mended: each needs the
+top's flow again (the grid, or the tree and its hold repair), or a change
+to how the lane's `rst_n` pin is bounded in its view.
 
-Top run 43 (`make -j2 signoff` from a clean clone of commit 5b7225b with
-an empty build folder, 3 h 29 min 34 s) ended in SIGNOFF OPEN at commit
-059303a's record file, with two rows open, both 'tool:' rows whose own
-stand-in checks pass:
-
-- ir: sign-off's static drop feeds each lane's current into one point per
-  strap and reads 6.08% on VDD and 6.37% on VSS against 2% (the own check
-  `make top-ir`, which spreads it along the straps, passes at 1.51% and
-  1.79%);
-- lvs wells: sign-off's well check takes the lanes' own n-wells as
-  untapped at the top (3,632 listed); the own flat check `make
-  well-taps` finds a tap contact in every n-well of the top's GDS.
-
-`signoff run --release` at commit 059303a on run 43's build ended in
-SIGNOFF PASS for lane run 18 (29 checks) and SIGNOFF FAIL for the top (28
-checks passed; ir and lvs failed), since the release bars take the two
-'tool:' rows as failures.
-
-Setup passed at every corner (+15.0 ps at SS on the tap inputs; the scan
-lockup latches read 0 ps, as latches do) and hold too (+4.4 ps at FF,
-+16.8 ps at SS). The decision port's registers stood 19.2 ps from the
-mean arrival (limit 44.45 ps), and the worst slew was 0.318 ns against
-0.32 ns. DRC, equivalence, gate simulation, mutants, the clocks check and
-the sdc check passed. The top's hold cells were 7.54% of its cell area,
-and flat timing passed in every mode at both corners. On the final
-netlists the top scan simulation (all 72 chains), the BIST of all 48 SRAMs
-through the top's ring ports and the four-state reset check passed, and
-`make handoff` delivered 46 files with the sign-off record. The figures
-passed 25 rows; the two drop rows with sign-off's point feeds were OPEN on
-their 'tool:' row (the own check passed at 2.33% and 2.67%). The scan port
-windows count from each phase's mean arrival at the top's registers
-(Willow-FAL interface, Tester timing).
-
-The figures below come from lane run 22 and top run 43 unless a row names
-another run. Top run 43's rows are of the RTL before d738c2e.
+The figures below come from lane run 23 and top run 45 unless a row names
+another run.
 
 ## Status
 
@@ -118,55 +129,55 @@ reset for two faults found after top run 43. Each figure below names its run.
 | specification, interface, design review | written (doc/); the new clock tree reviewed once (findings 16 to 23), the scan port windows of 5b7225b once (findings 24 to 28); faults 29 to 31 mended at d738c2e |
 | reference model and vectors | done; 23 self-tests pass |
 | RTL | frozen at d652c4a; top changed after freeze (commits 25206c2, 8dbd9b0, 16b24c6; the select: ccd3981, 5a5b8b2); both levels at d738c2e (the lane's start rule, the lanes' ring reset), `OFFSET_LANES` = 4 |
-| lane bench, top bench (16 runs each) | every run passes on the RTL of this commit (CI, and the sign-off run of lane run 22 on its synthesized and final netlists, 24 of 24); the top's runs on netlists were last run in top run 43, on the RTL before d738c2e and without `+disable_take` |
+| lane bench, top bench (16 runs each) | every run passes on the RTL of this commit (CI), and in the sign-off runs of lane run 23 and top run 45 on their synthesized and final netlists (24 of 24 each; the top's `+test=resets +seed=7 +disable_take` run among them) |
 | top internal checks | 12 runs pass (sum gate open whenever used, the 8-cycle pauses after `scan_en` and `scan_fill` changes, `scan_fill` held in function, the lanes' result ports, the compare tree's early choice); in CI |
 | mutants | lane 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 (CI dry run of c9f7356; survivors 19 and 92 break a lane-port rule that the top's ports do not show and the internal checks catch; 29 changes no output, which a proof in CI shows). Without `+disable_take` (b7f9252) control mutant 100, which keeps the lane's `ready_seen` cleared, also survived |
 | coverage (in CI) | lane and top 100% of lines and branches |
 | four-state reset check (Icarus) | both levels pass, with the top's case of both resets at their minimum that reads every lane's ring guard, every lane's STATUS and one decision; it fails on the RTL before d738c2e |
-| lane, clock tree to GDS | lane run 22 (runs/willow_lane_layout.rst, Run 22): the SRAM trunk buffer, the stitch that keeps a synchronizer's first stage off a lockup latch, the slew ECO that routes the lane again, and the hold ECO (LVT to RVT in place); whole sign-off run SIGNOFF FAIL on routing (one M4 short), ir (VSS 0.437%), electrical (one pin at 0.326 ns) and record. Lane run 18, of the RTL before d738c2e, passed |
-| top, clock tree to GDS | not rebuilt on lane run 22 (top run 44 stopped after global route: no overflow, +2.3 ps setup at SS, +1.9 ps hold at FF). RTL before d738c2e: top run 42, rebuilt file for file by top run 43: run 36's tree (the decision port on a copy of its own, 25 ps ahead), global route and routing, the scripted ECO stage of d41d329 (1,115 hold cells given back, 697 delay cells made smaller, the tap inputs repaired from sign-off's FF reference, every net routed again), the swap stage (8 drivers to LVT for slew, 10 cells to LVT for setup, 8 to RVT for hold) and the hold stage of 42ce47a (FF alone, 1 cell to RVT); no router marker |
-| top sign-off run | not run on the RTL of d738c2e. RTL before it: top run 43 (`make -j2 signoff` from a clean clone of 5b7225b): SIGNOFF FAIL on the record check alone (a recorded figure that the new constraints no longer give), 27 checks pass, open the 'tool:' rows ir and wells; at 059303a on the same build: SIGNOFF OPEN, 28 checks pass, open only ir and wells. Top runs 37 to 42 (scan windows from the port edge) were open on sdc as well |
-| hand-off views | none of this commit's RTL. RTL before d738c2e: `make handoff` in top run 43: 46 files and a manifest under build/handoff (GDS, LEF, Liberty for 3 modes x 3 corners, netlists, SPEF for 3 corners, SDC by mode, the sign-off record); also on runs 39, 41 and 42 |
-| scan and BIST netlist simulations | not run on lane run 22's netlists. RTL before d738c2e: in top run 43, on its final netlists: top scan through all 72 chains passes (top chains of 478 and 479 flops); the BIST of all 48 SRAMs through the top's ring ports on the top's and the lanes' final netlists (`make netsim-top-bist`) passes both runs; the lane's scan and BIST, xcheck and the well-tap check pass |
-| flat timing, own figures | not run on the RTL of d738c2e. Before it: top run 43 (runs/figures.rst): 25 pass, 2 open on the 'tool:' drop row, none fails (the same as run 42's); flat setup and hold pass in every mode at both corners; top hold cells 7.54% pass |
-| top drop, own check | RTL before d738c2e: `make top-ir` passes in top run 43 (1.51% VDD, 1.79% VSS in acquisition; 0.47% and 0.55% in shift), as on runs 30, 37 and 42 |
-| `make signoff` from a clean clone | run 22's build folder began empty at 1f87e45 and was stopped in the top's flow (above). Top run 43, commit 5b7225b, ran end to end in 3 h 29 min 34 s and ended `make signoff: not passed: willow_top-acquisition` (its record check). Top run 39 (commit ba35a99, run 37's flow) had repeated run 37 file for file |
-| release 1.0 | not named: the top is not rebuilt on the RTL of d738c2e, and two 'tool:' rows stay open at the top. On the RTL before it, `signoff run --release` at 059303a on run 43's build gave lane SIGNOFF PASS (29 checks) and top SIGNOFF FAIL with 28 checks passed and ir and lvs failed, since the release bars take the two 'tool:' rows as failures |
+| lane, clock tree to GDS | lane run 23 (runs/willow_lane_layout.rst, Run 23): run 22's databases to route repair, then the ECO stage of 685924f (slew buffers halfway to the marked loads, clock buffers past the outer straps moved inside, marker rounds after the second routing), the hold ECO (4 cells to RVT) and the final stage; no router marker. Whole sign-off run SIGNOFF PASS (28 checks, the record compared) |
+| top, clock tree to GDS | top run 45 (runs/willow_top_layout.rst, Top run 45), on lane run 23's views from the floorplan: global route with no overflow (-2.0 ps setup at SS on the flow constraints), no router marker, the ECO stage (860 delay cells made smaller, 41 buffers on long nets, 109 hold buffers, every net routed again), the swap stage (12 drivers to LVT for slew, 12 cells to LVT for setup, 6 to RVT for hold) and the hold stage (270 cells to RVT at FF) |
+| top sign-off run | top run 45: in the make, SIGNOFF FAIL on crossings (the configuration's reset entry named the lane pins) and the record; with cd01a41's crossing entry and `--record`, SIGNOFF OPEN (26 checks pass; open the 'tool:' rows ir and wells); a third whole run, the record compared: SIGNOFF OPEN, 27 checks pass, open only ir and wells. The shift drop run reads 2.03% on VSS with the same point feeds and stands on a 'tool:' row of its own |
+| hand-off views | HANDOFF_ROW |
+| scan and BIST netlist simulations | top run 45, on the final netlists: top scan through all 72 chains passes (top chains of 478 and 479 flops); the BIST of all 48 SRAMs through the top's ring ports passes both runs; the lane's scan and BIST, xcheck of both levels and the well-tap check pass |
+| flat timing, own figures | top run 45 (runs/figures.rst): 22 pass, 2 open on the 'tool:' drop row, **3 fail**: flat setup at SS in func (-17.5 ps into the lanes' core reset synchronizers), the top's hold cells (8.64%), and the drop at 1.25 times on VSS by the own check (3.10%) |
+| top drop, own check | **fails** in top run 45: 2.13% on VSS in acquisition against 2.0% (VDD 1.87%; shift 0.59% and 0.66%). Top run 43 passed at 1.51% and 1.79% |
+| `make signoff` from a clean clone | not run on this commit. Lane run 23 and top run 45 are one `make -j2 signoff` of 685924f on a copy of lane run 22's build folder, which began empty at 1f87e45; it ended `make signoff: not passed: figures handoff top-ir willow_lane-acquisition willow_top-acquisition willow_top-shift` (the lane's and the top's record and crossings, renewed and mended after it as above; the hand-off step stopped on a folder emptied by the shift run's second run). Top run 43 (5b7225b, the RTL before d738c2e) ran end to end from a clean clone in 3 h 29 min 34 s |
+| release 1.0 | not named: the top misses its drop share by the own check, its hold cell share and flat setup, and two 'tool:' rows stay open at the top |
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, lane | 889 ps | setup +34.5 ps, hold +4.3 ps over 3 modes x 3 corners (run 18: +27.4 ps, +2.0 ps) | lane sign-off, run 22 |
-| lane insertion delay | recorded | not measured on run 22 (the figures run needs the top); 286.1 ps mean register arrival at the tree stage; run 18: 241.5 ps at SS, 147.1 ps at FF | lane run 22 tree report; runs/figures.rst, lane run 18 |
-| SRAM clock lead | about 40 ps ahead of the register mean | 12.2 to 18.5 ps ahead at the tree stage (routed lead not measured); run 18: 16 ps late | lane run 22 |
-| hold buffers, lane | under 8% of cell area | 1,540 cells named hold* in the final netlist, area not measured (run 18: 1,138 cells, 83.0 um2, 2.1%) | lane run 22 |
-| SLVT share, lane | at most 25% of cells | 13.0% (3,609 of 27,759) | lane run 22, final netlist |
-| lane utilization | 52% at floorplan | 51.98% at floorplan (floorplan unchanged) | lane run 18 |
-| lane static drop, acquisition | 0.4% share | **fails**: VSS 0.437% at `hold1385`, VDD passes (run 18: 0.35% on both) | lane sign-off, run 22 |
-| lane static drop, shift | 0.4% share | passes (power 18.3 mW) | lane shift sign-off, run 22 |
-| lane slew | Liberty 320 ps | **fails** on one pin, `place801/A` at 326.4 ps | lane sign-off, run 22 |
-| lane power, acquisition | - | 58.4 mW with six SRAMs at 1.6 mW | lane sign-off, run 22 |
+| core clock, lane | 889 ps | setup +32.7 ps, hold +4.4 ps over 3 modes x 3 corners (run 18: +27.4 ps, +2.0 ps) | lane sign-off, run 23 |
+| lane insertion delay | recorded | 240.0 ps mean at SS (99.2 to 289.5 ps over 3,475 registers), 145.5 ps at FF | runs/figures.rst, lane run 23 |
+| SRAM clock lead | about 40 ps ahead of the register mean | 12.2 to 18.5 ps ahead at the tree stage of run 22 (routed lead not measured); run 18: 16 ps late | lane run 22 tree report (run 23 shares its tree) |
+| hold buffers, lane | under 8% of cell area | 2.90% (1,540 cells, 112.3 of 3,868.9 um2) | runs/figures.rst, lane run 23 |
+| SLVT share, lane | at most 25% of cells | 13.0% (3,609 of 27,759) | runs/figures.rst, lane run 23 |
+| lane utilization | 52% at floorplan | 52.04% at floorplan, 57.39% final | runs/figures.rst, lane run 23 |
+| lane static drop, acquisition | 0.4% share | 0.353% VSS, 0.352% VDD (pass; run 22: VSS 0.437%) | lane sign-off, run 23 |
+| lane static drop, shift | 0.4% share | 0.086% VSS, 0.085% VDD (power 18.3 mW) | lane shift sign-off, run 23 |
+| lane slew | Liberty 320 ps | passes, 305.3 ps at worst (`_26627_/A1`) | lane sign-off, run 23 |
+| lane power, acquisition | - | 58.4 mW with six SRAMs at 1.6 mW | lane sign-off, run 23 |
 | accumulate cycles (lane) | 8,200 | 8,196 | lane bench, test=workload |
 | search cycles (lane) | 16,400 | 16,392 | lane bench, test=workload |
 | acquisition cycles (top) | 24,640 | 24,600 | top bench, test=workload (commit 5a5b8b2) |
-| decision latency | 11 cycles | 9 cycles (RTL and final netlists) | runs/figures.rst, top run 43 |
-| lane size | about 24,000 cells | 26,120 synthesized, 27,759 final | lane run 22 |
-| top size | about 13,000 cells | 10,647 synthesized, 17,126 final (logic cells) | top run 43 |
-| core clock, top | 889 ps | setup passes at every corner (+15.0 ps at SS on the tap inputs, lockup latches at 0 ps; +29.6 ps at FF); hold passes (+4.4 ps at FF in every mode, +16.8 ps at SS) | top sign-off, top run 43 |
-| scan ports in shift | window from each phase's mean arrival (doc/interface.rst, Tester timing); sign-off's port rule | sdc passes; worst scan port slacks: scan_in setup +263.2 ps at SS, scan_out hold +64.9 ps at FF, scan_phase hold +61.1 ps at FF; flat timing by phase: scan_in setup +133.0 ps at SS, scan_out hold +80.3 ps at FF | top sign-off, top run 43; flat timing on run 42's database, the same layout |
-| top insertion delay | balanced to the lanes | top registers 594.0 ps mean at SS (58.8 to 662.1 ps), lane clock pins 330.9 to 354.1 ps | runs/figures.rst, top run 43 |
-| clocks (port registers, clock slew) | sign-off's clocks check | passes; decision port registers within 19.2 ps of the mean at SS (44.45 ps allowed; run 31: 48.4 ps) | top sign-off, top run 43 |
-| lane clock skew at the top | 30 ps | 23.3 ps over the eight lanes at SS, 19.3 ps at FF (pass); lanes within -21.6 ps of the top's mean at SS and -11.0 ps at FF (pass) | runs/figures.rst, top run 43 |
-| hold buffers, top | under 8% of cell area | 2,535 cells, 210.1 um2, 7.54% of 2,786.2 um2 (pass; run 37: 8.33%, run 38: 7.86%) | runs/figures.rst, top run 43 |
-| SLVT share, top | at most 25% of cells | 0% | top run 43 |
-| top slew | Liberty 320 ps | passes, 318.1 ps at worst at SS (the net of place2610) | top sign-off, top run 43 |
-| top static drop, acquisition | 2.0% share | own check 1.51% VDD, 1.79% VSS (pass); sign-off 6.08%/6.37% with point feeds (tool row) | make top-ir and top sign-off, top run 43 |
-| top static drop, shift | 2.0% share | own check 0.47% VDD, 0.55% VSS; sign-off passes at 152.6 mW over the fill window | make top-ir and top shift sign-off, top run 43 |
-| drop at 1.25 times the heavier workload, levels added | 3% per rail | 2.33% VDD, 2.67% VSS with the own top check (pass); 8.05%/8.41% with sign-off's point feeds (open, tool row) | runs/figures.rst, top run 43 |
-| flat timing across the hierarchy | 0 ps | setup and hold pass in every mode at both corners: setup 0.0 ps at SS (the lockup latches), +29.6 ps at FF; hold +0.7 ps (func) and +2.2 ps (capture) at FF on `tap_data[504]`, +16.8 ps at SS; every unconstrained endpoint listed with its reason (run 41: hold -3.6 ps at FF on `dec_ready`; run 37: -3.0 ps on three tap inputs) | runs/figures.rst, top run 43 |
-| top power, acquisition | - | 481.0 mW, lanes at 58.3 mW each | top sign-off, top run 43 |
-| top die | about 180 x 610 um; outline goal 110,897 um2 | 180.144 x 615.600 um, 110,896.6 um2 | doc/plan.rst, Die outline; top sign-off |
+| decision latency | 11 cycles | 9 cycles (RTL and final netlists) | runs/figures.rst, top run 45 |
+| lane size | about 24,000 cells | 26,120 synthesized, 27,759 final | lane run 23 |
+| top size | about 13,000 cells | 10,610 synthesized, 17,516 final (logic cells) | top run 45 |
+| core clock, top | 889 ps | setup passes at every corner (lockup latches at 0 ps; worst flip-flop path +3.9 ps at SS, the core reset into `u_lane7`; +63.1 ps at FF); hold passes (+2.2 ps at FF, +7.0 ps at SS) | top sign-off, top run 45 |
+| scan ports in shift | window from each phase's mean arrival (doc/interface.rst, Tester timing); sign-off's port rule | sdc passes (30 of 30) | top sign-off, top run 45 |
+| top insertion delay | balanced to the lanes | top registers 587.8 ps mean at SS (94.3 to 673.2 ps), lane clock pins 322.1 to 328.2 ps | runs/figures.rst, top run 45 |
+| clocks (port registers, clock slew) | sign-off's clocks check | passes (21 of 21); decision port registers within 20.1 ps of the mean at SS (44.45 ps allowed) | top sign-off, top run 45 |
+| lane clock skew at the top | 30 ps | 6.1 ps over the eight lanes at SS, 5.0 ps at FF (pass); lanes within -25.7 ps of the top's mean at SS and -10.4 ps at FF (pass) | runs/figures.rst, top run 45 |
+| hold buffers, top | under 8% of cell area | **fails**: 3,008 cells, 242.1 um2, 8.64% of 2,801.8 um2 (run 43: 7.54%) | runs/figures.rst, top run 45 |
+| SLVT share, top | at most 25% of cells | 0% | top run 45 |
+| top slew | Liberty 320 ps | passes, 314.6 ps at worst at SS (`u_lane_sum.pair_score[1][114]/D`) | top sign-off, top run 45 |
+| top static drop, acquisition | 2.0% share | **fails** by the own check: 2.13% VSS (VDD 1.87% passes); sign-off 6.03%/6.47% with point feeds (tool row) | make top-ir and top sign-off, top run 45 |
+| top static drop, shift | 2.0% share | own check 0.59% VDD, 0.66% VSS (pass); sign-off 2.03% VSS with point feeds at 153.4 mW (tool row) | make top-ir and top shift sign-off, top run 45 |
+| drop at 1.25 times the heavier workload, levels added | 3% per rail | **fails** on VSS with the own top check: 3.10% (VDD 2.78% passes); 7.98%/8.53% with sign-off's point feeds (open, tool row) | runs/figures.rst, top run 45 |
+| flat timing across the hierarchy | 0 ps | **fails** setup at SS in func: -17.5 ps into `u_lane7`'s core reset synchronizer, -16.4 ps into `u_lane6`'s; setup passes in shift and capture and at FF (+63.1 ps); hold passes (+2.2 ps at FF, +7.0 ps at SS) | runs/figures.rst, top run 45 |
+| top power, acquisition | - | 482.0 mW, lanes at 58.4 mW each | top sign-off, top run 45 |
+| top die | about 180 x 610 um; outline goal 110,897 um2 | 179.28 x 615.60 um, 110,364.8 um2 (the narrower lane; goals pass) | top sign-off, top run 45 |
 
 ## Using the repository
 
@@ -225,10 +236,21 @@ not).
 
 ## Open items and known weaknesses
 
-- The top is not rebuilt on the RTL of d738c2e and lane run 22: its
-  layout, sign-off, netlist simulations, hand-off views and figures are of
-  the RTL before that commit (top run 43). The rebuild is the next step,
-  about two and a half hours of `make -j2 signoff` after the lane.
+- Top run 45 misses three targets, none mended: the top's drop share by
+  the own check (2.13% VSS against 2.0%; 3.10% against 3% with the levels
+  added at 1.25 times), the top's hold cell share (8.64% against 8%), and
+  flat setup at SS in func (-17.5 ps from the top's core reset
+  synchronizer into the lanes' own core reset synchronizers, which the
+  top alone reads at +3.9 ps through the lane view's `rst_n` arc). The
+  drop follows the narrower lane's straps against the top's mesh; the
+  reset path's first stage is clocked early in the lane, which its view's
+  maximum-delay bound does not carry. A late first stage there delays one
+  lane's reset release by a cycle; this was reasoned, not simulated. Each
+  needs the top's flow again, or the lane view's bound on `rst_n`.
+- `make signoff` has not run from a clean clone on this commit; lane run
+  23 and top run 45 ran in a copy of lane run 22's build folder, and the
+  lane's and the top's sign-off were run again by hand after the make, as
+  the status table says.
 - The lane's hold ECO keeps 10 ps on paths from an input, because its own
   session reads those paths against another port reference than sign-off
   in shift and capture (+6.6 ps against -0.8 ps on the same path in lane
@@ -260,9 +282,9 @@ not).
   +61.1 ps, which bounds the test controller's hold time and skew. The
   windows count from the register that `at_mean_arrival` picks, which
   moves with every clock tree.
-- Margins are small: setup +15.0 ps at SS on the tap inputs, hold +4.4 ps
-  at FF on tap capture to retime paths, flat hold +0.7 ps at FF, slew
-  1.9 ps under the limit on the net of `place2610`.
+- Margins are small: top setup +3.9 ps at SS on flip-flops, top hold
+  +2.2 ps at FF on tap capture to retime, top slew 5.4 ps under the limit,
+  lane hold +4.4 ps at FF.
 - The port budgets count from the register that `at_mean_arrival` picks,
   and the pick depends on the corners loaded. With both corners loaded,
   each run's global route stage picked another register (runs 33 to 36:
@@ -272,12 +294,11 @@ not).
   The ECO stage, on the routed wires, gave 975 of them back in run 36.
   Since commit d41d329 the ECO stage repairs the tap inputs from the
   register that sign-off picks at FF alone.
-- Flat hold passes by 0.7 ps at FF (func) on `tap_data[504]`: flat timing
-  counts the port budgets from the mean over every register, the lanes'
-  included, about 8 ps earlier at FF than the top's own reference, and the
-  ECO stage keeps the tap inputs and `dec_ready` 8.5 ps above sign-off's
-  FF reading to cover it (runs 37, 38 and 41 missed by 3.0, 1.3 and
-  3.6 ps).
+- Flat timing counts the port budgets from the mean over every register,
+  the lanes' included, earlier at FF than the top's own reference; the ECO
+  stage keeps the tap inputs and `dec_ready` 8.5 ps above sign-off's FF
+  reading to cover it (runs 37, 38 and 41 missed by 3.0, 1.3 and 3.6 ps).
+  Top run 45's flat hold is +2.2 ps at FF.
 - In the flow's capture and shift sessions, which read the lane's capture
   and shift views, 9 `ring_out_data` ports read -110.3 ps against their
   one-cycle bound: those views' clk-to-`ring_out_data` arcs (398 ps)
@@ -285,12 +306,13 @@ not).
   times every mode with the lane's func view, and flat timing reads those
   ports inside its worst figure, so this is not counted as a miss.
 - Sign-off's own drop check feeds each lane's current at one point per
-  strap and reads 6.08%/6.38% on the 6.25 um M8-M9 mesh (a 'tool:' row).
-  The project's own check (`make top-ir`) spreads the current along the
-  straps and passes at 1.51% and 1.79%. Its top-cell powers (13.4 mW in
-  acquisition, 2.0 mW in shift) are estimates.
+  strap and reads 6.03%/6.47% in acquisition and 2.03% on VSS in shift
+  on the 6.25 um M8-M9 mesh ('tool:' rows). The project's own check (`make
+  top-ir`) spreads the current along the straps: in top run 45 it passes
+  shift and VDD, and fails VSS in acquisition (2.13%, above). Its top-cell
+  powers (13.4 mW in acquisition, 2.0 mW in shift) are estimates.
 - Sign-off's well check takes the lanes' own n-wells as untapped at the top
-  (3,632 listed, the same on top runs 16 to 25). It stands as a 'tool:'
+  (3,656 listed in top run 45, 3,632 on top runs 16 to 43). It stands as a 'tool:'
   row; the own flat check (`make well-taps`) finds a tap contact in every
   n-well of the top's GDS.
 - The lane's timing views (its Liberty for the top and the hand-off) are
@@ -298,17 +320,13 @@ not).
   port references are picked without the routed wires; the lane's hand-off
   SDC reads sign-off's extraction first. The view script was left as it
   is, because the top's stages hash it.
-- Top run 43 was the first clean `make signoff` on the flow of runs 42
-  and 43; runs 38, 41 and 42 were built on run 36's routed database in
-  build folders of their own, with their sign-off, netlist simulations,
-  hand-off views and figures run in steps. The xcheck harness lists Icarus's
-  message about the compare tree's unused node 0 (`pick_left[0]`,
-  `pick_right[0]`, `take_right[0]`): driving that element in the RTL
-  changed the synthesized netlist (10,822 cells against 10,647), so the
-  RTL stays as these runs were built.
-- The swap stage's slew step also swapped seven input buffers that drive
-  lane pins (276 to 425 ps of slew); lane pins state no slew limit, so
-  this only costs leakage.
+- The xcheck harness lists Icarus's message about the compare tree's
+  unused node 0 (`pick_left[0]`, `pick_right[0]`, `take_right[0]`):
+  driving that element in the RTL changed the synthesized netlist, so the
+  RTL stays as it was built.
+- The swap stage's slew step also swaps input buffers that drive lane
+  pins (nine of its twelve drivers in top run 45); lane pins state no slew
+  limit, so this only costs leakage.
 - The ring registers, behind the ring clock mux, are not among the
   balanced groups (review finding 20): 71 registers sit about 54 ps after
   the mean at the tree stage.
@@ -319,8 +337,8 @@ not).
   package is an input of the signed-off lane.
 - The lane's SRAM clock branch (gate, trunk buffer, column buffer, SRAM
   buffer) leads the register mean by 12 to 18 ps at the tree stage of lane
-  runs 20 to 22, short of the planned 40 ps. The routed lead of run 22 was
-  not measured, because the figures run needs the top.
+  runs 20 to 23, short of the planned 40 ps. The routed lead was not
+  measured.
 - The lane's shift and capture timing views have no arcs behind its clock
   gates, because OpenSTA passes no edge through an ICG whose SE is held.
 - Top mutant survivors 19 and 92 break a lane-port rule that the top's
