@@ -914,9 +914,51 @@ needed; runs/willow_lane_layout.rst, Runs 19 and 20).
        both corners.
 
 Each test above fails on the design before d738c2e and passes on it. Lane
-run 22, the lane on the mended RTL, passes every slack check in sign-off
-(setup +34.5 ps, hold +4.3 ps) but fails routing, drop, slew and record
-(runs/willow_lane_layout.rst, Run 22), and the top is not rebuilt on it,
-so faults 29 to 31 are mended in the RTL and constraints but not yet in a
-signed-off layout.
+run 23, the lane on the mended RTL, is signed off (SIGNOFF PASS, 28
+checks; runs/willow_lane_layout.rst, Run 23). Top run 45, the top on that
+lane, ends its sign-off in SIGNOFF OPEN on the two 'tool:' rows alone, so
+the mended constraints (fault 31) are met at both corners, and gate
+simulation runs the top bench's ``+disable_take`` run on both netlists
+(fault 29). The top's own drop check, its hold cell share and flat setup
+at SS miss on that layout (below).
 
+Misses of the top on the mended RTL
+-----------------------------------
+
+Found in top run 45's figures and own drop check (runs/willow_top_layout.rst,
+Top run 45); none is mended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 14 40
+
+   * - #
+     - finding
+     - severity
+     - state
+   * - 32
+     - Flat setup at SS in func is -17.5 ps from the top's core reset
+       synchronizer into each lane's own core reset synchronizer's first
+       stage (``u_lane7``; -16.4 ps into ``u_lane6``). The lane's view
+       bounds ``rst_n`` by a maximum delay with no port budget, so the top
+       alone reads the path at +3.9 ps. A late first stage delays that
+       lane's release of the core reset by one cycle; the top starts no
+       acquisition until every lane reports ready, so no fault is expected,
+       but this was reasoned, not simulated.
+     - minor
+     - open: a budget for ``rst_n`` in the lane's view, or the tree of the
+       top's reset synchronizer, and the top's flow again
+   * - 33
+     - The top's own drop check reads 2.13% on VSS in acquisition against
+       the 2.0% share (3.10% against 3% with the levels added at 1.25
+       times), at the south end of ``u_lane6``'s straps. The narrower
+       lane of the new RTL moved the lanes' straps and the die against
+       the top's M8-M9 mesh and bumps.
+     - serious
+     - open: the top's grid stage and the top's flow again
+   * - 34
+     - The top's hold cells are 8.64% of its cell area (3,008 cells)
+       against 8%; tree and global route repair added 715 and 1,523 hold
+       buffers.
+     - minor
+     - open: the hold repair's margins, and the top's flow again

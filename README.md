@@ -74,8 +74,8 @@ in **SIGNOFF OPEN** with 27 checks passed and only those two rows open.
 Setup passes at every corner: the scan lockup latches read 0 ps, as
 latches do, and the worst flip-flop path +3.9 ps at SS (the core reset
 into `u_lane7`; run 43: +15.0 ps); hold passes by +2.2 ps at FF on tap
-capture to retime (run 43: +4.4 ps). The clock port's registers stand
-within 20.1 ps of their mean arrival (44.45 ps allowed), the worst slew is
+capture to retime (run 43: +4.4 ps). The decision port's 43 registers
+stand within 20.1 ps of their mean arrival (44.45 ps allowed), the worst slew is
 0.315 ns against 0.32 ns, and DRC, equivalence, crossings, gate simulation
 (24 of 24, the new `+disable_take` run among them on both netlists),
 mutants and the sdc check pass. On the final netlists the top scan
@@ -112,7 +112,12 @@ top's flow again (the grid, or the tree and its hold repair), or a change
 to how the lane's `rst_n` pin is bounded in its view.
 
 The figures below come from lane run 23 and top run 45 unless a row names
-another run.
+another run: their layouts are of commit 685924f's flow, their sign-off
+runs at 65de812 (lane) and f867e18 (top, with the crossing entry of
+cd01a41), and the
+own drop check and the shift drop run of f867e18 (the lanes at lane run
+23's powers). The figures run and the netlist simulations ran in the make
+of 685924f.
 
 ## Status
 
@@ -126,7 +131,7 @@ reset for two faults found after top run 43. Each figure below names its run.
 
 | item | state |
 |---|---|
-| specification, interface, design review | written (doc/); the new clock tree reviewed once (findings 16 to 23), the scan port windows of 5b7225b once (findings 24 to 28); faults 29 to 31 mended at d738c2e |
+| specification, interface, design review | written (doc/); the new clock tree reviewed once (findings 16 to 23), the scan port windows of 5b7225b once (findings 24 to 28); faults 29 to 31 mended at d738c2e; top run 45's misses listed as findings 32 to 34 |
 | reference model and vectors | done; 23 self-tests pass |
 | RTL | frozen at d652c4a; top changed after freeze (commits 25206c2, 8dbd9b0, 16b24c6; the select: ccd3981, 5a5b8b2); both levels at d738c2e (the lane's start rule, the lanes' ring reset), `OFFSET_LANES` = 4 |
 | lane bench, top bench (16 runs each) | every run passes on the RTL of this commit (CI), and in the sign-off runs of lane run 23 and top run 45 on their synthesized and final netlists (24 of 24 each; the top's `+test=resets +seed=7 +disable_take` run among them) |
