@@ -114,10 +114,10 @@ to how the lane's `rst_n` pin is bounded in its view.
 The figures below come from lane run 23 and top run 45 unless a row names
 another run: their layouts are of commit 685924f's flow, their sign-off
 runs at 65de812 (lane) and f867e18 (top, with the crossing entry of
-cd01a41), and the
-own drop check and the shift drop run of f867e18 (the lanes at lane run
-23's powers). The figures run and the netlist simulations ran in the make
-of 685924f.
+cd01a41). The netlist simulations, the own drop check and the figures ran
+in the same make, whose checkout had moved to f867e18 before the drop
+check (the lanes at lane run 23's powers); the shift drop run is of
+f867e18 too.
 
 ## Status
 
@@ -142,7 +142,7 @@ reset for two faults found after top run 43. Each figure below names its run.
 | lane, clock tree to GDS | lane run 23 (runs/willow_lane_layout.rst, Run 23): run 22's databases to route repair, then the ECO stage of 685924f (slew buffers halfway to the marked loads, clock buffers past the outer straps moved inside, marker rounds after the second routing), the hold ECO (4 cells to RVT) and the final stage; no router marker. Whole sign-off run SIGNOFF PASS (28 checks, the record compared) |
 | top, clock tree to GDS | top run 45 (runs/willow_top_layout.rst, Top run 45), on lane run 23's views from the floorplan: global route with no overflow (-2.0 ps setup at SS on the flow constraints), no router marker, the ECO stage (860 delay cells made smaller, 41 buffers on long nets, 109 hold buffers, every net routed again), the swap stage (12 drivers to LVT for slew, 12 cells to LVT for setup, 6 to RVT for hold) and the hold stage (270 cells to RVT at FF) |
 | top sign-off run | top run 45: in the make, SIGNOFF FAIL on crossings (the configuration's reset entry named the lane pins) and the record; with cd01a41's crossing entry and `--record`, SIGNOFF OPEN (26 checks pass; open the 'tool:' rows ir and wells); a third whole run, the record compared: SIGNOFF OPEN, 27 checks pass, open only ir and wells. The shift drop run reads 2.03% on VSS with the same point feeds and stands on a 'tool:' row of its own |
-| hand-off views | HANDOFF_ROW |
+| hand-off views | top run 45: `make handoff`, run again after the third top sign-off run (the make's own hand-off step had stopped on the shift folder being rewritten): 46 files and a manifest under build/handoff (GDS, LEF, Liberty for 3 modes x 3 corners, netlists, SPEF for 3 corners, SDC by mode, the sign-off record: lane PASS, top OPEN) |
 | scan and BIST netlist simulations | top run 45, on the final netlists: top scan through all 72 chains passes (top chains of 478 and 479 flops); the BIST of all 48 SRAMs through the top's ring ports passes both runs; the lane's scan and BIST, xcheck of both levels and the well-tap check pass |
 | flat timing, own figures | top run 45 (runs/figures.rst): 22 pass, 2 open on the 'tool:' drop row, **3 fail**: flat setup at SS in func (-17.5 ps into the lanes' core reset synchronizers), the top's hold cells (8.64%), and the drop at 1.25 times on VSS by the own check (3.10%) |
 | top drop, own check | **fails** in top run 45: 2.13% on VSS in acquisition against 2.0% (VDD 1.87%; shift 0.59% and 0.66%). Top run 43 passed at 1.51% and 1.79% |
