@@ -205,11 +205,12 @@ read_slang, OpenROAD and OpenROAD-flow-scripts with the asap7 platform in
 
 build/ holds every result; a stage reruns when the content of its inputs
 changes. CI runs `.ci/run`, which checks the tools and calls `make ci`. The
-last landed CI run took 991 s. Dry runs took 1,104 s for commit be827ef,
+last landed CI run took 1,668 s. Dry runs took 1,104 s for commit be827ef,
 1,081 s for commit d41d329, 1,050 s for commit ee34a62, 1,224 s for
 commit 5b7225b and 1,027 s for commit 1732f05 (13 steps pass), each beside a routing or sign-off run;
 with the port timing step (14 steps), 1,681 s for b7f9252 and 1,704 s for c9f7356 beside flow runs, and
-1,625 s for 3d647f5 alone;
+1,625 s for 3d647f5 alone, 1,574 s for 65de812 and 1,808 s for f867e18
+beside sign-off runs;
 the dry run of f41f6b6 failed its xcheck step on Icarus's message about
 the compare tree's unused node 0 (Open items) (runs/ci_time.rst has the
 steps of earlier runs). CI does not route. `make -j2 signoff` does: run
