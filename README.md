@@ -333,6 +333,9 @@ not).
 - The swap stage's slew step also swaps input buffers that drive lane
   pins (nine of its twelve drivers in top run 45); lane pins state no slew
   limit, so this only costs leakage.
+- flow/willow_top/eco_setup.tcl is a trial stage that no make target
+  runs (trial 32a, on top run 31's databases at commit 9b4357f; Top runs
+  from clock tree to GDS); it stays for that record.
 - The ring registers, behind the ring clock mux, are not among the
   balanced groups (review finding 20): 71 registers sit about 54 ps after
   the mean at the tree stage.
