@@ -25,6 +25,17 @@ if {$routed} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(LANE_SDC_DIR)/$mode.sdc
+# The lane takes rst_n into a synchronizer, and its own constraints bound it
+# as an asynchronous input; the top drives it from a register on clk and
+# times it against this view as a synchronous input. Each arc of the model
+# is a single figure, taken at the transition that the port has here.
+# Written with no input transition, the view allowed 21.7 ps less through
+# lane 7's input buffer than flat timing read in top run 45 (-17.5 ps flat
+# against +3.9 ps at the top alone). rst_n is therefore timed at
+# rst_n_transition, and the view gives its pin that figure as a limit,
+# which the top's repair and sign-off keep.
+set rst_n_transition 60
+set_input_transition $rst_n_transition [get_ports rst_n]
 source $platform/setRC.tcl
 if {$routed} {
   set_propagated_clock [all_clocks]
@@ -35,7 +46,24 @@ if {$routed} {
 
 # VIEWS
 set view_name willow_lane_${mode}_[dict get {SS slow FF fast TT typical} $corner]
-write_timing_model -library_name $view_name -cell_name willow_lane $::env(VIEWS_DIR)/$view_name.lib
+set lib_path $::env(VIEWS_DIR)/$view_name.lib
+write_timing_model -library_name $view_name -cell_name willow_lane $lib_path
+set channel [open $lib_path]
+set text [read $channel]
+close $channel
+if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+  error "views: $lib_path does not count time in ps"
+}
+set pin_header "pin(\"rst_n\") \{\n      direction : input;\n"
+set at [string first $pin_header $text]
+if {$at < 0 || [string first $pin_header $text [expr {$at + 1}]] >= 0} {
+  error "views: $lib_path has no single rst_n pin header to take its limit"
+}
+set at [expr {$at + [string length $pin_header]}]
+set text "[string range $text 0 [expr {$at - 1}]]      max_transition : $rst_n_transition;\n[string range $text $at end]"
+set channel [open $lib_path w]
+puts -nonewline $channel $text
+close $channel
 if {$corner eq "SS" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/willow_lane.lef
 }

@@ -60,6 +60,55 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 
+# TAP HOLD
+# Sign-off times FF alone, and counts the tap budgets from the register
+# nearest the FF mean; this session, with both corners, counts them from
+# the register nearest the mean at both. On top run 38's final database
+# this session read the taps 4.6 ps above sign-off's FF session
+# (tap_valid[3]: +11.0 ps here, +6.5 ps at FF alone; the references'
+# early arrivals at FF 315.9 and 311.3 ps). Flat timing counts them from
+# the mean over every register, the lanes' included, another 7.8 ps lower
+# (tap_valid[3] at -1.3 ps, tap_data[567] at -0.5 ps; reference at
+# 303.6 ps). Hold repair here therefore counts the taps' minimum input
+# delay lower by the two references' difference in early arrival at FF,
+# plus what a tap path needs at FF alone beyond the repair margin of 5 ps
+# (tap_hold_ff), so that flat timing reads about 0.5 ps or more. The FF
+# mean is measured as sign-off measures it; a first version that compared
+# the references' mean arrivals took a latch's falling edge and repaired
+# the taps 19.9 ps lower (run 40, stopped at its routing).
+set tap_hold_ff 8.5
+set core_reference {}
+foreach key [array names ::clock_arrival::chosen clk,*] {
+  set core_pin $::clock_arrival::chosen($key)
+  set core_reference [list -clock clk -reference_pin $core_pin]
+}
+if {![llength $core_reference]} {
+  error "eco: no reference register of clk chosen by the constraints"
+}
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+if {![dict exists $clock_means fast]} {
+  error "eco: no fast arrival of clk at its registers"
+}
+set fast_mean [dict get $clock_means fast]
+set fast_pin ""
+set fast_off 1e9
+dict for {pin corners} $clock_pins {
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $rising clk fast]} continue
+  set off [expr {abs([dict get $rising clk fast] - $fast_mean)}]
+  if {$off < $fast_off} {
+    set fast_off $off
+    set fast_pin $pin
+  }
+}
+if {$fast_pin eq ""} {
+  error "eco: no register of clk nearest the FF mean"
+}
+set reference_gap [expr {[get_property $core_pin arrival_min_rise] - [get_property $fast_pin arrival_min_rise]}]
+set tap_hold_extra [expr {max(0.0, $tap_hold_ff - 5 + $reference_gap)}]
+puts [format "eco: tap hold counted from %s; FF alone from %s, %.1f ps earlier at FF; taps repaired %.1f ps lower" \
+  [get_full_name $core_pin] [get_full_name $fast_pin] $reference_gap $tap_hold_extra]
+
 # TAP HOLD CELLS
 # The tap inputs take their hold cells at the tree stage and at global
 # route, on estimated wires, with 10 ps of margin. On top run 25's routed
@@ -67,15 +116,20 @@ foreach inst [$block getInsts] {
 # read 16.9 ps more hold slack at FF on the extracted wires than on the
 # global routes (median; 4.1 ps at the tenth percentile, 26.9 ps at the
 # ninetieth), 28.2 ps in all at the median, while their setup at SS stayed
-# within 1 ps at the median. 2,039 of run 25's 3,248 hold cells sat on the
-# tap inputs (9.86% of the cell area against 8%). A tap path now gives back
-# its hold cells, one at a time, while its hold slack on this extraction
-# stays tap_hold_keep ps above the repair margin of 5 ps below; removing one
-# costs its delay at FF (about 11 ps for a BUFx2) and 1 ps for the longer
-# wire. On run 25's routed database this removes 482 cells with 10 ps kept,
-# 592 with 5 ps and 655 with 3 ps. Hold repair then runs on the result as
-# before.
-set tap_hold_keep 5
+# within 1 ps at the median. A tap path gives back its hold cells, one at a
+# time, while its hold slack on this extraction stays tap_hold_keep ps
+# above the margin to which the taps are repaired below (5 ps and
+# tap_hold_extra); removing one costs its delay at FF (about 11 ps for a
+# BUFx2) and 1 ps for the longer wire. Top run 45 kept 5 ps above the 5 ps
+# margin alone: it gave back 307 cells, and sign-off then read the taps'
+# hold at FF at 14.2 ps and more (median 19.2 ps), with 1,656 hold cells on
+# the 776 tap paths, 8.64% of the top's cell area against 8%.
+# The tree stage's first repair pass puts HB4xp67 delay cells on some tap
+# paths, which setup repair at global route makes BUFx4 (274 in top run
+# 45). A BUFx4 that stays is made the BUFx2 of the hold repair, which takes
+# 0.029 um2 less and at least as much delay; setup repair below mends a
+# tap that this takes under its margin.
+set tap_hold_keep 2
 proc tap_chain {bterm} {
   set chain {}
   set net [$bterm getNet]
@@ -102,7 +156,7 @@ foreach bterm [$block getBTerms] {
   if {$endpoint eq ""} continue
   # Database names carry their brackets escaped, as get_pins takes them.
   set slack [get_property [get_pins "[[$endpoint getInst] getName]/[[$endpoint getMTerm] getName]"] slack_min]
-  set budget [expr {$slack - 5 - $tap_hold_keep}]
+  set budget [expr {$slack - 5 - $tap_hold_extra - $tap_hold_keep}]
   foreach inst $chain {
     if {![string match hold* [$inst getName]]} continue
     set delay [expr {[get_property [get_pins [$inst getName]/Y] arrival_min_rise] - [get_property [get_pins [$inst getName]/A] arrival_min_rise]}]
@@ -135,6 +189,18 @@ if {[llength [$block getInsts]] != $cells_before - [llength $tap_removed]} {
   error "eco: removing [llength $tap_removed] tap hold cells took [expr {$cells_before - [llength [$block getInsts]]}] cells"
 }
 puts "eco: [llength $tap_removed] tap hold cells removed"
+set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+if {$hold_buffer eq "NULL"} {
+  error "eco: no BUFx2_ASAP7_75t_R master"
+}
+set tap_resized 0
+foreach name [dict keys $tap_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match hold* $name] || ![string match BUFx4* [[$inst getMaster] getName]]} continue
+  $inst swapMaster $hold_buffer
+  incr tap_resized
+}
+puts "eco: $tap_resized tap hold cells made BUFx2_ASAP7_75t_R"
 
 # OTHER HOLD CELLS
 # Off the tap inputs, hold repair before routing also works on estimated
@@ -311,54 +377,6 @@ if {[llength $select_clocks] != 146} {
 set_clock_uncertainty -setup 52 $select_clocks
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 unset_clock_uncertainty -setup $select_clocks
-# TAP HOLD
-# Sign-off times FF alone, and counts the tap budgets from the register
-# nearest the FF mean; this session, with both corners, counts them from
-# the register nearest the mean at both. On top run 38's final database
-# this session read the taps 4.6 ps above sign-off's FF session
-# (tap_valid[3]: +11.0 ps here, +6.5 ps at FF alone; the references'
-# early arrivals at FF 315.9 and 311.3 ps). Flat timing counts them from
-# the mean over every register, the lanes' included, another 7.8 ps lower
-# (tap_valid[3] at -1.3 ps, tap_data[567] at -0.5 ps; reference at
-# 303.6 ps). Hold repair here therefore counts the taps' minimum input
-# delay lower by the two references' difference in early arrival at FF,
-# plus what a tap path needs at FF alone beyond the repair margin of 5 ps
-# (tap_hold_ff), so that flat timing reads about 0.5 ps or more. The FF
-# mean is measured as sign-off measures it; a first version that compared
-# the references' mean arrivals took a latch's falling edge and repaired
-# the taps 19.9 ps lower (run 40, stopped at its routing).
-set tap_hold_ff 8.5
-set core_reference {}
-foreach key [array names ::clock_arrival::chosen clk,*] {
-  set core_pin $::clock_arrival::chosen($key)
-  set core_reference [list -clock clk -reference_pin $core_pin]
-}
-if {![llength $core_reference]} {
-  error "eco: no reference register of clk chosen by the constraints"
-}
-lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
-if {![dict exists $clock_means fast]} {
-  error "eco: no fast arrival of clk at its registers"
-}
-set fast_mean [dict get $clock_means fast]
-set fast_pin ""
-set fast_off 1e9
-dict for {pin corners} $clock_pins {
-  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $rising clk fast]} continue
-  set off [expr {abs([dict get $rising clk fast] - $fast_mean)}]
-  if {$off < $fast_off} {
-    set fast_off $off
-    set fast_pin $pin
-  }
-}
-if {$fast_pin eq ""} {
-  error "eco: no register of clk nearest the FF mean"
-}
-set reference_gap [expr {[get_property $core_pin arrival_min_rise] - [get_property $fast_pin arrival_min_rise]}]
-set tap_hold_extra [expr {max(0.0, $tap_hold_ff - 5 + $reference_gap)}]
-puts [format "eco: tap hold counted from %s; FF alone from %s, %.1f ps earlier at FF; taps repaired %.1f ps lower" \
-  [get_full_name $core_pin] [get_full_name $fast_pin] $reference_gap $tap_hold_extra]
 # dec_ready, the other input that counts from clk, is repaired the same way.
 set tap_ports [get_ports {tap_valid[*] tap_data[*] dec_ready}]
 set_input_delay {*}$core_reference -min [expr {-$tap_hold_extra}] $tap_ports

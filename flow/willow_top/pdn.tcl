@@ -15,14 +15,61 @@ set_voltage_domain -power VDD -ground VSS
 # (3.30% VDD and 3.79% VSS in acquisition on top run 16, against a 2.0%
 # share); the grid study in the drop record read 1.51% and 1.76% at 6.25 um.
 # M8 and M9 carry no signals, so the denser mesh takes no routing track.
+# Their straps are 2.0 um wide, the deck's widest.
+# The mesh is aligned to the bumps. A pad of 16 um covers two or three
+# straps of each net, and three of its own net only where a strap lies
+# within 1.75 um of its centre. A pair is a VSS strap and, 3.0 um to its
+# right or above it, a VDD strap; with the pad's centre 1.5 um past a VSS
+# strap's centre, each pad covers three straps of both nets with 0.25 um to
+# spare. At a fixed offset the die's width moved the mesh against the
+# bumps: in top run 45 a VSS pad covered two VSS straps, and the feed
+# points were still read from the die of run 43. The array is laid out as
+# scripts/bumps.py lays it: columns centred on the die, rows centred on the
+# lanes. pdngen places a grid's first strap, VSS, with its centre at the
+# offset from the core's corner.
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set die_box [$block getDieArea]
+set core_box [$block getCoreArea]
+set lane_low 1e9
+set lane_high -1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "willow_lane"} continue
+  set lane_low [expr {min($lane_low, [[$inst getBBox] yMin] / double($unit))}]
+  set lane_high [expr {max($lane_high, [[$inst getBBox] yMax] / double($unit))}]
+}
+if {$lane_low > $lane_high} {
+  error "pdn: no willow_lane instance placed"
+}
+set bump_pitch 50.0
+set bump_pad 16.0
+set mesh_pitch 6.25
+set die_w [expr {[$die_box dx] / double($unit)}]
+set die_h [expr {[$die_box dy] / double($unit)}]
+set bump_columns [expr {int(floor(($die_w - $bump_pad) / $bump_pitch)) + 1}]
+set bump_rows [expr {int(floor(($die_h - $bump_pad) / $bump_pitch)) + 1}]
+set bump_x0 [expr {($die_w - ($bump_columns - 1) * $bump_pitch) / 2}]
+set bump_y0 [expr {($lane_low + $lane_high) / 2 - ($bump_rows - 1) * $bump_pitch / 2}]
+proc mesh_offset {bump_at core_at pitch} {
+  set offset [expr {fmod($bump_at - 1.5 - $core_at + 100 * $pitch, $pitch)}]
+  # The first strap stays whole inside the core.
+  if {$offset < 1.0} {
+    set offset [expr {$offset + $pitch}]
+  }
+  return $offset
+}
+set mesh_offset_x [mesh_offset $bump_x0 [expr {[$core_box xMin] / double($unit)}] $mesh_pitch]
+set mesh_offset_y [mesh_offset $bump_y0 [expr {[$core_box yMin] / double($unit)}] $mesh_pitch]
+puts [format "pdn: bumps %d x %d from (%.3f, %.3f); mesh offsets %.3f in x, %.3f in y" \
+  $bump_columns $bump_rows $bump_x0 $bump_y0 $mesh_offset_x $mesh_offset_y]
 define_pdn_grid -name top -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 3.75
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 3.75
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.25 -offset $mesh_offset_y
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.25 -offset $mesh_offset_x
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
