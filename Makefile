@@ -43,9 +43,11 @@ mutants:
 # build/signoff, and the steps after it still run, so that one failing
 # verdict does not hide the others; the target fails at the end while any
 # marker stands. The same holds for the top's own drop check and the
-# figures. The lane's sign-off and the top's flow need only the lane's GDS
-# and views, so with make -j2 they run side by side. The hand-off views come
-# after both levels' sign-off runs, because they carry their record.
+# figures, and for the bump feed points, which must equal those that the
+# top's grid gives (make top-bumps). The lane's sign-off and the top's flow
+# need only the lane's GDS and views, so with make -j2 they run side by
+# side. The hand-off views come after both levels' sign-off runs, because
+# they carry their record.
 SIGNOFF_MARKS = build/signoff/marks
 .PHONY: signoff-lane signoff-top
 signoff: signoff-lane signoff-top
@@ -63,8 +65,9 @@ signoff-lane: lane-gds
 	  || touch $(SIGNOFF_MARKS)/willow_lane-shift
 
 signoff-top: lane-gds
-	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/willow_top*
+	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/willow_top* $(SIGNOFF_MARKS)/top-bumps
 	$(MAKE) top-gds
+	$(MAKE) top-bumps || touch $(SIGNOFF_MARKS)/top-bumps
 	$(SIGNOFF) run signoff/willow_top.toml -j $(JOBS) --out build/signoff/willow_top \
 	  || touch $(SIGNOFF_MARKS)/willow_top-acquisition
 	$(SIGNOFF) run signoff/willow_top.toml -D workload=shift --only power,ir -j $(JOBS) --out build/signoff/willow_top-shift \

@@ -100,21 +100,23 @@ of the core. The M8 straps are not pins. The chip connects through the
 bumps above the block, which land on these M9 straps.
 
 The block's drop was analysed with the bump array below, and sign-off feeds
-each rail at points on the M9 straps under each pad. The chip's bumps must
-sit at these positions. Another array changes the feed points, which are
-then generated again from the grid (``make top-bumps``), and the drop must
-be analysed again.
+each rail at points on the M9 straps under each pad. The array's columns are
+centred on the die and its rows on the lanes, and the M8-M9 mesh is laid
+so that each pad covers three straps of its own net. The chip's bumps must
+sit at these positions. Another array changes the feed points and the
+mesh's alignment, so the grid stage must be run again, the feed points
+generated again from it (``make top-bumps``) and the drop analysed again.
 
 ============================ ===============================================
 item                         value
 ============================ ===============================================
 array                        4 columns x 12 rows, 50 um pitch, 16 um pads
-first bump                   column 0, row 0 at x = 15.072 um, y = 32.8 um
+first bump                   column 0, row 0 at x = 14.640 um, y = 28.210 um
                              from the block's lower left corner
 nets                         VDD where column + row is even, VSS elsewhere,
                              24 bumps each
-feed points in sign-off      three M9 straps under each pad, at the pad's
-                             centre and 6 um either side, 216 per net
+feed points in sign-off      the three M9 straps of the bump's net under
+                             each pad, every 2 um across the pad, 576 per net
 ============================ ===============================================
 
 The drop reference is the supply at those points. The bumps, the package
@@ -371,6 +373,15 @@ on the delivered lane, when a lane view differs from the one that the top
 was built with, when a file that a sign-off run judged has changed since,
 and when a view is missing or empty. The folder holds a README and a
 manifest with each file's size and sha256.
+
+A timing model gives each arc as one figure, taken at the input transition
+with which the view was written. The lane's views are written with none,
+except at ``rst_n``: the top drives that pin from its core reset
+synchronizer on ``clk`` and times it as a synchronous input, so the lane's
+views time it at a 60 ps transition and give the pin a ``max_transition``
+of 60 ps, which the top's repair and sign-off keep. A chip that drives a
+lane's ``rst_n`` otherwise must keep the same limit, or take the lane's
+netlist and SPEF.
 
 The SRAM has a typical view only. A timing model is marked as an estimate,
 by a comment line at the top of its ``.lib``, where a path from or to a port
