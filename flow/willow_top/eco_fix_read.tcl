@@ -1,0 +1,79 @@
+# One reading session of the routed-fix stage (eco_fix.tcl): one corner and
+# one mode, the given extracted wires. It writes, one item a line:
+#   left PIN SLACK        an endpoint whose hold slack is under the margin
+#                         (taps: their margin), in ps
+#   setup PIN SLACK       the setup slack at each endpoint named in
+#                         ECO_FIX_SETUP_PINS, in ps
+#   tap PORT PIN SLACK    a tap path's capture pin and its hold slack
+#   cell PORT NAME DELAY  a hold cell on that tap path and its rising delay
+set ::top_spef $::env(ECO_FIX_SPEF)
+source flow/willow_top/load.tcl
+set block [ord::get_db_block]
+set margin $::env(ECO_FIX_MARGIN)
+set tap_margin $::env(ECO_FIX_TAP_MARGIN)
+set out [open $::env(ECO_FIX_OUT) w]
+
+# HOLD UNDER THE MARGIN
+set searches [list [list -slack_max $margin -group_path_count 1000]]
+if {$::env(TOP_MODE) in {func capture}} {
+  lappend searches [list -from [get_ports {tap_valid[*] tap_data[*] dec_ready}] -slack_max $tap_margin -group_path_count 1000]
+}
+set left [dict create]
+foreach search $searches {
+  foreach path [find_timing_paths -path_delay min -endpoint_path_count 1 {*}$search] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $left $pin] || $slack < [dict get $left $pin]} {
+      dict set left $pin $slack
+    }
+  }
+}
+dict for {pin slack} $left {
+  puts $out [format "left %s %.3f" $pin $slack]
+}
+
+# SETUP AT NAMED ENDPOINTS
+if {[info exists ::env(ECO_FIX_SETUP_PINS)] && [file exists $::env(ECO_FIX_SETUP_PINS)]} {
+  set channel [open $::env(ECO_FIX_SETUP_PINS)]
+  foreach pin [lsearch -all -inline -not [split [read $channel] "\n"] {}] {
+    set object [sta::find_pin $pin]
+    if {$object eq "NULL" || $object eq ""} {
+      error "eco fix: no pin $pin"
+    }
+    puts $out [format "setup %s %.3f" $pin [get_property $object slack_max]]
+  }
+  close $channel
+}
+
+# TAP PATHS
+# A tap path runs from its port through buffers, the input buffer and any
+# hold cells, to the capture flop.
+if {$::env(TOP_MODE) eq "func"} {
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^tap_(data|valid)\[} [$bterm getName]]} continue
+    set chain {}
+    set endpoint ""
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1} break
+      set inst [[lindex $loads 0] getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        set endpoint [lindex $loads 0]
+        break
+      }
+      lappend chain $inst
+      set net [[$inst findITerm Y] getNet]
+    }
+    if {$endpoint eq ""} continue
+    set pin "[[$endpoint getInst] getName]/[[$endpoint getMTerm] getName]"
+    puts $out [format "tap %s %s %.3f" [$bterm getName] $pin [get_property [get_pins $pin] slack_min]]
+    foreach inst $chain {
+      set name [$inst getName]
+      if {![string match hold* $name]} continue
+      set delay [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
+      puts $out [format "cell %s %s %.3f" [$bterm getName] $name $delay]
+    }
+  }
+}
+close $out
