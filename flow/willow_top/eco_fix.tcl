@@ -14,8 +14,10 @@
 # beyond that buffer's delay. A tap path gives back its hold cells, one at
 # a time, while its hold slack stays fix_tap_keep ps above the hold stage's
 # tap margin at FF and fix_keep ps above its margin at SS after each cell's
-# delay and 1 ps for the longer wire. Only the nets whose pins changed lose
-# their wires, and the router routes them again on the routed database.
+# delay and 1 ps for the longer wire. The RVT cells on a path whose setup at
+# SS, in any mode, is under fix_setup_margin become LVT, whose pins are
+# drawn as the RVT cells' are. Only the nets whose pins changed lose their
+# wires, and the router routes them again on the routed database.
 set ::eco_fix_margin 2
 set ::eco_fix_tap_margin 8
 set fix_tap_keep 3
@@ -23,6 +25,7 @@ set fix_keep 3
 set fix_setup_keep 15
 set fix_buffer BUFx2_ASAP7_75t_R
 set fix_buffer_ss_delay 25
+set fix_setup_margin 2
 set spef build/willow_top/eco_after.spef
 if {![file exists $spef]} {
   error "eco fix: no $spef from the ECO stage"
@@ -35,6 +38,7 @@ proc read_session {corner mode out {setup_pins ""}} {
   set env_setup [expr {$setup_pins eq "" ? {} : [list ECO_FIX_SETUP_PINS=$setup_pins]}]
   exec env TOP_IN=$::env(TOP_IN) TOP_MODE=$mode TOP_CORNER=$corner TOP_TREE=1 \
     ECO_FIX_SPEF=$::spef_in ECO_FIX_OUT=$out ECO_FIX_MARGIN=$::eco_fix_margin ECO_FIX_TAP_MARGIN=$::eco_fix_tap_margin \
+    ECO_FIX_SETUP_MARGIN=$::fix_setup_margin \
     {*}$env_setup [info nameofexecutable] -exit -no_init -threads [thread_count] flow/willow_top/eco_fix_read.tcl \
     > build/willow_top/logs/eco_fix_${corner}_$mode.log 2>@ stderr
   if {![file exists $out]} {
@@ -55,6 +59,7 @@ set tap_slack [dict create]
 set tap_cells [dict create]
 set cell_delay [dict create]
 set setup_slack [dict create]
+set late_cells [dict create]
 proc take_lines {corner lines} {
   foreach line $lines {
     switch -- [lindex $line 0] {
@@ -76,6 +81,12 @@ proc take_lines {corner lines} {
       setup {
         dict set ::setup_slack [lindex $line 1] [lindex $line 2]
       }
+      late {
+        puts "eco fix: setup at SS [lrange $line 1 2] ps"
+      }
+      rvt {
+        dict set ::late_cells [lindex $line 1] [lindex $line 2]
+      }
     }
   }
 }
@@ -87,6 +98,9 @@ set channel [open $pins_file w]
 puts $channel [join [dict keys $left] "\n"]
 close $channel
 take_lines SS [read_session SS func $work/SS_func.txt $pins_file]
+foreach mode {capture shift} {
+  take_lines SS [read_session SS $mode $work/SS_$mode.txt]
+}
 
 # CHOICES
 set inserts {}
@@ -169,6 +183,20 @@ foreach pin $inserts {
     -buffer_name eco_fix_hold_$count -net_name eco_fix_net_$count
   incr count
 }
+set swapped 0
+dict for {name master} $late_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  set lvt [[ord::get_db] findMaster [string map {_75t_R _75t_L} $master]]
+  if {$inst eq "NULL" || $lvt eq "NULL"} {
+    error "eco fix: cannot swap $name ($master) to LVT"
+  }
+  $inst swapMaster $lvt
+  incr swapped
+}
+puts "eco fix: $swapped cells on late paths swapped to LVT"
 global_connect
 set held {}
 foreach inst [$block getInsts] {
@@ -233,11 +261,11 @@ exec env TOP_IN=$::env(TOP_OUT) TOP_SPEF=build/willow_top/eco_fix.spef [info nam
 set ::spef_in build/willow_top/eco_fix.spef
 set ::env(TOP_IN) $::env(TOP_OUT)
 foreach mode {func capture shift} {
-  set worst {}
-  foreach line [read_session FF $mode $work/after_FF_$mode.txt] {
-    if {[lindex $line 0] eq "left"} {
-      lappend worst [lindex $line 2]
-      puts "eco fix: after, $mode FF left [lrange $line 1 2]"
+  foreach corner {FF SS} {
+    foreach line [read_session $corner $mode $work/after_${corner}_$mode.txt] {
+      if {[lindex $line 0] in {left late}} {
+        puts "eco fix: after, $mode $corner [lrange $line 0 2]"
+      }
     }
   }
 }

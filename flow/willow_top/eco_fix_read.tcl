@@ -6,6 +6,10 @@
 #                         ECO_FIX_SETUP_PINS, in ps
 #   tap PORT PIN SLACK    a tap path's capture pin and its hold slack
 #   cell PORT NAME DELAY  a hold cell on that tap path and its rising delay
+#   late PIN SLACK        at SS, an endpoint whose setup slack is under the
+#                         setup margin, in ps
+#   rvt NAME MASTER       at SS, an RVT cell on such a path that is no flop,
+#                         latch or clock gate
 set ::top_spef $::env(ECO_FIX_SPEF)
 source flow/willow_top/load.tcl
 set block [ord::get_db_block]
@@ -30,6 +34,25 @@ foreach search $searches {
 }
 dict for {pin slack} $left {
   puts $out [format "left %s %.3f" $pin $slack]
+}
+
+# SETUP UNDER THE MARGIN
+# The swap stage reads setup in the flow's session alone, so a path that
+# only a test mode's port bound times can end under it (top run 46:
+# u_lane7/ring_out_data[7] to its port, -0.95 ps at SS in shift and
+# capture).
+if {$::env(TOP_CORNER) eq "SS"} {
+  foreach path [find_timing_paths -path_delay max -endpoint_path_count 1 -slack_max $::env(ECO_FIX_SETUP_MARGIN) -group_path_count 100] {
+    puts $out [format "late %s %.3f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set inst [get_cells -of_objects $pin]
+      set master [get_property $inst ref_name]
+      if {![string match *_ASAP7_75t_R $master] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} continue
+      puts $out "rvt [get_full_name $inst] $master"
+    }
+  }
 }
 
 # SETUP AT NAMED ENDPOINTS
