@@ -4,8 +4,6 @@
 #                         (taps: their margin), in ps
 #   setup PIN SLACK       the setup slack at each endpoint named in
 #                         ECO_FIX_SETUP_PINS, in ps
-#   tap PORT PIN SLACK    a tap path's capture pin and its hold slack
-#   cell PORT NAME DELAY  a hold cell on that tap path and its rising delay
 #   late PIN SLACK        at SS, an endpoint whose setup slack is under the
 #                         setup margin, in ps
 #   rvt NAME MASTER       at SS, an RVT cell on such a path that is no flop,
@@ -91,35 +89,4 @@ if {[info exists ::env(ECO_FIX_SETUP_PINS)] && [file exists $::env(ECO_FIX_SETUP
   close $channel
 }
 
-# TAP PATHS
-# A tap path runs from its port through buffers, the input buffer and any
-# hold cells, to the capture flop.
-if {$mode eq "func"} {
-  foreach bterm [$block getBTerms] {
-    if {![regexp {^tap_(data|valid)\[} [$bterm getName]]} continue
-    set chain {}
-    set endpoint ""
-    set net [$bterm getNet]
-    while {$net ne "NULL"} {
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $loads] != 1} break
-      set inst [[lindex $loads 0] getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} {
-        set endpoint [lindex $loads 0]
-        break
-      }
-      lappend chain $inst
-      set net [[$inst findITerm Y] getNet]
-    }
-    if {$endpoint eq ""} continue
-    set pin "[[$endpoint getInst] getName]/[[$endpoint getMTerm] getName]"
-    puts $out [format "tap %s %s %.3f" [$bterm getName] $pin [get_property [get_pins $pin] slack_min]]
-    foreach inst $chain {
-      set name [$inst getName]
-      if {![string match hold* $name]} continue
-      set delay [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
-      puts $out [format "cell %s %s %.3f" [$bterm getName] $name $delay]
-    }
-  }
-}
 close $out
