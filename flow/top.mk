@@ -131,9 +131,9 @@ $(eval $(call top_stage,13_eco_swap,eco_swap,$(TOP_BUILD)/13_eco.odb,TOP_CORNER=
 # The hold stage reads FF and SS one at a time, as sign-off does, in
 # sessions of its own that it starts.
 $(eval $(call top_stage,13_eco_hold,eco_hold,$(TOP_BUILD)/13_eco_swap.odb,,$(TOP_FLOW)/eco_hold_ff.tcl $(TOP_FLOW)/eco_hold_ss.tcl))
-# The routed fix reads as sign-off does, a corner and a mode a session, in
-# sessions of its own that it starts.
-$(eval $(call top_stage,13_eco_fix,eco_fix,$(TOP_BUILD)/13_eco_hold.odb,,$(TOP_FLOW)/eco_fix_read.tcl $(TOP_FLOW)/eco_extract.tcl))
+# The routed fix swaps cells between RVT and LVT; it reads as sign-off
+# does, a corner and a mode a session, in sessions of its own that it starts.
+$(eval $(call top_stage,13_eco_fix,eco_fix,$(TOP_BUILD)/13_eco_hold.odb,,$(TOP_FLOW)/eco_fix_read.tcl))
 $(eval $(call top_stage,14_final,final,$(TOP_BUILD)/13_eco_fix.odb,TOP_CORNER=both TOP_TREE=1))
 
 top-cts: $(TOP_BUILD)/11_cts_repair.odb

@@ -2,8 +2,7 @@
 # one mode, the given extracted wires. It writes, one item a line:
 #   left PIN SLACK        an endpoint whose hold slack is under the margin
 #                         (taps: their margin), in ps
-#   setup PIN SLACK       the setup slack at each endpoint named in
-#                         ECO_FIX_SETUP_PINS, in ps
+#   launch NAME MASTER    the flop that starts such a path, where it is LVT
 #   late PIN SLACK        at SS, an endpoint whose setup slack is under the
 #                         setup margin, in ps
 #   rvt NAME MASTER       at SS, an RVT cell on such a path that is no flop,
@@ -40,6 +39,7 @@ if {$mode in {func capture}} {
   lappend searches [list -from [get_ports {tap_valid[*] tap_data[*] dec_ready}] -slack_max $tap_margin -group_path_count 1000]
 }
 set left [dict create]
+set launch [dict create]
 foreach search $searches {
   foreach path [find_timing_paths -path_delay min -endpoint_path_count 1 {*}$search] {
     set pin [get_full_name [get_property $path endpoint]]
@@ -47,10 +47,21 @@ foreach search $searches {
     if {![dict exists $left $pin] || $slack < [dict get $left $pin]} {
       dict set left $pin $slack
     }
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port]} {
+      set cell [get_cells -of_objects $start]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(DFF|SDF)} $master] && [string match *_ASAP7_75t_L $master]} {
+        dict set launch [get_full_name $cell] $master
+      }
+    }
   }
 }
 dict for {pin slack} $left {
   puts $out [format "left %s %.3f" $pin $slack]
+}
+dict for {name master} $launch {
+  puts $out "launch $name $master"
 }
 
 # SETUP UNDER THE MARGIN
@@ -74,19 +85,6 @@ if {$corner eq "SS"} {
       puts $out "rvt [get_full_name $inst] $master"
     }
   }
-}
-
-# SETUP AT NAMED ENDPOINTS
-if {[info exists ::env(ECO_FIX_SETUP_PINS)] && [file exists $::env(ECO_FIX_SETUP_PINS)]} {
-  set channel [open $::env(ECO_FIX_SETUP_PINS)]
-  foreach pin [lsearch -all -inline -not [split [read $channel] "\n"] {}] {
-    set object [sta::find_pin $pin]
-    if {$object eq "NULL" || $object eq ""} {
-      error "eco fix: no pin $pin"
-    }
-    puts $out [format "setup %s %.3f" $pin [get_property $object slack_max]]
-  }
-  close $channel
 }
 
 close $out
