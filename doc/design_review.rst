@@ -925,8 +925,8 @@ at SS miss on that layout (below).
 Misses of the top on the mended RTL
 -----------------------------------
 
-Found in top run 45's figures and own drop check (runs/willow_top_layout.rst,
-Top run 45); none is mended.
+Found in top run 45's figures and own drop check, and in top run 46's
+sign-off run (runs/willow_top_layout.rst, Top runs 45 to 47).
 
 .. list-table::
    :header-rows: 1
@@ -937,28 +937,64 @@ Top run 45); none is mended.
      - severity
      - state
    * - 32
-     - Flat setup at SS in func is -17.5 ps from the top's core reset
+     - Flat setup at SS in func was -17.5 ps from the top's core reset
        synchronizer into each lane's own core reset synchronizer's first
-       stage (``u_lane7``; -16.4 ps into ``u_lane6``). The lane's view
-       bounds ``rst_n`` by a maximum delay with no port budget, so the top
-       alone reads the path at +3.9 ps. A late first stage delays that
-       lane's release of the core reset by one cycle; the top starts no
-       acquisition until every lane reports ready, so no fault is expected,
-       but this was reasoned, not simulated.
+       stage (``u_lane7``; -16.4 ps into ``u_lane6``), where the top alone
+       read +3.9 ps. A timing model gives each arc as one figure at the
+       input transition with which it was written; the lane's views were
+       written with none, and the top's long reset wire reached
+       ``u_lane7/rst_n`` with a 79 ps transition at SS, which took the
+       lane's input buffer from 15.69 to 37.35 ps.
      - minor
-     - open: a budget for ``rst_n`` in the lane's view, or the tree of the
-       top's reset synchronizer, and the top's flow again
+     - mended in 6277b65: the lane's views time ``rst_n`` at 60 ps and give
+       the pin that ``max_transition``, which the top's repair and
+       sign-off keep. Flat setup passes in every mode at both corners in
+       top runs 46 and 47; sign-off reads the lanes' ``rst_n`` pins at
+       42.9 ps at worst against the limit.
    * - 33
-     - The top's own drop check reads 2.13% on VSS in acquisition against
+     - The top's own drop check read 2.13% on VSS in acquisition against
        the 2.0% share (3.10% against 3% with the levels added at 1.25
-       times), at the south end of ``u_lane6``'s straps. The narrower
-       lane of the new RTL moved the lanes' straps and the die against
-       the top's M8-M9 mesh and bumps.
+       times). The M8-M9 mesh stood at a fixed offset, so the narrower die
+       left each VSS pad over two VSS straps; the committed feed points
+       were still those of top run 43's die, and no target compared them
+       with the grid.
      - serious
-     - open: the top's grid stage and the top's flow again
+     - mended in 6277b65 and 6faae86: the mesh is aligned to the bump
+       array (three straps of its net under each pad), the rows are
+       centred on the lanes, each pad feeds its straps every 2 um, and
+       ``make signoff`` compares the feed points with the grid. The own check reads 1.81% (VDD) and 1.59% (VSS) in
+       top runs 46 and 47, and 2.70% and 2.43% with the levels added at
+       1.25 times; sign-off's shift drop run passes at 1.78% and 1.84%.
    * - 34
-     - The top's hold cells are 8.64% of its cell area (3,008 cells)
-       against 8%; tree and global route repair added 715 and 1,523 hold
-       buffers.
+     - The top's hold cells were 8.64% of its cell area (3,008 cells)
+       against 8%. Top run 45 gave back tap hold cells only while 5 ps
+       stayed above the 5 ps repair margin, and sign-off then read the
+       taps' hold at FF at 14.2 ps and more (median 19.2 ps).
      - minor
-     - open: the hold repair's margins, and the top's flow again
+     - open: 8.07% in top runs 46 and 47 (2,944 cells, 226.1 um2). The
+       ECO stage of 6277b65 gives tap hold cells back down to its repair
+       margin (342 cells in run 46); 196 more with 22.7 ps or more of hold
+       at FF could not be given back on the routed database, where the
+       router stopped with DRT-1231 (commit d8b9aca).
+   * - 35
+     - Top run 46's hold stage left two paths from tap capture to retime
+       under 0 ps at FF (``u_tap_capture.lane_tap_data[207]`` at -4.02 ps,
+       ``[408]`` at -0.39 ps), every cell after the launch flop RVT
+       already: the ECO stage routes every net again after its repair, and
+       the hold stage swaps cells alone and leaves a path's launch flop as
+       it is. Sign-off failed its slack check on them.
+     - serious
+     - mended in top run 47 by the routed fix stage of 5743532: the two
+       LVT launch flops become RVT, with no net routed again; sign-off
+       reads +3.1 ps at FF on ``lane_tap_data[207]``.
+   * - 36
+     - Top run 46's sign-off read ``u_lane7/ring_out_data[7]`` to its port
+       at -0.95 ps at SS in shift and capture. That bound is timed in the
+       test modes alone, and the flow's sessions for those modes read the
+       lane's shift and capture views, whose clk-to-``ring_out_data`` arcs
+       put the same ports 110 to 140 ps late, so no stage repairs them.
+     - minor
+     - mended in top run 47 by the same stage, which reads every mode with
+       the lane's func view as sign-off does: the path's five RVT cells
+       become LVT; sign-off's worst output setup in shift is then +29.5 ps
+       (``ring_out_data[3]``).

@@ -1,20 +1,20 @@
 Willow-FAL integration notes
 ============================
 
-Chip integration receives ``willow_top`` as one hard block of 180.144 x
+Chip integration receives ``willow_top`` as one hard block of 179.280 x
 615.600 um. It holds eight placed copies of the lane partition
 ``willow_lane``, takes the taps of the eight subcarriers on its west edge,
 returns the decision on its east edge and is configured through the
 register ring.
 
-The figures below come from lane run 18, built on the flow of commit
-9c5c78b, and top run 42, built on the flow of commits 5a5b8b2 (to the ECO
-stage) and 2d66dcb (ECO stage and after), and from their sign-off runs.
-Top run 43, ``make signoff`` from a clean clone of commit 5b7225b, rebuilt
-both levels and gave top run 42's layout file for file, with every
-figure below the same. Each table names its run. The design is not
-signed off (see Open items), and every figure will be taken again from
-the release run.
+The hand-off views (``make handoff``) come from lane run 23, built on the
+flow of commit 685924f, and top run 47, built on the flow of commit
+6277b65 to the hold stage and 5743532 after it, and from their sign-off
+runs. The grid, the bumps, the drop and the lane's ``rst_n`` limit below
+are of those runs. The clock, port window, power and net-simulation tables
+name top run 42 and lane run 18, the layouts before the RTL of d738c2e,
+and were not taken again. Each table names its run. The design is not
+signed off (see Open items).
 
 Outline and pins
 ----------------
@@ -22,8 +22,8 @@ Outline and pins
 =========== ================= ===========================================
 block       size (um)         placement
 =========== ================= ===========================================
-willow_top  180.144 x 615.600 placed by the chip, R0 as delivered
-willow_lane 72.468 x 142.830  inside the top, two columns of four rows
+willow_top  179.280 x 615.600 placed by the chip, R0 as delivered
+willow_lane 72.144 x 142.020  inside the top, two columns of four rows
 =========== ================= ===========================================
 
 Row ``r`` of the top (0 at the north) holds lane ``2r`` in the west column
@@ -327,11 +327,11 @@ The measured drops leave some room.
 =================================== ======= ======= ==========================
 drop in acquisition                 VDD     VSS     source
 =================================== ======= ======= ==========================
-lane                                0.35%   0.35%   lane run 18, sign-off
-top, own check (``make top-ir``)    1.51%   1.79%   top run 42
-levels added, at 1.25 times         2.33%   2.67%   Figures
-left of the 3% at 1.25 times        0.67%   0.33%
-top, sign-off's point feeds         6.08%   6.37%   top run 42, sign-off
+lane                                0.35%   0.35%   lane run 23, sign-off
+top, own check (``make top-ir``)    1.81%   1.59%   top run 47
+levels added, at 1.25 times         2.70%   2.43%   Figures, top run 47
+left of the 3% at 1.25 times        0.30%   0.57%
+top, sign-off's point feeds         5.66%   5.86%   top run 47, sign-off
 =================================== ======= ======= ==========================
 
 Sign-off's own check feeds each lane's current at one point per strap and

@@ -679,4 +679,23 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 2,801.8
      - make: SIGNOFF FAIL on crossings (configuration) and record; with cd01a41 and --record SIGNOFF OPEN (26 pass), then a third run SIGNOFF OPEN (27 pass, open only the 'tool:' rows ir and wells); own drop check fails (2.13% VSS), hold cells 8.64%, flat setup -17.5 ps at SS (func) into the lanes' reset synchronizers
-
+   * - top
+     - 46
+     - GDS, whole sign-off (make signoff of 6277b65, on lane run 23)
+     - +2.5
+     - 0
+     - -4.0 (FF)
+     - 0
+     - 0
+     - 2,800.8
+     - grid aligned to the bumps, lanes' ``rst_n`` view at 60 ps, tap hold give-back to the repair margin; SIGNOFF FAIL on slack (two tap capture to retime paths at -4.02 and -0.39 ps at FF, ``ring_out_data[7]`` at -0.95 ps at SS in shift and capture) and record (wire length); own drop check passes (1.81%/1.59%); hold cells 8.07%
+   * - top
+     - 47
+     - GDS, whole sign-off (run 46's databases to the hold stage, then the swap-only fix stage of 5743532)
+     - +2.5
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 2,800.8
+     - 2 launch flops to RVT, 5 cells on the late ``ring_out_data[7]`` path to LVT, no net routed again; with --record SIGNOFF OPEN (27 pass, open only the 'tool:' rows ir and wells); shift drop passes; own drop check passes (1.81%/1.59%); hold cells 8.07%

@@ -26,16 +26,16 @@ willow_top-acquisition,bench_acquisition_overhead_cycles,24
 willow_top-acquisition,bench_restart_cycles,103
 willow_top-acquisition,bench_shift_end_ns,9728
 willow_top-acquisition,bench_shift_start_ns,2616
-willow_top-acquisition,cell_area_um2,2801.81
+willow_top-acquisition,cell_area_um2,2800.85
 willow_top-acquisition,core_area_um2,109507
 willow_top-acquisition,die_area_um2,110365
 willow_top-acquisition,excepted_endpoints,5342
 willow_top-acquisition,exceptions,18
-willow_top-acquisition,hold_slack_ns,0.002184
+willow_top-acquisition,hold_slack_ns,0.003143
 willow_top-acquisition,max_delays_ns,9.779
 willow_top-acquisition,period_ns,0.889
-willow_top-acquisition,power_mw,482.034
+willow_top-acquisition,power_mw,482.167
 willow_top-acquisition,setup_slack_ns,0
 willow_top-acquisition,synth_cells,10610
 willow_top-acquisition,timed_endpoints,30320
-willow_top-acquisition,wire_length_um,279570
+willow_top-acquisition,wire_length_um,287050

@@ -300,3 +300,50 @@ changed. Sign-off's own runs, with point feeds: 6.03% and 6.47% in
 acquisition, and 1.89% and 2.03% in shift (top run 17: 1.90% and 1.99%),
 so the shift run now also misses 2.0% on VSS and stands on a 'tool:' row
 of its own.
+
+The analysis of run 45's miss, on its grid stage's database (before
+placement, so the top's cells draw no current; the check there read 2.09%
+on VSS against 2.13% on the final database):
+
+- The committed feed points were those of top run 43's die. On run 45's
+  grid the generator gave each VSS pad two VSS straps (144 points, not
+  216): at the fixed mesh offset the narrower die put the third VSS strap
+  8.4 um from the pad's centre, outside the 16 um pad.
+- Feed points in a 1 um window take the M9 nodes inside it, so their
+  places against the M8 straps of their net move the drop: shifting every
+  point 4.59 um south moved VSS from 2.09% to 1.77% and VDD from 1.86% to
+  2.08%.
+- Feeding each strap every 2 um across the pad, on the old grid, read
+  1.83% and 2.03%; feeding only where an M8 strap of the net crosses an
+  M9 strap under the pad read 1.86% and 2.13%.
+- The lanes' stack sits 2.16 um from the die's south edge and 11.34 um
+  from its north edge, so with rows centred on the die the south ends of
+  the bottom lanes' straps stood 30.6 um from the first bump row and the
+  north ends of the top lanes' straps 21.5 um from the last.
+
+Top run 46
+----------
+
+Commit 6277b65 aligns the M8-M9 mesh to the bump array: a VSS strap's
+centre 1.5 um before each pad's centre, so that each pad covers three
+straps of its own net with 0.25 um to spare. The array's rows are centred
+on the lanes' stack (first bump at 14.640, 28.210 um), each pad feeds its
+three straps every 2 um across its width (576 points a net), and the
+generator fails unless each pad covers three straps of its net. On run
+45's floorplan the check read 1.80% (VDD) and 1.57% (VSS) in acquisition.
+``make top-ir`` on run 46's final database (lanes at 58.41 mW and
+18.32 mW):
+
+.. code-block:: text
+
+   workload     net   power_mW  drop_mV  drop_%   sink_mV     x_um     y_um  nearest_lane                  nodes  sources  result
+   acquisition  VDD     480.68    12.60   1.806     12.64   160.64     4.58  u_lane7 (over it)            744570      576  pass
+   acquisition  VSS     480.68    11.10   1.591     11.14    18.44     4.56  u_lane6 (over it)            759626      576  pass
+   shift        VDD     148.56     3.96   0.566      3.96   160.64     4.58  u_lane7 (over it)            744570      576  pass
+   shift        VSS     148.56     3.46   0.495      3.47    18.44     4.56  u_lane6 (over it)            759626      576  pass
+
+Both rails pass the 2.0% share; VDD is now the worse rail, at the south
+end of ``u_lane7``'s straps. Sign-off's own runs, with these feed points:
+5.66% and 5.86% in acquisition (the 'tool:' row), and 1.78% and 1.84% in
+shift, which now passes. Top run 47 changes cells between RVT and LVT
+alone, so ``make top-ir`` on its final database read the same figures.

@@ -14,7 +14,7 @@ every SRAM are built in.
 
 <img src="doc/images/willow_top_placed.png" alt="Placed top: eight lanes in two columns on the spine, with the channels between rows" width="150">
 
-The placed top of top run 45: the eight lanes in
+The placed top of top run 46: the eight lanes in
 two columns, the spine between them with the clock control and the sum
 pipeline, the tap capture strip on the west edge and the decision port on
 the east edge.
@@ -39,85 +39,70 @@ run, the four-state reset check's top case with both resets at their
 minimum, and `make port-timing`.
 
 The lane on the new RTL is **lane run 23** (runs/willow_lane_layout.rst,
-Run 23): lane run 22's databases up to route repair (`make -j2 signoff` of
-commit 1f87e45 from an empty build folder), then the ECO stage of commit
-685924f, the hold ECO, the final stage and the GDS, all in a
-`make -j2 signoff` of 685924f on a copy of run 22's build folder. Its
-sign-off run in that make passed 27 checks and failed only the record,
-whose rows were lane run 18's. The whole run again with `--record`
-renewed the lane's rows of runs/signoff.csv, and a third whole run, which
-compares the record, ended in **SIGNOFF PASS** with 28 checks passed (the
-lane is signed off). Setup is +32.7 ps at SS and hold +4.4 ps
-at FF over every mode and corner, the drop 0.353% (VSS) and 0.352% (VDD)
-against 0.4%, the worst slew 0.305 ns against 0.32 ns, with no router
-marker. The ECO stage now gives a slew buffer only the loads over the mark,
-from halfway to them, moves clock buffers that stand past the outermost
-supply strap inside it, and routes the nets of any router marker again:
-the three changes that lane run 22's misses (one M4 short, the VSS drop at
-0.437%, one pin at 0.326 ns) called for.
+Run 23), signed off: **SIGNOFF PASS**, 28 checks, the record compared
+(setup +32.7 ps at SS, hold +4.4 ps at FF, drop 0.353% against 0.4%, worst
+slew 0.305 ns against 0.32 ns, no router marker). Its sign-off ran again in
+the make of top run 46 with the same verdict.
 
-The top on the new lane is **top run 45** (runs/willow_top_layout.rst,
-Top run 45): the top's part of the same `make -j2 signoff` of 685924f,
-on lane run 23's views, from the floorplan to the GDS (the synthesized top
-was reused by content). Global route had no overflow (-2.0 ps setup at SS
-on the flow constraints, +9.9 ps hold at FF), the router ended with no
-marker, and the ECO, swap and hold stages ran as in top run 43. The make's
-sign-off run failed two checks: crossings, because the configuration still
-listed the lanes' `ring_rst_n` pins, which the port now reaches through
-one gate, as reset synchronizers (an entry of their own since cd01a41),
-and the record (excepted endpoints 5,342 against the 5,294 written ahead
-for the new constraints). With cd01a41's entry, the whole run again with
-`--record` ended in **SIGNOFF OPEN**: 26 checks passed and the two
-'tool:' rows, ir and lvs wells, stayed open. A third whole run, which compares the record, ended
-in **SIGNOFF OPEN** with 27 checks passed and only those two rows open.
+The top on that lane is **top run 47** (runs/willow_top_layout.rst, Top
+runs 46 and 47). Top run 46 is the top's part of `make -j2 signoff` of
+commit 6277b65, from the floorplan to the GDS, with three changes for top
+run 45's misses (design review, findings 32 to 34):
 
-Setup passes at every corner: the scan lockup latches read 0 ps, as
-latches do, and the worst flip-flop path +3.9 ps at SS (the core reset
-into `u_lane7`; run 43: +15.0 ps); hold passes by +2.2 ps at FF on tap
-capture to retime (run 43: +4.4 ps). The decision port's 43 registers
-stand within 20.1 ps of their mean arrival (44.45 ps allowed), the worst slew is
-0.315 ns against 0.32 ns, and DRC, equivalence, crossings, gate simulation
-(24 of 24, the new `+disable_take` run among them on both netlists),
-mutants and the sdc check pass. On the final netlists the top scan
-simulation (all 72 chains), the BIST of all 48 SRAMs through the top's ring
-ports, the lane's scan and BIST, the four-state reset check of both levels
-and the well-tap check pass.
+- the M8-M9 mesh is aligned to the bump array, so that each 16 um pad
+  covers three straps of its own net; the bump rows are centred on the
+  lanes, and each pad feeds its straps every 2 um across its width
+  (`make signoff` now compares the feed points with the grid, since the
+  committed ones were still those of run 43's die);
+- the lane's views time `rst_n` at a 60 ps input transition and give that
+  pin a 60 ps `max_transition`, which the top's repair keeps: the view
+  written with no transition had hidden the 21.7 ps by which flat timing
+  missed each lane's reset synchronizer;
+- the ECO stage gives tap hold cells back down to the margin to which it
+  repairs them.
 
-**The top misses its drop share.** The project's own drop check (`make
-top-ir`), which stands in for sign-off's point-feed drop row, reads 2.13%
-on VSS in acquisition against the top's 2.0% share (1.87% on VDD; shift
-0.59% and 0.66%), at the south end of `u_lane6`'s straps, where top run 43
-read 1.79% 8 um further north. The lane's outline shrank with the smaller
-synthesized lane of the new RTL (10,245.9 um2, 72.144 x 142.02 um, against
-lane run 18's 10,350.6 um2), which moved the lanes' supply straps, and the
-die's width (179.28 um against 180.14 um), against the top's M8-M9 mesh
-and bumps; the check's powers changed by under 0.2%. The cause was not
-analysed further. A fix lies in the top's grid stage and needs
-the top's flow again; it was not made. The design as a whole is therefore
-**not signed off**, and release 1.0 is not named.
+Run 46's sign-off failed its slack check on two paths from tap capture to
+retime (-4.02 and -0.39 ps of hold at FF, left by the hold stage with every
+cell on them RVT but the LVT launch flop) and on `ring_out_data[7]` at SS
+in shift and capture (-0.95 ps), and its record on the wire length. Top run
+47 is run 46's databases through the hold stage, then a new routed fix
+stage (commit 5743532) that reads each corner and mode as sign-off does and
+swaps cells alone: the two launch flops to RVT and the five RVT cells on
+the late path to LVT, with no net routed again; then the final stage and
+the GDS. Its whole sign-off run, with `--record` (runs/signoff.csv renewed
+for the new wire length), ended in **SIGNOFF OPEN**: 27 checks passed and
+only the two 'tool:' rows, ir and lvs wells, stayed open. A whole run that compares the renewed record was started
+after it and stopped before its end, so the record is written but not yet
+compared on run 47.
+Setup passes at every corner (the scan lockup latches at 0 ps, as latches
+read; the worst flip-flop path +2.5 ps at SS; +62.0 ps at FF), hold passes
+(+3.1 ps at FF on `lane_tap_data[207]`, +9.7 ps at SS), the decision port's
+43 registers stand within 22.3 ps of their mean (44.45 ps allowed), and
+every pin's slew at SS stays 17.1 ps or more under its limit, the lanes'
+`rst_n` pins nearest it (42.9 ps against 60 ps). DRC, equivalence, crossings, gate
+simulation (24 of 24), mutants and the sdc check pass. The shift drop run
+passes (1.78% VDD, 1.84% VSS), so its 'tool:' row is gone. On the final
+netlists the top scan simulation (all 72 chains), the BIST of all 48 SRAMs
+through the top's ring ports, the lane's scan and BIST, the four-state
+reset check of both levels and the well-tap check pass, and the own drop
+check passes at 1.81% (VDD) and 1.59% (VSS).
 
-The project's figures (`make figures`, runs/figures.rst, top run 45) end
-with 22 rows passed, 2 open on the 'tool:' drop row and **3 failed**: the
-drop at 1.25 times the heavier workload with the levels added, on VSS, by
-the own top check (3.10% against 3%; VDD 2.78% passes); the top's hold
-cells (8.64%, 3,008 cells and 242.1 um2 of 2,801.8 um2, against 8%; run 43:
-7.54%); and flat setup at SS in func, **-17.5 ps** from the top's core
-reset synchronizer into each lane's own core reset synchronizer's first
-stage (`u_lane7`, and -16.4 ps into `u_lane6`). Sign-off of the top alone
-reads that path at the lane pin, through the lane view's arc for `rst_n`
-(bounded there by a maximum delay with no port budget), at +3.9 ps. Flat
-hold passes at +2.2 ps (FF) and +7.0 ps (SS), and flat setup passes in
-shift and capture and at FF. None of the three was mended: each needs the
-top's flow again (the grid, or the tree and its hold repair), or a change
-to how the lane's `rst_n` pin is bounded in its view.
+The project's figures (`make figures`, runs/figures.rst, top run 47) end
+with 24 rows passed, 2 open on the 'tool:' drop row and **1 failed**: the
+top's hold cells, 8.07% of its cell area (2,944 cells, 226.1 of
+2,800.8 um2) against 8% (run 45: 8.64%). Flat timing passes in every mode
+at both corners: setup 0.0 ps at SS (the lockup latches) and +62.0 ps at
+FF, hold +9.7 ps at SS and +3.1 ps at FF; the reset paths into the lanes'
+synchronizers, -17.5 ps in run 45, now pass. The drop at 1.25 times the
+heavier workload with the levels added passes by the own check (2.70% VDD,
+2.43% VSS). **The design is therefore not signed off**: the top misses its
+hold cell share, and two 'tool:' rows stay open at the top; release 1.0 is
+not named.
 
-The figures below come from lane run 23 and top run 45 unless a row names
-another run: their layouts are of commit 685924f's flow, their sign-off
-runs at 65de812 (lane) and f867e18 (top, with the crossing entry of
-cd01a41). The netlist simulations, the own drop check and the figures ran
-in the same make, whose checkout had moved to f867e18 before the drop
-check (the lanes at lane run 23's powers); the shift drop run is of
-f867e18 too.
+The figures below come from lane run 23 and top run 47 unless a row names
+another run: the lane's layout is of commit 685924f's flow, the top's of
+6277b65 through the hold stage and of 5743532 after it. Top run 47's sign-off runs, drop check, netlist
+simulations, figures and hand-off views ran at 5743532.
 
 ## Status
 
@@ -131,23 +116,23 @@ reset for two faults found after top run 43. Each figure below names its run.
 
 | item | state |
 |---|---|
-| specification, interface, design review | written (doc/); the new clock tree reviewed once (findings 16 to 23), the scan port windows of 5b7225b once (findings 24 to 28); faults 29 to 31 mended at d738c2e; top run 45's misses listed as findings 32 to 34 |
+| specification, interface, design review | written (doc/); the new clock tree reviewed once (findings 16 to 23), the scan port windows of 5b7225b once (findings 24 to 28); faults 29 to 31 mended at d738c2e; top runs 45 and 46's misses listed as findings 32 to 36 |
 | reference model and vectors | done; 23 self-tests pass |
 | RTL | frozen at d652c4a; top changed after freeze (commits 25206c2, 8dbd9b0, 16b24c6; the select: ccd3981, 5a5b8b2); both levels at d738c2e (the lane's start rule, the lanes' ring reset), `OFFSET_LANES` = 4 |
-| lane bench, top bench (16 runs each) | every run passes on the RTL of this commit (CI), and in the sign-off runs of lane run 23 and top run 45 on their synthesized and final netlists (24 of 24 each; the top's `+test=resets +seed=7 +disable_take` run among them) |
+| lane bench, top bench (16 runs each) | every run passes on the RTL of this commit (CI), and in the sign-off runs of lane run 23 and top run 47 on their synthesized and final netlists (24 of 24 each; the top's `+test=resets +seed=7 +disable_take` run among them) |
 | top internal checks | 12 runs pass (sum gate open whenever used, the 8-cycle pauses after `scan_en` and `scan_fill` changes, `scan_fill` held in function, the lanes' result ports, the compare tree's early choice); in CI |
 | mutants | lane 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 (CI dry run of c9f7356; survivors 19 and 92 break a lane-port rule that the top's ports do not show and the internal checks catch; 29 changes no output, which a proof in CI shows). Without `+disable_take` (b7f9252) control mutant 100, which keeps the lane's `ready_seen` cleared, also survived |
 | coverage (in CI) | lane and top 100% of lines and branches |
 | four-state reset check (Icarus) | both levels pass, with the top's case of both resets at their minimum that reads every lane's ring guard, every lane's STATUS and one decision; it fails on the RTL before d738c2e |
 | lane, clock tree to GDS | lane run 23 (runs/willow_lane_layout.rst, Run 23): run 22's databases to route repair, then the ECO stage of 685924f (slew buffers halfway to the marked loads, clock buffers past the outer straps moved inside, marker rounds after the second routing), the hold ECO (4 cells to RVT) and the final stage; no router marker. Whole sign-off run SIGNOFF PASS (28 checks, the record compared) |
-| top, clock tree to GDS | top run 45 (runs/willow_top_layout.rst, Top run 45), on lane run 23's views from the floorplan: global route with no overflow (-2.0 ps setup at SS on the flow constraints), no router marker, the ECO stage (860 delay cells made smaller, 41 buffers on long nets, 109 hold buffers, every net routed again), the swap stage (12 drivers to LVT for slew, 12 cells to LVT for setup, 6 to RVT for hold) and the hold stage (270 cells to RVT at FF) |
-| top sign-off run | top run 45: in the make, SIGNOFF FAIL on crossings (the configuration's reset entry named the lane pins) and the record; with cd01a41's crossing entry and `--record`, SIGNOFF OPEN (26 checks pass; open the 'tool:' rows ir and wells); a third whole run, the record compared: SIGNOFF OPEN, 27 checks pass, open only ir and wells. The shift drop run reads 2.03% on VSS with the same point feeds and stands on a 'tool:' row of its own |
-| hand-off views | top run 45: `make handoff`, run again after the third top sign-off run (the make's own hand-off step had stopped on the shift folder being rewritten): 46 files and a manifest under build/handoff (GDS, LEF, Liberty for 3 modes x 3 corners, netlists, SPEF for 3 corners, SDC by mode, the sign-off record: lane PASS, top OPEN) |
-| scan and BIST netlist simulations | top run 45, on the final netlists: top scan through all 72 chains passes (top chains of 478 and 479 flops); the BIST of all 48 SRAMs through the top's ring ports passes both runs; the lane's scan and BIST, xcheck of both levels and the well-tap check pass |
-| flat timing, own figures | top run 45 (runs/figures.rst): 22 pass, 2 open on the 'tool:' drop row, **3 fail**: flat setup at SS in func (-17.5 ps into the lanes' core reset synchronizers), the top's hold cells (8.64%), and the drop at 1.25 times on VSS by the own check (3.10%) |
-| top drop, own check | **fails** in top run 45: 2.13% on VSS in acquisition against 2.0% (VDD 1.87%; shift 0.59% and 0.66%). Top run 43 passed at 1.51% and 1.79% |
-| `make signoff` from a clean clone | not run on this commit. Lane run 23 and top run 45 are one `make -j2 signoff` of 685924f on a copy of lane run 22's build folder, which began empty at 1f87e45; it ended `make signoff: not passed: figures handoff top-ir willow_lane-acquisition willow_top-acquisition willow_top-shift` (the lane's and the top's record and crossings, renewed and mended after it as above; the hand-off step stopped on a folder emptied by the shift run's second run). Top run 43 (5b7225b, the RTL before d738c2e) ran end to end from a clean clone in 3 h 29 min 34 s |
-| release 1.0 | not named: the top misses its drop share by the own check, its hold cell share and flat setup, and two 'tool:' rows stay open at the top |
+| top, clock tree to GDS | top run 46 (runs/willow_top_layout.rst, Top run 46), on lane run 23's views from the floorplan, with the grid aligned to the bumps and the lanes' `rst_n` view at 60 ps: global route with no overflow (+0.3 ps setup at SS on the flow constraints), no router marker, the ECO stage (342 tap and 263 other hold cells given back, 664 delay cells made smaller, 39 buffers on long nets, every net routed again), the swap stage and the hold stage. Top run 47: run 46's databases to the hold stage, then the fix stage of 5743532 (2 launch flops to RVT, 5 cells to LVT, no net routed again), the final stage and the GDS |
+| top sign-off run | top run 46, in the make: SIGNOFF FAIL on slack (two paths from tap capture to retime at -4.02 and -0.39 ps of hold at FF, `ring_out_data[7]` at -0.95 ps at SS in shift and capture) and on the record (wire length). Top run 47, the whole run with `--record`: **SIGNOFF OPEN**, 27 checks pass, open only the 'tool:' rows ir and wells, the lock compared; a whole run that compares the renewed record was stopped before its end. The shift drop run passes (1.78% VDD, 1.84% VSS), and its 'tool:' row is removed |
+| hand-off views | top run 47: `make handoff` after its sign-off runs: 46 files and a manifest under build/handoff (GDS, LEF, Liberty for 3 modes x 3 corners with the lane's 60 ps `rst_n` limit, netlists, SPEF for 3 corners, SDC by mode, the sign-off record: lane PASS, top OPEN) |
+| scan and BIST netlist simulations | top run 47, on the final netlists: top scan through all 72 chains passes; the BIST of all 48 SRAMs through the top's ring ports passes both runs; the lane's scan and BIST, the four-state reset check of both levels, xcheck of both levels and the well-tap check pass (run 46 as well) |
+| flat timing, own figures | top run 47 (runs/figures.rst): 24 pass, 2 open on the 'tool:' drop row, **1 fails**: the top's hold cells (8.07%). Flat timing passes in every mode at both corners (run 46 missed flat hold at FF by 4.0 ps; run 45 flat setup by 17.5 ps) |
+| top drop, own check | passes in top run 47 (and 46): 1.81% on VDD and 1.59% on VSS in acquisition against 2.0%, 0.57% and 0.50% in shift (top run 45 failed at 2.13% on VSS) |
+| `make signoff` from a clean clone | not run on this commit. Top run 46 is the top's part of `make -j2 signoff` of 6277b65 on a copy of run 45's build folder (the lane reused by content; 3 h 43 min; it ended `make signoff: not passed: figures willow_top-acquisition`); top run 47 is `make top-gds` of 5743532 on a copy of run 46's folder, with its sign-off runs, drop check, netlist simulations, figures and hand-off views started by hand. Top run 43 (5b7225b, the RTL before d738c2e) ran end to end from a clean clone in 3 h 29 min 34 s |
+| release 1.0 | not named: the top misses its hold cell share (8.07% against 8%), and two 'tool:' rows stay open at the top |
 
 ## Targets and results
 
@@ -166,23 +151,23 @@ reset for two faults found after top run 43. Each figure below names its run.
 | accumulate cycles (lane) | 8,200 | 8,196 | lane bench, test=workload |
 | search cycles (lane) | 16,400 | 16,392 | lane bench, test=workload |
 | acquisition cycles (top) | 24,640 | 24,600 | top bench, test=workload (commit 5a5b8b2) |
-| decision latency | 11 cycles | 9 cycles (RTL and final netlists) | runs/figures.rst, top run 45 |
+| decision latency | 11 cycles | 9 cycles (RTL and final netlists) | runs/figures.rst, top run 47 |
 | lane size | about 24,000 cells | 26,120 synthesized, 27,759 final | lane run 23 |
-| top size | about 13,000 cells | 10,610 synthesized, 17,516 final (logic cells) | top run 45 |
-| core clock, top | 889 ps | setup passes at every corner (lockup latches at 0 ps; worst flip-flop path +3.9 ps at SS, the core reset into `u_lane7`; +63.1 ps at FF); hold passes (+2.2 ps at FF, +7.0 ps at SS) | top sign-off, top run 45 |
-| scan ports in shift | window from each phase's mean arrival (doc/interface.rst, Tester timing); sign-off's port rule | sdc passes (30 of 30) | top sign-off, top run 45 |
-| top insertion delay | balanced to the lanes | top registers 587.8 ps mean at SS (94.3 to 673.2 ps), lane clock pins 322.1 to 328.2 ps | runs/figures.rst, top run 45 |
-| clocks (port registers, clock slew) | sign-off's clocks check | passes (21 of 21); decision port registers within 20.1 ps of the mean at SS (44.45 ps allowed) | top sign-off, top run 45 |
-| lane clock skew at the top | 30 ps | 6.1 ps over the eight lanes at SS, 5.0 ps at FF (pass); lanes within -25.7 ps of the top's mean at SS and -10.4 ps at FF (pass) | runs/figures.rst, top run 45 |
-| hold buffers, top | under 8% of cell area | **fails**: 3,008 cells, 242.1 um2, 8.64% of 2,801.8 um2 (run 43: 7.54%) | runs/figures.rst, top run 45 |
-| SLVT share, top | at most 25% of cells | 0% | top run 45 |
-| top slew | Liberty 320 ps | passes, 314.6 ps at worst at SS (`u_lane_sum.pair_score[1][114]/D`) | top sign-off, top run 45 |
-| top static drop, acquisition | 2.0% share | **fails** by the own check: 2.13% VSS (VDD 1.87% passes); sign-off 6.03%/6.47% with point feeds (tool row) | make top-ir and top sign-off, top run 45 |
-| top static drop, shift | 2.0% share | own check 0.59% VDD, 0.66% VSS (pass); sign-off 2.03% VSS with point feeds at 153.4 mW (tool row) | make top-ir and top shift sign-off, top run 45 |
-| drop at 1.25 times the heavier workload, levels added | 3% per rail | **fails** on VSS with the own top check: 3.10% (VDD 2.78% passes); 7.98%/8.53% with sign-off's point feeds (open, tool row) | runs/figures.rst, top run 45 |
-| flat timing across the hierarchy | 0 ps | **fails** setup at SS in func: -17.5 ps into `u_lane7`'s core reset synchronizer, -16.4 ps into `u_lane6`'s; setup passes in shift and capture and at FF (+63.1 ps); hold passes (+2.2 ps at FF, +7.0 ps at SS) | runs/figures.rst, top run 45 |
-| top power, acquisition | - | 482.0 mW, lanes at 58.4 mW each | top sign-off, top run 45 |
-| top die | about 180 x 610 um; outline goal 110,897 um2 | 179.28 x 615.60 um, 110,364.8 um2 (the narrower lane; goals pass) | top sign-off, top run 45 |
+| top size | about 13,000 cells | 10,610 synthesized, 17,567 final (logic cells) | top run 47 |
+| core clock, top | 889 ps | setup passes at every corner (lockup latches at 0 ps; worst flip-flop path +2.5 ps at SS, `u_best_select.node_hyp[2][19]`; +62.0 ps at FF); hold passes (+3.1 ps at FF, +9.7 ps at SS); top run 46 failed hold at FF (-4.02 ps) and `ring_out_data[7]` at SS (-0.95 ps) | top sign-off, top run 47 |
+| scan ports in shift | window from each phase's mean arrival (doc/interface.rst, Tester timing); sign-off's port rule | sdc passes (30 of 30) | top sign-off, top run 47 |
+| top insertion delay | balanced to the lanes | top registers 581.0 ps mean at SS (94.5 to 645.7 ps), lane clock pins 318.1 to 326.8 ps | runs/figures.rst, top run 47 |
+| clocks (port registers, clock slew) | sign-off's clocks check | passes (21 of 21); decision port registers within 22.3 ps of the mean at SS (44.45 ps allowed) | top sign-off, top run 47 |
+| lane clock skew at the top | 30 ps | 8.7 ps over the eight lanes at SS, 7.4 ps at FF (pass); lanes within -22.9 ps of the top's mean at SS and -8.4 ps at FF (pass) | runs/figures.rst, top run 47 |
+| hold buffers, top | under 8% of cell area | **fails**: 2,944 cells, 226.1 um2, 8.07% of 2,800.8 um2 (run 45: 8.64%; run 43: 7.54%) | runs/figures.rst, top run 47 |
+| SLVT share, top | at most 25% of cells | 0% | top run 47 |
+| top slew | Liberty 320 ps; 60 ps at the lanes' `rst_n` | passes: every pin 17.1 ps or more under its limit at SS, the lanes' `rst_n` nearest (42.9 ps against 60 ps) | top sign-off, top run 47 |
+| top static drop, acquisition | 2.0% share | passes by the own check: 1.81% VDD, 1.59% VSS (run 45: 2.13% VSS failed); sign-off 5.66%/5.86% with point feeds (tool row) | make top-ir and top sign-off, top run 47 |
+| top static drop, shift | 2.0% share | passes: own check 0.57% VDD, 0.50% VSS; sign-off 1.78% VDD, 1.84% VSS at 153.4 mW | make top-ir and top shift sign-off, top run 47 |
+| drop at 1.25 times the heavier workload, levels added | 3% per rail | passes with the own top check: 2.70% VDD, 2.43% VSS (run 45: 3.10% VSS failed); 7.52%/7.76% with sign-off's point feeds (open, tool row) | runs/figures.rst, top run 47 |
+| flat timing across the hierarchy | 0 ps | passes in every mode at both corners: setup 0.0 ps at SS (lockup latches), +62.0 ps at FF; hold +9.7 ps at SS, +3.1 ps at FF | runs/figures.rst, top run 47 |
+| top power, acquisition | - | 482.2 mW, lanes at 58.4 mW each | top sign-off, top run 47 |
+| top die | about 180 x 610 um; outline goal 110,897 um2 | 179.28 x 615.60 um, 110,364.8 um2 (goals pass) | top sign-off, top run 47 |
 
 ## Using the repository
 
@@ -205,12 +190,15 @@ read_slang, OpenROAD and OpenROAD-flow-scripts with the asap7 platform in
 
 build/ holds every result; a stage reruns when the content of its inputs
 changes. CI runs `.ci/run`, which checks the tools and calls `make ci`. The
-last landed CI run took 1,668 s. Dry runs took 1,104 s for commit be827ef,
+last landed CI run took 2,069 s. Dry runs took 1,104 s for commit be827ef,
 1,081 s for commit d41d329, 1,050 s for commit ee34a62, 1,224 s for
 commit 5b7225b and 1,027 s for commit 1732f05 (13 steps pass), each beside a routing or sign-off run;
 with the port timing step (14 steps), 1,681 s for b7f9252 and 1,704 s for c9f7356 beside flow runs, and
 1,625 s for 3d647f5 alone, 1,574 s for 65de812 and 1,808 s for f867e18
-beside sign-off runs;
+beside sign-off runs, 1,900 s for 6277b65 beside the top's routing and
+2,417 s for 82d392e beside sign-off runs (both with `JOBS=6` and `JOBS=3`
+for the function checks, 14 steps pass); later commits change the fix
+stage's scripts, that stage's line in flow/top.mk and documents;
 the dry run of f41f6b6 failed its xcheck step on Icarus's message about
 the compare tree's unused node 0 (Open items) (runs/ci_time.rst has the
 steps of earlier runs). CI does not route. `make -j2 signoff` does: run
@@ -242,21 +230,27 @@ not).
 
 ## Open items and known weaknesses
 
-- Top run 45 misses three targets, none mended: the top's drop share by
-  the own check (2.13% VSS against 2.0%; 3.10% against 3% with the levels
-  added at 1.25 times), the top's hold cell share (8.64% against 8%), and
-  flat setup at SS in func (-17.5 ps from the top's core reset
-  synchronizer into the lanes' own core reset synchronizers, which the
-  top alone reads at +3.9 ps through the lane view's `rst_n` arc). The
-  drop follows the narrower lane's straps against the top's mesh; the
-  reset path's first stage is clocked early in the lane, which its view's
-  maximum-delay bound does not carry. A late first stage there delays one
-  lane's reset release by a cycle; this was reasoned, not simulated. Each
-  needs the top's flow again, or the lane view's bound on `rst_n`.
-- `make signoff` has not run from a clean clone on this commit; lane run
-  23 and top run 45 ran in a copy of lane run 22's build folder, and the
-  lane's and the top's sign-off were run again by hand after the make, as
-  the status table says.
+- **The top's hold cells are 8.07% of its cell area** (2,944 cells,
+  226.1 of 2,800.8 um2, top runs 46 and 47) against 8%. The ECO stage of
+  6277b65 gives tap hold cells back down to its repair margin (342 cells
+  in run 46, against 307 in run 45), and sign-off still reads the taps'
+  hold at FF at 13.4 ps and more (18.3 ps at the median): about 196 tap
+  hold cells stand 22.7 ps or more above 0. Giving them back on the routed
+  database (commit d8b9aca's fix stage) did not route: the router stopped
+  with DRT-1231 on an untouched pin. A give-back before the ECO stage's
+  routing, from sign-off's reading at FF, would need the top's flow from
+  the ECO stage again (about 1.5 hours with sign-off).
+- `make signoff` has not run from a clean clone on this commit. Lane run
+  23 ran in a copy of lane run 22's build folder; top run 46 is the top's
+  part of `make -j2 signoff` of 6277b65 in a copy of run 45's build folder;
+  top run 47 is `make top-gds` of 5743532 in a copy of run 46's folder,
+  and its sign-off runs, drop check, netlist simulations, figures and
+  hand-off views were started by hand, in the order that `make signoff`
+  runs them, as the status table says.
+- The routed fix stage swaps cells alone. A version that inserted hold
+  buffers and routed their nets on the routed top did not finish on run
+  46's databases (runs/willow_top_layout.rst, Top run 47); it is at commit
+  82d392e.
 - The lane's hold ECO keeps 10 ps on paths from an input, because its own
   session reads those paths against another port reference than sign-off
   in shift and capture (+6.6 ps against -0.8 ps on the same path in lane
@@ -288,8 +282,8 @@ not).
   +61.1 ps, which bounds the test controller's hold time and skew. The
   windows count from the register that `at_mean_arrival` picks, which
   moves with every clock tree.
-- Margins are small: top setup +3.9 ps at SS on flip-flops, top hold
-  +2.2 ps at FF on tap capture to retime, top slew 5.4 ps under the limit,
+- Margins are small: top setup +2.5 ps at SS on flip-flops, top hold
+  +3.1 ps at FF on tap capture to retime (after the fix stage's swaps),
   lane hold +4.4 ps at FF.
 - The port budgets count from the register that `at_mean_arrival` picks,
   and the pick depends on the corners loaded. With both corners loaded,
@@ -304,7 +298,7 @@ not).
   the lanes' included, earlier at FF than the top's own reference; the ECO
   stage keeps the tap inputs and `dec_ready` 8.5 ps above sign-off's FF
   reading to cover it (runs 37, 38 and 41 missed by 3.0, 1.3 and 3.6 ps).
-  Top run 45's flat hold is +2.2 ps at FF.
+  Top run 47's flat hold is +3.1 ps at FF.
 - In the flow's capture and shift sessions, which read the lane's capture
   and shift views, 9 `ring_out_data` ports read -110.3 ps against their
   one-cycle bound: those views' clk-to-`ring_out_data` arcs (398 ps)
@@ -312,27 +306,36 @@ not).
   times every mode with the lane's func view, and flat timing reads those
   ports inside its worst figure, so this is not counted as a miss.
 - Sign-off's own drop check feeds each lane's current at one point per
-  strap and reads 6.03%/6.47% in acquisition and 2.03% on VSS in shift
-  on the 6.25 um M8-M9 mesh ('tool:' rows). The project's own check (`make
-  top-ir`) spreads the current along the straps: in top run 45 it passes
-  shift and VDD, and fails VSS in acquisition (2.13%, above). Its top-cell
-  powers (13.4 mW in acquisition, 2.0 mW in shift) are estimates.
+  strap and reads 5.66%/5.86% in acquisition on the 6.25 um M8-M9 mesh
+  (the 'tool:' row; its shift run passes at 1.78%/1.84% since top run 46).
+  The project's own check (`make top-ir`) spreads the current along the
+  straps and passes in top run 47 (1.81%/1.59%). Its top-cell powers
+  (13.4 mW in acquisition, 2.0 mW in shift) are estimates. Both checks
+  take the feed points of signoff/willow_top_bumps.toml, which `make
+  top-bumps` regenerates from the grid; the bump array itself is this
+  block's proposal to the chip (doc/integration.rst).
 - Sign-off's well check takes the lanes' own n-wells as untapped at the top
-  (3,656 listed in top run 45, 3,632 on top runs 16 to 43). It stands as a 'tool:'
+  (3,656 listed in top runs 45 to 47, 3,632 on top runs 16 to 43). It stands as a 'tool:'
   row; the own flat check (`make well-taps`) finds a tap contact in every
   n-well of the top's GDS.
 - The lane's timing views (its Liberty for the top and the hand-off) are
   written with the constraints read before the lane's parasitics, so the
   port references are picked without the routed wires; the lane's hand-off
-  SDC reads sign-off's extraction first. The view script was left as it
-  is, because the top's stages hash it.
+  SDC reads sign-off's extraction first. The view script kept that order
+  when the `rst_n` transition was added to it (6277b65).
+- A timing model gives each arc at one input transition. The lane's views
+  are written with none except at `rst_n` (60 ps, with that limit on the
+  pin), so every other lane input's arc is optimistic by its input
+  buffer's delay at the transition that the top's wire gives it. Flat
+  timing, which reads the lanes' cells, passes them in top run 46.
 - The xcheck harness lists Icarus's message about the compare tree's
   unused node 0 (`pick_left[0]`, `pick_right[0]`, `take_right[0]`):
   driving that element in the RTL changed the synthesized netlist, so the
   RTL stays as it was built.
-- The swap stage's slew step also swaps input buffers that drive lane
-  pins (nine of its twelve drivers in top run 45); lane pins state no slew
-  limit, so this only costs leakage.
+- The swap stage's slew step swaps to LVT the drivers of nets that come
+  near the slew limit: eleven in top run 46, nine of them the tap inputs'
+  input buffers. In top run 45 most drove lane pins, which state no slew
+  limit; the drivers' loads were not read again for run 46.
 - flow/willow_top/eco_setup.tcl is a trial stage that no make target
   runs (trial 32a, on top run 31's databases at commit 9b4357f; Top runs
   from clock tree to GDS); it stays for that record.
