@@ -119,16 +119,25 @@ puts [format "eco: tap hold counted from %s; FF alone from %s, %.1f ps earlier a
 # within 1 ps at the median. A tap path gives back its hold cells, one at a
 # time, while its hold slack on this extraction stays tap_hold_keep ps
 # above the margin to which the taps are repaired below (5 ps and
-# tap_hold_extra); removing one costs its delay at FF (about 11 ps for a
-# BUFx2) and 1 ps for the longer wire. Top run 45 kept 5 ps above the 5 ps
+# tap_hold_extra); removing one costs its delay at FF and 1 ps for the longer
+# wire. Top run 45 kept 5 ps above the 5 ps
 # margin alone: it gave back 307 cells, and sign-off then read the taps'
 # hold at FF at 14.2 ps and more (median 19.2 ps), with 1,656 hold cells on
 # the 776 tap paths, 8.64% of the top's cell area against 8%.
-# The tree stage's first repair pass puts HB4xp67 delay cells on some tap
-# paths, which setup repair at global route makes BUFx4 (274 in top run
-# 45). A BUFx4 that stays is made the BUFx2 of the hold repair, which takes
-# 0.029 um2 less and at least as much delay; setup repair below mends a
-# tap that this takes under its margin.
+# The tap paths' hold cells are buffers: the second repair pass takes the
+# ordinary buffers where a delay cell would break setup, and the smallest
+# of them is BUFx2 (0.0729 um2). Top run 47 ended with 1,870 BUFx2 hold
+# cells on the 776 tap paths (136.3 um2 of the 226.1 um2 of hold cells,
+# 8.07% of the top's cell area against 8%), with hold at FF of 13.4 ps and
+# more on the tap ports (median 18.4 ps) and setup at SS of 7.0 ps and more
+# (median 19.1 ps) in sign-off's sessions. The kit's HB1xp67 takes 0.0583
+# um2 and, in its tables at 20 ps of input slew and 1.44 fF, 15.6 ps (FF)
+# and 27.8 ps (SS) where BUFx2 takes 17.1 and 29.9 ps, with 0.34 fF of
+# input capacitance against 0.58 fF: it drives as well, is faster at both
+# corners and is 20% smaller. Every buffer among a tap path's hold cells
+# becomes an HB1xp67 before the give-back, so that the give-back reads
+# their delays, and the hold repair below adds cells where a tap path
+# falls under its margin by the faster cells.
 set tap_hold_keep 2
 proc tap_chain {bterm} {
   set chain {}
@@ -145,7 +154,7 @@ proc tap_chain {bterm} {
   }
   return [list $chain ""]
 }
-set tap_removed {}
+set tap_chains {}
 set tap_cells [dict create]
 foreach bterm [$block getBTerms] {
   if {![regexp {^tap_(data|valid)\[} [$bterm getName]]} continue
@@ -153,6 +162,29 @@ foreach bterm [$block getBTerms] {
   foreach inst $chain {
     dict set tap_cells [$inst getName] 1
   }
+  lappend tap_chains [list $chain $endpoint]
+}
+if {[llength $tap_chains] != 776} {
+  error "eco: [llength $tap_chains] tap ports, 776 expected"
+}
+set tap_small [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
+if {$tap_small eq ""} {
+  error "eco: no HB1xp67_ASAP7_75t_R in the loaded libraries"
+}
+set tap_swapped 0
+foreach name [dict keys $tap_cells] {
+  set inst [$block findInst $name]
+  if {![string match hold* $name] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  replace_cell [get_cells $name] $tap_small
+  if {[[$inst getMaster] getName] ne "HB1xp67_ASAP7_75t_R"} {
+    error "eco: $name stayed [[$inst getMaster] getName]"
+  }
+  incr tap_swapped
+}
+puts "eco: $tap_swapped tap hold cells made HB1xp67_ASAP7_75t_R"
+set tap_removed {}
+foreach entry $tap_chains {
+  lassign $entry chain endpoint
   if {$endpoint eq ""} continue
   # Database names carry their brackets escaped, as get_pins takes them.
   set slack [get_property [get_pins "[[$endpoint getInst] getName]/[[$endpoint getMTerm] getName]"] slack_min]
@@ -189,18 +221,6 @@ if {[llength [$block getInsts]] != $cells_before - [llength $tap_removed]} {
   error "eco: removing [llength $tap_removed] tap hold cells took [expr {$cells_before - [llength [$block getInsts]]}] cells"
 }
 puts "eco: [llength $tap_removed] tap hold cells removed"
-set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-if {$hold_buffer eq "NULL"} {
-  error "eco: no BUFx2_ASAP7_75t_R master"
-}
-set tap_resized 0
-foreach name [dict keys $tap_cells] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![string match hold* $name] || ![string match BUFx4* [[$inst getMaster] getName]]} continue
-  $inst swapMaster $hold_buffer
-  incr tap_resized
-}
-puts "eco: $tap_resized tap hold cells made BUFx2_ASAP7_75t_R"
 
 # OTHER HOLD CELLS
 # Off the tap inputs, hold repair before routing also works on estimated
