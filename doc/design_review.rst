@@ -971,11 +971,14 @@ sign-off run (runs/willow_top_layout.rst, Top runs 45 to 47).
        stayed above the 5 ps repair margin, and sign-off then read the
        taps' hold at FF at 14.2 ps and more (median 19.2 ps).
      - minor
-     - open: 8.07% in top runs 46 and 47 (2,944 cells, 226.1 um2). The
-       ECO stage of 6277b65 gives tap hold cells back down to its repair
-       margin (342 cells in run 46); 196 more with 22.7 ps or more of hold
-       at FF could not be given back on the routed database, where the
-       router stopped with DRT-1231 (commit d8b9aca).
+     - mended in 9c8040a: 6.84% in top run 48 (2,770 cells, 189.1 of
+       2,763.8 um2). The taps' hold cells were BUFx2 buffers (1,870 of
+       them, 136.3 um2, in top run 47), since the repair's second pass
+       takes buffers where a delay cell would break setup. The ECO stage
+       now makes them HB1xp67, which the kit's tables give as 20% smaller
+       and faster at both corners, before it gives cells back and repairs
+       hold. Top runs 46 and 47 had read 8.07% (2,944 cells, 226.1 um2)
+       with the give-back of 6277b65 alone.
    * - 35
      - Top run 46's hold stage left two paths from tap capture to retime
        under 0 ps at FF (``u_tap_capture.lane_tap_data[207]`` at -4.02 ps,

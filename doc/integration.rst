@@ -8,13 +8,9 @@ returns the decision on its east edge and is configured through the
 register ring.
 
 The hand-off views (``make handoff``) come from lane run 23, built on the
-flow of commit 685924f, and top run 47, built on the flow of commit
-6277b65 to the hold stage and 5743532 after it, and from their sign-off
-runs. The grid, the bumps, the drop and the lane's ``rst_n`` limit below
-are of those runs. The clock, port window, power and net-simulation tables
-name top run 42 and lane run 18, the layouts before the RTL of d738c2e,
-and were not taken again. Each table names its run. The design is not
-signed off (see Open items).
+flow of commit 685924f, and top run 48, built on the flow of commit
+9c8040a, and from their sign-off runs. Each table below names its run.
+The design is not signed off (see Open items).
 
 Outline and pins
 ----------------
@@ -140,13 +136,13 @@ pin is therefore a sink with the insertion delay below behind it, and the
 chip's registers that drive the taps and take the decision must be
 balanced to that arrival.
 
-The insertion delay from the ``clk`` pin to the top's 3,897 registers is:
+The insertion delay from the ``clk`` pin to the top's 3,898 registers is:
 
 ======= ================== ================== ===========
 figure  SS                 FF                 run
 ======= ================== ================== ===========
-mean    594.0 ps           351.3 ps           top run 42
-range   58.8 to 662.1 ps   31.9 to 393.1 ps   top run 42
+mean    580.7 ps           342.6 ps           top run 48
+range   94.6 to 645.4 ps   50.0 to 382.9 ps   top run 48
 ======= ================== ================== ===========
 
 Both resets are active low and asynchronous at the pins. Each level
@@ -258,8 +254,7 @@ own registers form chains 0 to 7 (one of 478 flops and seven of 479), and
 lane ``i`` forms chains ``8*(i+1)`` to ``8*(i+1) + 7`` (seven of 431 flops and
 one of 432). The chains invert, because the scan flops
 have a QN output only. The lengths are those that the scan simulation
-reads from the final netlists of lane run 18 and top run 42 (top run 37's
-are the same).
+reads from the final netlists of lane run 23 and top run 48.
 
 A test session runs as follows.
 
@@ -310,15 +305,15 @@ SRAM counts 1.6 mW in function and 0.2 mW in shift.
 =============================== ======== ========= ===========================
 workload                        top      each lane run
 =============================== ======== ========= ===========================
-sustained acquisition           481.0 mW 58.3 mW   top run 42, lane run 18
-full-rate shift with LFSR fill  152.6 mW 18.2 mW   top run 42, lane run 18,
+sustained acquisition           481.8 mW 58.4 mW   top run 48, lane run 23
+full-rate shift with LFSR fill  153.4 mW 18.3 mW   top run 48, lane run 23,
                                                    shift runs
 =============================== ======== ========= ===========================
 
-Acquisition is the heavier workload, 601.2 mW at 1.25 times. The
+Acquisition is the heavier workload, 602.3 mW at 1.25 times. The
 specification allows 3% of static drop per rail at 1.25 times the heavier
-workload, which is 2.4% at the workload's own power. We gave 0.4% to the
-lane and 2.0% to the top. That uses the whole 3%, so no share of it is left
+workload, which is 2.4% at the workload's own power. The budget gives 0.4%
+to the lane and 2.0% to the top. That uses the whole 3%, so no share of it is left
 for the bumps, the package or the chip's grid, and their drop must come
 from the chip's own budget.
 
@@ -328,15 +323,15 @@ The measured drops leave some room.
 drop in acquisition                 VDD     VSS     source
 =================================== ======= ======= ==========================
 lane                                0.35%   0.35%   lane run 23, sign-off
-top, own check (``make top-ir``)    1.81%   1.59%   top run 47
-levels added, at 1.25 times         2.70%   2.43%   Figures, top run 47
+top, own check (``make top-ir``)    1.81%   1.59%   top run 48
+levels added, at 1.25 times         2.70%   2.43%   Figures, top run 48
 left of the 3% at 1.25 times        0.30%   0.57%
-top, sign-off's point feeds         5.66%   5.86%   top run 47, sign-off
+top, sign-off's point feeds         5.66%   5.86%   top run 48, sign-off
 =================================== ======= ======= ==========================
 
 Sign-off's own check feeds each lane's current at one point per strap and
 fails at the top. It stands in the open items as a fault of the tool, and
-our own check spreads the current along the straps (Top static drop, own
+the project's own check spreads the current along the straps (Top static drop, own
 check). With sign-off's figures nothing would be left.
 
 Views
@@ -385,7 +380,7 @@ netlist and SPEF.
 
 The SRAM has a typical view only. A timing model is marked as an estimate,
 by a comment line at the top of its ``.lib``, where a path from or to a port
-passes an SRAM. On lane run 18 and top run 42 no such path exists, because
+passes an SRAM. On lane run 23 and top run 48 no such path exists, because
 the lane registers every port at its edge, so no model carries the mark.
 The slack and power figures inside the lane do rest on that view and are
 estimates. The kit has one extraction rule set, so the three SPEF files of
@@ -394,14 +389,14 @@ a level hold the same parasitics.
 Open items
 ----------
 
-These are the open items of top runs 42 and 43. The lane passes its
-sign-off, and the top's sign-off is open only on the two 'tool:' rows of
-its pending list, the last two items.
+These are the open items of top run 48. The lane passes its sign-off,
+and the top's sign-off is open only on the two 'tool:' rows of its
+pending list, the last two items.
 
-- Setup and hold pass at every corner on top runs 42 and 43, with small
-  margins (+15.0 ps of setup at SS, +4.4 ps of hold at FF).
-- Flat timing passes with little margin (+0.7 ps of hold at FF on a tap
-  input): it counts the port budgets from the mean over every register,
+- Setup and hold pass at every corner on top run 48, with small margins
+  (+2.0 ps of setup at SS on a tap input, +3.9 ps of hold at FF from tap
+  capture to retime).
+- Flat timing passes with little margin (+3.8 ps of hold at FF): it counts the port budgets from the mean over every register,
   the lanes' included, about 8 ps earlier than sign-off, and the flow
   keeps the tap inputs and ``dec_ready`` 8.5 ps above sign-off's reading.
 - The scan ports' windows count from each phase's mean arrival at the
@@ -410,7 +405,7 @@ its pending list, the last two items.
   and flat timing, from the lanes' mean arrival, is the check that holds
   them to a controller on the balanced clock. ``scan_phase`` hold at FF
   is +61.1 ps, which bounds the controller's hold time and skew.
-- Sign-off's drop check reads 6.08% and 6.37% with its point feeds, where
-  our own check passes (Power and drop).
+- Sign-off's drop check reads 5.66% and 5.86% with its point feeds, where
+  the project's own check passes (Power and drop).
 - Sign-off's well check counts the lanes' own n-wells as untapped at the top.
-  Our flat check finds a tap in every n-well of the top's GDS.
+  The project's flat check finds a tap in every n-well of the top's GDS.

@@ -699,3 +699,13 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 2,800.8
      - 2 launch flops to RVT, 5 cells on the late ``ring_out_data[7]`` path to LVT, no net routed again; with --record SIGNOFF OPEN (27 pass, open only the 'tool:' rows ir and wells); shift drop passes; own drop check passes (1.81%/1.59%); hold cells 8.07%
+   * - top
+     - 48
+     - GDS, whole sign-off (run 46's databases to detailed routing, then the ECO stage of 9c8040a and every stage after it)
+     - +2.0
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 2,763.8
+     - the tap paths' 2,168 BUFx2 hold cells made HB1xp67 before the give-back (494 given back); SIGNOFF OPEN (28 pass, the record compared, open only the 'tool:' rows ir and wells); shift drop passes; own drop check passes (1.81%/1.59%); hold cells 6.84%; figures 25 pass, 2 open (tool row), none fail

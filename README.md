@@ -14,7 +14,7 @@ every SRAM are built in.
 
 <img src="doc/images/willow_top_placed.png" alt="Placed top: eight lanes in two columns on the spine, with the channels between rows" width="150">
 
-The placed top of top run 46: the eight lanes in
+The placed top of top run 46, whose placement top run 48 shares: the eight lanes in
 two columns, the spine between them with the clock control and the sum
 pipeline, the tap capture strip on the west edge and the decision port on
 the east edge.
@@ -44,65 +44,52 @@ Run 23), signed off: **SIGNOFF PASS**, 28 checks, the record compared
 slew 0.305 ns against 0.32 ns, no router marker). Its sign-off ran again in
 the make of top run 46 with the same verdict.
 
-The top on that lane is **top run 47** (runs/willow_top_layout.rst, Top
-runs 46 and 47). Top run 46 is the top's part of `make -j2 signoff` of
-commit 6277b65, from the floorplan to the GDS, with three changes for top
-run 45's misses (design review, findings 32 to 34):
+The top on that lane is **top run 48** (runs/willow_top_layout.rst, Top
+run 48). Its stages to detailed routing are those of top run 46, the
+top's part of `make -j2 signoff` of commit 6277b65, which mended three
+misses of top run 45 (design review, findings 32 and 33): the M8-M9 mesh
+is aligned to the bump array, with each pad feeding the three straps of
+its net under it every 2 um; and the lane's views time `rst_n` at a 60 ps
+input transition and give that pin a 60 ps `max_transition`, which the
+top's repair keeps. Top run 47 added a routed fix stage (commit 5743532)
+that reads each corner and mode as sign-off does and swaps cells alone
+(design review, findings 35 and 36). Runs 46 and 47 left the top's hold
+cells at 8.07% of its cell area against 8%: 1,870 of them were BUFx2
+buffers on the tap paths. The ECO stage of commit 9c8040a makes those
+HB1xp67, which the kit gives as 20% smaller and faster at both corners,
+before it gives cells back and repairs hold (finding 34). Top run 48 is
+`make top-gds` of 9c8040a, the ECO stage and every stage after it run
+again.
 
-- the M8-M9 mesh is aligned to the bump array, so that each 16 um pad
-  covers three straps of its own net; the bump rows are centred on the
-  lanes, and each pad feeds its straps every 2 um across its width
-  (`make signoff` now compares the feed points with the grid, since the
-  committed ones were still those of run 43's die);
-- the lane's views time `rst_n` at a 60 ps input transition and give that
-  pin a 60 ps `max_transition`, which the top's repair keeps: the view
-  written with no transition had hidden the 21.7 ps by which flat timing
-  missed each lane's reset synchronizer;
-- the ECO stage gives tap hold cells back down to the margin to which it
-  repairs them.
+Its whole sign-off run ends in **SIGNOFF OPEN**: 28 checks pass, the
+lock and the record compared, and only the two 'tool:' rows, ir and lvs
+wells, stay open. Setup passes at every corner (the scan lockup latches
+at 0 ps, as latches read; the worst flip-flop path +2.0 ps at SS, a tap
+input; +61.7 ps at FF), hold passes (+3.9 ps at FF on `lane_tap_data[207]`,
++12.0 ps at SS), the decision port's 43 registers stand within 22.3 ps of
+their mean (44.45 ps allowed), and the worst slew at SS is 0.305 ns against
+0.32 ns. DRC, equivalence, crossings, gate simulation (24 of 24), mutants
+and the sdc check pass. The shift drop run passes (1.78% VDD, 1.84% VSS).
+On the final netlists the top scan simulation (all 72 chains), the BIST
+of all 48 SRAMs through the top's ring ports, the lane's scan and BIST,
+the four-state reset check of both levels and the well-tap check pass,
+and the own drop check passes at 1.81% (VDD) and 1.59% (VSS).
 
-Run 46's sign-off failed its slack check on two paths from tap capture to
-retime (-4.02 and -0.39 ps of hold at FF, left by the hold stage with every
-cell on them RVT but the LVT launch flop) and on `ring_out_data[7]` at SS
-in shift and capture (-0.95 ps), and its record on the wire length. Top run
-47 is run 46's databases through the hold stage, then a new routed fix
-stage (commit 5743532) that reads each corner and mode as sign-off does and
-swaps cells alone: the two launch flops to RVT and the five RVT cells on
-the late path to LVT, with no net routed again; then the final stage and
-the GDS. Its whole sign-off run, with `--record` (runs/signoff.csv renewed
-for the new wire length), ended in **SIGNOFF OPEN**: 27 checks passed and
-only the two 'tool:' rows, ir and lvs wells, stayed open. A whole run that compares the renewed record was started
-after it and stopped before its end, so the record is written but not yet
-compared on run 47.
-Setup passes at every corner (the scan lockup latches at 0 ps, as latches
-read; the worst flip-flop path +2.5 ps at SS; +62.0 ps at FF), hold passes
-(+3.1 ps at FF on `lane_tap_data[207]`, +9.7 ps at SS), the decision port's
-43 registers stand within 22.3 ps of their mean (44.45 ps allowed), and
-every pin's slew at SS stays 17.1 ps or more under its limit, the lanes'
-`rst_n` pins nearest it (42.9 ps against 60 ps). DRC, equivalence, crossings, gate
-simulation (24 of 24), mutants and the sdc check pass. The shift drop run
-passes (1.78% VDD, 1.84% VSS), so its 'tool:' row is gone. On the final
-netlists the top scan simulation (all 72 chains), the BIST of all 48 SRAMs
-through the top's ring ports, the lane's scan and BIST, the four-state
-reset check of both levels and the well-tap check pass, and the own drop
-check passes at 1.81% (VDD) and 1.59% (VSS).
+The project's figures (`make figures`, runs/figures.rst, top run 48) end
+with 25 rows passed, 2 open on the 'tool:' drop row and none failed. The
+top's hold cells are 6.84% of its cell area (2,770 cells, 189.1 of
+2,763.8 um2). Flat timing passes in every mode at both corners: setup
+0.0 ps at SS (the lockup latches) and +61.7 ps at FF, hold +12.0 ps at SS
+and +3.8 ps at FF. The drop at 1.25 times the heavier workload with the
+levels added passes by the own check (2.70% VDD, 2.43% VSS). **The design
+is therefore not signed off**: the two 'tool:' rows stay open at the top,
+where the project's own checks stand in and pass; release 1.0 is not
+named.
 
-The project's figures (`make figures`, runs/figures.rst, top run 47) end
-with 24 rows passed, 2 open on the 'tool:' drop row and **1 failed**: the
-top's hold cells, 8.07% of its cell area (2,944 cells, 226.1 of
-2,800.8 um2) against 8% (run 45: 8.64%). Flat timing passes in every mode
-at both corners: setup 0.0 ps at SS (the lockup latches) and +62.0 ps at
-FF, hold +9.7 ps at SS and +3.1 ps at FF; the reset paths into the lanes'
-synchronizers, -17.5 ps in run 45, now pass. The drop at 1.25 times the
-heavier workload with the levels added passes by the own check (2.70% VDD,
-2.43% VSS). **The design is therefore not signed off**: the top misses its
-hold cell share, and two 'tool:' rows stay open at the top; release 1.0 is
-not named.
-
-The figures below come from lane run 23 and top run 47 unless a row names
+The figures below come from lane run 23 and top run 48 unless a row names
 another run: the lane's layout is of commit 685924f's flow, the top's of
-6277b65 through the hold stage and of 5743532 after it. Top run 47's sign-off runs, drop check, netlist
-simulations, figures and hand-off views ran at 5743532.
+9c8040a. Top run 48's sign-off runs, drop check, netlist simulations,
+figures and hand-off views ran at 9c8040a.
 
 ## Status
 
@@ -116,23 +103,23 @@ reset for two faults found after top run 43. Each figure below names its run.
 
 | item | state |
 |---|---|
-| specification, interface, design review | written (doc/); the new clock tree reviewed once (findings 16 to 23), the scan port windows of 5b7225b once (findings 24 to 28); faults 29 to 31 mended at d738c2e; top runs 45 and 46's misses listed as findings 32 to 36 |
+| specification, interface, design review | written (doc/); the new clock tree reviewed once (findings 16 to 23), the scan port windows of 5b7225b once (findings 24 to 28); faults 29 to 31 mended at d738c2e; top runs 45 and 46's misses listed as findings 32 to 36, each mended (34, the hold cell share, at 9c8040a) |
 | reference model and vectors | done; 23 self-tests pass |
 | RTL | frozen at d652c4a; top changed after freeze (commits 25206c2, 8dbd9b0, 16b24c6; the select: ccd3981, 5a5b8b2); both levels at d738c2e (the lane's start rule, the lanes' ring reset), `OFFSET_LANES` = 4 |
-| lane bench, top bench (16 runs each) | every run passes on the RTL of this commit (CI), and in the sign-off runs of lane run 23 and top run 47 on their synthesized and final netlists (24 of 24 each; the top's `+test=resets +seed=7 +disable_take` run among them) |
+| lane bench, top bench (16 runs each) | every run passes on the RTL of this commit (CI), and in the sign-off runs of lane run 23 and top run 48 on their synthesized and final netlists (24 of 24 each; the top's `+test=resets +seed=7 +disable_take` run among them) |
 | top internal checks | 12 runs pass (sum gate open whenever used, the 8-cycle pauses after `scan_en` and `scan_fill` changes, `scan_fill` held in function, the lanes' result ports, the compare tree's early choice); in CI |
 | mutants | lane 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 (CI dry run of c9f7356; survivors 19 and 92 break a lane-port rule that the top's ports do not show and the internal checks catch; 29 changes no output, which a proof in CI shows). Without `+disable_take` (b7f9252) control mutant 100, which keeps the lane's `ready_seen` cleared, also survived |
 | coverage (in CI) | lane and top 100% of lines and branches |
 | four-state reset check (Icarus) | both levels pass, with the top's case of both resets at their minimum that reads every lane's ring guard, every lane's STATUS and one decision; it fails on the RTL before d738c2e |
 | lane, clock tree to GDS | lane run 23 (runs/willow_lane_layout.rst, Run 23): run 22's databases to route repair, then the ECO stage of 685924f (slew buffers halfway to the marked loads, clock buffers past the outer straps moved inside, marker rounds after the second routing), the hold ECO (4 cells to RVT) and the final stage; no router marker. Whole sign-off run SIGNOFF PASS (28 checks, the record compared) |
-| top, clock tree to GDS | top run 46 (runs/willow_top_layout.rst, Top run 46), on lane run 23's views from the floorplan, with the grid aligned to the bumps and the lanes' `rst_n` view at 60 ps: global route with no overflow (+0.3 ps setup at SS on the flow constraints), no router marker, the ECO stage (342 tap and 263 other hold cells given back, 664 delay cells made smaller, 39 buffers on long nets, every net routed again), the swap stage and the hold stage. Top run 47: run 46's databases to the hold stage, then the fix stage of 5743532 (2 launch flops to RVT, 5 cells to LVT, no net routed again), the final stage and the GDS |
-| top sign-off run | top run 46, in the make: SIGNOFF FAIL on slack (two paths from tap capture to retime at -4.02 and -0.39 ps of hold at FF, `ring_out_data[7]` at -0.95 ps at SS in shift and capture) and on the record (wire length). Top run 47, the whole run with `--record`: **SIGNOFF OPEN**, 27 checks pass, open only the 'tool:' rows ir and wells, the lock compared; a whole run that compares the renewed record was stopped before its end. The shift drop run passes (1.78% VDD, 1.84% VSS), and its 'tool:' row is removed |
-| hand-off views | top run 47: `make handoff` after its sign-off runs: 46 files and a manifest under build/handoff (GDS, LEF, Liberty for 3 modes x 3 corners with the lane's 60 ps `rst_n` limit, netlists, SPEF for 3 corners, SDC by mode, the sign-off record: lane PASS, top OPEN) |
-| scan and BIST netlist simulations | top run 47, on the final netlists: top scan through all 72 chains passes; the BIST of all 48 SRAMs through the top's ring ports passes both runs; the lane's scan and BIST, the four-state reset check of both levels, xcheck of both levels and the well-tap check pass (run 46 as well) |
-| flat timing, own figures | top run 47 (runs/figures.rst): 24 pass, 2 open on the 'tool:' drop row, **1 fails**: the top's hold cells (8.07%). Flat timing passes in every mode at both corners (run 46 missed flat hold at FF by 4.0 ps; run 45 flat setup by 17.5 ps) |
-| top drop, own check | passes in top run 47 (and 46): 1.81% on VDD and 1.59% on VSS in acquisition against 2.0%, 0.57% and 0.50% in shift (top run 45 failed at 2.13% on VSS) |
+| top, clock tree to GDS | top run 48 (runs/willow_top_layout.rst, Top run 48): top run 46's databases to detailed routing (on lane run 23's views from the floorplan, the grid aligned to the bumps, the lanes' `rst_n` view at 60 ps; global route with no overflow, no router marker), then the ECO stage of 9c8040a (2,168 tap hold cells made HB1xp67, 494 tap and 263 other hold cells given back, 664 delay cells made smaller, 39 buffers on long nets, every net routed again, no marker), the swap and hold stages, the fix stage (2 launch flops to RVT, 5 cells to LVT, nothing left), the final stage and the GDS |
+| top sign-off run | top run 48, the whole run: **SIGNOFF OPEN**, 28 checks pass, open only the 'tool:' rows ir and wells, the lock and the record compared (the record of top run 47, 20 of 20 within 2%). The shift drop run passes (1.78% VDD, 1.84% VSS). Top run 46 had failed slack and record, and top run 47 passed with `--record` |
+| hand-off views | top run 48: `make handoff` after its sign-off runs: 46 files and a manifest under build/handoff (GDS, LEF, Liberty for 3 modes x 3 corners with the lane's 60 ps `rst_n` limit, netlists, SPEF for 3 corners, SDC by mode, the sign-off record: lane PASS, top OPEN) |
+| scan and BIST netlist simulations | top run 48, on the final netlists: top scan through all 72 chains passes; the BIST of all 48 SRAMs through the top's ring ports passes both runs; the lane's scan and BIST, the four-state reset check of both levels, xcheck of both levels and the well-tap check pass |
+| flat timing, own figures | top run 48 (runs/figures.rst): 25 pass, 2 open on the 'tool:' drop row, none fails; the top's hold cells 6.84% (runs 46 and 47: 8.07%). Flat timing passes in every mode at both corners (hold +3.8 ps at FF) |
+| top drop, own check | passes in top run 48 (and 46, 47): 1.81% on VDD and 1.59% on VSS in acquisition against 2.0%, 0.57% and 0.50% in shift (top run 45 failed at 2.13% on VSS) |
 | `make signoff` from a clean clone | not run on this commit. Top run 46 is the top's part of `make -j2 signoff` of 6277b65 on a copy of run 45's build folder (the lane reused by content; 3 h 43 min; it ended `make signoff: not passed: figures willow_top-acquisition`); top run 47 is `make top-gds` of 5743532 on a copy of run 46's folder, with its sign-off runs, drop check, netlist simulations, figures and hand-off views started by hand. Top run 43 (5b7225b, the RTL before d738c2e) ran end to end from a clean clone in 3 h 29 min 34 s |
-| release 1.0 | not named: the top misses its hold cell share (8.07% against 8%), and two 'tool:' rows stay open at the top |
+| release 1.0 | not named: two 'tool:' rows stay open at the top (ir with point feeds, lvs wells), where the project's own checks stand in and pass |
 
 ## Targets and results
 
@@ -151,23 +138,23 @@ reset for two faults found after top run 43. Each figure below names its run.
 | accumulate cycles (lane) | 8,200 | 8,196 | lane bench, test=workload |
 | search cycles (lane) | 16,400 | 16,392 | lane bench, test=workload |
 | acquisition cycles (top) | 24,640 | 24,600 | top bench, test=workload (commit 5a5b8b2) |
-| decision latency | 11 cycles | 9 cycles (RTL and final netlists) | runs/figures.rst, top run 47 |
+| decision latency | 11 cycles | 9 cycles (RTL and final netlists) | runs/figures.rst, top run 48 |
 | lane size | about 24,000 cells | 26,120 synthesized, 27,759 final | lane run 23 |
-| top size | about 13,000 cells | 10,610 synthesized, 17,567 final (logic cells) | top run 47 |
-| core clock, top | 889 ps | setup passes at every corner (lockup latches at 0 ps; worst flip-flop path +2.5 ps at SS, `u_best_select.node_hyp[2][19]`; +62.0 ps at FF); hold passes (+3.1 ps at FF, +9.7 ps at SS); top run 46 failed hold at FF (-4.02 ps) and `ring_out_data[7]` at SS (-0.95 ps) | top sign-off, top run 47 |
-| scan ports in shift | window from each phase's mean arrival (doc/interface.rst, Tester timing); sign-off's port rule | sdc passes (30 of 30) | top sign-off, top run 47 |
-| top insertion delay | balanced to the lanes | top registers 581.0 ps mean at SS (94.5 to 645.7 ps), lane clock pins 318.1 to 326.8 ps | runs/figures.rst, top run 47 |
-| clocks (port registers, clock slew) | sign-off's clocks check | passes (21 of 21); decision port registers within 22.3 ps of the mean at SS (44.45 ps allowed) | top sign-off, top run 47 |
-| lane clock skew at the top | 30 ps | 8.7 ps over the eight lanes at SS, 7.4 ps at FF (pass); lanes within -22.9 ps of the top's mean at SS and -8.4 ps at FF (pass) | runs/figures.rst, top run 47 |
-| hold buffers, top | under 8% of cell area | **fails**: 2,944 cells, 226.1 um2, 8.07% of 2,800.8 um2 (run 45: 8.64%; run 43: 7.54%) | runs/figures.rst, top run 47 |
-| SLVT share, top | at most 25% of cells | 0% | top run 47 |
-| top slew | Liberty 320 ps; 60 ps at the lanes' `rst_n` | passes: every pin 17.1 ps or more under its limit at SS, the lanes' `rst_n` nearest (42.9 ps against 60 ps) | top sign-off, top run 47 |
-| top static drop, acquisition | 2.0% share | passes by the own check: 1.81% VDD, 1.59% VSS (run 45: 2.13% VSS failed); sign-off 5.66%/5.86% with point feeds (tool row) | make top-ir and top sign-off, top run 47 |
-| top static drop, shift | 2.0% share | passes: own check 0.57% VDD, 0.50% VSS; sign-off 1.78% VDD, 1.84% VSS at 153.4 mW | make top-ir and top shift sign-off, top run 47 |
-| drop at 1.25 times the heavier workload, levels added | 3% per rail | passes with the own top check: 2.70% VDD, 2.43% VSS (run 45: 3.10% VSS failed); 7.52%/7.76% with sign-off's point feeds (open, tool row) | runs/figures.rst, top run 47 |
-| flat timing across the hierarchy | 0 ps | passes in every mode at both corners: setup 0.0 ps at SS (lockup latches), +62.0 ps at FF; hold +9.7 ps at SS, +3.1 ps at FF | runs/figures.rst, top run 47 |
-| top power, acquisition | - | 482.2 mW, lanes at 58.4 mW each | top sign-off, top run 47 |
-| top die | about 180 x 610 um; outline goal 110,897 um2 | 179.28 x 615.60 um, 110,364.8 um2 (goals pass) | top sign-off, top run 47 |
+| top size | about 13,000 cells | 10,610 synthesized, 17,393 final (logic cells) | top run 48 |
+| core clock, top | 889 ps | setup passes at every corner (lockup latches at 0 ps; worst flip-flop path +2.0 ps at SS, `tap_data[188]` to its capture flop; +61.7 ps at FF); hold passes (+3.9 ps at FF, +12.0 ps at SS) | top sign-off, top run 48 |
+| scan ports in shift | window from each phase's mean arrival (doc/interface.rst, Tester timing); sign-off's port rule | sdc passes (30 of 30) | top sign-off, top run 48 |
+| top insertion delay | balanced to the lanes | top registers 580.7 ps mean at SS (94.6 to 645.4 ps), lane clock pins 318.1 to 326.6 ps | runs/figures.rst, top run 48 |
+| clocks (port registers, clock slew) | sign-off's clocks check | passes (21 of 21); decision port registers within 22.3 ps of the mean at SS (44.45 ps allowed) | top sign-off, top run 48 |
+| lane clock skew at the top | 30 ps | 8.5 ps over the eight lanes at SS, 7.1 ps at FF (pass); lanes within -22.5 ps of the top's mean at SS and -8.2 ps at FF (pass) | runs/figures.rst, top run 48 |
+| hold buffers, top | under 8% of cell area | passes: 2,770 cells, 189.1 um2, 6.84% of 2,763.8 um2 (runs 46 and 47: 8.07%; run 45: 8.64%) | runs/figures.rst, top run 48 |
+| SLVT share, top | at most 25% of cells | 0% | top run 48 |
+| top slew | Liberty 320 ps; 60 ps at the lanes' `rst_n` | passes: every pin 15.0 ps or more under its limit at SS, `_14419_/A2` nearest (0.305 ns against 0.32 ns) | top sign-off, top run 48 |
+| top static drop, acquisition | 2.0% share | passes by the own check: 1.81% VDD, 1.59% VSS (run 45: 2.13% VSS failed); sign-off 5.66%/5.86% with point feeds (tool row) | make top-ir and top sign-off, top run 48 |
+| top static drop, shift | 2.0% share | passes: own check 0.57% VDD, 0.50% VSS; sign-off 1.78% VDD, 1.84% VSS at 153.4 mW | make top-ir and top shift sign-off, top run 48 |
+| drop at 1.25 times the heavier workload, levels added | 3% per rail | passes with the own top check: 2.70% VDD, 2.43% VSS (run 45: 3.10% VSS failed); 7.52%/7.76% with sign-off's point feeds (open, tool row) | runs/figures.rst, top run 48 |
+| flat timing across the hierarchy | 0 ps | passes in every mode at both corners: setup 0.0 ps at SS (lockup latches), +61.7 ps at FF; hold +12.0 ps at SS, +3.8 ps at FF | runs/figures.rst, top run 48 |
+| top power, acquisition | - | 481.8 mW, lanes at 58.4 mW each | top sign-off, top run 48 |
+| top die | about 180 x 610 um; outline goal 110,897 um2 | 179.28 x 615.60 um, 110,364.8 um2 (goals pass) | top sign-off, top run 48 |
 
 ## Using the repository
 
@@ -230,16 +217,6 @@ not).
 
 ## Open items and known weaknesses
 
-- **The top's hold cells are 8.07% of its cell area** (2,944 cells,
-  226.1 of 2,800.8 um2, top runs 46 and 47) against 8%. The ECO stage of
-  6277b65 gives tap hold cells back down to its repair margin (342 cells
-  in run 46, against 307 in run 45), and sign-off still reads the taps'
-  hold at FF at 13.4 ps and more (18.3 ps at the median): about 196 tap
-  hold cells stand 22.7 ps or more above 0. Giving them back on the routed
-  database (commit d8b9aca's fix stage) did not route: the router stopped
-  with DRT-1231 on an untouched pin. A give-back before the ECO stage's
-  routing, from sign-off's reading at FF, would need the top's flow from
-  the ECO stage again (about 1.5 hours with sign-off).
 - `make signoff` has not run from a clean clone on this commit. Lane run
   23 ran in a copy of lane run 22's build folder; top run 46 is the top's
   part of `make -j2 signoff` of 6277b65 in a copy of run 45's build folder;
@@ -282,9 +259,16 @@ not).
   +61.1 ps, which bounds the test controller's hold time and skew. The
   windows count from the register that `at_mean_arrival` picks, which
   moves with every clock tree.
-- Margins are small: top setup +2.5 ps at SS on flip-flops, top hold
-  +3.1 ps at FF on tap capture to retime (after the fix stage's swaps),
-  lane hold +4.4 ps at FF.
+- Margins are small: top setup +2.0 ps at SS on a tap input, top hold
+  +3.9 ps at FF on tap capture to retime (after the fix stage's swaps),
+  lane hold +4.4 ps at FF. The tap inputs' setup at SS is +2.0 ps at least
+  in top run 48 (median +31.9 ps), against +7.0 ps in run 47 (median
+  +19.1 ps); which of the ECO stage's steps set the worst tap paths was
+  not read.
+- The tap paths' hold cells are HB1xp67 delay cells from the ECO stage on,
+  and BUFx2 buffers before it: the hold repair at the tree stage and at
+  global route still takes buffers there (its second pass), and the ECO
+  stage swaps them. The figures' hold share counts both.
 - The port budgets count from the register that `at_mean_arrival` picks,
   and the pick depends on the corners loaded. With both corners loaded,
   each run's global route stage picked another register (runs 33 to 36:
@@ -298,7 +282,7 @@ not).
   the lanes' included, earlier at FF than the top's own reference; the ECO
   stage keeps the tap inputs and `dec_ready` 8.5 ps above sign-off's FF
   reading to cover it (runs 37, 38 and 41 missed by 3.0, 1.3 and 3.6 ps).
-  Top run 47's flat hold is +3.1 ps at FF.
+  Top run 48's flat hold is +3.8 ps at FF.
 - In the flow's capture and shift sessions, which read the lane's capture
   and shift views, 9 `ring_out_data` ports read -110.3 ps against their
   one-cycle bound: those views' clk-to-`ring_out_data` arcs (398 ps)
@@ -309,13 +293,13 @@ not).
   strap and reads 5.66%/5.86% in acquisition on the 6.25 um M8-M9 mesh
   (the 'tool:' row; its shift run passes at 1.78%/1.84% since top run 46).
   The project's own check (`make top-ir`) spreads the current along the
-  straps and passes in top run 47 (1.81%/1.59%). Its top-cell powers
+  straps and passes in top run 48 (1.81%/1.59%). Its top-cell powers
   (13.4 mW in acquisition, 2.0 mW in shift) are estimates. Both checks
   take the feed points of signoff/willow_top_bumps.toml, which `make
   top-bumps` regenerates from the grid; the bump array itself is this
   block's proposal to the chip (doc/integration.rst).
 - Sign-off's well check takes the lanes' own n-wells as untapped at the top
-  (3,656 listed in top runs 45 to 47, 3,632 on top runs 16 to 43). It stands as a 'tool:'
+  (3,656 listed in top runs 45 to 48, 3,632 on top runs 16 to 43). It stands as a 'tool:'
   row; the own flat check (`make well-taps`) finds a tap contact in every
   n-well of the top's GDS.
 - The lane's timing views (its Liberty for the top and the hand-off) are
