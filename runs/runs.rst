@@ -709,3 +709,13 @@ crosses an SRAM rests on its typical-only view and is an estimate.
      - 0
      - 2,763.8
      - the tap paths' 2,168 BUFx2 hold cells made HB1xp67 before the give-back (494 given back); SIGNOFF OPEN (28 pass, the record compared, open only the 'tool:' rows ir and wells); shift drop passes; own drop check passes (1.81%/1.59%); hold cells 6.84%; figures 25 pass, 2 open (tool row), none fail
+   * - top
+     - 49
+     - whole sign-off (``make -j2 signoff`` of 9c8040a from a clean clone, stopped in ``make handoff``)
+     - +2.0
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 2,763.8
+     - lane equal to lane run 23 and SIGNOFF PASS (29 checks, the lock compared); every top database equal to run 48's (the global route database's bytes aside, the GDS but for its time stamps); top SIGNOFF OPEN (28 pass, the record compared, open only the 'tool:' rows); both shift drop runs, xcheck, the netlist simulations and the well-tap check pass; stopped at 5 h 4 min before hand-off, drop check and figures

@@ -42,12 +42,14 @@ The lane on the new RTL is **lane run 23** (runs/willow_lane_layout.rst,
 Run 23), signed off: **SIGNOFF PASS**, 28 checks, the record compared
 (setup +32.7 ps at SS, hold +4.4 ps at FF, drop 0.353% against 0.4%, worst
 slew 0.305 ns against 0.32 ns, no router marker). Its sign-off ran again in
-the make of top run 46 with the same verdict.
+the make of top run 46 with the same verdict, and a clean clone's make
+(top run 49) rebuilt the same lane and passed it with 29 checks, the lock
+compared.
 
 The top on that lane is **top run 48** (runs/willow_top_layout.rst, Top
 run 48). Its stages to detailed routing are those of top run 46, the
-top's part of `make -j2 signoff` of commit 6277b65, which mended three
-misses of top run 45 (design review, findings 32 and 33): the M8-M9 mesh
+top's part of `make -j2 signoff` of commit 6277b65, which mended two of
+top run 45's three misses (design review, findings 32 and 33): the M8-M9 mesh
 is aligned to the bump array, with each pad feeding the three straps of
 its net under it every 2 um; and the lane's views time `rst_n` at a 60 ps
 input transition and give that pin a 60 ps `max_transition`, which the
@@ -89,7 +91,9 @@ named.
 The figures below come from lane run 23 and top run 48 unless a row names
 another run: the lane's layout is of commit 685924f's flow, the top's of
 9c8040a. Top run 48's sign-off runs, drop check, netlist simulations,
-figures and hand-off views ran at 9c8040a.
+figures and hand-off views ran at 9c8040a. Top run 49, `make -j2 signoff`
+of 9c8040a from a clean clone with an empty build folder, rebuilt the same
+lane and top databases and gave the same sign-off verdicts.
 
 ## Status
 
@@ -118,7 +122,7 @@ reset for two faults found after top run 43. Each figure below names its run.
 | scan and BIST netlist simulations | top run 48, on the final netlists: top scan through all 72 chains passes; the BIST of all 48 SRAMs through the top's ring ports passes both runs; the lane's scan and BIST, the four-state reset check of both levels, xcheck of both levels and the well-tap check pass |
 | flat timing, own figures | top run 48 (runs/figures.rst): 25 pass, 2 open on the 'tool:' drop row, none fails; the top's hold cells 6.84% (runs 46 and 47: 8.07%). Flat timing passes in every mode at both corners (hold +3.8 ps at FF) |
 | top drop, own check | passes in top run 48 (and 46, 47): 1.81% on VDD and 1.59% on VSS in acquisition against 2.0%, 0.57% and 0.50% in shift (top run 45 failed at 2.13% on VSS) |
-| `make signoff` from a clean clone | not run on this commit. Top run 46 is the top's part of `make -j2 signoff` of 6277b65 on a copy of run 45's build folder (the lane reused by content; 3 h 43 min; it ended `make signoff: not passed: figures willow_top-acquisition`); top run 47 is `make top-gds` of 5743532 on a copy of run 46's folder, with its sign-off runs, drop check, netlist simulations, figures and hand-off views started by hand. Top run 43 (5b7225b, the RTL before d738c2e) ran end to end from a clean clone in 3 h 29 min 34 s |
+| `make signoff` from a clean clone | top run 49 (runs/willow_top_layout.rst, Top run 49): `make -j2 signoff` of 9c8040a from a clean clone with an empty build folder. The lane's netlist, DEF and SPEF equal lane run 23's, and its sign-off gives SIGNOFF PASS (29 checks, the lock compared); every top database, the final netlist and DEF equal top run 48's (the global route database's bytes aside; the GDS differs only in its time stamps); the top's sign-off gives SIGNOFF OPEN (28 checks, the record compared, open only the two 'tool:' rows); both shift drop runs pass; xcheck, the netlist simulations and the well-tap check pass. The make was stopped at `make handoff`, 5 h 4 min after its start, so that the work could land: its hand-off, drop check and figures ran on top run 48's identical files only |
 | release 1.0 | not named: two 'tool:' rows stay open at the top (ir with point feeds, lvs wells), where the project's own checks stand in and pass |
 
 ## Targets and results
@@ -177,25 +181,26 @@ read_slang, OpenROAD and OpenROAD-flow-scripts with the asap7 platform in
 
 build/ holds every result; a stage reruns when the content of its inputs
 changes. CI runs `.ci/run`, which checks the tools and calls `make ci`. The
-last landed CI run took 2,069 s. Dry runs took 1,104 s for commit be827ef,
+last landed CI run took 1,932 s. Dry runs took 1,104 s for commit be827ef,
 1,081 s for commit d41d329, 1,050 s for commit ee34a62, 1,224 s for
 commit 5b7225b and 1,027 s for commit 1732f05 (13 steps pass), each beside a routing or sign-off run;
 with the port timing step (14 steps), 1,681 s for b7f9252 and 1,704 s for c9f7356 beside flow runs, and
 1,625 s for 3d647f5 alone, 1,574 s for 65de812 and 1,808 s for f867e18
 beside sign-off runs, 1,900 s for 6277b65 beside the top's routing and
 2,417 s for 82d392e beside sign-off runs (both with `JOBS=6` and `JOBS=3`
-for the function checks, 14 steps pass); later commits change the fix
-stage's scripts, that stage's line in flow/top.mk and documents;
+for the function checks, 14 steps pass), and 1,890 s for 6caaa3c beside a
+sign-off run (14 steps pass; later commits change documents only);
 the dry run of f41f6b6 failed its xcheck step on Icarus's message about
 the compare tree's unused node 0 (Open items) (runs/ci_time.rst has the
 steps of earlier runs). CI does not route. `make -j2 signoff` does: run
 43 ran end to end in 3 h 29 min 34 s, partly beside sign-off runs (run 39: 3 h 17 min
-48 s). The flow's thread count is fixed at 8, since placement, the tree
+48 s); run 49 reached the end of its netlist simulations in 5 h 4 min,
+beside top run 48's ECO stage and sign-off runs and a CI dry run. The flow's thread count is fixed at 8, since placement, the tree
 and the router repeat their results only at one count. Runs of one commit
 parted at the top's tree repair stage until commit 7487565 took
 `optimize_mirroring` out of the top's stages; since then the top's stages
 have given the same databases on repeated runs, to GDS: run 39 repeated
-run 37, and run 43 repeated run 42 (the global route database aside,
+run 37, run 43 repeated run 42, and run 49 repeated runs 46 and 48 (the global route database aside,
 whose bytes differ while its log and the routed database after it do
 not).
 
@@ -217,13 +222,11 @@ not).
 
 ## Open items and known weaknesses
 
-- `make signoff` has not run from a clean clone on this commit. Lane run
-  23 ran in a copy of lane run 22's build folder; top run 46 is the top's
-  part of `make -j2 signoff` of 6277b65 in a copy of run 45's build folder;
-  top run 47 is `make top-gds` of 5743532 in a copy of run 46's folder,
-  and its sign-off runs, drop check, netlist simulations, figures and
-  hand-off views were started by hand, in the order that `make signoff`
-  runs them, as the status table says.
+- `make signoff` has not yet run to its end from a clean clone on
+  9c8040a. Top run 49 rebuilt both levels, ran both sign-off runs, xcheck,
+  the netlist simulations and the well-tap check, and was stopped in `make
+  handoff`. `make handoff`, `make top-ir` and `make figures` ran on top
+  run 48, whose databases equal run 49's.
 - The routed fix stage swaps cells alone. A version that inserted hold
   buffers and routed their nets on the routed top did not finish on run
   46's databases (runs/willow_top_layout.rst, Top run 47); it is at commit
